@@ -298,34 +298,34 @@ Register map
 Addresses are word addresses on ``reg_addr``. Bits not listed read as 0 and
 ignore writes.
 
-=============== ========= ====== ============= ===============================
-Address         Name      Access Reset         Fields
-=============== ========= ====== ============= ===============================
-0x000           CTRL      RW     0x0000_0003   [0] INTAKE_EN, [1] RELEASE_EN
-0x001           STATUS    RO     0x0000_0001   [0] EMPTY: no request
-                                               outstanding or waiting, and the
-                                               R channel idle
-0x002           ERROR     W1C    0x0000_0000   [0] RET_FREE, [1] RET_DUP,
-                                               [2] MAP_REFUSED; a write of 1
-                                               clears a bit
-0x003           ERROR_SLOT RO    0x0000_0000   [8:0] slot of the first dropped
-                                               return, [31] that slot is valid
-0x004           DROPPED   RO     0x0000_0000   [15:0] dropped returns,
-                                               saturating at 0xFFFF
-0x005           ENTRIES   RO     0x0000_0000   [6:0] requests outstanding
-0x006           CHUNKS    RO     0x0000_0000   [8:0] chunks reserved
-0x007           BEATS     RO     0x0000_0000   [9:0] beats stored and not yet
-                                               granted for release
-0x008           INFO      RO     NUM_QUEUES    [5:0] ``NUM_QUEUES``
-0x100 + id      QMAP[id]  RW     id mod        [5:0] queue of AXI ID ``id``
-                                 NUM_QUEUES
-=============== ========= ====== ============= ===============================
+============ ========== ====== ============= ================================
+Address      Name       Access Reset         Fields
+============ ========== ====== ============= ================================
+0x000        CTRL       RW     0x0000_0003   [0] INTAKE_EN, [1] RELEASE_EN
+0x001        STATUS     RO     0x0000_0001   [0] EMPTY: no request
+                                             outstanding or waiting, and the
+                                             R channel idle
+0x002        ERROR      W1C    0x0000_0000   [0] RET_FREE, [1] RET_DUP,
+                                             [2] MAP_REFUSED; a write of 1
+                                             clears a bit
+0x003        ERROR_SLOT RO     0x0000_0000   [8:0] slot of the first dropped
+                                             return, [31] that slot is valid
+0x004        DROPPED    RO     0x0000_0000   [15:0] dropped returns,
+                                             saturating at 0xFFFF
+0x005        ENTRIES    RO     0x0000_0000   [6:0] requests outstanding
+0x006        CHUNKS     RO     0x0000_0000   [8:0] chunks reserved
+0x007        BEATS      RO     0x0000_0000   [9:0] beats stored and not yet
+                                             granted for release
+0x008        INFO       RO     NUM_QUEUES    [5:0] ``NUM_QUEUES``
+0x100 + id   QMAP[id]   RW     id mod        [5:0] queue of AXI ID ``id``
+                               NUM_QUEUES
+============ ========== ====== ============= ================================
 
 ``ERROR_SLOT[31]`` clears with ``ERROR.RET_FREE`` and ``ERROR.RET_DUP``, when
 both are clear. Occupancy counts change as follows: ``ENTRIES`` and ``CHUNKS``
-rise at allocation; ``ENTRIES`` falls when the request's last beat is read
-from the buffer, and ``CHUNKS`` when each chunk is freed; ``BEATS`` rises for each accepted return and falls when the beat is
-granted.
+rise at allocation. ``ENTRIES`` falls when the request's last beat is read
+from the buffer, and ``CHUNKS`` when each chunk is freed. ``BEATS`` rises
+for each accepted return and falls when the beat is granted.
 
 Access errors
 ~~~~~~~~~~~~~
@@ -370,14 +370,19 @@ Main reset alone
   reset arrives after it.
 * ``axi_arready`` rises at the third ``clk`` edge after ``rst_n`` rises, or
   later. The first AR transfer after the reset is handled as usual.
-* The register port keeps running on ``reg_clk``. An acknowledge already high
-  when ``rst_n`` falls stays high with its data until ``reg_req`` falls. An
-  access whose request rose before ``rst_n`` fell and which had not been
+* The register port keeps running on ``reg_clk``. It sees the main reset
+  through a two-stage synchronizer, so its view starts and ends up to three
+  ``reg_clk`` edges after ``rst_n`` falls and rises. An acknowledge already
+  high when ``rst_n`` falls stays high with its data until ``reg_req`` falls.
+* An access whose request rose before ``rst_n`` fell, and which had not been
   acknowledged then, either completes as usual, as an access carried out
-  before the reset, or ends with ``reg_error`` = 1 and no effect. An access
-  whose request rises while ``rst_n`` is low always ends with ``reg_error`` =
-  1 and no effect. In both cases ``reg_ack`` does not rise until after
-  ``rst_n`` has risen, and no access is carried out twice.
+  before the reset (its acknowledge may then rise up to three ``reg_clk``
+  edges after ``rst_n`` fell), or ends with ``reg_error`` = 1 and no effect.
+* An access whose request rises while ``rst_n`` is low always ends with
+  ``reg_error`` = 1 and no effect, and its acknowledge rises only after
+  ``rst_n`` has risen. One whose request rises in the first three ``reg_clk``
+  cycles after ``rst_n`` rises either completes as usual or ends in the same
+  way. No access is carried out twice.
 
 Register reset alone
 ~~~~~~~~~~~~~~~~~~~~
