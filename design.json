@@ -5,6 +5,7 @@
     "rtl/rrob_sync.sv",
     "rtl/rrob_reset_sync.sv",
     "rtl/rrob_sram_64x256.sv",
+    "rtl/rrob_out_queue.sv",
     "rtl/rrob_alloc.sv",
     "rtl/rrob_req_table.sv",
     "rtl/rrob_ret_write.sv",

@@ -1,0 +1,381 @@
+module rrob_head_scan #(
+  parameter int NUM_QUEUES = 32,
+  parameter int QUEUE_BITS = 5
+) (
+  input  logic                            clk,
+  input  logic                            rst_n,
+  input  logic                            test_enable,
+
+  input  logic                            release_enable,
+  input  logic                            release_space,
+
+  input  logic [511:0]                    valid_map,
+  input  logic                            arrival_valid,
+  input  logic [8:0]                      arrival_slot,
+  input  logic                            write_busy,
+  input  logic [2:0]                      write_bank,
+
+  input  logic                            alloc_valid,
+  input  logic [QUEUE_BITS-1:0]           alloc_queue,
+  input  logic [5:0]                      alloc_entry,
+  input  logic [7:0]                      alloc_tag,
+  input  logic [2:0]                      alloc_len,
+
+  input  logic [NUM_QUEUES-1:0]           head_valid,
+  input  logic [NUM_QUEUES-1:0][5:0]      head_entry,
+  input  logic [NUM_QUEUES-1:0][5:0]      tail_entry,
+  input  logic                            refresh_found,
+  input  logic [5:0]                      refresh_entry,
+  input  logic [7:0]                      refresh_tag,
+  input  logic [2:0]                      refresh_len,
+  output logic [NUM_QUEUES-1:0]           retire,
+  output logic [NUM_QUEUES-1:0]           behind_valid,
+  output logic [NUM_QUEUES-1:0][5:0]      behind_entry,
+  output logic [NUM_QUEUES-1:0]           refresh,
+
+  output logic                            release_grant,
+  output logic                            read_valid,
+  output logic [8:0]                      read_slot,
+
+  output logic                            grant_valid,
+  output logic [8:0]                      grant_slot,
+  output logic [5:0]                      grant_entry,
+  output logic                            grant_last,
+  output logic                            grant_forward,
+
+  output logic                            chunk_release,
+  output logic [7:0]                      chunk_release_index,
+  output logic                            entry_release,
+  output logic [5:0]                      entry_release_index
+);
+
+  logic [NUM_QUEUES-1:0][8:0] slot_pointer;
+  logic [NUM_QUEUES-1:0][8:0] next_slot;
+  logic [NUM_QUEUES-1:0]      current_forward;
+  logic [NUM_QUEUES-1:0]      last_beat;
+  logic [NUM_QUEUES-1:0]      refresh_lookup;
+  logic [NUM_QUEUES-1:0]      eligible;
+  logic [NUM_QUEUES-1:0]      grant;
+  logic [NUM_QUEUES-1:0]      last_grant;
+  logic                       grant_lookup_result;
+  logic                       refresh_lookup_result;
+
+  // per-queue head state
+  for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_queue
+    logic       append;
+    logic       load_head;
+    logic       tail_is_behind;
+    logic       match_current;
+    logic       match_next;
+    logic       current_now;
+    logic       next_now;
+    logic       queue_clock;
+
+    logic [8:0] pointer;
+    logic [8:0] following;
+    logic [2:0] remaining;
+    logic       current;
+    logic       forward;
+    logic       following_valid;
+    logic       pending;
+    logic       lookup;
+    logic       behind;
+    logic [5:0] behind_id;
+    logic [7:0] behind_tag;
+    logic [2:0] behind_len;
+
+    logic       hold_behind;
+    logic [5:0] hold_behind_id;
+    logic [7:0] hold_behind_tag;
+    logic [2:0] hold_behind_len;
+    logic       hold_behind_moved;
+
+    logic [8:0] hold_pointer;
+    logic [8:0] hold_following;
+    logic [2:0] hold_remaining;
+    logic       hold_current;
+    logic       hold_forward;
+    logic       hold_following_valid;
+
+    logic [8:0] grant_pointer;
+    logic [8:0] grant_following;
+    logic [2:0] grant_remaining;
+    logic       grant_current;
+    logic       grant_forward_next;
+    logic       grant_behind;
+
+    assign append = alloc_valid & (alloc_queue == QUEUE_BITS'(q));
+    assign load_head = append & ~head_valid[q];
+    assign tail_is_behind = tail_entry[q] == behind_id;
+    assign match_current = arrival_valid & (arrival_slot == pointer);
+    assign match_next = arrival_valid & (arrival_slot == following);
+    assign current_now = current | match_current;
+
+    // the slot after the current one was looked up in the shared ports if its pointer just moved
+    always_comb begin
+      if (last_grant[q]) begin
+        next_now = grant_lookup_result | match_next;
+      end else if (lookup) begin
+        next_now = refresh_lookup_result | match_next;
+      end else begin
+        next_now = following_valid | match_next;
+      end
+    end
+
+    // request behind the head, when this queue retires nothing
+    always_comb begin
+      hold_behind = behind;
+      hold_behind_id = behind_id;
+      hold_behind_tag = behind_tag;
+      hold_behind_len = behind_len;
+      hold_behind_moved = 1'b0;
+      if (pending & refresh_found) begin
+        hold_behind = 1'b1;
+        hold_behind_id = refresh_entry;
+        hold_behind_tag = refresh_tag;
+        hold_behind_len = refresh_len;
+        hold_behind_moved = 1'b1;
+      end else if (append & head_valid[q] & ~behind) begin
+        hold_behind = 1'b1;
+        hold_behind_id = alloc_entry;
+        hold_behind_tag = alloc_tag;
+        hold_behind_len = alloc_len;
+        hold_behind_moved = 1'b1;
+      end else if (pending | load_head) begin
+        hold_behind = 1'b0;
+      end
+    end
+
+    // next state without a grant
+    always_comb begin
+      if (load_head) begin
+        hold_pointer = {alloc_tag, 1'b0};
+        hold_following = {alloc_tag, 1'b1};
+        hold_remaining = alloc_len;
+        hold_current = 1'b0;
+        hold_forward = 1'b0;
+        hold_following_valid = 1'b0;
+      end else begin
+        hold_pointer = pointer;
+        hold_remaining = remaining;
+        hold_current = current_now;
+        hold_forward = match_current;
+        if (hold_behind_moved & last_beat[q]) begin
+          hold_following = {hold_behind_tag, 1'b0};
+          hold_following_valid = 1'b0;
+        end else begin
+          hold_following = following;
+          hold_following_valid = next_now;
+        end
+      end
+    end
+
+    // next state with a grant; the valid bit of the new following slot comes from the
+    // shared lookup in the next cycle
+    always_comb begin
+      grant_behind = hold_behind;
+      if (last_beat[q] & ~behind) begin
+        grant_pointer = {alloc_tag, 1'b0};
+        grant_following = {alloc_tag, 1'b1};
+        grant_remaining = alloc_len;
+        grant_current = 1'b0;
+        grant_forward_next = 1'b0;
+        grant_behind = 1'b0;
+      end else if (last_beat[q]) begin
+        grant_pointer = following;
+        grant_remaining = behind_len;
+        grant_current = next_now;
+        grant_forward_next = match_next;
+        grant_behind = append & tail_is_behind;
+        if (behind_len != 3'd0) begin
+          grant_following = following + 9'd1;
+        end else begin
+          grant_following = {alloc_tag, 1'b0};
+        end
+      end else begin
+        grant_pointer = following;
+        grant_remaining = remaining - 3'd1;
+        grant_current = next_now;
+        grant_forward_next = match_next;
+        if (remaining != 3'd1) begin
+          grant_following = following + 9'd1;
+        end else begin
+          grant_following = {hold_behind_tag, 1'b0};
+        end
+      end
+    end
+
+    rrob_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (append | grant[q] | pending),
+      .test_enable (test_enable),
+      .gated_clk   (queue_clock)
+    );
+
+    always_ff @(posedge queue_clock) begin
+      if (grant[q]) begin
+        pointer <= grant_pointer;
+        following <= grant_following;
+        remaining <= grant_remaining;
+        behind <= grant_behind;
+      end else begin
+        pointer <= hold_pointer;
+        following <= hold_following;
+        remaining <= hold_remaining;
+        behind <= hold_behind;
+      end
+      if (grant[q] & last_beat[q]) begin
+        behind_id <= alloc_entry;
+        behind_tag <= alloc_tag;
+        behind_len <= alloc_len;
+      end else begin
+        behind_id <= hold_behind_id;
+        behind_tag <= hold_behind_tag;
+        behind_len <= hold_behind_len;
+      end
+    end
+
+    // a retirement with more than one request behind the head refreshes the copy next cycle
+    always_ff @(posedge clk) begin
+      pending <= grant[q] & last_beat[q] & behind & ~tail_is_behind;
+      lookup <= ~grant[q] & pending & refresh_found & last_beat[q];
+      if (grant[q]) begin
+        current <= grant_current;
+        forward <= grant_forward_next;
+        following_valid <= 1'b0;
+      end else begin
+        current <= hold_current;
+        forward <= hold_forward;
+        following_valid <= hold_following_valid;
+      end
+    end
+
+    assign slot_pointer[q] = pointer;
+    assign next_slot[q] = following;
+    assign current_forward[q] = forward;
+    assign last_beat[q] = remaining == 3'd0;
+    assign refresh_lookup[q] = lookup;
+    assign refresh[q] = pending;
+    assign behind_valid[q] = behind;
+    assign behind_entry[q] = behind_id;
+    assign retire[q] = grant[q] & last_beat[q];
+
+    // a beat still in the write-data register is forwarded, so a write to its bank does not hold it
+    assign eligible[q] = head_valid[q] & current
+                       & ~(write_busy & (write_bank == pointer[2:0]) & ~forward)
+                       & ~(pending & last_beat[q]);
+  end
+
+  // round-robin release arbiter
+  logic [NUM_QUEUES-1:0] request;
+  logic [NUM_QUEUES-1:0] upper;
+  logic [NUM_QUEUES-1:0] upper_prefix;
+  logic [NUM_QUEUES-1:0] request_prefix;
+  logic [NUM_QUEUES-1:0] grant_prefix;
+  logic [NUM_QUEUES-1:0] rotate_mask;
+
+  assign request = eligible & {NUM_QUEUES{release_enable & release_space}};
+  assign upper = request & rotate_mask;
+
+  always_comb begin
+    upper_prefix = upper;
+    request_prefix = request;
+    for (int step = 1; step < NUM_QUEUES; step = step * 2) begin
+      upper_prefix = upper_prefix | (upper_prefix << step);
+      request_prefix = request_prefix | (request_prefix << step);
+    end
+  end
+
+  assign grant = (|upper) ? (upper & ~(upper_prefix << 1)) : (request & ~(request_prefix << 1));
+  assign release_grant = |grant;
+
+  always_comb begin
+    grant_prefix = grant;
+    for (int step = 1; step < NUM_QUEUES; step = step * 2) begin
+      grant_prefix = grant_prefix | (grant_prefix << step);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rotate_mask <= '0;
+      last_grant <= '0;
+    end else begin
+      if (release_grant) begin
+        rotate_mask <= grant_prefix << 1;
+      end
+      last_grant <= grant;
+    end
+  end
+
+  // granted beat
+  logic [8:0] selected_slot;
+  logic [5:0] selected_entry;
+  logic       selected_last;
+  logic       selected_forward;
+
+  always_comb begin
+    selected_slot = 9'd0;
+    selected_entry = 6'd0;
+    selected_last = 1'b0;
+    selected_forward = 1'b0;
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      if (grant[q]) begin
+        selected_slot = selected_slot | slot_pointer[q];
+        selected_entry = selected_entry | head_entry[q];
+        selected_last = selected_last | last_beat[q];
+        selected_forward = selected_forward | current_forward[q];
+      end
+    end
+  end
+
+  assign read_valid = release_grant & ~selected_forward;
+  assign read_slot = selected_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant_valid <= 1'b0;
+    end else begin
+      grant_valid <= release_grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (release_grant) begin
+      grant_slot <= selected_slot;
+      grant_entry <= selected_entry;
+      grant_last <= selected_last;
+      grant_forward <= selected_forward;
+    end
+  end
+
+  // shared valid lookups for pointers that moved at the last edge
+  logic [8:0] grant_lookup_slot;
+  logic [8:0] refresh_lookup_slot;
+
+  always_comb begin
+    grant_lookup_slot = 9'd0;
+    refresh_lookup_slot = 9'd0;
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      if (last_grant[q]) begin
+        grant_lookup_slot = grant_lookup_slot | next_slot[q];
+      end
+      if (refresh_lookup[q]) begin
+        refresh_lookup_slot = refresh_lookup_slot | next_slot[q];
+      end
+    end
+  end
+
+  assign grant_lookup_result = valid_map[grant_lookup_slot];
+  assign refresh_lookup_result = valid_map[refresh_lookup_slot];
+
+  // the chunk is freed after the read of its last beat
+  assign chunk_release = grant_valid & (grant_slot[0] | grant_last);
+  assign chunk_release_index = grant_slot[8:1];
+  assign entry_release = grant_valid & grant_last;
+  assign entry_release_index = grant_entry;
+
+  single_grant: assert property (@(posedge clk) disable iff (!rst_n) (grant & (grant - 1'b1)) == '0);
+  no_retire_while_refresh: assert property (@(posedge clk) disable iff (!rst_n) (retire & refresh) == '0);
+
+endmodule

@@ -1,0 +1,155 @@
+module rrob_ret_write (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         test_enable,
+
+  input  logic         ret_valid,
+  input  logic [8:0]   ret_slot,
+  input  logic [255:0] ret_data,
+  input  logic         ret_err,
+
+  input  logic [255:0] chunk_free,
+  input  logic         pad_valid,
+  input  logic [8:0]   pad_slot,
+  input  logic         chunk_release,
+  input  logic [7:0]   chunk_release_index,
+
+  input  logic [8:0]   error_slot,
+  output logic         error_value,
+  output logic [511:0] valid_map,
+
+  output logic         arrival_valid,
+  output logic [8:0]   arrival_slot,
+  output logic         write_busy,
+  output logic [2:0]   write_bank,
+  output logic [255:0] write_data,
+  output logic         write_new,
+
+  output logic         drop_valid,
+  output logic         drop_free,
+  output logic [8:0]   drop_slot
+);
+
+  // east input register
+  logic         return_valid;
+  logic [8:0]   return_slot;
+  logic [255:0] return_data;
+  logic         return_error;
+  logic         return_clock;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      return_valid <= 1'b0;
+    end else begin
+      return_valid <= ret_valid;
+    end
+  end
+
+  rrob_clock_gate u_return_gate (
+    .clk         (clk),
+    .enable      (ret_valid),
+    .test_enable (test_enable),
+    .gated_clk   (return_clock)
+  );
+
+  always_ff @(posedge return_clock) begin
+    return_slot <= ret_slot;
+    return_data <= ret_data;
+    return_error <= ret_err;
+  end
+
+  // unexpected-return check
+  logic chunk_is_free;
+  logic slot_taken;
+  logic accept;
+
+  assign chunk_is_free = chunk_free[return_slot[8:1]];
+  assign slot_taken = valid_map[return_slot];
+  assign accept = return_valid & ~chunk_is_free & ~slot_taken;
+
+  assign arrival_valid = accept;
+  assign arrival_slot = return_slot;
+  assign drop_valid = return_valid & ~accept;
+  assign drop_free = chunk_is_free;
+  assign drop_slot = return_slot;
+
+  // the bank is reserved for every captured return, dropped or not, to keep the arbiter's mask short
+  assign write_busy = return_valid;
+  assign write_bank = return_slot[2:0];
+
+  // valid and error bitmaps, gated in groups of 64 slots
+  logic [511:0] set_slot;
+  logic [511:0] set_pad;
+  logic [511:0] clear_slot;
+  logic [511:0] error_map;
+  logic [255:0] clear_chunk;
+
+  assign set_slot = {511'd0, accept} << return_slot;
+  assign set_pad = {511'd0, pad_valid} << pad_slot;
+  assign clear_chunk = {255'd0, chunk_release} << chunk_release_index;
+
+  for (genvar c = 0; c < 256; c++) begin : g_clear
+    assign clear_slot[2*c] = clear_chunk[c];
+    assign clear_slot[2*c+1] = clear_chunk[c];
+  end
+
+  for (genvar g = 0; g < 8; g++) begin : g_group
+    logic        group_clock;
+    logic        group_enable;
+    logic [63:0] valid_bits;
+    logic [63:0] error_bits;
+    logic [63:0] group_set;
+    logic [63:0] group_clear;
+
+    assign group_set = set_slot[64*g +: 64] | set_pad[64*g +: 64];
+    assign group_clear = clear_slot[64*g +: 64];
+    assign group_enable = (|group_set) | (|group_clear) | ~rst_n;
+
+    rrob_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (group_enable),
+      .test_enable (test_enable),
+      .gated_clk   (group_clock)
+    );
+
+    always_ff @(posedge group_clock) begin
+      if (!rst_n) begin
+        valid_bits <= '0;
+      end else begin
+        valid_bits <= group_set | (valid_bits & ~group_clear);
+      end
+    end
+
+    always_ff @(posedge group_clock) begin
+      for (int i = 0; i < 64; i++) begin
+        if (set_slot[64*g+i]) begin
+          error_bits[i] <= return_error;
+        end
+      end
+    end
+
+    assign valid_map[64*g +: 64] = valid_bits;
+    assign error_map[64*g +: 64] = error_bits;
+  end
+
+  assign error_value = error_map[error_slot];
+
+  // shared write-data register for all eight banks
+  logic write_clock;
+
+  rrob_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (test_enable),
+    .gated_clk   (write_clock)
+  );
+
+  always_ff @(posedge write_clock) begin
+    write_data <= return_data;
+  end
+
+  always_ff @(posedge clk) begin
+    write_new <= accept;
+  end
+
+endmodule
