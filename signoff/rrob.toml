@@ -17,3 +17,9 @@ sdc = ["constraints/rrob_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/rrob_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops replace the flip-flops after the floorplan and the chains are stitched after global placement"
