@@ -23,11 +23,19 @@
   "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "rrob_tb",
-    "files": ["tb/rrob_ref.sv", "tb/rrob_tb.sv"],
-    "inc": [],
+    "files": ["tb/rrob_rand.sv", "tb/rrob_ref.sv", "tb/rrob_tb.sv"],
+    "inc": ["tb"],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=latency +seed=2",
+      "+test=backpressure +seed=3",
+      "+test=errors +seed=4",
+      "+test=registers +seed=5",
+      "+test=resets +seed=6",
+      "+test=ordering +seed=7"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/rrob_ref.sv",

@@ -1,0 +1,981 @@
+// test sequences of rrob_tb, included in its body
+
+int scale = 100;
+
+function automatic int scaled(int n);
+  return (n * scale + 99) / 100;
+endfunction
+
+function automatic longint test_watchdog_ns(string name);
+  case (name)
+    "workload": return 60000;
+    "latency": return 80000;
+    "backpressure": return 60000;
+    "errors": return 200000;
+    "registers": return 150000;
+    "resets": return 100000;
+    "ordering": return 80000;
+    default: return 100000;
+  endcase
+endfunction
+
+task automatic run_test(input string name);
+  if (!$value$plusargs("scale=%d", scale))
+    scale = 100;
+  case (name)
+    "workload": test_workload();
+    "latency": test_latency();
+    "backpressure": test_backpressure();
+    "errors": test_errors();
+    "registers": test_registers();
+    "resets": test_resets();
+    "ordering": test_ordering();
+    default: fail({"unknown test ", name});
+  endcase
+endtask
+
+task automatic print_latency_figures();
+  if (ret_lat_samples > 0)
+    $display("FIGURE return_latency_cycles %0d", ret_lat_worst);
+  if (cmd_lat_samples > 0)
+    $display("FIGURE command_latency_cycles %0d", cmd_lat_worst);
+endtask
+
+task automatic random_traffic(input int ar, input int ret);
+  ar_gen = 1;
+  ar_rate = ar;
+  len_mode = LEN_UNIFORM;
+  id_base = 0;
+  id_count = 256;
+  ret_gen = 1;
+  ret_rate = ret;
+endtask
+
+// sustained workload
+
+task automatic test_workload();
+  longint start_cycle;
+  longint start_beats;
+  real    rate;
+
+  random_traffic(100, 100);
+  ret_window = 16;
+  ret_in_order = 75;
+  ret_err_rate = 2;
+  rready_mode = READY_ALWAYS;
+  cmdready_mode = READY_ALWAYS;
+  reg_background = 1;
+  fork
+    background_reads();
+  join_none
+  tick(scaled(1500));
+  start_cycle = cyc;
+  start_beats = r_transfers;
+  tick(scaled(8000));
+  rate = real'(r_transfers - start_beats) / real'(cyc - start_cycle);
+  stop_background();
+  drain(5000);
+  check_idle_registers();
+  $display("rrob_tb: %0d ARs, %0d beats released, %0d commands timed, %0d head returns timed",
+           ar_accepts, r_transfers, cmd_lat_samples, ret_lat_samples);
+  $display("FIGURE release_beats_per_cycle %0.3f", rate);
+  if (rate < 8.0 / 9.0)
+    fail($sformatf("%0.3f beats released per cycle, below 8/9", rate));
+endtask
+
+// latency: isolated head beats with same-bank returns behind them, a full
+// and fragmented table, 64 reads of eight beats, runs straddling groups
+
+function automatic bit beat_blocked(int seq, int beat);
+  int k;
+  int q;
+  int fs;
+  int fk;
+  k = seq % POOL;
+  q = model.queue[k];
+  if (model.front[q] >= model.order[q].size())
+    return 0;
+  fs = model.order[q][model.front[q]];
+  fk = fs % POOL;
+  if (sent[fk][model.grantable[fk]])
+    return 0;
+  return !(fs == seq && beat <= model.grantable[fk]);
+endfunction
+
+task automatic latency_heads(input int iterations);
+  int        queues [$];
+  int        seq;
+  int        cand;
+  int        cand_k;
+  int        cand_b;
+  int        bank;
+  int        burst [$];
+  int        burst_beat [$];
+  int        picks;
+  int        pre;
+  int        done_iterations;
+  int        samples_before;
+  int        q;
+  int        k;
+  ret_item_t gap;
+  bit        found;
+
+  done_iterations = 0;
+  samples_before = ret_lat_samples;
+  gap.valid = 0;
+  gap.slot = 0;
+  gap.err = 0;
+  while (done_iterations < iterations) begin
+    drain(3000);
+    ret_gen = 0;
+    ar_gen = 0;
+    queues.delete();
+    q = rng_seq.below(num_queues);
+    for (int i = 0; i < 8; i++)
+      queues.push_back((q + 3 * i) % num_queues);
+    for (int r = 0; r < 4; r++)
+      foreach (queues[i])
+        issue(id_for_queue(queues[i], r % 2), 7, seq);
+
+    forever begin
+      wait_r_idle();
+      found = 0;
+      queues.shuffle();
+      foreach (queues[i]) begin
+        q = queues[i];
+        if (!found && model.front[q] < model.order[q].size()) begin
+          cand = model.order[q][model.front[q]];
+          cand_k = cand % POOL;
+          cand_b = model.grantable[cand_k];
+          if (!sent[cand_k][cand_b])
+            found = 1;
+        end
+      end
+      if (!found)
+        break;
+      bank = (2 * model.tag[cand_k] + cand_b) % 8;
+      burst.delete();
+      burst_beat.delete();
+      for (int s = model.seq_next - 40; s < model.seq_next; s++) begin
+        if (s >= 0 && model.live[s % POOL] && model.queue[s % POOL] != model.queue[cand_k]) begin
+          k = s % POOL;
+          for (int b = 0; b < model.beats[k]; b++)
+            if (!sent[k][b] && (2 * model.tag[k] + b) % 8 == bank && beat_blocked(s, b)) begin
+              burst.push_back(s);
+              burst_beat.push_back(b);
+            end
+        end
+      end
+      if (burst.size() < 3)
+        break;
+      picks = rng_seq.range(1, burst.size() < 6 ? burst.size() : 6);
+      pre = rng_seq.below(3);
+      for (int i = 0; i < pre; i++)
+        ret_script.push_back(gap);
+      ret_script.push_back(claim_beat(cand, cand_b));
+      if (rng_seq.chance(30))
+        ret_script.push_back(gap);
+      for (int i = 0; i < picks; i++)
+        ret_script.push_back(claim_beat(burst[i], burst_beat[i]));
+      wait_scripts();
+      done_iterations++;
+    end
+    ret_gen = 1;
+  end
+  drain(3000);
+  if (ret_lat_samples - samples_before < iterations / 2)
+    fail($sformatf("only %0d of %0d head returns met the conditions for timing",
+                   ret_lat_samples - samples_before, iterations));
+endtask
+
+task automatic latency_churn(input int cycles);
+  random_traffic(100, 60);
+  len_mode = LEN_BIMODAL;
+  ret_window = 64;
+  ret_in_order = 50;
+  ret_err_rate = 0;
+  tick(cycles);
+  drain(5000);
+endtask
+
+task automatic latency_full_table();
+  int       base;
+  int       waited;
+  ar_item_t item;
+  logic [31:0] value;
+
+  drain(3000);
+  ret_gen = 0;
+  ar_gen = 0;
+  base = model.seq_next;
+  for (int i = 0; i < 64; i++) begin
+    item.id = 8'(i);
+    item.addr = {rng_ar.next32(), rng_ar.next32()};
+    item.len = 3'd7;
+    ar_script.push_back(item);
+  end
+  waited = 0;
+  while (model.seq_next - base < 64 || model.waiting.size() != 0 || cmd_shown) begin
+    @(posedge clk);
+    waited++;
+    if (waited > 1000)
+      fail($sformatf("only %0d of 64 reads of eight beats accepted", model.seq_next - base));
+  end
+  for (int i = 0; i < 64; i++)
+    if (model.tag[(base + i) % POOL] != 4 * i)
+      fail($sformatf("read %0d of eight beats got tag %0d, expected %0d", i,
+                     model.tag[(base + i) % POOL], 4 * i));
+  tick(10);
+  reg_read(9'h005, value);
+  if (value != 64)
+    fail($sformatf("ENTRIES reads %0d with 64 reads outstanding", value));
+  reg_read(9'h006, value);
+  if (value != 256)
+    fail($sformatf("CHUNKS reads %0d with every chunk reserved", value));
+
+  item.id = 8'(rng_ar.below(256));
+  item.len = 3'(rng_ar.below(8));
+  ar_script.push_back(item);
+  tick(150);
+  if (model.seq_next - base != 64)
+    fail("an AR was accepted with every entry and chunk reserved");
+
+  for (int b = 0; b < 8; b++)
+    return_beat(base, b);
+  waited = 0;
+  while (model.seq_next - base < 65 || model.waiting.size() != 0 || cmd_shown) begin
+    @(posedge clk);
+    waited++;
+    if (waited > 200)
+      fail("AR not accepted after a run of four chunks was freed");
+  end
+  if (model.tag[(base + 64) % POOL] != 0)
+    fail($sformatf("AR after the first run was freed got tag %0d, expected 0",
+                   model.tag[(base + 64) % POOL]));
+  ret_gen = 1;
+  drain(3000);
+endtask
+
+task automatic wait_commands(input int base, input int count, input string what);
+  int waited;
+  waited = 0;
+  while (model.seq_next - base < count || model.waiting.size() != 0 || cmd_shown) begin
+    @(posedge clk);
+    waited++;
+    if (waited > 1000)
+      fail($sformatf("%s: only %0d of %0d requests accepted and commanded", what,
+                     model.seq_next - base, count));
+  end
+endtask
+
+task automatic latency_straddle();
+  int       base;
+  int       seq;
+  int       qa;
+  int       qb;
+  int       id;
+  ar_item_t item;
+
+  drain(3000);
+  ret_gen = 0;
+  ar_gen = 0;
+  qa = rng_seq.below(num_queues);
+  qb = (qa + 1 + rng_seq.below(num_queues - 1)) % num_queues;
+  base = model.seq_next;
+  issue(id_for_queue(qa, 0), 3, seq);
+  issue(id_for_queue(qb, 0), 7, seq);
+  for (int i = 0; i < 62; i++) begin
+    id = rng_ar.below(256);
+    while (int'(model.qmap[id]) == qb)
+      id = rng_ar.below(256);
+    item.id = 8'(id);
+    item.addr = {rng_ar.next32(), rng_ar.next32()};
+    item.len = 3'd7;
+    ar_script.push_back(item);
+  end
+  wait_commands(base, 64, "straddle case");
+  for (int i = 0; i < 64; i++)
+    if (model.tag[(base + i) % POOL] != (i == 0 ? 0 : 4 * i - 2))
+      fail($sformatf("straddle case: request %0d got tag %0d", i, model.tag[(base + i) % POOL]));
+
+  // free chunks 2 to 5: no aligned group is free, one run of four is
+  item.id = 8'(rng_ar.below(256));
+  item.addr = {rng_ar.next32(), rng_ar.next32()};
+  item.len = 3'd7;
+  ar_script.push_back(item);
+  tick(60);
+  if (model.seq_next - base != 64)
+    fail("an AR was accepted with every entry in use");
+  for (int b = 0; b < 8; b++)
+    return_beat(base + 1, b);
+  wait_commands(base, 65, "AR into chunks 2 to 5");
+  if (model.tag[(base + 64) % POOL] != 2)
+    fail($sformatf("AR into the freed run got tag %0d, expected 2", model.tag[(base + 64) % POOL]));
+
+  // chunks 0 and 1 free, and 254 and 255: no run of four, so no credit
+  for (int b = 0; b < 4; b++)
+    return_beat(base, b);
+  wait_r_idle();
+  item.id = 8'(rng_ar.below(256));
+  item.addr = {rng_ar.next32(), rng_ar.next32()};
+  item.len = 3'd0;
+  ar_script.push_back(item);
+  tick(60);
+  if (model.seq_next - base != 65)
+    fail("an AR was accepted with no run of four chunks free");
+  for (int b = 0; b < 8; b++)
+    return_beat(base + 2, b);
+  wait_commands(base, 66, "AR after chunks 6 to 9 were freed");
+  if (model.tag[(base + 65) % POOL] != 0)
+    fail($sformatf("one-chunk AR got tag %0d, expected 0", model.tag[(base + 65) % POOL]));
+  ret_gen = 1;
+  drain(3000);
+endtask
+
+task automatic test_latency();
+  cmdready_mode = READY_ALWAYS;
+  rready_mode = READY_ALWAYS;
+  latency_heads(scaled(150));
+  latency_churn(scaled(3000));
+  latency_full_table();
+  latency_straddle();
+  check_idle_registers();
+  if (cmd_lat_samples == 0)
+    fail("no command latency was timed");
+  $display("rrob_tb: %0d head returns and %0d commands timed", ret_lat_samples, cmd_lat_samples);
+  print_latency_figures();
+endtask
+
+// backpressure on R and on the command port, with the enables toggled
+
+task automatic test_backpressure();
+  random_traffic(60, 85);
+  ret_window = 24;
+  ret_in_order = 60;
+  ret_err_rate = 5;
+  rready_mode = READY_STRETCH;
+  rready_low_max = 300;
+  cmdready_mode = READY_STRETCH;
+  cmdready_low_max = 80;
+  for (int round = 0; round < scaled(4); round++) begin
+    tick(rng_seq.range(800, 1500));
+    ctrl_write(2'b01);
+    tick(rng_seq.range(100, 400));
+    ctrl_write(2'b11);
+    tick(rng_seq.range(300, 800));
+    ctrl_write(2'b10);
+    tick(rng_seq.range(100, 300));
+    ctrl_write(2'b11);
+    rready_mode = rng_seq.chance(50) ? READY_STRETCH : READY_TOGGLE;
+    cmdready_mode = rng_seq.chance(50) ? READY_STRETCH : READY_TOGGLE;
+  end
+  drain(6000);
+  check_idle_registers();
+  print_latency_figures();
+endtask
+
+// error returns
+
+task automatic intake_quiet();
+  int waited;
+  ar_pause = 1;
+  waited = 0;
+  while (axi_arvalid === 1'b1 || model.waiting.size() != 0 || cmd_shown ||
+         cyc - model.last_accept_cycle < 8) begin
+    @(posedge clk);
+    waited++;
+    if (waited > 3000)
+      fail("intake did not go quiet");
+  end
+endtask
+
+function automatic ret_item_t raw_return(int slot, bit err);
+  ret_item_t item;
+  item.valid = 1;
+  item.slot = 9'(slot);
+  item.err = err;
+  return item;
+endfunction
+
+// returns -1 when no slot fits the case now
+function automatic int error_slot_for(int kind);
+  int start;
+  int s;
+  int k;
+  int c;
+  int best;
+  longint newest;
+  start = rng_seq.below(POOL);
+  case (kind)
+    1, 2, 3: begin
+      for (int i = 0; i < POOL; i++) begin
+        s = (start + i) % POOL;
+        k = s;
+        if (model.live[k] && model.cmd_taken[k]) begin
+          if (kind == 1) begin
+            for (int b = 0; b < model.beats[k]; b++) begin
+              c = model.tag[k] + b / 2;
+              if (model.returned[k][b] && !model.maybe_free[c] && model.owner[c] % POOL == k)
+                return 2 * model.tag[k] + b;
+            end
+          end else if (kind == 2) begin
+            c = model.tag[k] + model.beats[k] / 2;
+            if (model.beats[k] % 2 == 1 && !model.maybe_free[c])
+              return 2 * model.tag[k] + model.beats[k];
+          end else begin
+            for (int b = 0; b < model.beats[k] - 1; b += 2) begin
+              c = model.tag[k] + b / 2;
+              if (model.presented[k] == b + 1 && !model.returned[k][b + 1] && !model.maybe_free[c])
+                return 2 * model.tag[k] + b;
+            end
+          end
+        end
+      end
+      return -1;
+    end
+    default: begin
+      best = -1;
+      newest = -1;
+      for (int i = 0; i < 256; i++) begin
+        c = (start + i) % 256;
+        if (model.owner[c] < 0 && (kind == 0 || model.free_cycle[c] > newest)) begin
+          best = c;
+          newest = model.free_cycle[c];
+          if (kind == 0)
+            break;
+        end
+      end
+      if (best < 0)
+        return -1;
+      return 2 * best + rng_seq.below(2);
+    end
+  endcase
+endfunction
+
+// kinds: 0 free chunk, 1 duplicate, 2 past the length, 3 after release while
+// the chunk is held, 4 after release once the chunk is free
+task automatic inject_error(input int kind);
+  int slot;
+  if (kind == 0 || kind == 4)
+    intake_quiet();
+  slot = error_slot_for(kind);
+  if (slot >= 0) begin
+    ret_script.push_back(raw_return(slot, rng_seq.chance(30)));
+    wait_scripts();
+  end
+  if (kind == 0 || kind == 4) begin
+    tick(10);
+    ar_pause = 0;
+  end
+endtask
+
+task automatic test_errors();
+  logic [31:0] value;
+  longint      free_before;
+  longint      dup_before;
+
+  random_traffic(40, 70);
+  ret_window = 24;
+  ret_in_order = 50;
+  ret_err_rate = 10;
+  rready_mode = READY_TOGGLE;
+  for (int i = 0; i < scaled(120); i++) begin
+    tick(rng_seq.range(10, 40));
+    inject_error(rng_seq.below(5));
+    if (i % 6 == 5) begin
+      reg_error_access(1'b0, 9'h002, '0);
+      reg_error_access(1'b0, 9'h003, '0);
+      reg_error_access(1'b0, 9'h004, '0);
+      if (rng_seq.chance(60))
+        reg_error_access(1'b1, 9'h002, 32'(rng_seq.below(8)) | (rng_seq.next32() & 32'hFFFF_FFF8));
+    end
+  end
+  drain(5000);
+  check_idle_registers();
+  if (drops_free == 0 || drops_dup == 0 || r_errors_seen == 0)
+    fail($sformatf("error cases not all reached: %0d free, %0d duplicate, %0d SLVERR beats",
+                   drops_free, drops_dup, r_errors_seen));
+
+  // DROPPED saturates
+  reg_error_access(1'b1, 9'h002, 32'h7);
+  intake_quiet();
+  flood_slot = 9'(error_slot_for(0));
+  flood_count = 65540 - int'(model.dropped);
+  while (flood_count != 0)
+    @(posedge clk);
+  ar_pause = 0;
+  tick(20);
+  reg_error_access(1'b0, 9'h004, '0);
+  reg_error_access(1'b0, 9'h003, '0);
+  reg_error_access(1'b0, 9'h002, '0);
+  if (model.dropped != 16'hFFFF)
+    fail("bench fault: DROPPED did not reach saturation in the model");
+  $display("rrob_tb: %0d free and %0d duplicate returns dropped, %0d SLVERR beats", drops_free,
+           drops_dup, r_errors_seen);
+endtask
+
+// register port
+
+task automatic test_registers();
+  logic [31:0] value;
+  logic [8:0]  a;
+  int          seq;
+  int          seqs [$];
+  int          ids [$];
+
+  // reset values
+  for (int r = 0; r <= 8; r++) begin
+    if (r == 2 || r == 3 || r == 4)
+      reg_error_access(1'b0, 9'(r), '0);
+    else
+      reg_read(9'(r), value);
+  end
+  for (int id = 0; id < 256; id++)
+    reg_read(9'h100 + 9'(id), value);
+
+  // unmapped and read-only
+  ids = '{9, 10, 128, 255};
+  for (int i = 0; i < scaled(6); i++)
+    ids.push_back(rng_seq.range(9, 255));
+  foreach (ids[i]) begin
+    reg_read(9'(ids[i]), value);
+    reg_write_check(9'(ids[i]), rng_seq.next32());
+  end
+  for (int r = 1; r <= 8; r++)
+    if (r != 2) begin
+      reg_write_check(9'(r), 32'hFFFF_FFFF);
+      reg_write_check(9'(r), rng_seq.next32());
+      if (r == 3 || r == 4)
+        reg_error_access(1'b0, 9'(r), '0);
+      else
+        reg_read(9'(r), value);
+    end
+
+  // CTRL ignores unlisted bits
+  reg_write_check(9'h000, 32'hFFFF_FFFF);
+  reg_read(9'h000, value);
+  reg_write_check(9'h000, 32'hFFFF_FFFC);
+  reg_read(9'h000, value);
+  ctrl_write(2'b01);
+  reg_read(9'h000, value);
+  ctrl_write(2'b11);
+
+  // QMAP refused with intake enabled; ERROR is write one to clear
+  reg_write_check(9'h100 + 9'(rng_seq.below(256)), 32'(rng_seq.below(num_queues)));
+  reg_error_access(1'b0, 9'h002, '0);
+  reg_error_access(1'b1, 9'h002, 32'h3);
+  reg_error_access(1'b0, 9'h002, '0);
+  reg_error_access(1'b1, 9'h002, 32'h4);
+  reg_error_access(1'b0, 9'h002, '0);
+
+  // QMAP applied with intake disabled and the block empty
+  ctrl_write(2'b10);
+  tick(20);
+  for (int id = 0; id < 256; id++)
+    reg_write_check(9'h100 + 9'(id), (rng_seq.next32() & 32'hFFFF_FFC0) | 32'(rng_seq.below(num_queues)));
+  reg_write_check(9'h100 + 9'(rng_seq.below(256)), 32'(num_queues));
+  reg_write_check(9'h100 + 9'(rng_seq.below(256)), 32'h3F);
+  reg_error_access(1'b0, 9'h002, '0);
+  reg_error_access(1'b1, 9'h002, 32'h4);
+  for (int id = 0; id < 256; id++)
+    reg_read(9'h100 + 9'(id), value);
+  ctrl_write(2'b11);
+
+  // traffic on the new map, with the moving registers read in flight
+  random_traffic(70, 90);
+  ret_window = 16;
+  rready_mode = READY_TOGGLE;
+  reg_background = 1;
+  fork
+    background_reads();
+  join_none
+  tick(scaled(1500));
+  stop_background();
+  drain(5000);
+
+  // counters with requests held, and QMAP refused while not empty
+  ret_gen = 0;
+  seqs.delete();
+  for (int i = 0; i < 6; i++) begin
+    issue(rng_ar.below(256), rng_ar.below(8), seq);
+    seqs.push_back(seq);
+  end
+  ctrl_write(2'b10);
+  tick(20);
+  reg_write_check(9'h100 + 9'(rng_seq.below(256)), 32'(rng_seq.below(num_queues)));
+  for (int r = 1; r <= 7; r++)
+    if (rrob_ref::reg_bounded(9'(r)))
+      reg_read(9'(r), value);
+  foreach (seqs[i])
+    if (model.beats[seqs[i] % POOL] > 1)
+      return_beat(seqs[i], model.beats[seqs[i] % POOL] - 1);
+  wait_scripts();
+  tick(20);
+  for (int r = 1; r <= 7; r++)
+    if (rrob_ref::reg_bounded(9'(r)))
+      reg_read(9'(r), value);
+  reg_error_access(1'b0, 9'h002, '0);
+  reg_error_access(1'b1, 9'h002, 32'h4);
+  ret_gen = 1;
+  drain(3000);
+  for (int r = 1; r <= 7; r++)
+    if (rrob_ref::reg_bounded(9'(r)))
+      reg_read(9'(r), value);
+  ctrl_write(2'b11);
+
+  // enables changed in traffic
+  random_traffic(70, 90);
+  rready_mode = READY_ALWAYS;
+  tick(500);
+  ctrl_write(2'b01);
+  tick(300);
+  reg_read(9'h007, value);
+  reg_read(9'h005, value);
+  ctrl_write(2'b11);
+  tick(300);
+  ctrl_write(2'b10);
+  tick(300);
+  reg_read(9'h001, value);
+  ctrl_write(2'b00);
+  tick(100);
+  ctrl_write(2'b11);
+  tick(300);
+  drain(5000);
+  check_idle_registers();
+endtask
+
+// resets
+
+task automatic first_cycle_accesses();
+  ar_item_t item;
+  logic [31:0] value;
+  if (axi_arvalid !== 1'b1 && ar_script.size() == 0) begin
+    item.id = 8'(rng_ar.below(256));
+    item.addr = {rng_ar.next32(), rng_ar.next32()};
+    item.len = 3'(rng_ar.below(8));
+    ar_script.push_back(item);
+  end
+endtask
+
+task automatic settle_error_register();
+  reg_error_access(1'b0, 9'h002, '0);
+  if (model.error_bits[2])
+    reg_error_access(1'b1, 9'h002, 32'h4);
+endtask
+
+task automatic test_resets();
+  real         offsets [7];
+  logic [31:0] value;
+  logic        error;
+  bit          done;
+  real         delay;
+  int          kind;
+  int          steps;
+  logic [8:0]  a;
+  logic [31:0] wdata;
+  bit          write;
+
+  offsets = '{0.05, 0.2, 0.35, 0.5, 0.65, 0.8, 0.92};
+  junk_in_reset = 1;
+
+  // main reset alone in traffic, at offsets within a clk cycle
+  for (int i = 0; i < 7; i++) begin
+    random_traffic(80, 90);
+    rready_mode = READY_TOGGLE;
+    cmdready_mode = (i % 2 == 1) ? READY_TOGGLE : READY_ALWAYS;
+    tick(rng_seq.range(150, 300));
+    while (!(axi_arvalid === 1'b1 && axi_arready === 1'b1) && i % 2 == 0)
+      @(posedge clk);
+    main_reset(offsets[i], 0.0);
+    first_cycle_accesses();
+    fork
+      reg_read(9'h000, value);
+    join_none
+    tick(rng_seq.range(40, 120));
+    wait_reg_idle();
+  end
+  cmdready_mode = READY_ALWAYS;
+
+  // register reset alone, at phases of an access, with traffic running
+  steps = scaled(24);
+  for (int i = 0; i < steps; i++) begin
+    random_traffic(50, 80);
+    rready_mode = READY_TOGGLE;
+    delay = 0.7 + real'(i) * 3.13;
+    kind = i % 4;
+    case (kind)
+      0: begin write = 0; a = 9'h008; wdata = 0; end
+      1: begin write = 1; a = 9'h000; wdata = 32'h3; end
+      2: begin write = 1; a = 9'h100 + 9'(rng_seq.below(256)); wdata = 32'(rng_seq.below(num_queues)); end
+      default: begin write = 1; a = 9'h002; wdata = 32'h4; end
+    endcase
+    err_guard = 1;
+    fork
+      reg_access(write, a, wdata, 1'b1, value, error, done);
+      begin
+        wait (reg_req === 1'b1);
+        #(delay);
+        reg_rst_n = 1'b0;
+        begin
+          longint start;
+          start = reg_edges;
+          wait (reg_edges >= start + 3);
+        end
+        #(rng_seq.range(1, 50) / 10.0);
+        away_from_edges();
+        reg_rst_n = 1'b1;
+      end
+    join
+    if (reg_rst_n !== 1'b1)
+      wait (reg_rst_n === 1'b1);
+    err_guard = 0;
+    settle_error_register();
+    tick(rng_seq.range(20, 60));
+  end
+
+  // main reset at phases of an access: no access carried out twice, none
+  // acknowledged with reset data
+  for (int i = 0; i < steps; i++) begin
+    random_traffic(50, 80);
+    ctrl_write(2'b01);
+    delay = 0.4 + real'(i) * 3.07;
+    kind = i % 4;
+    case (kind)
+      0: begin write = 0; a = 9'h000; wdata = 0; end
+      1: begin write = 1; a = 9'h000; wdata = 32'h0; end
+      2: begin write = 1; a = 9'h100 + 9'(rng_seq.below(256)); wdata = 32'(rng_seq.below(num_queues)); end
+      default: begin write = 0; a = 9'h005; wdata = 0; end
+    endcase
+    fork
+      reg_access(write, a, wdata, 1'b1, value, error, done);
+      begin
+        wait (reg_req === 1'b1);
+        #(delay);
+        main_reset(rng_seq.range(5, 90) / 100.0, 0.0);
+        first_cycle_accesses();
+      end
+    join
+    reg_read(9'h000, value);
+    reg_error_access(1'b0, 9'h002, '0);
+    tick(rng_seq.range(10, 40));
+  end
+
+  // requests raised while rst_n is low
+  for (int i = 0; i < scaled(4); i++) begin
+    random_traffic(50, 80);
+    tick(rng_seq.range(50, 100));
+    fork
+      main_reset(rng_seq.range(5, 90) / 100.0, 0.0);
+      begin
+        wait (rst_n === 1'b0);
+        reg_access(1'b0, 9'h008, '0, 1'b1, value, error, done);
+      end
+    join
+    first_cycle_accesses();
+    reg_read(9'h008, value);
+  end
+
+  // both resets, either released first
+  for (int i = 0; i < scaled(8); i++) begin
+    random_traffic(80, 90);
+    tick(rng_seq.range(100, 200));
+    fork
+      reg_access(1'b0, 9'h005, '0, 1'b1, value, error, done);
+      begin
+        wait (reg_req === 1'b1);
+        #(real'(rng_seq.range(0, 400)) / 10.0);
+        fork
+          main_reset(rng_seq.range(5, 90) / 100.0, real'(rng_seq.range(0, 80)) / 10.0);
+          begin
+            #(real'(rng_seq.range(0, 30)) / 10.0);
+            reg_reset(rng_seq.range(5, 90) / 100.0, real'(rng_seq.range(0, 80)) / 10.0);
+          end
+        join
+        first_cycle_accesses();
+      end
+    join
+    reg_read(9'h000, value);
+    tick(rng_seq.range(20, 60));
+  end
+
+  junk_in_reset = 0;
+  drain(5000);
+  check_idle_registers();
+  print_latency_figures();
+endtask
+
+// ordering: append around the retirement of a queue's last request, and the
+// request-boundary lookahead
+
+task automatic ordering_append_sweep();
+  int       q;
+  int       id_first;
+  int       id_second;
+  int       lengths [4];
+  int       len;
+  int       seq_e;
+  int       seq_f;
+  int       seq_before;
+  int       waited;
+  ar_item_t item;
+
+  lengths = '{0, 1, 3, 7};
+  drain(3000);
+  ret_gen = 0;
+  ar_gen = 0;
+  q = rng_seq.below(num_queues);
+  id_first = id_for_queue(q, 0);
+  id_second = id_for_queue(q, 1);
+  for (int variant = 0; variant < 8; variant++) begin
+    len = lengths[variant % 4];
+    for (int offset = -6; offset <= 10; offset++) begin
+      issue(id_first, len, seq_e);
+      for (int b = 1; b <= len; b++)
+        return_beat(seq_e, b);
+      wait_scripts();
+      tick(2);
+      item.id = 8'(variant >= 4 ? id_second : id_first);
+      item.addr = {rng_ar.next32(), rng_ar.next32()};
+      item.len = 3'(rng_ar.below(8));
+      seq_before = model.seq_next;
+      for (int t = (offset < 0 ? offset : 0); t <= (offset > 0 ? offset : 0); t++) begin
+        if (t == 0)
+          return_beat(seq_e, 0);
+        if (t == offset)
+          ar_script.push_back(item);
+        tick(1);
+      end
+      waited = 0;
+      while (model.seq_next == seq_before || !model.cmd_taken[seq_before % POOL]) begin
+        @(posedge clk);
+        waited++;
+        if (waited > 100)
+          fail("appended request not commanded");
+      end
+      seq_f = seq_before;
+      for (int b = 0; b < model.beats[seq_f % POOL]; b++)
+        return_beat(seq_f, b);
+      waited = 0;
+      while (model.live_count != 0) begin
+        @(posedge clk);
+        waited++;
+        if (waited > 200)
+          fail($sformatf("request appended %0d cycles from the last retirement of its queue was not released",
+                         offset));
+      end
+    end
+  end
+  ret_gen = 1;
+endtask
+
+task automatic ordering_boundary(input int variant);
+  int qg;
+  int qb;
+  int q3;
+  int seq;
+  int seq_e;
+  int seq_f;
+  int seq_g;
+  int fills [$];
+  int waited;
+
+  drain(3000);
+  ret_gen = 0;
+  ar_gen = 0;
+  q3 = rng_seq.below(num_queues);
+  qg = (q3 + 1) % num_queues;
+  qb = (q3 + 2) % num_queues;
+  fills.delete();
+  issue(id_for_queue(qg, 0), 7, seq);
+  fills.push_back(seq);
+  issue(id_for_queue(qg, 0), 7, seq);
+  fills.push_back(seq);
+  issue(id_for_queue(qg, 1), 3, seq);
+  fills.push_back(seq);
+  issue(id_for_queue(q3, 0), 1, seq_e);
+  issue(id_for_queue(qg, 1), 1, seq_g);
+  for (int i = 0; i < 7; i++) begin
+    issue(id_for_queue(qb, i % 2), 7, seq);
+    fills.push_back(seq);
+  end
+  issue(id_for_queue(q3, variant % 2), 1, seq_f);
+  if (model.tag[seq_e % POOL] != 10 || model.tag[seq_g % POOL] != 11 || model.tag[seq_f % POOL] != 40)
+    fail($sformatf("boundary case: tags %0d %0d %0d, expected 10 11 40", model.tag[seq_e % POOL],
+                   model.tag[seq_g % POOL], model.tag[seq_f % POOL]));
+
+  // slot 22 of another queue is written, then E; F stays unwritten
+  return_beat(seq_g, 0);
+  return_beat(seq_g, 1);
+  wait_scripts();
+  tick(4);
+  case (variant / 2)
+    0: begin
+      return_beat(seq_e, 0);
+      return_beat(seq_e, 1);
+      wait_scripts();
+      tick(40);
+      return_beat(seq_f, 1);
+      wait_scripts();
+      tick(20);
+      return_beat(seq_f, 0);
+    end
+    1: begin
+      return_beat(seq_e, 0);
+      return_beat(seq_e, 1);
+      tick(rng_seq.range(0, 6));
+      return_beat(seq_f, 0);
+      return_beat(seq_f, 1);
+    end
+    default: begin
+      return_beat(seq_e, 1);
+      return_beat(seq_f, 1);
+      tick(20);
+      return_beat(seq_e, 0);
+      tick(rng_seq.range(0, 8));
+      return_beat(seq_f, 0);
+    end
+  endcase
+  wait_scripts();
+  waited = 0;
+  while (model.live[seq_f % POOL]) begin
+    @(posedge clk);
+    waited++;
+    if (waited > 200)
+      fail("request F of the boundary case was not released");
+  end
+  ret_gen = 1;
+  drain(3000);
+endtask
+
+task automatic ordering_shared_queues();
+  logic [31:0] value;
+  drain(3000);
+  ctrl_write(2'b10);
+  tick(20);
+  for (int id = 0; id < 16; id++)
+    reg_write_check(9'h100 + 9'(id), 32'(id % 2));
+  ctrl_write(2'b11);
+  random_traffic(80, 100);
+  id_base = 0;
+  id_count = 16;
+  ret_window = 32;
+  ret_in_order = 40;
+  tick(scaled(2000));
+  drain(5000);
+  ctrl_write(2'b10);
+  tick(20);
+  for (int id = 0; id < 16; id++)
+    reg_write_check(9'h100 + 9'(id), 32'(id % num_queues));
+  ctrl_write(2'b11);
+endtask
+
+task automatic test_ordering();
+  rready_mode = READY_ALWAYS;
+  cmdready_mode = READY_ALWAYS;
+  ordering_append_sweep();
+  for (int variant = 0; variant < 6; variant++)
+    ordering_boundary(variant);
+  ordering_shared_queues();
+  check_idle_registers();
+  print_latency_figures();
+endtask
