@@ -2,19 +2,20 @@
 if {[info exists ::env(SIGNOFF_ROLE)] && $::env(SIGNOFF_ROLE) ne ""} {
   set corner_role $::env(SIGNOFF_ROLE)
 } elseif {[info exists ::env(SIGNOFF_CORNER)] && $::env(SIGNOFF_CORNER) ne ""} {
-  set corner_role [dict get {SS slow WC slow TT typical TC typical FF fast BC fast} $::env(SIGNOFF_CORNER)]
+  set roles {SS slow WC slow TT typical TC typical FF fast BC fast}
+  set corner_role [expr {[dict exists $roles $::env(SIGNOFF_CORNER)] ? [dict get $roles $::env(SIGNOFF_CORNER)] : "unknown"}]
 } else {
   set corner_role slow
 }
 if {$corner_role ni {slow typical fast}} {
-  error "rrob_derates.tcl: corner role '$corner_role' is none of slow, typical, fast"
+  error "rrob_derates.tcl: SIGNOFF_ROLE or SIGNOFF_CORNER names no slow, typical or fast corner"
 }
 
 # ocv and aging
-# The 4% aging derate is late only and stays in at slow and typical, where it is wanted for setup.
-# OpenSTA applies one late derate to setup launch paths and to the capture clock of hold checks alike,
-# so hold at slow also sees it on the unshared part of the capture clock, which is pessimistic by 4% of
-# that branch. Hold is signed at fast, where no aging derate is applied.
+# The 4% late aging derate is applied at slow and typical, where setup needs it, and left out at fast.
+# OpenSTA's late derate also stretches the capture clock of a hold check, so hold at slow and typical
+# keeps the aging derate on the unshared part of the capture clock. That only makes hold harder, and
+# hold at fast is checked without it.
 set aging [expr {$corner_role eq "fast" ? 0.0 : 0.04}]
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay [expr {1.05 + $aging}]
