@@ -97,7 +97,6 @@ module rrob #(
   logic [NUM_QUEUES-1:0]          behind_valid;
   logic [NUM_QUEUES-1:0][5:0]     behind_entry;
   logic [NUM_QUEUES-1:0]          refresh;
-  logic                           refresh_found;
   logic [5:0]                     refresh_entry;
   logic [7:0]                     refresh_tag;
   logic [2:0]                     refresh_len;
@@ -183,7 +182,6 @@ module rrob #(
     .behind_valid  (behind_valid),
     .behind_entry  (behind_entry),
     .refresh       (refresh),
-    .refresh_found (refresh_found),
     .refresh_entry (refresh_entry),
     .refresh_tag   (refresh_tag),
     .refresh_len   (refresh_len),
@@ -251,7 +249,6 @@ module rrob #(
     .head_valid          (head_valid),
     .head_entry          (head_entry),
     .tail_entry          (tail_entry),
-    .refresh_found       (refresh_found),
     .refresh_entry       (refresh_entry),
     .refresh_tag         (refresh_tag),
     .refresh_len         (refresh_len),

@@ -24,7 +24,6 @@ module rrob_head_scan #(
   input  logic [NUM_QUEUES-1:0]           head_valid,
   input  logic [NUM_QUEUES-1:0][5:0]      head_entry,
   input  logic [NUM_QUEUES-1:0][5:0]      tail_entry,
-  input  logic                            refresh_found,
   input  logic [5:0]                      refresh_entry,
   input  logic [7:0]                      refresh_tag,
   input  logic [2:0]                      refresh_len,
@@ -129,7 +128,7 @@ module rrob_head_scan #(
       hold_behind_tag = behind_tag;
       hold_behind_len = behind_len;
       hold_behind_moved = 1'b0;
-      if (pending & refresh_found) begin
+      if (pending) begin
         hold_behind = 1'b1;
         hold_behind_id = refresh_entry;
         hold_behind_tag = refresh_tag;
@@ -141,7 +140,7 @@ module rrob_head_scan #(
         hold_behind_tag = alloc_tag;
         hold_behind_len = alloc_len;
         hold_behind_moved = 1'b1;
-      end else if (pending | load_head) begin
+      end else if (load_head) begin
         hold_behind = 1'b0;
       end
     end
@@ -238,7 +237,7 @@ module rrob_head_scan #(
     // a retirement with more than one request behind the head refreshes the copy next cycle
     always_ff @(posedge clk) begin
       pending <= grant[q] & last_beat[q] & behind & ~tail_is_behind;
-      lookup <= ~grant[q] & pending & refresh_found & last_beat[q];
+      lookup <= ~grant[q] & pending & last_beat[q];
       if (grant[q]) begin
         current <= grant_current;
         forward <= grant_forward_next;

@@ -19,7 +19,6 @@ module rrob_req_table #(
   input  logic [NUM_QUEUES-1:0][5:0]      behind_entry,
 
   input  logic [NUM_QUEUES-1:0]           refresh,
-  output logic                            refresh_found,
   output logic [5:0]                      refresh_entry,
   output logic [7:0]                      refresh_tag,
   output logic [2:0]                      refresh_len,
@@ -132,22 +131,19 @@ module rrob_req_table #(
     assign tail_entry[q] = tail;
   end
 
-  // successor of a head that has just moved, for the head scan's copy
+  // successor of a head that has just moved, for the head scan's copy; a refresh is only
+  // asked for when that successor exists
   logic [5:0] pending_head;
-  logic [5:0] pending_tail;
 
   always_comb begin
     pending_head = 6'd0;
-    pending_tail = 6'd0;
     for (int q = 0; q < NUM_QUEUES; q++) begin
       if (refresh[q]) begin
         pending_head = pending_head | head_entry[q];
-        pending_tail = pending_tail | tail_entry[q];
       end
     end
   end
 
-  assign refresh_found = pending_head != pending_tail;
   assign refresh_entry = entry_next[pending_head];
   assign refresh_tag = entry_tag[refresh_entry];
   assign refresh_len = entry_len[refresh_entry];

@@ -103,7 +103,10 @@ module rrob_ret_write (
 
     assign group_set = set_slot[64*g +: 64] | set_pad[64*g +: 64];
     assign group_clear = clear_slot[64*g +: 64];
-    assign group_enable = (|group_set) | (|group_clear) | ~rst_n;
+    assign group_enable = (accept & (return_slot[8:6] == 3'(g)))
+                        | (pad_valid & (pad_slot[8:6] == 3'(g)))
+                        | (chunk_release & (chunk_release_index[7:5] == 3'(g)))
+                        | ~rst_n;
 
     rrob_clock_gate u_gate (
       .clk         (clk),
