@@ -54,12 +54,20 @@ module rrob #(
 
   // resets
   logic main_rst_n;
+  logic port_rst_n;
   logic register_rst_n;
 
   rrob_reset_sync u_main_reset (
     .clk       (clk),
     .rst_n_in  (rst_n),
     .rst_n_out (main_rst_n)
+  );
+
+  // a copy with few loads for the handshake ports, kept apart from the reset tree
+  rrob_reset_sync u_port_reset (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .rst_n_out (port_rst_n)
   );
 
   rrob_reset_sync u_register_reset (
@@ -103,6 +111,11 @@ module rrob #(
   logic [NUM_QUEUES-1:0]          head_valid;
   logic [NUM_QUEUES-1:0][5:0]     head_entry;
   logic [NUM_QUEUES-1:0][5:0]     tail_entry;
+  logic                           link_valid;
+  logic [QUEUE_BITS-1:0]          link_queue;
+  logic [5:0]                     link_entry;
+  logic [7:0]                     link_tag;
+  logic [2:0]                     link_len;
   logic [7:0]                     grant_id;
   logic                           pad_valid;
   logic [8:0]                     pad_slot;
@@ -110,8 +123,7 @@ module rrob #(
   logic [511:0]                   valid_map;
   logic                           arrival_valid;
   logic [8:0]                     arrival_slot;
-  logic                           write_busy;
-  logic [2:0]                     write_bank;
+  logic [7:0]                     write_mask;
   logic [255:0]                   write_data;
   logic                           write_new;
   logic                           grant_error;
@@ -139,7 +151,7 @@ module rrob #(
   ) u_alloc (
     .clk                 (clk),
     .rst_n               (main_rst_n),
-    .axi_arvalid         (axi_arvalid),
+    .axi_arvalid         (axi_arvalid & port_rst_n),
     .axi_arid            (axi_arid),
     .axi_araddr          (axi_araddr),
     .axi_arlen           (axi_arlen),
@@ -188,13 +200,18 @@ module rrob #(
     .head_valid    (head_valid),
     .head_entry    (head_entry),
     .tail_entry    (tail_entry),
+    .link_valid    (link_valid),
+    .link_queue    (link_queue),
+    .link_entry    (link_entry),
+    .link_tag      (link_tag),
+    .link_len      (link_len),
     .id_entry      (grant_entry),
     .id_value      (grant_id),
     .command_space (command_space),
     .pad_valid     (pad_valid),
     .pad_slot      (pad_slot),
     .cmd_valid     (cmd_valid_queue),
-    .cmd_ready     (cmd_ready),
+    .cmd_ready     (cmd_ready & port_rst_n),
     .cmd_tag       (cmd_tag),
     .cmd_addr      (cmd_addr),
     .cmd_len       (cmd_len)
@@ -218,8 +235,7 @@ module rrob #(
     .valid_map           (valid_map),
     .arrival_valid       (arrival_valid),
     .arrival_slot        (arrival_slot),
-    .write_busy          (write_busy),
-    .write_bank          (write_bank),
+    .write_mask          (write_mask),
     .write_data          (write_data),
     .write_new           (write_new),
     .drop_valid          (drop_valid),
@@ -239,13 +255,12 @@ module rrob #(
     .valid_map           (valid_map),
     .arrival_valid       (arrival_valid),
     .arrival_slot        (arrival_slot),
-    .write_busy          (write_busy),
-    .write_bank          (write_bank),
-    .alloc_valid         (alloc_valid),
-    .alloc_queue         (alloc_queue),
-    .alloc_entry         (alloc_entry),
-    .alloc_tag           (alloc_tag),
-    .alloc_len           (alloc_len),
+    .write_mask          (write_mask),
+    .link_valid          (link_valid),
+    .link_queue          (link_queue),
+    .link_entry          (link_entry),
+    .link_tag            (link_tag),
+    .link_len            (link_len),
     .head_valid          (head_valid),
     .head_entry          (head_entry),
     .tail_entry          (tail_entry),
@@ -290,7 +305,7 @@ module rrob #(
     .release_space (release_space),
     .release_idle  (release_idle),
     .axi_rvalid    (rvalid_queue),
-    .axi_rready    (axi_rready),
+    .axi_rready    (axi_rready & port_rst_n),
     .axi_rid       (axi_rid),
     .axi_rdata     (axi_rdata),
     .axi_rresp     (axi_rresp),
@@ -331,10 +346,11 @@ module rrob #(
     .release_idle   (release_idle)
   );
 
-  // handshakes drop as soon as their reset is asserted, ahead of the synchronous clear
-  assign axi_arready = arready_credit & main_rst_n;
-  assign axi_rvalid = rvalid_queue & main_rst_n;
-  assign cmd_valid = cmd_valid_queue & main_rst_n;
+  // handshakes drop as soon as their reset is asserted, ahead of the synchronous clear;
+  // the incoming valid and readies are gated alike, so the logic sees exactly the port's transfers
+  assign axi_arready = arready_credit & port_rst_n;
+  assign axi_rvalid = rvalid_queue & port_rst_n;
+  assign cmd_valid = cmd_valid_queue & port_rst_n;
   assign reg_ack = port_ack & register_rst_n;
   assign reg_rdata = port_rdata & {32{register_rst_n}};
   assign reg_error = port_error & register_rst_n;

@@ -167,8 +167,10 @@ module rrob_buffer (
   // r output queue at the west edge
   logic [3:0] queued;
 
+  logic resp_error;
+
   rrob_out_queue #(
-    .WIDTH        (267),
+    .WIDTH        (266),
     .STORAGE      (4),
     .POINTER_BITS (2)
   ) u_r_queue (
@@ -176,12 +178,15 @@ module rrob_buffer (
     .rst_n       (rst_n),
     .test_enable (test_enable),
     .in_valid    (data_valid),
-    .in_data     ({data_id, data_beat, data_error, 1'b0, data_last}),
+    .in_data     ({data_id, data_beat, data_error, data_last}),
     .out_valid   (axi_rvalid),
     .out_ready   (axi_rready),
-    .out_data    ({axi_rid, axi_rdata, axi_rresp, axi_rlast}),
+    .out_data    ({axi_rid, axi_rdata, resp_error, axi_rlast}),
     .count       (queued)
   );
+
+  // OKAY and SLVERR differ only in bit 1
+  assign axi_rresp = {resp_error, 1'b0};
 
   // release credit: every beat granted and not yet taken on R has a place in the queue
   logic [2:0] in_flight;

@@ -12,14 +12,13 @@ module rrob_head_scan #(
   input  logic [511:0]                    valid_map,
   input  logic                            arrival_valid,
   input  logic [8:0]                      arrival_slot,
-  input  logic                            write_busy,
-  input  logic [2:0]                      write_bank,
+  input  logic [7:0]                      write_mask,
 
-  input  logic                            alloc_valid,
-  input  logic [QUEUE_BITS-1:0]           alloc_queue,
-  input  logic [5:0]                      alloc_entry,
-  input  logic [7:0]                      alloc_tag,
-  input  logic [2:0]                      alloc_len,
+  input  logic                            link_valid,
+  input  logic [QUEUE_BITS-1:0]           link_queue,
+  input  logic [5:0]                      link_entry,
+  input  logic [7:0]                      link_tag,
+  input  logic [2:0]                      link_len,
 
   input  logic [NUM_QUEUES-1:0]           head_valid,
   input  logic [NUM_QUEUES-1:0][5:0]      head_entry,
@@ -49,10 +48,10 @@ module rrob_head_scan #(
 );
 
   logic [NUM_QUEUES-1:0][8:0] slot_pointer;
-  logic [NUM_QUEUES-1:0][8:0] next_slot;
+  logic [NUM_QUEUES-1:0][8:0] lookup_candidate;
+  logic [NUM_QUEUES-1:0]      lookup_unwritten;
   logic [NUM_QUEUES-1:0]      current_forward;
   logic [NUM_QUEUES-1:0]      last_beat;
-  logic [NUM_QUEUES-1:0]      refresh_lookup;
   logic [NUM_QUEUES-1:0]      eligible;
   logic [NUM_QUEUES-1:0]      grant;
   logic [NUM_QUEUES-1:0]      last_grant;
@@ -102,8 +101,10 @@ module rrob_head_scan #(
     logic       grant_current;
     logic       grant_forward_next;
     logic       grant_behind;
+    logic [8:0] grant_lookup;
+    logic       grant_fresh;
 
-    assign append = alloc_valid & (alloc_queue == QUEUE_BITS'(q));
+    assign append = link_valid & (link_queue == QUEUE_BITS'(q));
     assign load_head = append & ~head_valid[q];
     assign tail_is_behind = tail_entry[q] == behind_id;
     assign match_current = arrival_valid & (arrival_slot == pointer);
@@ -136,9 +137,9 @@ module rrob_head_scan #(
         hold_behind_moved = 1'b1;
       end else if (append & head_valid[q] & ~behind) begin
         hold_behind = 1'b1;
-        hold_behind_id = alloc_entry;
-        hold_behind_tag = alloc_tag;
-        hold_behind_len = alloc_len;
+        hold_behind_id = link_entry;
+        hold_behind_tag = link_tag;
+        hold_behind_len = link_len;
         hold_behind_moved = 1'b1;
       end else if (load_head) begin
         hold_behind = 1'b0;
@@ -148,9 +149,9 @@ module rrob_head_scan #(
     // next state without a grant
     always_comb begin
       if (load_head) begin
-        hold_pointer = {alloc_tag, 1'b0};
-        hold_following = {alloc_tag, 1'b1};
-        hold_remaining = alloc_len;
+        hold_pointer = {link_tag, 1'b0};
+        hold_following = {link_tag, 1'b1};
+        hold_remaining = link_len;
         hold_current = 1'b0;
         hold_forward = 1'b0;
         hold_following_valid = 1'b0;
@@ -174,9 +175,9 @@ module rrob_head_scan #(
     always_comb begin
       grant_behind = hold_behind;
       if (last_beat[q] & ~behind) begin
-        grant_pointer = {alloc_tag, 1'b0};
-        grant_following = {alloc_tag, 1'b1};
-        grant_remaining = alloc_len;
+        grant_pointer = {link_tag, 1'b0};
+        grant_following = {link_tag, 1'b1};
+        grant_remaining = link_len;
         grant_current = 1'b0;
         grant_forward_next = 1'b0;
         grant_behind = 1'b0;
@@ -189,7 +190,7 @@ module rrob_head_scan #(
         if (behind_len != 3'd0) begin
           grant_following = following + 9'd1;
         end else begin
-          grant_following = {alloc_tag, 1'b0};
+          grant_following = {link_tag, 1'b0};
         end
       end else begin
         grant_pointer = following;
@@ -201,6 +202,19 @@ module rrob_head_scan #(
         end else begin
           grant_following = {hold_behind_tag, 1'b0};
         end
+      end
+    end
+
+    // slot to look up after a grant; a slot of a request allocated this cycle is known to be
+    // unwritten, which keeps the allocator's tag out of the lookup
+    always_comb begin
+      grant_lookup = following + 9'd1;
+      grant_fresh = 1'b0;
+      if (last_beat[q]) begin
+        grant_fresh = ~behind | (behind_len == 3'd0);
+      end else if (remaining == 3'd1) begin
+        grant_lookup = {pending ? refresh_tag : behind_tag, 1'b0};
+        grant_fresh = ~pending & ~behind;
       end
     end
 
@@ -224,9 +238,9 @@ module rrob_head_scan #(
         behind <= hold_behind;
       end
       if (grant[q] & last_beat[q]) begin
-        behind_id <= alloc_entry;
-        behind_tag <= alloc_tag;
-        behind_len <= alloc_len;
+        behind_id <= link_entry;
+        behind_tag <= link_tag;
+        behind_len <= link_len;
       end else begin
         behind_id <= hold_behind_id;
         behind_tag <= hold_behind_tag;
@@ -250,10 +264,10 @@ module rrob_head_scan #(
     end
 
     assign slot_pointer[q] = pointer;
-    assign next_slot[q] = following;
+    assign lookup_candidate[q] = grant_lookup;
+    assign lookup_unwritten[q] = grant_fresh;
     assign current_forward[q] = forward;
     assign last_beat[q] = remaining == 3'd0;
-    assign refresh_lookup[q] = lookup;
     assign refresh[q] = pending;
     assign behind_valid[q] = behind;
     assign behind_entry[q] = behind_id;
@@ -261,7 +275,7 @@ module rrob_head_scan #(
 
     // a beat still in the write-data register is forwarded, so a write to its bank does not hold it
     assign eligible[q] = head_valid[q] & current
-                       & ~(write_busy & (write_bank == pointer[2:0]) & ~forward)
+                       & ~(write_mask[pointer[2:0]] & ~forward)
                        & ~(pending & last_beat[q]);
   end
 
@@ -312,14 +326,20 @@ module rrob_head_scan #(
   logic [5:0] selected_entry;
   logic       selected_last;
   logic       selected_forward;
+  logic [8:0] selected_lookup;
+  logic       selected_unwritten;
 
   always_comb begin
     selected_slot = 9'd0;
     selected_entry = 6'd0;
     selected_last = 1'b0;
     selected_forward = 1'b0;
+    selected_lookup = 9'd0;
+    selected_unwritten = 1'b0;
     for (int q = 0; q < NUM_QUEUES; q++) begin
       if (grant[q]) begin
+        selected_lookup = selected_lookup | lookup_candidate[q];
+        selected_unwritten = selected_unwritten | lookup_unwritten[q];
         selected_slot = selected_slot | slot_pointer[q];
         selected_entry = selected_entry | head_entry[q];
         selected_last = selected_last | last_beat[q];
@@ -348,24 +368,23 @@ module rrob_head_scan #(
     end
   end
 
-  // shared valid lookups for pointers that moved at the last edge
+  // shared valid lookups for pointers that moved at the last edge; their slots are
+  // registered at that edge to keep the one-hot select out of the lookup path
   logic [8:0] grant_lookup_slot;
+  logic       grant_lookup_unwritten;
   logic [8:0] refresh_lookup_slot;
 
-  always_comb begin
-    grant_lookup_slot = 9'd0;
-    refresh_lookup_slot = 9'd0;
-    for (int q = 0; q < NUM_QUEUES; q++) begin
-      if (last_grant[q]) begin
-        grant_lookup_slot = grant_lookup_slot | next_slot[q];
-      end
-      if (refresh_lookup[q]) begin
-        refresh_lookup_slot = refresh_lookup_slot | next_slot[q];
-      end
+  always_ff @(posedge clk) begin
+    if (release_grant) begin
+      grant_lookup_slot <= selected_lookup;
+      grant_lookup_unwritten <= selected_unwritten;
+    end
+    if (|refresh) begin
+      refresh_lookup_slot <= {refresh_tag, 1'b0};
     end
   end
 
-  assign grant_lookup_result = valid_map[grant_lookup_slot];
+  assign grant_lookup_result = valid_map[grant_lookup_slot] & ~grant_lookup_unwritten;
   assign refresh_lookup_result = valid_map[refresh_lookup_slot];
 
   // the chunk is freed after the read of its last beat

@@ -30,11 +30,11 @@ module rrob_out_queue #(
   assign take_input = head_free & (stored == '0) & in_valid;
   assign push = in_valid & ~take_input;
 
-  // payload is zero whenever nothing valid is loaded
+  // payload is zero whenever nothing valid is loaded; the ready only opens the clock gate
   always_comb begin
-    if (from_storage) begin
+    if (stored != '0) begin
       head_next = storage_data[read_pointer];
-    end else if (take_input) begin
+    end else if (in_valid) begin
       head_next = in_data;
     end else begin
       head_next = '0;

@@ -27,6 +27,12 @@ module rrob_req_table #(
   output logic [NUM_QUEUES-1:0][5:0]      head_entry,
   output logic [NUM_QUEUES-1:0][5:0]      tail_entry,
 
+  output logic                            link_valid,
+  output logic [QUEUE_BITS-1:0]           link_queue,
+  output logic [5:0]                      link_entry,
+  output logic [7:0]                      link_tag,
+  output logic [2:0]                      link_len,
+
   input  logic [5:0]                      id_entry,
   output logic [7:0]                      id_value,
 
@@ -41,6 +47,42 @@ module rrob_req_table #(
   output logic [2:0]                      cmd_len
 );
 
+  // command stage; the table write and queue link are made from it, one cycle ahead of
+  // the command, which keeps the first-fit result off the table's and head scan's inputs
+  logic                  command_valid;
+  logic [5:0]            command_entry;
+  logic [7:0]            command_tag;
+  logic [33:0]           command_addr;
+  logic [2:0]            command_len;
+  logic [7:0]            command_id;
+  logic [QUEUE_BITS-1:0] command_queue;
+  logic [2:0]            queued;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      command_valid <= 1'b0;
+    end else begin
+      command_valid <= alloc_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (alloc_valid) begin
+      command_entry <= alloc_entry;
+      command_tag <= alloc_tag;
+      command_addr <= alloc_addr;
+      command_len <= alloc_len;
+      command_id <= alloc_id;
+      command_queue <= alloc_queue;
+    end
+  end
+
+  assign link_valid = command_valid;
+  assign link_queue = command_queue;
+  assign link_entry = command_entry;
+  assign link_tag = command_tag;
+  assign link_len = command_len;
+
   logic [63:0][7:0] entry_id;
   logic [63:0][7:0] entry_tag;
   logic [63:0][2:0] entry_len;
@@ -48,13 +90,13 @@ module rrob_req_table #(
   logic [63:0]      entry_write;
   logic [63:0]      entry_link;
   logic             link;
-  logic [5:0]       link_entry;
+  logic [5:0]       link_tail;
 
   // append behind the current tail of the request's queue
-  assign link = alloc_valid & head_valid[alloc_queue];
-  assign link_entry = tail_entry[alloc_queue];
-  assign entry_write = {63'd0, alloc_valid} << alloc_entry;
-  assign entry_link = {63'd0, link} << link_entry;
+  assign link = command_valid & head_valid[command_queue];
+  assign link_tail = tail_entry[command_queue];
+  assign entry_write = {63'd0, command_valid} << command_entry;
+  assign entry_link = {63'd0, link} << link_tail;
 
   for (genvar e = 0; e < 64; e++) begin : g_entry
     logic       entry_clock;
@@ -72,12 +114,12 @@ module rrob_req_table #(
 
     always_ff @(posedge entry_clock) begin
       if (entry_write[e]) begin
-        id <= alloc_id;
-        tag <= alloc_tag;
-        len <= alloc_len;
+        id <= command_id;
+        tag <= command_tag;
+        len <= command_len;
       end
       if (entry_link[e]) begin
-        next <= alloc_entry;
+        next <= command_entry;
       end
     end
 
@@ -96,7 +138,7 @@ module rrob_req_table #(
     logic [5:0] tail;
     logic       occupied;
 
-    assign append = alloc_valid & (alloc_queue == QUEUE_BITS'(q));
+    assign append = command_valid & (command_queue == QUEUE_BITS'(q));
     assign single_retire = retire[q] & ~behind_valid[q];
 
     rrob_clock_gate u_gate (
@@ -109,12 +151,12 @@ module rrob_req_table #(
     // an append that meets the retirement of the only request makes the new entry head and tail
     always_ff @(posedge queue_clock) begin
       if (append & (~occupied | single_retire)) begin
-        head <= alloc_entry;
+        head <= command_entry;
       end else if (retire[q]) begin
         head <= behind_entry[q];
       end
       if (append) begin
-        tail <= alloc_entry;
+        tail <= command_entry;
       end
     end
 
@@ -149,29 +191,6 @@ module rrob_req_table #(
   assign refresh_len = entry_len[refresh_entry];
 
   assign id_value = entry_id[id_entry];
-
-  // command stage
-  logic        command_valid;
-  logic [7:0]  command_tag;
-  logic [33:0] command_addr;
-  logic [2:0]  command_len;
-  logic [2:0]  queued;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      command_valid <= 1'b0;
-    end else begin
-      command_valid <= alloc_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (alloc_valid) begin
-      command_tag <= alloc_tag;
-      command_addr <= alloc_addr;
-      command_len <= alloc_len;
-    end
-  end
 
   rrob_out_queue #(
     .WIDTH        (45),

@@ -20,8 +20,7 @@ module rrob_ret_write (
 
   output logic         arrival_valid,
   output logic [8:0]   arrival_slot,
-  output logic         write_busy,
-  output logic [2:0]   write_bank,
+  output logic [7:0]   write_mask,
   output logic [255:0] write_data,
   output logic         write_new,
 
@@ -73,9 +72,11 @@ module rrob_ret_write (
   assign drop_free = chunk_is_free;
   assign drop_slot = return_slot;
 
-  // the bank is reserved for every captured return, dropped or not, to keep the arbiter's mask short
-  assign write_busy = return_valid;
-  assign write_bank = return_slot[2:0];
+  // bank of the captured return, in a register of its own beside the arbiter; the bank is
+  // reserved for every return, dropped or not, to keep the mask short
+  always_ff @(posedge clk) begin
+    write_mask <= {7'd0, ret_valid} << ret_slot[2:0];
+  end
 
   // valid and error bitmaps, gated in groups of 64 slots
   logic [511:0] set_slot;
