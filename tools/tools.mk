@@ -1,0 +1,18 @@
+# Every run gets the same eight threads on the same cores, so that results repeat.
+THREADS     ?= 8
+CPUS        ?= 0-7
+PIN          = taskset -c $(CPUS)
+
+# synthesis
+SYNTH_RUN    = $(PIN) gatesyn tools/synth.tcl
+
+# placement and routing; --no-guess stops at a constraint that matches nothing,
+# and the hook names the end checks of each stage
+PNR_RUN      = $(PIN) laypnr --no-guess -exit tools/pnr_stage.tcl
+
+# equivalence of the last netlist against the RTL
+EQUIV_RUN    = $(PIN) tools/equiv.sh
+EQUIV_WALL_S = 1800
+
+# pictures
+IMAGE_RUN    = QT_QPA_PLATFORM=offscreen $(PIN) openroad -gui -no_init -exit
