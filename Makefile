@@ -1,0 +1,114 @@
+include tools/tools.mk
+
+DESIGN       := rrob
+FLOW         := build/flow
+KIT          := build/kit
+SIGNOFF_OUT  := build/signoff
+SDC          ?= constraints/rrob_flow.sdc
+PARAMETERS   ?=
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+RTL          := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+HASH         := build/flow/.hash
+
+export DESIGN_NAME := $(DESIGN)
+export PLATFORM_DIR
+export LIB_DIR     := $(abspath $(KIT))
+export SDC_FILE    := $(abspath $(SDC))
+export NUM_CORES   := $(THREADS)
+
+SYNTH_NETLIST := $(FLOW)/synth/$(DESIGN).v
+SYNCHRONIZERS := $(FLOW)/synth/synchronizers.txt
+FLOORPLAN     := $(FLOW)/floorplan/$(DESIGN).odb
+SCAN          := $(FLOW)/scan/$(DESIGN).odb
+GLOBAL        := $(FLOW)/place/1_global.odb
+STITCHED      := $(FLOW)/place/2_stitched.odb
+PLACED        := $(FLOW)/place/$(DESIGN).odb
+PLACED_DEF    := $(FLOW)/place/$(DESIGN).def
+PLACED_NET    := $(FLOW)/place/$(DESIGN).v
+EQUIV         := $(FLOW)/equiv/passed
+PICTURE       := doc/images/$(DESIGN)_placed.png
+LIBRARIES     := build/flow/kit.sha256
+SDC_PARTS     := $(wildcard constraints/*.tcl)
+FLOW_COMMON   := flow/settings.tcl flow/load.tcl tools/tools.mk tools/pnr_stage.tcl $(SDC) $(SDC_PARTS) $(LIBRARIES)
+
+.PHONY: kit synth floorplan scan place equiv early check-floorplan check-floorplan-bad picture model ci-flow FORCE
+.DELETE_ON_ERROR:
+
+ci-flow: place equiv early check-floorplan check-floorplan-bad
+
+# A stage is redone when the content of an input changes. Each input has a hash
+# file that is rewritten only then, and the stage depends on the hash files.
+$(HASH)/%.sha: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< | cut -d' ' -f1 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+hash = $(patsubst %,$(HASH)/%.sha,$(1))
+
+# $(1) script, $(2) database it writes, $(3) further environment
+define router_stage
+	@mkdir -p $(dir $(2))
+	FLOW_STAGE=$(1) RESULTS_DIR=$(abspath $(dir $(2))) OUTPUT_DB=$(abspath $(2)) $(3) $(PNR_RUN) > $(dir $(2))$(1).log 2>&1 \
+	  || { tail -40 $(dir $(2))$(1).log; exit 1; }
+endef
+
+kit: $(LIBRARIES)
+$(LIBRARIES): $(call hash,scripts/grade_setup.py)
+	@mkdir -p $(@D)
+	python3 scripts/grade_setup.py $(KIT)
+	cd $(KIT) && sha256sum *.lib* > $(abspath $@)
+
+synth: $(SYNTH_NETLIST)
+$(SYNTH_NETLIST) $(SYNCHRONIZERS) &: $(call hash,$(RTL) tools/synth.tcl tools/tools.mk $(SDC) $(SDC_PARTS) $(LIBRARIES))
+	rm -rf $(@D) && mkdir -p $(@D)
+	RESULTS_DIR=$(abspath $(@D)) RTL_FILES="$(abspath $(RTL))" SYNTH_PARAMETERS="$(PARAMETERS)" $(SYNTH_RUN) > $(@D)/synth.log 2>&1 \
+	  || { tail -40 $(@D)/synth.log; exit 1; }
+
+floorplan: $(FLOORPLAN)
+$(FLOORPLAN): $(call hash,$(SYNTH_NETLIST) flow/floorplan.tcl flow/pdn.tcl $(FLOW_COMMON))
+	$(call router_stage,floorplan,$(FLOORPLAN),SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)))
+
+scan: $(SCAN)
+$(SCAN): $(call hash,$(FLOORPLAN) $(SYNCHRONIZERS) flow/scan_swap.tcl $(FLOW_COMMON))
+	$(call router_stage,scan_swap,$(SCAN),INPUT_DB=$(abspath $(FLOORPLAN)) SYNCHRONIZERS=$(abspath $(SYNCHRONIZERS)))
+
+place: $(PLACED)
+$(GLOBAL): $(call hash,$(SCAN) flow/place.tcl $(FLOW_COMMON))
+	$(call router_stage,place,$(GLOBAL),INPUT_DB=$(abspath $(SCAN)))
+
+$(STITCHED): $(call hash,$(GLOBAL) flow/scan_stitch.tcl $(FLOW_COMMON))
+	$(call router_stage,scan_stitch,$(STITCHED),INPUT_DB=$(abspath $(GLOBAL)))
+
+$(PLACED) $(PLACED_DEF) $(PLACED_NET) &: $(call hash,$(STITCHED) flow/detail_place.tcl $(FLOW_COMMON))
+	$(call router_stage,detail_place,$(PLACED),INPUT_DB=$(abspath $(STITCHED)))
+
+# the equivalence checker on the last netlist of the flow
+equiv: $(EQUIV)
+$(EQUIV): $(call hash,$(PLACED_NET) $(SYNTH_NETLIST) $(RTL) tools/equiv.sh tools/equiv.yaml $(LIBRARIES) tools/tools.mk)
+	rm -rf $(@D) && mkdir -p $(@D)
+	RESULTS_DIR=$(abspath $(@D)) RTL_FILES="$(abspath $(RTL))" NETLIST=$(abspath $(PLACED_NET)) \
+	  SYNTH_NETLIST=$(abspath $(SYNTH_NETLIST)) EQUIV_WALL_S=$(EQUIV_WALL_S) \
+	  $(EQUIV_RUN) > $(@D)/equiv.log 2>&1 || { tail -40 $(@D)/equiv.log; exit 1; }
+	touch $@
+
+early: $(PLACED_DEF)
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
+
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --def $(PLACED_DEF) --netlist $(SYNTH_NETLIST) \
+	  --synchronizers $(SYNCHRONIZERS) --chains $(FLOW)/place/scan_chains.rpt
+
+check-floorplan: $(PLACED_DEF)
+	$(CHECK_FLOORPLAN) --settings flow/settings.tcl
+
+# the same check on a settings file with known faults, which it must refuse
+check-floorplan-bad: $(PLACED_DEF)
+	! $(CHECK_FLOORPLAN) --settings tests/cases/floorplan_faults.tcl
+
+picture: $(PLACED_DEF)
+	@mkdir -p $(dir $(PICTURE))
+	DEF_FILE=$(abspath $(PLACED_DEF)) IMAGE_FILE=$(abspath $(PICTURE)) $(IMAGE_RUN) flow/picture.tcl \
+	  > $(FLOW)/place/picture.log 2>&1 || { tail -20 $(FLOW)/place/picture.log; exit 1; }
+
+model:
+	$(MAKE) -C model

@@ -1,0 +1,176 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+set_thread_count $::env(NUM_CORES)
+
+proc read_libraries {} {
+  global cell_lefs flavours corner macro_master
+  set lef_dir $::env(PLATFORM_DIR)/lef
+  read_lef $lef_dir/asap7_tech_1x_201209.lef
+  foreach lef $cell_lefs {
+    read_lef $lef_dir/$lef
+  }
+  read_lef $lef_dir/$macro_master.lef
+
+  foreach flavour $flavours {
+    foreach lib [lsort [glob $::env(LIB_DIR)/asap7sc7p5t_*_${flavour}_${corner}_nldm_*.lib*]] {
+      read_liberty $lib
+    }
+  }
+  read_liberty $::env(LIB_DIR)/$macro_master.lib
+}
+
+proc find_site {name} {
+  foreach lib [[ord::get_db] getLibs] {
+    set site [$lib findSite $name]
+    if {$site ne "NULL"} {
+      return $site
+    }
+  }
+  error "no site $name"
+}
+
+proc read_constraints {} {
+  global dont_use_cells
+  read_sdc $::env(SDC_FILE)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_dont_use $dont_use_cells
+}
+
+proc open_stage {db} {
+  read_libraries
+  read_db $db
+  read_constraints
+}
+
+# every data endpoint must be timed
+proc check_constraints {report} {
+  check_setup -verbose -unconstrained_endpoints -no_clock > $report
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  if {[regexp -line {^Warning: (.*)$} $text line]} {
+    error "constraints leave endpoints untimed ($line), see $report"
+  }
+}
+
+# the grid is judged only where cells stand legally in rows
+proc check_supplies {{grid 1}} {
+  if {$grid} {
+    foreach net {VDD VSS} {
+      check_power_grid -net $net
+    }
+  }
+  set floating 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+        incr floating
+      }
+    }
+  }
+  if {$floating > 0} {
+    error "$floating supply pins are not connected"
+  }
+}
+
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      error "macro $name is not fixed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      error "macro $name lies outside the core"
+    }
+    lassign [$inst getOrigin] x y
+    if {$x % $grid || $y % $grid} {
+      error "macro $name is off the manufacturing grid"
+    }
+    foreach other $boxes {
+      lassign $other other_name x0 y0 x1 y1
+      if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+        error "macros $name and $other_name overlap"
+      }
+    }
+    lappend boxes [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc report_timing_summary {prefix} {
+  report_worst_slack -max -digits 1 > $prefix.wns.rpt
+  report_tns -digits 1 > $prefix.tns.rpt
+  report_checks -path_delay max -group_path_count 20 -format end > $prefix.ends.rpt
+  report_checks -path_delay max -fields {fanout capacitance slew} -digits 1 > $prefix.worst.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $prefix.drv.rpt
+  report_design_area
+}
+
+# start, end, slack and cells in between, for the RTL owners
+proc report_worst_paths {file count} {
+  set stream [open $file w]
+  puts $stream [format "%8s %5s  %-60s %s" slack depth start end]
+  foreach path [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
+    set cells {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {![catch {get_cells -of_objects $pin} cell] && $cell ne ""} {
+        lappend cells [get_full_name $cell]
+      }
+    }
+    set depth [expr {[llength [lsort -unique $cells]] - 2}]
+    puts $stream [format "%8.1f %5d  %-60s %s" [get_property $path slack] $depth \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+  close $stream
+}
+
+proc report_threshold_mix {file limit} {
+  set counts [dict create L 0 R 0 SL 0]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE"} continue
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavour]} {
+      dict incr counts $flavour
+    }
+  }
+  set total [expr {[dict get $counts L] + [dict get $counts R] + [dict get $counts SL]}]
+  set share [expr {double([dict get $counts SL]) / $total}]
+  set stream [open $file w]
+  dict for {flavour count} $counts {
+    puts $stream [format "%-4s %7d %6.1f%%" $flavour $count [expr {100.0 * $count / $total}]]
+  }
+  close $stream
+  if {$share > $limit} {
+    error [format "SLVT is %.1f%% of the cells, over %.0f%%" [expr {100 * $share}] [expr {100 * $limit}]]
+  }
+}
+
+# cells by the unit that their names start with; cells that the flow adds have other names
+proc report_cells_by_unit {file} {
+  set counts [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE"} continue
+    set name [string map {\\ {}} [$inst getName]]
+    set unit [lindex [split $name .] 0]
+    if {![string match u_* $unit] || $unit eq $name} {
+      set unit (top)
+    }
+    dict incr counts $unit
+  }
+  set stream [open $file w]
+  set total 0
+  foreach unit [lsort [dict keys $counts]] {
+    puts $stream [format "%-16s %7d" $unit [dict get $counts $unit]]
+    incr total [dict get $counts $unit]
+  }
+  puts $stream [format "%-16s %7d" total $total]
+  close $stream
+}

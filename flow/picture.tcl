@@ -1,0 +1,16 @@
+set lef_dir $::env(PLATFORM_DIR)/lef
+read_lef $lef_dir/asap7_tech_1x_201209.lef
+foreach lef {asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_64x256.lef} {
+  read_lef $lef_dir/$lef
+}
+read_def $::env(DEF_FILE)
+
+# cells, macros, pins and the top straps; the rails would cover the cells
+foreach layer {M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6 V7 V8} {
+  gui::set_display_controls Layers/$layer visible false
+}
+set die [[ord::get_db_block] getDieArea]
+set margin 3.0
+set area [list [expr {[ord::dbu_to_microns [$die xMin]] - $margin}] [expr {[ord::dbu_to_microns [$die yMin]] - $margin}] \
+  [expr {[ord::dbu_to_microns [$die xMax]] + $margin}] [expr {[ord::dbu_to_microns [$die yMax]] + $margin}]]
+save_image -area $area -resolution 0.25 $::env(IMAGE_FILE)

@@ -1,0 +1,141 @@
+source [file join [file dirname [info script]] load.tcl]
+
+open_stage $::env(INPUT_DB)
+set block [ord::get_db_block]
+
+proc scan_cells {clock} {
+  set cells {}
+  foreach cell [all_registers -clock $clock -cells] {
+    set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lassign [$inst getLocation] x y
+      lappend cells [list $inst $x $y]
+    }
+  }
+  return $cells
+}
+
+# a chain runs down the west half of its cells and back up the east half,
+# so that both of its ends lie at the north edge
+proc chain_order {cells} {
+  set cells [lsort -integer -index 1 $cells]
+  set half [expr {[llength $cells] / 2}]
+  set down [lsort -integer -decreasing -index 2 [lrange $cells 0 [expr {$half - 1}]]]
+  set up [lsort -integer -increasing -index 2 [lrange $cells $half end]]
+  return [concat $down $up]
+}
+
+proc port_net {name} {
+  set port [[ord::get_db_block] findBTerm $name]
+  if {$port eq "NULL"} {
+    error "no port $name"
+  }
+  return [$port getNet]
+}
+
+proc output_net {inst} {
+  set pin [$inst findITerm QN]
+  set net [$pin getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan"]
+    $pin connect $net
+  }
+  return $net
+}
+
+# the scan output leaves its tie-off for the last cell of the chain
+proc connect_output {name net} {
+  set port [[ord::get_db_block] findBTerm $name]
+  set old [$port getNet]
+  $port disconnect
+  set pins [$old getITerms]
+  if {[llength [$old getBTerms]] == 0 && [llength $pins] <= 1} {
+    foreach pin $pins {
+      odb::dbInst_destroy [$pin getInst]
+    }
+    odb::dbNet_destroy $old
+  }
+  $port connect $net
+}
+
+proc stitch {index cells} {
+  set previous [port_net "scan_in\[$index\]"]
+  foreach entry $cells {
+    set inst [lindex $entry 0]
+    [$inst findITerm SI] connect $previous
+    set previous [output_net $inst]
+  }
+  connect_output "scan_out\[$index\]" $previous
+}
+
+# chains 0 to 14 share the clk cells in strips of equal count from west to east
+set main [lsort -integer -index 1 [scan_cells $scan_clock_main]]
+set register [scan_cells $scan_clock_reg]
+set total [llength $main]
+set chains {}
+for {set index 0} {$index < $scan_chains_main} {incr index} {
+  set first [expr {$index * $total / $scan_chains_main}]
+  set last [expr {($index + 1) * $total / $scan_chains_main - 1}]
+  lappend chains [chain_order [lrange $main $first $last]]
+}
+lappend chains [chain_order $register]
+
+# north pins above the ends of each chain, clear of the pins already there
+set die [$block getDieArea]
+set taken {}
+foreach port [$block getBTerms] {
+  if {[string match scan_* [$port getName]]} continue
+  foreach pin [$port getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[$box yMax] == [$die yMax]} {
+        lappend taken [expr {([$box xMin] + [$box xMax]) / 2}]
+      }
+    }
+  }
+}
+proc free_x {want taken spacing} {
+  set step [ord::microns_to_dbu 0.048]
+  set x [expr {($want / $step) * $step + [ord::microns_to_dbu 0.012]}]
+  for {set offset 0} {$offset < 4000} {incr offset} {
+    foreach candidate [list [expr {$x + $offset * $step}] [expr {$x - $offset * $step}]] {
+      set clear 1
+      foreach other $taken {
+        if {abs($other - $candidate) < $spacing} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        return $candidate
+      }
+    }
+  }
+  error "no free pin place near $want"
+}
+set spacing [ord::microns_to_dbu $pin_spacing]
+set top [ord::dbu_to_microns [$die yMax]]
+
+set report [open $::env(RESULTS_DIR)/scan_chains.rpt w]
+puts $report [format "%-6s %-8s %7s  %s" chain clock length "first / last"]
+set index 0
+foreach cells $chains {
+  if {[llength $cells] == 0} {
+    error "chain $index has no cells"
+  }
+  stitch $index $cells
+  set clock [expr {$index < $scan_chains_main ? $scan_clock_main : $scan_clock_reg}]
+  set first [lindex $cells 0 0]
+  set last [lindex $cells end 0]
+  puts $report [format "%-6d %-8s %7d  %s / %s" $index $clock [llength $cells] [$first getName] [$last getName]]
+
+  foreach port [list "scan_in\[$index\]" "scan_out\[$index\]"] inst [list $first $last] {
+    set x [free_x [lindex [$inst getLocation] 0] $taken $spacing]
+    lappend taken $x
+    place_pin -pin_name $port -layer $pin_layers_north -location [list [ord::dbu_to_microns $x] $top] -force_to_die_boundary
+  }
+  incr index
+}
+close $report
+check_constraints $::env(RESULTS_DIR)/stitched_unconstrained.rpt
+
+write_db $::env(OUTPUT_DB)

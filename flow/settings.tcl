@@ -1,0 +1,49 @@
+# kit
+set site_name        asap7sc7p5t
+set macro_master     fakeram7_64x256
+set tap_master       TAPCELL_ASAP7_75t_R
+set dont_use_cells   {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ* DHL* DLL*}
+set cell_lefs        {asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef}
+set flavours         {LVT RVT SLVT}
+set corner           SS
+
+# floorplan
+# The core is 2880 sites by 868 rows and the die keeps 1.08 um round it (four rows,
+# a whole number of M1 and M3 tracks), which makes it 157.680 by 236.520 um.
+set core_margin      1.08
+set core_sites       2880
+set core_rows        868
+set control_width    48.0
+set channel_width    26.0
+set macro_gap        2.0
+set macro_halo       1.5
+set signal_layers    M2-M7
+set clock_layers     M5-M7
+set pin_layers_edge  M4
+set pin_layers_north M5
+set pin_spacing      0.48
+
+# power grid
+# M8 straps sit on rails: 0.27 um apart, even rails are VSS. Their pitch of 54 rows
+# puts a VSS strap on rail 8 + 54k and a VDD strap 27 rows above it.
+set rail_width       0.018
+set m8_width         0.288
+set m8_first_rail    8
+set m8_pitch_rows    54
+set m9_width         1.6
+set m9_pitch         21.6
+set m9_offset        5.0
+set cut_pitch        0.114
+set tap_distance     25
+
+# scan
+set scan_chains_main 15
+set scan_clock_main  clk
+set scan_clock_reg   reg_clk
+set scan_twin        {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+
+# placement
+set place_density    0.62
+set slew_margin      10
+set setup_margin     0.0
+set slvt_share_limit 0.28
