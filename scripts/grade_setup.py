@@ -3,9 +3,7 @@
 
     python3 scripts/grade_setup.py OUTPUT_FOLDER [--jobs N]
 
-Every copy keeps its kit name, so the flow points LIB_DIR at OUTPUT_FOLDER. Each copy is
-read back and compared with the kit's file before the script succeeds: a limit may only
-get tighter, and nothing but max_transition may change.
+Every copy keeps its kit name, so the flow points LIB_DIR at OUTPUT_FOLDER.
 """
 
 import argparse
@@ -232,11 +230,15 @@ def verify(original, copy):
 
 
 def grade_file(source, folder):
-    original = read_lines(source)
-    copy, counts = tighten(original)
-    target = folder / source.name
-    write_lines(target, copy)
-    faults = verify(original, read_lines(target))
+    counts = {"tightened": 0, "added": 0, "kept": 0}
+    try:
+        original = read_lines(source)
+        copy, counts = tighten(original)
+        target = folder / source.name
+        write_lines(target, copy)
+        faults = verify(original, read_lines(target))
+    except (OSError, ValueError) as error:
+        faults = [str(error)]
     return source.name, counts, faults
 
 
@@ -266,7 +268,7 @@ def main():
                 print(f"  FAULT {fault}")
             failed += bool(faults)
     if failed:
-        sys.exit(f"grade_setup: {failed} of {len(sources)} copies are not only tighter than the kit")
+        sys.exit(f"grade_setup: {failed} of {len(sources)} Liberty files failed")
     print(f"grade_setup: {len(sources)} Liberty files in {arguments.folder}, data {DATA_LIMIT_PS} ps, clock {CLOCK_LIMIT_PS} ps")
 
 
