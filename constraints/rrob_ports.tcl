@@ -33,8 +33,8 @@ set_output_delay {*}$reg_clk_edge -max 5000 $register_outputs
 set_output_delay {*}$reg_clk_edge -min 0 $register_outputs
 
 # north edge, scan
-# Each chain port gets half the period of its chain's clock, which is the 5 ns of shift. In functional
-# use the ports carry nothing, and the same share keeps them constrained. Chain 15 is on reg_clk.
+# Each chain port gets half the period of its chain's clock, which is the 5 ns of shift. The flow times
+# the chains on the functional clocks with the same share. Chain 15 is on reg_clk.
 set scan_clk_budget [expr {$clk_period / 2}]
 set scan_reg_clk_budget [expr {$reg_clk_period / 2}]
 set scan_clk_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
