@@ -15,6 +15,11 @@ if {[worst_slack -max] < 0} {
 }
 detailed_placement
 improve_placement
+
+# slews that timing repair and legalization left over the limit
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin
+detailed_placement
 check_placement -verbose
 global_connect
 check_supplies

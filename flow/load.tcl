@@ -106,6 +106,7 @@ proc check_macros {} {
 proc report_timing_summary {prefix} {
   report_worst_slack -max -digits 1 > $prefix.wns.rpt
   report_tns -digits 1 > $prefix.tns.rpt
+  report_worst_slack -min -digits 1 > $prefix.hold.rpt
   report_checks -path_delay max -group_path_count 20 -format end > $prefix.ends.rpt
   report_checks -path_delay max -fields {fanout capacitance slew} -digits 1 > $prefix.worst.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $prefix.drv.rpt

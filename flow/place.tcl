@@ -9,8 +9,6 @@ set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
 global_connect
 check_supplies 0
-estimate_parasitics -placement
-report_timing_summary $::env(RESULTS_DIR)/global
 report_cells_by_unit $::env(RESULTS_DIR)/global_cells_by_unit.rpt
 
 write_db $::env(OUTPUT_DB)
