@@ -157,7 +157,7 @@ module rrob_alloc #(
     end
   end
 
-  assign released_chunk = {255'd0, chunk_release} << chunk_release_index;
+  assign released_chunk = chunk_release ? (256'd1 << chunk_release_index) : 256'd0;
 
   // first free request entry
   logic [63:0] entry_free;
@@ -183,7 +183,7 @@ module rrob_alloc #(
     end
   end
 
-  assign released_entry = {63'd0, entry_release} << entry_release_index;
+  assign released_entry = entry_release ? (64'd1 << entry_release_index) : 64'd0;
 
   // a chunk or entry freed in the cycle of an allocation is not offered to it
   always_ff @(posedge clk) begin

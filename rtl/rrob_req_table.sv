@@ -95,8 +95,8 @@ module rrob_req_table #(
   // append behind the current tail of the request's queue
   assign link = command_valid & head_valid[command_queue];
   assign link_tail = tail_entry[command_queue];
-  assign entry_write = {63'd0, command_valid} << command_entry;
-  assign entry_link = {63'd0, link} << link_tail;
+  assign entry_write = command_valid ? (64'd1 << command_entry) : 64'd0;
+  assign entry_link = link ? (64'd1 << link_tail) : 64'd0;
 
   for (genvar e = 0; e < 64; e++) begin : g_entry
     logic       entry_clock;

@@ -75,7 +75,7 @@ module rrob_ret_write (
   // bank of the captured return, in a register of its own beside the arbiter; the bank is
   // reserved for every return, dropped or not, to keep the mask short
   always_ff @(posedge clk) begin
-    write_mask <= {7'd0, ret_valid} << ret_slot[2:0];
+    write_mask <= ret_valid ? (8'd1 << ret_slot[2:0]) : 8'd0;
   end
 
   // valid and error bitmaps, gated in groups of 64 slots
@@ -85,9 +85,9 @@ module rrob_ret_write (
   logic [511:0] error_map;
   logic [255:0] clear_chunk;
 
-  assign set_slot = {511'd0, accept} << return_slot;
-  assign set_pad = {511'd0, pad_valid} << pad_slot;
-  assign clear_chunk = {255'd0, chunk_release} << chunk_release_index;
+  assign set_slot = accept ? (512'd1 << return_slot) : 512'd0;
+  assign set_pad = pad_valid ? (512'd1 << pad_slot) : 512'd0;
+  assign clear_chunk = chunk_release ? (256'd1 << chunk_release_index) : 256'd0;
 
   for (genvar c = 0; c < 256; c++) begin : g_clear
     assign clear_slot[2*c] = clear_chunk[c];
