@@ -99,6 +99,9 @@ def read_def(path):
     text = Path(path).read_text()
     units = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
     die = [float(value) / units for value in re.search(r"DIEAREA\s*\(\s*(\S+)\s+(\S+)\s*\)\s*\(\s*(\S+)\s+(\S+)\s*\)", text).groups()]
+    tracks = {}
+    for found in re.finditer(r"^\s*TRACKS\s+([XY])\s+(\S+)\s+DO\s+\d+\s+STEP\s+(\S+)\s+LAYER\s+(\S+)", text, re.M):
+        tracks.setdefault((found.group(4), found.group(1)), (float(found.group(2)) / units, float(found.group(3)) / units))
     rows = []
     for found in re.finditer(r"^\s*ROW\s+\S+\s+\S+\s+(\S+)\s+(\S+)\s+(\S+)\s+DO\s+(\d+)\s+BY\s+\d+\s+STEP\s+(\S+)", text, re.M):
         x, y = float(found.group(1)) / units, float(found.group(2)) / units
@@ -138,7 +141,7 @@ def read_def(path):
             x1 = x0 if found.group(6) == "*" else float(found.group(6)) / units
             y1 = y0 if found.group(7) == "*" else float(found.group(7)) / units
             supply.append((name, layer, shape, width, x0, y0, x1, y1))
-    return die, rows, components, pins, nets, supply
+    return die, rows, components, pins, nets, supply, tracks
 
 
 def layer_span(text):
@@ -186,7 +189,7 @@ def main():
     masters = lef_masters([lef_dir / name for name in
                            ("asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef",
                             "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeram7_64x256.lef")])
-    die, rows, components, pins, nets, supply = read_def(arguments.def_file)
+    die, rows, components, pins, nets, supply, tracks = read_def(arguments.def_file)
     width, height = die[2] - die[0], die[3] - die[1]
     margin = float(settings["core_margin"])
     core = (die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin)
@@ -239,6 +242,14 @@ def main():
         if pins_west == west:
             miss(f"macro {name} has its pins away from the channel")
         boxes.append((name, x - halo, y - halo, x + size_x + halo, y + size_y + halo))
+        start, step = tracks.get(("M4", "Y"), (None, None))
+        if start is None:
+            miss("the DEF has no M4 tracks")
+        elif orient in ("N", "FN"):
+            off = [pin for pin, box in masters[master]["pins"].items()
+                   if pin not in ("VDD", "VSS") and abs((y + (box[1] + box[3]) / 2 - start) / step - round((y + (box[1] + box[3]) / 2 - start) / step)) > 0.01]
+            if off:
+                miss(f"macro {name} has {len(off)} pins off the M4 tracks, such as {off[0]}")
     intruders = 0
     for name, (master, x, y, orient) in components.items():
         if name in macros or x is None or master not in masters:
