@@ -78,7 +78,7 @@ from ``u_alloc.lookup_size`` to ``u_req_table.command_tag``.
 Scan
 ----
 
-9,403 flip-flops are scan flip-flops; the ten synchronizer stages stay plain.
+9,403 flip-flops are scan flip-flops; the twelve synchronizer stages stay plain.
 Chains 0 to 14 run on ``clk`` with 623 or 624 cells each, in strips of equal
 count from west to east, each down the west half of its strip and up the east
 half, so both ends lie below their pins at the north edge. Chain 15 runs on
