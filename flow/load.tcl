@@ -153,16 +153,15 @@ proc report_threshold_mix {file limit} {
   }
 }
 
-# cells by the unit that their names start with; cells that the flow adds have other names
+# cells by the unit that their names start with; cells that the flow adds have names of its own
 proc report_cells_by_unit {file} {
   set counts [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {[$master getType] ne "CORE"} continue
+    if {[[$inst getMaster] getType] ne "CORE"} continue
     set name [string map {\\ {}} [$inst getName]]
     set unit [lindex [split $name .] 0]
-    if {![string match u_* $unit] || $unit eq $name} {
-      set unit (top)
+    if {$unit eq $name} {
+      set unit [expr {[regexp {^_[0-9]+_$} $name] ? "(top level)" : "(added)"}]
     }
     dict incr counts $unit
   }
