@@ -113,20 +113,35 @@ proc report_timing_summary {prefix} {
   report_design_area
 }
 
-# start, end, slack and cells in between, for the RTL owners
+# the worst path from each of the worst start points, for the RTL owners: slack, cells in
+# between, logic cells among them (buffers and inverters left out), start and end
 proc report_worst_paths {file count} {
   set stream [open $file w]
-  puts $stream [format "%8s %5s  %-60s %s" slack depth start end]
-  foreach path [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
+  puts $stream [format "%8s %5s %5s  %-60s %s" slack cells logic start end]
+  set starts {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -sort_by_slack] {
+    set start [get_full_name [get_property $path startpoint]]
+    if {$start in $starts} continue
+    lappend starts $start
+    if {[llength $starts] > $count} break
     set cells {}
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
       if {![catch {get_cells -of_objects $pin} cell] && $cell ne ""} {
-        lappend cells [get_full_name $cell]
+        lappend cells $cell
       }
     }
-    set depth [expr {[llength [lsort -unique $cells]] - 2}]
-    puts $stream [format "%8.1f %5d  %-60s %s" [get_property $path slack] $depth \
+    set inner 0
+    set logic 0
+    foreach cell [lsort -unique $cells] {
+      set master [get_property $cell ref_name]
+      if {[string match {SDF*} $master] || [string match {DFF*} $master] || [string match {fakeram*} $master]} continue
+      incr inner
+      if {![string match {BUF*} $master] && ![string match {INV*} $master]} {
+        incr logic
+      }
+    }
+    puts $stream [format "%8.1f %5d %5d  %-60s %s" [get_property $path slack] $inner $logic \
       [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
   }
   close $stream

@@ -55,25 +55,32 @@ SLVT share                       0% (LVT 30.4%, RVT 69.6%)
 cells / standard cell area       60,322 / 8,801 um2
 ================================ ===========
 
-The ten worst endpoints all start at one register, the pending flag of a
-queue in the head scan, and end at other queues' lookahead registers:
+The flow lists the worst path from each of the worst start points. Cells
+count every cell between the registers, logic leaves out buffers and
+inverters:
 
-======== ====== ================================================ ==================================================
-Slack    Cells  Start                                            End
-======== ====== ================================================ ==================================================
-+11.8    36     ``u_head_scan.g_queue[5].pending``               ``u_head_scan.g_queue[26].following[5]``
-+25.5    34     ``u_head_scan.g_queue[5].pending``               ``u_head_scan.g_queue[8].following[2]``
-+25.7    37     ``u_head_scan.g_queue[5].pending``               ``u_head_scan.g_queue[1].following[4]``
-+27.9    35     ``u_head_scan.g_queue[5].pending``               ``u_head_scan.g_queue[26].behind_tag[4]``
-======== ====== ================================================ ==================================================
+======== ===== ===== ================================================ ==================================================
+Slack    Cells Logic Start                                            End
+======== ===== ===== ================================================ ==================================================
++11.8    36    20    ``u_head_scan.g_queue[5].pending``               ``u_head_scan.g_queue[26].following[5]``
++31.0    35    22    ``u_head_scan.g_queue[12].pending``              ``u_head_scan.g_queue[12].following[3]``
++53.1    29    19    ``u_alloc.lookup_size[2]``                       ``u_req_table.command_tag[0]``
++55.0    25    14    ``u_head_scan.grant_lookup_slot[2]``             ``u_head_scan.g_queue[25].current``
++55.2    31    18    ``u_buffer.in_flight[1]``                        ``u_buffer.g_bank[7].port_address[0]``
++56.9    26    13    ``u_ret_write.write_mask[5]``                    ``u_head_scan.grant_entry[4]``
++57.6    28    15    ``u_alloc.free_map[75]``                         ``u_alloc.arready``
++64.0    12    7     ``axi_rready``                                   ``u_buffer.in_flight[2]``
+======== ===== ===== ================================================ ==================================================
 
-The cells column counts every cell on the path, buffers included. The path crosses the
-round-robin grant of all queues and the lookup of the granted entry before it
-reaches each queue's ``following`` register, 1,028 ps of 1,040 available. It
-has 12 ps in hand with ideal clocks, so it is the first candidate for an RTL
-change once the clock tree costs skew. The run before the RTL commit f2a3bd2
-had +62.4 ps, with the worst paths in the grant lookup of ``u_head_scan`` and
-from ``u_alloc.lookup_size`` to ``u_req_table.command_tag``.
+The worst path runs from a queue's pending flag through the round-robin grant
+over all queues and the lookup of the granted entry into each queue's
+``following`` register, 1,028 ps of the 1,040 ps available. With 12 ps in hand
+under ideal clocks it is the first candidate for an RTL change, since the
+clock tree will cost skew. Next come the single-cycle allocation loop
+(``u_alloc`` into ``u_req_table``) and the bank mask from the east input
+register (``u_ret_write.write_mask``) into the arbiter, as the plan expects.
+The run before the RTL commit f2a3bd2 had +62.4 ps, with its worst paths in
+the grant lookup of ``u_head_scan`` and the allocation loop.
 
 Scan
 ----
