@@ -98,7 +98,7 @@ Checks
 ================================= ======================================
 Check                             Result
 ================================= ======================================
-equivalence of the placed netlist EQUIVALENT, exit 0, 10 s
+equivalence of the placed netlist proved equal, exit 0, 10 s
 early sign-off                    SIGNOFF PARTIAL: lock, placement,
                                   constrained, exceptions and sdc passed
 floorplan and scan check          PASS, 0 targets missed
