@@ -346,8 +346,8 @@ module rrob #(
     .release_idle   (release_idle)
   );
 
-  // handshakes drop as soon as their reset is asserted, ahead of the synchronous clear;
-  // the incoming valid and readies are gated alike, so the logic sees exactly the port's transfers
+  // handshakes drop as soon as the reset is asserted, ahead of the synchronous clear
+  // the incoming valid and readies are gated the same way, so the logic sees only the port's transfers
   assign axi_arready = arready_credit & port_rst_n;
   assign axi_rvalid = rvalid_queue & port_rst_n;
   assign cmd_valid = cmd_valid_queue & port_rst_n;

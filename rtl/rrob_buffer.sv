@@ -30,7 +30,7 @@ module rrob_buffer (
   output logic         axi_rlast
 );
 
-  // bank ports; writes and reads never meet on a bank, the arbiter keeps them apart
+  // bank ports, where the arbiter keeps reads off a bank that is being written
   logic [7:0][255:0] bank_data;
 
   for (genvar b = 0; b < 8; b++) begin : g_bank
@@ -188,7 +188,7 @@ module rrob_buffer (
   // OKAY and SLVERR differ only in bit 1
   assign axi_rresp = {resp_error, 1'b0};
 
-  // release credit: every beat granted and not yet taken on R has a place in the queue
+  // release credit, so that every beat granted and not yet taken on R has a place in the queue
   logic [2:0] in_flight;
 
   always_ff @(posedge clk) begin

@@ -170,8 +170,8 @@ module rrob_head_scan #(
       end
     end
 
-    // next state with a grant; the valid bit of the new following slot comes from the
-    // shared lookup in the next cycle
+    // next state with a grant, where the new following slot's valid bit comes from the shared
+    // lookup in the next cycle
     always_comb begin
       grant_behind = hold_behind;
       if (last_beat[q] & ~behind) begin
@@ -205,8 +205,9 @@ module rrob_head_scan #(
       end
     end
 
-    // slot to look up after a grant; a slot of a request allocated this cycle is known to be
-    // unwritten, which keeps the allocator's tag out of the lookup
+    // slot to look up after a grant
+    // a slot of a request allocated this cycle is known to be unwritten, which keeps the
+    // allocator's tag out of the lookup
     always_comb begin
       grant_lookup = following + 9'd1;
       grant_fresh = 1'b0;
@@ -368,8 +369,8 @@ module rrob_head_scan #(
     end
   end
 
-  // shared valid lookups for pointers that moved at the last edge; their slots are
-  // registered at that edge to keep the one-hot select out of the lookup path
+  // shared valid lookups for pointers that moved at the last edge
+  // the slots are registered at that edge to keep the one-hot select out of the lookup path
   logic [8:0] grant_lookup_slot;
   logic       grant_lookup_unwritten;
   logic [8:0] refresh_lookup_slot;

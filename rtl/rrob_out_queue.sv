@@ -30,7 +30,7 @@ module rrob_out_queue #(
   assign take_input = head_free & (stored == '0) & in_valid;
   assign push = in_valid & ~take_input;
 
-  // payload is zero whenever nothing valid is loaded; the ready only opens the clock gate
+  // payload is zero whenever nothing valid is loaded, and the ready only opens the clock gate
   always_comb begin
     if (stored != '0) begin
       head_next = storage_data[read_pointer];

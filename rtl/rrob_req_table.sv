@@ -47,8 +47,9 @@ module rrob_req_table #(
   output logic [2:0]                      cmd_len
 );
 
-  // command stage; the table write and queue link are made from it, one cycle ahead of
-  // the command, which keeps the first-fit result off the table's and head scan's inputs
+  // command stage
+  // the table write and queue link are made from it, one cycle ahead of the command, which
+  // keeps the first-fit result off the inputs of the table and the head scan
   logic                  command_valid;
   logic [5:0]            command_entry;
   logic [7:0]            command_tag;
@@ -173,8 +174,8 @@ module rrob_req_table #(
     assign tail_entry[q] = tail;
   end
 
-  // successor of a head that has just moved, for the head scan's copy; a refresh is only
-  // asked for when that successor exists
+  // successor of a head that has just moved, for the head scan's copy
+  // a refresh is only asked for when that successor exists
   logic [5:0] pending_head;
 
   always_comb begin

@@ -72,8 +72,8 @@ module rrob_ret_write (
   assign drop_free = chunk_is_free;
   assign drop_slot = return_slot;
 
-  // bank of the captured return, in a register of its own beside the arbiter; the bank is
-  // reserved for every return, dropped or not, to keep the mask short
+  // bank of the captured return, in a register of its own beside the arbiter
+  // the bank is reserved for every return, dropped or not, to keep the mask short
   always_ff @(posedge clk) begin
     write_mask <= ret_valid ? (8'd1 << ret_slot[2:0]) : 8'd0;
   end
