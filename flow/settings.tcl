@@ -33,6 +33,7 @@ set m8_pitch_rows    54
 set m9_width         1.6
 set m9_pitch         21.6
 set m9_offset        5.0
+# Cuts 0.114 um apart in every stack keep the deck's V6 and V8 spacing.
 set cut_pitch        0.114
 set tap_distance     25
 
