@@ -7,10 +7,11 @@ PYTHON        = python3
 # $(1) file list, $(2) RTL folder, $(3) top, $(4) seed
 xprop_sim     = timeout 600 poppy sim -f $(1) -y $(2) +libext+.sv --top $(3) --seed $(4) --threads 2
 
-# gate-level scan shift simulation
+# gate-level scan shift simulation; the run takes seconds, so the C++ is built
+# without optimisation, which halves the build
 # $(1) build folder, $(2) include folder, $(3) top, $(4) sources
 scan_build    = timeout 1500 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
-                  --x-initial unique --x-assign unique -j $(CHECK_THREADS) --build-jobs $(CHECK_THREADS) \
+                  --x-initial unique --x-assign unique -j $(CHECK_THREADS) --build-jobs $(CHECK_THREADS) -CFLAGS -O0 \
                   -Mdir $(1) -I$(2) --top-module $(3) $(4)
 # $(1) build folder, $(2) top
 scan_sim      = timeout 300 $(1)/V$(2) +verilator+rand+reset+2 +verilator+seed+1
