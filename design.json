@@ -41,7 +41,7 @@
   "model": "tb/rrob_ref.sv",
   "macros": ["fakeram7_64x256"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/rrob_flow.sdc"]},
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/rrob_flow.sdc"]},
   "goal": {"figure": null, "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

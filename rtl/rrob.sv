@@ -1,5 +1,5 @@
 module rrob #(
-  parameter int NUM_QUEUES = 32
+  parameter int NUM_QUEUES = 16
 ) (
   input  logic         clk,
   // also sampled as data by the register side's view of the main reset
