@@ -1,0 +1,149 @@
+include tools/checks.mk
+
+# the including makefile keeps its default goal
+CHECKS_DEFAULT_GOAL := $(.DEFAULT_GOAL)
+
+FLOW_HOME          ?= /opt/orfs/flow
+CHECKS             := build/checks
+CELL_MODELS        := $(CHECKS)/cells
+KIT_VERILOG        ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KIT_TECH_LEF       ?= $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+
+CHECK_XPROP_SEEDS  ?= 1 2 3
+CHECK_SCAN_NETLIST ?= build/flow/place/rrob.v
+CHECK_SCAN_REPORT  ?= build/flow/place/scan_chains.rpt
+CHECK_VT_DESIGN    ?= build/flow/place/rrob.def
+CHECK_TRUNK_DEF    ?= build/flow/final/rrob.def
+CHECK_SLVT_MAX     := 28
+CHECK_TRUNK_MIN    := 90
+CHECK_TRUNK_LAYERS := M5 M6 M7
+
+.PHONY: checks check-faults check-xprop check-xprop-fault check-scan check-scan-fault \
+        check-vt check-vt-fault check-trunk check-trunk-fault
+
+checks: check-xprop check-scan check-vt check-trunk
+check-faults: check-xprop-fault check-scan-fault check-vt-fault check-trunk-fault
+
+# $(1) check, $(2) log, $(3) command, $(4) non-empty to show the whole log. Prints the
+# command's PASS or FAIL line, or a FAIL line of its own when the command ends without
+# one or with a bad status.
+define run_check
+	@mkdir -p $(dir $(2))
+	@$(3) > $(2) 2>&1; status=$$?; \
+	line=$$(grep -E '^(PASS|FAIL) $(1):' $(2) | tail -n 1); \
+	if [ $$status -eq 124 ]; then line="FAIL $(1): timed out, see $(2)"; \
+	elif [ -z "$$line" ]; then line="FAIL $(1): ended with status $$status and no result, see $(2)"; \
+	elif [ $$status -ne 0 ] && [ "$${line%% *}" = PASS ]; then line="FAIL $(1): ended with status $$status, see $(2)"; fi; \
+	$(if $(4),grep -v -E '^(PASS|FAIL) ' $(2);) \
+	echo "$$line"; [ "$${line%% *}" = PASS ]
+endef
+
+# $(1) check, $(2) log, $(3) command, $(4) text that the FAIL line must hold
+define expect_failure
+	@mkdir -p $(dir $(2))
+	@$(3) > $(2) 2>&1; status=$$?; \
+	line=$$(grep -E '^FAIL $(1):' $(2) | tail -n 1); \
+	echo "$${line:-no FAIL line from $(1), status $$status, see $(2)}"; \
+	if [ $$status -ne 0 ] && [ $$status -ne 124 ] && echo "$$line" | grep -q -F -- '$(4)'; then \
+	  echo "$(1)-fault: the bad input is refused"; \
+	else echo "$(1)-fault: the bad input is not refused"; exit 1; fi
+endef
+
+# $(1) check, $(2) source, $(3) copy; the copy is rewritten only when the source changed
+define snapshot
+	@mkdir -p $(dir $(3))
+	@test -s $(2) || { echo "FAIL $(1): no $(2)"; exit 1; }
+	@cmp -s $(2) $(3) || cp $(2) $(3)
+endef
+
+# Cell models come from the kit's Verilog, renamed for each threshold voltage. Two
+# changes keep zero-delay simulation honest: flip-flop outputs switch 10 ps after the
+# clock, so that a capture never races a clock that passes more buffers, and a clock
+# gate whose latch is unknown stays closed, as a latch can power up closed. An unknown
+# latch would otherwise give a clock edge that loads the reset value and hides a gate
+# that is not enabled during reset.
+$(CELL_MODELS)/asap7_%.v: checks.mk
+	@test -d $(KIT_VERILOG) || { echo "FAIL checks: no cell models in $(KIT_VERILOG)"; exit 1; }
+	@mkdir -p $(@D)
+	@sed -E -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' \
+	  -e 's/buf \(QN, int_fwire_IQN\);/buf #(0.01) (QN, int_fwire_IQN);/' \
+	  -e "s/and \(GCLK, delayed_CLK, int_fwire_IQ\);/assign GCLK = delayed_CLK \& (int_fwire_IQ === 1'b1);/" \
+	  $(KIT_VERILOG)/asap7sc7p5t_*.v $(KIT_VERILOG)/empty.v > $@.new
+	@test "$$(grep -c 'buf #(0.01) (QN' $@.new)" -gt 0 && test "$$(grep -c 'assign GCLK' $@.new)" -gt 0
+	@mv $@.new $@
+
+CELL_MODEL_FILES := $(CELL_MODELS)/asap7_L.v $(CELL_MODELS)/asap7_R.v $(CELL_MODELS)/asap7_SL.v
+
+# four-state reset check on the RTL
+XPROP_RUNS := $(addprefix check-xprop-seed,$(CHECK_XPROP_SEEDS))
+.PHONY: $(XPROP_RUNS)
+
+check-xprop: $(XPROP_RUNS)
+$(XPROP_RUNS): check-xprop-seed%: $(CELL_MODELS)/asap7_L.v
+	$(call run_check,check-xprop,$(CHECKS)/xprop/seed$*.log,$(call xprop_sim,tests/xcheck/rrob_xcheck.f,rtl,rrob_xcheck_tb,$*))
+
+# the RTL with the reset term taken out of the enable of the valid-bit clock gates
+check-xprop-fault: $(CELL_MODELS)/asap7_L.v
+	@rm -rf $(CHECKS)/xprop-fault && mkdir -p $(CHECKS)/xprop-fault
+	@cp -r rtl $(CHECKS)/xprop-fault/rtl
+	@patch -s -p1 -d $(CHECKS)/xprop-fault < tests/cases/xprop_gate_reset.patch
+	$(call expect_failure,check-xprop,$(CHECKS)/xprop-fault/sim.log,$(call xprop_sim,tests/xcheck/rrob_xcheck.f,$(CHECKS)/xprop-fault/rtl,rrob_xcheck_tb,1),samples with unknown control outputs)
+
+# scan shift through every chain of the stitched netlist
+SCAN_SOURCES = tests/scan/rrob_scan_tb.sv $(CELL_MODEL_FILES) sim/fakeram7_64x256.sv
+
+# $(1) folder with netlist.v and chains.svh; the build is redone only when an input changed
+define scan_simulation
+	@key=$$(cat $(1)/netlist.v $(1)/chains.svh $(SCAN_SOURCES) | sha256sum); \
+	if [ "$$key" != "$$(cat $(1)/obj/inputs.sha 2>/dev/null)" ]; then \
+	  rm -rf $(1)/obj; \
+	  $(call scan_build,$(1)/obj,$(1),rrob_scan_tb,$(SCAN_SOURCES) $(1)/netlist.v) > $(1)/build.log 2>&1 \
+	    || { echo "FAIL check-scan: the simulation did not build, see $(1)/build.log"; exit 1; }; \
+	  echo "$$key" > $(1)/obj/inputs.sha; \
+	fi
+endef
+
+# $(1) folder, $(2) further options of the trace. Exit status 1 of the trace (a chain
+# that differs from the report) is kept for the end, so that the simulation still runs.
+define scan_trace
+	@$(PYTHON) tests/scan/scan_chains.py --netlist $(1)/source.v --report $(1)/scan_chains.rpt \
+	  --header $(1)/chains.svh $(2) > $(1)/trace.log 2>&1; status=$$?; echo $$status > $(1)/trace.status; \
+	if [ $$status -ne 0 ]; then grep -v -E 'flip-flops, [0-9]+ inverters' $(1)/trace.log; fi; \
+	if [ $$status -gt 1 ]; then echo "FAIL check-scan: the chains could not be traced, see $(1)/trace.log"; exit 1; fi
+endef
+
+check-scan: $(CELL_MODEL_FILES)
+	$(call snapshot,check-scan,$(CHECK_SCAN_NETLIST),$(CHECKS)/scan/source.v)
+	$(call snapshot,check-scan,$(CHECK_SCAN_REPORT),$(CHECKS)/scan/scan_chains.rpt)
+	$(call scan_trace,$(CHECKS)/scan,)
+	@cmp -s $(CHECKS)/scan/source.v $(CHECKS)/scan/netlist.v || cp $(CHECKS)/scan/source.v $(CHECKS)/scan/netlist.v
+	$(call scan_simulation,$(CHECKS)/scan)
+	$(call run_check,check-scan,$(CHECKS)/scan/sim.log,$(call scan_sim,$(CHECKS)/scan/obj,rrob_scan_tb))
+	@test "$$(cat $(CHECKS)/scan/trace.status)" = 0 || { echo "FAIL check-scan: the netlist's chains differ from the report"; exit 1; }
+
+# the same netlist with one scan input tied low, at the place that the case file names
+check-scan-fault: $(CELL_MODEL_FILES)
+	$(call snapshot,check-scan,$(CHECK_SCAN_NETLIST),$(CHECKS)/scan-fault/source.v)
+	$(call snapshot,check-scan,$(CHECK_SCAN_REPORT),$(CHECKS)/scan-fault/scan_chains.rpt)
+	$(call scan_trace,$(CHECKS)/scan-fault,$$(cat tests/cases/scan_broken_chain.flags) --write-netlist $(CHECKS)/scan-fault/netlist.v)
+	@grep 'broken' $(CHECKS)/scan-fault/trace.log
+	$(call scan_simulation,$(CHECKS)/scan-fault)
+	$(call expect_failure,check-scan,$(CHECKS)/scan-fault/sim.log,$(call scan_sim,$(CHECKS)/scan-fault/obj,rrob_scan_tb),chains broken or of the wrong length)
+
+# share of SLVT cells
+check-vt:
+	$(call run_check,check-vt,$(CHECKS)/vt/vt.log,$(PYTHON) scripts/vt_share.py $(CHECK_VT_DESIGN) --max-slvt $(CHECK_SLVT_MAX),show)
+
+check-vt-fault:
+	$(call expect_failure,check-vt,$(CHECKS)/vt-fault/vt.log,$(PYTHON) scripts/vt_share.py tests/cases/vt_slvt_heavy.def --max-slvt $(CHECK_SLVT_MAX),SLVT 40.0%)
+
+# layers of the clock wire above the leaf level, from the routed DEF
+TRUNK_OPTIONS = --layers $(CHECK_TRUNK_LAYERS) --min-share $(CHECK_TRUNK_MIN) --lef $(KIT_TECH_LEF)
+
+check-trunk:
+	$(call run_check,check-trunk,$(CHECKS)/trunk/clock_trunk.rpt,$(PYTHON) scripts/clock_trunk.py $(CHECK_TRUNK_DEF) --clock clk --clock reg_clk $(TRUNK_OPTIONS),show)
+
+check-trunk-fault:
+	$(call expect_failure,check-trunk,$(CHECKS)/trunk-fault/clock_trunk.rpt,$(PYTHON) scripts/clock_trunk.py tests/cases/clock_trunk_m2.def --clock clk $(TRUNK_OPTIONS),8.6% of 58.0 um)
+
+.DEFAULT_GOAL := $(CHECKS_DEFAULT_GOAL)
