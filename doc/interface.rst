@@ -210,7 +210,7 @@ high and the intake kept busy, at least 8 beats leave on R in every 9 cycles on
 average (``release_beats_per_cycle`` of 0.889 or more).
 
 Return latency is counted from the edge at which a return is sampled to the
-edge at which its beat is transferred on R. It is at most 8 cycles, and 7 in
+edge at which its beat is transferred on R. It is at most 8 cycles, and 6 in
 the design, for a beat that becomes releasable when it returns and then wins
 arbitration at once: ``axi_rready`` is high, and no other releasable beat is
 granted ahead of it. It holds whatever returns to the same buffer bank follow
