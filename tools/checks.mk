@@ -4,8 +4,8 @@ CHECK_THREADS = 4
 PYTHON        = python3
 
 # four-state RTL simulation, which exits 1 on $error
-# $(1) file list, $(2) RTL folder, $(3) top, $(4) seed
-xprop_sim     = timeout 600 poppy sim -f $(1) -y $(2) +libext+.sv --top $(3) --seed $(4) --threads 2
+# $(1) file list, $(2) RTL folder, $(3) top, $(4) seed, $(5) plusargs
+xprop_sim     = timeout 600 poppy sim -f $(1) -y $(2) +libext+.sv --top $(3) --seed $(4) --threads 2 $(5)
 
 # gate-level scan shift simulation; the run takes seconds, so the C++ is built
 # without optimisation, which halves the build
