@@ -9,7 +9,8 @@ CELL_MODELS        := $(CHECKS)/cells
 KIT_VERILOG        ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 KIT_TECH_LEF       ?= $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 
-CHECK_XPROP_SEEDS  ?= 1 2 3
+# four-state runs as power-on reset and seed
+CHECK_XPROP_RUNS   ?= both-1 both-2 both-3 main-1 register-1
 CHECK_SCAN_NETLIST ?= build/flow/place/rrob.v
 CHECK_SCAN_REPORT  ?= build/flow/place/scan_chains.rpt
 CHECK_VT_DESIGN    ?= build/flow/place/rrob.def
@@ -75,19 +76,19 @@ $(CELL_MODELS)/asap7_%.v: checks.mk
 CELL_MODEL_FILES := $(CELL_MODELS)/asap7_L.v $(CELL_MODELS)/asap7_R.v $(CELL_MODELS)/asap7_SL.v
 
 # four-state reset check on the RTL
-XPROP_RUNS := $(addprefix check-xprop-seed,$(CHECK_XPROP_SEEDS))
+XPROP_RUNS := $(addprefix check-xprop-,$(CHECK_XPROP_RUNS))
 .PHONY: $(XPROP_RUNS)
 
 check-xprop: $(XPROP_RUNS)
-$(XPROP_RUNS): check-xprop-seed%: $(CELL_MODELS)/asap7_L.v
-	$(call run_check,check-xprop,$(CHECKS)/xprop/seed$*.log,$(call xprop_sim,tests/xcheck/rrob_xcheck.f,rtl,rrob_xcheck_tb,$*))
+$(XPROP_RUNS): check-xprop-%: $(CELL_MODELS)/asap7_L.v
+	$(call run_check,check-xprop,$(CHECKS)/xprop/$*.log,$(call xprop_sim,tests/xcheck/rrob_xcheck.f,rtl,rrob_xcheck_tb,$(lastword $(subst -, ,$*)),+start=$(firstword $(subst -, ,$*))))
 
 # the RTL with the reset term taken out of the enable of the valid-bit clock gates
 check-xprop-fault: $(CELL_MODELS)/asap7_L.v
 	@rm -rf $(CHECKS)/xprop-fault && mkdir -p $(CHECKS)/xprop-fault
 	@cp -r rtl $(CHECKS)/xprop-fault/rtl
 	@patch -s -p1 -d $(CHECKS)/xprop-fault < tests/cases/xprop_gate_reset.patch
-	$(call expect_failure,check-xprop,$(CHECKS)/xprop-fault/sim.log,$(call xprop_sim,tests/xcheck/rrob_xcheck.f,$(CHECKS)/xprop-fault/rtl,rrob_xcheck_tb,1),samples with unknown control outputs)
+	$(call expect_failure,check-xprop,$(CHECKS)/xprop-fault/sim.log,$(call xprop_sim,tests/xcheck/rrob_xcheck.f,$(CHECKS)/xprop-fault/rtl,rrob_xcheck_tb,1,+start=both),samples with unknown control outputs)
 
 # scan shift through every chain of the stitched netlist
 SCAN_SOURCES = tests/scan/rrob_scan_tb.sv $(CELL_MODEL_FILES) sim/fakeram7_64x256.sv

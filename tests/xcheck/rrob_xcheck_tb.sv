@@ -73,22 +73,31 @@ module rrob_xcheck_tb;
   int    failures = 0;
   int    reads_done = 0;
   int    beats_released = 0;
+  int    resets = 0;
+
+  // outputs of each domain that are checked in the current phase
+  bit    check_main = 1'b1;
+  bit    check_register = 1'b1;
 
   function automatic string unknown_outputs();
     string names = "";
-    if ($isunknown(axi_arready)) names = {names, " axi_arready"};
-    if ($isunknown(axi_rvalid))  names = {names, " axi_rvalid"};
-    if ($isunknown(axi_rid))     names = {names, " axi_rid"};
-    if ($isunknown(axi_rdata))   names = {names, " axi_rdata"};
-    if ($isunknown(axi_rresp))   names = {names, " axi_rresp"};
-    if ($isunknown(axi_rlast))   names = {names, " axi_rlast"};
-    if ($isunknown(cmd_valid))   names = {names, " cmd_valid"};
-    if ($isunknown(cmd_tag))     names = {names, " cmd_tag"};
-    if ($isunknown(cmd_addr))    names = {names, " cmd_addr"};
-    if ($isunknown(cmd_len))     names = {names, " cmd_len"};
-    if ($isunknown(reg_ack))     names = {names, " reg_ack"};
-    if ($isunknown(reg_rdata))   names = {names, " reg_rdata"};
-    if ($isunknown(reg_error))   names = {names, " reg_error"};
+    if (check_main) begin
+      if ($isunknown(axi_arready)) names = {names, " axi_arready"};
+      if ($isunknown(axi_rvalid))  names = {names, " axi_rvalid"};
+      if ($isunknown(axi_rid))     names = {names, " axi_rid"};
+      if ($isunknown(axi_rdata))   names = {names, " axi_rdata"};
+      if ($isunknown(axi_rresp))   names = {names, " axi_rresp"};
+      if ($isunknown(axi_rlast))   names = {names, " axi_rlast"};
+      if ($isunknown(cmd_valid))   names = {names, " cmd_valid"};
+      if ($isunknown(cmd_tag))     names = {names, " cmd_tag"};
+      if ($isunknown(cmd_addr))    names = {names, " cmd_addr"};
+      if ($isunknown(cmd_len))     names = {names, " cmd_len"};
+    end
+    if (check_register) begin
+      if ($isunknown(reg_ack))     names = {names, " reg_ack"};
+      if ($isunknown(reg_rdata))   names = {names, " reg_rdata"};
+      if ($isunknown(reg_error))   names = {names, " reg_error"};
+    end
     return names;
   endfunction
 
@@ -230,25 +239,48 @@ module rrob_xcheck_tb;
     ret_err = 1'b0;
   endtask
 
-  task automatic after_reset(string name);
+  task automatic after_reset(string name, bit registers = 1'b1, bit traffic = 1'b1);
     phase = name;
     checking = 1'b1;
     repeat (IDLE_CYCLES) @(negedge clk);
-    register_probe();
-    traffic_probe();
+    if (registers) register_probe();
+    if (traffic) traffic_probe();
     repeat (IDLE_CYCLES) @(negedge clk);
+    resets++;
   endtask
 
+  // The power-on reset can be of one domain alone (+start=main or +start=register).
+  // The other domain then keeps its unknown state, so only the outputs of the domain
+  // in reset are checked, and only the probes that stay within it are run, until both
+  // resets have been applied.
+  string start;
+
   initial begin
+    if (!$value$plusargs("start=%s", start)) start = "both";
+    check_main = start != "register";
+    check_register = start != "main";
+
+    // the unknown main domain trips the RTL's own assertions until its first reset
+    if (start == "register") $assertoff(0, dut);
+
     // power-on reset from the unknown state, ahead of the first clock edge
     #(0.05);
-    rst_n = 1'b0;
-    reg_rst_n = 1'b0;
+    if (check_main) rst_n = 1'b0;
+    if (check_register) reg_rst_n = 1'b0;
     repeat (3) @(posedge reg_clk);
     #(0.1 * $urandom_range(1, 11));
     rst_n = 1'b1;
     reg_rst_n = 1'b1;
-    after_reset("both resets from power-up");
+    after_reset($sformatf("%s from power-up", start == "both" ? "both resets" : {start, " reset alone"}),
+                start == "both", start != "register");
+
+    if (start != "both") begin
+      reset_pulse(1'b1, 1'b1, 0);
+      check_main = 1'b1;
+      check_register = 1'b1;
+      $asserton(0, dut);
+      after_reset("both resets");
+    end
 
     reset_pulse(1'b1, 1'b0, 0);
     after_reset("main reset alone");
@@ -260,8 +292,9 @@ module rrob_xcheck_tb;
     after_reset("both resets, main released first");
 
     if (unknown_samples == 0 && failures == 0 && samples > 0) begin
-      $display("PASS check-xprop: 0 unknown control outputs in %0d samples after 4 resets, with %0d register reads and %0d beats released, reg_clk phase %0.1f ns",
-               samples, reads_done, beats_released, reg_clk_phase);
+      $display("PASS check-xprop: power-on by %s and %0d resets after it, 0 unknown control outputs in %0d samples, %0d register reads and %0d beats released, reg_clk phase %0.1f ns",
+               start == "both" ? "both resets" : {start, " reset alone"}, resets - 1, samples, reads_done,
+               beats_released, reg_clk_phase);
     end else begin
       $display("FAIL check-xprop: %0d of %0d samples with unknown control outputs, %0d probe failures",
                unknown_samples, samples, failures);
