@@ -32,10 +32,17 @@ LIBRARIES     := build/flow/kit.sha256
 SDC_PARTS     := $(wildcard constraints/*.tcl)
 FLOW_COMMON   := flow/settings.tcl flow/load.tcl tools/tools.mk tools/pnr_stage.tcl $(SDC) $(SDC_PARTS) $(LIBRARIES)
 
-.PHONY: kit synth floorplan scan place equiv early check-floorplan check-floorplan-bad picture model ci-flow FORCE
+.PHONY: kit synth floorplan scan place equiv early check-floorplan check-floorplan-bad picture model ci-flow ci ci-function FORCE
 .DELETE_ON_ERROR:
 
 ci-flow: place equiv early check-floorplan check-floorplan-bad
+
+# what every landing runs: the bench and its mutants on the RTL, the flow
+# through placement and the project's own checks that need no routing
+ci: ci-function ci-flow check-xprop check-xprop-fault check-scan check-vt check-vt-fault check-trunk-fault
+
+ci-function:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
 
 # A stage is redone when the content of an input changes. Each input has a hash
 # file that is rewritten only then, and the stage depends on the hash files.
@@ -112,3 +119,5 @@ picture: $(PLACED_DEF)
 
 model:
 	$(MAKE) -C model
+
+include checks.mk
