@@ -2,7 +2,7 @@
 
 package rrob_ref_pkg;
 
-  localparam int POOL = 1024;
+  localparam int POOL = 4096;
   localparam int HIST = 16;
 
   typedef enum int {

@@ -128,12 +128,19 @@ module rrob_tb;
 
   longint cyc = 0;
 
+  bit failed = 0;
+
   task automatic fail(string message);
+    if (failed)
+      return;
+    failed = 1;
     $display("BENCH FAIL %s: %s (cycle %0d, %0t)", test_name, message, cyc, $realtime);
     $finish;
   endtask
 
   task automatic pass();
+    if (failed)
+      return;
     $display("BENCH PASS");
     $finish;
   endtask
@@ -223,6 +230,7 @@ module rrob_tb;
   bit        judge_clk = 0;
   bit        ar_accepted = 0;
   longint    ar_accepts = 0;
+  int        peak_requests = 0;
 
   bit        cmd_shown = 0;
   int        cmd_seq = -1;
@@ -322,6 +330,17 @@ module rrob_tb;
       win_frozen = 1;
   endtask
 
+  longint trace_from = -1;
+  longint trace_to = -1;
+
+  task automatic trace_cycle();
+    if (cyc < trace_from || cyc > trace_to)
+      return;
+    $display("trace %0d: ar %b%b id %0d len %0d | cmd %b%b tag %0d | ret %b slot %0d | r %b%b id %0d last %b | grantable %0d presented %0d",
+             cyc, axi_arvalid, axi_arready, axi_arid, axi_arlen, cmd_valid, cmd_ready, cmd_tag, ret_valid,
+             ret_slot, axi_rvalid, axi_rready, axi_rid, axi_rlast, model.b_grantable, model.b_presented);
+  endtask
+
   task automatic clk_monitor();
     string  message;
     int     seq;
@@ -358,13 +377,15 @@ module rrob_tb;
 
     rst_low_strobes = 0;
     since_rst++;
+    trace_cycle();
     if (!judge_clk) begin
       model.tick(cyc);
       return;
     end
 
     if ($isunknown({axi_arready, axi_rvalid, cmd_valid}))
-      fail("handshake output unknown");
+      fail($sformatf("handshake output unknown (arready %b rvalid %b cmd_valid %b)", axi_arready,
+                     axi_rvalid, cmd_valid));
     if (since_rst <= 3 && axi_arready !== 1'b0)
       fail($sformatf("axi_arready high at edge %0d after rst_n rose", since_rst));
     if (intake_state == OFF && axi_arready !== 1'b0)
@@ -477,6 +498,8 @@ module rrob_tb;
       cmd_clean[seq % POOL] = (cyc - cmdready_low_cycle > 8) && !command_backlog();
       ar_accepted = 1;
       ar_accepts++;
+      if (model.n_accepted - model.n_retired > peak_requests)
+        peak_requests = model.n_accepted - model.n_retired;
       if (model.entries_held() > 64)
         fail("AR accepted although 64 requests already hold every entry");
       if (model.c_accepted - model.c_maybe_freed > 256)
@@ -1203,6 +1226,8 @@ module rrob_tb;
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    if ($value$plusargs("trace=%d", trace_from))
+      trace_to = trace_from + 120;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.111;
     period_ps = $rtoi(period_ns * 1000.0 + 0.5);

@@ -14,7 +14,7 @@ function automatic longint test_watchdog_ns(string name);
     "errors": return 200000;
     "registers": return 150000;
     "resets": return 100000;
-    "ordering": return 80000;
+    "ordering": return 150000;
     default: return 100000;
   endcase
 endfunction
@@ -209,7 +209,7 @@ task automatic latency_full_table();
   ar_gen = 0;
   base = model.seq_next;
   for (int i = 0; i < 64; i++) begin
-    item.id = 8'(i);
+    item.id = 8'(i % 7);
     item.addr = {rng_ar.next32(), rng_ar.next32()};
     item.len = 3'd7;
     ar_script.push_back(item);
@@ -233,7 +233,7 @@ task automatic latency_full_table();
   if (value != 256)
     fail($sformatf("CHUNKS reads %0d with every chunk reserved", value));
 
-  item.id = 8'(rng_ar.below(256));
+  item.id = 8'(7 + rng_ar.below(249));
   item.len = 3'(rng_ar.below(8));
   ar_script.push_back(item);
   tick(150);
@@ -961,6 +961,16 @@ task automatic ordering_shared_queues();
   ret_window = 32;
   ret_in_order = 40;
   tick(scaled(2000));
+
+  // long lists in a full table: few queues, slow and scattered returns
+  len_mode = LEN_BIMODAL;
+  ar_rate = 100;
+  ret_rate = 45;
+  ret_window = 64;
+  ret_in_order = 30;
+  peak_requests = 0;
+  tick(scaled(3000));
+  $display("rrob_tb: shared queues, peak %0d requests", peak_requests);
   drain(5000);
   ctrl_write(2'b10);
   tick(20);
@@ -969,12 +979,239 @@ task automatic ordering_shared_queues();
   ctrl_write(2'b11);
 endtask
 
+// Request boundaries on every queue, over a buffer whose other slots hold
+// returned beats of a blocked queue, so that a lookahead at a wrong slot finds
+// a valid bit and releases a beat early.
+
+int background_head = -1;
+
+function automatic int other_queue(int q, int avoid_a, int avoid_b, int step);
+  int r;
+  r = (q + step) % num_queues;
+  while (r == q || r == avoid_a || r == avoid_b)
+    r = (r + 1) % num_queues;
+  return r;
+endfunction
+
+task automatic wait_released(input int seq, input string what);
+  int waited;
+  waited = 0;
+  while (model.live[seq % POOL] && model.seq_next - seq < POOL) begin
+    @(posedge clk);
+    waited++;
+    if (waited > 400)
+      fail($sformatf("%s: request with ID %0d not released", what, model.id[seq % POOL]));
+  end
+endtask
+
+task automatic return_all(input int seq);
+  for (int b = 0; b < model.beats[seq % POOL]; b++)
+    if (!sent[seq % POOL][b])
+      return_beat(seq, b);
+endtask
+
+task automatic background_build(input int qz, input int qh, input int holes);
+  int holders [$];
+  int seq;
+  issue(id_for_queue(qz, 0), 0, background_head);
+  for (int i = 0; i < holes; i++) begin
+    issue(id_for_queue(qh, i % 2), 0, seq);
+    holders.push_back(seq);
+    issue(id_for_queue(qz, 1 + i % 2), 7, seq);
+    return_all(seq);
+  end
+  foreach (holders[i])
+    return_all(holders[i]);
+  wait_scripts();
+  foreach (holders[i])
+    wait_released(holders[i], "hole holder");
+endtask
+
+// an AR at cycle offset from the return that completes the head request
+task automatic append_at(input int head_seq, input int head_beat, input int offset, input int id,
+                         output int seq);
+  ar_item_t item;
+  int       seq_before;
+  int       waited;
+  item.id = 8'(id);
+  item.addr = {rng_ar.next32(), rng_ar.next32()};
+  item.len = 3'(rng_ar.below(2));
+  seq_before = model.seq_next;
+  for (int t = (offset < 0 ? offset : 0); t <= (offset > 0 ? offset : 0); t++) begin
+    if (t == 0)
+      return_beat(head_seq, head_beat);
+    if (t == offset)
+      ar_script.push_back(item);
+    tick(1);
+  end
+  waited = 0;
+  while (model.seq_next == seq_before || !model.cmd_taken[seq_before % POOL]) begin
+    @(posedge clk);
+    waited++;
+    if (waited > 200)
+      fail("appended request not commanded");
+  end
+  seq = seq_before;
+endtask
+
+task automatic spacers_add(input int qp, input int count, output int head);
+  int seq;
+  issue(id_for_queue(qp, 0), 0, head);
+  for (int i = 0; i < count; i++) begin
+    issue(id_for_queue(qp, 1), rng_ar.below(2), seq);
+    return_all(seq);
+  end
+  wait_scripts();
+endtask
+
+task automatic spacers_remove(input int head);
+  return_all(head);
+  wait_scripts();
+  wait_released(head, "spacer");
+  tick(8);
+endtask
+
+task automatic boundary_queue(input int q, input int qz);
+  int qp;
+  int qy;
+  int spacer_head;
+  int seq;
+  int seq_e;
+  int seq_g;
+  int seq_f;
+  int seq_y;
+  int parked [$];
+  int id_e;
+  int id_f;
+  int offset;
+
+  qp = other_queue(q, qz, -1, 1);
+  qy = other_queue(q, qz, qp, 2);
+  id_e = id_for_queue(q, 0);
+
+  // the last request of the queue retires around the append; spacers move
+  // the holes that E and F take, so that each offset meets two hole positions
+  spacers_add(qp, 0, spacer_head);
+  for (int step = 0; step < 14; step++) begin
+    offset = step % 7 - 1;
+    if (step % 5 == 0 && step != 0) begin
+      spacers_remove(spacer_head);
+      spacers_add(qp, 0, spacer_head);
+    end else if (step != 0) begin
+      issue(id_for_queue(qp, 1), rng_ar.below(2), seq);
+      return_all(seq);
+    end
+    id_f = id_for_queue(q, rng_seq.below(2));
+    issue(id_e, rng_ar.below(2), seq_e);
+    if (model.beats[seq_e % POOL] == 2)
+      return_beat(seq_e, 1);
+    wait_scripts();
+    tick(2);
+    append_at(seq_e, 0, offset, id_f, seq_f);
+    tick(12);
+    return_all(seq_f);
+    wait_scripts();
+    wait_released(seq_f, "append at the last retirement");
+  end
+  spacers_remove(spacer_head);
+
+  // the head retires around the append, with a returned request behind it
+  spacers_add(qp, 0, spacer_head);
+  for (int step = 0; step < 14; step++) begin
+    offset = step % 7 - 1;
+    if (step % 5 == 0 && step != 0) begin
+      spacers_remove(spacer_head);
+      spacers_add(qp, 0, spacer_head);
+    end else if (step != 0) begin
+      issue(id_for_queue(qp, 1), rng_ar.below(2), seq);
+      return_all(seq);
+    end
+    id_f = id_for_queue(q, rng_seq.below(2));
+    issue(id_e, rng_ar.below(2), seq_e);
+    issue(id_for_queue(q, rng_seq.below(2)), rng_ar.below(2), seq_g);
+    return_all(seq_g);
+    if (model.beats[seq_e % POOL] == 2)
+      return_beat(seq_e, 1);
+    wait_scripts();
+    tick(2);
+    append_at(seq_e, 0, offset, id_f, seq_f);
+    tick(12);
+    return_all(seq_f);
+    wait_scripts();
+    wait_released(seq_f, "append behind a returned request");
+  end
+
+  // a lone request after the queue had one behind its head: the holes of
+  // E, G and F hold returned beats of a blocked queue
+  parked.delete();
+  issue(id_for_queue(qy, 0), 0, seq_y);
+  for (int i = 0; i < 2; i++) begin
+    issue(id_for_queue(qy, 1), rng_ar.below(2), seq);
+    parked.push_back(seq);
+    return_all(seq);
+  end
+  issue(id_e, rng_ar.below(2), seq_e);
+  wait_scripts();
+  tick(4);
+  return_all(seq_e);
+  wait_scripts();
+  wait_released(seq_e, "lone request");
+  tick(20);
+  return_all(seq_y);
+  wait_scripts();
+  foreach (parked[i])
+    wait_released(parked[i], "parked request");
+  spacers_remove(spacer_head);
+
+  // longer requests streamed in order, and appends to a queue of two at
+  // any time before its head retires
+  spacers_add(qp, rng_seq.below(5), spacer_head);
+  issue(id_e, rng_ar.range(2, 7), seq_e);
+  issue(id_for_queue(q, 1), rng_ar.below(8), seq_g);
+  tick(rng_seq.below(12));
+  issue(id_for_queue(q, rng_seq.below(2)), rng_ar.below(8), seq_f);
+  for (int b = 0; b < model.beats[seq_g % POOL]; b++)
+    return_beat(seq_g, b);
+  for (int b = 0; b < model.beats[seq_e % POOL]; b++)
+    return_beat(seq_e, b);
+  wait_scripts();
+  tick(rng_seq.below(6));
+  for (int b = 0; b < model.beats[seq_f % POOL]; b++)
+    return_beat(seq_f, b);
+  wait_scripts();
+  wait_released(seq_f, "streamed requests");
+  spacers_remove(spacer_head);
+endtask
+
+// the background is rebuilt for every group of eight queues, with its
+// blocked queue outside the group
+task automatic ordering_all_queues();
+  int qz;
+  int qh;
+  drain(3000);
+  ret_gen = 0;
+  ar_gen = 0;
+  for (int first = 0; first < num_queues; first += 8) begin
+    qz = (first + 8 + rng_seq.below(num_queues - 8)) % num_queues;
+    qh = other_queue(qz, -1, -1, 3);
+    background_build(qz, qh, 24);
+    for (int q = first; q < first + 8 && q < num_queues; q++)
+      boundary_queue(q, qz);
+    return_all(background_head);
+    wait_scripts();
+    drain(3000);
+    ret_gen = 0;
+  end
+  ret_gen = 1;
+endtask
+
 task automatic test_ordering();
   rready_mode = READY_ALWAYS;
   cmdready_mode = READY_ALWAYS;
   ordering_append_sweep();
   for (int variant = 0; variant < 6; variant++)
     ordering_boundary(variant);
+  ordering_all_queues();
   ordering_shared_queues();
   check_idle_registers();
   print_latency_figures();
