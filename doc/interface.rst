@@ -159,9 +159,11 @@ Commands
 Each accepted request produces exactly one command, in the order of
 acceptance. ``cmd_tag`` is the first reserved chunk, ``cmd_addr`` and
 ``cmd_len`` are the request's ``axi_araddr`` and ``axi_arlen``. With
-``cmd_ready`` high, a command is offered at the latest 4 cycles after its AR
-transfer: an AR transfer at edge ``n`` gives a command transfer at edge
-``n + 4``. The requirement is 5 cycles or fewer. The block never offers a
+``cmd_ready`` high from the AR transfer on, the command transfer comes at most
+5 cycles after it, which is the requirement. When no earlier command is
+waiting in the block, an AR transfer at edge ``n`` gives a command transfer
+at edge ``n + 4``. After ``cmd_ready`` has been low, the commands that waited
+can take 5 cycles until the block has caught up. The block never offers a
 command before the request's buffer space, entry and queue link are in place,
 so a return may come in the cycle after the command transfer.
 
@@ -174,6 +176,13 @@ commands. Each accepted return is stored. A return for beat ``i`` of a request
 is accepted when the request is outstanding, ``i`` is within its length, and
 that slot has not been written since the request was accepted. Other returns
 are dropped, as described under errors.
+
+The scheduler returns a beat only after the command transfer. A return sampled
+earlier, to a chunk that is reserved for a request whose command has not been
+transferred, is either dropped as a return to a free chunk or stored as that
+request's beat, in which case the request's own return for that slot is later
+dropped as a duplicate. Either way the block goes on working and its counts
+stay consistent.
 
 Release
 ~~~~~~~

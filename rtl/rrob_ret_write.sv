@@ -9,6 +9,9 @@ module rrob_ret_write (
   input  logic         ret_err,
 
   input  logic [255:0] chunk_free,
+  input  logic         link_valid,
+  input  logic [7:0]   link_tag,
+  input  logic [1:0]   link_chunks,
   input  logic         pad_valid,
   input  logic [8:0]   pad_slot,
   input  logic         chunk_release,
@@ -58,11 +61,17 @@ module rrob_ret_write (
   end
 
   // unexpected-return check
-  logic chunk_is_free;
-  logic slot_taken;
-  logic accept;
+  logic       chunk_is_free;
+  logic       chunk_linking;
+  logic [7:0] link_offset;
+  logic       slot_taken;
+  logic       accept;
 
-  assign chunk_is_free = chunk_free[return_slot[8:1]];
+  // a chunk reserved at the last edge has no queue link yet, so a return to it would be
+  // stored where no head pointer looks for it; drop it as a return to a free chunk
+  assign link_offset = return_slot[8:1] - link_tag;
+  assign chunk_linking = link_valid & (link_offset <= {6'd0, link_chunks});
+  assign chunk_is_free = chunk_free[return_slot[8:1]] | chunk_linking;
   assign slot_taken = valid_map[return_slot];
   assign accept = return_valid & ~chunk_is_free & ~slot_taken;
 
