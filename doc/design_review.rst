@@ -4,12 +4,21 @@ Design review of rrob
 The plan was read against the statement of work by working concrete cases
 through it and recomputing its budgets. Rows R1 to R11 are the faults found
 then. Rows S1 to S3 come from a second reading of the plan and are fixed in the
-interface specification and the plan. No covering test or run has been made
-yet, so every cover is planned.
+interface specification and the plan. Rows F1 to F4 come from a design review
+of the places where the RTL departs from the planned pipeline, and M1 is a
+decision that the protocol models forced. F5 was found when the plan was
+brought up to the RTL, and is open.
+
+The last column gives each cover and its result. Testbench runs are those of
+the sign-off bench check on the RTL at commit 71fdd7f, in which all seven runs
+pass. The protocol models pass, and each of their ten mutants gives its
+counterexample (Protocol models, Results). The pipeline model follows the
+planned forwarding and head scan, not the built ones, so it covers its rows for
+the planned design only. A cover marked planned has not run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 34 8 33 20
+   :widths: 5 30 8 30 27
 
    * - ID
      - Failing case
@@ -22,33 +31,38 @@ yet, so every cover is planned.
        slips two cycles and the beat leaves after 9 cycles. About one isolated
        head beat in nine meets such a write at full load.
      - serious
-     - The data channel keeps the last three written beats with their slots,
-       and a granted read that hits them uses no SRAM cycle. The latency bound
-       is stated for a beat that wins arbitration at once.
+     - A head beat granted in the cycle after its return is forwarded through
+       two history registers, uses no SRAM cycle and is not held back by a
+       write to its bank. The latency bound is stated for a beat that wins
+       arbitration at once.
      - ``+test=latency`` with bursts of same-bank returns behind each head
-       beat, ``FIGURE return_latency_cycles`` (planned)
+       beat passes, return latency 6. ``pipeline-r1`` and
+       ``pipeline-history`` give their counterexamples, for the planned
+       history.
    * - R2
      - A queue holds one request. In one cycle its last beat is granted, which
        empties the queue, and a new request is appended behind it. The head is
        left null and the tail on the new request, so that queue is never released
        again and intake deadlocks.
      - serious
-     - The request table alone owns head, tail and empty flag. An append that
-       meets the last retirement makes the new entry head and tail. The head
-       scan's copy of the next request is rewritten when its next pointer is
-       written.
-     - pipeline model in ``model/``, ``+test=ordering`` with appends in each
-       cycle around a retirement (planned)
+     - The request table alone owns head, tail and occupied flag. An append
+       that meets the last retirement makes the new entry head and tail. The
+       head scan's copy of the request behind the head is loaded from the
+       link, or refreshed from the table in the cycle after a retirement.
+     - ``+test=ordering`` with appends at 17 offsets around the retirement of
+       a queue's only request passes. The pipeline model's deadlock check
+       passes, and ``pipeline-r2`` and ``pipeline-r2-empty`` give their
+       counterexamples, for the planned head scan.
    * - R3
      - A queue holds a request on slots 20 and 21, then one on slots 80 and 81.
        Slot 22 belongs to another queue and has arrived. After the grant of
        slot 21 a lookahead of one slot reads the bit of slot 22 and releases
        slot 80 before it is written, with stale data and OKAY.
      - serious
-     - Each queue holds the first slot of the request behind its head, and the
-       lookahead at a request's last beat uses that slot's valid bit.
-     - pipeline model in ``model/``, ``+test=ordering`` with that layout
-       (planned)
+     - Each queue holds the first slot of the request behind its head, and at
+       a request's last beat its following slot is that slot.
+     - ``+test=ordering`` with that layout passes. ``pipeline-r3`` gives its
+       counterexample, for the planned head scan.
    * - R4
      - With 64 reads outstanding, or no free run of four chunks, a request
        taken by the skid buffer waits at allocation until an older read ends,
@@ -56,31 +70,36 @@ yet, so every cover is planned.
      - serious
      - ``axi_arready`` is a registered credit that is high only while free
        entries and free aligned groups of four chunks cover every waiting
-       request and one more, two groups for each.
-     - ``+test=latency`` with a full table and a fragmented chunk map,
-       ``FIGURE command_latency_cycles`` (planned)
+       request and one more, two groups for each, and the skid buffer has a
+       free place.
+     - ``+test=latency`` with a full table and a fragmented chunk map passes,
+       command latency 4. The models' space check passes, and
+       ``pipeline-credit`` gives its counterexample.
    * - R5
      - ``rst_n`` falls just after an edge with ``axi_arvalid`` and
        ``axi_arready`` high. The synchronously reset ``axi_arready`` stays high
        until the next edge, where the transfer completes into a skid buffer
        that the reset clears, so the read is lost.
      - serious
-     - ``axi_arready``, ``axi_rvalid`` and ``cmd_valid`` are ANDed with the
-       reset synchronizer output, which falls with ``rst_n``.
-     - ``+test=resets`` with ``rst_n`` falling at several offsets within a
-       cycle during traffic (planned)
+     - ``axi_arready``, ``axi_rvalid`` and ``cmd_valid``, and the valid and
+       readies that come in, are ANDed with the output of a reset
+       synchronizer of their own, which falls with ``rst_n``.
+     - ``+test=resets`` with ``rst_n`` falling at seven offsets within a cycle
+       during traffic passes.
    * - R6
      - The main side has raised its acknowledge of a read, the register clock
        has taken it into its first synchronizer stage, and ``rst_n`` falls. The
        read data is cleared and ``reg_ack`` rises with zeros. A request still
        high after the reset is served twice.
      - serious
-     - The main side serves a new request only after it has seen the request
-       low. An access in flight across the main reset ends after it with
-       ``reg_error`` = 1, or completes with the data it was acknowledged with.
-       How the main reset reaches the register side is set by S2.
-     - ``+test=resets`` with ``rst_n`` pulses at every phase of a register
-       read and write (planned)
+     - The read data and error held for the register side have no reset. An
+       access in flight across the main reset completes with the data it was
+       acknowledged with, or is withdrawn and ends after the reset with
+       ``reg_error`` = 1. How the main reset reaches the register side is set
+       by S2. The main side does not wait to see the request low after its
+       reset (F5).
+     - ``+test=resets`` with ``rst_n`` pulses at phases of register reads and
+       writes passes.
    * - R7
      - Only ``reg_req`` was registered on ``reg_clk``. Address and data were
        sampled from the pins on ``clk`` and read data was driven from ``clk``,
@@ -91,8 +110,8 @@ yet, so every cover is planned.
      - Every input of the register port is captured, and every output driven,
        by ``reg_clk`` registers. The registered request is gated by the
        register reset before it crosses.
-     - ``+test=resets`` with ``reg_rst_n`` alone at every phase of an access,
-       sign-off crossing and port checks (planned)
+     - ``+test=resets`` with ``reg_rst_n`` alone at phases of an access
+       passes. Sign-off crossing and port checks (planned).
    * - R8
      - A queue's head, tail and empty flag sit behind a clock gate enabled only
        by a link or unlink. The enable is low in reset, so the state keeps its
@@ -100,8 +119,9 @@ yet, so every cover is planned.
        read of that queue never returns.
      - serious
      - A gate that feeds registers with a reset value is enabled during reset.
-     - sign-off gate-level simulation from random starts, project four-state
-       reset check (planned)
+     - The four-state reset check (``make check-xprop``) passes in its five
+       runs and fails on the patched RTL. Sign-off gate-level simulation from
+       random starts (planned).
    * - R9
      - Rails alternate VDD and VSS every 0.27 um. An M8 strap wider than about
        0.39 um covers a rail of the other net, whose via stack is then dropped
@@ -109,8 +129,9 @@ yet, so every cover is planned.
      - serious
      - Each M8 strap is at most 0.36 um wide and centred on a rail or macro
        stripe of its own net.
-     - sign-off grid check and LVS, project check that no rail or stripe is
-       unconnected (planned)
+     - The router's grid check and the floorplan check pass at placement
+       (Reference placement, run 7, 32 queues). Sign-off grid check and LVS
+       (planned).
    * - R10
      - Dropping to 16 queues saves about 16,000 cells, but hold buffers on over
        2,000 macro inputs, at about five each with a write register for each
@@ -118,9 +139,9 @@ yet, so every cover is planned.
      - minor
      - One write-data register drives all eight banks, with only
        address and enables for each bank. ``NUM_QUEUES`` is set from the cell
-       count at first placement as well as at synthesis.
-     - cell counts by unit at synthesis and first placement in the runs table
-       (planned)
+       count at first placement as well as at synthesis, to 16.
+     - Cell counts by unit at synthesis and first placement at 16, 24, 32 and
+       48 queues are recorded (runs 6 and 7).
    * - R11
      - About 7,900 flip-flops as scan flip-flops, and the slew limit ruling
        out the smallest gates, put the cells near 7,000 um2, not 6,000, and
@@ -128,7 +149,9 @@ yet, so every cover is planned.
      - minor
      - The estimates are restated. The control region's width is the free
        variable of the floorplan, and the core keeps a margin inside the die.
-     - project floorplan check of utilization and aspect ratio (planned)
+     - The floorplan check of utilization and aspect ratio passes at
+       placement (run 7, 32 queues). The same check on the floorplan for 16
+       queues (planned).
    * - S1
      - The credit counted only aligned free groups of four chunks. After a
        pattern of two-beat and eight-beat reads the block could not hold 64
@@ -138,22 +161,84 @@ yet, so every cover is planned.
        when an entry is free and four free chunks lie in a run at any
        alignment.
      - ``+test=latency`` with 64 eight-beat reads outstanding and with the
-       mixed pattern (planned)
+       mixed pattern passes. ``messages-runs`` passes, and
+       ``messages-credit`` gives its counterexample.
    * - S2
      - The main reset's asynchronously asserted copy in the register domain
        changed ``reg_ack`` asynchronously to ``reg_clk``, so the requester
        could sample it inside its setup window.
      - serious
      - The main reset enters the register domain through a two-stage
-       synchronizer. An acknowledge already high stays high with its data.
-     - sign-off crossing check, ``+test=resets`` with ``rst_n`` at every phase
-       of an acknowledged access (planned)
+       synchronizer (``u_regs.u_main_reset_sync``). An acknowledge already
+       high stays high with its data.
+     - ``+test=resets`` with ``rst_n`` at phases of an acknowledged access
+       passes. Sign-off crossing check (planned).
    * - S3
      - A register request raised during the main reset had no defined outcome,
        and the port could hang.
      - serious
      - Such a request, or one that the main side had not yet acknowledged when
        the reset came, is answered by the register side after the reset with
-       ``reg_error`` = 1 and is not carried out after the reset.
+       ``reg_error`` = 1.
      - ``+test=resets`` with requests raised during ``rst_n`` and pending when
-       it falls (planned)
+       it falls passes. A pending request at the minimum reset length is F5.
+   * - F1
+     - A late duplicate of an old beat is sampled at the edge at which its
+       chunk is reserved again for a new request. It was accepted before the
+       queue link loaded the head scan, so no head pointer matched it. The new
+       request was never released, and with further reads on that queue the
+       table filled and the block stopped.
+     - serious
+     - The return check treats the chunks of the request in the command stage
+       as free, so such a return is dropped (commit 71fdd7f).
+     - A directed simulation with the return sampled one, two and three edges
+       after the AR no longer hangs. A directed test in the testbench
+       (planned).
+   * - F2
+     - The same window on the pad slot of a one-beat request left ``BEATS``
+       wrong and ``DROPPED`` and ``ERROR`` unset.
+     - minor
+     - The same change as F1.
+     - A directed test in the testbench (planned).
+   * - F3
+     - After one cycle of ``cmd_ready`` low, commands took 5 cycles where the
+       interface specification said 4. The requirement of 5 holds.
+     - minor
+     - The interface specification states that commands that waited can take
+       5 cycles (commit 71fdd7f).
+     - The testbench times only commands without a stall before them, at 4
+       cycles. Timing after a stall (planned).
+   * - F4
+     - The documents gave a return latency of 7 and the table write in the
+       allocation cycle.
+     - minor
+     - The interface specification gives 6 (commit 8115d07), and the plan
+       describes the pipeline as built.
+     - The testbench measures a return latency of 6 and a command latency of
+       4.
+   * - M1
+     - ``cmd_tag`` is not unique among outstanding commands. A request's first
+       chunk can be freed after its first beats are read, and reserved again
+       for a new request while later beats of the first are still owed.
+     - decision
+     - Returns are told apart by slot only. The plan states it, and the
+       scheduler must use the slot, not the tag alone.
+     - The message model's cover point of two outstanding commands with one
+       tag is hit in its passing runs.
+   * - F5
+     - ``rst_n`` falls while a register write waits for its acknowledge, and
+       the pulse holds the minimum of three ``reg_clk`` edges. When the
+       synchronizer of the main reset misses the first of them, the register
+       side sees the reset at the third edge and withdraws the request at the
+       fourth, after ``rst_n`` has risen. Within about six ``clk`` edges of the
+       pin rising, the main side leaves reset and carries out the write, which
+       the register side then answers with ``reg_error`` = 1.
+     - serious
+     - Open. Either the main side serves a request only after it has seen it
+       low on samples taken after its reset, or ``rst_n`` must hold four
+       ``reg_clk`` edges.
+     - A directed RTL simulation that forces the first stage of
+       ``u_regs.u_main_reset_sync`` to resolve high at the first edge leaves
+       ``CTRL`` at 1 after a write of 1 answered with ``reg_error`` = 1. With
+       a clean first sample the same write has no effect. The testbench
+       samples cleanly and cannot reach this case.

@@ -27,44 +27,51 @@ Units
    * - AR intake and allocator
      - ``rrob_alloc``
      - two-entry AR skid buffer at the west edge, registered ``axi_arready``
-       credit, queue-map lookup, 256-bit free-chunk bitmap, first-fit search
-       for a run of 1 to 4 chunks, free-entry search over 64 entries
+       credit, lookup stage with the queue-map lookup and the chunk count,
+       256-bit free-chunk map, first-fit search for a run of 1 to 4 chunks,
+       free-entry search over 64 entries
    * - Request table
      - ``rrob_req_table``
-     - 64 entries of ID, first chunk, length, queue and next pointer, head,
-       tail and empty flag of each queue, command stage toward the east
+     - command stage register, 64 entries of ID, first chunk, length and next
+       pointer, head, tail and occupied flag of each queue, lookup of the
+       successor of a new head, three-entry command output queue at the east
+       edge
    * - Return write path
      - ``rrob_ret_write``
-     - east input register, one write-data register for all banks with
-       address and enables for each bank, 512-bit valid bitmap, 512-bit error
-       bitmap, check for unexpected returns
+     - east input register, copy of the return's bank for the arbiter, check
+       for unexpected returns, 512-bit valid bitmap, 512-bit error bitmap, one
+       write-data register for all banks
    * - Head scan and release arbiter
      - ``rrob_head_scan``
-     - next-beat pointer, beats left and the first slot of the request behind
-       the head for each queue, valid lookups, round-robin arbiter, SRAM read
-       request, chunk free
+     - current and following slot of each queue with their valid bits, beats
+       left, forwarding flag and a copy of the request behind the head, two
+       shared valid lookups, round-robin arbiter, grant register, chunk and
+       entry free
    * - Buffer
      - ``rrob_buffer``
-     - eight SRAM wrappers, bank port control, forwarding history, 8:1 read
-       multiplexer, read-data register, R output queue
+     - address and enables of each bank, eight SRAM wrappers, two forwarding
+       history registers, 8:1 read multiplexer, read-data register, R output
+       queue of five beats and its release credit
    * - Register port
      - ``rrob_regs``
-     - ``reg_clk`` handshake and registers, synchronizers, registers in the
-       ``clk`` domain
+     - ``reg_clk`` handshake and registers, synchronizers, registers and queue
+       map in the ``clk`` domain
 
 SRAMs, clock gates and synchronizers are reached only through wrappers:
 ``rrob_sram_64x256``, ``rrob_clock_gate`` (ICG cell), ``rrob_sync``
 (two-stage synchronizer) and ``rrob_reset_sync`` (asynchronous assertion,
-release through two stages). The top is ``rrob``, with one module
+release through two stages). Both output queues are ``rrob_out_queue``, an
+output register with storage behind it. The top is ``rrob``, with one module
 in each file.
 
-Each queue costs a 512-to-1 lookup of its current and next slot, a 256-to-1
-lookup of the first slot of the request behind its head, and about 40
-flip-flops, about 1,000 cells in all (estimate). ``NUM_QUEUES`` therefore moves
-the block by about 16,000 cells at either end of its range, and throughput does
-not depend on it. It is set from the cell counts of the first synthesis and the
-first placement to come nearest 48,000 placed cells, because hold buffers and
-scan repair are added after synthesis.
+``NUM_QUEUES`` is 16. A queue costs about 480 cells at synthesis and 670 at
+placement, most of them in the head scan (Number of queues against the placed
+cell count, run 6). The parameter therefore moves the block by about 21,000
+placed cells over its range of 16 to 48, and throughput does not depend on it.
+It is set to the count that comes nearest 48,000 placed cells, because hold
+buffers and scan repair are added after synthesis. In run 6, 16 queues placed
+49,995 cells and 32 placed 59,401, so 16, the least that the range allows, is
+the nearest.
 
 Pipeline
 --------
@@ -78,13 +85,27 @@ Command path, with ``cmd_ready`` high:
 Cycle Work
 ===== ======================================================================
 0     AR transfer, request written into the skid buffer
-1     queue-map lookup of the ID, chunk count ``ceil((axi_arlen + 1) / 2)``
-2     allocation: chunk search, entry search, bitmap update, table write and
-      queue link, all closed in this one cycle
-3     command stage register
-4     command output register at the east edge drives ``cmd_*``, transfer at
-      edge 4
+1     queue-map lookup of the ID and chunk count ``ceil((axi_arlen + 1) / 2)``
+      into the lookup stage
+2     first fit, entry search and the update of the free-chunk and
+      free-entry maps, all closed in this one cycle, into the command stage
+3     table write, queue link, head-scan append and the valid bit of the pad
+      slot, all from the command stage register, command output queue loaded
+4     ``cmd_*`` driven from the command output register, transfer at edge 4
 ===== ======================================================================
+
+The table write and the queue link are made from the registered command stage,
+one cycle ahead of the command, which keeps the first-fit result off the inputs
+of the table and the head scan. The command latency is therefore 4 cycles when
+no earlier command waits.
+
+The command stage always moves on into the command output queue, which holds
+three commands (its output register and two behind it). Allocation therefore
+waits while the command stage and the queue hold more than two commands. With
+``cmd_ready`` low the lookup stage then waits, and the skid buffer fills. The
+credit also needs a free place in the skid buffer, so ``axi_arready`` falls.
+After a stall the commands that waited can take 5 cycles, which is the
+requirement, until the block has caught up.
 
 Return path, for a beat that heads its queue and wins arbitration at once:
 
@@ -92,35 +113,86 @@ Return path, for a beat that heads its queue and wins arbitration at once:
 Cycle Work
 ===== ======================================================================
 0     return sampled into the east input register
-1     write-data register and the bank's address and enables loaded, valid bit
-      set at edge 1
-2     SRAM write at edge 2, head scan reads the queue's valid bits
-3     round-robin arbitration, grant register
-4     read address at the SRAM, read at edge 4
-5     8:1 read multiplexer or forwarding history, read-data register
-6     R output register at the west edge
-7     beat on ``axi_r*``, transfer at edge 7
+1     return check, write-data register, the bank's address and enables and
+      the valid bit loaded at edge 1, the head scan compares the slot with
+      each queue's two pointers
+2     SRAM write at edge 2, arbitration, grant register loaded at edge 2
+      with the bank's read port, or for a forwarded beat with the first
+      history register
+3     SRAM read at edge 3, or the beat moves to the second history register
+4     8:1 read multiplexer or second history register into the read-data
+      register at edge 4
+5     R output queue loads the beat into its output register at edge 5
+6     beat on ``axi_r*``, transfer at edge 6
 ===== ======================================================================
 
-The head scan reads the valid bits of each queue's current and next slot, and
-after a grant the arbiter uses the next slot's bit, so a queue can be granted in
-consecutive cycles. At the last beat of a request the next slot is the first
-slot of the request behind the head, which each queue holds.
+The return latency is therefore 6 cycles.
 
-The arbiter never grants a read whose SRAM cycle meets a write to the same bank
-unless the forwarding history holds the beat. A read at edge 4 meets the write
-of the return sampled at edge 2, which is in the east input register during
-cycle 3. The arbiter therefore takes the bank of that return from the east
-input register, one cycle ahead of the read. This path runs from the east strip
-to the arbiter in the control region, across both macro columns, and is
-expected to be the tightest in the block.
+Head scan
+~~~~~~~~~
 
-The R output queue holds every beat that has been granted and has not yet left
-on R. The arbiter grants only while the queue has a place for the beat, counting
-the beats still in the pipeline. A place is taken at the grant in cycle 3 and is
-seen free again in the cycle after the R transfer at edge 7, so the queue needs
-at least five places, its output register included, for a grant in every cycle.
-A smaller queue loses no beat but lowers the release rate.
+Each queue holds the slot of its head beat (the current slot) and of the beat
+after it (the following slot), the beats left in the head request, and a copy
+of the entry, first chunk and length of the request behind the head. It also
+holds the valid bits of both slots, which are not read from the bitmap in every
+cycle. Each accepted return's slot is compared with both pointers of every
+queue, and a match sets that bit at the edge at which the return's own valid
+bit is set. When a grant moves a queue's pointers, the valid bit of the new
+following slot is read in the next cycle through a shared 512-to-1 lookup of
+the valid bitmap. When the copy of the request behind the head is refreshed,
+its first slot is read through a second shared lookup. One queue is granted and
+at most one refreshes in a cycle, so one lookup of each kind is enough, and a
+return to the slot in the cycle of the lookup is caught by the comparison. No
+cycle is spent on a lookup between a return and its grant.
+
+After a grant the arbiter uses the following slot's bit, so a queue can be
+granted in consecutive cycles. At the last beat of a request the following slot
+is the first slot of the request behind the head. A slot of a request that is
+being linked in that cycle is taken as unwritten without a lookup, which holds
+because a return to it is dropped (see Errors).
+
+The copy of the request behind the head is loaded from the queue link when the
+appended request becomes the one behind the head, behind a lone head or behind
+a request that becomes head in that cycle. When a retirement leaves more than
+one request behind the new head, the copy is refreshed in the next cycle from
+the new head's next pointer, through a shared lookup in the request table.
+During that cycle the queue's last beat is not granted, which holds back only a
+new head of one beat. Table entries hold no queue field.
+
+Bank conflicts and forwarding
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Returns always win a bank. A read granted in cycle ``c`` loads its bank's
+address and enables at edge ``c`` and reads at edge ``c + 1``. The return in
+the east input register during cycle ``c`` loads the same registers at edge
+``c`` and writes at edge ``c + 1``, so the arbiter holds back every read of
+that bank that is not forwarded. It takes the bank from a copy of
+``ret_slot[2:0]`` that is loaded from the pins at the same edge as the east
+input register, into a register of its own that placement can put beside the
+arbiter. The copy is set for every return, dropped or not, which keeps the
+return check off this path.
+
+A beat is forwarded when its queue is granted in the cycle right after its
+return passed the check, the cycle in which the beat is in the write-data
+register. The head scan marks such a beat when the return's slot matches the
+slot that will head the queue in the next cycle, which is the current slot, or
+the following slot if the queue is granted in the cycle of the match. A
+forwarded grant makes no SRAM read and is not held back by a write to its bank.
+The beat passes from the write-data register through two history registers,
+each of which loads whenever the stage before it holds a new beat. The read
+multiplexer takes it from the second register two cycles after the grant, the
+cycle in which the SRAM output of a read granted at the same time would arrive.
+A head beat that is not granted in that one cycle is read from its bank later.
+The history holds no slots and makes no comparison. Without forwarding, the
+returns that follow a head beat into its bank would hold its read back.
+
+The R output queue holds five beats, its output register included. A release
+credit counts the beats that have been granted and not yet taken on R, those
+still in the read pipeline included, and grants stop while it counts five. A
+place is taken at the grant and given back at the R transfer four edges later,
+so with ``axi_rready`` high at most four beats are counted at a grant, and five
+places let a queue be granted in every cycle. A smaller queue loses no beat but
+lowers the release rate.
 
 The data channel on R runs at 25.6 GB/s, which is 8/9 of one 256-bit beat per
 cycle at 900 MHz (28.8 GB/s). The required release rate of 8 beats in 9 cycles
@@ -138,21 +210,15 @@ One write-data register drives the data inputs of all eight banks. Only the
 address, write enable and chip enable are held for each bank. A register for
 each bank would put over 2,000 macro inputs behind their own hold buffers. With
 one register the hold buffers on the data inputs can sit before the fanout.
-
-Returns always win a bank. The data channel keeps the last three written beats
-with their slots. A granted read whose slot is in the history takes its data
-from there and uses no SRAM cycle. Three beats are enough because a head beat is
-written at edge 2 and read at edge 4, and at most two other writes (edges 3 and
-4) come between. If the history holds a slot twice, the newest entry is used. A
-dropped return is not written and does not enter the history.
+A dropped return loads neither the write-data register nor the history.
 
 The 8:1 read multiplexer sits in the data channel between the two macro
-columns, whose pins face it, and its select is the registered bank of the
-grant. The read data then crosses the west column to the R output register in
-the next cycle.
+columns, whose pins face it. Its select is registered from the grant register,
+with one more input for the second history register. The read data then
+crosses the west column to the R output queue in the next cycle.
 
-The macro timing view is typical-only. Every figure on a path through a macro is
-an estimate until a corner view is available.
+The macro timing view is typical-only. Every figure on a path through a macro
+is an estimate until a corner view is available.
 
 Ordering rules
 --------------
@@ -160,45 +226,61 @@ Ordering rules
 1. All requests with one ID go to one queue. A queue releases its requests in
    the order of its list and the beats of each request in slot order. IDs that
    share a queue are ordered against each other too.
-2. A request's table entry and queue link are written in the allocation cycle,
-   two cycles before its command leaves. No return can come before its link.
-3. The request table alone keeps each queue's head, tail and empty flag. When an
-   append and the retirement of the queue's last request fall in one cycle, the
-   new entry becomes both head and tail. The head scan's copy of the first slot
-   of the request behind the head is rewritten whenever that entry's next
-   pointer is written.
-4. The write path writes each return in the fixed cycle after capture. The
+2. A request's table entry and queue link are written from the command stage,
+   one edge before its command can be transferred. A return sampled at the
+   edge at which the request enters the command stage is checked before the
+   link has loaded the head scan, and is dropped as a return to a free chunk.
+   Returns sampled earlier find the chunk free.
+3. The request table alone keeps each queue's head, tail and occupied flag.
+   When an append and the retirement of the queue's last request fall in one
+   cycle, the new entry becomes both head and tail.
+4. The write path writes each return in the fixed cycle after its check. The
    arbiter avoids every bank conflict with a write, so no read is cancelled.
-5. A chunk returns to the free bitmap, and its two valid bits clear, only after
-   the SRAM read of the request's last beat in that chunk. At most one chunk is
-   freed in a cycle, in the same single-cycle bitmap update as the allocation.
-   The request's entry is freed after the read of its last beat.
+5. A chunk returns to the free map, and its two valid bits clear, in the cycle
+   after the grant of the request's last beat in that chunk, so the chunk is
+   free again no earlier than the edge at which that beat is read. At most one
+   chunk is freed in a cycle, in the same register update as the allocation,
+   and the allocator does not take a chunk or an entry freed in that cycle.
+   The request's entry is freed in the cycle after the grant of its last
+   beat.
 6. A return to a free chunk or to a slot that is already valid is dropped,
-   counted and flagged. A return with ``ret_err`` set is stored, and the beat is
-   released with SLVERR.
-7. The queue map can be written only while intake is disabled and the table is
+   counted and flagged. The unused second slot of the last chunk of a request
+   of odd length is marked valid from the command stage, so a return to it is
+   dropped as a duplicate. A return with ``ret_err`` set is stored, and the
+   beat is released with SLVERR.
+7. The queue map can be written only while intake is disabled and the block is
    empty. Other map writes are refused.
 8. The R output queue holds every granted beat, so ``axi_rready`` may stay low
-   for any time without loss. Grants stop while the queue is full.
+   for any time without loss. Grants stop while five granted beats have not
+   been taken.
+9. A tag is not unique among outstanding commands. A request's first chunk is
+   freed once its beats in that chunk have been read, and it can be reserved
+   for a new request, which then has the same tag, while later beats of the
+   first request are still owed. Returns are told apart by slot only, so the
+   scheduler must track what it owes by slot, not by tag alone.
 
 Two protocol models in ``model/`` check these rules at the smallest size at
 which requests collide. The message model has two IDs on one queue, three
 entries, four chunks and requests of one or two beats, with returns in any
 order. The pipeline model steps the allocator, the table, the head scan and the
-release pipeline cycle by cycle with their tables at the same size. Both check
-ownership of slots, data, order for each ID and freedom from deadlock. The
-pipeline model includes the same-cycle append and retire, the lookahead at a
-request boundary and the forwarding history. They run under ``make model``
-outside CI. Neither has run yet, so their findings are still to be added here.
+release pipeline cycle by cycle at a similar size. Both check ownership of
+slots, data, order and freedom from deadlock. Both pass, and each of their ten
+mutants gives its counterexample (Protocol models, Results). The pipeline model
+follows the planned pipeline, not the RTL. It has a history of the last three
+written beats with the hit decided at the grant, valid lookups for each queue,
+the table write in the allocation cycle and a return latency of 7, so its
+results on forwarding, history depth and latency do not carry over to the RTL.
+The models run under ``make model`` outside CI.
 
 Intake credit
 -------------
 
 ``axi_arready`` comes straight from a register. Its next value is computed from
 the free entries and the free chunks, and it must count every request that has
-been accepted and not yet allocated, including one accepted at the edge at
-which the register loads, plus one more. ``axi_arvalid`` therefore reaches the
-credit register, which puts that register on the west input budget.
+been accepted and not yet allocated, those in the skid buffer and the lookup
+stage and one accepted at the edge at which the register loads, plus one more.
+``axi_arvalid`` therefore reaches the credit register, which puts that register
+on the west input budget.
 
 The credit counts free aligned groups of four chunks (chunks ``4k`` to
 ``4k+3``), two for each request, because a first-fit run of up to four chunks
@@ -210,22 +292,25 @@ eight-beat requests only the 64th is never accepted, and a mix of two-beat and
 eight-beat requests can leave runs of four that are not aligned and cannot be
 used.
 
-The credit also counts the places in the intake stages, which fill while
-``cmd_ready`` holds the command path. An accepted request therefore never waits
-for space, and its command leaves within the command path's four cycles
-whenever ``cmd_ready`` is high.
+The credit is also given only while the skid buffer has a free place for the
+next request. An accepted request therefore never waits for space at
+allocation, and with ``cmd_ready`` high its command leaves 4 cycles after the
+AR when no earlier command waits, and within 5 after a stall.
 
 Resets
 ------
 
 Each reset is asserted asynchronously and released through ``rrob_reset_sync``
-in its own domain (two ``DFFASRHQNx1`` stages). All other flip-flops take a
-synchronous reset, because no ASAP7 scan flip-flop has an asynchronous one. A
-clock gate that feeds registers with a reset value is enabled during reset, or
-those registers would keep their power-up state. A synchronous reset acts only
-at the next edge, so ``axi_arready``, ``axi_rvalid`` and ``cmd_valid`` are ANDed
-with the synchronizer output, which falls with ``rst_n``. In the same way
-``reg_ack``, ``reg_rdata`` and ``reg_error`` are ANDed with the output of the
+in its own domain (two ``DFFASRHQNx1`` stages). All other resets are
+synchronous, because no ASAP7 scan flip-flop has an asynchronous reset. A clock
+gate that feeds registers with a reset value is enabled during reset, or those
+registers would keep their power-up state. A synchronous reset acts only at the
+next edge, so ``axi_arready``, ``axi_rvalid`` and ``cmd_valid`` are ANDed with
+the output of a second reset synchronizer on ``clk``, which falls with
+``rst_n``. It has few loads and is kept apart from the reset tree.
+``axi_arvalid``, ``axi_rready`` and ``cmd_ready`` are ANDed with it too, so the
+logic sees only the transfers that the ports show. In the same way ``reg_ack``,
+``reg_rdata`` and ``reg_error`` are ANDed with the output of the
 register-domain reset synchronizer.
 
 The main reset reaches the register domain only through a ``rrob_sync``
@@ -260,6 +345,9 @@ hand. The register domain must see the main reset through its two-stage
 synchronizer before the pin rises. The first and last ``reg_clk`` edges inside
 the pulse can meet ``rst_n`` inside the window, so the pulse must hold three.
 The middle one loads the first stage cleanly and the last one the second stage.
+The register side withdraws a pending request one ``reg_clk`` edge after its
+copy of the main reset asserts, which a pulse of three edges does not always
+cover (design review, F5).
 
 For ``reg_rst_n``, the register domain is reset at the second ``reg_clk`` edge,
 and its synchronizers of the main acknowledge and of the main reset hold clean
@@ -277,27 +365,36 @@ Main reset alone
 
 The main domain clears every request, chunk, valid bit, register and counter.
 The SRAM contents are not cleared, because the valid bitmap marks them invalid.
-Returns are ignored while the main domain is in reset.
+Returns are ignored while the main domain is in reset. The read data and error
+that the main side holds for the register side, and the access it has taken
+from the register side, have no reset.
 
 The register side acts on its copy of the main reset:
 
-* An acknowledge that is already high stays high with its data. An acknowledge
-  that is still in the synchronizer completes its access as usual, so the read
-  data that the main side holds for it must not change on the main reset until
-  the register side has taken it.
-* A request that is pending and not acknowledged when the copy asserts is
-  withdrawn from the main side. It is answered with ``reg_error`` = 1 after the
-  copy releases.
-* A request registered while the copy is asserted is not passed to the main
-  side, and is answered in the same way.
-* After its reset the main side serves a new request only after it has seen the
-  request low, so no access is carried out twice.
+* An acknowledge that is already high stays high with its data until
+  ``reg_req`` falls.
+* An access whose acknowledge reaches the register side before the copy
+  asserts completes as usual, with the data that the main side held for it.
+  Those registers have no reset, so the main reset cannot change them before
+  the register side has taken them.
+* An access that is still waiting for its acknowledge when the copy asserts is
+  marked aborted, and its request to the main side is withdrawn at the next
+  ``reg_clk`` edge. It is answered with ``reg_error`` = 1 after the copy
+  releases.
+* A request registered while the copy is asserted is marked aborted at once,
+  is not passed to the main side, and is answered in the same way.
 
 The copy lags ``rst_n`` by two to three ``reg_clk`` edges at each end. For
 those edges after ``rst_n`` falls, an acknowledge that is crossing can still
 rise and complete its access as one carried out before the reset. For those
 edges after ``rst_n`` rises, a new request can still be answered with
 ``reg_error`` = 1.
+
+The main side keeps no record of a request across its own reset. Once out of
+reset it serves any request that its synchronizer shows high. An aborted access
+therefore has no effect only if its request has been withdrawn before the main
+side leaves reset, which a pulse of ``rst_n`` at its minimum length does not
+always ensure (design review, F5).
 
 Register reset alone
 ~~~~~~~~~~~~~~~~~~~~
@@ -306,17 +403,18 @@ The register domain clears its request, acknowledge and data registers. The
 request that crosses to the main side is gated by the register reset, so the
 main side sees it fall at once. The main side finishes the access that it was
 serving, lowers its acknowledge when it sees the request low, and returns to
-idle. After the reset the register side passes on a new request only after its
-synchronizer shows the main acknowledge low.
+idle. The register side's synchronizer of the main acknowledge resets to 1, so
+after the reset the register side passes on a new request only after it has
+seen the main acknowledge low.
 
 Both resets
 ~~~~~~~~~~~
 
 Each domain behaves as when reset alone, and either reset may rise first. If
 ``reg_rst_n`` rises first, the register side still holds its copy of the main
-reset, and answers any request with ``reg_error`` = 1 after the main reset ends.
-If ``rst_n`` rises first, the main side waits idle, and the register side sends
-nothing until its own reset ends.
+reset, and answers any request with ``reg_error`` = 1 after the main reset
+ends. If ``rst_n`` rises first, the main side waits idle, and the register side
+sends nothing until its own reset ends.
 
 Errors
 ------
@@ -325,21 +423,24 @@ The outcomes of errors at the ports are given in the interface specification,
 Errors and Register port. Inside the block they arise as follows.
 
 A return is checked from the east input register before its write. Its chunk is
-looked up in the free bitmap, its slot in the valid bitmap, and its beat number
-against the request's length, which the write path must know for each reserved
-chunk from the allocation cycle on. A return that fails the check is dropped. It
-loads no write enable, sets no valid bit, enters no history, and only updates
-the error status and the dropped count in the register port. Because a return
-sets its valid bit at the edge after its capture, a second return to the same
-slot in the next cycle already sees the bit.
+looked up in the free-chunk map and its slot in the valid bitmap. The chunks of
+the request in the command stage count as free. Within a request's last chunk
+the only slot beyond its length is the unused second slot of a request of odd
+length, which is marked valid from the command stage, so the check keeps no
+lengths. A return that fails the check is dropped. It loads no write enable,
+sets no valid bit, enters no history, and only updates the error status and the
+dropped count in the register port. It is counted as a return to a free chunk
+when its chunk is free, and as a duplicate otherwise. Because a return sets its
+valid bit at the edge after its capture, a second return to the same slot in
+the next cycle already sees the bit.
 
 A return with ``ret_err`` set is stored like any other and sets its bit in the
 error bitmap. The bit is read with the beat at release and gives
 ``axi_rresp``.
 
-A queue-map write is checked in the ``clk`` domain against the intake enable and
-the empty state at the cycle when it is carried out, and a refused write is
-answered with ``reg_error`` = 1.
+A queue-map write is checked in the ``clk`` domain against the intake enable,
+the empty state and the number of queues at the cycle when it is carried out,
+and a refused write is answered with ``reg_error`` = 1.
 
 Clocks and modes
 ----------------
@@ -355,28 +456,66 @@ Every input of the register port is captured, and every output driven, by
 ``reg_clk`` registers, so the north budgets are timed inside ``reg_clk``. The
 registered request is synchronized into ``clk`` and served there. The main
 side's acknowledge is synchronized back into ``reg_clk``. Address and write
-data cross as held data qualified by the synchronized request, and read data as
-held data qualified by the synchronized acknowledge. The main reset crosses
-through its own synchronizer. Every data path between the clocks is bounded by
-``set_max_delay`` of one ``clk`` period, because the qualifier takes at least
-two edges of the receiving clock to arrive. All registers of the map live in
-the ``clk`` domain.
+data cross as held data qualified by the synchronized request, and read data
+and error as held data qualified by the synchronized acknowledge. None of the
+held data has a reset. The main reset crosses through its own synchronizer.
+Every data path between the clocks is bounded by ``set_max_delay`` of one
+``clk`` period, because the qualifier takes at least two edges of the receiving
+clock to arrive. All registers of the map live in the ``clk`` domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 10 40
+
+   * - Instance
+     - Wrapper
+     - Clock
+     - Input and reset
+   * - ``u_main_reset``
+     - ``rrob_reset_sync``
+     - ``clk``
+     - ``rst_n``, cleared asynchronously
+   * - ``u_port_reset``
+     - ``rrob_reset_sync``
+     - ``clk``
+     - ``rst_n``, cleared asynchronously, for the port gates only
+   * - ``u_register_reset``
+     - ``rrob_reset_sync``
+     - ``reg_clk``
+     - ``reg_rst_n``, cleared asynchronously
+   * - ``u_regs.u_request_sync``
+     - ``rrob_sync``
+     - ``clk``
+     - register request gated by the register reset, 0 on the main reset
+   * - ``u_regs.u_acknowledge_sync``
+     - ``rrob_sync``
+     - ``reg_clk``
+     - main acknowledge, 1 on the register reset
+   * - ``u_regs.u_main_reset_sync``
+     - ``rrob_sync``
+     - ``reg_clk``
+     - ``rst_n``, no reset
+
+Their twelve stages stay plain flip-flops and are left out of the scan chains.
 
 Clock gating and scan
 ---------------------
 
 Clock gates are instantiated through ``rrob_clock_gate`` on the request-table
-entries, the queue heads, the queue map, the valid-lookup state and the wide
-data registers. Gates are ICGx2 or larger, because an ICGx1 output reaches 62 ps
-at 5 fF, beyond the 50 ps clock slew limit. The test enable of each gate is
-``scan_en``, so every gated register shifts.
+entries, the queue heads and tails, the head-scan state of each queue, the
+valid and error bitmaps in groups of 64 slots, the queue map in groups of 32
+IDs, and the wide data registers (east input, write data, history, read data
+and both output queues). Gates are ICGx2 or larger, because an ICGx1 output
+reaches 62 ps at 5 fF, beyond the 50 ps clock slew limit. The test enable of
+each gate is ``scan_en``, so every gated register shifts.
 
 Every flip-flop except the synchronizers is replaced by an ``SDFH*`` scan
 flip-flop after the floorplan and stitched by location after the first global
-placement into 16 chains, 15 on ``clk`` and one on ``reg_clk``. The ``clk``
-chains hold about 520 flip-flops each and the ``reg_clk`` chain about 90
-(estimates). The SRAM wrapper blocks chip enable while ``scan_en`` is high, so
-shift never writes the buffer.
+placement into 16 chains, 15 on ``clk`` and one on ``reg_clk``. At 32 queues
+the ``clk`` chains held 623 or 624 flip-flops each and the ``reg_clk`` chain 54
+(Reference placement, run 7). At 16 queues they are shorter, and the flow's
+chain report gives the lengths. The SRAM wrapper blocks chip enable while
+``scan_en`` is high, so shift never writes the buffer.
 
 The clock root enters at the north edge. Clock nets above the leaf level are
 routed on M5 to M7. At least 90% of that wire must lie on those layers, and a
@@ -386,55 +525,59 @@ Floorplan
 ---------
 
 The floorplan is a rectangle 1.5 times as tall as wide at a starting
-utilization of 52%, counted as cells and macros over the core. The cells are
-estimated at 7,000 um2. They are about 7,900 flip-flops, most of them scan
-flip-flops of 0.36 um2, and about 40,000 other cells, many of them above the
-smallest size because of the 80 ps slew limit. The macros are 33.25 by 46.8 um,
-12,449 um2 for eight. The core then needs 19,449 / 0.52 = 37,400 um2, which at
-an aspect ratio of 1.5 is about 158 um wide and 237 um tall. The core keeps a
-margin of about 1 um inside the die, so the die is about 160 by 239 um. The
-size is fixed from the area of the first synthesis.
+utilization of 52%, counted as the synthesized cells, their growth as scan
+flip-flops and the macros over the core. The macros are 33.25 by 46.8 um,
+12,449 um2 for eight. At 32 queues the die was fixed from the first synthesis
+at 157.680 by 236.520 um, with 52.5% at the start (Reference placement, run 7).
+At 16 queues the cells and macros fill 49.7% of that core (run 6), and the
+die is re-fixed from the first placement at 16 queues. At 52% it comes to about
+154 by 231 um (estimate from run 6). The core keeps 1.08 um inside the die.
 
 ==================== ============== ==========================================
 Region, west to east Width          Contents
 ==================== ============== ==========================================
-control              about 51 um    AR intake and R output queue at the west
-                                    edge, allocator, request table, valid
-                                    bitmap with the head scan, arbiter
+control              the rest,      AR intake and R output queue at the west
+                     48.0 um at 32  edge, allocator, request table, valid
+                     queues         bitmap with the head scan, bank copy,
+                                    arbiter
 west macro column    33.25 um       four macros stacked, MY, pins facing east
-data channel         about 26 um    write-data register with the banks'
-                                    addresses and enables, forwarding history,
-                                    8:1 read multiplexer, read-data register
+data channel         26.0 um        banks' addresses and enables, write-data
+                                    register, history registers, 8:1 read
+                                    multiplexer, read-data register
 east macro column    33.25 um       four macros stacked, R0, pins facing west
 east strip           at least 14 um east input register, command output
-                                    register
+                                    queue
 ==================== ============== ==========================================
 
-The control region takes the width that the other regions leave, 158 - 106.5 =
-about 51 um, so a larger cell area widens it alone. The macro pins lie on M4
-along one side of the macro, which faces west at R0, and the mirrored west
-column turns them to face the channel. The columns are 187.2 um tall and are
-centred vertically, which leaves about 25 um above and below for routing around
-them and for the register port near the north edge.
+The control region takes the width that the other regions leave, so a change in
+cell area widens or narrows it alone. At 16 queues it comes to about 45 um
+(estimate). The macro pins lie on M4 along one side of the macro, which faces
+west at R0, and the mirrored west column turns them to face the channel. The
+columns are 193.2 um tall, four macros of 46.8 um with 2.0 um between them, and
+are centred vertically. At 32 queues that left 21.6 um to the die edge above
+and below for routing around them and for the register port near the north
+edge.
 
 The macros block M1 to M4. Signals cross the columns on M5 to M7, and the
 east-west crossings use M6, the one horizontal layer among them. A 256-bit bus
 fills 16.4 um of M6 tracks at 0.064 um pitch, under a tenth of a column's
 height. Return data runs from the east strip over the east column to the
 channel, and read data from the channel over the west column to the R output
-queue.
+queue. The bank copy for the arbiter is loaded from ``ret_slot`` across both
+columns.
 
 ======= ====== ==============================================================
 Edge    Pins   Contents
 ======= ====== ==============================================================
-west    316    AR and R channels, about 0.75 um apart
-east    314    command and return ports, about 0.75 um apart
-north   114    clocks, resets, register port and scan, about 1.4 um apart
+west    316    AR and R channels
+east    314    command and return ports
+north   114    clocks, resets, register port and scan
 south   none
 ======= ====== ==============================================================
 
-The 256-bit buses (``axi_rdata`` and ``ret_data``) take the middle of their
-edges, level with the columns that they cross.
+Pins are on M4 at the west and east edges and on M5 at the north edge, at
+least 0.48 um apart. The 256-bit buses (``axi_rdata`` and ``ret_data``) lie
+within the height of the macro columns that they cross.
 
 Power grid
 ----------
@@ -451,7 +594,10 @@ enough to cover a rail of the other net would cut that rail's via stacks, and
 about 16% of the rails would float with 1.6 um straps. Each M8 strap is
 therefore at most 0.36 um wide and centred on a rail or macro stripe of its own
 net, which keeps it clear of the via landing on the nearest rail of the other
-net. The grid check must report no unconnected rail or stripe.
+net. The grid check must report no unconnected rail or stripe. In the
+reference placement at 32 queues (run 7) the M8 straps are 0.288 um wide and
+14.58 um apart, each on a rail of its own net, the M9 straps are 1.6 um wide
+every 10.8 um, and both nets pass the router's grid check.
 
 Static IR drop is limited to 2% of the supply on each rail. The block is one
 flat level, so the whole of that share is its own, from the M9 pins down. At
@@ -478,7 +624,10 @@ worst drop in a macro              1.4 mV, 0.2%
 
 The rail and stack terms grow with the strap spacing, and reach the limit at
 about 30 um, so the M9 straps of each net must be no more than 30 um apart.
-VSS has the same figures as VDD.
+VSS has the same figures as VDD. The estimate was made for a core of
+37,400 um2. At 16 queues the area outside the macros is about 10% smaller
+(estimate), which raises the assumed cell current density and the rail and
+stack terms by about as much.
 
 The estimate takes the supply as applied along each M9 strap, since the straps
 are the block's pins. If the drop were counted from the north and south ends of
@@ -514,42 +663,57 @@ The nominal column is the budget divided by the late cell derate of 1.09.
 Edge      Dir    External   Budget   Nominal     Path in the block
 ========= ====== ========== ======== =========== ===========================
 west      in     610 ps     468 ps   429 ps      skid buffer, credit register,
-                                                 R output queue on
-                                                 ``axi_rready``
+                                                 R output queue and release
+                                                 credit on ``axi_rready``
 west      out    555 ps     523 ps   480 ps      credit register, R output
-                                                 register, reset AND gate
-east      in     445 ps     633 ps   581 ps      east input register
-east      out    445 ps     633 ps   581 ps      command output register
+                                                 register, port reset gates
+east      in     445 ps     633 ps   581 ps      east input register, bank
+                                                 copy for the arbiter
+east      out    445 ps     633 ps   581 ps      command output register,
+                                                 port reset gate
 north     both   5000 ps    4967 ps              ``reg_clk`` port registers
 scan      both   5000 ps    4967 ps              chain ends, in shift
 ========= ====== ========== ======== =========== ===========================
 
 The west budgets are short because the fabric crossbar is far away, so every
 west input and output is registered at the edge. ``axi_rready`` is the widest
-west load, because it moves the R output queue. In shift the same port delays
-apply against a 10 ns period. With a minimum input delay of zero, every input
-register needs a data path longer than its clock insertion delay, its hold time
-and 8 ps, so hold buffers are expected on the west and east inputs.
+west load, because it moves the R output queue. The bank copy is the longest
+east input, because it is loaded across both macro columns. In shift the same
+port delays apply against a 10 ns period. With a minimum input delay of zero,
+every input register needs a data path longer than its clock insertion delay,
+its hold time and 8 ps, so hold buffers are expected on the west and east
+inputs.
 
 Inside the block, a cycle gives 1078 ps, or 989 ps of nominal delay under the
-late derate. The estimates of the main paths are these.
+late derate. The SRAM read was estimated at 218 ps of access in the
+typical-only view, 249 ps with the macro derate, which leaves 829 ps for the
+read wire, the 8:1 multiplexer and the read-data register. Placement at 32
+queues (Reference placement, run 7, RTL at commit f2a3bd2, ideal clocks) meets
+setup, with these worst paths.
 
-=============================== =========================================
-Path                            Estimate
-=============================== =========================================
-allocator loop                  about 780 ps in LVT at SS, 850 ps with the
-                                late derate, 230 ps of margin
-head scan                       about 630 ps, 690 ps with the late derate,
-                                390 ps of margin
-SRAM read                       218 ps access in the typical-only view,
-                                249 ps with the macro derate, 829 ps left
-                                for the read wire, the 8:1 multiplexer and
-                                the read-data register
-bank mask to the arbiter        no estimate yet, from the first synthesis
-=============================== =========================================
+=============================== ========== ====================================
+Path                            Slack      Start and end
+=============================== ========== ====================================
+head scan and grant             +11.8 ps   a queue's pending flag, through the
+                                           round-robin grant and the lookup of
+                                           the granted entry, into each queue's
+                                           following slot
+allocation                      +53.1 ps   chunk count of the lookup stage into
+                                           the command stage tag
+bank copy to the arbiter        +56.9 ps   bank copy into the grant register
+credit                          +57.6 ps   free-chunk map into the credit
+                                           register
+SRAM read                       +64.0 ps   not among the eight worst start
+                                or more    points, the last of which has
+                                           +64.0 ps
+=============================== ========== ====================================
+
+The head-scan path has 12 ps in hand under ideal clocks, which the clock tree's
+skew can take, so it is the first candidate for an RTL change. At 16 queues the
+worst slack was +65.0 ps (run 6, RTL at commit f000202).
 
 Synthesis maps to LVT and RVT. SLVT is used only where placed timing needs it,
-at most 28% of the cells.
+at most 28% of the cells. Run 7 uses none.
 
 Sizes and margins
 -----------------
@@ -557,11 +721,18 @@ Sizes and margins
 =================================== ===========================================
 Item                                Figure
 =================================== ===========================================
+placed cells                        49,995 at 16 queues against 48,000 planned
+                                    (run 6)
 hold buffers on macro inputs        about 1,600 with one write-data register
                                     for all banks, against about 10,500 with a
                                     register for each bank, at about five for
                                     each input (estimate)
-return latency                      one cycle inside the limit
-command latency                     one cycle inside the limit
+release rate                        0.998 beats per cycle against 0.889
+                                    (testbench, RTL at commit 71fdd7f)
+return latency                      6 cycles, two inside the limit of 8
+                                    (testbench, same RTL)
+command latency                     4 cycles, one inside the limit of 5, with
+                                    no command waiting (testbench, same RTL),
+                                    and up to the limit after a stall
 static IR drop                      about a fifth of the limit (estimate)
 =================================== ===========================================
