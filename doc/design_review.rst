@@ -7,7 +7,7 @@ then. Rows S1 to S3 come from a second reading of the plan and are fixed in the
 interface specification and the plan. Rows F1 to F4 come from a design review
 of the places where the RTL departs from the planned pipeline, and M1 is a
 decision that the protocol models forced. F5 was found when the plan was
-brought up to the RTL, and is open.
+brought up to the RTL, and is fixed in the interface specification.
 
 The last column gives each cover and its result. Testbench runs are those of
 the sign-off bench check on the RTL at commit 71fdd7f, in which all seven runs
@@ -234,9 +234,11 @@ the planned design only. A cover marked planned has not run.
        pin rising, the main side leaves reset and carries out the write, which
        the register side then answers with ``reg_error`` = 1.
      - serious
-     - Open. Either the main side serves a request only after it has seen it
-       low on samples taken after its reset, or ``rst_n`` must hold four
-       ``reg_clk`` edges.
+     - Fixed in the interface specification: ``rst_n`` must hold four
+       ``reg_clk`` edges, so that the request is withdrawn while the main
+       side is still in reset. A change on the main side was not taken,
+       because a main reset too short for the register side to see would
+       then hang the port.
      - A directed RTL simulation that forces the first stage of
        ``u_regs.u_main_reset_sync`` to resolve high at the first edge leaves
        ``CTRL`` at 1 after a write of 1 answered with ``reg_error`` = 1. With

@@ -42,7 +42,7 @@ Parameters
 =============== ======= ===================================================
 Name            Value   Meaning
 =============== ======= ===================================================
-``NUM_QUEUES``  32      number of ordering queues, 16 to 48
+``NUM_QUEUES``  16      number of ordering queues, 16 to 48
 =============== ======= ===================================================
 
 Sizes that do not change: 64 request entries, 256 chunks, 512 slots, 8-bit
@@ -359,14 +359,14 @@ own domain. The clocks run throughout.
 ============== ============================================================
 Reset          Minimum length
 ============== ============================================================
-``rst_n``      low for 3 rising edges of ``reg_clk`` and 4 of ``clk``
-               (30 ns with the clocks at their rates)
+``rst_n``      low for 4 rising edges of ``reg_clk`` and 4 of ``clk``
+               (40 ns with the clocks at their rates)
 ``reg_rst_n``  low for 3 rising edges of ``reg_clk`` (30 ns)
 ============== ============================================================
 
-``rst_n`` must cover three ``reg_clk`` edges because the register domain has
-to see the main reset through its two-stage synchronizer before the reset
-ends. Both resets may be low at once, and either may rise first.
+``rst_n`` must cover four ``reg_clk`` edges because the register domain has
+to see the main reset through its two-stage synchronizer, whose first sample
+may be lost, and withdraw a pending request before the reset ends. Both resets may be low at once, and either may rise first.
 
 Main reset alone
 ~~~~~~~~~~~~~~~~

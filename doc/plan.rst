@@ -342,12 +342,12 @@ For ``rst_n``, the main domain is reset at the second ``clk`` edge and its
 synchronizer of the register request holds a clean sample after the third. The
 interface specification asks for four ``clk`` edges, which keeps one edge in
 hand. The register domain must see the main reset through its two-stage
-synchronizer before the pin rises. The first and last ``reg_clk`` edges inside
-the pulse can meet ``rst_n`` inside the window, so the pulse must hold three.
-The middle one loads the first stage cleanly and the last one the second stage.
-The register side withdraws a pending request one ``reg_clk`` edge after its
-copy of the main reset asserts, which a pulse of three edges does not always
-cover (design review, F5).
+synchronizer before the pin rises. The first ``reg_clk`` edge inside the
+pulse can meet ``rst_n`` inside the window and lose its sample. The second
+edge then loads the first stage cleanly, the third the second stage, and the
+register side withdraws a pending request at the fourth. The pulse must
+therefore hold four ``reg_clk`` edges, so that the request is low before the
+main side leaves reset (design review, F5).
 
 For ``reg_rst_n``, the register domain is reset at the second ``reg_clk`` edge,
 and its synchronizers of the main acknowledge and of the main reset hold clean
@@ -356,9 +356,9 @@ because ``rst_n`` then changes at the first edge. The gated request falls with
 ``reg_rst_n``, and the main side sees it low within three ``clk`` edges, which
 is less than one ``reg_clk`` period. This sets no length.
 
-A pulse of 30 ns holds at least three edges of the 10 ns ``reg_clk`` and at
-least 27 edges of ``clk`` at any phase, so ``reg_clk`` sets the length of each
-reset. Both resets together need each one's own length.
+A pulse of 40 ns holds at least four edges of the 10 ns ``reg_clk`` and at
+least 36 edges of ``clk`` at any phase, and one of 30 ns at least three edges of
+``reg_clk``, so ``reg_clk`` sets the length of each reset. Both resets together need each one's own length.
 
 Main reset alone
 ~~~~~~~~~~~~~~~~
@@ -393,8 +393,8 @@ edges after ``rst_n`` rises, a new request can still be answered with
 The main side keeps no record of a request across its own reset. Once out of
 reset it serves any request that its synchronizer shows high. An aborted access
 therefore has no effect only if its request has been withdrawn before the main
-side leaves reset, which a pulse of ``rst_n`` at its minimum length does not
-always ensure (design review, F5).
+side leaves reset, which the minimum length of ``rst_n`` ensures (design
+review, F5).
 
 Register reset alone
 ~~~~~~~~~~~~~~~~~~~~
