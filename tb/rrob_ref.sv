@@ -38,6 +38,7 @@ package rrob_ref_pkg;
     bit [7:0]   error_beat   [POOL];
     bit [255:0] data         [POOL][8];
     int         grantable    [POOL];
+    longint     grantable_at [POOL][8];
     int         presented    [POOL];
 
     // queues in acceptance order; front is the first request with a beat
@@ -259,7 +260,7 @@ package rrob_ref_pkg;
         dropped++;
     endfunction
 
-    function void advance(int q);
+    function void advance(int q, longint cycle);
       int s;
       int k;
       int b;
@@ -270,6 +271,7 @@ package rrob_ref_pkg;
         if (!returned[k][b])
           break;
         grantable[k] = b + 1;
+        grantable_at[k][b] = cycle;
         b_grantable++;
         if (b % 2 == 1 || b == beats[k] - 1) begin
           maybe_free[tag[k] + b / 2] = 1;
@@ -308,7 +310,7 @@ package rrob_ref_pkg;
       error_beat[k][i] = beat_error;
       data[k][i] = beat_data;
       b_stored++;
-      advance(queue[k]);
+      advance(queue[k], cycle);
       return RET_STORED;
     endfunction
 

@@ -270,6 +270,7 @@ module rrob_tb;
   int        release_state = ON;
   longint    release_since = 0;
   int        release_quiet = 0;
+  longint    release_off_cycle = 0;
   int        release_stall = 0;
   int        credit_hold = 0;
 
@@ -307,7 +308,7 @@ module rrob_tb;
     p = oldest_pending_command();
     if (p < 0)
       return 0;
-    return model.accept_cycle[p % POOL] < cyc - 4;
+    return model.accept_cycle[p % POOL] <= cyc - 4;
   endfunction
 
   task automatic clk_side_reset();
@@ -399,6 +400,8 @@ module rrob_tb;
           fail(message);
         if (release_state == OFF && release_quiet >= 8)
           fail("a beat was granted while CTRL.RELEASE_EN is 0");
+        if (release_state == OFF && model.grantable_at[seq % POOL][beat] > release_off_cycle)
+          fail("a beat that became releasable after CTRL.RELEASE_EN was cleared left on R");
         r_shown = 1;
         r_seq = seq;
         r_beat = beat;
@@ -920,6 +923,7 @@ module rrob_tb;
         intake_since = cyc;
         release_state = model.ctrl[1] ? ON : OFF;
         release_since = cyc;
+        release_off_cycle = cyc;
       end
     end else if (rrob_ref::reg_bounded(a)) begin
       field = (a == 1) ? int'(rdata[0]) : (a == 7) ? int'(rdata[9:0]) :
@@ -962,8 +966,8 @@ module rrob_tb;
                          a, error, rdata));
       end else if (crossed_reset || raised_after_reset) begin
         if (!ok_aborted && !ok_normal)
-          fail($sformatf("access to %h across the main reset ended with error %b data %h, expected %h or an error",
-                         a, error, rdata, expect_value));
+          fail($sformatf("%s of %h across the main reset ended with error %b data %h, expected an abort or data %h error %b",
+                         write ? "write" : "read", a, error, rdata, expect_value, expect_error));
       end else if (!ok_normal) begin
         fail($sformatf("%s of register %h: data %h error %b, expected data %h (mask %h) error %b",
                        write ? "write" : "read", a, rdata, error, expect_value, expect_mask,
@@ -971,8 +975,14 @@ module rrob_tb;
       end
     end
 
-    repeat (rng_reg.below(3))
-      @(reg_strobe);
+    // the request's fields may change once reg_ack is high
+    repeat (rng_reg.below(3)) begin
+      @(posedge reg_clk);
+      #(reg_drive_ns);
+      reg_write = rng_reg.chance(50);
+      reg_addr = 9'(rng_reg.below(512));
+      reg_wdata = rng_reg.next32();
+    end
     @(posedge reg_clk);
     #(reg_drive_ns);
     reg_req = 1'b0;

@@ -623,10 +623,14 @@ task automatic test_registers();
       reg_read(9'(r), value);
   ctrl_write(2'b11);
 
-  // enables changed in traffic
+  // enables changed in traffic, and queue-map writes refused in traffic
   random_traffic(70, 90);
   rready_mode = READY_ALWAYS;
   tick(500);
+  for (int i = 0; i < 4; i++)
+    reg_write_check(9'h100 + 9'(rng_seq.below(256)), 32'(rng_seq.below(num_queues)));
+  reg_error_access(1'b0, 9'h002, '0);
+  reg_error_access(1'b1, 9'h002, 32'h4);
   ctrl_write(2'b01);
   tick(300);
   reg_read(9'h007, value);
