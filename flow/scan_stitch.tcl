@@ -84,7 +84,7 @@ lappend chains [chain_order $register]
 set die [$block getDieArea]
 set taken {}
 foreach port [$block getBTerms] {
-  if {[string match scan_* [$port getName]]} continue
+  if {[regexp {^scan_(in|out)\[} [$port getName]]} continue
   foreach pin [$port getBPins] {
     foreach box [$pin getBoxes] {
       if {[$box yMax] == [$die yMax]} {
