@@ -8,13 +8,15 @@ set flavours         {LVT RVT SLVT}
 set corner           SS
 
 # floorplan
-# The core is 2880 sites by 868 rows and the die keeps 1.08 um round it (four rows,
-# a whole number of M1 and M3 tracks), which makes it 157.680 by 236.520 um.
+# The core is 2816 sites by 849 rows and the die keeps 1.08 um round it (four rows,
+# a whole number of M1 and M3 tracks), which makes it 154.224 by 231.390 um.
 set core_margin      1.08
-set core_sites       2880
-set core_rows        868
-set control_width    48.0
-set channel_width    26.0
+set core_sites       2816
+set core_rows        849
+# The channel is 4 um wider than the plan's 26 um, taken from the control region,
+# because the read multiplexer and the write data crowd it.
+set control_width    41.0
+set channel_width    30.0
 set macro_gap        2.0
 set macro_halo       1.5
 set signal_layers    M2-M7
@@ -44,7 +46,10 @@ set scan_clock_reg   reg_clk
 set scan_twin        {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
 # placement
-set place_density    0.62
+# Repair and hold buffers add about half again to the placed cells, so the placer
+# leaves room for them, and it fills the channel to three quarters of that at most.
+set place_density    0.45
+set channel_density  75
 set slew_margin      10
 set setup_margin     0.0
 set slvt_share_limit 0.28
