@@ -14,14 +14,15 @@ add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $cut_pitch
 
 # M8 straps run along the rails, so each is narrow and centred on a rail of its own net
 # to keep clear of the other net's stacks. They are a grid of their own because the
-# channel repair takes parallel straps for missing ones.
+# channel repair takes parallel straps for missing ones. The rail's own stack puts a V8
+# cut in the middle of each crossing, so the strap's cuts keep two rows clear of it.
 set row_height [ord::dbu_to_microns [[find_site $site_name] getHeight]]
 define_pdn_grid -name upper
 add_pdn_stripe -grid upper -layer M8 -width $m8_width -starts_with GROUND \
   -pitch [expr {$m8_pitch_rows * $row_height}] \
   -offset [expr {$m8_first_rail * $row_height}] \
   -spacing [expr {$m8_pitch_rows * $row_height / 2 - $m8_width}]
-add_pdn_connect -grid upper -layers {M8 M9} -cut_pitch $cut_pitch
+add_pdn_connect -grid upper -layers {M8 M9} -cut_pitch [list $cut_pitch $m8_cut_rows]
 
 # macro stripes on M4 straight up to M9
 define_pdn_grid -name sram -macro -cells $macro_master -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]

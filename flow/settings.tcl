@@ -37,6 +37,9 @@ set m9_pitch         21.6
 set m9_offset        5.0
 # Cuts 0.114 um apart in every stack keep the deck's V6 and V8 spacing.
 set cut_pitch        0.114
+# The two rows of M8 to M9 cuts stand 0.2 um apart, 0.06 um clear of the rail stack's cut
+# between them; V8 cuts must be 0.057 um apart.
+set m8_cut_rows      0.2
 set tap_distance     25
 
 # scan
