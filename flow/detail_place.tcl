@@ -4,6 +4,9 @@ open_stage $::env(INPUT_DB)
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 check_constraints $::env(RESULTS_DIR)/unconstrained.rpt
 
+# every port that switches meets a buffer of its own first
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin
 
