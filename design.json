@@ -34,7 +34,9 @@
       "+test=errors +seed=4",
       "+test=registers +seed=5",
       "+test=resets +seed=6",
-      "+test=ordering +seed=7"
+      "+test=ordering +seed=7",
+      "+test=ordering +seed=11",
+      "+test=resets +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

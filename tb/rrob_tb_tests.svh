@@ -669,6 +669,7 @@ endtask
 
 task automatic test_resets();
   real         offsets [7];
+  int          ids [$];
   logic [31:0] value;
   logic        error;
   bit          done;
@@ -802,10 +803,40 @@ task automatic test_resets();
     tick(rng_seq.range(20, 60));
   end
 
+  // register state is kept by the register reset and cleared by the main reset
   junk_in_reset = 0;
+  drain(5000);
+  ctrl_write(2'b10);
+  tick(20);
+  ids.delete();
+  for (int i = 0; i < 4; i++) begin
+    ids.push_back(rng_seq.below(256));
+    reg_write_check(9'h100 + 9'(ids[i]), 32'((ids[i] + 1 + rng_seq.below(num_queues - 1)) % num_queues));
+  end
+  for (int i = 0; i < 12; i++)
+    ids.push_back(rng_seq.below(256));
+  ctrl_write(2'b11);
+  inject_error(0);
+  ctrl_write(2'b01);
+  reg_reset(rng_seq.range(5, 90) / 100.0, 0.0);
+  check_register_state(ids);
+  main_reset(rng_seq.range(5, 90) / 100.0, 0.0);
+  tick(10);
+  check_register_state(ids);
+
   drain(5000);
   check_idle_registers();
   print_latency_figures();
+endtask
+
+task automatic check_register_state(input int ids [$]);
+  logic [31:0] value;
+  reg_read(9'h000, value);
+  reg_error_access(1'b0, 9'h002, '0);
+  reg_error_access(1'b0, 9'h003, '0);
+  reg_error_access(1'b0, 9'h004, '0);
+  foreach (ids[i])
+    reg_read(9'h100 + 9'(ids[i]), value);
 endtask
 
 // ordering: append around the retirement of a queue's last request, and the
