@@ -26,13 +26,22 @@ STITCHED      := $(FLOW)/place/2_stitched.odb
 PLACED        := $(FLOW)/place/$(DESIGN).odb
 PLACED_DEF    := $(FLOW)/place/$(DESIGN).def
 PLACED_NET    := $(FLOW)/place/$(DESIGN).v
+CTS           := $(FLOW)/cts/$(DESIGN).odb
+GLOBAL_ROUTE  := $(FLOW)/route/1_global.odb
+ROUTED        := $(FLOW)/route/$(DESIGN).odb
+ROUTED_SPEF   := $(FLOW)/route/$(DESIGN).spef
+FINAL         := $(FLOW)/final/$(DESIGN).odb
+FINAL_DEF     := $(FLOW)/final/$(DESIGN).def
+FINAL_NET     := $(FLOW)/final/$(DESIGN).v
+GDS           := $(FLOW)/final/$(DESIGN).gds
 EQUIV         := $(FLOW)/equiv/passed
 PICTURE       := doc/images/$(DESIGN)_placed.png
+ROUTED_PICTURE := doc/images/$(DESIGN)_routed.png
 LIBRARIES     := build/flow/kit.sha256
 SDC_PARTS     := $(wildcard constraints/*.tcl)
 FLOW_COMMON   := flow/settings.tcl flow/load.tcl tools/tools.mk tools/pnr_stage.tcl $(SDC) $(SDC_PARTS) $(LIBRARIES)
 
-.PHONY: kit synth floorplan scan place equiv early check-floorplan check-floorplan-bad picture model ci-flow ci ci-function FORCE
+.PHONY: kit synth floorplan scan place cts global_route equiv early check-floorplan check-floorplan-bad picture model ci-flow ci ci-function FORCE
 .DELETE_ON_ERROR:
 
 ci-flow: place equiv early check-floorplan check-floorplan-bad
@@ -90,6 +99,48 @@ $(STITCHED): $(call hash,$(GLOBAL) flow/scan_stitch.tcl $(FLOW_COMMON))
 $(PLACED) $(PLACED_DEF) $(PLACED_NET) &: $(call hash,$(STITCHED) flow/detail_place.tcl $(FLOW_COMMON))
 	$(call router_stage,detail_place,$(PLACED),INPUT_DB=$(abspath $(STITCHED)))
 
+cts: $(CTS)
+$(CTS): $(call hash,$(PLACED) flow/cts.tcl $(FLOW_COMMON))
+	$(call router_stage,cts,$(CTS),INPUT_DB=$(abspath $(PLACED)))
+
+global_route: $(GLOBAL_ROUTE)
+$(GLOBAL_ROUTE): $(call hash,$(CTS) flow/global_route.tcl $(FLOW_COMMON))
+	$(call router_stage,global_route,$(GLOBAL_ROUTE),INPUT_DB=$(abspath $(CTS)))
+
+route: $(ROUTED)
+$(ROUTED) $(ROUTED_SPEF) &: $(call hash,$(GLOBAL_ROUTE) flow/detail_route.tcl $(FLOW_COMMON))
+	$(call router_stage,detail_route,$(ROUTED),INPUT_DB=$(abspath $(GLOBAL_ROUTE)))
+
+# the last repairs on the routed design, which writes the final database
+eco: $(FINAL)
+$(FINAL) $(FINAL_DEF) $(FINAL_NET) &: $(call hash,$(ROUTED) $(ROUTED_SPEF) flow/eco.tcl $(FLOW_COMMON))
+	$(call router_stage,eco,$(FINAL),INPUT_DB=$(abspath $(ROUTED)) INPUT_SPEF=$(abspath $(ROUTED_SPEF)) \
+	  INPUT_DRC=$(abspath $(FLOW)/route/route_drc.rpt))
+
+# the kit's cells as instances; the macros have no layout and stay black boxes
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+CELL_GDS       := $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+LEF_FILES      := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                  $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+                  $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+
+gds: $(GDS)
+$(GDS): $(call hash,$(FINAL_DEF) scripts/gds.py)
+	$(PIN) $(KLAYOUT_PYTHON) scripts/gds.py --def $(FINAL_DEF) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(LEF_FILES)) $(addprefix --cells ,$(CELL_GDS)) --black-box fakeram7_64x256 \
+	  --out $@ > $(FLOW)/final/gds.log 2>&1 || { tail -20 $(FLOW)/final/gds.log; rm -f $@; exit 1; }
+
+# Every result from the RTL to the GDS, then the sign-off and the project's own checks
+# on the final netlist and layout; both run, and either failing fails the target.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+signoff: $(GDS) $(FINAL_DEF) $(FINAL_NET) $(SYNTH_NETLIST)
+	@status=0; \
+	$(PIN) signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN) || status=1; \
+	$(MAKE) --no-print-directory checks CHECK_SCAN_NETLIST=$(FINAL_NET) CHECK_VT_DESIGN=$(FINAL_DEF) \
+	  CHECK_TRUNK_DEF=$(FINAL_DEF) || status=1; \
+	exit $$status
+
 # the equivalence checker on the last netlist of the flow
 equiv: $(EQUIV)
 $(EQUIV): $(call hash,$(PLACED_NET) $(SYNTH_NETLIST) $(RTL) tools/equiv.sh tools/equiv.yaml $(LIBRARIES) tools/tools.mk)
@@ -116,6 +167,11 @@ picture: $(PLACED_DEF)
 	@mkdir -p $(dir $(PICTURE))
 	DEF_FILE=$(abspath $(PLACED_DEF)) IMAGE_FILE=$(abspath $(PICTURE)) $(IMAGE_RUN) flow/picture.tcl \
 	  > $(FLOW)/place/picture.log 2>&1 || { tail -20 $(FLOW)/place/picture.log; exit 1; }
+
+picture-routed: $(FINAL_DEF)
+	@mkdir -p $(dir $(ROUTED_PICTURE))
+	DEF_FILE=$(abspath $(FINAL_DEF)) IMAGE_FILE=$(abspath $(ROUTED_PICTURE)) HIDDEN_LAYERS="M1 M8 M9 V1 V8" $(IMAGE_RUN) flow/picture.tcl \
+	  > $(FLOW)/final/picture.log 2>&1 || { tail -20 $(FLOW)/final/picture.log; exit 1; }
 
 model:
 	$(MAKE) -C model

@@ -2,8 +2,8 @@ source [file join [file dirname [info script]] settings.tcl]
 
 set_thread_count $::env(NUM_CORES)
 
-proc read_libraries {} {
-  global cell_lefs flavours corner macro_master
+proc read_libraries {{corners {}}} {
+  global cell_lefs corner macro_master
   set lef_dir $::env(PLATFORM_DIR)/lef
   read_lef $lef_dir/asap7_tech_1x_201209.lef
   foreach lef $cell_lefs {
@@ -11,12 +11,44 @@ proc read_libraries {} {
   }
   read_lef $lef_dir/$macro_master.lef
 
-  foreach flavour $flavours {
-    foreach lib [lsort [glob $::env(LIB_DIR)/asap7sc7p5t_*_${flavour}_${corner}_nldm_*.lib*]] {
+  # one corner unnamed, or several by name; the macro has one view for all of them
+  if {$corners eq ""} {
+    foreach lib [corner_libraries $corner] {
       read_liberty $lib
     }
+    return
   }
-  read_liberty $::env(LIB_DIR)/$macro_master.lib
+  define_corners {*}[string tolower $corners]
+  foreach name $corners {
+    foreach lib [corner_libraries $name [expr {$name ne [lindex $corners 0]}]] {
+      read_liberty -corner [string tolower $name] $lib
+    }
+  }
+}
+
+# A library name can be read once in a session, so later corners get a run-time
+# copy of the macro's view under a name of their own.
+proc corner_libraries {name {renamed 0}} {
+  global flavours macro_master
+  set libs {}
+  foreach flavour $flavours {
+    lappend libs {*}[lsort [glob $::env(LIB_DIR)/asap7sc7p5t_*_${flavour}_${name}_nldm_*.lib*]]
+  }
+  set view $::env(LIB_DIR)/$macro_master.lib
+  if {$renamed} {
+    set stream [open $view]
+    set text [read $stream]
+    close $stream
+    if {![regsub "library\\s*\\(\\s*$macro_master\\s*\\)" $text "library (${macro_master}_$name)" text]} {
+      error "$view has no library $macro_master"
+    }
+    set view $::env(RESULTS_DIR)/${macro_master}_$name.lib
+    set stream [open $view w]
+    puts -nonewline $stream $text
+    close $stream
+  }
+  lappend libs $view
+  return $libs
 }
 
 proc find_site {name} {
@@ -36,8 +68,8 @@ proc read_constraints {} {
   set_dont_use $dont_use_cells
 }
 
-proc open_stage {db} {
-  read_libraries
+proc open_stage {db {corners {}}} {
+  read_libraries $corners
   read_db $db
   read_constraints
 }
@@ -119,7 +151,11 @@ proc report_worst_paths {file count} {
   set stream [open $file w]
   puts $stream [format "%8s %5s %5s  %-60s %s" slack cells logic start end]
   set starts {}
-  foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -sort_by_slack] {
+  set corner {}
+  if {[llength [sta::corners]] > 1} {
+    set corner [list -corner [[lindex [sta::corners] 0] name]]
+  }
+  foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -sort_by_slack {*}$corner] {
     set start [get_full_name [get_property $path startpoint]]
     if {$start in $starts} continue
     lappend starts $start
@@ -188,4 +224,73 @@ proc report_cells_by_unit {file} {
   }
   puts $stream [format "%-16s %7d" total $total]
   close $stream
+}
+
+# worst setup and hold at each corner of the session
+proc report_corner_slacks {file} {
+  set stream [open $file w]
+  puts $stream [format "%-8s %10s %10s" corner "setup (ps)" "hold (ps)"]
+  foreach corner [sta::corners] {
+    set name [$corner name]
+    set slacks {}
+    foreach side {max min} {
+      set paths [find_timing_paths -path_delay $side -corner $name -group_path_count 1]
+      set worst {}
+      foreach path $paths {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+        }
+      }
+      lappend slacks [expr {$worst eq "" ? "n/a" : [format %.1f $worst]}]
+    }
+    puts $stream [format "%-8s %10s %10s" $name {*}$slacks]
+  }
+  close $stream
+}
+
+# options of the tool's own for a command, given by the tool layer
+proc tool_options {command} {
+  if {[info exists ::tool_options] && [dict exists $::tool_options $command]} {
+    return [dict get $::tool_options $command]
+  }
+  return {}
+}
+
+# skew and latency of the clocks, at each corner alone
+proc report_clock_corners {prefix} {
+  foreach corner [sta::corners] {
+    set name [$corner name]
+    report_clock_skew -scenes $name -digits 1 > $prefix.$name.skew.rpt
+    report_clock_latency -scenes $name -digits 1 > $prefix.$name.latency.rpt
+  }
+}
+
+# The SDC is read again behind the tree, with wires estimated, so that port budgets
+# count from the mean clock arrival at the registers. A load set after the estimate is timed wrongly,
+# so the estimate is made again.
+proc read_tree_constraints {parasitics} {
+  global clock_rc_layer
+  set ::clock_tree_built 1
+  set_propagated_clock [all_clocks]
+  set_wire_rc -clock -layer $clock_rc_layer
+  uplevel #0 $parasitics
+  read_sdc $::env(SDC_FILE)
+  uplevel #0 $parasitics
+}
+
+# markers in a report of the router's checks
+proc count_markers {file} {
+  if {![file exists $file]} {
+    return 0
+  }
+  set stream [open $file]
+  set count [regexp -all -line {^\s*violation type:} [read $stream]]
+  close $stream
+  return $count
+}
+
+# pins over their slew, capacitance or fanout limit
+proc count_limit_violations {} {
+  expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}
 }

@@ -5,8 +5,12 @@ foreach lef {asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asa
 }
 read_def $::env(DEF_FILE)
 
-# cells, macros, pins and the top straps; the rails would cover the cells
-foreach layer {M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6 V7 V8} {
+# cells, macros, pins and the top straps unless told otherwise; the rails would cover the cells
+set hidden {M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6 V7 V8}
+if {[info exists ::env(HIDDEN_LAYERS)]} {
+  set hidden $::env(HIDDEN_LAYERS)
+}
+foreach layer $hidden {
   gui::set_display_controls Layers/$layer visible false
 }
 set die [[ord::get_db_block] getDieArea]

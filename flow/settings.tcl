@@ -2,7 +2,7 @@
 set site_name        asap7sc7p5t
 set macro_master     fakeram7_64x256
 set tap_master       TAPCELL_ASAP7_75t_R
-set dont_use_cells   {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ* DHL* DLL*}
+set dont_use_cells   {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ* DHL* DLL* ICGx1_ASAP7*}
 set cell_lefs        {asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef}
 set flavours         {LVT RVT SLVT}
 set corner           SS
@@ -32,8 +32,11 @@ set rail_width       0.018
 set m8_width         0.288
 set m8_first_rail    8
 set m8_pitch_rows    54
-set m9_width         1.6
-set m9_pitch         21.6
+# M9 straps of each net stand 10.8 um apart, as the drop estimate assumes, and are
+# 0.64 um wide, so that the M7 pad of each stack beneath stays within the deck's
+# largest M7 width across the track of 640 nm.
+set m9_width         0.64
+set m9_pitch         10.8
 set m9_offset        5.0
 # Cuts 0.114 um apart in every stack keep the deck's V6 and V8 spacing.
 set cut_pitch        0.114
@@ -56,3 +59,29 @@ set channel_density  75
 set slew_margin      10
 set setup_margin     0.0
 set slvt_share_limit 0.28
+
+# clock tree
+# Hold is repaired at both corners. The clock wires are estimated on M5, where the
+# trunk runs, and the macros' clock pins join the register tree after it is built.
+set timing_corners   {SS FF}
+set clock_rc_layer   M5
+set clock_root_cell  BUFx16f_ASAP7_75t_L
+set clock_buffers    {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster    24
+set macro_clock_pin  clk
+set macro_clock_net  clk
+# the macro clock pin is 25 fF
+set macro_clock_cell BUFx8_ASAP7_75t_L
+set hold_margin_tree 10
+
+# routing
+# Global routing keeps a quarter of the tracks on M2 to M4 for pin access and vias, and a
+# tenth on M5 to M7, which carry no pins. Hold padded to its tree margin at the clock tree
+# stays above the smaller margin here as the wires change, so it is not padded twice.
+set route_adjustment {M2-M4 0.25 M5-M7 0.10}
+set hold_margin      5
+set antenna_margin   30
+
+# fill and repair on the routed design
+set fill_cells       {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+set hold_margin_eco  2

@@ -1,0 +1,127 @@
+source [file join [file dirname [info script]] load.tcl]
+
+open_stage $::env(INPUT_DB) $timing_corners
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+set block [ord::get_db_block]
+
+# The platform's clock wire is 51 ohm/um, while the trunk layer has a third of that.
+set_wire_rc -clock -layer $clock_rc_layer
+
+# The tree builder would give the macros a tree of their own and clock them early,
+# so their clock pins wait off the net until the register tree stands.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $macro_master} continue
+  set pin [$inst findITerm $macro_clock_pin]
+  set net [$pin getNet]
+  if {$net eq "NULL" || [$net getName] ne $macro_clock_net} {
+    error "[$inst getName] is not clocked by $macro_clock_net"
+  }
+  $pin disconnect
+  lappend macro_clocks $pin
+}
+
+clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_buffers \
+  -sink_clustering_size $clock_cluster {*}[tool_options clock_tree_synthesis]
+
+# leaf nets of the ungated tree of a clock, each with its sinks' places
+proc clock_leaves {port} {
+  set block [ord::get_db_block]
+  set queue [list [[$block findBTerm $port] getNet]]
+  set leaves {}
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend queue $output
+        }
+      } elseif {[regexp {^(SDF|DFF)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend sinks [lrange [$iterm getAvgXY] 1 2]
+      }
+    }
+    if {[llength $sinks]} {
+      lappend leaves [list $net $sinks]
+    }
+  }
+  return $leaves
+}
+
+# Each macro gets a buffer of its own beside its clock pin, driven from the net ahead of
+# the nearest leaf buffer, so that it is clocked with the registers around it and adds
+# no load to their leaf.
+set channel_x [expr {$core_margin + $control_width + [ord::dbu_to_microns [[[ord::get_db] findMaster $macro_master] getWidth]] + $channel_width / 2}]
+set leaves [clock_leaves $macro_clock_net]
+foreach pin $macro_clocks {
+  lassign [lrange [$pin getAvgXY] 1 2] x y
+  set best {}
+  foreach leaf $leaves {
+    foreach place [lindex $leaf 1] {
+      set distance [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
+      if {$best eq "" || $distance < [lindex $best 1]} {
+        set best [list [lindex $leaf 0] $distance]
+      }
+    }
+  }
+  set leaf [lindex $best 0]
+  set driver {}
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  $pin connect [[$driver findITerm A] getNet]
+  set x [ord::dbu_to_microns $x]
+  set step [expr {$macro_halo + 1.0}]
+  set place [list [expr {$channel_x > $x ? $x + $step : $x - $step}] [ord::dbu_to_microns $y]]
+  regsub -all {[^A-Za-z0-9]+} [[$pin getInst] getName] _ name
+  insert_buffer -buffer_cell $macro_clock_cell -load_pins [get_pins "[[$pin getInst] getName]/$macro_clock_pin"] \
+    -location $place -buffer_name ${name}_clock -net_name ${name}_clock
+  puts "[[$pin getInst] getName] clocked from [[[$driver findITerm A] getNet] getName], beside leaf [$leaf getName]"
+}
+
+foreach inst [$block getInsts] {
+  if {[string match ICGx1_* [[$inst getMaster] getName]]} {
+    error "clock gate [$inst getName] is [[$inst getMaster] getName]; gates must be x2 or larger"
+  }
+}
+
+read_tree_constraints {estimate_parasitics -placement}
+report_cts -out_file $::env(RESULTS_DIR)/cts.rpt
+report_clock_corners $::env(RESULTS_DIR)/tree
+report_corner_slacks $::env(RESULTS_DIR)/tree.corners.rpt
+report_checks -path_delay min -group_path_count 20 -format end > $::env(RESULTS_DIR)/tree.hold_ends.rpt
+
+# repair at SS for setup and at both corners for hold
+repair_design -slew_margin $slew_margin
+repair_timing -setup -setup_margin $setup_margin
+if {[worst_slack -max] < 0} {
+  unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+  repair_timing -setup -setup_margin $setup_margin
+}
+repair_timing -hold -hold_margin $hold_margin_tree
+detailed_placement
+check_placement -verbose
+
+# slews that hold repair and legalization left over the limit
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin
+detailed_placement
+check_placement -verbose
+global_connect
+check_supplies
+
+estimate_parasitics -placement
+report_timing_summary $::env(RESULTS_DIR)/cts
+report_corner_slacks $::env(RESULTS_DIR)/cts.corners.rpt
+report_clock_corners $::env(RESULTS_DIR)/cts
+report_worst_paths $::env(RESULTS_DIR)/cts.paths.rpt 20
+report_cells_by_unit $::env(RESULTS_DIR)/cts_cells_by_unit.rpt
+report_threshold_mix $::env(RESULTS_DIR)/cts.vt.rpt $slvt_share_limit
+
+write_db $::env(OUTPUT_DB)

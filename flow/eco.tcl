@@ -1,0 +1,57 @@
+source [file join [file dirname [info script]] load.tcl]
+
+open_stage $::env(INPUT_DB) $timing_corners
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+lassign [split $signal_layers -] bottom_layer top_layer
+read_tree_constraints [list read_spef $::env(INPUT_SPEF)]
+
+set markers [count_markers $::env(INPUT_DRC)]
+set limits [count_limit_violations]
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+puts [format "routed: setup %.1f ps, hold %.1f ps, %d pins over a limit, %d router markers" $setup $hold $limits $markers]
+
+# A round of repair on the routed wires, rerouting only what it changed. Cells that
+# stay are locked while the new ones are legalized.
+if {$setup < 0 || $hold < 0 || $limits > 0 || $markers > 0} {
+  remove_fillers
+  set standing {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend standing $inst
+    }
+  }
+  global_route -start_incremental
+  repair_design -slew_margin 0
+  repair_timing -setup -setup_margin 0
+  repair_timing -hold -hold_margin $hold_margin_eco
+  foreach inst $standing {
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement
+  foreach inst $standing {
+    $inst setPlacementStatus PLACED
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -output_drc $::env(RESULTS_DIR)/eco_drc.rpt -verbose 1
+  puts "router markers after the repair: [count_markers $::env(RESULTS_DIR)/eco_drc.rpt]"
+  filler_placement $fill_cells
+}
+
+global_connect
+check_placement -verbose
+check_supplies
+write_db $::env(OUTPUT_DB)
+write_def $::env(RESULTS_DIR)/$::env(DESIGN_NAME).def
+write_verilog $::env(RESULTS_DIR)/$::env(DESIGN_NAME).v
+
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(RESULTS_DIR)/$::env(DESIGN_NAME).spef
+read_tree_constraints [list read_spef $::env(RESULTS_DIR)/$::env(DESIGN_NAME).spef]
+report_timing_summary $::env(RESULTS_DIR)/final
+report_corner_slacks $::env(RESULTS_DIR)/final.corners.rpt
+report_clock_corners $::env(RESULTS_DIR)/final
+report_worst_paths $::env(RESULTS_DIR)/final.paths.rpt 20
+report_cells_by_unit $::env(RESULTS_DIR)/final_cells_by_unit.rpt
+report_threshold_mix $::env(RESULTS_DIR)/final.vt.rpt $slvt_share_limit

@@ -1,0 +1,46 @@
+source [file join [file dirname [info script]] load.tcl]
+
+open_stage $::env(INPUT_DB) $timing_corners
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+
+# signals stay on M2 to M7 and the trunk of the clock on M5 to M7
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layers adjustment} $route_adjustment {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+global_route -congestion_report_file $::env(RESULTS_DIR)/congestion.rpt -verbose
+read_tree_constraints {estimate_parasitics -global_routing}
+report_timing_summary $::env(RESULTS_DIR)/routed
+report_corner_slacks $::env(RESULTS_DIR)/routed.corners.rpt
+
+# repair on the global routes, which are then mended where cells changed
+global_route -start_incremental
+repair_design -slew_margin $slew_margin
+repair_timing -setup -setup_margin $setup_margin
+if {[worst_slack -max] < 0} {
+  unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+  repair_timing -setup -setup_margin $setup_margin
+}
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $::env(RESULTS_DIR)/congestion_repaired.rpt
+global_connect
+check_supplies
+
+# The kit's LEF states no antenna rules, so the check finds nothing there.
+set antennas [check_antennas -report_file $::env(RESULTS_DIR)/antennas.rpt]
+if {$antennas > 0} {
+  repair_antennas -ratio_margin $antenna_margin
+}
+
+estimate_parasitics -global_routing
+report_timing_summary $::env(RESULTS_DIR)/global
+report_corner_slacks $::env(RESULTS_DIR)/global.corners.rpt
+report_clock_corners $::env(RESULTS_DIR)/global
+report_worst_paths $::env(RESULTS_DIR)/global.paths.rpt 20
+report_cells_by_unit $::env(RESULTS_DIR)/global_cells_by_unit.rpt
+report_threshold_mix $::env(RESULTS_DIR)/global.vt.rpt $slvt_share_limit
+report_wire_length -summary -global_route > $::env(RESULTS_DIR)/global.wires.rpt
+
+write_db $::env(OUTPUT_DB)
