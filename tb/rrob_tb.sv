@@ -246,6 +246,8 @@ module rrob_tb;
   bit        r_shown = 0;
   int        r_seq = -1;
   int        r_beat = -1;
+  int        r_queue = -1;
+  int        starve_base [64];
   logic [7:0]   r_id_held = '0;
   logic [255:0] r_data_held = '0;
   logic [1:0]   r_resp_held = '0;
@@ -263,7 +265,6 @@ module rrob_tb;
   longint    drops_free = 0;
   longint    drops_dup = 0;
   longint    last_drop_cycle = -100;
-  longint    returns_stored = 0;
 
   int        intake_state = ON;
   longint    intake_since = 0;
@@ -276,7 +277,6 @@ module rrob_tb;
 
   longint    main_resets = 0;
   longint    reg_resets = 0;
-  realtime   rst_rise_time = 0;
   longint    rst_fall_reg_edges = -100;
   longint    rst_rise_reg_edges = -100;
   bit        req_raised_in_reset = 0;
@@ -327,6 +327,8 @@ module rrob_tb;
     release_quiet = 0;
     release_stall = 0;
     credit_hold = 0;
+    foreach (starve_base[i])
+      starve_base[i] = -1;
     if (win_open)
       win_frozen = 1;
   endtask
@@ -405,6 +407,7 @@ module rrob_tb;
         r_shown = 1;
         r_seq = seq;
         r_beat = beat;
+        r_queue = model.queue[seq % POOL];
         r_id_held = axi_rid;
         r_data_held = axi_rdata;
         r_resp_held = axi_rresp;
@@ -525,7 +528,6 @@ module rrob_tb;
           last_drop_cycle = cyc;
         end
         default: begin
-          returns_stored++;
           seq = model.owner[ret_slot >> 1];
           k = seq % POOL;
           beat = int'(ret_slot) - 2 * model.tag[k];
@@ -542,6 +544,22 @@ module rrob_tb;
     end
     if (model.fault != "")
       fail({"bench fault: ", model.fault});
+
+    // round robin: a queue with a releasable beat is not passed over for long.
+    // The bound allows a dozen rotations, since a grant lost to a write on the
+    // beat's bank costs the queue its turn.
+    for (int q = 0; q < num_queues; q++) begin
+      if (model.order[q].size() != 0 &&
+          model.grantable[model.order[q][0] % POOL] > model.presented[model.order[q][0] % POOL]) begin
+        if (starve_base[q] < 0 || (presented_now && r_queue == q))
+          starve_base[q] = model.b_presented;
+        else if (model.b_presented - starve_base[q] > 12 * num_queues + 32)
+          fail($sformatf("queue %0d has had a releasable beat while %0d beats of other queues left",
+                         q, model.b_presented - starve_base[q]));
+      end else begin
+        starve_base[q] = -1;
+      end
+    end
 
     // release keeps going while a beat is releasable
     if (release_state == ON && cyc - release_since > 8 && model.b_grantable > model.b_presented &&
@@ -588,10 +606,8 @@ module rrob_tb;
       fail("a handshake output did not fall with rst_n");
   end
 
-  always @(posedge rst_n) begin
-    rst_rise_time = $realtime;
+  always @(posedge rst_n)
     rst_rise_reg_edges = reg_edges;
-  end
 
   // clock-domain drivers
 
@@ -812,9 +828,6 @@ module rrob_tb;
 
   // register accesses
 
-  bit          err_guard = 0;
-  bit          reg_quiet_check = 1;
-  longint      reg_accesses = 0;
 
   task automatic wait_reg_idle();
     while (reg_ack !== 1'b0 || reg_rst_n !== 1'b1)
@@ -903,7 +916,6 @@ module rrob_tb;
     error = reg_error;
     win_open = 0;
     crossed_reset = (main_resets != main_before);
-    reg_accesses++;
 
     ok_aborted = (error === 1'b1 && rdata === '0);
     ok_normal = 1;
@@ -1019,11 +1031,9 @@ module rrob_tb;
     logic [31:0] rdata;
     logic        error;
     bit          done;
-    err_guard = 1;
     while (cyc - last_drop_cycle < 16)
       @(posedge clk);
     reg_access(write, a, wdata, 1'b1, rdata, error, done);
-    err_guard = 0;
   endtask
 
   task automatic ctrl_write(input logic [1:0] value);
@@ -1106,11 +1116,6 @@ module rrob_tb;
     return -1;
   endfunction
 
-  task automatic traffic(input bit on);
-    ar_gen = on;
-    ret_gen = on;
-  endtask
-
   // stop intake, return everything, and wait for the block to empty
   task automatic drain(input int limit);
     int waited;
@@ -1160,15 +1165,6 @@ module rrob_tb;
         fail($sformatf("AR for ID %0d not accepted and commanded in 2000 cycles", id));
     end
     seq = int'(seq_before);
-  endtask
-
-  // the scheduler skips beats of these requests until released
-  task automatic hold_back(input int seq);
-    foreach (pool[i])
-      if (pool[i] == seq) begin
-        pool.delete(i);
-        break;
-      end
   endtask
 
   task automatic return_beat(input int seq, input int beat);
@@ -1256,6 +1252,8 @@ module rrob_tb;
       cmd_clean[i] = 0;
     foreach (sent[i])
       sent[i] = 0;
+    foreach (starve_base[i])
+      starve_base[i] = -1;
     for (int i = 0; i < 8; i++) begin
       win_low[i] = 0;
       win_high[i] = 0;

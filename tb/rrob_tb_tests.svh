@@ -1,4 +1,4 @@
-// test sequences of rrob_tb, included in its body
+// included in the body of rrob_tb
 
 int scale = 100;
 
@@ -470,10 +470,6 @@ task automatic inject_error(input int kind);
 endtask
 
 task automatic test_errors();
-  logic [31:0] value;
-  longint      free_before;
-  longint      dup_before;
-
   random_traffic(40, 70);
   ret_window = 24;
   ret_in_order = 50;
@@ -518,7 +514,6 @@ endtask
 
 task automatic test_registers();
   logic [31:0] value;
-  logic [8:0]  a;
   int          seq;
   int          seqs [$];
   int          ids [$];
@@ -652,7 +647,6 @@ endtask
 
 task automatic first_cycle_accesses();
   ar_item_t item;
-  logic [31:0] value;
   if (axi_arvalid !== 1'b1 && ar_script.size() == 0) begin
     item.id = 8'(rng_ar.below(256));
     item.addr = {rng_ar.next32(), rng_ar.next32()};
@@ -714,7 +708,6 @@ task automatic test_resets();
       2: begin write = 1; a = 9'h100 + 9'(rng_seq.below(256)); wdata = 32'(rng_seq.below(num_queues)); end
       default: begin write = 1; a = 9'h002; wdata = 32'h4; end
     endcase
-    err_guard = 1;
     fork
       reg_access(write, a, wdata, 1'b1, value, error, done);
       begin
@@ -733,7 +726,6 @@ task automatic test_resets();
     join
     if (reg_rst_n !== 1'b1)
       wait (reg_rst_n === 1'b1);
-    err_guard = 0;
     settle_error_register();
     tick(rng_seq.range(20, 60));
   end
@@ -983,7 +975,6 @@ task automatic ordering_boundary(input int variant);
 endtask
 
 task automatic ordering_shared_queues();
-  logic [31:0] value;
   drain(3000);
   ctrl_write(2'b10);
   tick(20);
