@@ -24,6 +24,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops replace the flip-flops after the floorplan and the chains are stitched after global placement"
 
+[[allow]]
+what = "constant_output"
+names = ["axi_rresp[0]"]
+reason = "a beat is released with OKAY (0) or SLVERR (2), never EXOKAY or DECERR, so bit 0 of axi_rresp is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[6]", "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the widest writable field of the register map is the queue of QMAP[id] in bits 5 to 0; bits 31 to 6 of every register ignore writes"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
