@@ -42,6 +42,12 @@ reason = "the main reset is asserted asynchronously and released through its two
 
 [[crossing]]
 scheme = "reset"
+from = ["rst_n"]
+to = ["u_port_reset.stage"]
+reason = "a second synchronizer of the main reset gates the handshake ports, so that its load stays off the reset tree of the registers"
+
+[[crossing]]
+scheme = "reset"
 from = ["reg_rst_n"]
 to = ["u_register_reset.stage"]
 reason = "the register reset is asserted asynchronously and released through its two-stage reset synchronizer on reg_clk"
