@@ -1,58 +1,78 @@
 Runs
 ====
 
-Each row is one run of the flow at full size (``make ci-flow`` or a part of
-it), on eight pinned threads. Timing is at SS with the functional constraints
-(5% OCV, 4% aging, 33 ps setup uncertainty), ideal clocks and wires estimated
-from placement, so hold before the clock tree is only indicative. Cells are
-placed standard cells without taps, and the area is that of the standard
-cells, without the eight macros (12,449 um2). No run has reached routing, so
-there is no routing overflow or DRC count yet; the overflow column gives the
-global placement's density overflow.
+Each row is one run of the flow at full size, on eight pinned threads. Up to
+run 8, timing is at SS with the functional constraints (5% OCV, 4% aging, 33 ps
+setup uncertainty), ideal clocks and wires estimated from placement, so hold
+before the clock tree is only indicative, and the overflow column gives the
+global placement's density overflow. From run 9 on, hold is the worse of SS and
+FF with propagated clocks, and from run 10 on the overflow is the global route's
+tracks over its adjusted capacity (no run had an edge short of tracks). DRC is
+the router's marker count at the end of detailed routing. Cells are placed
+standard cells without taps or fill, and the area is that of the standard cells
+with taps, without the eight macros (12,449 um2). Run 12 gives the sign-off's
+own figures, whose area leaves out taps and fill.
 
-=== ============================== ============ ======== ======= ======== ========= ===== ========== ======
-Run Record                         Stage        WNS (ps) TNS (ps) Hold (ps) Overflow DRC   Area (um2) Cells
-=== ============================== ============ ======== ======= ======== ========= ===== ========== ======
-1   ``001-scan-swap.rst``          scan         failed   n/a     n/a      n/a       n/a   n/a        42,547
-2   ``002-first-placement.rst``    detail place +76.3    0       not run  0.10      n/a   not kept   62,839
-3   ``003-buffering.rst``          detail place +39.2    0       not run  0.10      n/a   8,776      59,946
-4   ``004-equivalence-job.rst``    equivalence  n/a      n/a     n/a      n/a       n/a   n/a        n/a
-5   ``005-slews-after-repair.rst`` detail place +62.4    0       -0.5     0.10      n/a   8,618      59,401
-6   ``006-queue-count.rst``        detail place +65.0    0       see rec. 0.10      n/a   7,350      49,995
-7   ``007-reference.rst``          detail place +11.8    0       -1.2     0.10      n/a   8,801      60,322
-=== ============================== ============ ======== ======= ======== ========= ===== ========== ======
+=== =============================== ============ ======== ======== ========= ======== ===== ========== ======
+Run Record                          Stage        WNS (ps) TNS (ps) Hold (ps) Overflow DRC   Area (um2) Cells
+=== =============================== ============ ======== ======== ========= ======== ===== ========== ======
+1   ``001-scan-swap.rst``           scan         failed   n/a      n/a       n/a      n/a   n/a        42,547
+2   ``002-first-placement.rst``     detail place +76.3    0        not run   0.10     n/a   not kept   62,839
+3   ``003-buffering.rst``           detail place +39.2    0        not run   0.10     n/a   8,776      59,946
+4   ``004-equivalence-job.rst``     equivalence  n/a      n/a      n/a       n/a      n/a   n/a        n/a
+5   ``005-slews-after-repair.rst``  detail place +62.4    0        -0.5      0.10     n/a   8,618      59,401
+6   ``006-queue-count.rst``         detail place +65.0    0        see rec.  0.10     n/a   7,350      49,995
+7   ``007-reference.rst``           detail place +11.8    0        -1.2      0.10     n/a   8,801      60,322
+8   ``008-floorplan-16-queues.rst`` detail place +42.3    0        -1.1      0.10     n/a   7,269      46,958
+9   ``009-clock-tree.rst``          clock tree   +23.4    0        +10.0     n/a      n/a   not kept   54,836
+10  ``010-channel-congestion.rst``  global route +11.6    0        +9.6      33       n/a   8,180      59,821
+11  ``011-supply-cuts.rst``         detail route +38.4    0        +8.3      33       3,168 8,180      59,821
+12  ``012-routed-reference.rst``    sign-off     +53.3    0        +9.9      32       0     8,033      59,540
+=== =============================== ============ ======== ======== ========= ======== ===== ========== ======
 
 Run 6 is the trial at ``NUM_QUEUES`` = 16; its record has the other sizes.
+``signoff.csv`` holds the main figures of run 12 as the sign-off wrote them
+(``make signoff SIGNOFF_FLAGS=--record``), and later sign-off runs are held to
+them within 2%.
 
 Cells by unit
 -------------
 
-Counts from run 7 (RTL at commit f2a3bd2, ``NUM_QUEUES`` = 32). Synthesis
+Counts from run 12 (RTL at commit 71fdd7f, ``NUM_QUEUES`` = 16). Synthesis
 keeps the unit hierarchy, so a cell's flat name starts with its unit. The top
 level holds the inverters at output ports, since every flip-flop has only a
 QN output, and the logic that synthesis merged across unit borders. Cells that
-placement adds for slew, load and timing have names of their own.
+the back end adds for slew, load, timing, hold and the clock trees have names of
+their own.
 
-==================== ========== ===============
-Unit                 Synthesis  First placement
-==================== ========== ===============
-``u_alloc``          2,963      2,936
-``u_req_table``      7,104      7,075
-``u_ret_write``      4,876      4,855
-``u_head_scan``      10,319     9,764
-``u_buffer``         6,020      5,992
-``u_regs``           5,279      5,218
-reset synchronizers  9          9
-top level            6,284      6,013
-added by placement   0          18,460
-total                42,854     60,322
-==================== ========== ===============
+==================== ========== ========= ========== ============ =======
+Unit                 Synthesis  Placement Clock tree Global route Final
+==================== ========== ========= ========== ============ =======
+``u_alloc``          2,937      2,848     2,834      2,834        2,834
+``u_req_table``      6,798      6,758     6,740      6,738        6,738
+``u_ret_write``      4,827      4,720     4,707      4,707        4,707
+``u_head_scan``      5,888      5,701     5,653      5,647        5,647
+``u_buffer``         6,046      5,831     5,800      5,800        5,800
+``u_regs``           4,671      4,628     4,619      4,617        4,617
+reset synchronizers  9          9         9          9            9
+top level            5,132      4,866     4,797      4,785        4,785
+added by the flow    0          17,903    22,985     24,396       24,396
+total                36,308     53,264    58,144     59,533       59,533
+==================== ========== ========= ========== ============ =======
+
+Placement adds 715 port buffers, 10,675 buffers for the 80 ps slew limit and
+5,500 for setup (8,732 in, 3,225 taken out). The clock tree stage adds 847 clock
+buffers, 2,965 hold buffers and 1,100 for setup, and global routing another
+1,388 hold buffers. The sign-off counts 59,540 placed cells on the final DEF.
 
 Run times
 ---------
 
-From a clean ``build/flow``, with the grade's Liberty copies in place
-(``make kit`` takes another 45 s): synthesis 12 s, floorplan and power grid
-2 s, scan swap 1 s, global placement 15 s, stitching 2 s, repair and detailed
-placement 14 s, equivalence 10 s, early sign-off 95 s and the floorplan checks
-7 s. ``make ci-flow`` takes under three minutes.
+From run 12, on eight pinned threads with the grade's Liberty copies in place
+(``make kit`` takes another 45 s): synthesis 9 s, floorplan and power grid 3 s,
+scan swap 1 s, global placement 15 s, stitching 2 s, repair and detailed
+placement 12 s, clock tree and its repair 28 s, global route and its repair
+18 s, detailed route, fill and extraction 12 s, the repair stage 7 s when it has
+nothing to repair, and the GDS merge 56 s. ``make ci-flow`` takes about two
+minutes. ``make signoff`` on a built layout took 28.6 minutes, 25 of them in the
+sign-off command and the rest in the project's checks.
