@@ -36,6 +36,13 @@ if {$antennas > 0} {
 
 estimate_parasitics -global_routing
 report_timing_summary $::env(RESULTS_DIR)/global
+
+# Detailed routing waits for setup that is nearly met, since it gains only some tens
+# of picoseconds on the global route.
+set setup [worst_slack -max]
+if {$setup < -$route_setup_limit} {
+  error [format "setup misses by %.1f ps on the global route, more than the %.0f ps that routing may gain" [expr {-$setup}] $route_setup_limit]
+}
 report_corner_slacks $::env(RESULTS_DIR)/global.corners.rpt
 report_clock_corners $::env(RESULTS_DIR)/global
 report_worst_paths $::env(RESULTS_DIR)/global.paths.rpt 20

@@ -80,6 +80,7 @@ set hold_margin_tree 10
 # stays above the smaller margin here as the wires change, so it is not padded twice.
 set route_adjustment {M2-M4 0.25 M5-M7 0.10}
 set hold_margin      5
+set route_setup_limit 20
 set antenna_margin   30
 
 # fill and repair on the routed design
