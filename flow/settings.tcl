@@ -76,8 +76,8 @@ set hold_margin_tree 10
 
 # routing
 # Global routing keeps a quarter of the tracks on M2 to M4 for pin access and vias, and a
-# tenth on M5 to M7, which carry no pins. Hold padded to its tree margin at the clock tree
-# stays above the smaller margin here as the wires change, so it is not padded twice.
+# tenth on M5 to M7, which carry no pins. Hold is padded to 10 ps behind the tree and to
+# 5 ps on the global routes, whose wires move most ends by a few picoseconds.
 set route_adjustment {M2-M4 0.25 M5-M7 0.10}
 set hold_margin      5
 set route_setup_limit 20
