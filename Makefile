@@ -51,7 +51,7 @@ ci-flow: place equiv early check-floorplan check-floorplan-bad
 ci: ci-function ci-flow check-xprop check-xprop-fault check-scan check-vt check-vt-fault check-trunk-fault
 
 ci-function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 # A stage is redone when the content of an input changes. Each input has a hash
 # file that is rewritten only then, and the stage depends on the hash files.
