@@ -529,34 +529,35 @@ utilization of 52%, counted as the synthesized cells, their growth as scan
 flip-flops and the macros over the core. The macros are 33.25 by 46.8 um,
 12,449 um2 for eight. At 32 queues the die was fixed from the first synthesis
 at 157.680 by 236.520 um, with 52.5% at the start (Reference placement, run 7).
-At 16 queues the cells and macros fill 49.7% of that core (run 6), and the
-die is re-fixed from the first placement at 16 queues. At 52% it comes to about
-154 by 231 um (estimate from run 6). The core keeps 1.08 um inside the die.
+At 16 queues the cells and macros filled 49.7% of that core (run 6), so the
+die was fixed again from the first placement at 16 queues, at 154.224 by
+231.390 um with 52.0% at the start (run 8). The core keeps 1.08 um inside the
+die.
 
 ==================== ============== ==========================================
 Region, west to east Width          Contents
 ==================== ============== ==========================================
 control              the rest,      AR intake and R output queue at the west
-                     48.0 um at 32  edge, allocator, request table, valid
-                     queues         bitmap with the head scan, bank copy,
+                     41 um          edge, allocator, request table, valid
+                                    bitmap with the head scan, bank copy,
                                     arbiter
 west macro column    33.25 um       four macros stacked, MY, pins facing east
-data channel         26.0 um        banks' addresses and enables, write-data
+data channel         30 um          banks' addresses and enables, write-data
                                     register, history registers, 8:1 read
                                     multiplexer, read-data register
 east macro column    33.25 um       four macros stacked, R0, pins facing west
-east strip           at least 14 um east input register, command output
+east strip           14.56 um       east input register, command output
                                     queue
 ==================== ============== ==========================================
 
 The control region takes the width that the other regions leave, so a change in
-cell area widens or narrows it alone. At 16 queues it comes to about 45 um
-(estimate). The macro pins lie on M4 along one side of the macro, which faces
+cell area widens or narrows it alone. The channel was widened from 26 to 30 um
+at 16 queues, because the first global route overflowed at the mouths of the
+channel (run 10), and the control region then came to 41 um. The macro pins lie on M4 along one side of the macro, which faces
 west at R0, and the mirrored west column turns them to face the channel. The
 columns are 193.2 um tall, four macros of 46.8 um with 2.0 um between them, and
-are centred vertically. At 32 queues that left 21.6 um to the die edge above
-and below for routing around them and for the register port near the north
-edge.
+are centred vertically, which leaves 18.0 um of core above and below them for
+routing around the columns and for the register port near the north edge.
 
 The macros block M1 to M4. Signals cross the columns on M5 to M7, and the
 east-west crossings use M6, the one horizontal layer among them. A 256-bit bus
@@ -594,10 +595,14 @@ enough to cover a rail of the other net would cut that rail's via stacks, and
 about 16% of the rails would float with 1.6 um straps. Each M8 strap is
 therefore at most 0.36 um wide and centred on a rail or macro stripe of its own
 net, which keeps it clear of the via landing on the nearest rail of the other
-net. The grid check must report no unconnected rail or stripe. In the
-reference placement at 32 queues (run 7) the M8 straps are 0.288 um wide and
-14.58 um apart, each on a rail of its own net, the M9 straps are 1.6 um wide
-every 10.8 um, and both nets pass the router's grid check.
+net. The grid check must report no unconnected rail or stripe. In the routed
+reference (run 12) the M8 straps are 0.288 um wide, each on a rail of its own
+net, and their cuts to M9 stand in two rows 0.2 um apart, clear of the cut of
+the rail's own stack (run 11). The M9 straps are 0.64 um wide and those of each
+net stand 10.8 um apart. A wider strap put M7 pads wider than the 640 nm that
+M7 allows into its via stacks (run 12). Both nets pass the grid check, and the
+sign-off measured a static drop of 1.36% on VDD and 1.19% on VSS at 61.8 mW
+(run 12).
 
 Static IR drop is limited to 2% of the supply on each rail. The block is one
 flat level, so the whole of that share is its own, from the M9 pins down. At
@@ -633,8 +638,9 @@ The estimate takes the supply as applied along each M9 strap, since the straps
 are the block's pins. If the drop were counted from the north and south ends of
 the straps only, a strap 1.6 um wide would lose about 45 mV along its length
 alone, taking the M9 sheet resistance equal to M7's (0.40 ohm per square)
-because the kit gives none for M8 and M9. The first routed run shows which
-case the sign-off check applies.
+because the kit gives none for M8 and M9. The sign-off check feeds each net
+over its M9 pins, which is the first case. It measured 1.36%, against the 0.4%
+estimated here, and the difference has not been traced.
 
 Timing budget
 -------------
@@ -736,3 +742,11 @@ command latency                     4 cycles, one inside the limit of 5, with
                                     and up to the limit after a stall
 static IR drop                      about a fifth of the limit (estimate)
 =================================== ===========================================
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 71fdd7f, the last RTL change, after the full
+sign-off of the routed reference passed on it (run 12). An RTL change after
+the freeze needs a reason from a report, a review or a failing test, which its
+commit message and its run record give.
