@@ -37,16 +37,17 @@ GDS           := $(FLOW)/final/$(DESIGN).gds
 EQUIV         := $(FLOW)/equiv/passed
 PICTURE       := doc/images/$(DESIGN)_placed.png
 ROUTED_PICTURE := doc/images/$(DESIGN)_routed.png
+SMALL_PICTURE  := doc/images/$(DESIGN)_small.png
 LIBRARIES     := build/flow/kit.sha256
 SDC_PARTS     := $(wildcard constraints/*.tcl)
 FLOW_COMMON   := flow/settings.tcl flow/load.tcl tools/tools.mk tools/pnr_stage.tcl $(SDC) $(SDC_PARTS) $(LIBRARIES)
 
-.PHONY: kit synth floorplan scan place cts global_route equiv early check-floorplan check-floorplan-bad picture model ci-flow ci ci-function FORCE
+.PHONY: kit synth floorplan scan place cts global_route equiv early check-floorplan check-floorplan-bad picture picture-small model ci-flow ci ci-function FORCE
 .DELETE_ON_ERROR:
 
 ci-flow: place equiv early check-floorplan check-floorplan-bad
 
-# what every landing runs: the bench and its mutants on the RTL, the flow
+# what every landing runs: the bench, its coverage and its mutants on the RTL, the flow
 # through placement and the project's own checks that need no routing
 ci: ci-function ci-flow check-xprop check-xprop-fault check-scan check-vt check-vt-fault check-trunk-fault
 
@@ -172,6 +173,12 @@ picture-routed: $(FINAL_DEF)
 	@mkdir -p $(dir $(ROUTED_PICTURE))
 	DEF_FILE=$(abspath $(FINAL_DEF)) IMAGE_FILE=$(abspath $(ROUTED_PICTURE)) HIDDEN_LAYERS="M1 M8 M9 V1 V8" $(IMAGE_RUN) flow/picture.tcl \
 	  > $(FLOW)/final/picture.log 2>&1 || { tail -20 $(FLOW)/final/picture.log; exit 1; }
+
+# the small picture at the head of the README, about 250 pixels wide
+picture-small: $(FINAL_DEF)
+	@mkdir -p $(dir $(SMALL_PICTURE))
+	DEF_FILE=$(abspath $(FINAL_DEF)) IMAGE_FILE=$(abspath $(SMALL_PICTURE)) IMAGE_RESOLUTION=0.6 HIDDEN_LAYERS="M1 M2 M3 M4 M8 M9 V1 V2 V3 V4 V8" $(IMAGE_RUN) flow/picture.tcl \
+	  > $(FLOW)/final/picture_small.log 2>&1 || { tail -20 $(FLOW)/final/picture_small.log; exit 1; }
 
 model:
 	$(MAKE) -C model

@@ -17,4 +17,8 @@ set die [[ord::get_db_block] getDieArea]
 set margin 3.0
 set area [list [expr {[ord::dbu_to_microns [$die xMin]] - $margin}] [expr {[ord::dbu_to_microns [$die yMin]] - $margin}] \
   [expr {[ord::dbu_to_microns [$die xMax]] + $margin}] [expr {[ord::dbu_to_microns [$die yMax]] + $margin}]]
-save_image -area $area -resolution 0.25 $::env(IMAGE_FILE)
+set resolution 0.25
+if {[info exists ::env(IMAGE_RESOLUTION)]} {
+  set resolution $::env(IMAGE_RESOLUTION)
+}
+save_image -area $area -resolution $resolution $::env(IMAGE_FILE)
