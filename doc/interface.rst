@@ -298,10 +298,11 @@ The requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
 inputs are sampled, and all port outputs driven, by ``reg_clk`` registers.
 An access takes about four ``reg_clk`` cycles from ``reg_req`` to ``reg_ack``.
 
-The block takes ``reg_write``, ``reg_addr`` and ``reg_wdata`` at the second
-``reg_clk`` edge at which ``reg_req`` is high, when it starts the access. A
-change of them after that edge, while ``reg_req`` stays high, has no effect on
-the access.
+The block takes ``reg_write``, ``reg_addr`` and ``reg_wdata`` once, at the
+``reg_clk`` edge at which it starts the access. That is the second edge at
+which ``reg_req`` is high, or a few edges later while the main side finishes
+the previous access. A change of them after the access has started, while
+``reg_req`` stays high, has no effect on it.
 
 Every register lives in the ``clk`` domain. A read returns the register's value
 at one cycle between the request and the acknowledge.
