@@ -337,7 +337,8 @@ Address      Name       Access Reset         Fields
 ============ ========== ====== ============= ================================
 
 ``ERROR_SLOT[31]`` clears with ``ERROR.RET_FREE`` and ``ERROR.RET_DUP``, when
-both are clear. Occupancy counts change as follows: ``ENTRIES`` and ``CHUNKS``
+both are clear, and ``ERROR_SLOT[8:0]`` then keeps the last slot recorded. A
+write that succeeds returns ``reg_rdata`` = 0. Occupancy counts change as follows: ``ENTRIES`` and ``CHUNKS``
 rise at allocation. ``ENTRIES`` falls when the request's last beat is read
 from the buffer, and ``CHUNKS`` when each chunk is freed. ``BEATS`` rises
 for each accepted return and falls when the beat is granted.
@@ -415,7 +416,10 @@ Reset values of outputs
 
 While its reset is low and after it, until the first transfer, every
 handshake output is 0, and so is every payload output, as stated under
-output values while not valid.
+output values while not valid. The handshake outputs fall as soon as their
+reset falls. The payload outputs of the ``clk`` domain are registers with a
+synchronous reset and are 0 from the first ``clk`` edge at which ``rst_n`` is
+low. ``reg_rdata`` and ``reg_error`` fall with ``reg_rst_n`` at once.
 
 Scan
 ----
