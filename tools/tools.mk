@@ -16,3 +16,6 @@ EQUIV_WALL_S = 1800
 
 # pictures
 IMAGE_RUN    = QT_QPA_PLATFORM=offscreen $(PIN) openroad -gui -no_init -exit
+
+# reading the hand-off views back
+VIEW_CHECK_RUN = $(PIN) openroad -no_init -no_splash -exit
