@@ -5,9 +5,10 @@ THREADS = 2
 TIME_LIMIT = 300
 BUILD = $(abspath $(CURDIR)/../build/model)
 
-CHECKS = messages messages-runs pipeline
-MUTANTS = messages-credit messages-free messages-order pipeline-r1 pipeline-r2 pipeline-r3 \
-          pipeline-history pipeline-stale pipeline-r2-empty pipeline-credit
+CHECKS = messages messages-runs pipeline pipeline-burst
+MUTANTS = messages-credit messages-free messages-order pipeline-r1 pipeline-history pipeline-r2 \
+          pipeline-r3 pipeline-f1 pipeline-f1-stored pipeline-refresh pipeline-lookup pipeline-bank \
+          pipeline-credit
 
 # each verifier runs its own threads
 .NOTPARALLEL:
@@ -23,40 +24,57 @@ messages messages-%: MODEL = rrob_messages.m
 pipeline pipeline-%: MODEL = rrob_pipeline.m
 
 # configurations
-messages-runs: EDIT = -e 's/^  SLOTS_PER_CHUNK: 2;/  SLOTS_PER_CHUNK: 1;/'
+messages-runs: SET = SLOTS_PER_CHUNK=1
+pipeline-burst: SET = CHUNKS=4
 
 # mutants and the check that must catch each one
-messages-credit: EDIT = -e 's/^  MUTATION: 0;/  MUTATION: 1;/'
+messages-credit: SET = MUTATION=1
 messages-credit: EXPECT = accepted ar finds no free entry
-messages-free: EDIT = -e 's/^  MUTATION: 0;/  MUTATION: 2;/'
+messages-free: SET = MUTATION=2
 messages-free: EXPECT = chunk freed before all its beats were read
-messages-order: EDIT = -e 's/^  MUTATION: 0;/  MUTATION: 3;/'
+messages-order: SET = MUTATION=3
 messages-order: EXPECT = r beat out of order or with wrong data
-pipeline-r1: EDIT = -e 's/^  MUTATION: 0;/  MUTATION: 3;/'
-pipeline-r1: EXPECT = head beat not granted three cycles after its return
-pipeline-r2: EDIT = -e 's/^  MUTATION: 0;/  MUTATION: 1;/'
-pipeline-r2: EXPECT = deadlock
-pipeline-r3: EDIT = -e 's/^  MUTATION: 0;/  MUTATION: 2;/'
+pipeline-r1: SET = MUTATION=3
+pipeline-r1: EXPECT = head beat not granted in the cycle after its return
+pipeline-history: SET = MUTATION=5
+pipeline-history: EXPECT = released beat carries the data of another beat
+pipeline-r2: SET = MUTATION=1
+pipeline-r2: EXPECT = beat released out of order
+pipeline-r3: SET = MUTATION=2
 pipeline-r3: EXPECT = chunk freed while a return to it is owed
-pipeline-history: EDIT = -e 's/^  HISTORY: 3;/  HISTORY: 2;/'
-pipeline-history: EXPECT = head beat not granted three cycles after its return
-pipeline-stale: EDIT = -e 's/^  MUTATION: 0;/  MUTATION: 5;/'
-pipeline-stale: EXPECT = released beat carries stale or unwritten data
-pipeline-r2-empty: EDIT = -e 's/^  MUTATION: 0;/  MUTATION: 4;/'
-pipeline-r2-empty: EXPECT = beat released out of order
-pipeline-credit: EDIT = -e 's/^  MUTATION: 0;/  MUTATION: 6;/'
+# the interface lets a stray at the reservation edge be stored, so the hang shows only with
+# the stricter drop check off
+pipeline-f1: SET = MUTATION=4 DROP_CHECK=false
+pipeline-f1: EXPECT = deadlock
+pipeline-f1-stored: SET = MUTATION=4
+pipeline-f1-stored: EXPECT = stray return sampled at the reservation edge is stored
+pipeline-refresh: SET = MUTATION=7
+pipeline-refresh: EXPECT = beat released out of order
+# without the stuck-state check the liveness property must find the hang, and one queue keeps
+# its proof short
+pipeline-lookup: SET = MUTATION=9 QUEUES=1
+pipeline-lookup: RUMUR_FLAGS = --deadlock-detection off
+pipeline-lookup: EXPECT = liveness property "every request completes" violated
+pipeline-bank: SET = MUTATION=8
+pipeline-bank: EXPECT = sram read meets a write to its bank
+pipeline-credit: SET = MUTATION=6
 pipeline-credit: EXPECT = accepted ar finds no free entry
 
 install-rumur:
 	@command -v $(RUMUR) > /dev/null || { apt-get update && apt-get install -y rumur; }
 
-# a variant must differ from its model, so that a constant renamed in the model cannot
-# quietly turn a mutant back into the original
+# every setting must change a constant of the model, so that a renamed constant cannot quietly
+# turn a mutant back into the original
 define generate
 @mkdir -p $(BUILD)
-sed -e '' $(EDIT) $(MODEL) > $(BUILD)/$@.m
-@test -z "$(EDIT)" || ! cmp -s $(MODEL) $(BUILD)/$@.m || { echo "$@: edit did not apply"; exit 1; }
-$(RUMUR) --quiet --threads $(1) --output $(BUILD)/$@.c $(BUILD)/$@.m
+cp $(MODEL) $(BUILD)/$@.m
+@for setting in $(SET); do \
+  name=$${setting%%=*}; value=$${setting#*=}; \
+  grep -q "^  $$name: " $(BUILD)/$@.m && ! grep -q "^  $$name: $$value;" $(BUILD)/$@.m || \
+    { echo "$@: cannot set $$setting"; exit 1; }; \
+  sed -i "s/^  $$name: .*;/  $$name: $$value;/" $(BUILD)/$@.m; \
+done
+$(RUMUR) --quiet $(RUMUR_FLAGS) --threads $(1) --output $(BUILD)/$@.c $(BUILD)/$@.m
 $(CC) $(CFLAGS) -o $(BUILD)/$@ $(BUILD)/$@.c -lpthread
 endef
 

@@ -4,12 +4,11 @@ const
   CHUNKS: 3;
   MAX_BEATS: 2;
   BANKS: 2;
-  HISTORY: 3;
+  DROP_CHECK: true;
   MUTATION: 0;
 
   SLOTS: 2 * CHUNKS;
-  NO_AR: QUEUES;
-  NO_RETURN: SLOTS;
+  STRAY: ENTRIES;
 
 type
   queue_t: 0..QUEUES-1;
@@ -24,10 +23,34 @@ type
     len: len_t;
   end;
 
-  -- a beat's data names the request entry and beat that it was returned for
+  -- a beat's data names the request entry and beat it was returned for, or STRAY
   data_rec: record
-    entry: entry_t;
+    source: 0..STRAY;
     beat: beat_t;
+  end;
+
+  -- the table keeps no queue, which travels in the command stage
+  entry_rec: record
+    len: len_t;
+    tag: chunk_t;
+    next: entry_t;
+  end;
+
+  link_rec: record
+    entry: entry_t;
+    queue: queue_t;
+  end;
+
+  queue_rec: record
+    occupied: boolean;
+    head: entry_t;
+    tail: entry_t;
+  end;
+
+  return_rec: record
+    slot: slot_t;
+    data: data_rec;
+    stray: boolean;
   end;
 
   write_rec: record
@@ -35,56 +58,50 @@ type
     data: data_rec;
   end;
 
-  history_rec: record
-    written: boolean;
-    slot: slot_t;
-    data: data_rec;
-  end;
-
-  entry_rec: record
-    queue: queue_t;
-    len: len_t;
-    tag: chunk_t;
-    next: entry_t;
-  end;
-
-  queue_rec: record
-    empty: boolean;
-    head: entry_t;
-    tail: entry_t;
-  end;
-
   scan_rec: record
-    cur: slot_t;
-    left: len_t;
-    behind: entry_t;
-    cur_valid: boolean;
-    next_valid: boolean;
-    granted: boolean;
+    pointer: slot_t;
+    following: slot_t;
+    remaining: 0..MAX_BEATS-1;
+    current: boolean;
+    forward: boolean;
+    following_valid: boolean;
+    pending: boolean;
+    lookup: boolean;
+    last_grant: boolean;
+    behind: boolean;
+    behind_entry: entry_t;
+    behind_tag: chunk_t;
+    behind_len: 0..MAX_BEATS-1;
+  end;
+
+  grant_rec: record
+    queue: queue_t;
+    entry: entry_t;
+    slot: slot_t;
+    last: boolean;
+    forward: boolean;
   end;
 
   read_rec: record
     queue: queue_t;
     entry: entry_t;
-    beat: beat_t;
     slot: slot_t;
-    hit: boolean;
     last: boolean;
-  end;
-
-  select_rec: record
-    queue: queue_t;
-    entry: entry_t;
-    beat: beat_t;
-    slot: slot_t;
-    hit: boolean;
-    last: boolean;
+    forward: boolean;
     data: data_rec;
+    expect: data_rec;
   end;
 
-  expect_rec: record
-    count: 0..ENTRIES+1;
-    item: array [0..ENTRIES] of data_rec;
+  request_rec: record
+    entry: entry_t;
+    chunk: chunk_t;
+    len: len_t;
+  end;
+
+  order_rec: record
+    count: 0..ENTRIES;
+    beat: beat_t;
+    item: array [0..ENTRIES-1] of request_rec;
   end;
 
   state_rec: record
@@ -93,32 +110,35 @@ type
     skid: ar_rec;
     lookup: ar_rec;
     busy: array [chunk_t] of boolean;
-    command: array [0..1] of entry_t;
 
-    -- request table and queue lists
+    -- request table and command path
     entry: array [entry_t] of entry_rec;
     queue: array [queue_t] of queue_rec;
+    link: link_rec;
+    command: entry_t;
 
     -- return write path and buffer
-    east: write_rec;
-    wdata: write_rec;
+    east: return_rec;
     valid: array [slot_t] of boolean;
+    write: write_rec;
     sram: array [slot_t] of data_rec;
-    history: array [0..HISTORY-1] of history_rec;
+    history_one: data_rec;
+    history_new: boolean;
+    history_two: data_rec;
 
-    -- head scan, arbiter and read pipeline
+    -- head scan and read pipeline
     scan: array [queue_t] of scan_rec;
     priority: queue_t;
+    grant_lookup: slot_t;
+    refresh_lookup: slot_t;
+    grant: grant_rec;
     read: read_rec;
-    select: select_rec;
 
-    -- checker state
+    -- checker
     owner: array [slot_t] of data_rec;
     owed: array [slot_t] of boolean;
-    expect: array [queue_t] of expect_rec;
-    east_head: boolean;
-    wdata_head: boolean;
-    due: slot_t;
+    order: array [queue_t] of order_rec;
+    due: queue_t;
   end;
 
 var
@@ -149,50 +169,39 @@ begin
   return n;
 end;
 
+-- CHUNKS when no chunk is free
+function first_free_chunk(): 0..CHUNKS;
+begin
+  for c: chunk_t do
+    if !s.busy[c] then return c; end;
+  end;
+  return CHUNKS;
+end;
+
 function bank(x: slot_t): 0..BANKS-1;
 begin
   return x % BANKS;
 end;
 
--- the slot will be among the last HISTORY written beats when the read data is selected
-function forwarded(x: slot_t): boolean;
-var
-  seen: 0..HISTORY;
+-- a stray return, such as a late duplicate of an old beat, sampled at the edge at which its chunk
+-- is reserved
+function stray_allowed(x: slot_t): boolean;
 begin
-  -- mutation 3 has no history
-  if MUTATION = 3 then return false; end;
-  seen := 0;
-  if !isundefined(s.east.slot) then
-    if s.east.slot = x then return true; end;
-    seen := seen + 1;
-  end;
-  if !isundefined(s.wdata.slot) then
-    if s.wdata.slot = x then return true; end;
-    seen := seen + 1;
-  end;
-  for k := 0 to HISTORY - 1 do
-    if seen < HISTORY & s.history[k].written then
-      if !isundefined(s.history[k].slot) then
-        if s.history[k].slot = x then return true; end;
-      end;
-      seen := seen + 1;
-    end;
-  end;
-  return false;
+  return !s.owed[x] & !isundefined(s.lookup.queue) & first_free_chunk() = x / 2;
 end;
 
 function drained(): boolean;
 begin
   for q: queue_t do
-    if !s.queue[q].empty | s.expect[q].count != 0 then return false; end;
+    if s.queue[q].occupied | s.order[q].count != 0 then return false; end;
   end;
   for e: entry_t do
     if entry_used(e) then return false; end;
   end;
   return isundefined(s.skid.queue) & isundefined(s.lookup.queue) &
-         isundefined(s.command[0]) & isundefined(s.command[1]) &
-         isundefined(s.east.slot) & isundefined(s.wdata.slot) &
-         isundefined(s.read.slot) & isundefined(s.select.slot);
+         isundefined(s.link.entry) & isundefined(s.command) &
+         isundefined(s.east.slot) & isundefined(s.write.slot) &
+         isundefined(s.grant.slot) & isundefined(s.read.slot);
 end;
 
 startstate
@@ -203,30 +212,31 @@ begin
     s.busy[c] := false;
   end;
   for q: queue_t do
-    s.queue[q].empty := true;
-    s.scan[q].cur_valid := false;
-    s.scan[q].next_valid := false;
-    s.scan[q].granted := false;
-    s.expect[q].count := 0;
+    s.queue[q].occupied := false;
+    s.scan[q].current := false;
+    s.scan[q].forward := false;
+    s.scan[q].following_valid := false;
+    s.scan[q].pending := false;
+    s.scan[q].lookup := false;
+    s.scan[q].last_grant := false;
+    s.scan[q].behind := false;
+    s.order[q].count := 0;
   end;
   for x: slot_t do
     s.valid[x] := false;
     s.owed[x] := false;
   end;
-  for k := 0 to HISTORY - 1 do
-    s.history[k].written := false;
-  end;
+  s.history_new := false;
   s.priority := 0;
-  s.east_head := false;
-  s.wdata_head := false;
 end;
 
--- one clk cycle; ar_queue = NO_AR and ret = NO_RETURN mean that nothing arrives
-ruleset ar_queue: 0..NO_AR; ar_len: len_t; ret: 0..NO_RETURN do
+-- one clk cycle with an ar on queue ar - 1 and a return on slot ret - 1, where zero means that
+-- nothing arrives and comes first, so that counterexamples carry no needless traffic
+ruleset ar: 0..QUEUES; ar_len: len_t; ret: 0..SLOTS do
 rule "cycle"
-  (ar_queue = NO_AR -> ar_len = 1) &
-  (ar_queue != NO_AR -> s.arready) &
-  (ret != NO_RETURN -> s.owed[ret])
+  (ar = 0 -> ar_len = 1) &
+  (ar != 0 -> s.arready) &
+  (ret != 0 -> (s.owed[ret - 1] | stray_allowed(ret - 1)))
 ==>
 var
   n: state_rec;
@@ -234,383 +244,601 @@ var
   alloc_entry: entry_t;
   alloc_chunk: chunk_t;
   alloc_queue: queue_t;
-  alloc_len: len_t;
   found: boolean;
-  candidate: array [queue_t] of boolean;
+
+  linked: boolean;
+  link_entry: entry_t;
+  link_queue: queue_t;
+  link_tag: chunk_t;
+  link_len: 0..MAX_BEATS-1;
+
+  arrival: boolean;
+  arrival_slot: slot_t;
+  linking: boolean;
+  chunk_is_free: boolean;
+  set_slot: array [slot_t] of boolean;
+  clear_chunk: array [chunk_t] of boolean;
+
+  refreshing: boolean;
+  refresh_queue: queue_t;
+  refresh_entry: entry_t;
+  refresh_tag: chunk_t;
+  refresh_len: 0..MAX_BEATS-1;
+  grant_result: boolean;
+  refresh_result: boolean;
+
+  append: array [queue_t] of boolean;
+  last_beat: array [queue_t] of boolean;
+  tail_is_behind: array [queue_t] of boolean;
+  match_current: array [queue_t] of boolean;
+  match_next: array [queue_t] of boolean;
+  next_now: array [queue_t] of boolean;
+  masked: array [queue_t] of boolean;
+  eligible: array [queue_t] of boolean;
   granted: boolean;
   grant_queue: queue_t;
-  retire: boolean;
-  append: boolean;
+  retire: array [queue_t] of boolean;
+  single_retire: boolean;
+  moved: boolean;
+  hold: scan_rec;
+  fresh: boolean;
+  lookup_slot: 0..SLOTS;
+
   q: queue_t;
-  h: entry_t;
-  nh: entry_t;
   x: slot_t;
   c: chunk_t;
   data: data_rec;
-  pending: 0..3;
-  e: entry_t;
+  item: request_rec;
   b: beat_t;
+  waiting: 0..2;
+  fits_idle: boolean;
+  fits_accept: boolean;
+  alone: boolean;
 begin
   n := s;
 
-  -- ar skid and queue-map lookup stages
+  -- skid buffer and queue-map lookup
   n.lookup := s.skid;
   undefine n.skid;
-  if ar_queue != NO_AR then
-    n.skid.queue := ar_queue;
+  if ar != 0 then
+    n.skid.queue := ar - 1;
     n.skid.len := ar_len;
   end;
+  -- with three chunks the credit never admits two ars in a row
+  cover "ar accepted in the cycle after another" CHUNKS < 4 | ar != 0 & !isundefined(s.skid.queue);
 
-  -- allocation: first free entry and first free chunk
+  -- first fit, entry search and map update into the command stage
   allocate := !isundefined(s.lookup.queue);
+  undefine n.link;
   if allocate then
     alloc_queue := s.lookup.queue;
-    alloc_len := s.lookup.len;
     found := false;
-    for k: entry_t do
-      if !found & !entry_used(k) then
-        alloc_entry := k;
+    for e: entry_t do
+      if !found & !entry_used(e) then
+        alloc_entry := e;
         found := true;
       end;
     end;
     assert found "accepted ar finds no free entry";
-    found := false;
-    for k: chunk_t do
-      if !found & !s.busy[k] then
-        alloc_chunk := k;
-        found := true;
-      end;
-    end;
-    assert found "accepted ar finds no free chunk";
+    assert first_free_chunk() < CHUNKS "accepted ar finds no free chunk";
+    alloc_chunk := first_free_chunk();
 
     n.busy[alloc_chunk] := true;
-    n.entry[alloc_entry].queue := alloc_queue;
-    n.entry[alloc_entry].len := alloc_len;
+    n.entry[alloc_entry].len := s.lookup.len;
     n.entry[alloc_entry].tag := alloc_chunk;
     undefine n.entry[alloc_entry].next;
+    n.link.entry := alloc_entry;
+    n.link.queue := alloc_queue;
     for k := 0 to 1 do
       x := 2 * alloc_chunk + k;
-      assert isundefined(s.owner[x].entry) "reservation meets a slot held by another request";
+      assert isundefined(s.owner[x].source) "reservation meets a slot held by another request";
       assert !s.valid[x] "reservation meets a slot with its valid bit set";
-      if k < alloc_len then
-        n.owner[x].entry := alloc_entry;
+      if k < s.lookup.len then
+        n.owner[x].source := alloc_entry;
         n.owner[x].beat := k;
       end;
     end;
+    if !isundefined(s.read.slot) then
+      cover "chunk reserved again while its last beat is being read" s.read.slot / 2 = alloc_chunk;
+    end;
   end;
 
-  -- command stage and output registers; the scheduler may return from the next cycle on
+  -- registered command stage
+  linked := !isundefined(s.link.entry);
+  if linked then
+    link_entry := s.link.entry;
+    link_queue := s.link.queue;
+    link_tag := s.entry[link_entry].tag;
+    link_len := s.entry[link_entry].len - 1;
+  end;
+
+  -- command output register, transfer at the end of the cycle
   undefine n.command;
-  if allocate then
-    n.command[0] := alloc_entry;
+  if linked then
+    n.command := link_entry;
   end;
-  if !isundefined(s.command[0]) then
-    n.command[1] := s.command[0];
-  end;
-  if !isundefined(s.command[1]) then
-    e := s.command[1];
+  if !isundefined(s.command) then
     for k := 0 to 1 do
-      if k < s.entry[e].len then
-        n.owed[2 * s.entry[e].tag + k] := true;
+      if k < s.entry[s.command].len then
+        n.owed[2 * s.entry[s.command].tag + k] := true;
       end;
     end;
   end;
 
-  -- arbitration over the registered head-scan bits
-  for k: queue_t do
-    candidate[k] := false;
-    if !s.queue[k].empty & !isundefined(s.scan[k].cur) then
-      if s.scan[k].granted then
-        candidate[k] := s.scan[k].next_valid;
-      else
-        candidate[k] := s.scan[k].cur_valid;
+  -- valid-bit updates, applied together below
+  for k: slot_t do
+    set_slot[k] := false;
+  end;
+  for k: chunk_t do
+    clear_chunk[k] := false;
+  end;
+
+  -- unused slot of a one-beat request
+  if linked & link_len = 0 then
+    set_slot[2 * link_tag + 1] := true;
+  end;
+
+  -- unexpected-return check from the east input register
+  arrival := false;
+  undefine n.write;
+  if !isundefined(s.east.slot) then
+    arrival_slot := s.east.slot;
+    linking := false;
+    if linked & MUTATION != 4 then
+      -- mutation 4 drops no return to the chunk in the command stage
+      linking := link_tag = arrival_slot / 2;
+    end;
+    chunk_is_free := !s.busy[arrival_slot / 2] | linking;
+    arrival := !chunk_is_free & !s.valid[arrival_slot];
+
+    if s.east.stray then
+      -- the interface also lets the stray be stored as the beat, and the request's own return
+      -- is then a duplicate. DROP_CHECK holds the design to its stricter rule.
+      assert !(DROP_CHECK & arrival) "stray return sampled at the reservation edge is stored";
+      cover "stray return sampled at the reservation edge is dropped" !arrival;
+      if arrival then
+        n.owner[arrival_slot] := s.east.data;
       end;
-      -- writes win: a read that needs the sram waits while its bank is written in the read cycle
-      if !isundefined(s.east.slot) then
-        if bank(s.east.slot) = bank(s.scan[k].cur) then
-          if forwarded(s.scan[k].cur) then
-            cover "read forwarded past a write to its bank" candidate[k];
-          else
-            cover "read held back by a write to its bank" candidate[k];
-            candidate[k] := false;
-          end;
-        end;
-      end;
+    elsif arrival then
+      assert s.owner[arrival_slot] = s.east.data "return lands in a slot reserved for another request";
+    else
+      assert s.east.data.source = STRAY "return to its own slot is dropped";
+    end;
+
+    if arrival then
+      set_slot[arrival_slot] := true;
+      n.write.slot := arrival_slot;
+      n.write.data := s.east.data;
     end;
   end;
+
+  -- grant and refresh lookups of the valid bitmap, for pointers that moved at the last edge
+  grant_result := false;
+  if !isundefined(s.grant_lookup) then
+    grant_result := s.valid[s.grant_lookup];
+  end;
+  refresh_result := false;
+  if !isundefined(s.refresh_lookup) then
+    refresh_result := s.valid[s.refresh_lookup];
+  end;
+
+  -- table lookup of the request behind a head that moved at the last edge
+  refreshing := false;
+  for k: queue_t do
+    if s.scan[k].pending then
+      assert !refreshing "two refreshes in one cycle";
+      refreshing := true;
+      refresh_queue := k;
+    end;
+  end;
+  if refreshing then
+    assert !isundefined(s.entry[s.queue[refresh_queue].head].next) "refresh of a head with nothing behind it";
+    refresh_entry := s.entry[s.queue[refresh_queue].head].next;
+    refresh_tag := s.entry[refresh_entry].tag;
+    refresh_len := s.entry[refresh_entry].len - 1;
+  end;
+  cover "grant and refresh lookups in one cycle" refreshing & !isundefined(s.grant_lookup);
+
+  -- head scan of every queue
+  for k: queue_t do
+    append[k] := linked & link_queue = k;
+    last_beat[k] := false;
+    tail_is_behind[k] := false;
+    match_current[k] := false;
+    match_next[k] := false;
+    next_now[k] := false;
+    eligible[k] := false;
+    masked[k] := false;
+    if s.queue[k].occupied then
+      last_beat[k] := s.scan[k].remaining = 0;
+      if s.scan[k].behind then
+        tail_is_behind[k] := s.queue[k].tail = s.scan[k].behind_entry;
+      end;
+      match_current[k] := arrival & arrival_slot = s.scan[k].pointer;
+      if !isundefined(s.scan[k].following) then
+        match_next[k] := arrival & arrival_slot = s.scan[k].following;
+      end;
+      if s.scan[k].last_grant then
+        next_now[k] := grant_result | match_next[k];
+      elsif s.scan[k].lookup then
+        -- mutation 9 loses the result of the refresh lookup
+        next_now[k] := (refresh_result & MUTATION != 9) | match_next[k];
+      else
+        next_now[k] := s.scan[k].following_valid | match_next[k];
+      end;
+
+      -- writes win the banks, except over a beat that the history will hold
+      if !isundefined(s.east.slot) then
+        masked[k] := bank(s.east.slot) = bank(s.scan[k].pointer);
+      end;
+      -- mutation 7 grants the last beat while the copy behind the head is refreshed, and
+      -- mutation 8 lets a read meet a write
+      eligible[k] := s.scan[k].current &
+                     !(masked[k] & !(s.scan[k].forward & MUTATION != 3) & MUTATION != 8) &
+                     !(s.scan[k].pending & last_beat[k] & MUTATION != 7);
+      cover "read forwarded past a write to its bank" s.scan[k].current & masked[k] & s.scan[k].forward;
+      cover "read held back by a write to its bank" s.scan[k].current & masked[k] & !s.scan[k].forward;
+      cover "last beat held for the refresh of the request behind the head"
+        s.scan[k].current & s.scan[k].pending & last_beat[k];
+    end;
+  end;
+
+  -- round-robin release arbiter
   granted := false;
   for k := 0 to QUEUES - 1 do
-    if !granted & candidate[(s.priority + k) % QUEUES] then
+    if !granted & eligible[(s.priority + k) % QUEUES] then
       grant_queue := (s.priority + k) % QUEUES;
       granted := true;
     end;
   end;
   for k: queue_t do
-    n.scan[k].granted := granted & grant_queue = k;
+    retire[k] := granted & grant_queue = k & last_beat[k];
   end;
 
   if !isundefined(s.due) then
-    assert granted "head beat not granted three cycles after its return";
-    cover "head beat granted three cycles after its return" s.scan[grant_queue].cur = s.due;
+    assert granted "head beat not granted in the cycle after its return";
+    cover "head beat granted in the cycle after its return" grant_queue = s.due;
   end;
+  undefine n.due;
 
-  undefine n.read;
-  retire := false;
+  undefine n.grant;
+  undefine n.grant_lookup;
   if granted then
     q := grant_queue;
-    h := s.queue[q].head;
     n.priority := (q + 1) % QUEUES;
-    n.read.queue := q;
-    n.read.entry := h;
-    n.read.beat := s.entry[h].len - s.scan[q].left;
-    n.read.slot := s.scan[q].cur;
-    n.read.hit := forwarded(s.scan[q].cur);
-    n.read.last := s.scan[q].left = 1;
-    cover "queue granted again at a request boundary" s.scan[q].granted & s.scan[q].left = s.entry[h].len;
-    retire := s.scan[q].left = 1;
-    if !retire then
-      n.scan[q].cur := s.scan[q].cur + 1;
-      n.scan[q].left := s.scan[q].left - 1;
+    n.grant.queue := q;
+    n.grant.entry := s.queue[q].head;
+    n.grant.slot := s.scan[q].pointer;
+    n.grant.last := last_beat[q];
+    n.grant.forward := s.scan[q].forward & MUTATION != 3;
+
+    -- slot to look up in the next cycle, where a slot of a request linked in this cycle counts
+    -- as unwritten
+    fresh := false;
+    if last_beat[q] then
+      fresh := !s.scan[q].behind;
+      if !fresh then
+        fresh := s.scan[q].behind_len = 0;
+        lookup_slot := s.scan[q].following + 1;
+      end;
+    elsif MUTATION = 2 then
+      -- mutation 2 looks up the slot after the last beat
+      lookup_slot := s.scan[q].following + 1;
+    else
+      fresh := !s.scan[q].pending & !s.scan[q].behind;
+      if s.scan[q].pending then
+        lookup_slot := 2 * refresh_tag;
+      elsif s.scan[q].behind then
+        lookup_slot := 2 * s.scan[q].behind_tag;
+      end;
+      if s.scan[q].following + 1 < SLOTS then
+        cover "request boundary with the following slot valid for another request"
+          !fresh & s.valid[s.scan[q].following + 1] & lookup_slot != s.scan[q].following + 1;
+      end;
     end;
+    if !fresh & lookup_slot < SLOTS then
+      n.grant_lookup := lookup_slot;
+    end;
+    cover "queue granted in consecutive cycles across a request boundary"
+      s.scan[q].last_grant & s.scan[q].remaining = s.entry[s.queue[q].head].len - 1;
   end;
 
-  -- queue lists: append from the allocator, retire from the arbiter
+  -- next state of each queue's head scan
+  undefine n.refresh_lookup;
   for k: queue_t do
-    append := allocate & alloc_queue = k;
-    if retire & grant_queue = k then
-      h := s.queue[k].head;
-      if append & s.queue[k].tail = h & (MUTATION = 1 | MUTATION = 4) then
-        -- mutation 1: the head takes the old null next pointer while the append links behind
-        -- the retired entry; mutation 4 lets the retire's empty flag win as well
-        n.entry[h].next := alloc_entry;
-        n.queue[k].empty := MUTATION = 4;
-        undefine n.queue[k].head;
-        n.queue[k].tail := alloc_entry;
-        undefine n.scan[k].cur;
-        undefine n.scan[k].left;
-        undefine n.scan[k].behind;
-      elsif append & s.queue[k].tail = h then
+    hold := s.scan[k];
+    moved := false;
+    if s.scan[k].pending then
+      hold.behind := true;
+      hold.behind_entry := refresh_entry;
+      hold.behind_tag := refresh_tag;
+      hold.behind_len := refresh_len;
+      moved := true;
+    elsif append[k] & s.queue[k].occupied & !s.scan[k].behind then
+      hold.behind := true;
+      hold.behind_entry := link_entry;
+      hold.behind_tag := link_tag;
+      hold.behind_len := link_len;
+      moved := true;
+    end;
+
+    if append[k] & !s.queue[k].occupied then
+      -- append to an empty queue
+      undefine hold;
+      hold.pointer := 2 * link_tag;
+      if link_len > 0 then
+        hold.following := 2 * link_tag + 1;
+      end;
+      hold.remaining := link_len;
+      hold.current := false;
+      hold.forward := false;
+      hold.following_valid := false;
+      hold.behind := false;
+    elsif granted & grant_queue = k & last_beat[k] & !s.scan[k].behind then
+      -- the queue's only request retires, and a request appended in this cycle becomes head
+      undefine hold;
+      if append[k] then
+        hold.pointer := 2 * link_tag;
+        if link_len > 0 then
+          hold.following := 2 * link_tag + 1;
+        end;
+        hold.remaining := link_len;
         cover "last request of a queue retires as another is appended" true;
-        n.queue[k].head := alloc_entry;
-        n.queue[k].tail := alloc_entry;
-        n.scan[k].cur := 2 * alloc_chunk;
-        n.scan[k].left := alloc_len;
-        undefine n.scan[k].behind;
-      elsif isundefined(s.entry[h].next) then
-        n.queue[k].empty := true;
-        undefine n.queue[k].head;
-        undefine n.queue[k].tail;
-        undefine n.scan[k].cur;
-        undefine n.scan[k].left;
-        undefine n.scan[k].behind;
-      else
-        nh := s.entry[h].next;
-        n.queue[k].head := nh;
-        n.scan[k].cur := 2 * s.entry[nh].tag;
-        n.scan[k].left := s.entry[nh].len;
-        if isundefined(s.entry[nh].next) then
-          undefine n.scan[k].behind;
-        else
-          n.scan[k].behind := s.entry[nh].next;
-        end;
-        if append then
-          n.entry[s.queue[k].tail].next := alloc_entry;
-          n.queue[k].tail := alloc_entry;
-          if s.queue[k].tail = nh then
-            cover "head retires as a request is appended behind the new head" true;
-            n.scan[k].behind := alloc_entry;
-          end;
-        end;
       end;
-    elsif append then
-      if s.queue[k].empty then
-        n.queue[k].empty := false;
-        n.queue[k].head := alloc_entry;
-        n.queue[k].tail := alloc_entry;
-        n.scan[k].cur := 2 * alloc_chunk;
-        n.scan[k].left := alloc_len;
-        undefine n.scan[k].behind;
-      else
-        n.entry[s.queue[k].tail].next := alloc_entry;
-        n.queue[k].tail := alloc_entry;
-        if !isundefined(s.queue[k].head) then
-          if s.queue[k].tail = s.queue[k].head then
-            n.scan[k].behind := alloc_entry;
-          end;
-        end;
+      hold.current := false;
+      hold.forward := false;
+      hold.following_valid := false;
+      hold.behind := false;
+    elsif granted & grant_queue = k & last_beat[k] then
+      -- retirement with a request behind the head
+      hold.pointer := s.scan[k].following;
+      hold.remaining := s.scan[k].behind_len;
+      hold.current := next_now[k];
+      hold.forward := match_next[k] & MUTATION != 3;
+      hold.following_valid := false;
+      hold.behind := append[k] & tail_is_behind[k];
+      undefine hold.following;
+      if s.scan[k].behind_len != 0 then
+        hold.following := s.scan[k].following + 1;
+      elsif hold.behind then
+        hold.following := 2 * link_tag;
       end;
+      if hold.behind then
+        cover "head retires as a request is appended behind the new head" true;
+        hold.behind_entry := link_entry;
+        hold.behind_tag := link_tag;
+        hold.behind_len := link_len;
+      else
+        undefine hold.behind_entry;
+        undefine hold.behind_tag;
+        undefine hold.behind_len;
+      end;
+    elsif granted & grant_queue = k then
+      -- grant within a request
+      hold.pointer := s.scan[k].following;
+      hold.remaining := s.scan[k].remaining - 1;
+      hold.current := next_now[k];
+      hold.forward := match_next[k] & MUTATION != 3;
+      hold.following_valid := false;
+      undefine hold.following;
+      if hold.behind then
+        hold.following := 2 * hold.behind_tag;
+      end;
+    elsif s.queue[k].occupied then
+      hold.current := s.scan[k].current | match_current[k];
+      hold.forward := match_current[k] & MUTATION != 3;
+      if moved & last_beat[k] then
+        hold.following := 2 * hold.behind_tag;
+        hold.following_valid := false;
+      else
+        hold.following_valid := next_now[k];
+      end;
+    end;
+
+    -- a retirement with more than one request behind the head refreshes the copy next cycle
+    hold.pending := retire[k] & s.scan[k].behind & !tail_is_behind[k];
+    hold.lookup := !(granted & grant_queue = k) & s.scan[k].pending & last_beat[k];
+    hold.last_grant := granted & grant_queue = k;
+    if hold.lookup then
+      n.refresh_lookup := 2 * refresh_tag;
+    end;
+    n.scan[k] := hold;
+
+    -- a beat that heads its queue when it arrives must be granted in the next cycle
+    if match_current[k] & !(granted & grant_queue = k) then
+      n.due := k;
     end;
   end;
 
-  -- head scan: valid bits of the current slot and of the next one
+  -- order lists of the request table
   for k: queue_t do
-    n.scan[k].cur_valid := false;
-    n.scan[k].next_valid := false;
-    if !s.queue[k].empty & !isundefined(s.scan[k].cur) then
-      n.scan[k].cur_valid := s.valid[s.scan[k].cur];
-      if s.scan[k].left > 1 | MUTATION = 2 then
-        -- mutation 2 takes the slot after the current one at a request boundary too
-        if s.scan[k].cur + 1 < SLOTS then
-          n.scan[k].next_valid := s.valid[s.scan[k].cur + 1];
-        end;
-      elsif !isundefined(s.scan[k].behind) then
-        n.scan[k].next_valid := s.valid[2 * s.entry[s.scan[k].behind].tag];
-        if s.scan[k].cur + 1 < SLOTS then
-          cover "request boundary with the following slot valid for another request"
-            s.valid[s.scan[k].cur + 1] & s.scan[k].cur + 1 != 2 * s.entry[s.scan[k].behind].tag;
-        end;
-      end;
-    end;
-  end;
-
-  -- return capture, valid bit, sram write and forwarding history
-  undefine n.east;
-  n.east_head := false;
-  if ret != NO_RETURN then
-    assert !isundefined(s.owner[ret].entry) "return to a slot that is not reserved";
-    assert !s.valid[ret] "return to a slot already written";
-    n.east.slot := ret;
-    n.east.data := s.owner[ret];
-    n.owed[ret] := false;
-    q := s.entry[s.owner[ret].entry].queue;
-    if !n.queue[q].empty & !isundefined(n.scan[q].cur) then
-      n.east_head := n.scan[q].cur = ret;
-    end;
-  end;
-
-  n.wdata := s.east;
-  n.wdata_head := s.east_head;
-  if !isundefined(s.east.slot) then
-    assert s.owner[s.east.slot] = s.east.data "return lands in a slot reserved for another request";
-    n.valid[s.east.slot] := true;
-  end;
-
-  undefine n.due;
-  if !isundefined(s.wdata.slot) then
-    assert s.owner[s.wdata.slot] = s.wdata.data "return lands in a slot reserved for another request";
-    n.sram[s.wdata.slot] := s.wdata.data;
-    for k := HISTORY - 1 to 1 by -1 do
-      n.history[k] := s.history[k - 1];
-    end;
-    n.history[0].written := true;
-    n.history[0].slot := s.wdata.slot;
-    n.history[0].data := s.wdata.data;
-    if s.wdata_head then
-      n.due := s.wdata.slot;
-    end;
-  end;
-
-  -- sram read, or none for a forwarded beat; chunk and entry free
-  undefine n.select;
-  if !isundefined(s.read.slot) then
-    x := s.read.slot;
-    n.select.queue := s.read.queue;
-    n.select.entry := s.read.entry;
-    n.select.beat := s.read.beat;
-    n.select.slot := x;
-    n.select.hit := s.read.hit;
-    n.select.last := s.read.last;
-    if !s.read.hit then
-      if !isundefined(s.wdata.slot) then
-        assert bank(s.wdata.slot) != bank(x) "sram read meets a write to its bank";
-      end;
-      if !isundefined(s.sram[x].entry) then
-        n.select.data := s.sram[x];
-      end;
-    end;
-
-    if s.read.last | x % 2 = 1 then
-      c := x / 2;
-      n.busy[c] := false;
-      for k := 0 to 1 do
-        assert !s.owed[2 * c + k] "chunk freed while a return to it is owed";
-        n.valid[2 * c + k] := false;
-        undefine n.sram[2 * c + k];
-        undefine n.owner[2 * c + k];
-      end;
-    end;
-    if s.read.last then
-      undefine n.entry[s.read.entry];
-    end;
-  end;
-
-  -- read data select: forwarding history or sram; release check
-  if !isundefined(s.select.slot) then
-    q := s.select.queue;
-    if s.select.hit then
-      found := false;
-      for k := 0 to HISTORY - 1 do
-        if !isundefined(s.history[k].slot) then
-          -- the newest entry wins; mutation 5 takes the oldest
-          if s.history[k].slot = s.select.slot & (!found | MUTATION = 5) then
-            data := s.history[k].data;
-            found := true;
-          end;
-        end;
-      end;
-      assert found "forwarded beat has left the history";
+    single_retire := retire[k] & !s.scan[k].behind;
+    if MUTATION = 1 & append[k] & single_retire then
+      -- mutation 1 lets the retirement win, which loses the appended request
+      n.queue[k].occupied := false;
     else
-      data := s.select.data;
+      if append[k] & (!s.queue[k].occupied | single_retire) then
+        n.queue[k].head := link_entry;
+      elsif retire[k] & s.scan[k].behind then
+        n.queue[k].head := s.scan[k].behind_entry;
+      end;
+      if append[k] then
+        n.queue[k].tail := link_entry;
+      end;
+      n.queue[k].occupied := append[k] | (s.queue[k].occupied & !single_retire);
     end;
+    if !n.queue[k].occupied then
+      undefine n.queue[k].head;
+      undefine n.queue[k].tail;
+      undefine n.scan[k];
+      n.scan[k].current := false;
+      n.scan[k].forward := false;
+      n.scan[k].following_valid := false;
+      n.scan[k].pending := false;
+      n.scan[k].lookup := false;
+      n.scan[k].last_grant := false;
+      n.scan[k].behind := false;
+    end;
+  end;
+  if linked then
+    if s.queue[link_queue].occupied then
+      n.entry[s.queue[link_queue].tail].next := link_entry;
+    end;
+  end;
 
-    assert s.expect[q].count > 0 "beat released from a queue with nothing outstanding";
-    e := s.expect[q].item[0].entry;
-    b := s.expect[q].item[0].beat;
-    assert s.select.entry = e & s.select.beat = b "beat released out of order";
-    assert !isundefined(data.entry) "released beat carries stale or unwritten data";
-    assert data.entry = e & data.beat = b "released beat carries the data of another beat";
-
-    -- the beat's history entries can only match again after a newer write to the slot, so the
-    -- model forgets them to save states; mutation 5 needs them and keeps them
+  -- sram write, and the written beat into the history
+  if !isundefined(s.write.slot) then
+    n.sram[s.write.slot] := s.write.data;
+    n.history_one := s.write.data;
+    n.history_new := true;
+  else
+    n.history_new := false;
+    -- mutation 5 reads the first history register, so it keeps its old beat
     if MUTATION != 5 then
-      for k := 0 to HISTORY - 1 do
-        if !isundefined(n.history[k].slot) then
-          if n.history[k].slot = s.select.slot then
-            undefine n.history[k].slot;
-            undefine n.history[k].data;
-          end;
-        end;
+      undefine n.history_one;
+    end;
+  end;
+  if s.history_new then
+    n.history_two := s.history_one;
+  else
+    undefine n.history_two;
+  end;
+
+  -- sram read, chunk and entry free from the grant register
+  undefine n.read;
+  if !isundefined(s.grant.slot) then
+    x := s.grant.slot;
+    n.read.queue := s.grant.queue;
+    n.read.entry := s.grant.entry;
+    n.read.slot := x;
+    n.read.last := s.grant.last;
+    n.read.forward := s.grant.forward;
+    n.read.expect := s.owner[x];
+    if !s.grant.forward then
+      if !isundefined(s.write.slot) then
+        assert bank(s.write.slot) != bank(x) "sram read meets a write to its bank";
+      end;
+      if !isundefined(s.sram[x].source) then
+        n.read.data := s.sram[x];
       end;
     end;
 
-    if s.select.last then
-      for k := 0 to ENTRIES do
-        if k + 1 < s.expect[q].count then
-          n.expect[q].item[k] := s.expect[q].item[k + 1];
+    if s.grant.last | x % 2 = 1 then
+      c := x / 2;
+      assert s.busy[c] "chunk freed twice";
+      n.busy[c] := false;
+      clear_chunk[c] := true;
+      for k := 0 to 1 do
+        x := 2 * c + k;
+        -- a stray that took the slot of a beat makes the beat's own return late, and the
+        -- model drops that return with the chunk
+        if s.owed[x] & s.owner[x].source = STRAY then
+          n.owed[x] := false;
+        end;
+        assert !n.owed[x] "chunk freed while a return to it is owed";
+        undefine n.sram[x];
+        undefine n.owner[x];
+      end;
+    end;
+    if s.grant.last then
+      assert entry_used(s.grant.entry) "entry freed twice";
+      undefine n.entry[s.grant.entry];
+    end;
+  end;
+
+  -- valid bitmap, where a set wins over a clear
+  for k: slot_t do
+    if clear_chunk[k / 2] then
+      n.valid[k] := false;
+    end;
+    if set_slot[k] then
+      n.valid[k] := true;
+    end;
+  end;
+
+  -- read multiplexer and release check
+  if !isundefined(s.read.slot) then
+    q := s.read.queue;
+    if !s.read.forward then
+      data := s.read.data;
+    elsif MUTATION = 5 then
+      data := s.history_one;
+    else
+      data := s.history_two;
+    end;
+
+    assert s.order[q].count > 0 "beat released from a queue with nothing outstanding";
+    item := s.order[q].item[0];
+    b := s.order[q].beat;
+    assert s.read.entry = item.entry & s.read.slot = 2 * item.chunk + b &
+           s.read.last = (b = item.len - 1) "beat released out of order";
+    assert !isundefined(data.source) "released beat carries stale or unwritten data";
+    assert data = s.read.expect "released beat carries the data of another beat";
+    if s.read.expect.source != STRAY then
+      assert s.read.expect.source = item.entry & s.read.expect.beat = b "released beat carries the data of another beat";
+    end;
+
+    if s.read.last then
+      for k := 0 to ENTRIES - 2 do
+        if k + 1 < s.order[q].count then
+          n.order[q].item[k] := n.order[q].item[k + 1];
         end;
       end;
-      undefine n.expect[q].item[s.expect[q].count - 1];
-      n.expect[q].count := s.expect[q].count - 1;
+      undefine n.order[q].item[s.order[q].count - 1];
+      n.order[q].count := n.order[q].count - 1;
+      if n.order[q].count = 0 then
+        undefine n.order[q].beat;
+      else
+        n.order[q].beat := 0;
+      end;
     else
-      n.expect[q].item[0].beat := b + 1;
+      n.order[q].beat := b + 1;
     end;
   end;
 
   -- reference order, in order of allocation
   if allocate then
-    -- a reused entry number makes an old beat look like a new one, so the checker marks
-    -- history data of the reserved chunk as stale
-    for k := 0 to HISTORY - 1 do
-      if !isundefined(n.history[k].slot) then
-        if n.history[k].slot / 2 = alloc_chunk then
-          undefine n.history[k].data;
-        end;
-      end;
+    item.entry := alloc_entry;
+    item.chunk := alloc_chunk;
+    item.len := s.lookup.len;
+    n.order[alloc_queue].item[n.order[alloc_queue].count] := item;
+    if n.order[alloc_queue].count = 0 then
+      n.order[alloc_queue].beat := 0;
     end;
-    n.expect[alloc_queue].item[n.expect[alloc_queue].count].entry := alloc_entry;
-    n.expect[alloc_queue].item[n.expect[alloc_queue].count].beat := 0;
-    n.expect[alloc_queue].count := n.expect[alloc_queue].count + 1;
+    n.order[alloc_queue].count := n.order[alloc_queue].count + 1;
   end;
 
-  -- registered arready credit; mutation 6 leaves out the ar accepted in this cycle
-  pending := 0;
-  if !isundefined(s.skid.queue) then pending := pending + 1; end;
-  if !isundefined(s.lookup.queue) then pending := pending + 1; end;
-  if ar_queue != NO_AR & MUTATION != 6 then pending := pending + 1; end;
-  n.arready := (free_entries() >= pending + 1 & free_chunks() >= 2 * (pending + 1)) |
-               (pending = 0 & free_entries() >= 1 & free_chunks() >= 1);
-  cover "arready from the any-alignment clause alone"
-    n.arready & !(free_entries() >= pending + 1 & free_chunks() >= 2 * (pending + 1));
+  -- return capture into the east input register
+  undefine n.east;
+  if ret != 0 then
+    x := ret - 1;
+    n.east.slot := x;
+    if s.owed[x] then
+      n.east.data := s.owner[x];
+      n.east.stray := false;
+      n.owed[x] := false;
+    else
+      n.east.data.source := STRAY;
+      n.east.data.beat := 0;
+      n.east.stray := true;
+    end;
+  end;
+
+  -- registered arready credit, two chunks for each request waiting and one more
+  waiting := 0;
+  if !isundefined(s.skid.queue) then waiting := waiting + 1; end;
+  if allocate then waiting := waiting + 1; end;
+  fits_idle := free_chunks() >= 2 * (waiting + 1) & free_entries() >= waiting + 1;
+  fits_accept := free_chunks() >= 2 * (waiting + 2) & free_entries() >= waiting + 2;
+  alone := waiting = 0 & free_chunks() >= 1 & free_entries() >= 1;
+  if ar != 0 & MUTATION != 6 then
+    -- mutation 6 leaves out the ar accepted in this cycle
+    n.arready := fits_accept;
+  else
+    n.arready := fits_idle | alone;
+    -- with four chunks a free chunk is left whenever the entries run out
+    cover "arready from the any-alignment clause alone" CHUNKS > 3 | alone & !fits_idle;
+  end;
 
   s := n;
 end;
