@@ -177,12 +177,16 @@ is accepted when the request is outstanding, ``i`` is within its length, and
 that slot has not been written since the request was accepted. Other returns
 are dropped, as described under errors.
 
-The scheduler returns a beat only after the command transfer. A return sampled
-earlier, to a chunk that is reserved for a request whose command has not been
-transferred, is either dropped as a return to a free chunk or stored as that
-request's beat, in which case the request's own return for that slot is later
-dropped as a duplicate. Either way the block goes on working and its counts
-stay consistent.
+The scheduler must return a beat only after the command transfer, and only
+once. The block keeps working whatever the scheduler returns, and its counts
+stay consistent, but it cannot tell a stray return from a real one by its slot
+alone, so it does not protect the data against one. A return sampled earlier
+than the command transfer, to a chunk that is reserved for that request, is
+either dropped as a return to a free chunk or stored as the request's beat.
+When it is stored, the request can be released with the stray data, and the
+request's own return is then dropped (as a duplicate while the chunk is still
+reserved, as a return to a free chunk after that), or stored as a beat of a
+later request that has reserved the chunk again.
 
 Release
 ~~~~~~~
