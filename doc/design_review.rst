@@ -11,10 +11,9 @@ brought up to the RTL, and is fixed in the interface specification.
 
 The last column gives each cover and its result. Testbench runs are those of
 the sign-off bench check on the RTL at commit 71fdd7f, in which all seven runs
-pass. The protocol models pass, and each of their ten mutants gives its
-counterexample (Protocol models, Results). The pipeline model follows the
-planned forwarding and head scan, not the built ones, so it covers its rows for
-the planned design only. A cover marked planned has not run.
+pass. The protocol models pass, and each of their deliberately broken
+variants gives its counterexample (Protocol models, Results). The pipeline
+model follows the pipeline as built. A cover marked planned has not run.
 
 .. list-table::
    :header-rows: 1
@@ -37,8 +36,7 @@ the planned design only. A cover marked planned has not run.
        arbitration at once.
      - ``+test=latency`` with bursts of same-bank returns behind each head
        beat passes, return latency 6. ``pipeline-r1`` and
-       ``pipeline-history`` give their counterexamples, for the planned
-       history.
+       ``pipeline-history`` give their counterexamples.
    * - R2
      - A queue holds one request. In one cycle its last beat is granted, which
        empties the queue, and a new request is appended behind it. The head is
@@ -51,8 +49,8 @@ the planned design only. A cover marked planned has not run.
        link, or refreshed from the table in the cycle after a retirement.
      - ``+test=ordering`` with appends at 17 offsets around the retirement of
        a queue's only request passes. The pipeline model's deadlock check
-       passes, and ``pipeline-r2`` and ``pipeline-r2-empty`` give their
-       counterexamples, for the planned head scan.
+       passes, and ``pipeline-r2`` and ``pipeline-refresh`` give their
+       counterexamples.
    * - R3
      - A queue holds a request on slots 20 and 21, then one on slots 80 and 81.
        Slot 22 belongs to another queue and has arrived. After the grant of
@@ -62,7 +60,7 @@ the planned design only. A cover marked planned has not run.
      - Each queue holds the first slot of the request behind its head, and at
        a request's last beat its following slot is that slot.
      - ``+test=ordering`` with that layout passes. ``pipeline-r3`` gives its
-       counterexample, for the planned head scan.
+       counterexample.
    * - R4
      - With 64 reads outstanding, or no free run of four chunks, a request
        taken by the skid buffer waits at allocation until an older read ends,

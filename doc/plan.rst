@@ -262,14 +262,15 @@ Ordering rules
 Two protocol models in ``model/`` check these rules at the smallest size at
 which requests collide. The message model has two IDs on one queue, three
 entries, four chunks and requests of one or two beats, with returns in any
-order. The pipeline model steps the allocator, the table, the head scan and the
-release pipeline cycle by cycle at a similar size. Both check ownership of
-slots, data, order and freedom from deadlock. Both pass, and each of their ten
-mutants gives its counterexample (Protocol models, Results). The pipeline model
-follows the planned pipeline, not the RTL. It has a history of the last three
-written beats with the hit decided at the grant, valid lookups for each queue,
-the table write in the allocation cycle and a return latency of 7, so its
-results on forwarding, history depth and latency do not carry over to the RTL.
+order. The pipeline model steps the pipeline as built, cycle by cycle, at two
+queues, three entries, three chunks and two banks: the table write and link
+from the command stage, the head scan's tracking of valid bits from the
+returns with one grant lookup and one refresh lookup a cycle, the refresh
+cycle, the two history registers and the bank rule, with stray returns at the
+reservation edge. Both check ownership of slots, data, order and freedom from
+deadlock, and the pipeline model also the bank rule, the drop of stray returns
+and the latency of a head beat. Both pass, and each of their deliberately
+broken variants gives its counterexample (Protocol models, Results).
 The models run under ``make model`` outside CI.
 
 Intake credit
