@@ -1,0 +1,42 @@
+source [file join [file dirname [info script]] load.tcl]
+
+# each mode's file with the parts that it sources merged in, so that it stands alone
+proc merge_constraints {file} {
+  set folder [file dirname [file normalize $file]]
+  set stream [open $file]
+  set lines [split [read -nonewline $stream] \n]
+  close $stream
+  set merged {}
+  foreach line $lines {
+    if {[regexp {^\s*set constraints \[file dirname} $line]} continue
+    if {[regexp {^\s*source \[file join \$constraints ([^]\s]+)\]\s*$} $line -> part]} {
+      if {[llength $merged] && [lindex $merged end] ne ""} {
+        lappend merged ""
+      }
+      lappend merged "# $part" [merge_constraints [file join $folder $part]]
+    } else {
+      lappend merged $line
+    }
+  }
+  return [string trimleft [join $merged \n] \n]
+}
+
+foreach source $::env(MODE_SDCS) {
+  set text [merge_constraints $source]
+  if {[regexp -line {^.*\$constraints.*$} $text line]} {
+    error "[file tail $source] still names a part by its folder: $line"
+  }
+  set stream [open $::env(HANDOFF_DIR)/[file tail $source] w]
+  puts $stream $text
+  close $stream
+}
+
+# The functional file is read by the timing model stages. The shift file is read here,
+# on the final layout at SS behind the tree, so that a merge fault stops the build.
+read_libraries
+read_db $::env(INPUT_DB)
+set ::env(SDC_FILE) $::env(HANDOFF_DIR)/$::env(DESIGN_NAME)_shift.sdc
+read_constraints
+read_tree_constraints [list read_spef $::env(INPUT_SPEF)]
+check_constraints $::env(RESULTS_DIR)/shift.unconstrained.rpt
+report_corner_slacks $::env(RESULTS_DIR)/shift.corners.rpt
