@@ -28,6 +28,7 @@ Run Record                          Stage        WNS (ps) TNS (ps) Hold (ps) Ove
 10  ``010-channel-congestion.rst``  global route +11.6    0        +9.6      33       n/a   8,180      59,821
 11  ``011-supply-cuts.rst``         detail route +38.4    0        +8.3      33       3,168 8,180      59,821
 12  ``012-routed-reference.rst``    sign-off     +53.3    0        +9.9      32       0     8,033      59,540
+13  Hand-off views, below           hand-off     as 12    as 12    as 12     as 12    as 12 as 12      as 12
 === =============================== ============ ======== ======== ========= ======== ===== ========== ======
 
 Run 6 is the trial at ``NUM_QUEUES`` = 16; its record has the other sizes.
@@ -76,3 +77,53 @@ placement 12 s, clock tree and its repair 28 s, global route and its repair
 nothing to repair, and the GDS merge 56 s. ``make ci-flow`` takes about two
 minutes. ``make signoff`` on a built layout took 28.6 minutes, 25 of them in the
 sign-off command and the rest in the project's checks.
+
+Hand-off views
+--------------
+
+Run 13 is ``make handoff`` in a build folder of its own, with the RTL at commit
+71fdd7f, on four pinned threads. It rebuilt the layout from synthesis and wrote
+the views in 3.0 minutes, about 20 s of it in the hand-off stages and their
+check. Its final DEF and netlist are byte for byte those of run 12, which the
+sign-off read, and so is every view but the GDS, whose bytes differ only in
+the library's time stamp and whose layout KLayout's comparison finds equal.
+The views in ``build/handoff`` were written from the build of run 12 with its
+layout files taken as they stood (``make -o``), because the hand-off stages'
+entry in ``tools/`` changes the hash of every layout stage.
+
+The check read the abstract and both models back in OpenROAD. The abstract is
+154.224 by 231.390 um, equal to the die, and holds the 744 signal pins on
+their placed layers and shapes (316 west and 314 east on M4, 114 north on M5),
+14 M9 shapes each for VDD and VSS, and obstructions on M1 to M9 over the whole
+die. Each model has the same 744 signal pins. A top level with the block alone
+then timed each model with propagated clocks and the block's cell derates,
+beside the block's own session at that corner, which has no port driver.
+
+====== ================== ============== ============= ======== ========
+Corner Port               Figure (ps)    Sign-off (12) Block    Model
+====== ================== ============== ============= ======== ========
+SS     ``ret_data[47]``   setup slack    +231.2        +251.1   +251.1
+SS     ``ret_data[49]``   hold slack     +51.2         +33.1    +33.1
+SS     ``axi_rdata[97]``  late arrival   n/a           630.7    633.1
+SS     ``axi_rdata[175]`` early arrival  n/a           348.8    348.7
+FF     ``ret_data[3]``    setup slack    +442.5        +452.8   +452.8
+FF     ``ret_data[177]``  hold slack     +23.7         +14.6    +14.6
+FF     ``axi_rdata[97]``  late arrival   n/a           327.0    327.5
+FF     ``axi_rdata[175]`` early arrival  n/a           197.9    197.9
+====== ================== ============== ============= ======== ========
+
+The sign-off drives every input with a BUFx4, which the models leave to the
+SoC, so its input slacks differ from the block's by that driver, 19.9 ps less
+setup slack and 18.1 ps more hold slack at SS. The late arrival of the model
+is 2.4 ps over the block's at SS, which fits the top's late cell derate of 9%
+also covering the wire inside the arc, where the block derates wire by 5%. At
+FF, where cells and nets share 5%, the difference is 0.5 ps. The sign-off
+reports no arrival at an output. Its output setup slack at ``axi_rdata[97]``
+at SS is +173.7 ps, against +127.0 ps in the flow's session without drivers,
+and that difference has not been traced.
+
+No TT model and no model of the shift mode were written. The models were
+compared with the block at four ports a corner and have not been timed in a
+SoC. The merged shift constraints were read on the layout at SS alone (setup
++798.3 ps, hold +31.6 ps, against +801.9 and +31.8 at sign-off), and the SPEF
+was not compared with the sign-off's parasitics.
