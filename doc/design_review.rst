@@ -109,7 +109,7 @@ model follows the pipeline as built. A cover marked planned has not run.
        by ``reg_clk`` registers. The registered request is gated by the
        register reset before it crosses.
      - ``+test=resets`` with ``reg_rst_n`` alone at phases of an access
-       passes. Sign-off crossing and port checks (planned).
+       passes. The sign-off's crossings, sdc and slack checks pass (run 14).
    * - R8
      - A queue's head, tail and empty flag sit behind a clock gate enabled only
        by a link or unlink. The enable is low in reset, so the state keeps its
@@ -118,8 +118,9 @@ model follows the pipeline as built. A cover marked planned has not run.
      - serious
      - A gate that feeds registers with a reset value is enabled during reset.
      - The four-state reset check (``make check-xprop``) passes in its five
-       runs and fails on the patched RTL. Sign-off gate-level simulation from
-       random starts (planned).
+       runs and fails on the patched RTL. The sign-off's gate-level simulation of
+       every bench run from three random starts and from all ones passes on the
+       synthesized and the final netlist (run 14).
    * - R9
      - Rails alternate VDD and VSS every 0.27 um. An M8 strap wider than about
        0.39 um covers a rail of the other net, whose via stack is then dropped
@@ -128,8 +129,8 @@ model follows the pipeline as built. A cover marked planned has not run.
      - Each M8 strap is at most 0.36 um wide and centred on a rail or macro
        stripe of its own net.
      - The router's grid check and the floorplan check pass at placement
-       (Reference placement, run 7, 32 queues). Sign-off grid check and LVS
-       (planned).
+       (Reference placement, run 7, 32 queues). The sign-off's grid and LVS
+       checks pass on the routed layout (run 14).
    * - R10
      - Dropping to 16 queues saves about 16,000 cells, but hold buffers on over
        2,000 macro inputs, at about five each with a write register for each
@@ -148,8 +149,8 @@ model follows the pipeline as built. A cover marked planned has not run.
      - The estimates are restated. The control region's width is the free
        variable of the floorplan, and the core keeps a margin inside the die.
      - The floorplan check of utilization and aspect ratio passes at
-       placement (run 7, 32 queues). The same check on the floorplan for 16
-       queues (planned).
+       placement (run 7, 32 queues), and for 16 queues in run 8 and in every
+       CI run.
    * - S1
      - The credit counted only aligned free groups of four chunks. After a
        pattern of two-beat and eight-beat reads the block could not hold 64
@@ -170,7 +171,7 @@ model follows the pipeline as built. A cover marked planned has not run.
        synchronizer (``u_regs.u_main_reset_sync``). An acknowledge already
        high stays high with its data.
      - ``+test=resets`` with ``rst_n`` at phases of an acknowledged access
-       passes. Sign-off crossing check (planned).
+       passes. The sign-off's crossings check passes (run 14).
    * - S3
      - A register request raised during the main reset had no defined outcome,
        and the port could hang.
