@@ -82,7 +82,20 @@ package rrob_ref_pkg;
     bit        slot_stale;
     bit [8:0]  slot_first;
     bit [15:0] dropped;
+    bit        slot_unknown;
     bit [5:0]  qmap [256];
+
+    // a return sampled before the command of the request that owns its slot:
+    // it is either stored, and the request's own return to that slot is then
+    // dropped, or dropped as free, and the own return stored
+    bit         alt_on;
+    int         alt_k;
+    int         alt_b;
+    bit [255:0] alt_data;
+    bit         alt_err;
+    int         alt_outcome;
+    bit         absorb_on;
+    int         early_wait_k;
 
     function new(int queues);
       num_queues = queues;
@@ -146,7 +159,12 @@ package rrob_ref_pkg;
       slot_valid = 0;
       slot_stale = 0;
       slot_first = 0;
+      slot_unknown = 0;
       dropped = 0;
+      alt_on = 0;
+      alt_outcome = 0;
+      absorb_on = 0;
+      early_wait_k = -1;
     endfunction
 
     static function int hist_index(longint cycle);
@@ -240,6 +258,10 @@ package rrob_ref_pkg;
       cmd_seen[k] = 1;
       n_cmd_seen++;
       c_cmd_seen += n;
+      if (early_wait_k == k) begin
+        early_wait_k = -1;
+        advance(queue[k], cycle);
+      end
       return "";
     endfunction
 
@@ -249,15 +271,58 @@ package rrob_ref_pkg;
 
     // returns
 
-    function void drop(bit [8:0] slot, bit duplicate);
+    // ERROR_SLOT records the slot when both drop bits are clear, and is
+    // unknown when an abandoned clear leaves that open
+    function void record_slot(bit [8:0] slot);
       if (error_bits[1:0] == 0 && error_maybe[1:0] == 0) begin
         slot_valid = 1;
         slot_stale = 1;
         slot_first = slot;
+        slot_unknown = 0;
+      end else if ((error_bits[1:0] & ~error_maybe[1:0]) == 0) begin
+        slot_unknown = 1;
       end
+    endfunction
+
+    function void drop(bit [8:0] slot, bit duplicate);
+      record_slot(slot);
       error_bits |= duplicate ? 3'b010 : 3'b001;
       if (dropped != 16'hFFFF)
         dropped++;
+    endfunction
+
+    // a drop counted as RET_FREE or RET_DUP; a read of ERROR settles which
+    function void drop_either(bit [8:0] slot);
+      record_slot(slot);
+      error_maybe[1:0] |= ~error_bits[1:0];
+      if (dropped != 16'hFFFF)
+        dropped++;
+    endfunction
+
+    // early return to beat of request seq, whose own return will carry
+    // own_data and own_err; a beat past the request's length is only dropped
+    function void ret_early(int seq, int beat, bit [8:0] slot, bit [255:0] beat_data, bit beat_error,
+                            bit [255:0] own_data, bit own_err, longint cycle);
+      int k;
+      k = seq % POOL;
+      drop_either(slot);
+      if (beat >= beats[k])
+        return;
+      returned[k][beat] = 1;
+      error_beat[k][beat] = beat_error;
+      data[k][beat] = beat_data;
+      b_stored++;
+      alt_on = 1;
+      alt_k = k;
+      alt_b = beat;
+      alt_data = own_data;
+      alt_err = own_err;
+      alt_outcome = 0;
+      absorb_on = 1;
+      if (cmd_seen[k])
+        advance(queue[k], cycle);
+      else
+        early_wait_k = k;
     endfunction
 
     function void advance(int q, longint cycle);
@@ -302,6 +367,10 @@ package rrob_ref_pkg;
       if (!cmd_taken[k] || maybe_free[c])
         return RET_UNCLEAR;
       i = int'(slot) - 2 * tag[k];
+      if (absorb_on && k == alt_k && i == alt_b) begin
+        absorb_on = 0;
+        return RET_DROP_DUP;
+      end
       if (i >= beats[k] || returned[k][i]) begin
         drop(slot, 1);
         return RET_DROP_DUP;
@@ -322,6 +391,8 @@ package rrob_ref_pkg;
       int k;
       int b;
       int c;
+      bit [255:0] expect_data;
+      bit         expect_err;
       seq = -1;
       beat = -1;
       if (id_live[rid] == 0)
@@ -337,12 +408,23 @@ package rrob_ref_pkg;
       if (b >= grantable[k])
         return $sformatf("ID %0d beat %0d (slot %0d) released before it was returned",
                          rid, b, 2 * tag[k] + b);
-      if (rdata !== data[k][b])
+      expect_data = data[k][b];
+      expect_err = error_beat[k][b];
+      if (alt_on && k == alt_k && b == alt_b) begin
+        alt_on = 0;
+        alt_outcome = 2;
+        if (rdata === alt_data && rresp === (alt_err ? 2'd2 : 2'd0)) begin
+          expect_data = alt_data;
+          expect_err = alt_err;
+          alt_outcome = 1;
+        end
+      end
+      if (rdata !== expect_data)
         return $sformatf("ID %0d beat %0d (slot %0d): data %h, expected %h",
-                         rid, b, 2 * tag[k] + b, rdata, data[k][b]);
-      if (rresp !== (error_beat[k][b] ? 2'd2 : 2'd0))
+                         rid, b, 2 * tag[k] + b, rdata, expect_data);
+      if (rresp !== (expect_err ? 2'd2 : 2'd0))
         return $sformatf("ID %0d beat %0d (slot %0d): rresp %0d, expected %0d",
-                         rid, b, 2 * tag[k] + b, rresp, error_beat[k][b] ? 2 : 0);
+                         rid, b, 2 * tag[k] + b, rresp, expect_err ? 2 : 0);
       if (rlast !== (b == beats[k] - 1))
         return $sformatf("ID %0d beat %0d of %0d: rlast %0d", rid, b, beats[k], rlast);
       presented[k] = b + 1;
@@ -454,7 +536,7 @@ package rrob_ref_pkg;
       end else if (a == 3) begin
         value[31] = slot_valid;
         value[8:0] = slot_first;
-        if (!slot_valid && slot_stale)
+        if (slot_unknown)
           mask[8:0] = 0;
         if (!slot_valid && !slot_stale)
           value[8:0] = 0;

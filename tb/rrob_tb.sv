@@ -12,9 +12,12 @@ module rrob_tb;
   } ar_item_t;
 
   typedef struct packed {
-    logic       valid;
-    logic [8:0] slot;
-    logic       err;
+    logic         valid;
+    logic [8:0]   slot;
+    logic         err;
+    logic         early;
+    logic         data_set;
+    logic [255:0] data;
   } ret_item_t;
 
   localparam int OFF = 0;
@@ -212,12 +215,22 @@ module rrob_tb;
   logic [8:0] flood_slot = '0;
   bit        junk_in_reset = 0;
 
+  // early return under test: the request and beat it lands on, and the
+  // request's own return that follows its command
+  bit         ret_early_now = 0;
+  int         early_seq = -1;
+  int         early_beat = 0;
+  logic [255:0] early_own_data = '0;
+  logic       early_own_err = 1'b0;
+  longint     early_cycle = -1;
+
   int        rready_mode = READY_ALWAYS;
   int        rready_low_max = 200;
   int        rready_left = 0;
   int        cmdready_mode = READY_ALWAYS;
   int        cmdready_low_max = 60;
   int        cmdready_left = 0;
+  bit        cmdready_hold = 0;
 
   // scheduler: commands taken, with beats not yet returned
   int        pool [$];
@@ -261,6 +274,7 @@ module rrob_tb;
   longint    cand_start = 0;
   int        ret_lat_worst = -1;
   int        ret_lat_samples = 0;
+  int        ret_lat_last = -1;
 
   longint    drops_free = 0;
   longint    drops_dup = 0;
@@ -431,6 +445,7 @@ module rrob_tb;
             fail($sformatf("return latency %0d cycles, above 8", lat));
           if (lat > ret_lat_worst)
             ret_lat_worst = lat;
+          ret_lat_last = lat;
           ret_lat_samples++;
           cand_active = 0;
         end
@@ -513,7 +528,12 @@ module rrob_tb;
     end
 
     // returns
-    if (ret_valid === 1'b1) begin
+    if (ret_valid === 1'b1 && ret_early_now) begin
+      model.ret_early(early_seq, early_beat, ret_slot, ret_data, ret_err, early_own_data,
+                      early_own_err, cyc);
+      early_cycle = cyc;
+      last_drop_cycle = cyc;
+    end else if (ret_valid === 1'b1) begin
       grantable_before = model.b_grantable;
       kind = model.ret(ret_slot, ret_data, ret_err, cyc);
       case (kind)
@@ -678,9 +698,9 @@ module rrob_tb;
           break;
         end
     end
+    item = '0;
     item.valid = 1;
     item.slot = 9'(2 * model.tag[k] + beat);
-    item.err = 0;
     return item;
   endfunction
 
@@ -727,10 +747,11 @@ module rrob_tb;
     axi_rready = ready[0];
     rready_left = ready >> 1;
     ready = next_ready(cmdready_mode, cmdready_low_max, cmdready_left, cmd_ready === 1'b1);
-    cmd_ready = ready[0];
+    cmd_ready = ready[0] & ~cmdready_hold;
     cmdready_left = ready >> 1;
 
     ret_valid = 1'b0;
+    ret_early_now = 0;
     ret_slot = 9'(rng_ret.below(512));
     ret_data = rng_ret.next256();
     ret_err = rng_ret.chance(50);
@@ -742,6 +763,9 @@ module rrob_tb;
         ret_valid = 1'b1;
         ret_slot = back.slot;
         ret_err = back.err;
+        ret_early_now = (back.early === 1'b1);
+        if (back.data_set === 1'b1)
+          ret_data = back.data;
       end
     end else if (flood_count > 0) begin
       flood_count--;
@@ -828,6 +852,11 @@ module rrob_tb;
 
   // register accesses
 
+  // fields that the next access drives once it has started
+  bit          swap_armed = 0;
+  logic        swap_write = 1'b0;
+  logic [8:0]  swap_addr = '0;
+  logic [31:0] swap_wdata = '0;
 
   task automatic wait_reg_idle();
     while (reg_ack !== 1'b0 || reg_rst_n !== 1'b1)
@@ -911,6 +940,16 @@ module rrob_tb;
       waited++;
       if (waited > 60)
         fail($sformatf("no reg_ack 60 reg_clk cycles after a request to %h", a));
+      // the access starts at the second edge with reg_req high
+      if (swap_armed && waited == 2) begin
+        #(reg_drive_ns);
+        if (reg_ack === 1'b1)
+          fail("bench fault: reg_ack rose before the request fields could change");
+        reg_write = swap_write;
+        reg_addr = swap_addr;
+        reg_wdata = swap_wdata;
+        swap_armed = 0;
+      end
     end
     rdata = reg_rdata;
     error = reg_error;
@@ -928,7 +967,7 @@ module rrob_tb;
       end
       if (error !== expect_error)
         ok_normal = 0;
-      if (expect_error && rdata !== '0)
+      if (rdata !== '0)
         ok_normal = 0;
       if (a == 0) begin
         intake_state = model.ctrl[0] ? ON : OFF;

@@ -15,6 +15,7 @@ function automatic longint test_watchdog_ns(string name);
     "registers": return 150000;
     "resets": return 100000;
     "ordering": return 150000;
+    "directed": return 150000;
     default: return 100000;
   endcase
 endfunction
@@ -30,6 +31,7 @@ task automatic run_test(input string name);
     "registers": test_registers();
     "resets": test_resets();
     "ordering": test_ordering();
+    "directed": test_directed();
     default: fail({"unknown test ", name});
   endcase
 endtask
@@ -122,9 +124,7 @@ task automatic latency_heads(input int iterations);
 
   done_iterations = 0;
   samples_before = ret_lat_samples;
-  gap.valid = 0;
-  gap.slot = 0;
-  gap.err = 0;
+  gap = '0;
   while (done_iterations < iterations) begin
     drain(3000);
     ret_gen = 0;
@@ -391,6 +391,7 @@ endtask
 
 function automatic ret_item_t raw_return(int slot, bit err);
   ret_item_t item;
+  item = '0;
   item.valid = 1;
   item.slot = 9'(slot);
   item.err = err;
@@ -506,6 +507,14 @@ task automatic test_errors();
   reg_error_access(1'b0, 9'h002, '0);
   if (model.dropped != 16'hFFFF)
     fail("bench fault: DROPPED did not reach saturation in the model");
+
+  // ERROR_SLOT keeps its slot once RET_FREE and RET_DUP are cleared
+  reg_error_access(1'b1, 9'h002, 32'h7);
+  inject_error(0);
+  reg_error_access(1'b0, 9'h003, '0);
+  reg_error_access(1'b1, 9'h002, 32'h3);
+  reg_error_access(1'b0, 9'h003, '0);
+  reg_error_access(1'b0, 9'h002, '0);
   $display("rrob_tb: %0d free and %0d duplicate returns dropped, %0d SLVERR beats", drops_free,
            drops_dup, r_errors_seen);
 endtask
@@ -641,6 +650,62 @@ task automatic test_registers();
   tick(300);
   drain(5000);
   check_idle_registers();
+  registers_capture();
+endtask
+
+// an access whose fields change after it has started, before reg_ack
+task automatic capture_access(input bit write, input logic [8:0] a, input logic [31:0] wdata,
+                              input bit write_late, input logic [8:0] a_late,
+                              input logic [31:0] wdata_late);
+  logic [31:0] rdata;
+  logic        error;
+  bit          done;
+  wait_reg_idle();
+  repeat (6)
+    @(posedge reg_clk);
+  swap_write = write_late;
+  swap_addr = a_late;
+  swap_wdata = wdata_late;
+  swap_armed = 1;
+  reg_access(write, a, wdata, 1'b1, rdata, error, done);
+  if (swap_armed)
+    fail("bench fault: the request fields were not changed during the access");
+endtask
+
+task automatic registers_capture();
+  logic [31:0] value;
+  int          id_a;
+  int          id_b;
+  int          queue_a;
+
+  id_a = rng_seq.below(256);
+  id_b = (id_a + 1 + rng_seq.below(255)) % 256;
+
+  // read of INFO, then a write of CTRL on the pins
+  capture_access(1'b0, 9'h008, '0, 1'b1, 9'h000, 32'h0);
+  reg_read(9'h000, value);
+
+  // write of CTRL, then a QMAP address and other data
+  capture_access(1'b1, 9'h000, 32'h2, 1'b1, 9'h100 + 9'(id_a), 32'h1);
+  reg_read(9'h000, value);
+  reg_read(9'h100 + 9'(id_a), value);
+  reg_error_access(1'b0, 9'h002, '0);
+  tick(20);
+
+  // QMAP write, then another ID and queue
+  queue_a = (int'(model.qmap[id_a]) + 1) % num_queues;
+  capture_access(1'b1, 9'h100 + 9'(id_a), 32'(queue_a), 1'b1, 9'h100 + 9'(id_b),
+                 32'((int'(model.qmap[id_b]) + 2) % num_queues));
+  reg_read(9'h100 + 9'(id_a), value);
+  reg_read(9'h100 + 9'(id_b), value);
+  reg_write_check(9'h100 + 9'(id_a), 32'(id_a % num_queues));
+
+  // write that turns into a read, and a read moved to an unmapped address
+  capture_access(1'b1, 9'h000, 32'h3, 1'b0, 9'h000, 32'h0);
+  reg_read(9'h000, value);
+  capture_access(1'b0, 9'h001, '0, 1'b0, 9'h0FF, 32'h0);
+  capture_access(1'b0, 9'h0FF, '0, 1'b0, 9'h008, 32'h0);
+  reg_error_access(1'b0, 9'h002, '0);
 endtask
 
 // resets
@@ -1239,6 +1304,504 @@ task automatic test_ordering();
     ordering_boundary(variant);
   ordering_all_queues();
   ordering_shared_queues();
+  check_idle_registers();
+  print_latency_figures();
+endtask
+
+// directed cases: late duplicates at the reuse of a chunk, and the traces
+// of the protocol models at full size
+
+typedef struct {
+  int cycle;
+  int kind;
+  int req;
+  int id;
+  int len;
+  int beat;
+} replay_step_t;
+
+replay_step_t replay_steps [$];
+int           replay_base_seq = 0;
+
+function automatic void trace_ar(int cycle, int req, int id, int len);
+  replay_step_t step;
+  step.cycle = cycle;
+  step.kind = 0;
+  step.req = req;
+  step.id = id;
+  step.len = len;
+  step.beat = 0;
+  replay_steps.push_back(step);
+endfunction
+
+// a return to a request issued before the trace, by sequence number
+function automatic void trace_ret_held(int cycle, int seq, int beat);
+  replay_step_t step;
+  step.cycle = cycle;
+  step.kind = 2;
+  step.req = seq;
+  step.id = 0;
+  step.len = 0;
+  step.beat = beat;
+  replay_steps.push_back(step);
+endfunction
+
+function automatic void trace_ret(int cycle, int req, int beat);
+  replay_step_t step;
+  step.cycle = cycle;
+  step.kind = 1;
+  step.req = req;
+  step.id = 0;
+  step.len = 0;
+  step.beat = beat;
+  replay_steps.push_back(step);
+endfunction
+
+// An AR in cycle n is transferred at the edge that ends cycle n, and a return
+// in cycle n is sampled at that edge. ARs are numbered in the order they come.
+task automatic replay_trace();
+  int       now;
+  int       seq;
+  ar_item_t item;
+  if (ar_script.size() != 0 || ret_script.size() != 0 || axi_arvalid === 1'b1)
+    fail("bench fault: a trace replay started with stimulus pending");
+  replay_steps.sort() with (item.cycle * 4 + item.kind);
+  replay_base_seq = model.seq_next;
+  @(posedge clk);
+  now = 0;
+  foreach (replay_steps[i]) begin
+    while (now < replay_steps[i].cycle) begin
+      @(posedge clk);
+      now++;
+    end
+    if (replay_steps[i].kind == 0) begin
+      item.id = 8'(replay_steps[i].id);
+      item.addr = {rng_ar.next32(), rng_ar.next32()};
+      item.len = 3'(replay_steps[i].len);
+      ar_script.push_back(item);
+    end else begin
+      seq = (replay_steps[i].kind == 2) ? replay_steps[i].req : replay_base_seq + replay_steps[i].req;
+      if (seq >= model.seq_next || !model.cmd_taken[seq % POOL])
+        fail($sformatf("bench fault: trace return in cycle %0d comes before its command",
+                       replay_steps[i].cycle));
+      ret_script.push_back(claim_beat(seq, replay_steps[i].beat));
+    end
+  end
+  replay_steps.delete();
+  while (ret_script.size() != 0)
+    @(posedge clk);
+endtask
+
+function automatic int trace_seq(int req);
+  return replay_base_seq + req;
+endfunction
+
+task automatic error_read(output logic [31:0] value);
+  logic error;
+  bit   done;
+  while (cyc - last_drop_cycle < 16)
+    @(posedge clk);
+  reg_access(1'b0, 9'h002, '0, 1'b1, value, error, done);
+endtask
+
+task automatic wait_taken(input int seq, input string what);
+  int waited;
+  waited = 0;
+  while (model.seq_next <= seq || !model.cmd_taken[seq % POOL] || ret_script.size() != 0) begin
+    @(posedge clk);
+    waited++;
+    if (waited > 200)
+      fail($sformatf("%s: request not commanded in 200 cycles", what));
+  end
+endtask
+
+// Read X (ID 3, two beats) leaves and frees chunk 0. Read Y (ID 5) is
+// accepted at edge n and takes chunk 0, and a late duplicate of X's beat is
+// sampled at edge n + offset. With pad set, Y has one beat and the duplicate
+// goes to the unused slot 1, which is always dropped.
+task automatic late_duplicate(input int offset, input bit pad);
+  int          seq_x;
+  int          seq_y;
+  int          seq;
+  int          slot;
+  int          later [$];
+  logic [31:0] value;
+  ret_item_t   item;
+  ar_item_t    ar;
+  string       what;
+
+  what = $sformatf("late duplicate %0d edges after the AR%s", offset, pad ? ", pad slot" : "");
+  drain(3000);
+  ret_gen = 0;
+  ar_gen = 0;
+  reg_error_access(1'b1, 9'h002, 32'h7);
+  issue(3, 1, seq_x);
+  return_all(seq_x);
+  wait_scripts();
+  wait_released(seq_x, what);
+  wait_r_idle();
+  if (model.tag[seq_x % POOL] != 0 || model.owner[0] >= 0)
+    fail($sformatf("bench fault: %s: read X did not hold and free chunk 0", what));
+
+  slot = pad ? 1 : 0;
+  ar.id = 8'd5;
+  ar.addr = {rng_ar.next32(), rng_ar.next32()};
+  ar.len = pad ? 3'd0 : 3'd1;
+  seq_y = model.seq_next;
+  early_seq = seq_y;
+  early_beat = slot;
+  early_own_data = rng_ret.next256();
+  early_own_err = 1'b0;
+  early_cycle = -1;
+  item = raw_return(slot, 1'b1);
+  item.early = 1;
+  item.data_set = 1;
+  item.data = rng_ret.next256();
+  @(posedge clk);
+  ar_script.push_back(ar);
+  for (int i = 0; i < offset; i++)
+    ret_script.push_back('0);
+  ret_script.push_back(item);
+  wait_taken(seq_y, what);
+  if (early_cycle - model.accept_cycle[seq_y % POOL] != offset)
+    fail($sformatf("bench fault: %s: AR at cycle %0d, duplicate at %0d", what,
+                   model.accept_cycle[seq_y % POOL], early_cycle));
+  if (model.tag[seq_y % POOL] != 0)
+    fail($sformatf("%s: read Y got tag %0d, expected chunk 0", what, model.tag[seq_y % POOL]));
+
+  // Y's own returns follow its command at once
+  item = claim_beat(seq_y, 0);
+  if (!pad) begin
+    item.data_set = 1;
+    item.data = early_own_data;
+    item.err = early_own_err;
+  end
+  ret_script.push_back(item);
+  if (!pad)
+    return_beat(seq_y, 1);
+  wait_scripts();
+  wait_released(seq_y, what);
+
+  // later reads on both IDs
+  for (int i = 0; i < 3; i++) begin
+    issue(i == 1 ? 3 : 5, rng_ar.below(8), seq);
+    later.push_back(seq);
+  end
+  foreach (later[i])
+    return_all(later[i]);
+  wait_scripts();
+  foreach (later[i])
+    wait_released(later[i], what);
+  wait_r_idle();
+
+  // one drop, counted once, with its slot
+  error_read(value);
+  if (value[1:0] != 2'b01 && value[1:0] != 2'b10)
+    fail($sformatf("%s: ERROR reads %h, expected exactly one of RET_FREE and RET_DUP", what, value));
+  if (!pad && model.alt_outcome == 0)
+    fail($sformatf("bench fault: %s: beat 0 of read Y was not seen", what));
+  if (!pad && model.alt_outcome == 1 && value[1:0] != 2'b01)
+    fail($sformatf("%s: the duplicate was dropped, but ERROR reads %h, expected RET_FREE", what, value));
+  if (!pad && model.alt_outcome == 2 && value[1:0] != 2'b10)
+    fail($sformatf("%s: the duplicate was stored, but ERROR reads %h, expected RET_DUP", what, value));
+  reg_error_access(1'b0, 9'h003, '0);
+  reg_error_access(1'b0, 9'h004, '0);
+  reg_error_access(1'b1, 9'h002, 32'h3);
+  reg_error_access(1'b0, 9'h003, '0);
+  for (int a = 5; a <= 7; a++)
+    reg_read(9'(a), value);
+  $display("rrob_tb: %s: %s", what, pad ? "dropped" :
+           model.alt_outcome == 1 ? "dropped as free" : "stored, own return dropped");
+endtask
+
+// pipeline-r1 and pipeline-history: a head beat with returns to its bank
+// behind it. Holders keep chunks 1 to 3 and 5 to 8, so B lands on slot 8,
+// in the bank of slot 0, and slot 16 of a blocked request is in it too.
+task automatic head_beat_bank(input int variant);
+  int qa;
+  int qh;
+  int qp;
+  int holder_a;
+  int holder_b;
+  int blocked_a;
+  int blocked_b;
+  int seq_a;
+  int seq_b;
+  int samples;
+
+  drain(3000);
+  ret_gen = 0;
+  ar_gen = 0;
+  qa = rng_seq.below(num_queues);
+  qh = (qa + 1) % num_queues;
+  qp = (qa + 2) % num_queues;
+  issue(id_for_queue(qh, 0), 0, holder_a);
+  issue(id_for_queue(qp, 0), 5, blocked_a);
+  issue(id_for_queue(qh, 0), 0, holder_b);
+  issue(id_for_queue(qp, 0), 7, blocked_b);
+  return_all(holder_a);
+  return_all(holder_b);
+  wait_scripts();
+  wait_released(holder_b, "bank case holders");
+  wait_r_idle();
+
+  samples = ret_lat_samples;
+  trace_ar(2, 0, id_for_queue(qa, 0), variant % 2);
+  trace_ar(6, 1, id_for_queue(qa, 0), 0);
+  trace_ret(9, 0, 0);
+  if (variant % 2 == 1)
+    trace_ret(10, 0, 1);
+  trace_ret(11, 1, 0);
+  if (variant / 2 == 1)
+    trace_ret_held(12, blocked_b, 6);
+  replay_trace();
+  seq_a = trace_seq(0);
+  seq_b = trace_seq(1);
+  wait_released(seq_b, "bank case");
+  wait_r_idle();
+  if (model.tag[seq_a % POOL] != 0 || model.tag[seq_b % POOL] != 4)
+    fail($sformatf("bank case: tags %0d and %0d, expected 0 and 4", model.tag[seq_a % POOL],
+                   model.tag[seq_b % POOL]));
+  if (ret_lat_samples == samples)
+    fail("bank case: the head beat was not timed");
+  $display("rrob_tb: bank case %0d: head beat latency %0d cycles", variant, ret_lat_last);
+  return_all(blocked_a);
+  return_all(blocked_b);
+  wait_scripts();
+  ret_gen = 1;
+endtask
+
+// pipeline-r2 and pipeline-r2-empty: B is appended around the retirement of
+// A, the only request of its queue, and C and D follow on that queue
+task automatic append_at_retire(input int b_cycle, input bit c_first);
+  int id;
+  drain(3000);
+  ret_gen = 0;
+  ar_gen = 0;
+  id = rng_seq.below(256);
+  trace_ar(2, 0, id, 0);
+  trace_ret(7, 0, 0);
+  trace_ar(b_cycle, 1, id, 0);
+  trace_ar(12, 2, id, 0);
+  trace_ar(16, 3, id, 0);
+  if (c_first) begin
+    trace_ret(17, 2, 0);
+    trace_ret(19, 1, 0);
+  end else begin
+    trace_ret(b_cycle + 5, 1, 0);
+    trace_ret(17, 2, 0);
+  end
+  trace_ret(21, 3, 0);
+  replay_trace();
+  wait_released(trace_seq(3), $sformatf("append in cycle %0d at the retirement", b_cycle));
+  ret_gen = 1;
+endtask
+
+// pipeline-r3: request boundary of E with slot 2 of another queue valid and
+// F's slot 4 not yet written
+task automatic boundary_trace();
+  int q0;
+  int q1;
+  drain(3000);
+  ret_gen = 0;
+  ar_gen = 0;
+  q0 = rng_seq.below(num_queues);
+  q1 = (q0 + 1 + rng_seq.below(num_queues - 1)) % num_queues;
+  trace_ar(2, 0, id_for_queue(q0, 0), 1);
+  trace_ar(6, 1, id_for_queue(q1, 0), 0);
+  trace_ret(7, 0, 0);
+  trace_ar(10, 2, id_for_queue(q0, 0), 0);
+  trace_ret(11, 1, 0);
+  trace_ret(12, 0, 1);
+  replay_trace();
+  tick(60);
+  if (model.tag[trace_seq(0) % POOL] != 0 || model.tag[trace_seq(1) % POOL] != 1 ||
+      model.tag[trace_seq(2) % POOL] != 2)
+    fail("boundary trace: tags are not 0, 1 and 2");
+  return_all(trace_seq(2));
+  wait_scripts();
+  wait_released(trace_seq(2), "boundary trace");
+  ret_gen = 1;
+endtask
+
+// pipeline-stale: one-beat reads to one queue that reuse slots 0 and 2
+task automatic reused_slots(input int spacing);
+  int id;
+  int tags [4];
+  drain(3000);
+  ret_gen = 0;
+  ar_gen = 0;
+  id = rng_seq.below(256);
+  for (int i = 0; i < 4; i++) begin
+    trace_ar(2 + spacing * i, i, id, 0);
+    trace_ret(7 + spacing * i, i, 0);
+  end
+  replay_trace();
+  wait_released(trace_seq(3), "reused slots");
+  for (int i = 0; i < 4; i++)
+    tags[i] = model.tag[trace_seq(i) % POOL];
+  $display("rrob_tb: reused slots, spacing %0d: tags %0d %0d %0d %0d", spacing, tags[0], tags[1],
+           tags[2], tags[3]);
+  ret_gen = 1;
+endtask
+
+// pipeline-credit: 61 reads held, then ARs in cycles 2, 3, 7 and 8; the last
+// finds every entry taken and must wait for one to free
+task automatic credit_same_cycle();
+  int qh;
+  int qa;
+  int held [$];
+  int seq;
+  int base;
+  int waited;
+  drain(3000);
+  ret_gen = 0;
+  ar_gen = 0;
+  qh = rng_seq.below(num_queues);
+  qa = (qh + 1) % num_queues;
+  base = model.seq_next;
+  for (int i = 0; i < 61; i++) begin
+    issue(id_for_queue(qh, i % 2), 0, seq);
+    held.push_back(seq);
+  end
+  trace_ar(2, 0, id_for_queue(qa, 0), 0);
+  trace_ar(3, 1, id_for_queue(qa, 1), 0);
+  trace_ar(7, 2, id_for_queue(qa, 0), 0);
+  trace_ar(8, 3, id_for_queue(qa, 1), 0);
+  replay_trace();
+  tick(40);
+  $display("rrob_tb: credit case: %0d requests outstanding, AR waiting %0d", model.seq_next - base,
+           axi_arvalid === 1'b1);
+  if (model.seq_next - base != 64)
+    fail($sformatf("credit case: %0d requests accepted, expected 64", model.seq_next - base));
+  return_all(held[0]);
+  wait_scripts();
+  wait_commands(base, 65, "credit case");
+  ret_gen = 1;
+  drain(3000);
+endtask
+
+// messages-credit: with commands held, chunks 0, 1 and 250 to 255 are free
+// and two entries; an AR admitted by a run of four waits at allocation, and
+// a second must not be admitted on the same run
+task automatic credit_while_waiting();
+  int       holder;
+  int       seq;
+  int       base;
+  int       accepted;
+  int       waited;
+  ar_item_t item;
+  drain(3000);
+  ret_gen = 0;
+  ar_gen = 0;
+  base = model.seq_next;
+  issue(rng_ar.below(256), 3, holder);
+  for (int i = 0; i < 59; i++)
+    issue(rng_ar.below(256), 7, seq);
+  cmdready_hold = 1;
+  for (int i = 0; i < 3; i++) begin
+    item.id = 8'(rng_ar.below(256));
+    item.addr = {rng_ar.next32(), rng_ar.next32()};
+    item.len = 3'd7;
+    ar_script.push_back(item);
+  end
+  waited = 0;
+  while (model.seq_next - base < 63) begin
+    @(posedge clk);
+    waited++;
+    if (waited > 200)
+      fail("credit with commands held: the fill reads were not accepted");
+  end
+  return_all(holder);
+  wait_scripts();
+  wait_released(holder, "credit with commands held");
+  wait_r_idle();
+  trace_ar(0, 0, 1, 7);
+  trace_ar(1, 1, 0, 7);
+  trace_ar(3, 2, 1, 7);
+  trace_ar(5, 3, 1, 7);
+  replay_trace();
+  tick(40);
+  accepted = model.seq_next - base - 63;
+  cmdready_hold = 0;
+  waited = 0;
+  while (model.waiting.size() != 0 || cmd_shown) begin
+    @(posedge clk);
+    waited++;
+    if (waited > 100)
+      fail($sformatf("credit with commands held: %0d of the reads accepted found no space",
+                     model.waiting.size() + (cmd_shown ? 1 : 0)));
+  end
+  $display("rrob_tb: credit with commands held: %0d of 4 ARs accepted while held", accepted);
+  ret_gen = 1;
+  drain(5000);
+endtask
+
+// messages-free: a chunk stays reserved until both its beats are read
+task automatic chunk_after_first_beat();
+  int seq_a;
+  int seq_b;
+  logic [31:0] value;
+  drain(3000);
+  ret_gen = 0;
+  ar_gen = 0;
+  issue(rng_ar.below(256), 1, seq_a);
+  return_beat(seq_a, 0);
+  wait_scripts();
+  wait_r_idle();
+  issue(rng_ar.below(256), 0, seq_b);
+  if (model.tag[seq_b % POOL] != 1)
+    fail($sformatf("chunk case: read B got tag %0d, expected 1", model.tag[seq_b % POOL]));
+  tick(10);
+  reg_read(9'h006, value);
+  reg_read(9'h005, value);
+  return_beat(seq_a, 1);
+  return_all(seq_b);
+  wait_scripts();
+  wait_released(seq_a, "chunk case");
+  wait_released(seq_b, "chunk case");
+  ret_gen = 1;
+endtask
+
+// messages-order: the second of two one-beat reads on one queue returns
+// first and waits for the first
+task automatic one_beat_behind(input bit two_ids);
+  int q;
+  drain(3000);
+  ret_gen = 0;
+  ar_gen = 0;
+  q = rng_seq.below(num_queues);
+  trace_ar(0, 0, id_for_queue(q, 0), 0);
+  trace_ar(1, 1, id_for_queue(q, two_ids ? 1 : 0), 0);
+  trace_ret(7, 1, 0);
+  trace_ret(47, 0, 0);
+  replay_trace();
+  wait_released(trace_seq(1), "one-beat read behind the head");
+  ret_gen = 1;
+endtask
+
+task automatic test_directed();
+  rready_mode = READY_ALWAYS;
+  cmdready_mode = READY_ALWAYS;
+  ret_err_rate = 0;
+  for (int pad = 0; pad < 2; pad++)
+    for (int offset = 1; offset <= 4; offset++)
+      late_duplicate(offset, pad);
+  for (int variant = 0; variant < 4; variant++)
+    head_beat_bank(variant);
+  for (int b_cycle = 6; b_cycle <= 11; b_cycle++) begin
+    append_at_retire(b_cycle, 0);
+    append_at_retire(b_cycle, 1);
+  end
+  boundary_trace();
+  for (int spacing = 4; spacing <= 7; spacing++)
+    reused_slots(spacing);
+  credit_same_cycle();
+  credit_while_waiting();
+  chunk_after_first_beat();
+  one_beat_behind(0);
+  one_beat_behind(1);
+  drain(3000);
   check_idle_registers();
   print_latency_figures();
 endtask
