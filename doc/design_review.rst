@@ -190,15 +190,16 @@ model follows the pipeline as built. A cover marked planned has not run.
      - serious
      - The return check treats the chunks of the request in the command stage
        as free, so such a return is dropped (commit 71fdd7f).
-     - A directed simulation with the return sampled one, two and three edges
-       after the AR no longer hangs. A directed test in the testbench
-       (planned).
+     - ``+test=directed`` (seeds 13 and 14) with the duplicate sampled one
+       to four edges after the AR passes, with the outcome, ``ERROR``,
+       ``ERROR_SLOT`` and ``DROPPED`` checked. ``pipeline-f1`` gives its
+       counterexample without the drop.
    * - F2
      - The same window on the pad slot of a one-beat request left ``BEATS``
        wrong and ``DROPPED`` and ``ERROR`` unset.
      - minor
      - The same change as F1.
-     - A directed test in the testbench (planned).
+     - ``+test=directed`` with the duplicate on the pad slot passes.
    * - F3
      - After one cycle of ``cmd_ready`` low, commands took 5 cycles where the
        interface specification said 4. The requirement of 5 holds.
