@@ -37,5 +37,9 @@ static drop, VDD                1.36%                1.36%
 power at TT                     61.8 mW              61.8 mW
 =============================== ==================== ====================
 
-Not covered by this run: the bench cases added after b6ab37e, which the
-function checks of CI run on every landing, and the hand-off views (run 13).
+Run 15 repeated the same on a fresh clone of commit 148dce3, which adds the
+directed bench run (eleven runs in all) and the hand-off stage entries of the
+tool layer. It gave SIGNOFF PASS with 29 checks and the same figures, and the
+project's checks passed with the same lines. It took 42 minutes, because a CI
+run and a bench run shared the machine. The hand-off views were built in run
+13, not in runs 14 and 15.
