@@ -29,8 +29,8 @@ Run Record                          Stage        WNS (ps) TNS (ps) Hold (ps) Ove
 11  ``011-supply-cuts.rst``         detail route +38.4    0        +8.3      33       3,168 8,180      59,821
 12  ``012-routed-reference.rst``    sign-off     +53.3    0        +9.9      32       0     8,033      59,540
 13  Hand-off views, below           hand-off     as 12    as 12    as 12     as 12    as 12 as 12      as 12
-14  ``014-clean-release.rst``      sign-off     +53.3    0        +9.9      32       0     8,033      59,540
-15  ``014-clean-release.rst``      sign-off     +53.3    0        +9.9      32       0     8,033      59,540
+14  ``014-clean-release.rst``       sign-off     +53.3    0        +9.9      32       0     8,033      59,540
+15  ``014-clean-release.rst``       sign-off     +53.3    0        +9.9      32       0     8,033      59,540
 === =============================== ============ ======== ======== ========= ======== ===== ========== ======
 
 Run 6 is the trial at ``NUM_QUEUES`` = 16; its record has the other sizes.
