@@ -135,8 +135,14 @@ check-scan-fault: $(CELL_MODEL_FILES)
 check-vt:
 	$(call run_check,check-vt,$(CHECKS)/vt/vt.log,$(PYTHON) scripts/vt_share.py $(CHECK_VT_DESIGN) --max-slvt $(CHECK_SLVT_MAX),show)
 
-check-vt-fault:
-	$(call expect_failure,check-vt,$(CHECKS)/vt-fault/vt.log,$(PYTHON) scripts/vt_share.py tests/cases/vt_slvt_heavy.def --max-slvt $(CHECK_SLVT_MAX),SLVT 40.0%)
+# the bad-input DEFs are written by their generator in tests/cases
+BAD_DEFS := $(CHECKS)/bad-defs
+
+$(BAD_DEFS)/%.def: tests/cases/bad_defs.py
+	@$(PYTHON) tests/cases/bad_defs.py $(BAD_DEFS)
+
+check-vt-fault: $(BAD_DEFS)/vt_slvt_heavy.def
+	$(call expect_failure,check-vt,$(CHECKS)/vt-fault/vt.log,$(PYTHON) scripts/vt_share.py $(BAD_DEFS)/vt_slvt_heavy.def --max-slvt $(CHECK_SLVT_MAX),SLVT 40.0%)
 
 # layers of the clock wire above the leaf level, from the routed DEF
 TRUNK_OPTIONS = --layers $(CHECK_TRUNK_LAYERS) --min-share $(CHECK_TRUNK_MIN) --lef $(KIT_TECH_LEF)
@@ -144,7 +150,7 @@ TRUNK_OPTIONS = --layers $(CHECK_TRUNK_LAYERS) --min-share $(CHECK_TRUNK_MIN) --
 check-trunk:
 	$(call run_check,check-trunk,$(CHECKS)/trunk/clock_trunk.rpt,$(PYTHON) scripts/clock_trunk.py $(CHECK_TRUNK_DEF) --clock clk --clock reg_clk $(TRUNK_OPTIONS),show)
 
-check-trunk-fault:
-	$(call expect_failure,check-trunk,$(CHECKS)/trunk-fault/clock_trunk.rpt,$(PYTHON) scripts/clock_trunk.py tests/cases/clock_trunk_m2.def --clock clk $(TRUNK_OPTIONS),8.6% of 58.0 um)
+check-trunk-fault: $(BAD_DEFS)/clock_trunk_m2.def
+	$(call expect_failure,check-trunk,$(CHECKS)/trunk-fault/clock_trunk.rpt,$(PYTHON) scripts/clock_trunk.py $(BAD_DEFS)/clock_trunk_m2.def --clock clk $(TRUNK_OPTIONS),8.6% of 58.0 um)
 
 .DEFAULT_GOAL := $(CHECKS_DEFAULT_GOAL)
