@@ -20,10 +20,10 @@ CHECK_TRUNK_MIN    := 90
 CHECK_TRUNK_LAYERS := M5 M6 M7
 
 .PHONY: checks check-faults check-xprop check-xprop-fault check-scan check-scan-fault \
-        check-vt check-vt-fault check-trunk check-trunk-fault
+        check-vt check-vt-fault check-trunk check-trunk-fault check-markers check-markers-fault
 
-checks: check-xprop check-scan check-vt check-trunk
-check-faults: check-xprop-fault check-scan-fault check-vt-fault check-trunk-fault
+checks: check-xprop check-scan check-vt check-trunk check-markers
+check-faults: check-xprop-fault check-scan-fault check-vt-fault check-trunk-fault check-markers-fault
 
 # $(1) check, $(2) log, $(3) command, $(4) non-empty to show the whole log. Prints the
 # command's PASS or FAIL line, or a FAIL line of its own when the command ends without
@@ -152,5 +152,18 @@ check-trunk:
 
 check-trunk-fault: $(BAD_DEFS)/clock_trunk_m2.def
 	$(call expect_failure,check-trunk,$(CHECKS)/trunk-fault/clock_trunk.rpt,$(PYTHON) scripts/clock_trunk.py $(BAD_DEFS)/clock_trunk_m2.def --clock clk $(TRUNK_OPTIONS),8.6% of 58.0 um)
+
+# The flow's count of the router's markers, on the routed layout's report, and on a missing
+# and an unreadable report, which must each stop the stage rather than count as none
+CHECK_MARKERS_REPORT ?= build/flow/route/route_drc.rpt
+MARKER_CASES         := $(CHECKS)/markers-fault
+
+check-markers:
+	$(call run_check,check-markers,$(CHECKS)/markers/markers.log,tclsh tests/cases/count_markers.tcl $(CHECK_MARKERS_REPORT) 0,show)
+
+check-markers-fault:
+	@mkdir -p $(MARKER_CASES) && rm -f $(MARKER_CASES)/missing.rpt && printf 'no marker here\n' > $(MARKER_CASES)/unread.rpt
+	$(call expect_failure,check-markers,$(MARKER_CASES)/missing.log,tclsh tests/cases/count_markers.tcl $(MARKER_CASES)/missing.rpt,is missing or unreadable)
+	$(call expect_failure,check-markers,$(MARKER_CASES)/unread.log,tclsh tests/cases/count_markers.tcl $(MARKER_CASES)/unread.rpt,holds text but no marker)
 
 .DEFAULT_GOAL := $(CHECKS_DEFAULT_GOAL)

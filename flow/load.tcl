@@ -242,7 +242,12 @@ proc report_corner_slacks {file} {
           set worst $slack
         }
       }
-      lappend slacks [expr {$worst eq "" ? "n/a" : [format %.1f $worst]}]
+      # a stage that reports slacks has timed endpoints, so a corner without a path is a
+      # session that lost its constraints or libraries, not a pass
+      if {$worst eq ""} {
+        error "corner $name has no $side path to report"
+      }
+      lappend slacks [format %.1f $worst]
     }
     puts $stream [format "%-8s %10s %10s" $name {*}$slacks]
   }
@@ -279,14 +284,22 @@ proc read_tree_constraints {parasitics} {
   uplevel #0 $parasitics
 }
 
-# markers in a report of the router's checks
+# markers in a report of the router's checks; the router writes the report at the end of
+# every detailed route, empty when nothing is left, so a missing or unreadable report stops
+# the stage rather than count as no markers
 proc count_markers {file} {
-  if {![file exists $file]} {
-    return 0
+  if {![file isfile $file] || ![file readable $file]} {
+    error "the router's check report $file is missing or unreadable"
   }
   set stream [open $file]
-  set count [regexp -all -line {^\s*violation type:} [read $stream]]
+  set text [read $stream]
   close $stream
+  set count [regexp -all -line {^\s*violation type:} $text]
+  # every marker in the report starts with its type, so text that is not blank with no
+  # marker is a report that this count can't read
+  if {$count == 0 && [string trim $text] ne ""} {
+    error "the router's check report $file holds text but no marker that this count reads"
+  }
   return $count
 }
 

@@ -74,3 +74,8 @@ max = 8
 [[goal]]
 figure = "bench_command_latency_cycles"
 max = 5
+
+# outline at RTL freeze: 1.5 times as tall as wide at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 35700
