@@ -38,7 +38,9 @@
       "+test=ordering +seed=11",
       "+test=resets +seed=12",
       "+test=directed +seed=13",
-      "+test=directed +seed=14"
+      "+test=directed +seed=14",
+      "+test=registers +seed=15 +main_period_ns=20",
+      "+test=resets +seed=16 +main_period_ns=20"
     ]
   },
   "spec": "doc/interface.rst",

@@ -7,7 +7,8 @@ then. Rows S1 to S3 come from a second reading of the plan and are fixed in the
 interface specification and the plan. Rows F1 to F4 come from a design review
 of the places where the RTL departs from the planned pipeline, and M1 is a
 decision that the protocol models forced. F5 was found when the plan was
-brought up to the RTL, and is fixed in the interface specification.
+brought up to the RTL, and F6 when the register port was run with a slower main
+clock. Both are fixed in the interface specification.
 
 The last column gives each cover and its result. Testbench runs are those of
 the sign-off bench check on the RTL at commit 71fdd7f, in which all seven runs
@@ -244,3 +245,20 @@ model follows the pipeline as built. A cover marked planned has not run.
        ``CTRL`` at 1 after a write of 1 answered with ``reg_error`` = 1. With
        a clean first sample the same write has no effect. The testbench
        samples cleanly and cannot reach this case.
+   * - F6
+     - With ``clk`` at 50 MHz, ``reg_rst_n`` falls for three ``reg_clk``
+       edges while the main side carries out a read of ``INFO``. The main
+       side raises its acknowledge after the register reset has ended, and
+       the register side takes it, with the data of ``INFO``, as the answer to
+       its next access, a read of ``ERROR``. At 900 MHz the acknowledge comes
+       and goes within the reset, so the case was not seen.
+     - serious
+     - Fixed in the interface specification: ``reg_rst_n`` must also hold
+       four ``clk`` edges, which 30 ns gives at any ``clk`` of 133 MHz or
+       more. The register port is specified for ``clk`` from 50 to 900 MHz
+       (Register port, Clock rates).
+     - ``+test=resets +seed=16 +main_period_ns=20`` failed with the
+       three-edge pulse (register 002 read 0x10) and passes with the bench's
+       register reset held for four ``clk`` edges as well. The same test at
+       3.3, 7.7, 9.7, 10, 13.1 and 15 ns passes, as does ``+test=registers``
+       at those rates (simulator runs, seeds 21, 22, 31 to 33).

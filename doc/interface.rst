@@ -311,6 +311,22 @@ the previous access. A change of them after the access has started, while
 Every register lives in the ``clk`` domain. A read returns the register's value
 at one cycle between the request and the acknowledge.
 
+Clock rates
+~~~~~~~~~~~
+
+The register port works with ``reg_clk`` at 100 MHz and ``clk`` at any rate
+from 50 MHz to 900 MHz, so a controller that runs its main clock slower for a
+lower LPDDR5 data rate keeps the same register port. The request and the
+acknowledge each cross through a two-stage synchronizer, and the fields behind
+each of them stay in registers for as long as the other side may read them. No
+step counts cycles of the other clock, so a slower ``clk`` only makes an access
+longer, by about three ``clk`` cycles. The minimum reset lengths are counted in
+edges of both clocks for the same reason (see Resets). The lower bound of
+50 MHz is the slowest main clock at which the testbench has been run against
+the register port and the resets. Below it the testbench's check that
+``axi_arready`` is low after a write of ``CTRL.INTAKE_EN`` = 0, which counts from
+``reg_ack``, would no longer hold, so slower rates are not specified.
+
 Register map
 ~~~~~~~~~~~~
 
@@ -372,12 +388,18 @@ Reset          Minimum length
 ============== ============================================================
 ``rst_n``      low for 4 rising edges of ``reg_clk`` and 4 of ``clk``
                (40 ns with the clocks at their rates)
-``reg_rst_n``  low for 3 rising edges of ``reg_clk`` (30 ns)
+``reg_rst_n``  low for 3 rising edges of ``reg_clk`` and 4 of ``clk``
+               (30 ns with the clocks at their rates)
 ============== ============================================================
 
 ``rst_n`` must cover four ``reg_clk`` edges because the register domain has
 to see the main reset through its two-stage synchronizer, whose first sample
-may be lost, and withdraw a pending request before the reset ends. Both resets may be low at once, and either may rise first.
+may be lost, and withdraw a pending request before the reset ends.
+``reg_rst_n`` must cover four ``clk`` edges so that the main side has finished
+an access that the register reset abandoned, and lowered its acknowledge,
+before the register side leaves reset. With ``clk`` at 50 MHz and
+``reg_rst_n`` low for three ``reg_clk`` edges alone, the acknowledge of the
+abandoned access could arrive after the reset and answer the next access. Both resets may be low at once, and either may rise first.
 
 Main reset alone
 ~~~~~~~~~~~~~~~~

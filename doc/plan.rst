@@ -354,12 +354,16 @@ For ``reg_rst_n``, the register domain is reset at the second ``reg_clk`` edge,
 and its synchronizers of the main acknowledge and of the main reset hold clean
 samples after the third. The third edge matters when both resets fall together,
 because ``rst_n`` then changes at the first edge. The gated request falls with
-``reg_rst_n``, and the main side sees it low within three ``clk`` edges, which
-is less than one ``reg_clk`` period. This sets no length.
+``reg_rst_n``, and the main side finishes an access in hand, raises and drops
+its acknowledge within four ``clk`` edges. At 900 MHz that is less than one
+``reg_clk`` period, but with ``clk`` at 50 MHz it is 80 ns, and an acknowledge
+that outlives the register reset answers the next access. The register reset
+must therefore also hold four ``clk`` edges (design review, F6).
 
 A pulse of 40 ns holds at least four edges of the 10 ns ``reg_clk`` and at
 least 36 edges of ``clk`` at any phase, and one of 30 ns at least three edges of
-``reg_clk``, so ``reg_clk`` sets the length of each reset. Both resets together need each one's own length.
+``reg_clk`` and 27 of ``clk``, so at the target rates ``reg_clk`` sets the length
+of each reset. With ``clk`` slower than about 133 MHz its four edges set them. Both resets together need each one's own length.
 
 Main reset alone
 ~~~~~~~~~~~~~~~~

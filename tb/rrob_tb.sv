@@ -1105,21 +1105,28 @@ module rrob_tb;
 
   task automatic reg_reset(input real offset, input real extra_ns);
     longint reg_start;
+    longint clk_start;
     @(posedge reg_clk);
     #(offset * 10.0);
     reg_rst_n = 1'b0;
     reg_start = reg_edges;
-    wait (reg_edges >= reg_start + 3);
+    clk_start = clk_edges;
+    wait (reg_edges >= reg_start + 3 && clk_edges >= clk_start + 4);
     #(extra_ns);
     away_from_edges();
     reg_rst_n = 1'b1;
   endtask
 
   task automatic first_reset();
+    longint fall_edges;
     #0.2;
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
+    fall_edges = clk_edges;
     #(40.0 + rng_seq.range(0, 100) / 10.0);
+    // a main clock slower than 100 MHz needs more time for its four edges of reset
+    while (clk_edges - fall_edges < 5)
+      @(posedge clk);
     away_from_edges();
     if (rng_seq.chance(50)) begin
       rst_n = 1'b1;
@@ -1273,7 +1280,10 @@ module rrob_tb;
       seed = 1;
     if ($value$plusargs("trace=%d", trace_from))
       trace_to = trace_from + 120;
-    if (!$value$plusargs("period_ns=%f", period_ns))
+    // main_period_ns runs the main clock at a rate of its own, since the sign-off adds
+    // period_ns at the target rate to every run
+    if (!$value$plusargs("main_period_ns=%f", period_ns) &&
+        !$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.111;
     period_ps = $rtoi(period_ns * 1000.0 + 0.5);
     clk_high_ps = period_ps / 2;
@@ -1298,6 +1308,8 @@ module rrob_tb;
       win_high[i] = 0;
     end
     watchdog_ns = test_watchdog_ns(test_name);
+    if (period_ps > 1111)
+      watchdog_ns = watchdog_ns * period_ps / 1111;
     $display("rrob_tb: test %s seed %0d clk %0d ps reg_clk phase %0.3f ns", test_name, seed,
              period_ps, reg_phase_ns);
     clocks_ready = 1;

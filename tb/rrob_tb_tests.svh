@@ -781,8 +781,10 @@ task automatic test_resets();
         reg_rst_n = 1'b0;
         begin
           longint start;
+          longint clk_start;
           start = reg_edges;
-          wait (reg_edges >= start + 3);
+          clk_start = clk_edges;
+          wait (reg_edges >= start + 3 && clk_edges >= clk_start + 4);
         end
         #(rng_seq.range(1, 50) / 10.0);
         away_from_edges();
