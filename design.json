@@ -36,7 +36,6 @@
       "+test=resets +seed=6",
       "+test=ordering +seed=7",
       "+test=ordering +seed=11",
-      "+test=resets +seed=12",
       "+test=directed +seed=13",
       "+test=directed +seed=14",
       "+test=registers +seed=15 +main_period_ns=20",

@@ -262,3 +262,61 @@ model follows the pipeline as built. A cover marked planned has not run.
        register reset held for four ``clk`` edges as well. The same test at
        3.3, 7.7, 9.7, 10, 13.1 and 15 ns passes, as does ``+test=registers``
        at those rates (simulator runs, seeds 21, 22, 31 to 33).
+
+Closure of the routed reference
+-------------------------------
+
+Once the routed reference gave SIGNOFF PASS, the items that the sign-off
+passes without measuring, the open rows and the faults found by reading the
+landed design were each closed at their cause or listed with their figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 35 30
+
+   * - ID
+     - Item
+     - Resolution
+     - Covered by
+   * - C1
+     - The outline at RTL freeze is a goal: ``die_area_um2`` at most 35,700.
+     - The die is 154.224 by 231.390 um, 35,685.9 um2.
+     - The sign-off's goals check (release run).
+   * - C2
+     - The block places about 59,500 cells against the statement of work's
+       estimate of about 48,000, and two rows of ``signoff/pending`` listed
+       the count and the planned-size ceiling.
+     - The ceiling of 96,000 cells is deliberate and holds the count, and the
+       estimate is corrected in the plan (Planned size) to the measured size
+       by unit, with the cells that the flow adds and why. Both rows are
+       removed, since a corrected estimate is not a miss.
+     - The sign-off's size check and the cells-by-unit reports of the flow.
+   * - C4
+     - The flow's count of router markers returned 0 when the router's report
+       was missing, so the repair stage would skip its round and the route
+       stage print 0 markers.
+     - A missing or unreadable report, or one with text but no marker, now
+       stops the stage. The corner slack report also stops on a corner with
+       no path instead of printing n/a. The other procedures of the flow and
+       the view check were read for the same pattern, and each one that meets
+       a missing input already stops or reports a fault.
+     - ``make check-markers`` on the routed report (0 markers) and
+       ``make check-markers-fault``, which shows the count refuse a missing
+       and an unreadable report (in CI).
+   * - C5
+     - The control mutant that sticks the register port's capture enable at
+       1 survived, because at 900 MHz against 100 MHz the main side takes the
+       captured fields before the next ``reg_clk`` edge.
+     - The interface specification now gives the register port for ``clk``
+       from 50 to 900 MHz with ``reg_clk`` at 100 MHz (Register port, Clock
+       rates). Running it at 50 MHz found F6.
+     - ``+test=registers +seed=15 +main_period_ns=20``, whose requester
+       changes address and data after the access has started, fails on the
+       mutant (register 008 read 0 instead of 0x10) and passes on the RTL.
+   * - C8
+     - Each sign-off run checks 77 of the die's 384 DRC windows.
+     - The DRC group ran on the final layout with seeds 1 to 4, each in a
+       folder of its own. No marker lies outside the stock blocks' rules.
+       With run 15 the five runs covered 183 windows, as inferred from their
+       clips (DRC on further windows).
+     - Runs 15 and 16.

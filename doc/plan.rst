@@ -726,14 +726,84 @@ worst slack was +65.0 ps (run 6, RTL at commit f000202).
 Synthesis maps to LVT and RVT. SLVT is used only where placed timing needs it,
 at most 28% of the cells. Run 7 uses none.
 
+Planned size
+------------
+
+The statement of work estimates about 48,000 placed cells, and the
+architecture reached that figure with 32 queues of about 1,000 cells each. The
+block as built places about 59,500 cells at 16 queues, the least that the plan
+allows, so the planned size is corrected to the measured one. The sign-off's
+planned-size ceiling of 96,000 cells, twice the estimate, is kept, because
+synthesis settings alone move the count by about half.
+
+Cells by unit, from the routed reference (run 12, RTL at commit 71fdd7f). A
+cell's name starts with its unit, and cells that the flow adds have names of
+their own.
+
+=================== ========== ========= =======
+Unit                Synthesis  Placement Final
+=================== ========== ========= =======
+``u_alloc``         2,937      2,848     2,834
+``u_req_table``     6,798      6,758     6,738
+``u_ret_write``     4,827      4,720     4,707
+``u_head_scan``     5,888      5,701     5,647
+``u_buffer``        6,046      5,831     5,800
+``u_regs``          4,671      4,628     4,617
+reset synchronizers 9          9         9
+top level           5,132      4,866     4,785
+added by the flow   0          17,903    24,396
+total               36,308     53,264    59,533
+=================== ========== ========= =======
+
+The sign-off counts 59,540 placed cells on the final layout, the table's
+total and seven tie cells. The estimate was off in three places.
+
+* A queue costs about 480 cells at synthesis and 670 at placement (run 6), not
+  1,000. Each queue keeps its slots, counters and copies of the request behind
+  its head, but the valid lookups are shared by all queues.
+* The units that do not scale with the queues take about 27,600 cells at
+  synthesis, where the estimate left about 16,000. The free-chunk map and its
+  first-fit search, the 512-bit valid and error bitmaps, 64 request entries,
+  the 256-entry queue map in the ``clk`` domain and the wide write and read
+  data registers of the buffer were counted low. Every one of the 8,213
+  registers is a scan flip-flop with only a ``QN`` output, so the top level
+  also holds an inverter at each registered output port.
+* The flow adds 24,396 cells, 41% of the final count, where the estimate
+  counted only hold buffers on the macro inputs and scan repair.
+
+The cells that the flow adds, in the final layout:
+
+====================== ====== ==============================================
+Kind                   Cells  Reason
+====================== ====== ==============================================
+timing repair buffers  10,006 setup at SS with the grade's derates, in the
+                              wide lookups and bitmaps
+slew repair buffers    7,689  the 80 ps data slew limit at SS, which a small
+                              ASAP7 driver meets only at low fanout, on the
+                              select and enable nets of the bitmaps, the
+                              queue map and the SRAM data
+hold buffers           4,359  the macros' 50 ps hold at every input, and hold
+                              at FF between registers across the clock tree
+clock tree buffers     855    847 in the trees and one on each SRAM clock pin
+                              after the tree
+rebuilt logic          772    cells that timing repair wrote anew
+port buffers           715    one at each port, so that the sign-off's
+                              driver and load meet a known cell
+====================== ====== ==============================================
+
+Scan takes no cells of its own, because scan flip-flops replace the
+flip-flops one for one and the chains are stitched through their scan inputs.
+
 Sizes and margins
 -----------------
 
 =================================== ===========================================
 Item                                Figure
 =================================== ===========================================
-placed cells                        49,995 at 16 queues against 48,000 planned
-                                    (run 6)
+placed cells                        59,540 at 16 queues in the final layout
+                                    (run 12), the corrected planned size,
+                                    against the statement of work's estimate
+                                    of about 48,000 (Planned size)
 hold buffers on macro inputs        about 1,600 with one write-data register
                                     for all banks, against about 10,500 with a
                                     register for each bank, at about five for

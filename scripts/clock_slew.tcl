@@ -1,0 +1,260 @@
+proc fail {message} {
+  puts "FAIL check-clock-slew: $message"
+  exit 1
+}
+
+# inputs, from the environment
+foreach name {NETLIST SPEF MODE_SDC DESIGN_NAME LIB_DIR CLOCKS LIMIT_PS REPORT} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    fail "$name is not set"
+  }
+}
+set limit $::env(LIMIT_PS)
+set report $::env(REPORT)
+foreach name {NETLIST SPEF MODE_SDC} {
+  if {![file isfile $::env($name)] || [file size $::env($name)] == 0} {
+    fail "no [string map {NETLIST netlist SPEF SPEF MODE_SDC constraints} $name] at $::env($name)"
+  }
+}
+
+# slow corner libraries, as the flow picks them
+source [file join [file dirname [file normalize [info script]]] .. flow settings.tcl]
+set libraries {}
+foreach flavour $flavours {
+  lappend libraries {*}[lsort [glob -nocomplain $::env(LIB_DIR)/asap7sc7p5t_*_${flavour}_SS_nldm_*.lib*]]
+}
+if {[llength $libraries] != 5 * [llength $flavours]} {
+  fail "found [llength $libraries] SS Liberty files in $::env(LIB_DIR), expected [expr {5 * [llength $flavours]}]; run make kit"
+}
+lappend libraries $::env(LIB_DIR)/$macro_master.lib
+
+# the kit's SIMPLE libraries time some arcs from output pins, which the timer drops
+suppress_msg 1212
+foreach library $libraries {
+  if {[catch {read_liberty $library} message]} {
+    fail "cannot read $library: $message"
+  }
+}
+if {abs([sta::unit_scale time] - 1e-12) > 1e-15} {
+  fail "the libraries' time unit is not 1 ps"
+}
+
+# design, parasitics and the functional constraints
+if {[catch {read_verilog $::env(NETLIST)} message] || [catch {link_design $::env(DESIGN_NAME)} message]} {
+  fail "cannot link $::env(DESIGN_NAME) from $::env(NETLIST): $message"
+}
+if {[catch {read_spef $::env(SPEF)} message]} {
+  fail "cannot read $::env(SPEF): $message"
+}
+set ::env(SIGNOFF_CORNER) SS
+unset -nocomplain ::env(SIGNOFF_ROLE)
+if {[catch {read_sdc $::env(MODE_SDC)} message]} {
+  fail "cannot read $::env(MODE_SDC): $message"
+}
+set_propagated_clock [all_clocks]
+
+# sources of the clocks
+set sources {}
+foreach name $::env(CLOCKS) {
+  set clock [get_clocks -quiet $name]
+  if {$clock eq ""} {
+    fail "the constraints define no clock $name"
+  }
+  set ports [get_property $clock sources]
+  if {[llength $ports] != 1 || [get_ports -quiet [get_full_name $ports]] eq ""} {
+    fail "clock $name has no single port as its source"
+  }
+  lappend sources $ports
+}
+
+# Walk the clock network from the ports. A buffer, an inverter or a clock gate
+# entered at its clock pin is passed; so is any other cell whose output the timer
+# marks as a clock, so that a clock mux can't end the walk unseen.
+set kinds [dict create]
+set nets [dict create]
+set queue {}
+foreach port $sources {
+  dict set kinds [get_full_name $port] port
+  lappend queue [list [get_full_name $port] [get_nets -quiet [get_full_name $port]]]
+}
+while {[llength $queue] > 0} {
+  set queue [lassign $queue entry]
+  lassign $entry driver net
+  if {$net eq ""} continue
+  set net_name [get_full_name $net]
+  if {[dict exists $nets $net_name]} continue
+  dict set nets $net_name $driver
+
+  foreach port [get_ports -quiet -of_objects $net] {
+    if {![dict exists $kinds [get_full_name $port]]} {
+      dict set kinds [get_full_name $port] "output port"
+    }
+  }
+  foreach pin [get_pins -quiet -of_objects $net] {
+    set name [get_full_name $pin]
+    if {[dict exists $kinds $name] || [get_property $pin direction] ne "input"} continue
+    set cell [get_cells -of_objects $pin]
+    set master [get_lib_cells -quiet -of_objects $cell]
+    if {$master eq ""} {
+      fail "$name on clock net $net_name belongs to [get_property $cell ref_name], which has no Liberty cell"
+    }
+    set outputs [get_pins -quiet -of_objects $cell -filter "direction == output"]
+    if {[get_property $master is_memory]} {
+      set kind [expr {[get_property $pin is_register_clock] ? "sram clock" : "sram other"}]
+    } elseif {[get_property $pin is_register_clock]} {
+      set kind register
+    } elseif {[get_property $master is_buffer] || [get_property $master is_inverter]} {
+      set kind buffer
+    } elseif {[string match ICG* [get_property $master name]] && [get_property $pin lib_pin_name] eq "CLK"} {
+      set kind gate
+    } else {
+      set kind other
+      foreach output $outputs {
+        if {[sta::is_clock $output]} {
+          set kind "other cell"
+        }
+      }
+    }
+    dict set kinds $name $kind
+    if {$kind in {buffer gate "other cell"}} {
+      foreach output $outputs {
+        dict set kinds [get_full_name $output] "$kind output"
+        lappend queue [list [get_full_name $output] [get_nets -quiet -of_objects $output]]
+      }
+    }
+  }
+}
+
+# the walk must have reached every flip-flop, memory and clock gate
+set counts [dict create]
+dict for {name kind} $kinds {
+  dict incr counts $kind
+}
+foreach kind {port buffer "buffer output" gate "gate output" register "sram clock" "sram other" other "other cell" "other cell output" "output port"} {
+  if {![dict exists $counts $kind]} {
+    dict set counts $kind 0
+  }
+}
+set flops 0
+set memories 0
+foreach cell [all_registers -edge_triggered -cells] {
+  if {[get_property [get_lib_cells -of_objects $cell] is_memory]} {
+    incr memories
+  } else {
+    incr flops
+  }
+}
+set gates [llength [get_cells -quiet -filter "ref_name =~ ICG*"]]
+if {[dict get $counts register] < $flops || $flops == 0} {
+  fail "the walk reached [dict get $counts register] register clock pins, the netlist has $flops flip-flops"
+}
+if {[dict get $counts "sram clock"] < $memories || $memories == 0} {
+  fail "the walk reached [dict get $counts "sram clock"] SRAM clock pins, the netlist has $memories SRAMs"
+}
+if {[dict get $counts "gate output"] < $gates || $gates == 0} {
+  fail "the walk reached [dict get $counts "gate output"] clock gate outputs, the netlist has $gates clock gates"
+}
+
+# Every clock net must carry parasitics from the SPEF. The timer lists the drivers of
+# nets without them, and a net left out would be timed with pin loads alone.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set drivers {}
+set listed 0
+set expected 0
+set heads 0
+foreach line [split $annotation "\n"] {
+  if {[regexp {^Found (\d+) (partially )?unannotated drivers\.$} $line -> count]} {
+    incr expected $count
+    incr heads
+  } elseif {[regexp {^ (\S+)$} $line -> pin]} {
+    lappend drivers $pin
+    incr listed
+  } elseif {[string trim $line] ne ""} {
+    fail "cannot read the parasitic annotation report: $line"
+  }
+}
+if {$heads != 2 || $listed != $expected} {
+  fail "cannot read the parasitic annotation report ($heads sections, $listed of $expected drivers)"
+}
+set bare {}
+dict for {net_name driver} $nets {
+  if {$driver in $drivers} {
+    lappend bare $net_name
+  }
+}
+if {[llength $bare] > 0} {
+  fail "[llength $bare] clock nets have no parasitics in $::env(SPEF): [lrange [lsort $bare] 0 9]"
+}
+
+# worst of rise and fall at every pin, late
+set pins {}
+dict for {name kind} $kinds {
+  set object [expr {[string match *port $kind] ? [get_ports $name] : [get_pins $name]}]
+  set slew [expr {max([get_property $object slew_max_rise], [get_property $object slew_max_fall])}]
+  if {![string is double -strict $slew]} {
+    fail "no slew at $name"
+  }
+  set net [expr {[string match *port $kind] ? [get_nets -quiet $name] : [get_nets -quiet -of_objects $object]}]
+  set net_name [expr {$net eq "" ? "(none)" : [get_full_name $net]}]
+  lappend pins [list $name $net_name $kind $slew]
+}
+set pins [lsort -real -decreasing -index 3 [lsort -dictionary -index 0 $pins]]
+set over {}
+foreach entry $pins {
+  if {[lindex $entry 3] > $limit} {
+    lappend over $entry
+  }
+}
+lassign [lindex $pins 0] worst_pin worst_net worst_kind worst_slew
+
+# report
+file mkdir [file dirname $report]
+set stream [open $report w]
+puts $stream "netlist     $::env(NETLIST)"
+puts $stream "parasitics  $::env(SPEF)"
+puts $stream "corner      SS, late slews, the larger of rise and fall"
+puts $stream "limit       $limit ps"
+puts $stream ""
+puts $stream [format "%-20s %7s" "clock network" pins]
+foreach kind {port buffer "buffer output" gate "gate output" "other cell" "other cell output" register "sram clock" "sram other" other "output port"} {
+  puts $stream [format "%-20s %7d" $kind [dict get $counts $kind]]
+}
+puts $stream [format "%-20s %7d" total [llength $pins]]
+puts $stream [format "%-20s %7d" nets [dict size $nets]]
+puts $stream ""
+puts $stream "flip-flops $flops, SRAMs $memories, clock gates $gates in the netlist"
+puts $stream ""
+set summary [format "worst clock-net slew %.1f ps at %s (%s, net %s), %d pins on %d clock nets checked" \
+  $worst_slew $worst_pin $worst_kind $worst_net [llength $pins] [dict size $nets]]
+puts $stream $summary
+puts $stream ""
+puts $stream "worst 10 pins"
+set table [format "%9s  %-18s %-50s %s" "slew (ps)" kind pin net]
+puts $stream $table
+puts $table
+foreach entry [lrange $pins 0 9] {
+  lassign $entry name net_name kind slew
+  set line [format "%9.1f  %-18s %-50s %s" $slew $kind $name $net_name]
+  puts $stream $line
+  puts $line
+}
+if {[llength $over] > 0} {
+  puts $stream ""
+  puts $stream "[llength $over] pins over $limit ps"
+  foreach entry $over {
+    lassign $entry name net_name kind slew
+    puts $stream [format "%9.1f  %-18s %-50s %s" $slew $kind $name $net_name]
+  }
+}
+close $stream
+puts $summary
+
+if {[llength $over] > 0} {
+  fail [format "%d clock-network pins over %s ps at SS, worst %.1f ps at %s on net %s, see %s" \
+    [llength $over] $limit $worst_slew $worst_pin $worst_net $report]
+}
+puts [format "PASS check-clock-slew: worst clock-net slew at SS %.1f ps at %s, %d clock pins checked, limit %s ps" \
+  $worst_slew $worst_pin [llength $pins] $limit]
+exit 0
