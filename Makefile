@@ -49,7 +49,7 @@ ci-flow: place equiv early check-floorplan check-floorplan-bad
 
 # what every landing runs: the bench, its coverage and its mutants on the RTL, the flow
 # through placement and the project's own checks that need no routing
-ci: ci-function ci-flow check-xprop check-xprop-fault check-scan check-vt check-vt-fault check-trunk-fault check-markers-fault
+ci: ci-function ci-flow check-xprop check-xprop-fault check-scan check-vt check-vt-fault check-trunk-fault check-markers-fault check-clock-slew-fault
 
 ci-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
@@ -139,7 +139,7 @@ signoff: $(GDS) $(FINAL_DEF) $(FINAL_NET) $(SYNTH_NETLIST)
 	@status=0; \
 	$(PIN) signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN) || status=1; \
 	$(MAKE) --no-print-directory checks CHECK_SCAN_NETLIST=$(FINAL_NET) CHECK_VT_DESIGN=$(FINAL_DEF) \
-	  CHECK_TRUNK_DEF=$(FINAL_DEF) || status=1; \
+	  CHECK_TRUNK_DEF=$(FINAL_DEF) CHECK_SLEW_NETLIST=$(FINAL_NET) CHECK_SLEW_SPEF=$(FLOW)/final/$(DESIGN).spef || status=1; \
 	exit $$status
 
 # the equivalence checker on the last netlist of the flow

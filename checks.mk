@@ -20,10 +20,11 @@ CHECK_TRUNK_MIN    := 90
 CHECK_TRUNK_LAYERS := M5 M6 M7
 
 .PHONY: checks check-faults check-xprop check-xprop-fault check-scan check-scan-fault \
-        check-vt check-vt-fault check-trunk check-trunk-fault check-markers check-markers-fault
+        check-vt check-vt-fault check-trunk check-trunk-fault check-markers check-markers-fault \
+        check-clock-slew check-clock-slew-fault
 
-checks: check-xprop check-scan check-vt check-trunk check-markers
-check-faults: check-xprop-fault check-scan-fault check-vt-fault check-trunk-fault check-markers-fault
+checks: check-xprop check-scan check-vt check-trunk check-markers check-clock-slew
+check-faults: check-xprop-fault check-scan-fault check-vt-fault check-trunk-fault check-markers-fault check-clock-slew-fault
 
 # $(1) check, $(2) log, $(3) command, $(4) non-empty to show the whole log. Prints the
 # command's PASS or FAIL line, or a FAIL line of its own when the command ends without
@@ -165,5 +166,30 @@ check-markers-fault:
 	@mkdir -p $(MARKER_CASES) && rm -f $(MARKER_CASES)/missing.rpt && printf 'no marker here\n' > $(MARKER_CASES)/unread.rpt
 	$(call expect_failure,check-markers,$(MARKER_CASES)/missing.log,tclsh tests/cases/count_markers.tcl $(MARKER_CASES)/missing.rpt,is missing or unreadable)
 	$(call expect_failure,check-markers,$(MARKER_CASES)/unread.log,tclsh tests/cases/count_markers.tcl $(MARKER_CASES)/unread.rpt,holds text but no marker)
+
+# Transition on every pin of the clock network at SS, from the final netlist and SPEF,
+# against the clock slew limit
+CHECK_SLEW_NETLIST ?= build/flow/final/rrob.v
+CHECK_SLEW_SPEF    ?= build/flow/final/rrob.spef
+CHECK_SLEW_KIT     ?= build/kit
+CHECK_SLEW_LIMIT   := 50
+SLEW_CASES         := $(CHECKS)/clock-slew-fault
+
+# $(1) netlist, $(2) SPEF, $(3) constraints, $(4) top module, $(5) report
+clock_slew = NETLIST=$(1) SPEF=$(2) MODE_SDC=$(3) DESIGN_NAME=$(4) REPORT=$(5) LIB_DIR=$(abspath $(CHECK_SLEW_KIT)) \
+	  CLOCKS="clk reg_clk" LIMIT_PS=$(CHECK_SLEW_LIMIT) timeout 900 $(PIN) sta -no_init -no_splash -exit scripts/clock_slew.tcl
+
+check-clock-slew: $(LIBRARIES)
+	$(call run_check,check-clock-slew,$(CHECKS)/clock_slew/clock_slew.log,$(call clock_slew,$(CHECK_SLEW_NETLIST),$(CHECK_SLEW_SPEF),constraints/rrob_func.sdc,rrob,$(CHECKS)/clock_slew/clock_slew.rpt),show)
+
+# a weak buffer on a clock net of 48 flip-flops, the same case with that net left out of
+# the SPEF, and no SPEF at all; the case files are written by their generator
+SLEW_CASE = $(call clock_slew,$(SLEW_CASES)/clock_slew_fault.v,$(SLEW_CASES)/$(1),$(SLEW_CASES)/clock_slew_fault.sdc,clock_slew_fault,$(SLEW_CASES)/$(2).rpt)
+
+check-clock-slew-fault: $(LIBRARIES)
+	@rm -rf $(SLEW_CASES) && $(PYTHON) tests/cases/clock_slew_fault.py $(SLEW_CASES)
+	$(call expect_failure,check-clock-slew,$(SLEW_CASES)/weak.log,$(call SLEW_CASE,clock_slew_fault.spef,weak),ps at ff_47/CLK on net clk_weak)
+	$(call expect_failure,check-clock-slew,$(SLEW_CASES)/bare.log,$(call SLEW_CASE,clock_slew_fault_bare.spef,bare),clock nets without parasitics in $(SLEW_CASES)/clock_slew_fault_bare.spef: clk_weak)
+	$(call expect_failure,check-clock-slew,$(SLEW_CASES)/missing.log,$(call SLEW_CASE,missing.spef,missing),no SPEF at $(SLEW_CASES)/missing.spef)
 
 .DEFAULT_GOAL := $(CHECKS_DEFAULT_GOAL)

@@ -10,6 +10,9 @@ foreach name {NETLIST SPEF MODE_SDC DESIGN_NAME LIB_DIR CLOCKS LIMIT_PS REPORT} 
   }
 }
 set limit $::env(LIMIT_PS)
+if {![string is double -strict $limit] || $limit <= 0} {
+  fail "LIMIT_PS $limit is not a slew in ps"
+}
 set report $::env(REPORT)
 foreach name {NETLIST SPEF MODE_SDC} {
   if {![file isfile $::env($name)] || [file size $::env($name)] == 0} {
@@ -28,8 +31,10 @@ if {[llength $libraries] != 5 * [llength $flavours]} {
 }
 lappend libraries $::env(LIB_DIR)/$macro_master.lib
 
-# the kit's SIMPLE libraries time some arcs from output pins, which the timer drops
-suppress_msg 1212
+# The kit's SIMPLE libraries time some arcs from output pins, which the timer drops,
+# and fill and tap cells have no Liberty cell. A clock pin on a cell without one
+# stops the walk below.
+suppress_msg 1212 198
 foreach library $libraries {
   if {[catch {read_liberty $library} message]} {
     fail "cannot read $library: $message"
@@ -92,11 +97,15 @@ while {[llength $queue] > 0} {
   }
   foreach pin [get_pins -quiet -of_objects $net] {
     set name [get_full_name $pin]
-    if {[dict exists $kinds $name] || [get_property $pin direction] ne "input"} continue
+    if {[dict exists $kinds $name]} continue
     set cell [get_cells -of_objects $pin]
     set master [get_lib_cells -quiet -of_objects $cell]
     if {$master eq ""} {
       fail "$name on clock net $net_name belongs to [get_property $cell ref_name], which has no Liberty cell"
+    }
+    if {[get_property $pin direction] ne "input"} {
+      dict set kinds $name other
+      continue
     }
     set outputs [get_pins -quiet -of_objects $cell -filter "direction == output"]
     if {[get_property $master is_memory]} {
@@ -123,6 +132,17 @@ while {[llength $queue] > 0} {
       }
     }
   }
+}
+
+# every pin that the timer counts as a clock pin must be on the walk
+set missed {}
+foreach pin [get_pins -hierarchical *] {
+  if {[sta::is_clock $pin] && ![dict exists $kinds [get_full_name $pin]]} {
+    lappend missed [get_full_name $pin]
+  }
+}
+if {[llength $missed] > 0} {
+  fail "the walk missed [llength $missed] pins that the timer puts on a clock network: [lrange [lsort $missed] 0 4]"
 }
 
 # the walk must have reached every flip-flop, memory and clock gate
@@ -155,12 +175,14 @@ if {[dict get $counts "gate output"] < $gates || $gates == 0} {
   fail "the walk reached [dict get $counts "gate output"] clock gate outputs, the netlist has $gates clock gates"
 }
 
-# Every clock net must carry parasitics from the SPEF. The timer lists the drivers of
-# nets without them, and a net left out would be timed with pin loads alone.
+# Every clock net must carry parasitics from the SPEF, else it is timed with pin loads
+# alone. The timer lists the drivers of nets without them, then those of nets with
+# some loads left out, each followed by its loads. The list escapes the brackets
+# in names, so backslashes are dropped on both sides.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-set drivers {}
+set drivers [dict create]
 set listed 0
 set expected 0
 set heads 0
@@ -169,8 +191,10 @@ foreach line [split $annotation "\n"] {
     incr expected $count
     incr heads
   } elseif {[regexp {^ (\S+)$} $line -> pin]} {
-    lappend drivers $pin
+    dict set drivers [string map {\\ {}} $pin] 1
     incr listed
+  } elseif {[regexp {^  \S+$} $line] && $heads == 2} {
+    continue
   } elseif {[string trim $line] ne ""} {
     fail "cannot read the parasitic annotation report: $line"
   }
@@ -180,22 +204,24 @@ if {$heads != 2 || $listed != $expected} {
 }
 set bare {}
 dict for {net_name driver} $nets {
-  if {$driver in $drivers} {
+  if {[dict exists $drivers [string map {\\ {}} $driver]]} {
     lappend bare $net_name
   }
 }
 if {[llength $bare] > 0} {
-  fail "[llength $bare] clock nets have no parasitics in $::env(SPEF): [lrange [lsort $bare] 0 9]"
+  fail "[llength $bare] of [dict size $nets] clock nets without parasitics in $::env(SPEF): [lrange [lsort $bare] 0 9]"
 }
 
 # worst of rise and fall at every pin, late
 set pins {}
 dict for {name kind} $kinds {
   set object [expr {[string match *port $kind] ? [get_ports $name] : [get_pins $name]}]
-  set slew [expr {max([get_property $object slew_max_rise], [get_property $object slew_max_fall])}]
-  if {![string is double -strict $slew]} {
+  set rise [get_property $object slew_max_rise]
+  set fall [get_property $object slew_max_fall]
+  if {![string is double -strict $rise] || ![string is double -strict $fall]} {
     fail "no slew at $name"
   }
+  set slew [expr {max($rise, $fall)}]
   set net [expr {[string match *port $kind] ? [get_nets -quiet $name] : [get_nets -quiet -of_objects $object]}]
   set net_name [expr {$net eq "" ? "(none)" : [get_full_name $net]}]
   lappend pins [list $name $net_name $kind $slew]
@@ -247,6 +273,14 @@ if {[llength $over] > 0} {
     lassign $entry name net_name kind slew
     puts $stream [format "%9.1f  %-18s %-50s %s" $slew $kind $name $net_name]
   }
+}
+close $stream
+
+set stream [open [file rootname $report]_pins.rpt w]
+puts $stream [format "%9s  %-18s %-50s %s" "slew (ps)" kind pin net]
+foreach entry $pins {
+  lassign $entry name net_name kind slew
+  puts $stream [format "%9.1f  %-18s %-50s %s" $slew $kind $name $net_name]
 }
 close $stream
 puts $summary

@@ -1,0 +1,123 @@
+#!/usr/bin/env python3
+"""Writes the bad inputs of the clock slew check into a folder.
+
+    python3 tests/cases/clock_slew_fault.py FOLDER
+"""
+import pathlib
+import sys
+
+FLOPS = 48
+DESIGN = "clock_slew_fault"
+CONSTRAINTS = pathlib.Path(__file__).resolve().parents[2] / "constraints"
+
+# Clock nets, each a driver and then its loads in order along the wire. Behind the
+# gate one BUFx2 drives 48 flip-flops, so the last clock pin of the chain is far over
+# 50 ps at SS and the check must name it. The weak buffer's name has brackets, as the
+# flow's flattened instances do, which the timer escapes in its lists.
+NETS = {
+    "clk": ["*P clk", "root:A"],
+    "clk_root": ["root:Y", "gate:CLK", "sram_buffer:A"],
+    "clk_gated": ["gate:GCLK", "weak[0]:A"],
+    "clk_weak": ["weak[0]:Y"] + [f"ff_{index:02d}:CLK" for index in range(FLOPS)],
+    "clk_sram": ["sram_buffer:Y", "sram:clk"],
+    "reg_clk": ["*P reg_clk", "reg_buffer:A"],
+    "reg_clk_leaf": ["reg_buffer:Y", "reg_ff:CLK"],
+}
+WIRE_CAP_FF = 1.0
+SEGMENT_OHM = 100.0
+
+
+def netlist():
+    lines = [
+        "// Written by tests/cases/clock_slew_fault.py for the clock slew check.",
+        f"module {DESIGN} (clk, reg_clk, d, enable, scan_en);",
+        "  input clk, reg_clk, d, enable, scan_en;",
+        "  wire " + ", ".join(name for name in NETS if name not in ("clk", "reg_clk")) + ";",
+        "  BUFx16f_ASAP7_75t_L root (.A(clk), .Y(clk_root));",
+        "  ICGx2_ASAP7_75t_L gate (.CLK(clk_root), .ENA(enable), .SE(scan_en), .GCLK(clk_gated));",
+        "  BUFx2_ASAP7_75t_R \\weak[0]  (.A(clk_gated), .Y(clk_weak));",
+    ]
+    for index in range(FLOPS):
+        lines.append(f"  DFFHQNx1_ASAP7_75t_R ff_{index:02d} (.CLK(clk_weak), .D(d), .QN());")
+    lines += [
+        "  BUFx12f_ASAP7_75t_L sram_buffer (.A(clk_root), .Y(clk_sram));",
+        "  fakeram7_64x256 sram (.clk(clk_sram), .ce_in(1'b0), .we_in(1'b0));",
+        "  BUFx4_ASAP7_75t_L reg_buffer (.A(reg_clk), .Y(reg_clk_leaf));",
+        "  DFFHQNx1_ASAP7_75t_R reg_ff (.CLK(reg_clk_leaf), .D(d), .QN());",
+        "endmodule",
+    ]
+    return "\n".join(lines) + "\n"
+
+
+def node(pin):
+    name = pin.split()[-1]
+    for character in "[].":
+        name = name.replace(character, "\\" + character)
+    return name
+
+
+def spef(left_out=()):
+    lines = [
+        '*SPEF "ieee 1481-1999"',
+        f'*DESIGN "{DESIGN}"',
+        '*DATE ""',
+        '*VENDOR ""',
+        '*PROGRAM "tests/cases/clock_slew_fault.py"',
+        '*VERSION ""',
+        '*DESIGN_FLOW "NAME_SCOPE LOCAL" "PIN_CAP NONE"',
+        "*DIVIDER /",
+        "*DELIMITER :",
+        "*BUS_DELIMITER []",
+        "*T_UNIT 1 NS",
+        "*C_UNIT 1 FF",
+        "*R_UNIT 1 OHM",
+        "*L_UNIT 1 HENRY",
+        "",
+    ]
+    for net, pins in NETS.items():
+        if net in left_out:
+            continue
+        driver, loads = pins[0], pins[1:]
+        lines.append(f"*D_NET {net} {WIRE_CAP_FF * len(pins):g}")
+        lines.append("*CONN")
+        for pin in pins:
+            if pin.startswith("*P"):
+                direction = "I" if pin is driver else "O"
+                lines.append(f"*P {node(pin)} {direction}")
+            else:
+                lines.append(f"*I {node(pin)} {'O' if pin is driver else 'I'}")
+        lines.append("*CAP")
+        for index, pin in enumerate(pins, 1):
+            lines.append(f"{index} {node(pin)} {WIRE_CAP_FF:g}")
+        lines.append("*RES")
+        for index, (first, second) in enumerate(zip(pins, pins[1:]), 1):
+            lines.append(f"{index} {node(first)} {node(second)} {SEGMENT_OHM:g}")
+        lines.append("*END")
+        lines.append("")
+    return "\n".join(lines)
+
+
+def constraints():
+    return "\n".join([
+        "# Written by tests/cases/clock_slew_fault.py: the block's clocks and derates.",
+        "set clk_period 1111",
+        "set reg_clk_period 10000",
+        f"source {CONSTRAINTS / 'rrob_clocks.tcl'}",
+        f"source {CONSTRAINTS / 'rrob_derates.tcl'}",
+        "",
+    ])
+
+
+def main():
+    if len(sys.argv) != 2:
+        sys.exit(__doc__)
+    folder = pathlib.Path(sys.argv[1])
+    folder.mkdir(parents=True, exist_ok=True)
+    (folder / f"{DESIGN}.v").write_text(netlist())
+    (folder / f"{DESIGN}.spef").write_text(spef())
+    (folder / f"{DESIGN}_bare.spef").write_text(spef(left_out=("clk_weak",)))
+    (folder / f"{DESIGN}.sdc").write_text(constraints())
+
+
+if __name__ == "__main__":
+    main()
