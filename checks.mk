@@ -192,4 +192,34 @@ check-clock-slew-fault: $(LIBRARIES)
 	$(call expect_failure,check-clock-slew,$(SLEW_CASES)/bare.log,$(call SLEW_CASE,clock_slew_fault_bare.spef,bare),clock nets without parasitics in $(SLEW_CASES)/clock_slew_fault_bare.spef: clk_weak)
 	$(call expect_failure,check-clock-slew,$(SLEW_CASES)/missing.log,$(call SLEW_CASE,missing.spef,missing),no SPEF at $(SLEW_CASES)/missing.spef)
 
+# The protocol model's refresh, lookup and bank counterexamples, which the testbench's traces
+# test replays at full size, on the RTL and on copies with each fault put back. The testbench
+# ends with a verdict line whatever happened, so the helper turns it into the check's line.
+REPLAY_SEEDS  := 13 14
+REPLAY_FAULTS := pipeline_refresh pipeline_lookup pipeline_bank
+REPLAY        := $(CHECKS)/replay
+REPLAY_RUNS   := $(addprefix check-replay-,$(REPLAY_SEEDS))
+REPLAY_FAULT_RUNS := $(addprefix check-replay-fault-,$(REPLAY_FAULTS))
+
+REPLAY_EXPECT_pipeline_refresh := released before it was returned
+REPLAY_EXPECT_pipeline_lookup  := no beat released for 40 cycles
+REPLAY_EXPECT_pipeline_bank    := (slot 1): data
+
+# $(1) RTL folder, $(2) seed
+replay_bench = { $(call xprop_sim,tests/cases/replay_bench.f,$(1),rrob_tb,1,-v $(CELL_MODELS)/asap7_L.v +test=traces +seed=$(2)); \
+	  echo "simulator status $$?"; } | $(PYTHON) tests/cases/bench_verdict.py check-replay "seed $(2)"
+
+.PHONY: check-replay check-replay-fault $(REPLAY_RUNS) $(REPLAY_FAULT_RUNS)
+
+check-replay: $(REPLAY_RUNS)
+$(REPLAY_RUNS): check-replay-%: $(CELL_MODELS)/asap7_L.v
+	$(call run_check,check-replay,$(REPLAY)/clean-$*.log,$(call replay_bench,rtl,$*))
+
+check-replay-fault: $(REPLAY_FAULT_RUNS)
+$(REPLAY_FAULT_RUNS): check-replay-fault-%: $(CELL_MODELS)/asap7_L.v
+	@rm -rf $(REPLAY)/$* && mkdir -p $(REPLAY)/$*
+	@cp -r rtl $(REPLAY)/$*/rtl
+	@patch -s -p1 -d $(REPLAY)/$* < tests/cases/$*.patch
+	$(call expect_failure,check-replay,$(REPLAY)/$*/sim.log,$(call replay_bench,$(REPLAY)/$*/rtl,13),$(REPLAY_EXPECT_$*))
+
 .DEFAULT_GOAL := $(CHECKS_DEFAULT_GOAL)

@@ -16,6 +16,7 @@ function automatic longint test_watchdog_ns(string name);
     "resets": return 100000;
     "ordering": return 150000;
     "directed": return 150000;
+    "traces": return 30000;
     default: return 100000;
   endcase
 endfunction
@@ -32,6 +33,7 @@ task automatic run_test(input string name);
     "resets": test_resets();
     "ordering": test_ordering();
     "directed": test_directed();
+    "traces": test_traces();
     default: fail({"unknown test ", name});
   endcase
 endtask
@@ -1782,6 +1784,167 @@ task automatic one_beat_behind(input bit two_ids);
   ret_gen = 1;
 endtask
 
+// cycle in which each beat of the first requests of a replay left on R
+longint replay_shown [8][8];
+bit     replay_watch = 0;
+
+task automatic watch_replay();
+  int last_seq;
+  int last_beat;
+  int req;
+  foreach (replay_shown[i, j])
+    replay_shown[i][j] = -1;
+  last_seq = r_seq;
+  last_beat = r_beat;
+  while (replay_watch) begin
+    @(posedge clk);
+    if (r_seq != last_seq || r_beat != last_beat) begin
+      last_seq = r_seq;
+      last_beat = r_beat;
+      req = r_seq - replay_base_seq;
+      if (req >= 0 && req < 8 && r_beat >= 0 && r_beat < 8)
+        replay_shown[req][r_beat] = cyc;
+    end
+  end
+endtask
+
+task automatic replay_watched();
+  replay_base_seq = model.seq_next;
+  replay_watch = 1;
+  fork
+    watch_replay();
+  join_none
+  replay_trace();
+endtask
+
+task automatic check_tags(input string what, input int expected [$]);
+  foreach (expected[i])
+    if (model.tag[trace_seq(i) % POOL] != expected[i])
+      fail($sformatf("bench fault: %s: read %0d got tag %0d, expected %0d", what, i,
+                     model.tag[trace_seq(i) % POOL], expected[i]));
+endtask
+
+// pipeline-refresh: A retires with B and C behind it, so B's one beat must wait
+// while the copy behind B is refreshed, or C drops out of the list and D overtakes it
+task automatic refresh_trace();
+  int id;
+  drain(3000);
+  ret_gen = 0;
+  ar_gen = 0;
+  id = rng_seq.below(256);
+  trace_ar(2, 0, id, 0);
+  trace_ar(6, 1, id, 0);
+  trace_ar(10, 2, id, 0);
+  trace_ret(12, 0, 0);
+  trace_ret(13, 1, 0);
+  trace_ar(17, 3, id, 0);
+  trace_ret(22, 3, 0);
+  trace_ret(40, 2, 0);
+  replay_watched();
+  check_tags("refresh trace", '{0, 1, 2, 0});
+  wait_released(trace_seq(3), "refresh trace");
+  tick(2);
+  replay_watch = 0;
+
+  // the one-cycle hold shows that the replay meets the model's cycles at full size
+  if (replay_shown[1][0] - replay_shown[0][0] != 2)
+    fail($sformatf("bench fault: refresh trace: B left %0d cycles after A, expected 2",
+                   replay_shown[1][0] - replay_shown[0][0]));
+  $display("rrob_tb: refresh trace: B held for the refresh, D behind C");
+  ret_gen = 1;
+endtask
+
+// pipeline-lookup: the first beat of the request of cycle 18 is checked in the cycle in which
+// the copy behind the new head is refreshed, and only the refresh lookup sees it
+task automatic lookup_trace();
+  int id;
+  drain(3000);
+  ret_gen = 0;
+  ar_gen = 0;
+  id = rng_seq.below(256);
+  trace_ar(2, 0, id, 0);
+  trace_ar(6, 1, id, 0);
+  trace_ret(8, 0, 0);
+  trace_ar(10, 2, id, 0);
+  trace_ret(13, 1, 0);
+  trace_ar(14, 3, id, 0);
+  trace_ar(18, 4, id, 1);
+  trace_ret(21, 2, 0);
+  trace_ret(23, 4, 0);
+  trace_ar(26, 5, id, 1);
+  trace_ret(30, 4, 1);
+  trace_ret(31, 5, 0);
+  trace_ret(32, 3, 0);
+  trace_ret(35, 5, 1);
+  replay_trace();
+  check_tags("lookup trace", '{0, 1, 0, 2, 1, 0});
+  wait_released(trace_seq(5), "lookup trace");
+  $display("rrob_tb: lookup trace: all six reads released");
+  ret_gen = 1;
+endtask
+
+// pipeline-bank: the second beat of E in slot 1 must be held while the return to slot 9, in
+// its bank, is written. A read of six beats holds chunks 1 to 3, so F lands on slots 8 and 9.
+task automatic bank_trace();
+  int qa;
+  int qh;
+  int qp;
+  int holder_a;
+  int holder_b;
+  int blocked;
+  drain(3000);
+  ret_gen = 0;
+  ar_gen = 0;
+  qa = rng_seq.below(num_queues);
+  qh = (qa + 1) % num_queues;
+  qp = (qa + 2) % num_queues;
+  issue(id_for_queue(qh, 0), 0, holder_a);
+  issue(id_for_queue(qp, 0), 5, blocked);
+  issue(id_for_queue(qh, 0), 0, holder_b);
+  return_all(holder_a);
+  return_all(holder_b);
+  wait_scripts();
+  wait_released(holder_b, "bank trace holders");
+  wait_r_idle();
+
+  trace_ar(2, 0, id_for_queue(qa, 0), 1);
+  trace_ar(6, 1, id_for_queue(qa, 0), 1);
+  trace_ret(8, 0, 1);
+  trace_ret(9, 0, 0);
+  trace_ret(11, 1, 1);
+  replay_watched();
+  check_tags("bank trace", '{0, 4});
+  wait_released(trace_seq(0), "bank trace");
+  tick(2);
+  replay_watch = 0;
+
+  // the one-cycle hold shows that the replay meets the model's cycles at full size
+  if (replay_shown[0][1] - replay_shown[0][0] != 2)
+    fail($sformatf("bench fault: bank trace: slot 1 left %0d cycles after slot 0, expected 2",
+                   replay_shown[0][1] - replay_shown[0][0]));
+  $display("rrob_tb: bank trace: slot 1 held for the write to slot 9");
+  return_all(trace_seq(1));
+  return_all(blocked);
+  wait_scripts();
+  wait_released(trace_seq(1), "bank trace");
+  wait_released(blocked, "bank trace");
+  ret_gen = 1;
+endtask
+
+task automatic model_traces();
+  refresh_trace();
+  lookup_trace();
+  bank_trace();
+endtask
+
+task automatic test_traces();
+  rready_mode = READY_ALWAYS;
+  cmdready_mode = READY_ALWAYS;
+  ret_err_rate = 0;
+  model_traces();
+  drain(3000);
+endtask
+
 task automatic test_directed();
   rready_mode = READY_ALWAYS;
   cmdready_mode = READY_ALWAYS;
@@ -1796,6 +1959,7 @@ task automatic test_directed();
     append_at_retire(b_cycle, 1);
   end
   boundary_trace();
+  model_traces();
   for (int spacing = 4; spacing <= 7; spacing++)
     reused_slots(spacing);
   credit_same_cycle();
