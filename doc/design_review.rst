@@ -291,6 +291,23 @@ landed design were each closed at their cause or listed with their figure.
        by unit, with the cells that the flow adds and why. Both rows are
        removed, since a corrected estimate is not a miss.
      - The sign-off's size check and the cells-by-unit reports of the flow.
+   * - C3
+     - The specification limits clock nets to 50 ps at SS, and the sign-off
+       measures clock slew only at the registers' clock pins and only at TT.
+     - ``make check-clock-slew`` walks the clock network from ``clk`` and
+       ``reg_clk`` through buffers, inverters and clock gates to every
+       register and SRAM clock pin, times it at SS from the final netlist and
+       SPEF, and fails on a pin over 50 ps, a clock net without parasitics or
+       a walk that misses a flip-flop, SRAM or gate. ``make signoff`` runs it.
+       The worst pin is 49.0 ps, at the output of the bank 2 SRAM clock
+       buffer, 10,183 pins on 982 nets. The margin is thin. With the Arnoldi
+       delay calculator in place of the default one the same pins read up to
+       51.7 ps. Larger SRAM clock buffers brought their outputs to 35 ps but
+       loaded the net of the tree above two of them past the limit, at
+       52.7 ps (run 17), so the change was not taken.
+     - ``make check-clock-slew-fault`` (in CI) shows the check refuse a weak
+       driver on a clock net of 48 flip-flops, a SPEF without that net and a
+       missing SPEF.
    * - C4
      - The flow's count of router markers returned 0 when the router's report
        was missing, so the repair stage would skip its round and the route
@@ -313,6 +330,33 @@ landed design were each closed at their cause or listed with their figure.
      - ``+test=registers +seed=15 +main_period_ns=20``, whose requester
        changes address and data after the access has started, fails on the
        mutant (register 008 read 0 instead of 0x10) and passes on the RTL.
+   * - C6
+     - The counterexamples of the pipeline model's refresh, lookup and bank
+       variants had no directed testbench test.
+     - ``refresh_trace``, ``lookup_trace`` and ``bank_trace`` replay them at
+       full size with 16 queues, in ``+test=directed`` and alone in
+       ``+test=traces``. The bank case parks a request on chunks 1 to 3, since
+       the model has two banks where the RTL has eight. ``tests/cases`` holds a
+       patch for each fault, which also takes out the RTL assertion that names
+       it.
+     - ``+test=directed`` (seeds 13 and 14) passes. ``make check-replay-fault``
+       (in CI) fails ``+test=traces`` on each patched copy: a beat released
+       before its return, no beat released for 40 cycles, and wrong data from
+       slot 1. The random runs of the bench also fail on all three patches.
+   * - C7
+     - The sign-off measured a static drop of 1.36% on VDD and 1.19% on VSS
+       against the plan's 0.4%, and the difference was untraced.
+     - Both worst points are cell rails beside a macro column that are fed
+       from one end only, with clock buffers at the unfed end. About 7.7 and
+       6.9 mV lie in the M1 and M2 rails and 1.8 and 1.4 mV in the 23 ohm
+       stack, half of it the single V5 cut. M8, M9 and the macros' current
+       play no part there. The estimate is corrected in the plan (Power grid),
+       and the grid is kept, since each change found either takes signal
+       tracks or could not be built by the grid generator. The integration
+       notes give the share of the 2% that the block uses.
+     - The sign-off's static analysis reproduced byte for byte from its own
+       settings, then rerun with currents and resistances taken out one at a
+       time (24 solves, scratch runs outside the project).
    * - C8
      - Each sign-off run checks 77 of the die's 384 DRC windows.
      - The DRC group ran on the final layout with seeds 1 to 4, each in a

@@ -21,29 +21,36 @@ database of the layout, and first rebuilds whatever of the layout is out of
 date. It then reads the abstract and both timing models back in OpenROAD and
 compares them with the layout (see Checks of the views).
 
-=================== ================================ ========================
-File                Content                          Use
-=================== ================================ ========================
-``rrob.gds``        routed layout, with the kit's    merge into the SoC
-                    cells as instances and the       layout
-                    macros as empty cells
-``rrob.lef``        abstract with size, pins and     floorplan and routing
-                    obstructions                     of the SoC
-``rrob_SS.lib``     timing model of the functional   timing of the SoC at SS
-                    mode at SS
-``rrob_FF.lib``     the same at FF                   timing of the SoC at FF
-``rrob.v``          final netlist, flat, with the    flat timing, gate-level
-                    scan chains                      simulation
-``rrob.spef``       parasitics of the final layout   flat timing with
-                                                     ``rrob.v``
-``rrob_func.sdc``   sign-off constraints of the      the port budgets, timing
-                    functional mode, in one file     of the block alone
-``rrob_shift.sdc``  the same for scan shift          the same in shift
-``grade_setup.py``  the grade set-up script          the block's slew limits
-                                                     at the SoC
-``clock_trunk.rpt`` clock wire of the block by       trunk share
-                    layer
-=================== ================================ ========================
+Each view can also be rebuilt alone with ``make build/handoff/FILE``, which
+first rebuilds what it depends on.
+
+=================== ========================== ============== =================================
+File                Content                    Corner, mode   Written by
+=================== ========================== ============== =================================
+``rrob.gds``        routed layout, with the    all            ``make gds`` (the GDS merge of
+                    kit's cells as instances                  the final DEF), copied
+                    and the macros as empty
+                    cells
+``rrob.lef``        abstract with size, pins   all            ``flow/abstract.tcl``
+                    and obstructions
+``rrob_SS.lib``     timing model               SS, func       ``flow/timing_model.tcl`` with
+                                                              ``MODEL_CORNER=SS``
+``rrob_FF.lib``     timing model               FF, func       the same with ``MODEL_CORNER=FF``
+``rrob.v``          final netlist, flat, with  all            the repair stage
+                    the scan chains                           (``flow/eco.tcl``), copied
+``rrob.spef``       parasitics of the final    the kit's one  the repair stage, copied
+                    layout                     RC, every
+                                               corner
+``rrob_func.sdc``   sign-off constraints,      every corner,  ``flow/constraints.tcl``
+                    with the files that they   func
+                    source merged in
+``rrob_shift.sdc``  the same                   every corner,  ``flow/constraints.tcl``
+                                               shift
+``grade_setup.py``  grade set-up script        SS, TT, FF     ``scripts/grade_setup.py``,
+                                                              copied
+``clock_trunk.rpt`` clock wire by layer        none           ``make check-trunk`` on the
+                                                              final DEF
+=================== ========================== ============== =================================
 
 Timing models
 ~~~~~~~~~~~~~
@@ -219,16 +226,20 @@ static IR drop, VSS              1.19% (8.3 mV) of 0.70 V, at (140.7, 82.6) um
 
 The power is that of the testbench's workload run in the functional mode at
 900 MHz, at TT. The macros' share rests on their typical-only view and is an
-estimate, and so is their part of the drop. The drop was computed at TT with
+estimate. It does not set either worst drop, which lies on cell rails beside a
+macro column where the rails are fed from one end, and the worst drop at a
+macro is 0.39%. The drop was computed at TT with
 that power and ideal supplies on the 28 M9 pin shapes. No drop was computed at
 SS.
 
 The specification limits static drop to 2% of the supply on each rail, and the
 drops of the levels of a hierarchy add. The SoC's grid must therefore keep its
 own drop from the bumps to the block's pins within what is left of the SoC's
-budget. If the SoC holds 2% on each rail from bump to cell, 0.64% is left on
-VDD (4.5 mV at 0.70 V) and 0.81% on VSS (5.7 mV) between the bumps and the
-block's pins, and the integrator shares that out among the SoC's levels.
+budget. The block uses 68% of the 2% budget on VDD (1.36%, 9.5 mV at 0.70 V) and 59%
+on VSS (1.19%, 8.3 mV). If the SoC holds 2% on each rail from bump to cell,
+0.64% (4.5 mV) on VDD and 0.81% (5.7 mV) on VSS are left for the SoC's grid
+between the bumps and the block's M9 pins, provided every strap is joined along
+its length, and the integrator shares that out among the SoC's levels.
 
 Routing layers
 --------------

@@ -610,42 +610,69 @@ sign-off measured a static drop of 1.36% on VDD and 1.19% on VSS at 61.8 mW
 (run 12).
 
 Static IR drop is limited to 2% of the supply on each rail. The block is one
-flat level, so the whole of that share is its own, from the M9 pins down. At
-0.63 V the limit is 12.6 mV. The estimate below assumes M9 straps of each net
-10.8 um apart (20 rail pitches) and one cut at each via level.
+flat level, so the whole of that share is its own, from the M9 pins down. The
+drop is computed at TT and 0.70 V with the workload power, so the limit is
+14 mV.
 
-================================== ==========================================
-Item                               Estimate
-================================== ==========================================
-macro current                      3 mW each at 0.63 V, 4.8 mA, 38 mA for
-                                   eight
-cell current                       30 mW assumed until the workload run gives
-                                   the power, 48 mA, 1.9 uA/um2 over the
-                                   24,950 um2 outside the macros
-local cell current, twice average  2.1 uA for each um of rail (0.54 um strip)
-rail resistance, M1 and M2         28 ohm/um, from the kit's layer resistances
-via stack M9 to M2                 81 ohm, from the kit's via resistances
-drop in a rail between stacks      0.8 mV
-drop in a stack feeding 10.8 um    1.8 mV
-worst drop on a cell rail          2.6 mV, 0.4%
-via stack M9 to M4                 46 ohm, 183 of each net for a macro
-worst drop in a macro              1.4 mV, 0.2%
-================================== ==========================================
+Each M9 strap feeds the rails of its net through a stack of 23 ohm, which has
+six cuts at every level except V5, whose single cut is half of it. The rails
+stop at the macros' halos, and a strap over a halo or a macro lands no stack
+on them, so beside a column a rail can be fed from one end only. The worst drop
+is on such rails. In the channel the VDD strap at x = 75.96 um stands in the
+west column's halo, and the VDD rails run 10.2 um from their west end to the
+first stack. In the east strip the VSS rails run 6.4 um from their west end
+to their stack. A rail fed from one end over a length L with a current j for
+each um drops j r L²/2, four times the drop of a rail fed from both ends over
+twice that length, and its stack carries j (L + S/2) for a strap spacing S.
+The cells at the column edges draw several times the average, because clock
+buffers and repair buffers crowd there.
 
-The rail and stack terms grow with the strap spacing, and reach the limit at
-about 30 um, so the M9 straps of each net must be no more than 30 um apart.
-VSS has the same figures as VDD. The estimate was made for a core of
-37,400 um2. At 16 queues the area outside the macros is about 10% smaller
-(estimate), which raises the assumed cell current density and the rail and
-stack terms by about as much.
+============================ ========================= =========================
+Item                         VDD, channel west edge    VSS, east strip west edge
+============================ ========================= =========================
+cell power                   17.1 mW, 0.64 uA for each the same
+                             um of rail on average
+current on the rail          49 uA over 10.2 um        59 uA over 6.4 um, 49 uA
+                             (4.9 uA/um), 16 uA of it  of it in three clock
+                             in one clock buffer at    buffers at its far end
+                             its far end
+rail resistance, M1 and M2   28 ohm/um                 28 ohm/um
+drop in the rail             7.1 mV (j r L²/2), 7.7 mV 7.6 mV (49 uA at 5.6 um),
+                             computed                  6.9 mV computed
+via stack M9 to M2           23 ohm, 78 uA, 1.8 mV     23 ohm, 59 uA, 1.4 mV
+worst drop on a cell rail    9.5 mV, 1.36%             8.3 mV, 1.19%
+macro power                  5.6 mW each, 2.6 mW from  the same
+                             the macro's Liberty at
+                             the workload and 3.0 mW
+                             from the statement of
+                             work
+via stack M9 to M4           186 of each net for a     the same
+                             macro, three on each
+                             stripe
+worst drop in a macro        2.8 mV, 0.39%             2.5 mV, 0.36%
+============================ ========================= =========================
 
-The estimate takes the supply as applied along each M9 strap, since the straps
-are the block's pins. If the drop were counted from the north and south ends of
-the straps only, a strap 1.6 um wide would lose about 45 mV along its length
-alone, taking the M9 sheet resistance equal to M7's (0.40 ohm per square)
-because the kit gives none for M8 and M9. The sign-off check feeds each net
-over its M9 pins, which is the first case. It measured 1.36%, against the 0.4%
-estimated here, and the difference has not been traced.
+The computed figures are from the sign-off's static analysis of run 12. The
+macros reach the M9 pins through their own stacks, so their current does not
+add to the drop on the cell rails, and it makes no difference at either worst
+point. At the current density of the channel's edge a rail fed from both ends
+reaches the limit at a strap spacing of about 25 um, and a rail fed from one
+end at a length of about 13 um. A large clock buffer at the unfed end of such
+a rail costs about as much as the rest of its cells together.
+
+The M8 and M9 resistances do not enter, since the supply is applied along each
+M9 strap, which are the block's pins. The kit gives no resistance for M8 and
+M9, and the analysis takes M7's 0.40 ohm per square. If the drop were counted
+from the north and south ends of the straps only, each 0.64 um strap would
+lose about 110 mV along its length alone.
+
+The grid is kept as built. A VDD strap just east of the west column's halo and
+a VSS strap in the east strip would bring the drops to about 0.6% each
+(analysis only), but each takes a band of M3, M5 and M7 tracks at a column edge
+where the macros' pins enter. Six cuts at V5 in every stack would cost no
+routing and gain about 0.1% on each rail, but the grid generator inserted no
+rail stack at all with the single-cut V5 excluded, and the cause was not
+traced.
 
 Timing budget
 -------------
@@ -815,7 +842,9 @@ return latency                      6 cycles, two inside the limit of 8
 command latency                     4 cycles, one inside the limit of 5, with
                                     no command waiting (testbench, same RTL),
                                     and up to the limit after a stall
-static IR drop                      about a fifth of the limit (estimate)
+static IR drop                      1.36% on VDD and 1.19% on VSS, about two
+                                    thirds and three fifths of the limit
+                                    (run 12)
 =================================== ===========================================
 
 RTL freeze
