@@ -281,7 +281,7 @@ landed design were each closed at their cause or listed with their figure.
    * - C1
      - The outline at RTL freeze is a goal: ``die_area_um2`` at most 35,700.
      - The die is 154.224 by 231.390 um, 35,685.9 um2.
-     - The sign-off's goals check (release run).
+     - The sign-off's goals check, run 18.
    * - C2
      - The block places about 59,500 cells against the statement of work's
        estimate of about 48,000, and two rows of ``signoff/pending`` listed

@@ -9,9 +9,11 @@ arrive and releases them on the AXI R channel in order for each ID. A register
 port on its own 100 MHz clock holds the queue map, enables, error status and
 occupancy counters. The block is a hard macro on ASAP7, 154.224 by 231.390 um,
 closed as one flat level at 900 MHz at SS (0.63 V, 100 C) with 5% OCV and 4%
-aging. Its behaviour at the ports is given in the Interface of rrob. Figures on
-this page come from the routed reference, run 12 of ``runs/README.rst``, and
-from the hand-off build of its layout, run 13.
+aging. Its behaviour at the ports is given in the Interface of rrob. This page
+describes release 1.0. Its figures come from the routed reference, run 12 of
+``runs/README.rst``, whose layout the release's clean sign-off (run 18)
+rebuilt byte for byte and passed again with the same figures, and from the
+hand-off builds of runs 13 and 19.
 
 Views
 -----
@@ -136,7 +138,9 @@ Clocks
 
 Both clocks enter at the north edge, ``clk`` at x = 58.8 um and ``reg_clk`` at
 x = 64.6 um. They are asynchronous to each other, and every path between them
-inside the block passes a synchronizer or a held register. In shift both run
+inside the block passes a synchronizer or a held register. The register port works with ``clk`` at any rate from 50 to
+900 MHz and ``reg_clk`` at 100 MHz (Interface of rrob, Register port), but the
+block is timed, and its models written, at 900 MHz only. In shift both run
 at 100 MHz.
 
 =========== ======== ================================ ==========================
@@ -158,7 +162,9 @@ at the mean arrival, or take the difference out of the budgets below. The
 transition at ``clk`` and ``reg_clk`` must stay within the block's clock slew
 limit of 50 ps. The models do not state that limit, since their limit on those
 pins (78 ps at SS) is the data limit of the first buffer behind them. The worst
-clock slew inside the block is 24.5 ps at TT.
+clock slew inside the block is 24.5 ps at the registers' clock pins at TT, and
+49.0 ps on any clock net at SS, at the outputs of the SRAM clock buffers
+(``make check-clock-slew``, run 18).
 
 Resets
 ------
@@ -167,9 +173,11 @@ Resets
 Both are active low, asserted asynchronously and released in the block through
 two-stage synchronizers on their own clocks. The block bounds its own part of
 each reset path, so the SoC can treat both as asynchronous inputs and set aside
-the setup checks that the models give them. Their minimum lengths are given in
-the Interface of rrob, section Resets, and the scheduler must share ``rst_n``
-as stated there under Main reset alone.
+the setup checks that the models give them. Their minimum lengths, given in
+the Interface of rrob, section Resets, count edges of both clocks.
+``reg_rst_n`` must also cover four ``clk`` edges, which matters only with
+``clk`` below about 133 MHz. The scheduler must share ``rst_n`` as stated
+there under Main reset alone.
 
 Port budgets
 ------------
@@ -315,8 +323,15 @@ Limits of the hand-off
 * The kit has no antenna rules, so no antenna check was run, and the abstract
   gives its pins no antenna values.
 * DRC ran the kit's deck on the GDS with the macros as black boxes, on 77 of
-  the die's 384 windows, and 75,220 markers in 20 rules that the kit's stock
-  blocks also break were not judged (run 12).
+  the die's 384 windows in each sign-off run, and 75,220 markers in 20 rules
+  that the kit's stock blocks also break were not judged (run 12). Four more
+  runs with other seeds found no other marker, and the five together covered
+  183 of the 384 windows (run 16). The rest of the die was not checked.
+* There is no TT timing model and no model of the shift mode, and the paths
+  through the SRAMs rest on the macro's typical-only view.
+* The clock-net slew at SS has 1 ps in hand at the SRAM clock buffers with
+  the timer's default delay calculator, and misses by 1.7 ps with the Arnoldi
+  one.
 * The kit has no LVS deck. The sign-off traced the GDS's metal and vias to the
   cells' pins with the macros as black boxes, and extracted no device.
 * The kit has no layout for ``fakeram7_64x256``, so its eight instances are

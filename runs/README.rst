@@ -31,9 +31,17 @@ Run Record                          Stage        WNS (ps) TNS (ps) Hold (ps) Ove
 13  Hand-off views, below           hand-off     as 12    as 12    as 12     as 12    as 12 as 12      as 12
 14  ``014-clean-release.rst``       sign-off     +53.3    0        +9.9      32       0     8,033      59,540
 15  ``014-clean-release.rst``       sign-off     +53.3    0        +9.9      32       0     8,033      59,540
+16  ``016-drc-windows.rst``         DRC only     as 15    as 15    as 15     as 15    0     as 15      as 15
+17  ``017-sram-clock-buffers.rst``  detail route +33.6    0        +10.2     n/a      0     n/a        60,246
+18  ``018-release.rst``             sign-off     +53.3    0        +9.9      32       0     8,033      59,540
+19  ``018-release.rst``             hand-off     as 18    as 18    as 18     as 18    as 18 as 18      as 18
 === =============================== ============ ======== ======== ========= ======== ===== ========== ======
 
 Run 6 is the trial at ``NUM_QUEUES`` = 16; its record has the other sizes.
+Run 16 is the DRC group alone on four more seeds of windows. Run 17 is a trial
+of larger SRAM clock buffers, judged by the flow's slacks and the clock-net
+slew check and not taken; its cells are the flow's count. Run 18 is the clean
+sign-off of release 1.0 with the release bars, and run 19 its hand-off build.
 ``signoff.csv`` holds the main figures of run 12 as the sign-off wrote them
 (``make signoff SIGNOFF_FLAGS=--record``), and later sign-off runs are held to
 them within 2%.
@@ -78,7 +86,9 @@ placement 12 s, clock tree and its repair 28 s, global route and its repair
 18 s, detailed route, fill and extraction 12 s, the repair stage 7 s when it has
 nothing to repair, and the GDS merge 56 s. ``make ci-flow`` takes about two
 minutes. ``make signoff`` on a built layout took 28.6 minutes, 25 of them in the
-sign-off command and the rest in the project's checks.
+sign-off command and the rest in the project's checks. In run 18, on a clean
+checkout with the release bars and other runs beside it, the flow to the GDS
+took 2.5 minutes and the whole target 49.2 minutes.
 
 Hand-off views
 --------------
