@@ -11,8 +11,8 @@ brought up to the RTL, and F6 when the register port was run with a slower main
 clock. Both are fixed in the interface specification.
 
 The last column gives each cover and its result. Testbench runs are those of
-the sign-off bench check on the RTL at commit 71fdd7f, in which all seven runs
-pass. The protocol models pass, and each of their deliberately broken
+the sign-off bench check on the RTL at commit 71fdd7f, in which all twelve runs
+of the release's bench pass (run 18). The protocol models pass, and each of their deliberately broken
 variants gives its counterexample (Protocol models, Results). The pipeline
 model follows the pipeline as built. A cover marked planned has not run.
 
