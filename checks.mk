@@ -183,14 +183,16 @@ check-clock-slew: $(LIBRARIES)
 	$(call run_check,check-clock-slew,$(CHECKS)/clock_slew/clock_slew.log,$(call clock_slew,$(CHECK_SLEW_NETLIST),$(CHECK_SLEW_SPEF),constraints/rrob_func.sdc,rrob,$(CHECKS)/clock_slew/clock_slew.rpt),show)
 
 # a weak buffer on a clock net of 48 flip-flops, the same case with that net left out of
-# the SPEF, and no SPEF at all; the case files are written by their generator
-SLEW_CASE = $(call clock_slew,$(SLEW_CASES)/clock_slew_fault.v,$(SLEW_CASES)/$(1),$(SLEW_CASES)/clock_slew_fault.sdc,clock_slew_fault,$(SLEW_CASES)/$(2).rpt)
+# the SPEF, no SPEF at all, and an SRAM clock wire that only the Arnoldi calculator reads
+# over the limit; the case files are written by their generator
+SLEW_CASE = $(call clock_slew,$(SLEW_CASES)/clock_slew_fault$(3).v,$(SLEW_CASES)/$(1),$(SLEW_CASES)/clock_slew_fault.sdc,clock_slew_fault,$(SLEW_CASES)/$(2).rpt)
 
 check-clock-slew-fault: $(LIBRARIES)
 	@rm -rf $(SLEW_CASES) && $(PYTHON) tests/cases/clock_slew_fault.py $(SLEW_CASES)
 	$(call expect_failure,check-clock-slew,$(SLEW_CASES)/weak.log,$(call SLEW_CASE,clock_slew_fault.spef,weak),ps at ff_47/CLK on net clk_weak)
 	$(call expect_failure,check-clock-slew,$(SLEW_CASES)/bare.log,$(call SLEW_CASE,clock_slew_fault_bare.spef,bare),clock nets without parasitics in $(SLEW_CASES)/clock_slew_fault_bare.spef: clk_weak)
 	$(call expect_failure,check-clock-slew,$(SLEW_CASES)/missing.log,$(call SLEW_CASE,missing.spef,missing),no SPEF at $(SLEW_CASES)/missing.spef)
+	$(call expect_failure,check-clock-slew,$(SLEW_CASES)/calculator.log,$(call SLEW_CASE,clock_slew_fault_long.spef,calculator,_strong),worst under arnoldi)
 
 # The protocol model's refresh, lookup and bank counterexamples, which the testbench's traces
 # test replays at full size, on the RTL and on copies with each fault put back. The testbench

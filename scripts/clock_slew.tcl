@@ -212,36 +212,66 @@ if {[llength $bare] > 0} {
   fail "[llength $bare] of [dict size $nets] clock nets without parasitics in $::env(SPEF): [lrange [lsort $bare] 0 9]"
 }
 
-# worst of rise and fall at every pin, late
+# Worst of rise and fall at every pin, late, under each delay calculator. The default
+# one reads a few picoseconds below Arnoldi on the resistive nets, and an integration
+# may time the block with either, so both must meet the limit.
+set calculators {dmp_ceff_elmore arnoldi}
+set slews [dict create]
+foreach calculator $calculators {
+  if {[catch {set_delay_calculator $calculator} message]} {
+    fail "the timer has no delay calculator $calculator: $message"
+  }
+  dict for {name kind} $kinds {
+    set object [expr {[string match *port $kind] ? [get_ports $name] : [get_pins $name]}]
+    set rise [get_property $object slew_max_rise]
+    set fall [get_property $object slew_max_fall]
+    if {![string is double -strict $rise] || ![string is double -strict $fall]} {
+      fail "no slew at $name under $calculator"
+    }
+    dict lappend slews $name [expr {max($rise, $fall)}]
+  }
+}
+
 set pins {}
 dict for {name kind} $kinds {
   set object [expr {[string match *port $kind] ? [get_ports $name] : [get_pins $name]}]
-  set rise [get_property $object slew_max_rise]
-  set fall [get_property $object slew_max_fall]
-  if {![string is double -strict $rise] || ![string is double -strict $fall]} {
-    fail "no slew at $name"
-  }
-  set slew [expr {max($rise, $fall)}]
   set net [expr {[string match *port $kind] ? [get_nets -quiet $name] : [get_nets -quiet -of_objects $object]}]
   set net_name [expr {$net eq "" ? "(none)" : [get_full_name $net]}]
-  lappend pins [list $name $net_name $kind $slew]
+  lassign [dict get $slews $name] default arnoldi
+  lappend pins [list $name $net_name $kind $default $arnoldi [expr {max($default, $arnoldi)}]]
 }
-set pins [lsort -real -decreasing -index 3 [lsort -dictionary -index 0 $pins]]
+set pins [lsort -real -decreasing -index 5 [lsort -dictionary -index 0 $pins]]
 set over {}
 foreach entry $pins {
-  if {[lindex $entry 3] > $limit} {
+  if {[lindex $entry 5] > $limit} {
     lappend over $entry
   }
 }
-lassign [lindex $pins 0] worst_pin worst_net worst_kind worst_slew
+
+# worst pin under each calculator
+set worst [dict create]
+foreach calculator $calculators index {3 4} {
+  set entry [lindex [lsort -real -decreasing -index $index $pins] 0]
+  dict set worst $calculator [list [lindex $entry $index] [lindex $entry 0] [lindex $entry 2] [lindex $entry 1]]
+}
+proc worst_line {calculator} {
+  lassign [dict get $::worst $calculator] slew pin kind net
+  format "%-16s %.1f ps at %s (%s, net %s)" $calculator $slew $pin $kind $net
+}
+proc pin_line {entry} {
+  lassign $entry name net_name kind default arnoldi
+  format "%9.1f %9.1f  %-18s %-50s %s" $default $arnoldi $kind $name $net_name
+}
+set heading [format "%9s %9s  %-18s %-50s %s" default arnoldi kind pin net]
 
 # report
 file mkdir [file dirname $report]
 set stream [open $report w]
 puts $stream "netlist     $::env(NETLIST)"
 puts $stream "parasitics  $::env(SPEF)"
-puts $stream "corner      SS, late slews, the larger of rise and fall"
-puts $stream "limit       $limit ps"
+puts $stream "corner      SS, late slews in ps, the larger of rise and fall"
+puts $stream "calculators [join $calculators {, }] (default: the timer's default)"
+puts $stream "limit       $limit ps under each"
 puts $stream ""
 puts $stream [format "%-20s %7s" "clock network" pins]
 foreach kind {port buffer "buffer output" gate "gate output" "other cell" "other cell output" register "sram clock" "sram other" other "output port"} {
@@ -252,43 +282,48 @@ puts $stream [format "%-20s %7d" nets [dict size $nets]]
 puts $stream ""
 puts $stream "flip-flops $flops, SRAMs $memories, clock gates $gates in the netlist"
 puts $stream ""
-set summary [format "worst clock-net slew %.1f ps at %s (%s, net %s), %d pins on %d clock nets checked" \
-  $worst_slew $worst_pin $worst_kind $worst_net [llength $pins] [dict size $nets]]
-puts $stream $summary
+puts $stream "worst clock-net slew, [llength $pins] pins on [dict size $nets] clock nets"
+foreach calculator $calculators {
+  puts $stream "  [worst_line $calculator]"
+  puts "worst [worst_line $calculator]"
+}
 puts $stream ""
 puts $stream "worst 10 pins"
-set table [format "%9s  %-18s %-50s %s" "slew (ps)" kind pin net]
-puts $stream $table
-puts $table
+puts $stream $heading
+puts $heading
 foreach entry [lrange $pins 0 9] {
-  lassign $entry name net_name kind slew
-  set line [format "%9.1f  %-18s %-50s %s" $slew $kind $name $net_name]
-  puts $stream $line
-  puts $line
+  puts $stream [pin_line $entry]
+  puts [pin_line $entry]
 }
 if {[llength $over] > 0} {
   puts $stream ""
   puts $stream "[llength $over] pins over $limit ps"
   foreach entry $over {
-    lassign $entry name net_name kind slew
-    puts $stream [format "%9.1f  %-18s %-50s %s" $slew $kind $name $net_name]
+    puts $stream [pin_line $entry]
   }
 }
 close $stream
 
 set stream [open [file rootname $report]_pins.rpt w]
-puts $stream [format "%9s  %-18s %-50s %s" "slew (ps)" kind pin net]
+puts $stream $heading
 foreach entry $pins {
-  lassign $entry name net_name kind slew
-  puts $stream [format "%9.1f  %-18s %-50s %s" $slew $kind $name $net_name]
+  puts $stream [pin_line $entry]
 }
 close $stream
-puts $summary
 
+lassign [dict get $worst dmp_ceff_elmore] default_slew
+lassign [dict get $worst arnoldi] arnoldi_slew
 if {[llength $over] > 0} {
-  fail [format "%d clock-network pins over %s ps at SS, worst %.1f ps at %s on net %s, see %s" \
-    [llength $over] $limit $worst_slew $worst_pin $worst_net $report]
+  set failed {}
+  foreach calculator $calculators {
+    lassign [dict get $worst $calculator] slew pin kind net
+    if {$slew > $limit} {
+      lappend failed [format "%s %.1f ps at %s on net %s" $calculator $slew $pin $net]
+    }
+  }
+  fail [format "%d clock-network pins over %s ps at SS, worst under %s, see %s" \
+    [llength $over] $limit [join $failed " and "] $report]
 }
-puts [format "PASS check-clock-slew: worst clock-net slew at SS %.1f ps at %s, %d clock pins checked, limit %s ps" \
-  $worst_slew $worst_pin [llength $pins] $limit]
+puts [format "PASS check-clock-slew: worst clock-net slew at SS %.1f ps (default calculator) and %.1f ps (Arnoldi), %d clock pins checked, limit %s ps" \
+  $default_slew $arnoldi_slew [llength $pins] $limit]
 exit 0

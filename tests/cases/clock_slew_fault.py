@@ -14,30 +14,37 @@ CONSTRAINTS = pathlib.Path(__file__).resolve().parents[2] / "constraints"
 # gate one BUFx2 drives 48 flip-flops, so the last clock pin of the chain is far over
 # 50 ps at SS and the check must name it. The weak buffer's name has brackets, as the
 # flow's flattened instances do, which the timer escapes in its lists.
-NETS = {
-    "clk": ["*P clk", "root:A"],
-    "clk_root": ["root:Y", "gate:CLK", "sram_buffer:A"],
-    "clk_gated": ["gate:GCLK", "weak[0]:A"],
-    "clk_weak": ["weak[0]:Y"] + [f"ff_{index:02d}:CLK" for index in range(FLOPS)],
-    "clk_sram": ["sram_buffer:Y", "sram:clk"],
-    "reg_clk": ["*P reg_clk", "reg_buffer:A"],
-    "reg_clk_leaf": ["reg_buffer:Y", "reg_ff:CLK"],
-}
+def clock_nets(flops=FLOPS):
+        return {
+        "clk": ["*P clk", "root:A"],
+        "clk_root": ["root:Y", "gate:CLK", "sram_buffer:A"],
+        "clk_gated": ["gate:GCLK", "weak[0]:A"],
+        "clk_weak": ["weak[0]:Y"] + [f"ff_{index:02d}:CLK" for index in range(flops)],
+        "clk_sram": ["sram_buffer:Y", "sram:clk"],
+        "reg_clk": ["*P reg_clk", "reg_buffer:A"],
+        "reg_clk_leaf": ["reg_buffer:Y", "reg_ff:CLK"],
+    }
 WIRE_CAP_FF = 1.0
+
+# In the calculator case four flip-flops hang on a stronger buffer and pass, and the SRAM's
+# clock runs over a long thin wire: about 47 ps with the timer's default calculator and
+# about 53 ps with Arnoldi, so only the second reading fails.
+SRAM_WIRE = (600.0, 8.0)
 SEGMENT_OHM = 100.0
 
 
-def netlist():
+def netlist(weak_cell="BUFx2_ASAP7_75t_R", flops=FLOPS):
+    nets = clock_nets(flops)
     lines = [
         "// Written by tests/cases/clock_slew_fault.py for the clock slew check.",
         f"module {DESIGN} (clk, reg_clk, d, enable, scan_en);",
         "  input clk, reg_clk, d, enable, scan_en;",
-        "  wire " + ", ".join(name for name in NETS if name not in ("clk", "reg_clk")) + ";",
+        "  wire " + ", ".join(name for name in nets if name not in ("clk", "reg_clk")) + ";",
         "  BUFx16f_ASAP7_75t_L root (.A(clk), .Y(clk_root));",
         "  ICGx2_ASAP7_75t_L gate (.CLK(clk_root), .ENA(enable), .SE(scan_en), .GCLK(clk_gated));",
-        "  BUFx2_ASAP7_75t_R \\weak[0]  (.A(clk_gated), .Y(clk_weak));",
+        f"  {weak_cell} \\weak[0]  (.A(clk_gated), .Y(clk_weak));",
     ]
-    for index in range(FLOPS):
+    for index in range(flops):
         lines.append(f"  DFFHQNx1_ASAP7_75t_R ff_{index:02d} (.CLK(clk_weak), .D(d), .QN());")
     lines += [
         "  BUFx12f_ASAP7_75t_L sram_buffer (.A(clk_root), .Y(clk_sram));",
@@ -56,7 +63,8 @@ def node(pin):
     return name
 
 
-def spef(left_out=()):
+def spef(left_out=(), segments=None, flops=FLOPS):
+    segments = segments or {}
     lines = [
         '*SPEF "ieee 1481-1999"',
         f'*DESIGN "{DESIGN}"',
@@ -74,10 +82,13 @@ def spef(left_out=()):
         "*L_UNIT 1 HENRY",
         "",
     ]
-    for net, pins in NETS.items():
+    for net, pins in clock_nets(flops).items():
         if net in left_out:
             continue
         driver, loads = pins[0], pins[1:]
+        if net in segments:
+            lines += resistive_net(net, pins, *segments[net])
+            continue
         lines.append(f"*D_NET {net} {WIRE_CAP_FF * len(pins):g}")
         lines.append("*CONN")
         for pin in pins:
@@ -95,6 +106,16 @@ def spef(left_out=()):
         lines.append("*END")
         lines.append("")
     return "\n".join(lines)
+
+
+def resistive_net(net, pins, ohm, farad_ff, count=10):
+    driver, load = pins
+    nodes = [node(driver)] + [f"{net}:{index}" for index in range(1, count)] + [node(load)]
+    lines = [f"*D_NET {net} {farad_ff:g}", "*CONN", f"*I {node(driver)} O", f"*I {node(load)} I", "*CAP"]
+    lines += [f"{index} {name} {farad_ff / len(nodes):g}" for index, name in enumerate(nodes, 1)]
+    lines.append("*RES")
+    lines += [f"{index} {first} {second} {ohm / count:g}" for index, (first, second) in enumerate(zip(nodes, nodes[1:]), 1)]
+    return lines + ["*END", ""]
 
 
 def constraints():
@@ -117,6 +138,8 @@ def main():
     (folder / f"{DESIGN}.spef").write_text(spef())
     (folder / f"{DESIGN}_bare.spef").write_text(spef(left_out=("clk_weak",)))
     (folder / f"{DESIGN}.sdc").write_text(constraints())
+    (folder / f"{DESIGN}_strong.v").write_text(netlist(weak_cell="BUFx8_ASAP7_75t_L", flops=4))
+    (folder / f"{DESIGN}_long.spef").write_text(spef(segments={"clk_sram": SRAM_WIRE}, flops=4))
 
 
 if __name__ == "__main__":
