@@ -21,6 +21,9 @@ foreach inst [$block getInsts] {
   lappend macro_clocks $pin
 }
 
+# The tree is built to a tighter clock slew limit than the sign-off's, because the routed
+# nets and the Arnoldi delay calculator read several picoseconds above the estimate.
+set_max_transition -clock_path $tree_slew_limit [all_clocks]
 clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster {*}[tool_options clock_tree_synthesis]
 
@@ -75,14 +78,42 @@ foreach pin $macro_clocks {
       set driver [$iterm getInst]
     }
   }
-  $pin connect [[$driver findITerm A] getNet]
+  set feed [[$driver findITerm A] getNet]
+
+  # The macro's buffer hangs on a branch of its own, taken from the net ahead of the one
+  # that feeds the leaf, through a copy of that net's driver beside it. The macro then
+  # sees as many stages as the registers around it, and its buffer's input adds no load
+  # to their branch.
+  set branch {}
+  foreach iterm [$feed getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set branch [$iterm getInst]
+    }
+  }
+  set source $feed
+  if {$branch ne "" && [string match BUF* [[$branch getMaster] getName]]} {
+    set source [[$branch findITerm A] getNet]
+  }
+  $pin connect $source
   set x [ord::dbu_to_microns $x]
   set step [expr {$macro_halo + 1.0}]
   set place [list [expr {$channel_x > $x ? $x + $step : $x - $step}] [ord::dbu_to_microns $y]]
   regsub -all {[^A-Za-z0-9]+} [[$pin getInst] getName] _ name
   insert_buffer -buffer_cell $macro_clock_cell -load_pins [get_pins "[[$pin getInst] getName]/$macro_clock_pin"] \
     -location $place -buffer_name ${name}_clock -net_name ${name}_clock
-  puts "[[$pin getInst] getName] clocked from [[[$driver findITerm A] getNet] getName], beside leaf [$leaf getName]"
+  if {$source ne $feed} {
+    set buffer {}
+    foreach iterm [[$pin getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set buffer [[$iterm getInst] getName]
+      }
+    }
+    lassign [$branch getLocation] branch_x branch_y
+    insert_buffer -buffer_cell [[$branch getMaster] getName] -load_pins [get_pins $buffer/A] \
+      -location [list [ord::dbu_to_microns $branch_x] [ord::dbu_to_microns $branch_y]] \
+      -buffer_name ${name}_branch -net_name ${name}_branch
+  }
+  puts "[[$pin getInst] getName] clocked from [$source getName] through [expr {$source eq $feed ? "one buffer" : "a branch of its own"}], beside leaf [$leaf getName]"
 }
 
 foreach inst [$block getInsts] {

@@ -68,10 +68,11 @@ set clock_rc_layer   M5
 set clock_root_cell  BUFx16f_ASAP7_75t_L
 set clock_buffers    {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster    24
+set tree_slew_limit  44
 set macro_clock_pin  clk
 set macro_clock_net  clk
 # the macro clock pin is 25 fF
-set macro_clock_cell BUFx8_ASAP7_75t_L
+set macro_clock_cell BUFx12f_ASAP7_75t_L
 set hold_margin_tree 10
 
 # routing
