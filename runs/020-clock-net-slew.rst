@@ -52,19 +52,19 @@ B was taken. The sign-off's timing, electrical and power groups on it
 (``--only timing,electrical,power``, 16 minutes on six threads) passed, with
 these figures against release 1.0 (run 18).
 
-============================== =========== ===========
-Figure                         run 18      B
-============================== =========== ===========
-setup, func SS                 +53.3 ps    +64.6 ps
+============================== ================ ================
+Figure                         run 18           B
+============================== ================ ================
+setup, func SS                 +53.3 ps         +64.6 ps
 hold, func SS / FF             +31.8 / +9.9 ps  +30.2 / +11.0 ps
-clock skew                     37.0 ps     33.7 ps
-port skew                      22.5 ps     19.0 ps
-clock latency at SS            274.4 ps    298.0 ps
-clock buffers (whole network)  855         911
-clock power                    2.90 mW     2.85 mW
-total power                    61.81 mW    61.80 mW
-clock trunk on M5 to M7        97.0%       96.6%
-============================== =========== ===========
+clock skew                     37.0 ps          33.7 ps
+port skew                      22.5 ps          19.0 ps
+clock latency at SS            274.4 ps         298.0 ps
+clock buffers (whole network)  855              911
+clock power                    2.90 mW          2.85 mW
+total power                    61.81 mW         61.80 mW
+clock trunk on M5 to M7        97.0%            96.6%
+============================== ================ ================
 
 The cost is 56 clock buffers (48 in the tree, 8 branch drivers) and 24 ps of
 insertion delay, which the output ports' budgets absorb. Clock power fell by
