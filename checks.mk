@@ -21,10 +21,10 @@ CHECK_TRUNK_LAYERS := M5 M6 M7
 
 .PHONY: checks check-faults check-xprop check-xprop-fault check-scan check-scan-fault \
         check-vt check-vt-fault check-trunk check-trunk-fault check-markers check-markers-fault \
-        check-clock-slew check-clock-slew-fault
+        check-clock-slew check-clock-slew-fault check-stall check-stall-fault
 
-checks: check-xprop check-scan check-vt check-trunk check-markers check-clock-slew
-check-faults: check-xprop-fault check-scan-fault check-vt-fault check-trunk-fault check-markers-fault check-clock-slew-fault
+checks: check-xprop check-scan check-vt check-trunk check-markers check-clock-slew check-stall
+check-faults: check-xprop-fault check-scan-fault check-vt-fault check-trunk-fault check-markers-fault check-clock-slew-fault check-stall-fault
 
 # $(1) check, $(2) log, $(3) command, $(4) non-empty to show the whole log. Prints the
 # command's PASS or FAIL line, or a FAIL line of its own when the command ends without
@@ -223,5 +223,34 @@ $(REPLAY_FAULT_RUNS): check-replay-fault-%: $(CELL_MODELS)/asap7_L.v
 	@cp -r rtl $(REPLAY)/$*/rtl
 	@patch -s -p1 -d $(REPLAY)/$* < tests/cases/$*.patch
 	$(call expect_failure,check-replay,$(REPLAY)/$*/sim.log,$(call replay_bench,$(REPLAY)/$*/rtl,13),$(REPLAY_EXPECT_$*))
+
+# Command timing after cmd_ready stalls, from the testbench's stall test, on the RTL and on
+# copies with a fault in the command queue. Each fault breaks one of the three timing rules.
+STALL_SEEDS  := 13 14
+STALL_FAULTS := command_refill_late command_slow_after_stall command_queue_deep
+STALL        := $(CHECKS)/stall
+STALL_RUNS   := $(addprefix check-stall-,$(STALL_SEEDS))
+STALL_FAULT_RUNS := $(addprefix check-stall-fault-,$(STALL_FAULTS))
+
+STALL_EXPECT_command_refill_late      := command late after cmd_ready rose
+STALL_EXPECT_command_slow_after_stall := with no earlier command waiting, expected 4
+STALL_EXPECT_command_queue_deep       := with cmd_ready high from the AR transfer on, above 5
+
+# $(1) RTL folder, $(2) seed
+stall_bench = { $(call xprop_sim,tests/cases/replay_bench.f,$(1),rrob_tb,1,-v $(CELL_MODELS)/asap7_L.v +test=stall +seed=$(2)); \
+	  echo "simulator status $$?"; } | $(PYTHON) tests/cases/bench_verdict.py check-stall "seed $(2)"
+
+.PHONY: $(STALL_RUNS) $(STALL_FAULT_RUNS)
+
+check-stall: $(STALL_RUNS)
+$(STALL_RUNS): check-stall-%: $(CELL_MODELS)/asap7_L.v
+	$(call run_check,check-stall,$(STALL)/clean-$*.log,$(call stall_bench,rtl,$*))
+
+check-stall-fault: $(STALL_FAULT_RUNS)
+$(STALL_FAULT_RUNS): check-stall-fault-%: $(CELL_MODELS)/asap7_L.v
+	@rm -rf $(STALL)/$* && mkdir -p $(STALL)/$*
+	@cp -r rtl $(STALL)/$*/rtl
+	@patch -s -p1 -d $(STALL)/$* < tests/cases/$*.patch
+	$(call expect_failure,check-stall,$(STALL)/$*/sim.log,$(call stall_bench,$(STALL)/$*/rtl,13),$(STALL_EXPECT_$*))
 
 .DEFAULT_GOAL := $(CHECKS_DEFAULT_GOAL)

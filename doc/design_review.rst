@@ -206,9 +206,18 @@ model follows the pipeline as built. A cover marked planned has not run.
        interface specification said 4. The requirement of 5 holds.
      - minor
      - The interface specification states that commands that waited can take
-       5 cycles (commit 71fdd7f).
-     - The testbench times only commands without a stall before them, at 4
-       cycles. Timing after a stall (planned).
+       5 cycles (commit 71fdd7f). Its Commands section now gives the timing
+       after a stall as rules that a testbench can check: the commands that
+       waited leave one per cycle from the rise of ``cmd_ready``, each within
+       5 cycles of its AR unless the one before it is later, and an AR with no
+       earlier command waiting gives its command after 4 cycles.
+     - ``+test=stall``, also run within ``+test=directed``, holds ``cmd_ready``
+       low for 1, 2, 3, 5, 8 and 40 edges in streams of ARs before, during and
+       after the stall. The testbench checks the rules on every command of
+       every run. It passes, with a worst latency of 5 for ARs after the rise
+       and no command later than the order of commands requires.
+       ``check-stall-fault`` shows each rule failing on a fault in the command
+       queue.
    * - F4
      - The documents gave a return latency of 7 and the table write in the
        allocation cycle.

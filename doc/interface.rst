@@ -160,12 +160,18 @@ Each accepted request produces exactly one command, in the order of
 acceptance. ``cmd_tag`` is the first reserved chunk, ``cmd_addr`` and
 ``cmd_len`` are the request's ``axi_araddr`` and ``axi_arlen``. With
 ``cmd_ready`` high from the AR transfer on, the command transfer comes at most
-5 cycles after it, which is the requirement. When no earlier command is
-waiting in the block, an AR transfer at edge ``n`` gives a command transfer
-at edge ``n + 4``. After ``cmd_ready`` has been low, the commands that waited
-can take 5 cycles until the block has caught up. The block never offers a
-command before the request's buffer space, entry and queue link are in place,
-so a return may come in the cycle after the command transfer.
+5 cycles after it, which is the requirement. If in addition no earlier command
+is waiting in the block, which means that every earlier command transfer has
+come at edge ``n`` or before, an AR transfer at edge ``n`` gives a command
+transfer at edge ``n + 4``. After ``cmd_ready`` has been low, the commands that
+waited leave one per cycle once it is high again. With ``cmd_ready`` high at
+every edge from edge ``r`` on, each command transfer comes no later than the
+latest of three edges: edge ``r``, the edge after the previous command
+transfer, and the edge 5 cycles after its own AR transfer. A request accepted
+behind those that waited can therefore take 5 cycles until the block has
+caught up. The block never offers a command before the request's buffer space,
+entry and queue link are in place, so a return may come in the cycle after the
+command transfer.
 
 Returns
 ~~~~~~~

@@ -256,6 +256,13 @@ module rrob_tb;
   int        cmd_lat_worst = -1;
   int        cmd_lat_samples = 0;
 
+  // command timing once cmd_ready is high again
+  longint    cmd_last_transfer = -100;
+  int        stall_waited = 0;
+  int        stall_fresh = 0;
+  int        stall_held = 0;
+  int        stall_lat_worst = 0;
+
   bit        r_shown = 0;
   int        r_seq = -1;
   int        r_beat = -1;
@@ -317,6 +324,53 @@ module rrob_tb;
     return -1;
   endfunction
 
+  // Latest edge for the command of request seq with cmd_ready high from edge ready_from on:
+  // the rise itself, one edge after the command before it, or 5 cycles after its AR.
+  function automatic longint command_deadline(int seq, longint ready_from);
+    longint deadline;
+    deadline = model.accept_cycle[seq % POOL] + 5;
+    if (cmd_last_transfer + 1 > deadline)
+      deadline = cmd_last_transfer + 1;
+    if (ready_from > deadline)
+      deadline = ready_from;
+    return deadline;
+  endfunction
+
+  // $error for the simulator's status, then the verdict line
+  task automatic command_timing_error(string message);
+    $error("%s", message);
+    fail(message);
+  endtask
+
+  // timing of one command transfer at edge now, before cmd_last_transfer moves on
+  task automatic command_after_stall(int seq, longint now, int lat);
+    longint accepted;
+    longint ready_from;
+    longint ideal;
+    accepted = model.accept_cycle[seq % POOL];
+    ready_from = cmdready_low_cycle + 1;
+    if (ready_from <= accepted && lat > 5)
+      command_timing_error($sformatf("command latency %0d cycles with cmd_ready high from the AR transfer on, above 5",
+                                     lat));
+    if (ready_from <= accepted && cmd_last_transfer <= accepted && lat != 4)
+      command_timing_error($sformatf("command latency %0d cycles with no earlier command waiting, expected 4", lat));
+    if (ready_from > accepted && lat > 4)
+      stall_waited++;
+    if (ready_from <= accepted && cmd_last_transfer <= accepted)
+      stall_fresh++;
+    if (ready_from <= accepted && lat > stall_lat_worst)
+      stall_lat_worst = lat;
+    // counted, not judged: 4 cycles unless the stall or the command before holds it back,
+    // which the design gives although the interface allows 5
+    ideal = accepted + 4;
+    if (cmd_last_transfer + 1 > ideal)
+      ideal = cmd_last_transfer + 1;
+    if (ready_from > ideal)
+      ideal = ready_from;
+    if (now > ideal)
+      stall_held++;
+  endtask
+
   function automatic bit command_backlog();
     int p;
     p = oldest_pending_command();
@@ -334,6 +388,7 @@ module rrob_tb;
     r_shown = 0;
     cand_active = 0;
     unclean_upto = -1;
+    cmd_last_transfer = -100;
     intake_state = ON;
     intake_since = cyc;
     release_state = ON;
@@ -487,6 +542,8 @@ module rrob_tb;
         pool.push_back(cmd_seq);
         cmd_shown = 0;
         lat = int'(cyc - model.accept_cycle[cmd_seq % POOL]);
+        command_after_stall(cmd_seq, cyc, lat);
+        cmd_last_transfer = cyc;
         if (cmd_seq > unclean_upto && cmd_clean[cmd_seq % POOL]) begin
           if (lat > 4)
             fail($sformatf("command latency %0d cycles, above 4", lat));
@@ -506,6 +563,10 @@ module rrob_tb;
       unclean_upto = model.seq_next - 1;
     end
     pending = oldest_pending_command();
+    if (cmd_ready === 1'b1 && pending >= 0 && cyc >= command_deadline(pending, cmdready_low_cycle + 1))
+      command_timing_error($sformatf("command late after cmd_ready rose: AR at edge %0d, cmd_ready high from edge %0d, previous command at edge %0d, none by edge %0d",
+                                     model.accept_cycle[pending % POOL], cmdready_low_cycle + 1,
+                                     cmd_last_transfer, cyc));
     if (pending >= 0 && pending > unclean_upto && cmd_clean[pending % POOL] &&
         cyc - model.accept_cycle[pending % POOL] >= 4)
       fail($sformatf("no command 4 cycles after its AR (ID %0d)", model.id[pending % POOL]));

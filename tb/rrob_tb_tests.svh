@@ -17,6 +17,7 @@ function automatic longint test_watchdog_ns(string name);
     "ordering": return 150000;
     "directed": return 150000;
     "traces": return 30000;
+    "stall": return 30000;
     default: return 100000;
   endcase
 endfunction
@@ -34,6 +35,7 @@ task automatic run_test(input string name);
     "ordering": test_ordering();
     "directed": test_directed();
     "traces": test_traces();
+    "stall": test_stall();
     default: fail({"unknown test ", name});
   endcase
 endtask
@@ -1945,6 +1947,70 @@ task automatic test_traces();
   drain(3000);
 endtask
 
+// command timing after cmd_ready stalls
+
+// cmd_ready is held low for length edges, lead cycles into a stream of ARs every gap cycles
+// that goes on past the rise; a lone AR follows once every command has left
+task automatic stall_round(input int length, input int lead, input int gap);
+  int base;
+  int count;
+  int fresh;
+  int seq;
+  drain(3000);
+  ar_gen = 0;
+  ret_gen = 1;
+  len_mode = LEN_UNIFORM;
+  id_base = 0;
+  id_count = 256;
+  base = model.seq_next;
+  count = 0;
+  for (int i = 0; i < lead + length + 12; i++) begin
+    if (i % gap == 0) begin
+      ar_script.push_back(random_ar());
+      count++;
+    end
+    if (i == lead)
+      cmdready_hold = 1;
+    if (i == lead + length)
+      cmdready_hold = 0;
+    @(posedge clk);
+  end
+  wait_commands(base, count, $sformatf("stall of %0d edges", length));
+
+  fresh = stall_fresh;
+  issue(rng_ar.below(256), rng_ar.below(8), seq);
+  if (stall_fresh != fresh + 1)
+    fail($sformatf("bench fault: stall of %0d edges: the lone AR after it was not timed", length));
+endtask
+
+task automatic command_stalls();
+  int lengths [$] = '{1, 2, 3, 5, 8, 40};
+  int leads [$] = '{0, 1, 3, 6};
+  int gaps [$] = '{1, 2, 5};
+  int waited;
+  int held;
+  rready_mode = READY_ALWAYS;
+  cmdready_mode = READY_ALWAYS;
+  foreach (lengths[i]) begin
+    waited = stall_waited;
+    held = stall_held;
+    stall_lat_worst = 0;
+    foreach (leads[j])
+      foreach (gaps[k])
+        stall_round(lengths[i], leads[j], gaps[k]);
+    if (stall_waited == waited)
+      fail($sformatf("bench fault: no command waited through a stall of %0d edges", lengths[i]));
+    $display("rrob_tb: stall of %2d edges: %3d commands waited, worst latency after the rise %0d, %0d later than the command order requires",
+             lengths[i], stall_waited - waited, stall_lat_worst, stall_held - held);
+  end
+endtask
+
+task automatic test_stall();
+  ret_err_rate = 0;
+  command_stalls();
+  drain(3000);
+endtask
+
 task automatic test_directed();
   rready_mode = READY_ALWAYS;
   cmdready_mode = READY_ALWAYS;
@@ -1967,6 +2033,7 @@ task automatic test_directed();
   chunk_after_first_beat();
   one_beat_behind(0);
   one_beat_behind(1);
+  command_stalls();
   drain(3000);
   check_idle_registers();
   print_latency_figures();
