@@ -49,7 +49,8 @@ ci-flow: place equiv early check-floorplan check-floorplan-bad
 
 # what every landing runs: the bench, its coverage and its mutants on the RTL, the flow
 # through placement and the project's own checks that need no routing
-ci: ci-function ci-flow check-xprop check-xprop-fault check-scan check-vt check-vt-fault check-trunk-fault check-markers-fault check-clock-slew-fault check-replay check-replay-fault check-stall check-stall-fault
+ci: ci-function ci-flow check-xprop check-xprop-fault check-scan check-vt check-vt-fault check-trunk-fault check-markers-fault check-clock-slew-fault check-replay check-replay-fault \
+    check-stall check-stall-fault check-handoff-sdc-fault
 
 ci-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
@@ -203,6 +204,7 @@ endef
 
 .PHONY: handoff
 handoff: $(HANDOFF_FILES) $(HANDOFF_LOGS)/checked
+	$(MAKE) --no-print-directory check-handoff-sdc CHECK_HANDOFF_NETLIST=$(HANDOFF)/$(DESIGN).v CHECK_HANDOFF_SDC_DIR=$(HANDOFF)
 
 $(HANDOFF)/$(DESIGN).gds: $(GDS)
 	@mkdir -p $(@D)

@@ -21,10 +21,11 @@ CHECK_TRUNK_LAYERS := M5 M6 M7
 
 .PHONY: checks check-faults check-xprop check-xprop-fault check-scan check-scan-fault \
         check-vt check-vt-fault check-trunk check-trunk-fault check-markers check-markers-fault \
-        check-clock-slew check-clock-slew-fault check-stall check-stall-fault
+        check-clock-slew check-clock-slew-fault check-stall check-stall-fault check-handoff-sdc check-handoff-sdc-fault
 
 checks: check-xprop check-scan check-vt check-trunk check-markers check-clock-slew check-stall
-check-faults: check-xprop-fault check-scan-fault check-vt-fault check-trunk-fault check-markers-fault check-clock-slew-fault check-stall-fault
+check-faults: check-xprop-fault check-scan-fault check-vt-fault check-trunk-fault check-markers-fault check-clock-slew-fault \
+              check-stall-fault check-handoff-sdc-fault
 
 # $(1) check, $(2) log, $(3) command, $(4) non-empty to show the whole log. Prints the
 # command's PASS or FAIL line, or a FAIL line of its own when the command ends without
@@ -193,6 +194,43 @@ check-clock-slew-fault: $(LIBRARIES)
 	$(call expect_failure,check-clock-slew,$(SLEW_CASES)/bare.log,$(call SLEW_CASE,clock_slew_fault_bare.spef,bare),clock nets without parasitics in $(SLEW_CASES)/clock_slew_fault_bare.spef: clk_weak)
 	$(call expect_failure,check-clock-slew,$(SLEW_CASES)/missing.log,$(call SLEW_CASE,missing.spef,missing),no SPEF at $(SLEW_CASES)/missing.spef)
 	$(call expect_failure,check-clock-slew,$(SLEW_CASES)/calculator.log,$(call SLEW_CASE,clock_slew_fault_long.spef,calculator,_strong),worst under arnoldi)
+
+# The merged hand-off SDCs against the committed constraints that they come from. Each
+# mode is read at SS and FF into the timer once from each side, written back and queried,
+# and the two are compared item by item. With the clock tree in the netlist the clocks are
+# propagated, so that the port budgets get the reference pins that they have after the tree.
+CHECK_HANDOFF_NETLIST       ?= build/handoff/rrob.v
+CHECK_HANDOFF_SDC_DIR       ?= build/handoff
+CHECK_HANDOFF_FAULT_NETLIST ?= build/flow/place/rrob.v
+CHECK_HANDOFF_KIT           ?= build/kit
+HANDOFF_SDC_SESSIONS        := $(CHECKS)/handoff_sdc/sessions
+HANDOFF_SDC_CASES           := $(CHECKS)/handoff-sdc-fault
+comma                       := ,
+
+# $(1) netlist, $(2) folder of the merged SDCs, $(3) report, $(4) 1 where the netlist has its clock tree
+sdc_compare = NETLIST=$(1) MERGED_DIR=$(2) REPORT=$(3) CLOCK_TREE=$(4) COMMITTED_DIR=constraints DESIGN_NAME=rrob MODES="func shift" \
+	  CORNERS="SS FF" LIB_DIR=$(abspath $(CHECK_HANDOFF_KIT)) SESSIONS_DIR=$(HANDOFF_SDC_SESSIONS) JOBS=$(THREADS) \
+	  timeout 3600 $(PIN) tclsh scripts/sdc_compare.tcl
+
+check-handoff-sdc: $(LIBRARIES)
+	$(call run_check,check-handoff-sdc,$(CHECKS)/handoff_sdc/compare.log,$(call sdc_compare,$(CHECK_HANDOFF_NETLIST),$(CHECK_HANDOFF_SDC_DIR),$(CHECKS)/handoff_sdc/handoff_sdc.rpt,1),show)
+
+# The cases are written by their generator from the committed constraints, and read on the
+# placed netlist with ideal clocks, so that they run without a routed layout. The unchanged
+# merge must pass.
+HANDOFF_SDC_CASE = $(call sdc_compare,$(CHECK_HANDOFF_FAULT_NETLIST),$(HANDOFF_SDC_CASES)/$(1),$(HANDOFF_SDC_CASES)/$(1).rpt,0)
+
+check-handoff-sdc-fault: $(LIBRARIES) $(CHECK_HANDOFF_FAULT_NETLIST)
+	@rm -rf $(HANDOFF_SDC_CASES) && $(PYTHON) tests/cases/handoff_sdc_faults.py $(HANDOFF_SDC_CASES)
+	$(call run_check,check-handoff-sdc,$(HANDOFF_SDC_CASES)/clean.log,$(call HANDOFF_SDC_CASE,clean))
+	$(call expect_failure,check-handoff-sdc,$(HANDOFF_SDC_CASES)/input_delay.log,$(call HANDOFF_SDC_CASE,input_delay),committed "set_input_delay 610 -clock [get_clocks {clk}] -max -add_delay [get_ports {axi_araddr[0]}]" but merged "set_input_delay 600)
+	$(call expect_failure,check-handoff-sdc,$(HANDOFF_SDC_CASES)/exception_dropped.log,$(call HANDOFF_SDC_CASE,exception_dropped),exceptions: only in the committed set: set_false_path -to [list [get_ports {scan_out[0]}])
+	$(call expect_failure,check-handoff-sdc,$(HANDOFF_SDC_CASES)/derate_at_fast.log,$(call HANDOFF_SDC_CASE,derate_at_fast),first at shift FF$(comma) derates: only in the merged set: set_timing_derate -cell_delay -late 1.09;)
+	$(call expect_failure,check-handoff-sdc,$(HANDOFF_SDC_CASES)/clock_period.log,$(call HANDOFF_SDC_CASE,clock_period),committed "create_clock -name clk -period 1111 [get_ports {clk}]" but merged "create_clock -name clk -period 1000 [get_ports {clk}]")
+	$(call expect_failure,check-handoff-sdc,$(HANDOFF_SDC_CASES)/case_value.log,$(call HANDOFF_SDC_CASE,case_value),committed "set_case_analysis 1 [get_ports {scan_en}]" but merged "set_case_analysis 0 [get_ports {scan_en}]")
+	$(call expect_failure,check-handoff-sdc,$(HANDOFF_SDC_CASES)/multicycle_added.log,$(call HANDOFF_SDC_CASE,multicycle_added),only in the merged set: set_multicycle_path -setup -from [get_clocks {reg_clk}] -to [get_clocks {clk}] 2;)
+	$(call expect_failure,check-handoff-sdc,$(HANDOFF_SDC_CASES)/cut_short.log,$(call HANDOFF_SDC_CASE,cut_short),cannot read $(HANDOFF_SDC_CASES)/cut_short/rrob_shift.sdc at SS)
+	$(call expect_failure,check-handoff-sdc,$(HANDOFF_SDC_CASES)/missing.log,$(call HANDOFF_SDC_CASE,missing),no merged SDC at $(HANDOFF_SDC_CASES)/missing/rrob_func.sdc)
 
 # The protocol model's refresh, lookup and bank counterexamples, which the testbench's traces
 # test replays at full size, on the RTL and on copies with each fault put back. The testbench
