@@ -23,6 +23,7 @@ FLOORPLAN     := $(FLOW)/floorplan/$(DESIGN).odb
 SCAN          := $(FLOW)/scan/$(DESIGN).odb
 GLOBAL        := $(FLOW)/place/1_global.odb
 STITCHED      := $(FLOW)/place/2_stitched.odb
+SPARES        := $(FLOW)/place/3_spares.odb
 PLACED        := $(FLOW)/place/$(DESIGN).odb
 PLACED_DEF    := $(FLOW)/place/$(DESIGN).def
 PLACED_NET    := $(FLOW)/place/$(DESIGN).v
@@ -50,7 +51,7 @@ ci-flow: place equiv early check-floorplan check-floorplan-bad
 # what every landing runs: the bench, its coverage and its mutants on the RTL, the flow
 # through placement and the project's own checks that need no routing
 ci: ci-function ci-flow check-xprop check-xprop-fault check-scan check-vt check-vt-fault check-trunk-fault check-markers-fault check-clock-slew-fault check-replay check-replay-fault \
-    check-stall check-stall-fault check-handoff-sdc-fault
+    check-stall check-stall-fault check-handoff-sdc-fault check-spares-fault
 
 ci-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
@@ -98,8 +99,12 @@ $(GLOBAL): $(call hash,$(SCAN) flow/place.tcl $(FLOW_COMMON))
 $(STITCHED): $(call hash,$(GLOBAL) flow/scan_stitch.tcl $(FLOW_COMMON))
 	$(call router_stage,scan_stitch,$(STITCHED),INPUT_DB=$(abspath $(GLOBAL)))
 
-$(PLACED) $(PLACED_DEF) $(PLACED_NET) &: $(call hash,$(STITCHED) flow/detail_place.tcl $(FLOW_COMMON))
-	$(call router_stage,detail_place,$(PLACED),INPUT_DB=$(abspath $(STITCHED)))
+# spare cells for metal-only fixes, placed at their clusters and legalized with the rest
+$(SPARES): $(call hash,$(STITCHED) flow/spares.tcl $(FLOW_COMMON))
+	$(call router_stage,spares,$(SPARES),INPUT_DB=$(abspath $(STITCHED)))
+
+$(PLACED) $(PLACED_DEF) $(PLACED_NET) &: $(call hash,$(SPARES) flow/detail_place.tcl $(FLOW_COMMON))
+	$(call router_stage,detail_place,$(PLACED),INPUT_DB=$(abspath $(SPARES)))
 
 cts: $(CTS)
 $(CTS): $(call hash,$(PLACED) flow/cts.tcl $(FLOW_COMMON))

@@ -21,11 +21,12 @@ CHECK_TRUNK_LAYERS := M5 M6 M7
 
 .PHONY: checks check-faults check-xprop check-xprop-fault check-scan check-scan-fault \
         check-vt check-vt-fault check-trunk check-trunk-fault check-markers check-markers-fault \
-        check-clock-slew check-clock-slew-fault check-stall check-stall-fault check-handoff-sdc check-handoff-sdc-fault
+        check-clock-slew check-clock-slew-fault check-stall check-stall-fault check-handoff-sdc check-handoff-sdc-fault \
+        check-spares check-spares-fault
 
-checks: check-xprop check-scan check-vt check-trunk check-markers check-clock-slew check-stall
+checks: check-xprop check-scan check-vt check-trunk check-markers check-clock-slew check-stall check-spares
 check-faults: check-xprop-fault check-scan-fault check-vt-fault check-trunk-fault check-markers-fault check-clock-slew-fault \
-              check-stall-fault check-handoff-sdc-fault
+              check-stall-fault check-handoff-sdc-fault check-spares-fault
 
 # $(1) check, $(2) log, $(3) command, $(4) non-empty to show the whole log. Prints the
 # command's PASS or FAIL line, or a FAIL line of its own when the command ends without
@@ -231,6 +232,33 @@ check-handoff-sdc-fault: $(LIBRARIES) $(CHECK_HANDOFF_FAULT_NETLIST)
 	$(call expect_failure,check-handoff-sdc,$(HANDOFF_SDC_CASES)/multicycle_added.log,$(call HANDOFF_SDC_CASE,multicycle_added),only in the merged set: set_multicycle_path -setup -from [get_clocks {reg_clk}] -to [get_clocks {clk}] 2;)
 	$(call expect_failure,check-handoff-sdc,$(HANDOFF_SDC_CASES)/cut_short.log,$(call HANDOFF_SDC_CASE,cut_short),cannot read $(HANDOFF_SDC_CASES)/cut_short/rrob_shift.sdc at SS)
 	$(call expect_failure,check-handoff-sdc,$(HANDOFF_SDC_CASES)/missing.log,$(call HANDOFF_SDC_CASE,missing),no merged SDC at $(HANDOFF_SDC_CASES)/missing/rrob_func.sdc)
+
+# Spare cells of the final layout: every cluster complete, inputs on their ties, outputs
+# open and every cell row within reach of a cluster. The report lists each spare.
+CHECK_SPARES_DEF       ?= build/flow/final/rrob.def
+CHECK_SPARES_FAULT_DEF ?= build/flow/place/rrob.def
+CHECK_SPARES_SITES     ?= build/flow/place/spare_sites.rpt
+CHECK_SPARES_REACH     := 25
+SPARE_CASES            := $(CHECKS)/spares-fault
+
+# $(1) DEF, $(2) report
+spare_report = $(PYTHON) scripts/spare_report.py --def $(1) --settings flow/settings.tcl --sites $(CHECK_SPARES_SITES) \
+	  --reach $(CHECK_SPARES_REACH) --report $(2)
+
+check-spares:
+	$(call run_check,check-spares,$(CHECKS)/spares/spares.log,$(call spare_report,$(CHECK_SPARES_DEF),$(CHECKS)/spares/spares.rpt),show)
+
+# the placed DEF as it stands, then copies of it with a spare input on a logic net, a
+# spare output in use, a spare clock pin on a tie and a cluster taken out, which
+# tests/cases/spare_faults.py writes
+check-spares-fault:
+	@rm -rf $(SPARE_CASES) && mkdir -p $(SPARE_CASES)
+	$(call run_check,check-spares,$(SPARE_CASES)/clean.log,$(call spare_report,$(CHECK_SPARES_FAULT_DEF),$(SPARE_CASES)/clean.rpt))
+	@$(PYTHON) tests/cases/spare_faults.py $(CHECK_SPARES_FAULT_DEF) $(SPARE_CASES)
+	$(call expect_failure,check-spares,$(SPARE_CASES)/logic_net.log,$(call spare_report,$(SPARE_CASES)/logic_net.def,$(SPARE_CASES)/logic_net.rpt),spare_w4_nand2_0/A on net)
+	$(call expect_failure,check-spares,$(SPARE_CASES)/open_output.log,$(call spare_report,$(SPARE_CASES)/open_output.def,$(SPARE_CASES)/open_output.rpt),output spare_w4_inv_0/Y is not open)
+	$(call expect_failure,check-spares,$(SPARE_CASES)/tied_clock.log,$(call spare_report,$(SPARE_CASES)/tied_clock.def,$(SPARE_CASES)/tied_clock.rpt),spare_w4_sdfh_0/CLK is on net spare_w4_low_0)
+	$(call expect_failure,check-spares,$(SPARE_CASES)/no_cluster.log,$(call spare_report,$(SPARE_CASES)/no_cluster.def,$(SPARE_CASES)/no_cluster.rpt),cluster w4 has no spares)
 
 # The protocol model's refresh, lookup and bank counterexamples, which the testbench's traces
 # test replays at full size, on the RTL and on copies with each fault put back. The testbench

@@ -292,6 +292,63 @@ and inversions (run 12). The flow's chain report
 (``build/flow/place/scan_chains.rpt``) names the first and last flip-flop of
 each chain.
 
+Spare cells
+-----------
+
+The block carries 912 spare cells for fixes made in metal alone, in 24 clusters
+spread so that every point of the cell rows lies within 25 um of one. Each
+cluster holds inverters, buffers, NAND2, NOR2, AOI, OAI, AO22 (the kit's
+stand-in for a multiplexer), an XOR2, four scan flip-flops and a clock gate,
+with low ties on every input and every output open. The plan of rrob, section
+Spare cells, gives the kinds, counts and places. The spares have no function,
+so the ports, the timing models and the scan chains are the same with or
+without them. They appear in ``rrob.v`` and ``rrob.def`` under names that
+start with ``spare_``.
+
+========================================== ====================================
+Pattern                                    Matches
+========================================== ====================================
+``spare_*``                                every spare, tie and tie net
+``spare_<cluster>_<kind>_<n>``             one spare (``spare_c3_ao22_2``)
+``spare_*_tie*``                           the ties (TIELO and TIEHI)
+``spare_<cluster>_low_<n>``                a tie net
+========================================== ====================================
+
+``make check-spares`` writes ``build/checks/spares/spares.rpt``, which lists
+every spare with its cluster, kind and place, and the centre of each cluster.
+A fix takes spares from the cluster nearest its logic.
+
+Using a spare
+~~~~~~~~~~~~~
+
+A fix moves the inputs of the spares that it takes from their tie net onto its
+own nets and joins their outputs to its loads. No cell is added, moved or
+resized, so the base layers stay as they are. An input that the fix leaves
+unused stays on its low tie, or moves to the cluster's TIEHI where the gate
+needs a 1 (a NAND2 used as an inverter, say).
+
+A spare flip-flop is already clocked. Its ``CLK`` hangs on a leaf of the
+``clk`` tree, built and signed off with the rest, so a fix wires only ``D`` and
+``QN`` and touches no clock net. Its ``SI`` and ``SE`` stay tied low, so a
+register made from a spare is on no scan chain. A fix that gates registers
+with the spare clock gate joins its ``CLK`` to their clock leaf and its
+``GCLK`` to their clock pins, which moves those clock pins.
+
+The sign-off run of a fix compares the layout with a copy of the release's
+final DEF under ``[frozen]``. The spares' connections change, so they are
+listed under its except entry, with the reason::
+
+    [frozen]
+    start = "build/start/rrob.def"
+    keep = ["placement", "base_layers", "pins", "outline"]
+    except = ["spare_*"]
+    reason = "the fix rewires spare cells that the layout already holds"
+
+A gating fix also changes the clock tree's sinks, and the registers that it
+gates are listed there too. After a fix, ``make check-spares`` fails on every
+spare taken, because its inputs are no longer on a tie, and the fix's run
+record lists those spares.
+
 Grade set-up script
 -------------------
 

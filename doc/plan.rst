@@ -821,6 +821,190 @@ port buffers           715    one at each port, so that the sign-off's
 Scan takes no cells of its own, because scan flip-flops replace the
 flip-flops one for one and the chains are stitched through their scan inputs.
 
+Spare cells
+-----------
+
+Spare cells let a late logic fix be made in metal alone. They are added after
+global placement and scan stitching by a stage of their own
+(``flow/spares.tcl``) and legalized with the other cells by detailed
+placement. The outline and the starting utilization of 52% are set without
+them, and their area is counted apart (see Area below).
+
+Kinds and mix
+~~~~~~~~~~~~~
+
+Every cluster holds the same 34 spares and four tie cells.
+
+========= ======================== ======= ========================================
+Kind      Cell                     Cluster Use in a fix
+========= ======================== ======= ========================================
+``inv``   ``INVx2_ASAP7_75t_L``    6       polarity behind a ``QN``-only flip-flop,
+                                           a multiplexer select, a short repeater
+``buf``   ``BUFx4_ASAP7_75t_L``    2       repeater or hold delay
+``nand2`` ``NAND2x1_ASAP7_75t_L``  4       any small function, with the inverters
+``nor2``  ``NOR2x1_ASAP7_75t_L``   4       the same
+``aoi21`` ``AOI21x1_ASAP7_75t_L``  2       and-or terms in one cell
+``oai21`` ``OAI21x1_ASAP7_75t_L``  2       or-and terms in one cell
+``aoi22`` ``AOI22x1_ASAP7_75t_L``  2       and-or terms in one cell
+``oai22`` ``OAI22x1_ASAP7_75t_L``  2       or-and terms in one cell
+``ao22``  ``AO22x1_ASAP7_75t_L``   4       2:1 multiplexer with an inverter on the
+                                           select, because the kit has no MUX2
+``xor2``  ``XOR2x2_ASAP7_75t_L``   1       compare or parity, XNOR with an inverter
+``sdfh``  ``SDFHx1_ASAP7_75t_R``   4       a new register or pipeline stage
+``icg``   ``ICGx2_ASAP7_75t_L``    1       gating a new group of registers
+``tielo`` ``TIELOx1_ASAP7_75t_L``  3       holds the spare inputs low
+``tiehi`` ``TIEHIx1_ASAP7_75t_L``  1       output open, a constant 1 for a spare
+                                           input that a fix leaves unused
+========= ======================== ======= ========================================
+
+The mix follows what the units are built of. The synthesized netlist holds
+these cells by function.
+
+=================== ======= =====
+Function            Cells   Share
+=================== ======= =====
+AO and OA           12,182  33.5%
+inverters           9,113   25.1%
+flip-flops          8,213   22.6%
+AND and OR          5,137   14.1%
+NAND and NOR        1,070   2.9%
+AOI and OAI         246     0.7%
+adders and majority 146     0.4%
+clock gates         125     0.3%
+XOR and XNOR        59      0.2%
+buffers and ties    19      0.1%
+total               36,310
+=================== ======= =====
+
+Half of the logic is non-inverting AND, OR, AO and OA cells. The spares give
+that logic as NAND, NOR, AOI and OAI cells with inverters, which build any such
+gate with one cell more, and as AO22, which is also the multiplexer. Inverters
+are the largest kind of spare because every flip-flop has only ``QN``.
+Flip-flops are 12% of the spares by count, about half their share at synthesis,
+because an SDFHx1 has four times the area of a NAND2. Buffers are 6% although
+synthesis uses almost none, because the flow's repairs add about 23,600 and a
+late timing or hold fix is most often one more buffer. One clock gate and one
+XOR per cluster cover the rare fix that needs them.
+
+The logic spares are LVT, the faster flavour that synthesis maps to, because a
+late fix is usually on a path with little slack. The spare flip-flops are RVT
+like nearly all of the design's registers, so that a spare's clock-to-output
+and hold time are those of the registers round it.
+
+Amount and spread
+~~~~~~~~~~~~~~~~~
+
+24 clusters of 38 cells give 912 cells, 1.5% of the 59,540 cells of the final
+layout without spares. A cluster column runs down the middle of each cell
+region, and one cluster stands above and one below each macro column, near the
+north and south edges. The regions are taken between the macros' keep-outs.
+
+======================= ========== ======== ======== ========================
+Region                  Cell width Clusters Pitch    Names
+======================= ========== ======== ======== ========================
+control                 39.5 um    9        25.5 um  ``w0`` to ``w8``
+data channel            27.0 um    6        38.2 um  ``c0`` to ``c5``
+east strip              13.1 um    5        45.8 um  ``e0`` to ``e4``
+above the macro columns 18.0 um    2                 ``n0`` (west), ``n1``
+                        high                         (east)
+below the macro columns 18.0 um    2                 ``s0`` (west), ``s1``
+                        high                         (east)
+======================= ========== ======== ======== ========================
+
+The control column lies next to the west port group, the east strip's next to
+the east port group, and the clusters above the macro columns next to the
+north port group.
+
+Clusters are numbered from south to north. In a region of width w, a column of
+clusters at a pitch p keeps every point within the square root of
+(w/2)² + (p/2)² of a cluster. The pitch is the largest that keeps this within
+24 um, shortened so that the clusters divide the core height evenly. The
+target is 25 um, and the remaining 1 um is left for legalization, which put
+every spare within 4.6 um of its cluster's site. A spare 25 um away is reached
+with at most about 35 um of wire each way, 5.4 fF on M3, which an INVx2 spare
+drives at about 40 ps of transition at SS, within the 80 ps data limit, so a
+fix needs no repeater of its own.
+
+The cells of a cluster are placed in six rows about its site, each cell
+followed by a gap of its own width, so that the cluster covers about 6 by
+1.6 um at half density and legalization moves it little.
+
+Wiring
+~~~~~~
+
+Every spare input is tied low through the low ties of its own cluster, one
+TIELO for every 32 pins, except the flip-flops' ``CLK``. Every output is left
+open, that of the TIEHI included. The spare flip-flops take no part in scan:
+their ``SI`` and ``SE`` are tied low like ``D``, and the scan checks leave out
+cells named ``spare_*``.
+
+The spare gates, the ties and the tie nets are set dont_touch when they are
+created, so that repair, resizing and buffering leave them as placed. The
+spare flip-flops get dont_touch only at global routing, after the clock tree,
+because the tree builder stops at a flip-flop that it may not touch.
+
+Clock of the spares
+~~~~~~~~~~~~~~~~~~~
+
+The spare flip-flops' ``CLK`` is joined to ``clk`` before the clock tree, so
+that the tree builder gives each of them a leaf like any other register. A fix
+then wires only ``D`` and ``QN``, the spare's clock arrival is already part of
+the signed-off tree, and no clock net is touched. This costs the clock load of
+96 flip-flops, about 1.2% of those on ``clk``. The spare clock gate's ``CLK``
+is tied low like its other inputs, because a fix that gates a group of
+registers moves those registers' clock pins in any case.
+
+Names
+~~~~~
+
+Each spare is named ``spare_<cluster>_<kind>_<n>``, with the cluster and kind
+names above and n counted from 0 within the cluster (``spare_c3_ao22_2``). The
+ties are ``spare_<cluster>_tielo_<n>`` and ``spare_<cluster>_tiehi_0``, and the
+tie nets ``spare_<cluster>_low_<n>``. The pattern ``spare_*`` finds every
+spare, tie and tie net, and ``spare_*_tie*`` the ties alone.
+
+Area
+~~~~
+
+=============================== =============================================
+Item                            Value
+=============================== =============================================
+spare cells                     912: 816 spares, 72 TIELO and 24 TIEHI
+spare area                      117.6 um2, 4.9 um2 a cluster, 0.34% of the
+                                core
+utilization at the start        52%, unchanged, since the spares come after
+                                the floorplan
+placed utilization              58.0%, against 57.7% without spares
+die                             154.224 by 231.390 um (35,685.9 um2),
+                                unchanged
+=============================== =============================================
+
+``make check-spares`` runs ``scripts/spare_report.py`` on the final DEF. It
+lists every spare by cluster, kind and place, and fails unless every cluster
+holds all of its kinds, every spare input but a flip-flop's ``CLK`` is on a low
+tie of its own cluster, every such ``CLK`` is reached from ``clk`` through the
+clock tree, every spare output is open, and every point of the cell rows lies
+within 25 um of a cluster's centre. On the final layout the farthest point is
+24.0 um away, at the west edge of the control region.
+
+Timing of the layout with and without spares, from the flow's stage reports:
+
+============================ ================== ==================
+Stage, worst slack           Without spares     With spares
+============================ ================== ==================
+placement, setup at SS       +15.1 ps           +57.5 ps
+clock tree, setup at SS      +4.1 ps            +4.7 ps
+clock tree, hold at SS, FF   +22.9, +9.9 ps     +25.3, +8.9 ps
+global route, setup at SS    +19.1 ps           +21.7 ps
+global route, hold at SS, FF +29.8, +9.0 ps     +26.3, +9.6 ps
+final, setup at SS           +51.7 ps           +44.1 ps
+final, hold at SS, FF        +31.6, +7.3 ps     +22.5, +9.1 ps
+============================ ================== ==================
+
+Global routing with spares started further from setup (-59.3 ps at SS before
+its repair, against -47.4 ps), and its repair added about 1,000 more cells than
+without spares, so the final layout holds 61,427 cells, 912 of them spares.
+
 Sizes and margins
 -----------------
 

@@ -27,6 +27,9 @@ set_max_transition -clock_path $tree_slew_limit [all_clocks]
 clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster {*}[tool_options clock_tree_synthesis]
 
+# the spare flip-flops have their leaves now, and repair leaves them alone from here on
+set_dont_touch [get_cells spare_*_sdfh_*]
+
 # leaf nets of the ungated tree of a clock, each with its sinks' places
 proc clock_leaves {port} {
   set block [ord::get_db_block]

@@ -60,6 +60,32 @@ set slew_margin      10
 set setup_margin     0.0
 set slvt_share_limit 0.28
 
+# spare cells
+# Every cluster holds the same spares, by kind, cell and count. A cluster column runs
+# down the middle of each cell region, at the pitch that keeps every point of the
+# region within spare_reach of a cluster, and one cluster stands above and one below
+# each macro column. The reach leaves 1 um of the 25 um target for legalization.
+set spare_kinds {
+  inv    INVx2_ASAP7_75t_L    6
+  buf    BUFx4_ASAP7_75t_L    2
+  nand2  NAND2x1_ASAP7_75t_L  4
+  nor2   NOR2x1_ASAP7_75t_L   4
+  aoi21  AOI21x1_ASAP7_75t_L  2
+  oai21  OAI21x1_ASAP7_75t_L  2
+  aoi22  AOI22x1_ASAP7_75t_L  2
+  oai22  OAI22x1_ASAP7_75t_L  2
+  ao22   AO22x1_ASAP7_75t_L   4
+  xor2   XOR2x2_ASAP7_75t_L   1
+  sdfh   SDFHx1_ASAP7_75t_R   4
+  icg    ICGx2_ASAP7_75t_L    1
+}
+set spare_tie_low    TIELOx1_ASAP7_75t_L
+set spare_tie_high   TIEHIx1_ASAP7_75t_L
+set spare_tie_fanout 32
+set spare_reach      24.0
+set spare_rows       6
+set spare_clock_net  clk
+
 # clock tree
 # Hold is repaired at both corners. The clock wires are estimated on M5, where the
 # trunk runs, and the macros' clock pins join the register tree after it is built.

@@ -32,6 +32,7 @@ PIN_SIDES = [
 ]
 SCAN_TWIN = re.compile(r"^SDFH")
 PLAIN_FLOP = re.compile(r"^DFF")
+SPARE = re.compile(r"^spare_")
 CLOCK_PATH_INPUT = {"ICG": "CLK", "BUF": "A", "INV": "A", "CKINV": "A", "HB": "A"}
 
 misses = []
@@ -351,7 +352,10 @@ def main():
         return found
 
     synchronizers = set(Path(arguments.synchronizers).read_text().split())
-    flops = {name for name, value in components.items() if SCAN_TWIN.match(value[0])}
+    # Spare flip-flops are scan cells kept out of the chains with their scan pins tied
+    # low, so that a metal-only fix can take one without restitching a chain.
+    spares = {name for name in components if SPARE.match(name)}
+    flops = {name for name, value in components.items() if SCAN_TWIN.match(value[0]) and name not in spares}
     plain_flops = {name for name, value in components.items() if PLAIN_FLOP.match(value[0])}
     if plain_flops - synchronizers:
         miss(f"{len(plain_flops - synchronizers)} flip-flops without scan, such as {sorted(plain_flops - synchronizers)[0]}")
@@ -392,8 +396,10 @@ def main():
             miss(f"chain {index} is clocked by {sorted(str(clock) for clock in clocks)}, not {wanted}")
         if reported.get(index) != length:
             miss(f"chain {index} has {length} cells, the flow reported {reported.get(index)}")
-    if in_chains != flops:
+    if flops - in_chains:
         miss(f"{len(flops - in_chains)} scan flip-flops in no chain")
+    if in_chains & spares:
+        miss(f"{len(in_chains & spares)} spare flip-flops in a chain, such as {sorted(in_chains & spares)[0]}")
     print(f"chains {len(lengths)}, lengths {min(lengths)} to {max(lengths)}, {len(in_chains)} of {len(flops)} scan flip-flops")
 
     for text in misses:

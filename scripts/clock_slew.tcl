@@ -164,7 +164,8 @@ foreach cell [all_registers -edge_triggered -cells] {
     incr flops
   }
 }
-set gates [llength [get_cells -quiet -filter "ref_name =~ ICG*"]]
+# spare clock gates have their clock pin tied low until a fix takes one
+set gates [llength [lsearch -all -inline -not [lmap cell [get_cells -quiet -filter "ref_name =~ ICG*"] {get_full_name $cell}] spare_*]]
 if {[dict get $counts register] < $flops || $flops == 0} {
   fail "the walk reached [dict get $counts register] register clock pins, the netlist has $flops flip-flops"
 }
