@@ -526,6 +526,18 @@ The clock root enters at the north edge. Clock nets above the leaf level are
 routed on M5 to M7. At least 90% of that wire must lie on those layers, and a
 project script reports the share on each layer.
 
+The tree is built to a clock slew limit of 44 ps, 6 ps under the limit of
+50 ps at SS, because routed clock nets and the Arnoldi delay calculator read up
+to 8 ps above the tree stage's estimate on the gated subtrees. The SRAM clock
+pins are taken off ``clk`` while the tree is built, because the tree builder
+would clock them on a tree of their own, early. Each SRAM then gets a BUFx12f
+beside its clock pin, driven by a copy of the buffer that feeds the nearest
+register leaf's net, placed beside that buffer and fed from the net ahead of
+it. The SRAM therefore sees as many buffers as the registers round it, and its
+buffer adds no load to their branch. The clock-net slew check times every pin
+of the clock network at SS under both the default and the Arnoldi delay
+calculator, and fails at 50 ps under either.
+
 Floorplan
 ---------
 
@@ -940,8 +952,8 @@ cells named ``spare_*``.
 
 The spare gates, the ties and the tie nets are set dont_touch when they are
 created, so that repair, resizing and buffering leave them as placed. The
-spare flip-flops get dont_touch only at global routing, after the clock tree,
-because the tree builder stops at a flip-flop that it may not touch.
+spare flip-flops get dont_touch right after the clock tree is built, because
+the tree builder stops at a flip-flop that it may not touch.
 
 Clock of the spares
 ~~~~~~~~~~~~~~~~~~~
