@@ -2,16 +2,16 @@ name,figure,value
 rrob,bench_command_latency_cycles,4
 rrob,bench_release_beats_per_cycle,0.998
 rrob,bench_return_latency_cycles,6
-rrob,cell_area_um2,8032.69
+rrob,cell_area_um2,8177.02
 rrob,core_area_um2,34857.6
 rrob,die_area_um2,35685.9
 rrob,excepted_endpoints,252
 rrob,exceptions,13
-rrob,hold_slack_ns,0.009853
+rrob,hold_slack_ns,0.010638
 rrob,max_delays_ns,1.111
 rrob,period_ns,1.111
-rrob,power_mw,61.8132
-rrob,setup_slack_ns,0.053329
+rrob,power_mw,62.0277
+rrob,setup_slack_ns,0.038009
 rrob,synth_cells,36310
 rrob,timed_endpoints,37996
-rrob,wire_length_um,537868
+rrob,wire_length_um,540946
