@@ -373,3 +373,55 @@ landed design were each closed at their cause or listed with their figure.
        With run 15 the five runs covered 183 windows, as inferred from their
        clips (DRC on further windows).
      - Runs 15 and 16.
+
+Release 1.1
+-----------
+
+Release 1.1 is the layout from which a metal-only fix starts, so the items
+below were settled in its base layers before the first functional change. The
+RTL is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 35 30
+
+   * - ID
+     - Item
+     - Resolution
+     - Covered by
+   * - D1
+     - The clock-net slew check read 49.0 ps with the timer's default delay
+       calculator and 51.7 ps with Arnoldi at the SRAM clock buffers, over
+       the 50 ps limit under the second.
+     - The check now times every clock pin under both calculators and fails
+       when either reads over 50 ps. Each SRAM clock buffer is a BUFx12f on a
+       branch of its own, driven by a copy of the driver one level up, and
+       the tree is built to a 44 ps limit. Of three tries this one was taken
+       (run 20). On the release layout the worst pin reads 41.0 ps with the
+       default calculator and 42.4 ps with Arnoldi.
+     - ``make check-clock-slew`` in ``make signoff`` (run 21). Its fault
+       target (in CI) refuses an SRAM clock wire that only the Arnoldi
+       calculator reads over the limit.
+   * - D2
+     - The layout had no spare cells, so a functional fix after tape-out
+       needed new base layers.
+     - 816 spares and 96 ties in 24 clusters, every cell row within 24.0 um
+       of one, inputs tied low and outputs open, named ``spare_*`` (plan,
+       Spare cells). The flip-flops are clocked from the tree. Equivalence,
+       the rtl check and the structure check pass with no entry for them.
+     - ``make check-spares`` in ``make signoff``, which lists every spare,
+       and ``check-spares-fault`` (in CI) on four bad copies of the placed
+       DEF.
+   * - D3
+     - Five DRC runs had covered about 183 of the 384 windows.
+     - The DRC group ran on the release layout with further seeds, chosen
+       so that each adds windows (DRC windows of release 1.1).
+     - Run 22.
+   * - D4
+     - The merged hand-off SDCs had been read back but not compared with the
+       committed constraints.
+     - ``make check-handoff-sdc`` reads both into the timer at SS and FF in
+       both modes and compares clocks, derates, port budgets and exceptions
+       item by item. ``make handoff`` runs it.
+     - Run 24, and ``check-handoff-sdc-fault`` (in CI), which refuses eight
+       bad merges.

@@ -144,14 +144,14 @@ block is timed, and its models written, at 900 MHz only. In shift both run
 at 100 MHz.
 
 =========== ======== ================================ ==========================
-Clock       Period   Mean arrival at the registers    Skew and slew (run 12)
-                     (SS / TT / FF, run 12)
+Clock       Period   Mean arrival at the registers    Skew (run 21)
+                     (SS / TT / FF, run 21)
 =========== ======== ================================ ==========================
-``clk``     1111 ps  274 / 204 / 161 ps               skew 37.0 ps at SS, port
-                                                      registers within 22.5 ps
+``clk``     1111 ps  290 / 217 / 172 ps               skew 34.4 ps at SS, port
+                                                      registers within 17.8 ps
                                                       of the mean
-``reg_clk`` 10 ns    62 / 45 / 35 ps                  port registers within
-                                                      0.7 ps of the mean
+``reg_clk`` 10 ns    64 / 46 / 36 ps                  port registers within
+                                                      1.0 ps of the mean
 =========== ======== ================================ ==========================
 
 The arrivals were measured with a BUFx4 driving each clock pin. The models'
@@ -162,9 +162,10 @@ at the mean arrival, or take the difference out of the budgets below. The
 transition at ``clk`` and ``reg_clk`` must stay within the block's clock slew
 limit of 50 ps. The models do not state that limit, since their limit on those
 pins (78 ps at SS) is the data limit of the first buffer behind them. The worst
-clock slew inside the block is 24.5 ps at the registers' clock pins at TT, and
-49.0 ps on any clock net at SS, at the outputs of the SRAM clock buffers
-(``make check-clock-slew``, run 18).
+clock slew inside the block is 24.2 ps at the registers' clock pins at TT. On
+any clock net at SS it is 41.0 ps with the timer's default delay calculator
+and 42.4 ps with Arnoldi, on the tree net ``clknet_8_12__f_clk``
+(``make check-clock-slew``, run 21).
 
 Resets
 ------

@@ -833,6 +833,10 @@ port buffers           715    one at each port, so that the sign-off's
 Scan takes no cells of its own, because scan flip-flops replace the
 flip-flops one for one and the chains are stitched through their scan inputs.
 
+The table gives release 1.0. Release 1.1 (run 21) places 59,488 cells, among
+them 912 spare cells (Spare cells) and 802 clock buffers, 786 in the trees and
+two for each SRAM.
+
 Spare cells
 -----------
 
@@ -907,7 +911,7 @@ Amount and spread
 ~~~~~~~~~~~~~~~~~
 
 24 clusters of 38 cells give 912 cells, 1.5% of the 59,540 cells of the final
-layout without spares. A cluster column runs down the middle of each cell
+layout of release 1.0, which had no spares. A cluster column runs down the middle of each cell
 region, and one cluster stands above and one below each macro column, near the
 north and south edges. The regions are taken between the macros' keep-outs.
 
@@ -999,23 +1003,24 @@ clock tree, every spare output is open, and every point of the cell rows lies
 within 25 um of a cluster's centre. On the final layout the farthest point is
 24.0 um away, at the west edge of the control region.
 
-Timing of the layout with and without spares, from the flow's stage reports:
+Release 1.1 (run 21) carries the spares together with the clock tree built to
+44 ps, so the sign-off's figures below hold both changes against release 1.0
+(run 18).
 
 ============================ ================== ==================
-Stage, worst slack           Without spares     With spares
+Sign-off figure              Release 1.0        Release 1.1
 ============================ ================== ==================
-placement, setup at SS       +15.1 ps           +57.5 ps
-clock tree, setup at SS      +4.1 ps            +4.7 ps
-clock tree, hold at SS, FF   +22.9, +9.9 ps     +25.3, +8.9 ps
-global route, setup at SS    +19.1 ps           +21.7 ps
-global route, hold at SS, FF +29.8, +9.0 ps     +26.3, +9.6 ps
-final, setup at SS           +51.7 ps           +44.1 ps
-final, hold at SS, FF        +31.6, +7.3 ps     +22.5, +9.1 ps
+setup, func SS / FF          +53.3 / +251.1 ps  +38.0 / +239.4 ps
+hold, SS / FF                +31.8 / +9.9 ps    +21.8 / +10.6 ps
+placed cells                 59,540             59,488, 912 spares
+cell area                    8,033 um2          8,177 um2
+clock power / total power    2.90 / 61.81 mW    3.00 / 62.03 mW
 ============================ ================== ==================
 
-Global routing with spares started further from setup (-59.3 ps at SS before
-its repair, against -47.4 ps), and its repair added about 1,000 more cells than
-without spares, so the final layout holds 61,427 cells, 912 of them spares.
+Setup at SS fell by 15 ps. The flow's worst path is now the allocation's
+lookup size into the free map. The spares and the new tree changed placement
+and repair together, and the loss was not traced to either. The 96 spare
+flip-flops add about 0.1 mW of clock power.
 
 Sizes and margins
 -----------------

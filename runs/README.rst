@@ -35,6 +35,11 @@ Run Record                          Stage        WNS (ps) TNS (ps) Hold (ps) Ove
 17  ``017-sram-clock-buffers.rst``  detail route +33.6    0        +10.2     n/a      0     n/a        60,246
 18  ``018-release.rst``             sign-off     +53.3    0        +9.9      32       0     8,033      59,540
 19  ``018-release.rst``             hand-off     as 18    as 18    as 18     as 18    as 18 as 18      as 18
+20  ``020-clock-net-slew.rst``      sign-off grp +64.6    0        +11.0     16       0     n/a        58,702
+21  ``021-release-1.1.rst``         sign-off     +38.0    0        +10.6     13       0     8,177      59,488
+22  ``022-drc-windows-1.1.rst``     DRC only     as 21    as 21    as 21     as 21    0     as 21      as 21
+23  ``021-release-1.1.rst``         sign-off     +38.0    0        +10.6     13       0     8,177      59,488
+24  ``021-release-1.1.rst``         hand-off     as 23    as 23    as 23     as 23    as 23 as 23      as 23
 === =============================== ============ ======== ======== ========= ======== ===== ========== ======
 
 Run 6 is the trial at ``NUM_QUEUES`` = 16; its record has the other sizes.
@@ -42,9 +47,15 @@ Run 16 is the DRC group alone on four more seeds of windows. Run 17 is a trial
 of larger SRAM clock buffers, judged by the flow's slacks and the clock-net
 slew check and not taken; its cells are the flow's count. Run 18 is the clean
 sign-off of release 1.0 with the release bars, and run 19 its hand-off build.
-``signoff.csv`` holds the main figures of run 12 as the sign-off wrote them
+Run 20 tried three changes to the clock tree stage on the placed database of
+1.0 and took the second, judged by the sign-off's timing, electrical and power
+groups, whose figures its row gives (cells are the flow's count). Run 21
+renewed ``signoff.csv`` on the layout of release 1.1, run 22 is the DRC group
+alone on further seeds of windows of that layout, run 23 is the clean sign-off
+of release 1.1 with the release bars, and run 24 its hand-off build.
+``signoff.csv`` holds the main figures of run 21 as the sign-off wrote them
 (``make signoff SIGNOFF_FLAGS=--record``), and later sign-off runs are held to
-them within 2%.
+them within 2%. Up to release 1.0 it held those of run 12.
 
 Cells by unit
 -------------
