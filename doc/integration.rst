@@ -10,10 +10,13 @@ port on its own 100 MHz clock holds the queue map, enables, error status and
 occupancy counters. The block is a hard macro on ASAP7, 154.224 by 231.390 um,
 closed as one flat level at 900 MHz at SS (0.63 V, 100 C) with 5% OCV and 4%
 aging. Its behaviour at the ports is given in the Interface of rrob. This page
-describes release 1.0. Its figures come from the routed reference, run 12 of
-``runs/README.rst``, whose layout the release's clean sign-off (run 18)
-rebuilt byte for byte and passed again with the same figures, and from the
-hand-off builds of runs 13 and 19.
+describes release 1.1, which adds 912 spare cells (Spare cells, below) and a
+clock tree built to a tighter slew limit to the layout of release 1.0. Figures
+that name run 21, 23 or 24 are those of release 1.1 (its sign-off and hand-off
+build, ``runs/README.rst``). Figures that name run 12 or 13 are those of
+release 1.0's routed reference and its first hand-off build, and were not
+measured again on the 1.1 layout, whose port slacks and power moved by the
+amounts that the README gives.
 
 Views
 -----
@@ -68,7 +71,7 @@ The SoC must time the models with propagated clocks, so that the clock tree
 arcs are added, and derate the block's cell like every other cell. The output
 arcs carry no derate of their own, while the checks already hold the block's
 derates. Timed that way, the models gave the block's own arrivals and slacks at
-the compared ports within 2.4 ps (run 13).
+the compared ports within 2.7 ps (run 24).
 
 The paths through the macros rest on the macro's typical-only view with a 10%
 derate, so the models are estimates for them. There is no TT model and no model
@@ -155,9 +158,9 @@ Clock       Period   Mean arrival at the registers    Skew (run 21)
 =========== ======== ================================ ==========================
 
 The arrivals were measured with a BUFx4 driving each clock pin. The models'
-clock tree arcs give 223 to 295 ps for ``clk`` at SS and 138 to 176 ps at FF,
-and 40 to 44 ps and 25 to 27 ps for ``reg_clk``, with an ideal transition at
-the pin. The SoC's clock tree must clock the registers that talk to ``rrob``
+clock tree arcs give 239 to 300 ps for ``clk`` at SS and 147 to 179 ps at FF,
+and 40 to 48 ps and 25 to 27 ps for ``reg_clk``, with an ideal transition at
+the pin (run 24). The SoC's clock tree must clock the registers that talk to ``rrob``
 at the mean arrival, or take the difference out of the budgets below. The
 transition at ``clk`` and ``reg_clk`` must stay within the block's clock slew
 limit of 50 ps. The models do not state that limit, since their limit on those
@@ -370,8 +373,8 @@ Clock trunk report
 ``clock_trunk.rpt`` is the output of ``scripts/clock_trunk.py`` (``make
 check-trunk``) on the final DEF. It gives the wire of the ``clk`` and
 ``reg_clk`` nets above the leaf level (the trunk) and at the leaf level, layer
-by layer. In run 12, 97.0% of the 11,756 um of trunk wire lay on M5 to M7
-(10.8% on M5, 40.7% on M6 and 45.5% on M7), against a target of 90%.
+by layer. In run 24, 96.3% of the 11,017 um of trunk wire lay on M5 to M7
+(8.7% on M5, 43.6% on M6 and 44.1% on M7), against a target of 90%.
 
 Limits of the hand-off
 ----------------------
@@ -381,15 +384,13 @@ Limits of the hand-off
 * The kit has no antenna rules, so no antenna check was run, and the abstract
   gives its pins no antenna values.
 * DRC ran the kit's deck on the GDS with the macros as black boxes, on 77 of
-  the die's 384 windows in each sign-off run, and 75,220 markers in 20 rules
-  that the kit's stock blocks also break were not judged (run 12). Four more
-  runs with other seeds found no other marker, and the five together covered
-  183 of the 384 windows (run 16). The rest of the die was not checked.
+  the die's 384 windows in each sign-off run, and 73,995 markers in 20 rules
+  that the kit's stock blocks also break were not judged (run 23). DRC_INTEGRATION_LINE
 * There is no TT timing model and no model of the shift mode, and the paths
   through the SRAMs rest on the macro's typical-only view.
-* The clock-net slew at SS has 1 ps in hand at the SRAM clock buffers with
-  the timer's default delay calculator, and misses by 1.7 ps with the Arnoldi
-  one.
+* The clock-net slew at SS has 7.6 ps in hand under the Arnoldi delay
+  calculator and 9.0 ps under the default one (run 23). The SoC's extraction
+  of the block's nets was not compared with the block's own.
 * The kit has no LVS deck. The sign-off traced the GDS's metal and vias to the
   cells' pins with the macros as black boxes, and extracted no device.
 * The kit has no layout for ``fakeram7_64x256``, so its eight instances are
