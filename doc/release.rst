@@ -22,12 +22,16 @@ calculator. The RTL is unchanged (frozen at 71fdd7f, ``NUM_QUEUES`` = 16).
 ============================================= ===============================
 Run                                           Result
 ============================================= ===============================
-``make signoff SIGNOFF_FLAGS=--release`` on a RELEASE_RESULT
-clean checkout of 4dfd8db (run 23)
-``make handoff`` from the same build (run 24) HANDOFF_RESULT
+``make signoff SIGNOFF_FLAGS=--release`` on a SIGNOFF PASS with the release
+clean checkout of 4dfd8db (run 23)            bars, 29 checks, and every
+                                              project check passes
+``make handoff`` from the same build (run 24) views written and read back,
+                                              merged constraints equal to the
+                                              committed ones
 ``make signoff SIGNOFF_FLAGS=--record`` on    SIGNOFF PASS, 28 checks, the
 f017bee (run 21)                              figures of ``runs/signoff.csv``
-DRC on further seeds (run 22)                 DRC_RESULT
+DRC on 14 further seeds (run 22)              all pass, 260 of 384 windows
+                                              with runs 21 and 23
 ============================================= ===============================
 
 The figures, against release 1.0:
@@ -59,7 +63,8 @@ integration should know them.
   been timed in a SoC.
 * Paths through the SRAMs and their power rest on the macro's typical-only
   view.
-* DRC is the kit's stock deck on a sample of windows. DRC_OPEN_LINE The kit
+* DRC is the kit's stock deck on a sample of windows. The default seed and 14 further
+  seeds covered 260 of the 384 windows, and 124 were not checked (run 22). The kit
   has no antenna rules, and LVS treats the SRAMs as black boxes.
 * There is no TT timing model and no model of the shift mode.
 

@@ -5,6 +5,7 @@ Usage: drc_windows.py RUN_FOLDER... (each a sign-off --out folder with drc/windo
 """
 import glob
 import sys
+from itertools import product
 
 import klayout.db as db
 
@@ -48,6 +49,10 @@ def main():
         covered |= windows
         print(f"{run}: {len(clips)} clips, {len(windows)} windows")
     print(f"distinct windows in all runs: {len(covered)} of {COLUMNS * ROWS}")
+    width, height = DIE_WIDTH / COLUMNS, DIE_HEIGHT / ROWS
+    for column, row in sorted(set(product(range(COLUMNS), range(ROWS))) - covered):
+        print(f"not covered: column {column}, row {row}, x {column * width:.1f} to {(column + 1) * width:.1f} um, "
+              f"y {row * height:.1f} to {(row + 1) * height:.1f} um")
 
 
 if __name__ == "__main__":
