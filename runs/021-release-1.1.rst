@@ -39,7 +39,9 @@ The project's own checks printed, besides five ``PASS check-xprop`` lines::
     PASS check-spares: 912 spares in 24 clusters, inputs tied, outputs open, every cell row within 24.0 um of a cluster
 
 The final DEF, netlist and SPEF and the synthesized netlist of run 23 are byte
-for byte those of run 21.
+for byte those of run 21. ``runs/023-spare-cells.rpt`` is the report of
+``make check-spares`` in run 23, written by ``scripts/spare_report.py``: every
+spare by cluster, kind and place, with the counts and area of each cluster.
 
 ==================================== ===================== =====================
 Figure                               Release 1.0 (run 18)  Release 1.1 (run 23)
