@@ -64,7 +64,8 @@ integration should know them.
 * Paths through the SRAMs and their power rest on the macro's typical-only
   view.
 * DRC is the kit's stock deck on a sample of windows. The default seed and 14 further
-  seeds covered 260 of the 384 windows, and 124 were not checked (run 22). The kit
+  seeds covered 260 of the 384 windows, and 124 were not checked (run 22).
+  This is the one row of ``signoff/pending``, added after the release run. The kit
   has no antenna rules, and LVS treats the SRAMs as black boxes.
 * There is no TT timing model and no model of the shift mode.
 
