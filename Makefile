@@ -254,3 +254,4 @@ model:
 	$(MAKE) -C model
 
 include checks.mk
+include eco/eco.mk
