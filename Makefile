@@ -138,7 +138,8 @@ $(GDS): $(call hash,$(FINAL_DEF) scripts/gds.py)
 	  --out $@ > $(FLOW)/final/gds.log 2>&1 || { tail -20 $(FLOW)/final/gds.log; rm -f $@; exit 1; }
 
 # Every result from the RTL to the GDS, then the sign-off and the project's own checks
-# on the final netlist and layout; both run, and either failing fails the target.
+# on the final netlist and layout of release 1.1, then the same for the metal-only change
+# of release 1.2 on that layout; all run, and any failing fails the target.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 signoff: $(GDS) $(FINAL_DEF) $(FINAL_NET) $(SYNTH_NETLIST)
@@ -146,6 +147,7 @@ signoff: $(GDS) $(FINAL_DEF) $(FINAL_NET) $(SYNTH_NETLIST)
 	$(PIN) signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN) || status=1; \
 	$(MAKE) --no-print-directory checks CHECK_SCAN_NETLIST=$(FINAL_NET) CHECK_VT_DESIGN=$(FINAL_DEF) \
 	  CHECK_TRUNK_DEF=$(FINAL_DEF) CHECK_SLEW_NETLIST=$(FINAL_NET) CHECK_SLEW_SPEF=$(FLOW)/final/$(DESIGN).spef || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	exit $$status
 
 # the equivalence checker on the last netlist of the flow
@@ -255,3 +257,4 @@ model:
 
 include checks.mk
 include eco/eco.mk
+include $(wildcard eco/bench.mk eco/netlist.mk tools/eco.mk tools/eco_layout.mk)

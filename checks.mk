@@ -11,6 +11,8 @@ KIT_TECH_LEF       ?= $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 
 # four-state runs as power-on reset and seed
 CHECK_XPROP_RUNS   ?= both-1 both-2 both-3 main-1 register-1
+CHECK_XPROP_FILES  ?= tests/xcheck/rrob_xcheck.f
+CHECK_XPROP_RTL    ?= rtl
 CHECK_SCAN_NETLIST ?= build/flow/place/rrob.v
 CHECK_SCAN_REPORT  ?= build/flow/place/scan_chains.rpt
 CHECK_VT_DESIGN    ?= build/flow/place/rrob.def
@@ -84,7 +86,7 @@ XPROP_RUNS := $(addprefix check-xprop-,$(CHECK_XPROP_RUNS))
 
 check-xprop: $(XPROP_RUNS)
 $(XPROP_RUNS): check-xprop-%: $(CELL_MODELS)/asap7_L.v
-	$(call run_check,check-xprop,$(CHECKS)/xprop/$*.log,$(call xprop_sim,tests/xcheck/rrob_xcheck.f,rtl,rrob_xcheck_tb,$(lastword $(subst -, ,$*)),+start=$(firstword $(subst -, ,$*))))
+	$(call run_check,check-xprop,$(CHECKS)/xprop/$*.log,$(call xprop_sim,$(CHECK_XPROP_FILES),$(CHECK_XPROP_RTL),rrob_xcheck_tb,$(lastword $(subst -, ,$*)),+start=$(firstword $(subst -, ,$*))))
 
 # the RTL with the reset term taken out of the enable of the valid-bit clock gates
 check-xprop-fault: $(CELL_MODELS)/asap7_L.v
@@ -242,11 +244,12 @@ CHECK_SPARES_REACH     := 25
 SPARE_CASES            := $(CHECKS)/spares-fault
 
 # $(1) DEF, $(2) report
+# $(1) DEF, $(2) report, $(3) list of the spares that a metal-only change took, if one
 spare_report = $(PYTHON) scripts/spare_report.py --def $(1) --settings flow/settings.tcl --sites $(CHECK_SPARES_SITES) \
-	  --reach $(CHECK_SPARES_REACH) --report $(2)
+	  --reach $(CHECK_SPARES_REACH) --report $(2) $(if $(3),--used $(3))
 
 check-spares:
-	$(call run_check,check-spares,$(CHECKS)/spares/spares.log,$(call spare_report,$(CHECK_SPARES_DEF),$(CHECKS)/spares/spares.rpt),show)
+	$(call run_check,check-spares,$(CHECKS)/spares/spares.log,$(call spare_report,$(CHECK_SPARES_DEF),$(CHECKS)/spares/spares.rpt,$(CHECK_SPARES_USED)),show)
 
 # the placed DEF as it stands, then copies of it with a spare input on a logic net, a
 # spare output in use, a spare clock pin on a tie and a cluster taken out, which

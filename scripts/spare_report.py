@@ -2,10 +2,12 @@
 """List the spare cells of a placed or routed rrob and check their wiring and reach.
 
     python3 scripts/spare_report.py --def DESIGN.def --settings flow/settings.tcl
-        --sites spare_sites.rpt --report spares.rpt [--reach 25]
+        --sites spare_sites.rpt --report spares.rpt [--reach 25] [--used used_spares.txt]
 
-The report lists every spare by cluster, kind and place. Exit status 1 with a FAIL
-line where a check is missed or an input can't be read.
+The report lists every spare by cluster, kind and place. Spares that a metal-only change
+took are named in --used: each of them must be wired, and every other spare must still
+be tied and open. Exit status 1 with a FAIL line where a check is missed or an input
+can't be read.
 """
 
 import argparse
@@ -129,6 +131,7 @@ def main():
     parser.add_argument("--sites", required=True, help="cluster sites written by the spares stage")
     parser.add_argument("--report", required=True)
     parser.add_argument("--reach", type=float, default=25.0, help="largest distance from a cell row to a cluster, um")
+    parser.add_argument("--used", help="spares taken by a metal-only change, one name first on each line")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef"))
     arguments = parser.parse_args()
 
@@ -143,6 +146,13 @@ def main():
         if not sites:
             raise ValueError(f"no cluster in {arguments.sites}")
         rows, components, nets = read_def(arguments.def_file)
+        used = set()
+        if arguments.used:
+            for line in Path(arguments.used).read_text().splitlines():
+                if line.strip() and not line.startswith("#"):
+                    used.add(line.split()[0])
+            if not used:
+                raise ValueError(f"{arguments.used} names no spare")
     except (OSError, ValueError, KeyError, IndexError, AttributeError) as error:
         print(f"FAIL check-spares: cannot read the inputs: {error}")
         return 1
@@ -213,13 +223,29 @@ def main():
 
     # wiring
     ties = {name for name, spare in spares.items() if spare[1] in ("tielo", "tiehi")}
+    for name in sorted(used - set(spares)):
+        misses.append(f"{name}, listed as used, is not a spare of this layout")
+    for name in sorted(used & ties):
+        misses.append(f"{name}, listed as used, is a tie")
     untied = []
+    taken = {}
+    for name in sorted(used & set(spares) - ties):
+        master = spares[name][2]
+        outputs = [pin_net.get((name, pin)) for pin in pin_names(master, "OUTPUT")]
+        loads = [end for net in outputs if net for end in nets.get(net, []) if end[0] != name]
+        inputs = [pin_net.get((name, pin)) for pin in pin_names(master, "INPUT")]
+        tied = [net for net in inputs if net is None or (driver(net) or ("", ""))[0] in ties]
+        if not loads or len(tied) == len(inputs):
+            misses.append(f"{name}, listed as used, is still tied or open")
+        taken[name] = (loads, len(inputs) - len(tied))
     for name, (cluster, kind, master, x, y) in sorted(spares.items()):
+        if name in used:
+            continue
         for pin in pin_names(master, "OUTPUT"):
             net = pin_net.get((name, pin))
             others = [end for end in nets.get(net, []) if end != (name, pin)]
             if kind == "tielo":
-                wrong = [end for end in others if end[0] not in spares or spares[end[0]][0] != cluster or end[0] in ties]
+                wrong = [end for end in others if end[0] not in spares or spares[end[0]][0] != cluster or end[0] in ties or end[0] in used]
                 if not others or wrong:
                     misses.append(f"tie {name} drives {len(others)} pins, {len(wrong)} of them not spare inputs of cluster {cluster}")
             elif others:
@@ -288,6 +314,10 @@ def main():
         for name in sorted(spares, key=lambda name: (spares[name][0][0], int(spares[name][0][1:]), all_kinds.index(spares[name][1]) if spares[name][1] in all_kinds else 99, int(name.rsplit("_", 1)[1]))):
             cluster, kind, master, x, y = spares[name]
             stream.write(f"{name:<24} {kind:<6} {master:<22} {x:8.2f} {y:8.2f}\n")
+        if used:
+            stream.write(f"\n{'used spare':<24} {'loads':>6} {'inputs wired':>13}\n")
+            for name, (loads, wired) in sorted(taken.items()):
+                stream.write(f"{name:<24} {len(loads):6d} {wired:13d}\n")
         for text in misses:
             stream.write(f"MISS {text}\n")
 
@@ -300,7 +330,9 @@ def main():
     if misses:
         print(f"FAIL check-spares: {misses[0]}" + (f" and {len(misses) - 1} more" if len(misses) > 1 else ""))
         return 1
-    print(f"PASS check-spares: {len(spares)} spares in {len(clusters)} clusters, inputs tied, outputs open, "
+    print(f"PASS check-spares: {len(spares)} spares in {len(clusters)} clusters, "
+          + (f"{len(used)} used as listed, the rest " if used else "")
+          + "inputs tied, outputs open, "
           f"every cell row within {worst[0]:.1f} um of a cluster")
     return 0
 

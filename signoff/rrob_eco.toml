@@ -83,8 +83,8 @@ reason = "read data and error are held in clk registers while the acknowledge is
 [frozen]
 start = "build/flow/final/rrob.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
-reason = "release 1.2 changes the reset value of CTRL.INTAKE_EN in metal alone, on spare cells of release 1.1"
+layers = ["M4", "M5", "M6", "M7", "M8", "M9", "V3", "V4", "V5", "V6", "V7", "V8"]
+reason = "release 1.2 changes the reset value of CTRL.INTAKE_EN in metal alone, with two spare cells of release 1.1 wired on M1 to M3"
 
 [[goal]]
 figure = "cells_added"
