@@ -90,3 +90,25 @@ signoff-eco: $(ECO)/source.done $(ECO_GDS) $(ECO_DEF) $(ECO_NET) $(ECO_SYNTH)
 	$(PIN) signoff run signoff/rrob_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/rrob_eco || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
+
+# Setup and hold at intake_enable's D pin in both modes at SS and FF, from the final
+# netlist and SPEF of each release, one corner a session
+ECO_PATH_PINS := u_regs.intake_enable$$_SDFFE_PP1P_/D
+ECO_PATH_RUNS := $(foreach release,1.1 1.2,$(foreach mode,func shift,$(foreach corner,SS FF,eco-paths-$(release)-$(mode)-$(corner))))
+eco_paths_netlist = $(if $(filter 1.1,$(1)),$(FINAL_NET),$(ECO_NET))
+eco_paths_spef    = $(if $(filter 1.1,$(1)),$(FLOW)/final/$(DESIGN).spef,$(ECO_SPEF))
+
+.PHONY: eco-paths $(ECO_PATH_RUNS)
+eco-paths: $(ECO_PATH_RUNS)
+	@cat $(ECO_CHECKS)/paths/*.log | grep -E '^(SS|FF) ' | sort > $(ECO_CHECKS)/paths/summary.txt
+	@cat $(ECO_CHECKS)/paths/summary.txt
+
+$(ECO_PATH_RUNS): eco-paths-%: $(LIBRARIES) $(ECO_NET) $(ECO_SPEF)
+	@mkdir -p $(ECO_CHECKS)/paths
+	$(eval parts := $(subst -, ,$*))
+	@NETLIST=$(call eco_paths_netlist,$(word 1,$(parts))) SPEF=$(call eco_paths_spef,$(word 1,$(parts))) \
+	  MODE_SDC=constraints/$(DESIGN)_$(word 2,$(parts)).sdc CORNER=$(word 3,$(parts)) DESIGN_NAME=$(DESIGN) \
+	  LIB_DIR=$(abspath $(KIT)) PINS='$(ECO_PATH_PINS)' REPORT=$(ECO_CHECKS)/paths/$*.rpt \
+	  timeout 900 $(PIN) sta -no_init -no_splash -exit scripts/eco_paths.tcl 2>&1 \
+	  | sed -e 's/^\(SS\|FF\) /\1 $(word 1,$(parts)) $(word 2,$(parts)) /' > $(ECO_CHECKS)/paths/$*.log; \
+	  grep -q '^PASS eco-paths' $(ECO_CHECKS)/paths/$*.log || { cat $(ECO_CHECKS)/paths/$*.log; exit 1; }
