@@ -425,3 +425,45 @@ RTL is unchanged.
        item by item. ``make handoff`` runs it.
      - Run 24, and ``check-handoff-sdc-fault`` (in CI), which refuses eight
        bad merges.
+
+Release 1.2
+-----------
+
+Release 1.2 changes the reset value of ``CTRL`` in metal alone, on spare cells
+of the release 1.1 layout. The RTL and testbench of release 1.1 stay as they
+are, and the change to each is kept as a patch applied to a copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 35 30
+
+   * - ID
+     - Item
+     - Resolution
+     - Covered by
+   * - E1
+     - In release 1.1 ``CTRL`` reset to 0x0000_0003, so intake ran from the
+       third ``clk`` edge after ``rst_n`` rose. The SoC's boot sequence writes
+       the queue map and turns intake on last, and its QMAP writes straight
+       after reset were refused with ``reg_error`` = 1 and
+       ``ERROR.MAP_REFUSED`` set, because the queue map takes writes only while
+       intake is disabled.
+     - ``CTRL.INTAKE_EN`` resets to 0, so ``CTRL`` resets to 0x0000_0002 and
+       ``axi_arready`` stays low after every main reset until ``CTRL`` is
+       written. The interface specification gives the bring-up sequence, what
+       a main reset in traffic does and when intake starts after the write
+       (Resets, Bring-up). The testbench's model resets ``CTRL`` to 0x2, and
+       every test that sends traffic after a main reset writes ``CTRL``
+       first.
+     - The testbench's bring-up tests ``boot_main``, ``boot_both``,
+       ``boot_midtraffic``, ``boot_qmap`` and ``boot_latency`` pass alone
+       (``make check-boot``, seed 13) and within ``+test=directed``, whose
+       seeds 13 and 14 pass in the sign-off's bench check on the RTL of
+       release 1.2. Each directed run times the first waiting AR after 21 main
+       resets, at 22 or 23 cycles before ``reg_ack`` of the ``CTRL`` write.
+       ``make check-boot-fault`` fails each test on a copy of the RTL of
+       release 1.1, at the first reset of the run, where ``axi_arready`` rises
+       at edge 4 with no ``CTRL`` write. With that check taken out of a scratch
+       copy of the testbench, ``boot_qmap`` fails on the RTL of release 1.1 at
+       its first QMAP write (``reg_error`` = 1), and the other four at their
+       read of ``CTRL`` (0x3 where 0x2 is expected).

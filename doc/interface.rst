@@ -151,7 +151,8 @@ request, because a first-fit run can straddle two groups. When no accepted
 request waits for allocation, ``axi_arready`` is also high if an entry is free
 and a run of four free chunks exists at any alignment, so that 64 requests of
 eight beats can be outstanding at once. ``axi_arready`` is low while intake is
-disabled (``CTRL.INTAKE_EN`` = 0) and during reset.
+disabled (``CTRL.INTAKE_EN`` = 0) and during reset. Intake is disabled after
+every main reset until ``CTRL`` is written (see Bring-up).
 
 Commands
 ~~~~~~~~
@@ -342,7 +343,7 @@ ignore writes.
 ============ ========== ====== ============= ================================
 Address      Name       Access Reset         Fields
 ============ ========== ====== ============= ================================
-0x000        CTRL       RW     0x0000_0003   [0] INTAKE_EN, [1] RELEASE_EN
+0x000        CTRL       RW     0x0000_0002   [0] INTAKE_EN, [1] RELEASE_EN
 0x001        STATUS     RO     0x0000_0001   [0] EMPTY: no request
                                              outstanding or waiting, and the
                                              R channel idle
@@ -407,6 +408,48 @@ before the register side leaves reset. With ``clk`` at 50 MHz and
 ``reg_rst_n`` low for three ``reg_clk`` edges alone, the acknowledge of the
 abandoned access could arrive after the reset and answer the next access. Both resets may be low at once, and either may rise first.
 
+Bring-up
+~~~~~~~~
+
+The main reset sets ``CTRL`` to 0x0000_0002, with release enabled and intake
+disabled. ``axi_arready`` stays low after ``rst_n`` rises until a register
+write sets ``CTRL.INTAKE_EN``, so an AR offered in the first cycle after the
+reset, or in any later one, waits for that write. The queue map can be written
+before it, because the block is empty and intake is disabled. The bring-up
+sequence is:
+
+1. Release ``rst_n`` and ``reg_rst_n``.
+2. Write each QMAP entry that differs from its reset value. Every such write is
+   applied and ends with ``reg_error`` = 0.
+3. Write ``CTRL`` with ``INTAKE_EN`` = 1, normally 0x0000_0003.
+
+An access whose request rises in the first three ``reg_clk`` cycles after
+``rst_n`` rises can end with ``reg_error`` = 1 and no effect (see Main reset
+alone), so the first access of the sequence is raised later, or repeated when
+it ends with an error. The register reset alone does not change ``CTRL``.
+
+Release 1.1 reset ``CTRL`` to 0x0000_0003, with intake running from the third
+``clk`` edge after ``rst_n`` rose, so a QMAP write made straight after reset
+was refused.
+
+Intake starts on the main side as soon as the write of ``INTAKE_EN`` = 1 is
+carried out, while its acknowledge is still crossing back to ``reg_clk``. An
+AR that waits is therefore accepted before ``reg_ack`` rises. With ``clk`` at
+900 MHz and ``reg_clk`` at 100 MHz, and space in the block:
+
+====================================== =======================================
+AR                                     First AR transfer
+====================================== =======================================
+offered at every edge since before the 22 or 23 cycles before the first ``clk``
+write                                  edge at which ``reg_ack`` is high,
+                                       depending on the phase of the clocks
+first offered once ``reg_ack`` is high at the first edge at which it is
+                                       offered
+====================================== =======================================
+
+With a slower ``clk``, down to 50 MHz, a waiting AR is accepted at the first
+``clk`` edge at which ``reg_ack`` is high or before it.
+
 Main reset alone
 ~~~~~~~~~~~~~~~~
 
@@ -416,8 +459,14 @@ Main reset alone
   return to their reset values. Returns are ignored while ``rst_n`` is low.
   The scheduler shares ``rst_n``, so no return for a command issued before the
   reset arrives after it.
-* ``axi_arready`` rises at the third ``clk`` edge after ``rst_n`` rises, or
-  later. The first AR transfer after the reset is handled as usual.
+* Requests accepted before the reset are discarded with their commands and
+  beats. A command or beat that was offered when ``rst_n`` fell is withdrawn
+  and never transferred, and none of them is offered after the reset. An AR
+  offered when ``rst_n`` falls is not transferred.
+* ``CTRL`` returns to 0x0000_0002, so intake stops and stays off until
+  ``CTRL.INTAKE_EN`` is written again, as at bring-up. ``axi_arready`` stays
+  low after ``rst_n`` rises, and no AR is accepted before that write is carried
+  out. The first AR transfer after it is handled as usual.
 * The register port keeps running on ``reg_clk``. It sees the main reset
   through a two-stage synchronizer, so its view starts and ends up to three
   ``reg_clk`` edges after ``rst_n`` falls and rises. An acknowledge already
