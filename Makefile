@@ -190,8 +190,21 @@ picture-small: $(FINAL_DEF)
 
 # Hand-off views for the integration, from the final database: layout, abstract, netlist,
 # SPEF, a timing model at each corner and the sign-off constraints, each mode's in one file.
-HANDOFF       := build/handoff
+# They are those of release 1.2, whose layout is the metal-only change on 1.1's, unless
+# HANDOFF_RELEASE=1.1 asks for 1.1's, which go to a folder of their own.
+HANDOFF_RELEASE ?= 1.2
+ifeq ($(HANDOFF_RELEASE),1.1)
+HANDOFF       := build/handoff-1.1
+HANDOFF_FROM  := $(FLOW)/final
 HANDOFF_LOGS  := $(FLOW)/handoff
+HANDOFF_CHECKS := build/checks
+else
+HANDOFF       := build/handoff
+HANDOFF_FROM  := build/eco/final
+HANDOFF_LOGS  := build/eco/handoff
+HANDOFF_CHECKS := build/checks/eco
+endif
+HANDOFF_DB    := $(HANDOFF_FROM)/$(DESIGN).odb
 MODE_SDCS     := constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
 MODEL_CORNERS := SS FF
 MODEL_LIBS    := $(foreach corner,$(MODEL_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib)
@@ -205,43 +218,49 @@ MODEL_TOLERANCE_PS := 5
 define handoff_stage
 	@mkdir -p $(HANDOFF) $(HANDOFF_LOGS)
 	FLOW_STAGE=$(1) RESULTS_DIR=$(abspath $(HANDOFF_LOGS)) HANDOFF_DIR=$(abspath $(HANDOFF)) $(if $(3),VIEW=$(abspath $(3))) \
-	  INPUT_DB=$(abspath $(FINAL)) INPUT_SPEF=$(abspath $(FLOW)/final/$(DESIGN).spef) $(4) \
+	  INPUT_DB=$(abspath $(HANDOFF_DB)) INPUT_SPEF=$(abspath $(HANDOFF_FROM)/$(DESIGN).spef) $(4) \
 	  $(PNR_RUN) > $(HANDOFF_LOGS)/$(2).log 2>&1 || { tail -40 $(HANDOFF_LOGS)/$(2).log; exit 1; }
 endef
 
 .PHONY: handoff
 handoff: $(HANDOFF_FILES) $(HANDOFF_LOGS)/checked
-	$(MAKE) --no-print-directory check-handoff-sdc CHECK_HANDOFF_NETLIST=$(HANDOFF)/$(DESIGN).v CHECK_HANDOFF_SDC_DIR=$(HANDOFF)
+	$(MAKE) --no-print-directory check-handoff-sdc CHECK_HANDOFF_NETLIST=$(HANDOFF)/$(DESIGN).v CHECK_HANDOFF_SDC_DIR=$(HANDOFF) \
+	  CHECKS=$(HANDOFF_CHECKS)
+ifneq ($(HANDOFF_RELEASE),1.1)
+	$(MAKE) --no-print-directory handoff HANDOFF_RELEASE=1.1
+	$(MAKE) --no-print-directory check-handoff-releases check-handoff-releases-fault
+	$(MAKE) --no-print-directory check-eco-netlist CHECK_ECO_REFERENCE=$(HANDOFF_PREVIOUS)/$(DESIGN).v CHECK_ECO_NETLIST=$(HANDOFF)/$(DESIGN).v
+endif
 
-$(HANDOFF)/$(DESIGN).gds: $(GDS)
+$(HANDOFF)/$(DESIGN).gds: $(HANDOFF_FROM)/$(DESIGN).gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/$(DESIGN).v: $(FINAL_NET)
+$(HANDOFF)/$(DESIGN).v: $(HANDOFF_FROM)/$(DESIGN).v
 	@mkdir -p $(@D)
 	cp $< $@
 
-# the repair stage writes the SPEF beside the final database
-$(HANDOFF)/$(DESIGN).spef: $(FINAL)
+# the last stage writes the SPEF beside the final database
+$(HANDOFF)/$(DESIGN).spef: $(HANDOFF_DB)
 	@mkdir -p $(@D)
-	cp $(FLOW)/final/$(DESIGN).spef $@
+	cp $(HANDOFF_FROM)/$(DESIGN).spef $@
 
 $(HANDOFF)/grade_setup.py: scripts/grade_setup.py
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/clock_trunk.rpt: $(FINAL_DEF) scripts/clock_trunk.py
+$(HANDOFF)/clock_trunk.rpt: $(HANDOFF_FROM)/$(DESIGN).def scripts/clock_trunk.py
 	@mkdir -p $(@D)
-	$(MAKE) --no-print-directory check-trunk CHECK_TRUNK_DEF=$(FINAL_DEF)
-	cp $(CHECKS)/trunk/clock_trunk.rpt $@
+	$(MAKE) --no-print-directory check-trunk CHECK_TRUNK_DEF=$(HANDOFF_FROM)/$(DESIGN).def CHECKS=$(HANDOFF_CHECKS)
+	cp $(HANDOFF_CHECKS)/trunk/clock_trunk.rpt $@
 
-$(HANDOFF)/$(DESIGN).lef: $(call hash,$(FINAL) flow/abstract.tcl $(FLOW_COMMON))
+$(HANDOFF)/$(DESIGN).lef: $(call hash,$(HANDOFF_DB) flow/abstract.tcl $(FLOW_COMMON))
 	$(call handoff_stage,abstract,abstract,$@)
 
-$(HANDOFF_SDCS) &: $(call hash,$(FINAL) $(MODE_SDCS) flow/constraints.tcl $(FLOW_COMMON))
+$(HANDOFF_SDCS) &: $(call hash,$(HANDOFF_DB) $(MODE_SDCS) flow/constraints.tcl $(FLOW_COMMON))
 	$(call handoff_stage,constraints,constraints,,MODE_SDCS="$(abspath $(MODE_SDCS))")
 
-$(MODEL_LIBS): $(HANDOFF)/$(DESIGN)_%.lib: $(call hash,$(FINAL) $(HANDOFF)/$(DESIGN)_func.sdc flow/timing_model.tcl $(FLOW_COMMON))
+$(MODEL_LIBS): $(HANDOFF)/$(DESIGN)_%.lib: $(call hash,$(HANDOFF_DB) $(HANDOFF)/$(DESIGN)_func.sdc flow/timing_model.tcl $(FLOW_COMMON))
 	$(call handoff_stage,timing_model,timing_model_$*,$@,MODEL_CORNER=$* MODE_SDC=$(abspath $(HANDOFF)/$(DESIGN)_func.sdc))
 
 # the abstract and the models read back, beside the pins and timing of the layout

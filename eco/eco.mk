@@ -112,3 +112,25 @@ $(ECO_PATH_RUNS): eco-paths-%: $(LIBRARIES) $(ECO_NET) $(ECO_SPEF)
 	  timeout 900 $(PIN) sta -no_init -no_splash -exit scripts/eco_paths.tcl 2>&1 \
 	  | sed -e 's/^\(SS\|FF\) /\1 $(word 1,$(parts)) $(word 2,$(parts)) /' > $(ECO_CHECKS)/paths/$*.log; \
 	  grep -q '^PASS eco-paths' $(ECO_CHECKS)/paths/$*.log || { cat $(ECO_CHECKS)/paths/$*.log; exit 1; }
+
+# Hand-off views of release 1.2 against those of 1.1: outline and pins equal, models
+# within the rebuilt views' tolerance, constraints equal, the netlist changed only on the
+# touched nets, and the other nets' parasitics only in capacitance
+HANDOFF_PREVIOUS := build/handoff-1.1
+HANDOFF_CASES    := $(ECO_CHECKS)/handoff-fault
+handoff_compare  = $(PYTHON) scripts/handoff_compare.py --before $(HANDOFF_PREVIOUS) --after $(1) --design $(DESIGN) \
+	  --touched $(ECO)/final/touched_nets.txt --report $(2)
+
+.PHONY: check-handoff-releases check-handoff-releases-fault
+check-handoff-releases:
+	$(call run_check,handoff-compare,$(ECO_CHECKS)/handoff/compare.log,$(call handoff_compare,build/handoff,$(ECO_CHECKS)/handoff/handoff_compare.rpt),show)
+
+# copies of 1.2's views with a pin moved, a model delay 10% longer, a constraint added, an
+# untouched pin on another net and an untouched net's resistor doubled
+check-handoff-releases-fault:
+	@rm -rf $(HANDOFF_CASES) && $(PYTHON) tests/cases/handoff_release_faults.py build/handoff $(HANDOFF_CASES) $(DESIGN) $(ECO)/final/touched_nets.txt
+	$(call expect_failure,handoff-compare,$(HANDOFF_CASES)/lef_pin.log,$(call handoff_compare,$(HANDOFF_CASES)/lef_pin,$(HANDOFF_CASES)/lef_pin.rpt),pins of the abstract differ)
+	$(call expect_failure,handoff-compare,$(HANDOFF_CASES)/model.log,$(call handoff_compare,$(HANDOFF_CASES)/model,$(HANDOFF_CASES)/model.rpt),timing model at SS)
+	$(call expect_failure,handoff-compare,$(HANDOFF_CASES)/sdc.log,$(call handoff_compare,$(HANDOFF_CASES)/sdc,$(HANDOFF_CASES)/sdc.rpt),constraints of mode func differ)
+	$(call expect_failure,handoff-compare,$(HANDOFF_CASES)/netlist.log,$(call handoff_compare,$(HANDOFF_CASES)/netlist,$(HANDOFF_CASES)/netlist.rpt),nets of the netlist changed pins beyond the touched nets)
+	$(call expect_failure,handoff-compare,$(HANDOFF_CASES)/spef.log,$(call handoff_compare,$(HANDOFF_CASES)/spef,$(HANDOFF_CASES)/spef.rpt),untouched nets of the SPEF changed pins or resistors)
