@@ -51,10 +51,17 @@ ci-flow: place equiv early check-floorplan check-floorplan-bad
 # what every landing runs: the bench, its coverage and its mutants on the RTL, the flow
 # through placement and the project's own checks that need no routing
 ci: ci-function ci-flow check-xprop check-xprop-fault check-scan check-vt check-vt-fault check-trunk-fault check-markers-fault check-clock-slew-fault check-replay check-replay-fault \
-    check-stall check-stall-fault check-handoff-sdc-fault check-spares-fault
+    check-stall check-stall-fault check-handoff-sdc-fault check-spares-fault ci-eco
 
 ci-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
+
+# release 1.2 on the RTL: the patched bench in the sign-off, the bring-up tests on both
+# releases' RTL, and the layout comparison's bad inputs on the placed layout
+.PHONY: ci-eco
+ci-eco: eco-source
+	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench --out $(SIGNOFF_OUT)/eco_bench
+	$(MAKE) --no-print-directory $(ECO_CI_CHECKS) check-eco-layers-fault
 
 # A stage is redone when the content of an input changes. Each input has a hash
 # file that is rewritten only then, and the stage depends on the hash files.
