@@ -134,3 +134,15 @@ check-handoff-releases-fault:
 	$(call expect_failure,handoff-compare,$(HANDOFF_CASES)/sdc.log,$(call handoff_compare,$(HANDOFF_CASES)/sdc,$(HANDOFF_CASES)/sdc.rpt),constraints of mode func differ)
 	$(call expect_failure,handoff-compare,$(HANDOFF_CASES)/netlist.log,$(call handoff_compare,$(HANDOFF_CASES)/netlist,$(HANDOFF_CASES)/netlist.rpt),nets of the netlist changed pins beyond the touched nets)
 	$(call expect_failure,handoff-compare,$(HANDOFF_CASES)/spef.log,$(call handoff_compare,$(HANDOFF_CASES)/spef,$(HANDOFF_CASES)/spef.rpt),untouched nets of the SPEF changed pins or resistors)
+
+# the wires of the change, the touched nets highlighted over the cells with every other
+# wire hidden
+ECO_PICTURE := doc/images/$(DESIGN)_eco.png
+
+.PHONY: picture-eco
+picture-eco: $(ECO_DEF)
+	@mkdir -p $(dir $(ECO_PICTURE))
+	DEF_FILE=$(abspath $(ECO_DEF)) IMAGE_FILE=$(abspath $(ECO_PICTURE)) IMAGE_RESOLUTION=0.02 IMAGE_AREA="37 207 66 227" \
+	  HIGHLIGHT_NETS="$$(grep -v '^#' $(ECO)/final/touched_nets.txt | tr '\n' ' ')" \
+	  HIDDEN_LAYERS="M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8" $(IMAGE_RUN) flow/picture.tcl \
+	  > $(ECO)/final/picture.log 2>&1 || { tail -20 $(ECO)/final/picture.log; exit 1; }

@@ -17,6 +17,15 @@ set die [[ord::get_db_block] getDieArea]
 set margin 3.0
 set area [list [expr {[ord::dbu_to_microns [$die xMin]] - $margin}] [expr {[ord::dbu_to_microns [$die yMin]] - $margin}] \
   [expr {[ord::dbu_to_microns [$die xMax]] + $margin}] [expr {[ord::dbu_to_microns [$die yMax]] + $margin}]]
+# a window of the die in um, and nets to highlight in it
+if {[info exists ::env(IMAGE_AREA)]} {
+  set area $::env(IMAGE_AREA)
+}
+if {[info exists ::env(HIGHLIGHT_NETS)]} {
+  foreach net $::env(HIGHLIGHT_NETS) {
+    select -type Net -name $net -highlight 0
+  }
+}
 set resolution 0.25
 if {[info exists ::env(IMAGE_RESOLUTION)]} {
   set resolution $::env(IMAGE_RESOLUTION)
