@@ -70,12 +70,13 @@ check-eco-spares-fault: $(ECO_DEF)
 	$(call expect_failure,check-spares,$(ECO_SPARE_CASES)/short.log,$(call spare_report,$(ECO_DEF),$(ECO_SPARE_CASES)/short.rpt,$(ECO_SPARE_CASES)/short.txt),is not open: net)
 	$(call expect_failure,check-spares,$(ECO_SPARE_CASES)/long.log,$(call spare_report,$(ECO_DEF),$(ECO_SPARE_CASES)/long.rpt,$(ECO_SPARE_CASES)/long.txt),spare_w0_nand2_0$(comma) listed as used$(comma) is still tied or open)
 
-# The project's checks on the ECO layout. The four-state reset check runs on the patched
-# RTL with its patched bench, and the spare check takes the list that the stage wrote.
+# The project's checks on the ECO layout and its netlists. The four-state reset check runs
+# on the patched RTL with its patched bench, and the spare check takes the list that the
+# stage wrote.
 eco-checks: $(ECO)/source.done $(ECO_DEF) $(ECO_NET) $(ECO_SPEF) $(CELL_MODEL_FILES) $(LIBRARIES)
 	@status=0; \
 	$(MAKE) --no-print-directory -k check-xprop check-scan check-vt check-trunk check-markers check-clock-slew check-spares \
-	  check-eco-layers check-eco-spares-fault CHECKS=$(ECO_CHECKS) \
+	  check-eco-layers check-eco-spares-fault check-eco-synth check-eco-netlist check-eco-netlist-fault CHECKS=$(ECO_CHECKS) \
 	  CHECK_XPROP_FILES=$(ECO)/tests/xcheck/rrob_xcheck.f CHECK_XPROP_RTL=$(ECO)/rtl \
 	  CHECK_SCAN_NETLIST=$(ECO_NET) CHECK_VT_DESIGN=$(ECO_DEF) CHECK_TRUNK_DEF=$(ECO_DEF) \
 	  CHECK_MARKERS_REPORT=$(ECO)/final/eco_drc.rpt CHECK_SLEW_NETLIST=$(ECO_NET) CHECK_SLEW_SPEF=$(ECO_SPEF) \
