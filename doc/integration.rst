@@ -10,21 +10,56 @@ port on its own 100 MHz clock holds the queue map, enables, error status and
 occupancy counters. The block is a hard macro on ASAP7, 154.224 by 231.390 um,
 closed as one flat level at 900 MHz at SS (0.63 V, 100 C) with 5% OCV and 4%
 aging. Its behaviour at the ports is given in the Interface of rrob. This page
-describes release 1.1, which adds 912 spare cells (Spare cells, below) and a
-clock tree built to a tighter slew limit to the layout of release 1.0. Figures
-that name run 21, 23 or 24 are those of release 1.1 (its sign-off and hand-off
-build, ``runs/README.rst``). Figures that name run 12 or 13 are those of
-release 1.0's routed reference and its first hand-off build, and were not
-measured again on the 1.1 layout, whose port slacks and power moved by the
-amounts that the README gives.
+describes release 1.2, which is the layout of release 1.1 with one change made
+in metal alone: ``CTRL`` resets to 0x0000_0002, so that the block leaves every
+main reset with intake disabled (Boot sequence, below). Release 1.1 added 912
+spare cells (Spare cells, below) and a clock tree built to a tighter slew limit
+to the layout of release 1.0, and release 1.2 uses two of the spares. Figures
+that name run 28 or 29 are those of release 1.2 (its sign-off and hand-off
+build, ``runs/README.rst``), and those that name run 21, 23 or 24 are those of
+release 1.1, which release 1.2 keeps at every port (Views, below). Figures that
+name run 12 or 13 are those of release 1.0's routed reference and its first
+hand-off build, and were not measured again on the later layouts, whose port
+slacks and power moved by the amounts that the README gives.
+
+Boot sequence
+-------------
+
+From release 1.2, ``CTRL`` resets to 0x0000_0002 (``INTAKE_EN`` = 0,
+``RELEASE_EN`` = 1). After every main reset ``axi_arready`` stays low, and no
+AR is accepted, until a register write sets ``CTRL.INTAKE_EN``. The SoC's boot
+and safety sequence therefore programs the queue map and turns intake on last:
+
+1. Release ``rst_n`` and ``reg_rst_n``.
+2. Write each QMAP entry that differs from its reset value. Every such write is
+   applied and ends with ``reg_error`` = 0.
+3. Write ``CTRL`` with ``INTAKE_EN`` = 1, normally 0x0000_0003.
+
+A main reset in traffic discards the reads in flight and leaves intake off
+until ``CTRL`` is written again, so the sequence is repeated after it from
+step 2. The register reset alone leaves ``CTRL`` as it is. Intake starts on
+the main side before the write's acknowledge has crossed back to ``reg_clk``,
+so a waiting AR is accepted before ``reg_ack`` rises (22 or 23 ``clk`` cycles
+before it at 900 and 100 MHz). The Interface of rrob, section Bring-up, gives
+the timing. In release 1.1, ``CTRL`` reset to 0x0000_0003, and QMAP writes
+made straight after reset were refused.
 
 Views
 -----
 
-``make handoff`` writes the views into ``build/handoff/`` from the final
-database of the layout, and first rebuilds whatever of the layout is out of
-date. It then reads the abstract and both timing models back in OpenROAD and
-compares them with the layout (see Checks of the views).
+``make handoff`` writes the views of release 1.2 into ``build/handoff/`` from
+the final database of the metal-only change, and first rebuilds whatever of the
+layout is out of date. It then reads the abstract and both timing models back
+in OpenROAD and compares them with the layout (see Checks of the views). It
+also writes release 1.1's views from 1.1's final database into
+``build/handoff-1.1/`` (``make handoff HANDOFF_RELEASE=1.1`` writes those
+alone), and compares the two releases' views
+(``scripts/handoff_compare.py``): the abstract's outline and pins must be
+equal, the timing models equal within 1% or 0.5 ps a value, the constraints
+equal, the netlist changed only on the nets that the change touched, and every
+other net's parasitics changed only in capacitance. The two netlists are also
+compared point by point in the equivalence checker, which finds only the next
+state of ``u_regs.intake_enable`` changed.
 
 Each view can also be rebuilt alone with ``make build/handoff/FILE``, which
 first rebuilds what it depends on.
@@ -32,8 +67,8 @@ first rebuilds what it depends on.
 =================== ========================== ============== =================================
 File                Content                    Corner, mode   Written by
 =================== ========================== ============== =================================
-``rrob.gds``        routed layout, with the    all            ``make gds`` (the GDS merge of
-                    kit's cells as instances                  the final DEF), copied
+``rrob.gds``        routed layout, with the    all            ``make eco-gds`` (the GDS merge
+                    kit's cells as instances                  of the final DEF), copied
                     and the macros as empty
                     cells
 ``rrob.lef``        abstract with size, pins   all            ``flow/abstract.tcl``
@@ -41,9 +76,9 @@ File                Content                    Corner, mode   Written by
 ``rrob_SS.lib``     timing model               SS, func       ``flow/timing_model.tcl`` with
                                                               ``MODEL_CORNER=SS``
 ``rrob_FF.lib``     timing model               FF, func       the same with ``MODEL_CORNER=FF``
-``rrob.v``          final netlist, flat, with  all            the repair stage
-                    the scan chains                           (``flow/eco.tcl``), copied
-``rrob.spef``       parasitics of the final    the kit's one  the repair stage, copied
+``rrob.v``          final netlist, flat, with  all            the metal-only stage
+                    the scan chains                           (``flow/spare_eco.tcl``), copied
+``rrob.spef``       parasitics of the final    the kit's one  the metal-only stage, copied
                     layout                     RC, every
                                                corner
 ``rrob_func.sdc``   sign-off constraints,      every corner,  ``flow/constraints.tcl``
@@ -338,20 +373,24 @@ register made from a spare is on no scan chain. A fix that gates registers
 with the spare clock gate joins its ``CLK`` to their clock leaf and its
 ``GCLK`` to their clock pins, which moves those clock pins.
 
-The sign-off run of a fix compares the layout with a copy of the release's
-final DEF under ``[frozen]``. The spares' connections change, so they are
-listed under its except entry, with the reason::
+The sign-off run of a fix compares the layout with the release's final DEF
+under ``[frozen]``, which keeps the ports, pins, outline, placement, base
+layers and clock tree and lists the metal layers that the fix leaves as they
+were. Release 1.2 is such a fix (``signoff/rrob_eco.toml``)::
 
     [frozen]
-    start = "build/start/rrob.def"
-    keep = ["placement", "base_layers", "pins", "outline"]
-    except = ["spare_*"]
-    reason = "the fix rewires spare cells that the layout already holds"
+    start = "build/flow/final/rrob.def"
+    keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+    layers = ["M4", "M5", "M6", "M7", "M8", "M9", "V3", "V4", "V5", "V6", "V7", "V8"]
 
-A gating fix also changes the clock tree's sinks, and the registers that it
-gates are listed there too. After a fix, ``make check-spares`` fails on every
-spare taken, because its inputs are no longer on a tie, and the fix's run
-record lists those spares.
+None of these items compares connections, so the spares that the fix takes
+need no except entry. A gating fix changes the clock tree's sinks, and the
+registers that it gates are then listed under except. The fix's stage writes
+the spares that it took, and ``make check-spares`` reads that list
+(``CHECK_SPARES_USED``): it fails on a listed spare that is still tied or
+open, and on any other spare that is not. Release 1.2 took
+``spare_n0_inv_5`` and ``spare_n0_nor2_3`` (plan of rrob, section Metal-only
+change of release 1.2).
 
 Grade set-up script
 -------------------

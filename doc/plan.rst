@@ -1018,9 +1018,64 @@ clock power / total power    2.90 / 61.81 mW    3.00 / 62.03 mW
 ============================ ================== ==================
 
 Setup at SS fell by 15 ps. The flow's worst path is now the allocation's
-lookup size into the free map. The spares and the new tree changed placement
-and repair together, and the loss was not traced to either. The 96 spare
+lookup size into the free map. Setup at SS was +64.6 ps with the new tree
+alone (run 20, try B) and +38.0 ps with the tree and the spares (run 21). The
+spare stage is the only layout change between them, so the loss came with the
+spares. Whether it comes from the cluster places, or from the placement and
+repair after them, has not been traced. The clusters are placed after global
+placement and legalized into the control region and the channel. The 96 spare
 flip-flops add about 0.1 mW of clock power.
+
+Metal-only change of release 1.2
+--------------------------------
+
+Release 1.2 resets ``CTRL.INTAKE_EN`` to 0. The change is one reset value of
+``u_regs.intake_enable``, whose next state in release 1.1 is
+
+    D = q & ~write | wdata[0] & write | ~reset
+
+from one AO221 (``u_regs._7048_``) whose C pin is the reset's complement. In
+release 1.2 it is
+
+    D = (q & ~write | wdata[0] & write) & reset
+
+which is the AO221's output ANDed with the reset, since the reset term of the
+AO221 is then masked. The layout stage (``flow/spare_eco.tcl``) builds it from
+two spares and no other cell:
+
+=============================== ======================== ======================
+Cell                            Inputs                   Output
+=============================== ======================== ======================
+``spare_n0_inv_5`` (INVx2)      the AO221's output       ``eco_intake_enable_n``
+``spare_n0_nor2_3`` (NOR2x1)    ``eco_intake_enable_n``, ``eco_intake_enable_next``,
+                                a leaf of the reset's    to the register's D
+                                complement
+=============================== ======================== ======================
+
+The stage takes the free spare of each kind nearest the register, in cluster
+``n0`` above the west macro column, about 17 um from it. The reset's
+complement is taken from the leaf of the reset tree nearest the NOR2
+(``net111773``, two buffers below the AO221's ``net108349``), found by walking
+the tree's buffers and inverters from the reset synchronizer and keeping the
+polarity. That leaf is routed only on M1 to M4, so its branch stays low, where
+``net108349`` reaches M6.
+
+The register's D pin leaves the AO221's net, the two spares' inputs leave
+their low tie, and the new nets are made. The wires of the AO221's net and of
+the tie net are destroyed, and those two and the new nets are routed again by
+an incremental global route and a detailed route, the AO221's net and the new
+nets on M2 and M3 alone. The tie net keeps the layers of its first route so
+that the router can lay its remaining wires as before. The reset leaf keeps its
+wires and gains one branch. No cell is added, removed, resized or moved, and
+the filler cells stay where they are, so there is nothing to refill. The stage
+writes the spares that it used (``used_spares.txt``), which
+``make check-spares`` accepts, and the nets that it touched.
+
+The change alters the masks of M1, V1, M2, V2 and M3. The cell pins are on M1,
+so each new connection needs a V1 cut and its M1 landing, and the wires between
+the register and the cluster need one layer each way. M4 to M9 and V3 to V8,
+the base layers and the fill are those of release 1.1, which
+``scripts/eco_compare.py`` and the sign-off's ``[frozen]`` table check.
 
 Sizes and margins
 -----------------
