@@ -49,14 +49,14 @@ with ``~reset`` on ``net108349``, a BUFx8 leaf of the main reset's tree. The
 new next state is the AO221's output ANDed with the reset, built from a spare
 inverter and a spare NOR2 of cluster ``n0``, the nearest to the register:
 
-================== ============= ================ ======================== =========
-Spare              Cell          Centre (um)      Inputs                   From the
-                                                                           register
-================== ============= ================ ======================== =========
-``spare_n0_inv_5`` INVx2_ASAP7   (59.24, 221.54)  ``u_regs._3590_``        17.2 um
-``spare_n0_nor2_3`` NOR2x1_ASAP7 (59.08, 221.27)  ``eco_intake_enable_n``, 17.0 um
-                                                  ``net111773``
-================== ============= ================ ======================== =========
+=================== ============== ================ ======================== =========
+Spare               Cell           Centre (um)      Inputs                   From the
+                                                                             register
+=================== ============== ================ ======================== =========
+``spare_n0_inv_5``  INVx2_ASAP7    (59.24, 221.54)  ``u_regs._3590_``        17.2 um
+``spare_n0_nor2_3`` NOR2x1_ASAP7   (59.08, 221.27)  ``eco_intake_enable_n``, 17.0 um
+                                                    ``net111773``
+=================== ============== ================ ======================== =========
 
 The distances are straight lines from the register's centre at (43.50,
 214.52) um. ``net111773`` is the leaf of the reset's complement nearest the
@@ -122,7 +122,10 @@ shift, FF      +9661.1 / +65.3        +9624.3 / +100.1
 ============== ====================== ======================
 
 The two spares and 23 um of wire each way cost 80 ps of the 452 ps of setup at
-SS, and add to hold. The flow's own report of the whole design is unchanged at
+SS, and add to hold. The AO221 now drives 23.5 um of M2 and M3 to the spare
+inverter, whose input is the worst data slew of the layout at SS, 74.3 ps
+against the limit of 80 ps (1.1's worst was 74.1 ps, at
+``u_ret_write._04415_/A``). The flow's own report of the whole design is unchanged at
 +21.7 ps setup at SS and +5.8 ps hold at FF, and the sign-off's worst slacks are
 those of 1.1 (+38.0 ps setup at SS and +10.6 ps hold at FF, run 26).
 
@@ -153,8 +156,28 @@ exactly the listed one, and every other point and all 365 outputs are proved
 equal. It refuses 1.1's own netlist, where the listed point does not differ,
 and two netlists with an unlisted change.
 
-What was not done here
-----------------------
+DRC of the changed windows
+--------------------------
 
-The sign-off's DRC runs on a sample of windows. Which seeds cover the four
-windows of the change is given in the release run's record.
+Run 30 is the DRC group of ``signoff/rrob_eco.toml`` alone on the change's
+layout, with two seeds chosen to cover the four windows that the changed wires
+cross, each on two pinned threads in a folder of its own::
+
+    signoff run signoff/rrob_eco.toml --only drc --seed N -j 2 --out DIR
+
+The windows that a seed draws were read from its clips by
+``scripts/drc_windows.py`` (Run 25 gives the method). On the change's layout
+each seed drew the same 77 windows as on release 1.1's, clip for clip.
+
+========== ======= ============= ==================== =========================
+Seed       Verdict Stock markers Changed windows      Run time
+========== ======= ============= ==================== =========================
+21         PASS    74,081        4,22 and 6,23        20 minutes
+29         PASS    73,794        5,22 and 6,22        18 minutes
+default    PASS    73,995        6,23                 run 27
+========== ======= ============= ==================== =========================
+
+No marker lies outside the rules that the kit's stock blocks also break, so
+every window that the change's wires cross has been checked by a DRC run of the
+sign-off, and passed. The stock marker counts equal those of the same seeds on
+release 1.1 (run 22).

@@ -40,6 +40,12 @@ Run Record                          Stage        WNS (ps) TNS (ps) Hold (ps) Ove
 22  ``022-drc-windows-1.1.rst``     DRC only     as 21    as 21    as 21     as 21    0     as 21      as 21
 23  ``021-release-1.1.rst``         sign-off     +38.0    0        +10.6     13       0     8,177      59,488
 24  ``021-release-1.1.rst``         hand-off     as 23    as 23    as 23     as 23    as 23 as 23      as 23
+25  ``025-drc-windows-1.1.rst``     DRC only     as 23    as 23    as 23     as 23    0     as 23      as 23
+26  ``026-metal-eco.rst``           sign-off grp +38.0    0        +10.6     n/a      0     8,177      59,488
+27  ``026-metal-eco.rst``           sign-off     +38.0    0        +10.6     n/a      0     8,177      59,488
+28  ``027-release-1.2.rst``         sign-off     +38.0    0        +10.6     13       0     8,177      59,488
+29  ``027-release-1.2.rst``         hand-off     as 28    as 28    as 28     as 28    as 28 as 28      as 28
+30  ``026-metal-eco.rst``           DRC only     as 27    as 27    as 27     n/a      0     as 27      as 27
 === =============================== ============ ======== ======== ========= ======== ===== ========== ======
 
 Run 6 is the trial at ``NUM_QUEUES`` = 16; its record has the other sizes.
@@ -53,9 +59,21 @@ groups, whose figures its row gives (cells are the flow's count). Run 21
 renewed ``signoff.csv`` on the layout of release 1.1, run 22 is the DRC group
 alone on further seeds of windows of that layout, run 23 is the clean sign-off
 of release 1.1 with the release bars, and run 24 its hand-off build.
+Run 25 is the DRC group alone on further seeds of the release 1.1 layout,
+rebuilt from its sources on a new machine. Run 26 is the metal-only stage of
+release 1.2 (``make eco-layout``) on that layout and the sign-off groups of
+``signoff/rrob_eco.toml`` that need no bench, run 27 the whole sign-off of
+that configuration with ``--record``, run 28 the clean ``make signoff`` of both
+releases with the release bars, run 29 its hand-off build, and run 30 the DRC
+group of ``signoff/rrob_eco.toml`` on the seeds that cover the windows that the
+change's wires cross. The rows of 26, 27 and 30 give the 1.2 layout, whose
+cells are those of 1.1; its overflow is n/a because the change's stage routes
+five nets and reports no global route figure.
 ``signoff.csv`` holds the main figures of run 21 as the sign-off wrote them
-(``make signoff SIGNOFF_FLAGS=--record``), and later sign-off runs are held to
-them within 2%. Up to release 1.0 it held those of run 12.
+(``make signoff SIGNOFF_FLAGS=--record``), and later sign-off runs of
+``signoff/rrob.toml`` are held to them within 2%. Up to release 1.0 it held
+those of run 12. The rows named ``rrob-eco`` are those of run 27, which later
+runs of ``signoff/rrob_eco.toml`` are held to.
 
 Cells by unit
 -------------
