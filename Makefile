@@ -282,5 +282,6 @@ model:
 	$(MAKE) -C model
 
 include checks.mk
+include drc.mk
 include eco/eco.mk
 include $(wildcard eco/bench.mk eco/netlist.mk tools/eco.mk tools/eco_layout.mk)
