@@ -424,10 +424,11 @@ Limits of the hand-off
   gives its pins no antenna values.
 * DRC ran the kit's deck on the GDS with the macros as black boxes, on 77 of
   the die's 384 windows in each sign-off run, and 73,995 markers in 20 rules
-  that the kit's stock blocks also break were not judged (run 23). Fourteen
-  more runs with other seeds found no other marker, and together they
-  covered 260 of the 384 windows (run 22). The rest of the die was not
-  checked.
+  that the kit's stock blocks also break were not judged (run 28). Further
+  runs with other seeds found no other marker, and together they covered 339
+  of the 384 windows, and the four windows that release 1.2 changed on its own
+  layout (runs 25 and 30). The other 45, which no sampled seed drew, were
+  checked only by the project's run of the same deck on clips of them.
 * There is no TT timing model and no model of the shift mode, and the paths
   through the SRAMs rest on the macro's typical-only view.
 * The clock-net slew at SS has 7.6 ps in hand under the Arnoldi delay

@@ -10,6 +10,93 @@ constraints of the functional and shift modes, the grade set-up script and the
 clock trunk report. ``doc/integration.rst`` describes each view and what the
 SoC must hold at the block's pins.
 
+Release 1.2
+-----------
+
+Release 1.2 leaves every main reset with intake disabled: ``CTRL`` resets to
+0x0000_0002 (``INTAKE_EN`` = 0, ``RELEASE_EN`` = 1), so that the SoC's boot
+sequence can write the queue map and turn intake on last (design review, E1;
+Interface of rrob, Bring-up). Nothing else at the ports changes. The change is
+made in metal alone on the layout of release 1.1: two spare cells of cluster
+``n0``, an inverter and a NOR2, drive the next state of
+``u_regs.intake_enable``, five nets are routed again on M1 to M3, and every
+cell, its place and orientation, the fill and the layers M4 to M9 and V3 to V8
+are those of 1.1 (plan, Metal-only change of release 1.2; ``runs/026-metal-eco.rst``).
+The frozen RTL of 1.1 is unchanged; the RTL change is ``eco/rtl.patch``,
+applied to a copy.
+
+============================================= ===============================
+Run                                           Result
+============================================= ===============================
+``make signoff SIGNOFF_FLAGS=--release`` on a SIGNOFF PASS with the release
+clean checkout of 68b3517 (run 28)            bars for 1.1's configuration
+                                              (29 checks) and 1.2's (30
+                                              checks), and every project
+                                              check passes on both layouts
+``make handoff`` from the same build (run 29) the views of 1.2 and 1.1
+                                              written and read back, merged
+                                              constraints equal to the
+                                              committed ones, and the two
+                                              releases' views compared
+The sign-off of ``signoff/rrob_eco.toml``     SIGNOFF PASS, 29 checks, the
+with ``--record`` (run 27)                    ``rrob-eco`` figures of
+                                              ``runs/signoff.csv``
+DRC of ``signoff/rrob_eco.toml`` on seeds 21  both pass; with the default
+and 29 (run 30)                               seed they cover every window
+                                              that the change's wires cross
+============================================= ===============================
+
+The figures of 1.2 are those of 1.1 at every limit (run 28):
+
+============================= ===================== =====================
+Figure                        1.1 (run 23)          1.2 (run 28)
+============================= ===================== =====================
+``CTRL`` reset value          0x0000_0003           0x0000_0002
+setup, func SS / FF           +38.0 / +239.4 ps     +38.0 / +239.4 ps
+hold, SS / FF                 +21.8 / +10.6 ps      +21.8 / +10.6 ps
+setup / hold at SS at the     +452.5 / +149.0 ps    +372.3 / +210.7 ps
+D pin of ``intake_enable``
+clock-net slew at SS, default 41.0 / 42.4 ps        41.0 / 42.4 ps
+/ Arnoldi
+cells, placed / spares used   59,488 / 0            59,488 / 2
+masks changed against 1.1                           M1, V1, M2, V2, M3
+power at TT                   62.0 mW               61.9 mW
+============================= ===================== =====================
+
+The power differs because the testbench's workload of 1.2 writes ``CTRL``
+first, not because of the two spares.
+
+Open items of 1.2
+~~~~~~~~~~~~~~~~~
+
+Those of 1.1 below stand, with these changes.
+
+* Every window that the change's wires cross has been checked by DRC (run 30).
+  On the 1.1 layout the sign-off's DRC has now checked 339 of the 384 windows,
+  every one that 81 sampled seeds drew (run 25). The other 45 were checked only
+  by the project's run of the same deck on clips of them, which passed; they
+  stay the project row of ``signoff/pending``.
+* The testbench's bring-up tests fail on the RTL of 1.1 at the first reset of
+  a run, where ``axi_arready`` rises with no ``CTRL`` write. That failure is
+  the property of the three reset tests. The own checks of ``boot_qmap`` and
+  ``boot_latency`` were seen failing on 1.1 only in a scratch copy of the
+  testbench with that first check taken out.
+
+Rebuilding release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+From a clean checkout, with ``build`` pointing to an empty folder, on eight
+threads::
+
+    git checkout 68b3517
+    make signoff SIGNOFF_FLAGS=--release
+    make handoff
+
+``make signoff`` builds release 1.1's layout from the frozen sources, then the
+metal-only change on it, and runs both sign-offs and the project's checks on
+each. ``make handoff`` writes 1.2's views into ``build/handoff`` and 1.1's into
+``build/handoff-1.1``, and compares them.
+
 Release 1.1
 -----------
 
@@ -17,7 +104,8 @@ Release 1.1 is the layout from which a metal-only fix starts. Against 1.0 it
 adds 912 spare cells in 24 clusters (plan, Spare cells) and a clock tree built
 to 44 ps with a branch of its own for each SRAM clock buffer, so that every
 clock net reads under 45 ps at SS with both the default and the Arnoldi delay
-calculator. The RTL is unchanged (frozen at 71fdd7f, ``NUM_QUEUES`` = 16).
+calculator. The RTL is unchanged (frozen at 71fdd7f, ``NUM_QUEUES`` = 16), and
+``CTRL`` resets to 0x0000_0003, with intake enabled.
 
 ============================================= ===============================
 Run                                           Result
