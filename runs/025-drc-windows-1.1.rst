@@ -150,7 +150,8 @@ markers in their windows, all in the stock rules. On the final 45 it passed
 again, in 8.3 minutes on eight pinned cores (run 25)::
 
     PASS check-drc-windows: 45 clips, 20926 markers in the windows, all in stock rules
- Most are in ``V2.M3.AUX.2`` to ``V7.M8.AUX.2`` and ``M8.W.3``
+
+Most are in ``V2.M3.AUX.2`` to ``V7.M8.AUX.2`` and ``M8.W.3``
 over the straps, as in the sign-off's windows.
 
 ``make check-drc-windows-fault`` runs the check on the clip of window 6,3 and
