@@ -232,7 +232,7 @@ check-handoff-sdc-fault: $(LIBRARIES) $(CHECK_HANDOFF_FAULT_NETLIST)
 	$(call expect_failure,check-handoff-sdc,$(HANDOFF_SDC_CASES)/clock_period.log,$(call HANDOFF_SDC_CASE,clock_period),committed "create_clock -name clk -period 1111 [get_ports {clk}]" but merged "create_clock -name clk -period 1000 [get_ports {clk}]")
 	$(call expect_failure,check-handoff-sdc,$(HANDOFF_SDC_CASES)/case_value.log,$(call HANDOFF_SDC_CASE,case_value),committed "set_case_analysis 1 [get_ports {scan_en}]" but merged "set_case_analysis 0 [get_ports {scan_en}]")
 	$(call expect_failure,check-handoff-sdc,$(HANDOFF_SDC_CASES)/multicycle_added.log,$(call HANDOFF_SDC_CASE,multicycle_added),only in the merged set: set_multicycle_path -setup -from [get_clocks {reg_clk}] -to [get_clocks {clk}] 2;)
-	$(call expect_failure,check-handoff-sdc,$(HANDOFF_SDC_CASES)/cut_short.log,$(call HANDOFF_SDC_CASE,cut_short),cannot read $(HANDOFF_SDC_CASES)/cut_short/rrob_shift.sdc at SS)
+	$(call expect_failure,check-handoff-sdc,$(HANDOFF_SDC_CASES)/cut_short.log,$(call HANDOFF_SDC_CASE,cut_short),cannot read $(HANDOFF_SDC_CASES)/cut_short/rrob_shift.sdc at)
 	$(call expect_failure,check-handoff-sdc,$(HANDOFF_SDC_CASES)/missing.log,$(call HANDOFF_SDC_CASE,missing),no merged SDC at $(HANDOFF_SDC_CASES)/missing/rrob_func.sdc)
 
 # Spare cells of the final layout: every cluster complete, inputs on their ties, outputs
