@@ -97,3 +97,10 @@ passed in 24.9 minutes on three cores (8 to 10) beside run 28 and two DRC
 runs, and its release 1.2 part (``make ci-eco``) took 1.8 minutes alone on
 eight. A first dry run with an emptied environment stopped at ``make kit``,
 because the environment held no ``FLOW_HOME``; CI's environment holds it.
+
+A dry run on a6107f8, after the DRC records, failed in
+``check-handoff-sdc-fault``: the cut-short constraint file was read first at
+FF, where the case expected the failure at SS, because the comparison's
+sessions run in parallel and finish in either order. The expected text now
+names the file alone (018cc9b), and a dry run of ``.ci/run`` on a fresh clone
+of 018cc9b with an empty home folder passed in 21.2 minutes on eight cores.
