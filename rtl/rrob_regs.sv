@@ -230,7 +230,7 @@ module rrob_regs #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      intake_enable <= 1'b1;
+      intake_enable <= 1'b0;
       release_enable <= 1'b1;
       error_flags <= 3'd0;
       error_slot_valid <= 1'b0;
