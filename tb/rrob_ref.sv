@@ -153,7 +153,7 @@ package rrob_ref_pkg;
         hist_accepted[h] = 0;
         hist_done[h] = 0;
       end
-      ctrl = 2'b11;
+      ctrl = 2'b10;
       error_bits = 0;
       error_maybe = 0;
       slot_valid = 0;

@@ -289,12 +289,18 @@ module rrob_tb;
 
   int        intake_state = ON;
   longint    intake_since = 0;
+  bit        ctrl_from_reset = 0;
   int        release_state = ON;
   longint    release_since = 0;
   int        release_quiet = 0;
   longint    release_off_cycle = 0;
   int        release_stall = 0;
   int        credit_hold = 0;
+
+  // first clk edge at which reg_ack was seen high, and axi_arready then
+  longint    ack_cycle = -1;
+  bit        ack_high = 0;
+  bit        arready_at_ack = 0;
 
   longint    main_resets = 0;
   longint    reg_resets = 0;
@@ -389,9 +395,10 @@ module rrob_tb;
     cand_active = 0;
     unclean_upto = -1;
     cmd_last_transfer = -100;
-    intake_state = ON;
+    intake_state = model.ctrl[0] ? ON : OFF;
     intake_since = cyc;
-    release_state = ON;
+    ctrl_from_reset = 1;
+    release_state = model.ctrl[1] ? ON : OFF;
     release_since = cyc;
     release_quiet = 0;
     release_stall = 0;
@@ -428,6 +435,11 @@ module rrob_tb;
 
     cyc++;
     presented_now = 0;
+    if (reg_ack === 1'b1 && !ack_high) begin
+      ack_cycle = cyc;
+      arready_at_ack = (axi_arready === 1'b1);
+    end
+    ack_high = (reg_ack === 1'b1);
 
     if (rst_n !== 1'b1) begin
       rst_low_strobes++;
@@ -460,6 +472,9 @@ module rrob_tb;
                      axi_rvalid, cmd_valid));
     if (since_rst <= 3 && axi_arready !== 1'b0)
       fail($sformatf("axi_arready high at edge %0d after rst_n rose", since_rst));
+    if (intake_state == OFF && axi_arready !== 1'b0 && ctrl_from_reset)
+      fail($sformatf("axi_arready high at edge %0d after rst_n rose, with no CTRL write since (INTAKE_EN resets to 0)",
+                     since_rst));
     if (intake_state == OFF && axi_arready !== 1'b0)
       fail("axi_arready high while CTRL.INTAKE_EN is 0");
 
@@ -1021,9 +1036,11 @@ module rrob_tb;
     ok_normal = 1;
     if (write) begin
       if (!crossed_reset && !raised_in_reset) begin
-        if (!(raised_after_reset && ok_aborted))
+        if (!(raised_after_reset && ok_aborted)) begin
           void'(model.write_apply(a, wdata, empty_at_request));
-        else if (expect_error)
+          if (a == 0)
+            ctrl_from_reset = 0;
+        end else if (expect_error)
           model.write_maybe(a, wdata);
       end
       if (error !== expect_error)
