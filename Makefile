@@ -51,17 +51,10 @@ ci-flow: place equiv early check-floorplan check-floorplan-bad
 # what every landing runs: the bench, its coverage and its mutants on the RTL, the flow
 # through placement and the project's own checks that need no routing
 ci: ci-function ci-flow check-xprop check-xprop-fault check-scan check-vt check-vt-fault check-trunk-fault check-markers-fault check-clock-slew-fault check-replay check-replay-fault \
-    check-stall check-stall-fault check-handoff-sdc-fault check-spares-fault ci-eco
+    check-stall check-stall-fault check-handoff-sdc-fault check-spares-fault $(BENCH_CI_CHECKS)
 
 ci-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
-
-# release 1.2 on the RTL: the patched bench in the sign-off, the bring-up tests on both
-# releases' RTL, and the layout comparison's bad inputs on the placed layout
-.PHONY: ci-eco
-ci-eco: eco-source
-	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench --out $(SIGNOFF_OUT)/eco_bench
-	$(MAKE) --no-print-directory $(ECO_CI_CHECKS) check-eco-layers-fault
 
 # A stage is redone when the content of an input changes. Each input has a hash
 # file that is rewritten only then, and the stage depends on the hash files.
@@ -144,9 +137,9 @@ $(GDS): $(call hash,$(FINAL_DEF) scripts/gds.py)
 	  $(addprefix --lef ,$(LEF_FILES)) $(addprefix --cells ,$(CELL_GDS)) --black-box fakeram7_64x256 \
 	  --out $@ > $(FLOW)/final/gds.log 2>&1 || { tail -20 $(FLOW)/final/gds.log; rm -f $@; exit 1; }
 
-# Every result from the RTL to the GDS, then the sign-off and the project's own checks
-# on the final netlist and layout of release 1.1, then the same for the metal-only change
-# of release 1.2 on that layout; all run, and any failing fails the target.
+# Every result from the RTL to the GDS, then the sign-off, the project's own checks on the
+# final netlist and layout, and the comparison with release 1.2; all run, and any failing
+# fails the target.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 signoff: $(GDS) $(FINAL_DEF) $(FINAL_NET) $(SYNTH_NETLIST)
@@ -154,7 +147,7 @@ signoff: $(GDS) $(FINAL_DEF) $(FINAL_NET) $(SYNTH_NETLIST)
 	$(PIN) signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN) || status=1; \
 	$(MAKE) --no-print-directory checks CHECK_SCAN_NETLIST=$(FINAL_NET) CHECK_VT_DESIGN=$(FINAL_DEF) \
 	  CHECK_TRUNK_DEF=$(FINAL_DEF) CHECK_SLEW_NETLIST=$(FINAL_NET) CHECK_SLEW_SPEF=$(FLOW)/final/$(DESIGN).spef || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	$(MAKE) --no-print-directory release-checks || status=1; \
 	exit $$status
 
 # the equivalence checker on the last netlist of the flow
@@ -195,93 +188,10 @@ picture-small: $(FINAL_DEF)
 	DEF_FILE=$(abspath $(FINAL_DEF)) IMAGE_FILE=$(abspath $(SMALL_PICTURE)) IMAGE_RESOLUTION=0.6 HIDDEN_LAYERS="M1 M2 M3 M4 M8 M9 V1 V2 V3 V4 V8" $(IMAGE_RUN) flow/picture.tcl \
 	  > $(FLOW)/final/picture_small.log 2>&1 || { tail -20 $(FLOW)/final/picture_small.log; exit 1; }
 
-# Hand-off views for the integration, from the final database: layout, abstract, netlist,
-# SPEF, a timing model at each corner and the sign-off constraints, each mode's in one file.
-# They are those of release 1.2, whose layout is the metal-only change on 1.1's, unless
-# HANDOFF_RELEASE=1.1 asks for 1.1's, which go to a folder of their own.
-HANDOFF_RELEASE ?= 1.2
-ifeq ($(HANDOFF_RELEASE),1.1)
-HANDOFF       := build/handoff-1.1
-HANDOFF_FROM  := $(FLOW)/final
-HANDOFF_LOGS  := $(FLOW)/handoff
-HANDOFF_CHECKS := build/checks
-else
-HANDOFF       := build/handoff
-HANDOFF_FROM  := build/eco/final
-HANDOFF_LOGS  := build/eco/handoff
-HANDOFF_CHECKS := build/checks/eco
-endif
-HANDOFF_DB    := $(HANDOFF_FROM)/$(DESIGN).odb
-MODE_SDCS     := constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
-MODEL_CORNERS := SS FF
-MODEL_LIBS    := $(foreach corner,$(MODEL_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib)
-HANDOFF_SDCS  := $(addprefix $(HANDOFF)/,$(notdir $(MODE_SDCS)))
-HANDOFF_FILES := $(addprefix $(HANDOFF)/$(DESIGN),.gds .lef .v .spef) $(HANDOFF_SDCS) $(MODEL_LIBS) \
-                 $(HANDOFF)/grade_setup.py $(HANDOFF)/clock_trunk.rpt
-# largest gap between a model and the block at a compared port
-MODEL_TOLERANCE_PS := 5
-
-# $(1) script, $(2) log, $(3) view if one, $(4) further environment
-define handoff_stage
-	@mkdir -p $(HANDOFF) $(HANDOFF_LOGS)
-	FLOW_STAGE=$(1) RESULTS_DIR=$(abspath $(HANDOFF_LOGS)) HANDOFF_DIR=$(abspath $(HANDOFF)) $(if $(3),VIEW=$(abspath $(3))) \
-	  INPUT_DB=$(abspath $(HANDOFF_DB)) INPUT_SPEF=$(abspath $(HANDOFF_FROM)/$(DESIGN).spef) $(4) \
-	  $(PNR_RUN) > $(HANDOFF_LOGS)/$(2).log 2>&1 || { tail -40 $(HANDOFF_LOGS)/$(2).log; exit 1; }
-endef
-
-.PHONY: handoff
-handoff: $(HANDOFF_FILES) $(HANDOFF_LOGS)/checked
-	$(MAKE) --no-print-directory check-handoff-sdc CHECK_HANDOFF_NETLIST=$(HANDOFF)/$(DESIGN).v CHECK_HANDOFF_SDC_DIR=$(HANDOFF) \
-	  CHECKS=$(HANDOFF_CHECKS)
-ifneq ($(HANDOFF_RELEASE),1.1)
-	$(MAKE) --no-print-directory handoff HANDOFF_RELEASE=1.1
-	$(MAKE) --no-print-directory check-handoff-releases check-handoff-releases-fault
-	$(MAKE) --no-print-directory check-eco-netlist CHECK_ECO_REFERENCE=$(HANDOFF_PREVIOUS)/$(DESIGN).v CHECK_ECO_NETLIST=$(HANDOFF)/$(DESIGN).v
-endif
-
-$(HANDOFF)/$(DESIGN).gds: $(HANDOFF_FROM)/$(DESIGN).gds
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF)/$(DESIGN).v: $(HANDOFF_FROM)/$(DESIGN).v
-	@mkdir -p $(@D)
-	cp $< $@
-
-# the last stage writes the SPEF beside the final database
-$(HANDOFF)/$(DESIGN).spef: $(HANDOFF_DB)
-	@mkdir -p $(@D)
-	cp $(HANDOFF_FROM)/$(DESIGN).spef $@
-
-$(HANDOFF)/grade_setup.py: scripts/grade_setup.py
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF)/clock_trunk.rpt: $(HANDOFF_FROM)/$(DESIGN).def scripts/clock_trunk.py
-	@mkdir -p $(@D)
-	$(MAKE) --no-print-directory check-trunk CHECK_TRUNK_DEF=$(HANDOFF_FROM)/$(DESIGN).def CHECKS=$(HANDOFF_CHECKS)
-	cp $(HANDOFF_CHECKS)/trunk/clock_trunk.rpt $@
-
-$(HANDOFF)/$(DESIGN).lef: $(call hash,$(HANDOFF_DB) flow/abstract.tcl $(FLOW_COMMON))
-	$(call handoff_stage,abstract,abstract,$@)
-
-$(HANDOFF_SDCS) &: $(call hash,$(HANDOFF_DB) $(MODE_SDCS) flow/constraints.tcl $(FLOW_COMMON))
-	$(call handoff_stage,constraints,constraints,,MODE_SDCS="$(abspath $(MODE_SDCS))")
-
-$(MODEL_LIBS): $(HANDOFF)/$(DESIGN)_%.lib: $(call hash,$(HANDOFF_DB) $(HANDOFF)/$(DESIGN)_func.sdc flow/timing_model.tcl $(FLOW_COMMON))
-	$(call handoff_stage,timing_model,timing_model_$*,$@,MODEL_CORNER=$* MODE_SDC=$(abspath $(HANDOFF)/$(DESIGN)_func.sdc))
-
-# the abstract and the models read back, beside the pins and timing of the layout
-$(HANDOFF_LOGS)/checked: $(HANDOFF)/$(DESIGN).lef $(MODEL_LIBS) $(HANDOFF)/$(DESIGN)_func.sdc flow/handoff_check.tcl
-	HANDOFF_DIR=$(abspath $(HANDOFF)) RESULTS_DIR=$(abspath $(HANDOFF_LOGS)) PIN_TABLE=$(abspath $(HANDOFF_LOGS)/pins.rpt) \
-	  CONSTRAINTS_DIR=$(abspath constraints) MODEL_TOLERANCE=$(MODEL_TOLERANCE_PS) \
-	  $(VIEW_CHECK_RUN) flow/handoff_check.tcl > $(HANDOFF_LOGS)/check.log 2>&1 || { tail -40 $(HANDOFF_LOGS)/check.log; exit 1; }
-	tail -1 $(HANDOFF_LOGS)/check.log
-	touch $@
-
 model:
 	$(MAKE) -C model
 
 include checks.mk
 include drc.mk
-include eco/eco.mk
-include $(wildcard eco/bench.mk eco/netlist.mk tools/eco.mk tools/eco_layout.mk)
+include handoff.mk
+include $(wildcard bench.mk release.mk tools/eco.mk)
