@@ -39,7 +39,7 @@
       "+test=directed +seed=13",
       "+test=directed +seed=14",
       "+test=registers +seed=15 +main_period_ns=20",
-      "+test=resets +seed=16 +main_period_ns=20"
+      "+test=resets +seed=16 +main_period_ns=20 +min_resets"
     ]
   },
   "spec": "doc/interface.rst",

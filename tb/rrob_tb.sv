@@ -45,6 +45,8 @@ module rrob_tb;
   real       reg_drive_ns = 1.0;
   longint    watchdog_ns = 200000;
   bit        clocks_ready = 0;
+  bit        min_resets = 0;
+  bit        no_arready_check = 0;
 
   // ports
   logic         clk = 1'b0;
@@ -157,6 +159,47 @@ module rrob_tb;
   realtime  clk_next_edge = 0;
   realtime  reg_next_edge = 0;
 
+  // reset lengths, in rising edges of reg_clk and clk
+  localparam int MAIN_RESET_REG_EDGES = 4;
+  localparam int MAIN_RESET_CLK_EDGES = 4;
+  localparam int REG_RESET_REG_EDGES = 3;
+  localparam int REG_RESET_CLK_EDGES = 4;
+
+  // Edges seen with each reset low. An edge in the time step of the fall is not counted,
+  // whichever way the simulator orders the two.
+  int       rst_low_reg_edges = 0;
+  int       rst_low_clk_edges = 0;
+  int       reg_rst_low_reg_edges = 0;
+  int       reg_rst_low_clk_edges = 0;
+  realtime  rst_fall_time = 0;
+  realtime  reg_rst_fall_time = 0;
+  realtime  rst_ready_time = 0;
+  realtime  reg_rst_ready_time = 0;
+  bit       rst_exact = 0;
+  bit       reg_rst_exact = 0;
+
+  // ready_time marks the edge at which the later of a reset's two minimums was met
+  function automatic void count_reset_edges(bit register_clock);
+    if (rst_n === 1'b0 && $realtime > rst_fall_time) begin
+      if (register_clock)
+        rst_low_reg_edges++;
+      else
+        rst_low_clk_edges++;
+      if (rst_ready_time < 0 && rst_low_reg_edges >= MAIN_RESET_REG_EDGES &&
+          rst_low_clk_edges >= MAIN_RESET_CLK_EDGES)
+        rst_ready_time = $realtime;
+    end
+    if (reg_rst_n === 1'b0 && $realtime > reg_rst_fall_time) begin
+      if (register_clock)
+        reg_rst_low_reg_edges++;
+      else
+        reg_rst_low_clk_edges++;
+      if (reg_rst_ready_time < 0 && reg_rst_low_reg_edges >= REG_RESET_REG_EDGES &&
+          reg_rst_low_clk_edges >= REG_RESET_CLK_EDGES)
+        reg_rst_ready_time = $realtime;
+    end
+  endfunction
+
   initial begin
     wait (clocks_ready);
     clk_next_edge = $realtime + real'(clk_low_ps) / 1000.0;
@@ -167,6 +210,7 @@ module rrob_tb;
       clk = 1'b1;
       clk_edges++;
       clk_next_edge = $realtime + real'(period_ps) / 1000.0;
+      count_reset_edges(0);
       #(real'(clk_high_ps) / 1000.0);
       clk = 1'b0;
     end
@@ -182,6 +226,7 @@ module rrob_tb;
       reg_clk = 1'b1;
       reg_edges++;
       reg_next_edge = $realtime + 10.0;
+      count_reset_edges(1);
       #5.0;
       reg_clk = 1'b0;
       #(5.0 - real'(strobe_ps) / 1000.0);
@@ -472,10 +517,12 @@ module rrob_tb;
                      axi_rvalid, cmd_valid));
     if (since_rst <= 3 && axi_arready !== 1'b0)
       fail($sformatf("axi_arready high at edge %0d after rst_n rose", since_rst));
-    if (intake_state == OFF && axi_arready !== 1'b0 && ctrl_from_reset)
+    // +no_arready_check lets a bring-up test run on to its own checks on an RTL with intake
+    // enabled at reset
+    if (intake_state == OFF && axi_arready !== 1'b0 && ctrl_from_reset && !no_arready_check)
       fail($sformatf("axi_arready high at edge %0d after rst_n rose, with no CTRL write since (INTAKE_EN resets to 0)",
                      since_rst));
-    if (intake_state == OFF && axi_arready !== 1'b0)
+    if (intake_state == OFF && axi_arready !== 1'b0 && !ctrl_from_reset)
       fail("axi_arready high while CTRL.INTAKE_EN is 0");
 
     // R channel
@@ -885,6 +932,8 @@ module rrob_tb;
     if (!judge_reg)
       return;
     if (reg_ack !== 1'b1) begin
+      if (ack_prev && req_prev && reg_req === 1'b1)
+        fail("reg_ack fell while reg_req was high");
       if (reg_ack !== 1'b0 || reg_rdata !== '0 || reg_error !== 1'b0)
         fail($sformatf("reg_rdata %h or reg_error %b not 0 while reg_ack is low (reg_ack %b)",
                        reg_rdata, reg_error, reg_ack));
@@ -1165,57 +1214,112 @@ module rrob_tb;
       #0.05;
   endtask
 
-  // rst_n low for the minimum: 4 clk edges and 3 reg_clk edges
-  task automatic main_reset(input real offset, input real extra_ns);
-    longint clk_start;
-    longint reg_start;
-    @(posedge clk);
-    #(offset * period_ns);
+  function automatic void main_reset_fall();
     rst_n = 1'b0;
-    clk_start = clk_edges;
-    reg_start = reg_edges;
-    wait (clk_edges >= clk_start + 4 && reg_edges >= reg_start + 3);
-    #(extra_ns);
+    rst_fall_time = $realtime;
+    rst_low_reg_edges = 0;
+    rst_low_clk_edges = 0;
+    rst_ready_time = -1;
+    rst_exact = 0;
+  endfunction
+
+  function automatic void reg_reset_fall();
+    reg_rst_n = 1'b0;
+    reg_rst_fall_time = $realtime;
+    reg_rst_low_reg_edges = 0;
+    reg_rst_low_clk_edges = 0;
+    reg_rst_ready_time = -1;
+    reg_rst_exact = 0;
+  endfunction
+
+  // Hold a reset until both of its minimums are met and extra_ns more, then release it away
+  // from the clock edges. Without the extra time, or with +min_resets, it lasts exactly the
+  // minimum.
+  task automatic main_reset_release(input real extra_ns);
+    wait (rst_ready_time >= 0);
+    rst_exact = min_resets || extra_ns == 0.0;
+    if (!rst_exact)
+      #(extra_ns);
     away_from_edges();
     rst_n = 1'b1;
-    ret_valid = 1'b0;
   endtask
 
-  task automatic reg_reset(input real offset, input real extra_ns);
-    longint reg_start;
-    longint clk_start;
-    @(posedge reg_clk);
-    #(offset * 10.0);
-    reg_rst_n = 1'b0;
-    reg_start = reg_edges;
-    clk_start = clk_edges;
-    wait (reg_edges >= reg_start + 3 && clk_edges >= clk_start + 4);
-    #(extra_ns);
+  task automatic reg_reset_release(input real extra_ns);
+    wait (reg_rst_ready_time >= 0);
+    reg_rst_exact = min_resets || extra_ns == 0.0;
+    if (!reg_rst_exact)
+      #(extra_ns);
     away_from_edges();
     reg_rst_n = 1'b1;
   endtask
 
+  int      resets_at_minimum = 0;
+  realtime reset_lag_worst = 0;
+
+  // every reset against its minimum, and one applied as the minimum against one edge more
+  task automatic check_reset_length(input string name, input int reg_count, input int clk_count,
+                                    input int reg_min, input int clk_min, input bit exact,
+                                    input realtime ready_time);
+    realtime lag;
+    if (reg_count < reg_min || clk_count < clk_min)
+      fail($sformatf("bench fault: %s low for %0d reg_clk and %0d clk edges, below its minimum of %0d and %0d",
+                     name, reg_count, clk_count, reg_min, clk_min));
+    if (!exact)
+      return;
+    lag = $realtime - ready_time;
+    if (reg_count > reg_min && clk_count > clk_min)
+      fail($sformatf("bench fault: %s held for its minimum was low for %0d reg_clk and %0d clk edges, an edge more than %0d and %0d",
+                     name, reg_count, clk_count, reg_min, clk_min));
+    // away_from_edges moves a release by 0.3 ns at most
+    if (lag > 0.4)
+      fail($sformatf("bench fault: %s held for its minimum rose %0.3f ns after its last required edge",
+                     name, lag));
+    resets_at_minimum++;
+    if (lag > reset_lag_worst)
+      reset_lag_worst = lag;
+  endtask
+
+  always @(posedge rst_n)
+    if (main_resets != 0)
+      check_reset_length("rst_n", rst_low_reg_edges, rst_low_clk_edges, MAIN_RESET_REG_EDGES,
+                         MAIN_RESET_CLK_EDGES, rst_exact, rst_ready_time);
+
+  always @(posedge reg_rst_n)
+    if (reg_resets != 0)
+      check_reset_length("reg_rst_n", reg_rst_low_reg_edges, reg_rst_low_clk_edges, REG_RESET_REG_EDGES,
+                         REG_RESET_CLK_EDGES, reg_rst_exact, reg_rst_ready_time);
+
+  task automatic main_reset(input real offset, input real extra_ns);
+    @(posedge clk);
+    #(offset * period_ns);
+    main_reset_fall();
+    main_reset_release(extra_ns);
+    ret_valid = 1'b0;
+  endtask
+
+  task automatic reg_reset(input real offset, input real extra_ns);
+    @(posedge reg_clk);
+    #(offset * 10.0);
+    reg_reset_fall();
+    reg_reset_release(extra_ns);
+  endtask
+
+  // both resets from power-up, released in either order and longer than the minimum
   task automatic first_reset();
-    longint fall_edges;
     #0.2;
-    rst_n = 1'b0;
-    reg_rst_n = 1'b0;
-    fall_edges = clk_edges;
-    #(40.0 + rng_seq.range(0, 100) / 10.0);
-    // a main clock slower than 100 MHz needs more time for its four edges of reset
-    while (clk_edges - fall_edges < 5)
-      @(posedge clk);
-    away_from_edges();
-    if (rng_seq.chance(50)) begin
-      rst_n = 1'b1;
-      #(rng_seq.range(1, 60) / 10.0);
-      away_from_edges();
-      reg_rst_n = 1'b1;
+    main_reset_fall();
+    reg_reset_fall();
+    if (min_resets)
+      fork
+        main_reset_release(0.0);
+        reg_reset_release(0.0);
+      join
+    else if (rng_seq.chance(50)) begin
+      main_reset_release(rng_seq.range(1, 100) / 10.0);
+      reg_reset_release(rng_seq.range(1, 60) / 10.0);
     end else begin
-      reg_rst_n = 1'b1;
-      #(rng_seq.range(1, 60) / 10.0);
-      away_from_edges();
-      rst_n = 1'b1;
+      reg_reset_release(rng_seq.range(1, 100) / 10.0);
+      main_reset_release(rng_seq.range(1, 60) / 10.0);
     end
     repeat (8)
       @(posedge clk);
@@ -1358,6 +1462,8 @@ module rrob_tb;
       seed = 1;
     if ($value$plusargs("trace=%d", trace_from))
       trace_to = trace_from + 120;
+    min_resets = $test$plusargs("min_resets");
+    no_arready_check = $test$plusargs("no_arready_check");
     // main_period_ns runs the main clock at a rate of its own, since the sign-off adds
     // period_ns at the target rate to every run
     if (!$value$plusargs("main_period_ns=%f", period_ns) &&
@@ -1388,8 +1494,9 @@ module rrob_tb;
     watchdog_ns = test_watchdog_ns(test_name);
     if (period_ps > 1111)
       watchdog_ns = watchdog_ns * period_ps / 1111;
-    $display("rrob_tb: test %s seed %0d clk %0d ps reg_clk phase %0.3f ns", test_name, seed,
-             period_ps, reg_phase_ns);
+    $display("rrob_tb: test %s seed %0d clk %0d ps reg_clk phase %0.3f ns%s%s", test_name, seed,
+             period_ps, reg_phase_ns, min_resets ? ", resets at their minimum" : "",
+             no_arready_check ? ", no check of axi_arready before the first CTRL write" : "");
     clocks_ready = 1;
 
     first_reset();
@@ -1400,6 +1507,11 @@ module rrob_tb;
     model.set_queues(num_queues);
 
     run_test(test_name);
+    if (min_resets && resets_at_minimum != main_resets + reg_resets)
+      fail($sformatf("bench fault: %0d of %0d resets held for exactly their minimum", resets_at_minimum,
+                     main_resets + reg_resets));
+    $display("rrob_tb: %0d main and %0d register resets, %0d of them held for exactly the minimum, released up to %0.3f ns after the last required edge",
+             main_resets, reg_resets, resets_at_minimum, reset_lag_worst);
     pass();
   end
 

@@ -792,17 +792,8 @@ task automatic test_resets();
       begin
         wait (reg_req === 1'b1);
         #(delay);
-        reg_rst_n = 1'b0;
-        begin
-          longint start;
-          longint clk_start;
-          start = reg_edges;
-          clk_start = clk_edges;
-          wait (reg_edges >= start + 3 && clk_edges >= clk_start + 4);
-        end
-        #(rng_seq.range(1, 50) / 10.0);
-        away_from_edges();
-        reg_rst_n = 1'b1;
+        reg_reset_fall();
+        reg_reset_release(rng_seq.range(1, 50) / 10.0);
       end
     join
     if (reg_rst_n !== 1'b1)
@@ -2058,6 +2049,9 @@ task automatic boot_intake(input string what, input int quiet);
 
   for (int i = 0; i < quiet; i++) begin
     @(posedge clk);
+    if (model.seq_next != 0)
+      fail($sformatf("%s: AR accepted at edge %0d after rst_n rose, before the CTRL write", what,
+                     since_rst - int'(cyc - model.accept_cycle[0])));
     if (axi_arvalid !== 1'b1)
       fail($sformatf("bench fault: %s: no AR offered %0d cycles after the reset", what, i));
   end
@@ -2149,6 +2143,17 @@ task automatic test_boot_midtraffic();
   drain(3000);
 endtask
 
+// a QMAP write of the bring-up sequence, which must be applied
+task automatic boot_qmap_write(input int id, input int queue);
+  logic [31:0] rdata;
+  logic        error;
+  bit          done;
+  reg_access(1'b1, 9'h100 + 9'(id), (rng_seq.next32() & 32'hFFFF_FFC0) | 32'(queue), 1'b0, rdata, error, done);
+  if (!done || error !== 1'b0 || rdata !== '0)
+    fail($sformatf("QMAP[%0d] write after the reset refused, before the CTRL write (reg_error %b, reg_rdata %h)",
+                   id, error, rdata));
+endtask
+
 // QMAP written as the first access after the reset, with intake still off. Y joins the queue
 // of X, and V leaves the queue of U; the releases then show the new map in use.
 task automatic test_boot_qmap();
@@ -2177,8 +2182,10 @@ task automatic test_boot_qmap();
     id_y = id_for_queue((q + 1) % num_queues, 0);
     id_u = id_for_queue((q + 2) % num_queues, 0);
     id_v = id_for_queue((q + 2) % num_queues, 1);
-    reg_write_check(9'h100 + 9'(id_y), (rng_seq.next32() & 32'hFFFF_FFC0) | 32'(q));
-    reg_write_check(9'h100 + 9'(id_v), (rng_seq.next32() & 32'hFFFF_FFC0) | 32'((q + 3) % num_queues));
+    if (!model.empty_sure(cyc) || intake_state != OFF)
+      fail("bench fault: boot_qmap: the block is not surely empty with intake off after the reset");
+    boot_qmap_write(id_y, q);
+    boot_qmap_write(id_v, (q + 3) % num_queues);
     reg_read(9'h100 + 9'(id_y), value);
     reg_read(9'h100 + 9'(id_v), value);
     reg_error_access(1'b0, 9'h002, '0);

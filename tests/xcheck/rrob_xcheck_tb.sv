@@ -121,18 +121,65 @@ module rrob_xcheck_tb;
     $display("%0.3f ns, %s: %s", $realtime, phase, message);
   endfunction
 
-  // Each reset is held for its minimum length. Asserted just after a reg_clk edge, it
-  // covers exactly three reg_clk edges and 27 clk edges.
-  task automatic reset_pulse(bit main, bit register, int register_delay);
+  // reset lengths in rising edges of reg_clk and clk, and the edges seen with each reset low
+  localparam int MAIN_RESET_REG_EDGES = 4;
+  localparam int MAIN_RESET_CLK_EDGES = 4;
+  localparam int REG_RESET_REG_EDGES = 3;
+  localparam int REG_RESET_CLK_EDGES = 4;
+
+  int main_low_reg_edges = 0;
+  int main_low_clk_edges = 0;
+  int register_low_reg_edges = 0;
+  int register_low_clk_edges = 0;
+
+  always @(posedge reg_clk) begin
+    if (rst_n === 1'b0) main_low_reg_edges++;
+    if (reg_rst_n === 1'b0) register_low_reg_edges++;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) main_low_clk_edges++;
+    if (reg_rst_n === 1'b0) register_low_clk_edges++;
+  end
+
+  always @(negedge rst_n) begin
+    main_low_reg_edges = 0;
+    main_low_clk_edges = 0;
+  end
+
+  always @(negedge reg_rst_n) begin
+    register_low_reg_edges = 0;
+    register_low_clk_edges = 0;
+  end
+
+  always @(posedge rst_n) begin
+    if (main_low_reg_edges < MAIN_RESET_REG_EDGES || main_low_clk_edges < MAIN_RESET_CLK_EDGES)
+      fail($sformatf("rst_n low for %0d reg_clk and %0d clk edges, below its minimum of %0d and %0d",
+                     main_low_reg_edges, main_low_clk_edges, MAIN_RESET_REG_EDGES, MAIN_RESET_CLK_EDGES));
+  end
+
+  always @(posedge reg_rst_n) begin
+    if (register_low_reg_edges < REG_RESET_REG_EDGES || register_low_clk_edges < REG_RESET_CLK_EDGES)
+      fail($sformatf("reg_rst_n low for %0d reg_clk and %0d clk edges, below its minimum of %0d and %0d",
+                     register_low_reg_edges, register_low_clk_edges, REG_RESET_REG_EDGES, REG_RESET_CLK_EDGES));
+  end
+
+  // Each reset is asserted just after a reg_clk edge and released just after its last
+  // reg_clk edge. rst_n covers exactly four reg_clk edges and about 36 clk edges, and
+  // reg_rst_n the number given (three at its minimum). The resets change at whole multiples
+  // of 0.1 ns and clk rises half-way between two picoseconds, so no change meets a clk edge.
+  task automatic reset_pulse(bit main, bit register, int register_edges);
+    phase = "reset";
     @(posedge reg_clk);
     #(0.1 * $urandom_range(1, 11));
     if (main) rst_n = 1'b0;
     if (register) reg_rst_n = 1'b0;
-    repeat (3) @(posedge reg_clk);
-    #(0.1 * $urandom_range(1, 11));
-    if (main) rst_n = 1'b1;
-    repeat (register_delay) @(posedge reg_clk);
-    if (register) reg_rst_n = 1'b1;
+    for (int edges = 1; edges <= MAIN_RESET_REG_EDGES || edges <= register_edges; edges++) begin
+      @(posedge reg_clk);
+      #(0.1 * $urandom_range(1, 11));
+      if (main && edges == MAIN_RESET_REG_EDGES) rst_n = 1'b1;
+      if (register && edges == register_edges) reg_rst_n = 1'b1;
+    end
   endtask
 
   task automatic register_read(logic [8:0] address);
@@ -295,11 +342,12 @@ module rrob_xcheck_tb;
     // the unknown main domain trips the RTL's own assertions until its first reset
     if (start == "register") $assertoff(0, dut);
 
-    // power-on reset from the unknown state, ahead of the first clock edge
+    // power-on reset from the unknown state, ahead of the first clock edge, with both
+    // resets released together after four reg_clk edges
     #(0.05);
     if (check_main) rst_n = 1'b0;
     if (check_register) reg_rst_n = 1'b0;
-    repeat (3) @(posedge reg_clk);
+    repeat (MAIN_RESET_REG_EDGES) @(posedge reg_clk);
     #(0.1 * $urandom_range(1, 11));
     rst_n = 1'b1;
     reg_rst_n = 1'b1;
@@ -307,7 +355,7 @@ module rrob_xcheck_tb;
                 start == "both", start == "both", start != "register");
 
     if (start != "both") begin
-      reset_pulse(1'b1, 1'b1, 0);
+      reset_pulse(1'b1, 1'b1, MAIN_RESET_REG_EDGES);
       check_main = 1'b1;
       check_register = 1'b1;
       $asserton(0, dut);
@@ -317,11 +365,14 @@ module rrob_xcheck_tb;
     reset_pulse(1'b1, 1'b0, 0);
     after_reset("main reset alone");
 
-    reset_pulse(1'b0, 1'b1, 0);
+    reset_pulse(1'b0, 1'b1, REG_RESET_REG_EDGES);
     after_reset("register reset alone", 1'b1, 1'b1, 1'b0);
 
-    reset_pulse(1'b1, 1'b1, 2);
+    reset_pulse(1'b1, 1'b1, MAIN_RESET_REG_EDGES + 2);
     after_reset("both resets, main released first");
+
+    reset_pulse(1'b1, 1'b1, REG_RESET_REG_EDGES);
+    after_reset("both resets, register released first");
 
     if (unknown_samples == 0 && failures == 0 && samples > 0) begin
       $display("PASS check-xprop: power-on by %s and %0d resets after it, 0 unknown control outputs in %0d samples, %0d register reads and %0d beats released, reg_clk phase %0.1f ns",

@@ -1,0 +1,63 @@
+BENCH_CHECKS     := build/bench
+BENCH_FILES      := tests/cases/replay_bench.f
+BOOT_TESTS       := boot_main boot_both boot_midtraffic boot_qmap boot_latency
+BOOT_SEED        := 13
+BOOT_RUNS        := $(addprefix check-boot-,$(BOOT_TESTS))
+BOOT_FAULT_RUNS  := $(addprefix check-boot-fault-,$(BOOT_TESTS))
+BOOT_OWN_RUNS    := check-boot-own-boot_qmap check-boot-own-boot_latency
+RELEASE_1_1      := $(BENCH_CHECKS)/release_1.1
+
+# Release 1.1's CTRL resets with intake enabled, so every bring-up test fails there at the
+# common check after the first reset, and with that check held off at its own
+BOOT_EXPECT      := with no CTRL write since (INTAKE_EN resets to 0)
+BOOT_OWN_EXPECT_boot_qmap    := write after the reset refused, before the CTRL write
+BOOT_OWN_EXPECT_boot_latency := after rst_n rose, before the CTRL write
+
+RESET_MIN_SEED   := 17
+RESET_MIN_CASES  := $(BENCH_CHECKS)/reset-min-fault
+
+BENCH_CI_CHECKS  := check-boot check-boot-fault check-reset-min check-reset-min-fault
+
+.PHONY: check-boot check-boot-fault check-reset-min check-reset-min-fault \
+        $(BOOT_RUNS) $(BOOT_FAULT_RUNS) $(BOOT_OWN_RUNS)
+
+# $(1) file list, $(2) RTL folder, $(3) plusargs, $(4) check, $(5) label
+bench_run = { $(PIN) $(call xprop_sim,$(1),$(2),rrob_tb,1,-v $(CELL_MODELS)/asap7_L.v $(3)); \
+	  echo "simulator status $$?"; } | $(PYTHON) tests/cases/bench_verdict.py $(4) "$(5)"
+
+# release 1.1's RTL
+$(RELEASE_1_1)/copied: $(RTL) tests/cases/rtl_1.1_ctrl_reset.patch
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@cp -r rtl $(@D)/rtl
+	@patch -s -p1 -d $(@D) < tests/cases/rtl_1.1_ctrl_reset.patch
+	@touch $@
+
+# a copy of the testbench with one of the reset patches
+$(BENCH_CHECKS)/reset_%/bench.f: tests/cases/bench_reset_%.patch $(wildcard tb/*.sv tb/*.svh)
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@cp -r tb $(@D)/tb
+	@patch -s -p1 -d $(@D) < $<
+	@printf '%s\n' '-v sim/fakeram7_64x256.sv' '+incdir+$(@D)/tb' $(addprefix $(@D)/tb/,rrob_rand.sv rrob_ref.sv rrob_tb.sv) > $@
+
+check-boot: $(BOOT_RUNS)
+$(BOOT_RUNS): check-boot-%: $(CELL_MODELS)/asap7_L.v
+	$(call run_check,check-boot,$(BENCH_CHECKS)/boot/$*.log,$(call bench_run,$(BENCH_FILES),rtl,+test=$* +seed=$(BOOT_SEED),check-boot,$* seed $(BOOT_SEED)))
+
+check-boot-fault: $(BOOT_FAULT_RUNS) $(BOOT_OWN_RUNS)
+$(BOOT_FAULT_RUNS): check-boot-fault-%: $(RELEASE_1_1)/copied $(CELL_MODELS)/asap7_L.v
+	$(call expect_failure,check-boot,$(BENCH_CHECKS)/boot-fault/$*.log,$(call bench_run,$(BENCH_FILES),$(RELEASE_1_1)/rtl,+test=$* +seed=$(BOOT_SEED),check-boot,$* seed $(BOOT_SEED) on release 1.1),$(BOOT_EXPECT))
+
+$(BOOT_OWN_RUNS): check-boot-own-%: $(RELEASE_1_1)/copied $(CELL_MODELS)/asap7_L.v
+	$(call expect_failure,check-boot,$(BENCH_CHECKS)/boot-own/$*.log,$(call bench_run,$(BENCH_FILES),$(RELEASE_1_1)/rtl,+test=$* +seed=$(BOOT_SEED) +no_arready_check,check-boot,$* seed $(BOOT_SEED) on release 1.1 without the common check),$(BOOT_OWN_EXPECT_$*))
+
+# the reset test with every reset at its minimum, with clk at 900 MHz, where reg_clk
+# decides the length, and at 50 MHz, where clk does
+check-reset-min: $(CELL_MODELS)/asap7_L.v
+	$(call run_check,check-reset-min,$(BENCH_CHECKS)/reset-min/fast.log,$(call bench_run,$(BENCH_FILES),rtl,+test=resets +seed=$(RESET_MIN_SEED) +min_resets,check-reset-min,resets seed $(RESET_MIN_SEED) at 900 MHz))
+	$(call run_check,check-reset-min,$(BENCH_CHECKS)/reset-min/slow.log,$(call bench_run,$(BENCH_FILES),rtl,+test=resets +seed=$(RESET_MIN_SEED) +min_resets +main_period_ns=20,check-reset-min,resets seed $(RESET_MIN_SEED) at 50 MHz))
+
+# testbenches whose main reset is one reg_clk edge short, and one edge of each clock long
+check-reset-min-fault: $(BENCH_CHECKS)/reset_short/bench.f $(BENCH_CHECKS)/reset_long/bench.f $(CELL_MODELS)/asap7_L.v
+	$(call expect_failure,check-reset-min,$(RESET_MIN_CASES)/short.log,$(call bench_run,$(BENCH_CHECKS)/reset_short/bench.f,rtl,+test=resets +seed=$(RESET_MIN_SEED),check-reset-min,rst_n one reg_clk edge short),below its minimum of 4 and 4)
+	$(call expect_failure,check-reset-min,$(RESET_MIN_CASES)/long_fast.log,$(call bench_run,$(BENCH_CHECKS)/reset_long/bench.f,rtl,+test=resets +seed=$(RESET_MIN_SEED) +min_resets,check-reset-min,rst_n one edge long at 900 MHz),an edge more than 4 and 4)
+	$(call expect_failure,check-reset-min,$(RESET_MIN_CASES)/long_slow.log,$(call bench_run,$(BENCH_CHECKS)/reset_long/bench.f,rtl,+test=resets +seed=$(RESET_MIN_SEED) +min_resets +main_period_ns=20,check-reset-min,rst_n one edge long at 50 MHz),an edge more than 4 and 4)
