@@ -199,7 +199,7 @@ check-clock-slew-fault: $(LIBRARIES)
 	$(call expect_failure,check-clock-slew,$(SLEW_CASES)/calculator.log,$(call SLEW_CASE,clock_slew_fault_long.spef,calculator,_strong),worst under arnoldi)
 
 # The merged hand-off SDCs against the committed constraints that they come from. Each
-# mode is read at SS and FF into the timer once from each side, written back and queried,
+# mode is read at SS, TT and FF into the timer once from each side, written back and queried,
 # and the two are compared item by item. With the clock tree in the netlist the clocks are
 # propagated, so that the port budgets get the reference pins that they have after the tree.
 CHECK_HANDOFF_NETLIST       ?= build/handoff/rrob.v
@@ -212,7 +212,7 @@ comma                       := ,
 
 # $(1) netlist, $(2) folder of the merged SDCs, $(3) report, $(4) 1 where the netlist has its clock tree
 sdc_compare = NETLIST=$(1) MERGED_DIR=$(2) REPORT=$(3) CLOCK_TREE=$(4) COMMITTED_DIR=constraints DESIGN_NAME=rrob MODES="func shift" \
-	  CORNERS="SS FF" LIB_DIR=$(abspath $(CHECK_HANDOFF_KIT)) SESSIONS_DIR=$(HANDOFF_SDC_SESSIONS) JOBS=$(THREADS) \
+	  CORNERS="SS TT FF" LIB_DIR=$(abspath $(CHECK_HANDOFF_KIT)) SESSIONS_DIR=$(HANDOFF_SDC_SESSIONS) JOBS=$(THREADS) \
 	  timeout 3600 $(PIN) tclsh scripts/sdc_compare.tcl
 
 check-handoff-sdc: $(LIBRARIES)
@@ -229,6 +229,7 @@ check-handoff-sdc-fault: $(LIBRARIES) $(CHECK_HANDOFF_FAULT_NETLIST)
 	$(call expect_failure,check-handoff-sdc,$(HANDOFF_SDC_CASES)/input_delay.log,$(call HANDOFF_SDC_CASE,input_delay),committed "set_input_delay 610 -clock [get_clocks {clk}] -max -add_delay [get_ports {axi_araddr[0]}]" but merged "set_input_delay 600)
 	$(call expect_failure,check-handoff-sdc,$(HANDOFF_SDC_CASES)/exception_dropped.log,$(call HANDOFF_SDC_CASE,exception_dropped),exceptions: only in the committed set: set_false_path -to [list [get_ports {scan_out[0]}])
 	$(call expect_failure,check-handoff-sdc,$(HANDOFF_SDC_CASES)/derate_at_fast.log,$(call HANDOFF_SDC_CASE,derate_at_fast),first at shift FF$(comma) derates: only in the merged set: set_timing_derate -cell_delay -late 1.09;)
+	$(call expect_failure,check-handoff-sdc,$(HANDOFF_SDC_CASES)/typical_as_fast.log,$(call HANDOFF_SDC_CASE,typical_as_fast),first at func TT$(comma) derates: only in the committed set: set_timing_derate -cell_delay -late 1.09;)
 	$(call expect_failure,check-handoff-sdc,$(HANDOFF_SDC_CASES)/clock_period.log,$(call HANDOFF_SDC_CASE,clock_period),committed "create_clock -name clk -period 1111 [get_ports {clk}]" but merged "create_clock -name clk -period 1000 [get_ports {clk}]")
 	$(call expect_failure,check-handoff-sdc,$(HANDOFF_SDC_CASES)/case_value.log,$(call HANDOFF_SDC_CASE,case_value),committed "set_case_analysis 1 [get_ports {scan_en}]" but merged "set_case_analysis 0 [get_ports {scan_en}]")
 	$(call expect_failure,check-handoff-sdc,$(HANDOFF_SDC_CASES)/multicycle_added.log,$(call HANDOFF_SDC_CASE,multicycle_added),only in the merged set: set_multicycle_path -setup -from [get_clocks {reg_clk}] -to [get_clocks {clk}] 2;)

@@ -1,13 +1,15 @@
 # Hand-off views for the integration, from the final database: layout, abstract, netlist,
-# SPEF, a timing model at each corner and the sign-off constraints, each mode's in one file.
-HANDOFF       := build/handoff
-HANDOFF_FROM  := $(FLOW)/final
-HANDOFF_LOGS  := $(FLOW)/handoff
-HANDOFF_CHECKS := build/checks
+# SPEF, a timing model for each corner and mode, and the sign-off constraints, each mode's in
+# one file.
+HANDOFF        ?= build/handoff
+HANDOFF_FROM   ?= $(FLOW)/final
+HANDOFF_LOGS   ?= $(FLOW)/handoff
+HANDOFF_CHECKS ?= build/checks
 HANDOFF_DB    := $(HANDOFF_FROM)/$(DESIGN).odb
 MODE_SDCS     := constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
-MODEL_CORNERS := SS FF
-MODEL_LIBS    := $(foreach corner,$(MODEL_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib)
+MODEL_CORNERS := SS TT FF
+MODEL_MODES   := func shift
+MODEL_LIBS    := $(foreach corner,$(MODEL_CORNERS),$(foreach mode,$(MODEL_MODES),$(HANDOFF)/$(DESIGN)_$(corner)_$(mode).lib))
 HANDOFF_SDCS  := $(addprefix $(HANDOFF)/,$(notdir $(MODE_SDCS)))
 HANDOFF_FILES := $(addprefix $(HANDOFF)/$(DESIGN),.gds .lef .v .spef) $(HANDOFF_SDCS) $(MODEL_LIBS) \
                  $(HANDOFF)/grade_setup.py $(HANDOFF)/clock_trunk.rpt
@@ -26,6 +28,7 @@ endef
 handoff: $(HANDOFF_FILES) $(HANDOFF_LOGS)/checked
 	$(MAKE) --no-print-directory check-handoff-sdc CHECK_HANDOFF_NETLIST=$(HANDOFF)/$(DESIGN).v CHECK_HANDOFF_SDC_DIR=$(HANDOFF) \
 	  CHECKS=$(HANDOFF_CHECKS)
+	$(MAKE) --no-print-directory check-handoff-releases
 
 $(HANDOFF)/$(DESIGN).gds: $(HANDOFF_FROM)/$(DESIGN).gds
 	@mkdir -p $(@D)
@@ -55,13 +58,46 @@ $(HANDOFF)/$(DESIGN).lef: $(call hash,$(HANDOFF_DB) flow/abstract.tcl $(FLOW_COM
 $(HANDOFF_SDCS) &: $(call hash,$(HANDOFF_DB) $(MODE_SDCS) flow/constraints.tcl $(FLOW_COMMON))
 	$(call handoff_stage,constraints,constraints,,MODE_SDCS="$(abspath $(MODE_SDCS))")
 
-$(MODEL_LIBS): $(HANDOFF)/$(DESIGN)_%.lib: $(call hash,$(HANDOFF_DB) $(HANDOFF)/$(DESIGN)_func.sdc flow/timing_model.tcl $(FLOW_COMMON))
-	$(call handoff_stage,timing_model,timing_model_$*,$@,MODEL_CORNER=$* MODE_SDC=$(abspath $(HANDOFF)/$(DESIGN)_func.sdc))
+# one session for each model, with the stem SS_func giving its corner and mode
+$(MODEL_LIBS): $(HANDOFF)/$(DESIGN)_%.lib: $(call hash,$(HANDOFF_DB) $(HANDOFF_SDCS) flow/timing_model.tcl $(FLOW_COMMON))
+	$(call handoff_stage,timing_model,timing_model_$*,$@,MODEL_CORNER=$(word 1,$(subst _, ,$*)) MODEL_MODE=$(word 2,$(subst _, ,$*)) \
+	  MODE_SDC=$(abspath $(HANDOFF)/$(DESIGN)_$(word 2,$(subst _, ,$*)).sdc))
 
-# the abstract and the models read back, beside the pins and timing of the layout
-$(HANDOFF_LOGS)/checked: $(HANDOFF)/$(DESIGN).lef $(MODEL_LIBS) $(HANDOFF)/$(DESIGN)_func.sdc flow/handoff_check.tcl
-	HANDOFF_DIR=$(abspath $(HANDOFF)) RESULTS_DIR=$(abspath $(HANDOFF_LOGS)) PIN_TABLE=$(abspath $(HANDOFF_LOGS)/pins.rpt) \
-	  CONSTRAINTS_DIR=$(abspath constraints) MODEL_TOLERANCE=$(MODEL_TOLERANCE_PS) \
-	  $(VIEW_CHECK_RUN) flow/handoff_check.tcl > $(HANDOFF_LOGS)/check.log 2>&1 || { tail -40 $(HANDOFF_LOGS)/check.log; exit 1; }
-	tail -1 $(HANDOFF_LOGS)/check.log
+# the abstract and the models read back, beside the pins and timing of the layout, one
+# session for each mode
+$(HANDOFF_LOGS)/checked: $(HANDOFF)/$(DESIGN).lef $(MODEL_LIBS) $(HANDOFF_SDCS) flow/handoff_check.tcl
+	@for mode in $(MODEL_MODES); do \
+	  echo "reading back the abstract and the $$mode models"; \
+	  HANDOFF_DIR=$(abspath $(HANDOFF)) RESULTS_DIR=$(abspath $(HANDOFF_LOGS)) PIN_TABLE=$(abspath $(HANDOFF_LOGS)/pins.rpt) \
+	    CONSTRAINTS_DIR=$(abspath constraints) MODEL_TOLERANCE=$(MODEL_TOLERANCE_PS) MODEL_CORNERS="$(MODEL_CORNERS)" MODEL_MODE=$$mode \
+	    $(VIEW_CHECK_RUN) flow/handoff_check.tcl > $(HANDOFF_LOGS)/check_$$mode.log 2>&1 \
+	    || { tail -40 $(HANDOFF_LOGS)/check_$$mode.log; exit 1; }; \
+	  tail -1 $(HANDOFF_LOGS)/check_$$mode.log; \
+	done
 	touch $@
+
+# Release 1.3 keeps the outline, pins and constraints of release 1.2. The models, netlist
+# and parasitics come from a new layout, so their differences are reported and not judged.
+# Release 1.2's views are built by release-1.2 (release.mk) only when they are missing, so
+# that a folder given on the command line is taken as it stands.
+RELEASE_12_HANDOFF    ?= build/release-1.2/build/handoff
+RELEASE_12_BUILT      := $(if $(wildcard $(RELEASE_12_HANDOFF)/$(DESIGN).lef),,release-1.2)
+COMPARED_VIEWS        := $(addprefix $(HANDOFF)/$(DESIGN),.lef .v .spef) $(HANDOFF_SDCS) $(MODEL_LIBS)
+HANDOFF_RELEASE_CASES := $(HANDOFF_CHECKS)/handoff-releases-fault
+
+# $(1) views of release 1.3, $(2) report
+handoff_compare = $(PYTHON) scripts/handoff_compare.py --before $(RELEASE_12_HANDOFF) --after $(1) --design $(DESIGN) --report $(2)
+
+.PHONY: check-handoff-releases check-handoff-releases-fault
+check-handoff-releases: $(COMPARED_VIEWS) $(RELEASE_12_BUILT)
+	$(call run_check,handoff-compare,$(HANDOFF_CHECKS)/handoff-releases/compare.log,$(call handoff_compare,$(HANDOFF),$(HANDOFF_CHECKS)/handoff-releases/handoff_releases.rpt),show)
+
+# copies of 1.3's views, each with one fault, which tests/cases/handoff_release_faults.py writes
+check-handoff-releases-fault: $(COMPARED_VIEWS) $(RELEASE_12_BUILT)
+	@rm -rf $(HANDOFF_RELEASE_CASES) && $(PYTHON) tests/cases/handoff_release_faults.py $(HANDOFF) $(HANDOFF_RELEASE_CASES) $(DESIGN)
+	$(call run_check,handoff-compare,$(HANDOFF_RELEASE_CASES)/clean.log,$(call handoff_compare,$(HANDOFF_RELEASE_CASES)/clean,$(HANDOFF_RELEASE_CASES)/clean.rpt))
+	$(call expect_failure,handoff-compare,$(HANDOFF_RELEASE_CASES)/pin_moved.log,$(call handoff_compare,$(HANDOFF_RELEASE_CASES)/pin_moved,$(HANDOFF_RELEASE_CASES)/pin_moved.rpt),pins of the abstract moved or changed shape)
+	$(call expect_failure,handoff-compare,$(HANDOFF_RELEASE_CASES)/pin_layer.log,$(call handoff_compare,$(HANDOFF_RELEASE_CASES)/pin_layer,$(HANDOFF_RELEASE_CASES)/pin_layer.rpt),pins of the abstract changed layer)
+	$(call expect_failure,handoff-compare,$(HANDOFF_RELEASE_CASES)/pin_order.log,$(call handoff_compare,$(HANDOFF_RELEASE_CASES)/pin_order,$(HANDOFF_RELEASE_CASES)/pin_order.rpt),pin order differs$(comma) first at place 1)
+	$(call expect_failure,handoff-compare,$(HANDOFF_RELEASE_CASES)/outline.log,$(call handoff_compare,$(HANDOFF_RELEASE_CASES)/outline,$(HANDOFF_RELEASE_CASES)/outline.rpt),outline or class differs)
+	$(call expect_failure,handoff-compare,$(HANDOFF_RELEASE_CASES)/constraint_added.log,$(call handoff_compare,$(HANDOFF_RELEASE_CASES)/constraint_added,$(HANDOFF_RELEASE_CASES)/constraint_added.rpt),constraints of mode func differ)

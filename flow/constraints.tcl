@@ -31,8 +31,8 @@ foreach source $::env(MODE_SDCS) {
   close $stream
 }
 
-# The functional file is read by the timing model stages. The shift file is read here,
-# on the final layout at SS behind the tree, so that a merge fault stops the build.
+# Both files are read by the timing model stages, after this one. The shift file is also
+# read here, on the final layout at SS behind the tree, with every endpoint timed.
 read_libraries
 read_db $::env(INPUT_DB)
 set ::env(SDC_FILE) $::env(HANDOFF_DIR)/$::env(DESIGN_NAME)_shift.sdc

@@ -2,7 +2,8 @@
 set design $::env(DESIGN_NAME)
 set views $::env(HANDOFF_DIR)
 set faults {}
-set report [open $::env(RESULTS_DIR)/check.rpt w]
+set mode $::env(MODEL_MODE)
+set report [open $::env(RESULTS_DIR)/check_$mode.rpt w]
 
 proc fault {text} {
   global faults
@@ -149,14 +150,17 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
   }
 }
 
-# timing models, one corner each
-set corners {SS FF}
+# The timing models of one mode, one corner each. The top links to the first model's cell,
+# whose arcs are all that the other corners are timed on, and the two modes' models have
+# different arcs, so each mode is checked in a session of its own.
+set corners $::env(MODEL_CORNERS)
 define_corners {*}[string tolower $corners]
 foreach corner $corners {
-  read_liberty -corner [string tolower $corner] $views/${design}_$corner.lib
-  set cell [[sta::find_liberty ${design}_$corner] find_liberty_cell $design]
+  set library ${design}_${corner}_$mode
+  read_liberty -corner [string tolower $corner] $views/$library.lib
+  set cell [[sta::find_liberty $library] find_liberty_cell $design]
   if {$cell eq "NULL"} {
-    error "${design}_$corner.lib has no cell $design"
+    error "$library.lib has no cell $design"
   }
   set bits {}
   set ports [$cell liberty_port_iterator]
@@ -174,9 +178,9 @@ foreach corner $corners {
     }
   }
   $ports finish
-  note "${design}_$corner.lib: [llength $bits] signal pins"
+  note "$library.lib: [llength $bits] signal pins"
   if {[lsort $bits] ne [lsort $signal_names]} {
-    fault "the pins of ${design}_$corner.lib differ from the abstract's"
+    fault "the pins of $library.lib differ from the abstract's"
   }
 }
 
@@ -206,7 +210,7 @@ dict for {base indices} $buses {
   lappend declarations "  [dict get $directions $base] $range$base;"
   lappend connections ".$base\($base\)"
 }
-set top $::env(RESULTS_DIR)/${design}_top.v
+set top $::env(RESULTS_DIR)/${design}_top_$mode.v
 set stream [open $top w]
 puts $stream "module ${design}_top ([join [dict keys $buses] {, }]);"
 puts $stream [join $declarations \n]
@@ -216,40 +220,53 @@ close $stream
 read_verilog $top
 link_design ${design}_top
 
-# The clocks, their uncertainty and the port load are those of the constraints, with no
-# driving cell, as in the model's own session, so that each port's arrival and slack can be
-# set beside the block's. Each port gets the arrival that it had there.
-set stream [open $views/${design}_func.sdc]
+# The clocks, their uncertainty and the port load are those of the mode's constraints, with
+# no driving cell, as in the model's own session, so that each port's arrival and slack can
+# be set beside the block's. Each port gets the arrival that it had there.
+set stream [open $views/${design}_$mode.sdc]
 set text [read $stream]
 close $stream
-regexp -line {^set clk_period ([0-9.]+)} $text -> clk_period
-regexp -line {^set reg_clk_period ([0-9.]+)} $text -> reg_clk_period
+foreach name {clk_period reg_clk_period} {
+  if {![regexp -line "^set $name (\[0-9.\]+)" $text -> $name]} {
+    error "${design}_$mode.sdc sets no $name"
+  }
+}
 source $::env(CONSTRAINTS_DIR)/${design}_clocks.tcl
 set_load 5 [all_outputs]
 set_propagated_clock [all_clocks]
+set clock_output axi_rvalid
+set_output_delay -clock clk 0 [get_ports $clock_output]
 
-note [format "%-6s %-16s %-6s %12s %12s %12s" corner port check block model difference]
+note [format "%-6s %-6s %-16s %-6s %12s %12s %12s" corner mode port check block model difference]
+set delays {}
 foreach corner $corners {
   # The top derates every cell as the block's constraints do, the block's own included:
   # the model's output arcs carry no derate, while its checks already hold the block's.
   set aging [expr {$corner eq "FF" ? 0.0 : 0.04}]
   set_timing_derate -early -cell_delay 0.95
   set_timing_derate -late -cell_delay [expr {1.05 + $aging}]
-  set stream [open $::env(RESULTS_DIR)/model_$corner.ports.rpt]
+  set stream [open $::env(RESULTS_DIR)/model_${corner}_$mode.ports.rpt]
   set samples [split [read -nonewline $stream] \n]
   close $stream
+  if {[llength $samples] == 0} {
+    error "model_${corner}_$mode.ports.rpt names no port"
+  }
   foreach sample $samples {
-    lassign $sample side direction port arrival slack
+    lassign $sample side direction port clock arrival slack
     set object [get_ports $port]
     if {$direction eq "from"} {
-      set_input_delay -clock clk -$side $arrival $object
+      set_input_delay -clock $clock -$side $arrival $object
     } else {
-      set_output_delay -clock clk -$side 0 $object
+      set_output_delay -clock $clock -$side 0 $object
     }
   }
   foreach sample $samples {
-    lassign $sample side direction port arrival slack
+    lassign $sample side direction port clock arrival slack
     set path [lindex [find_timing_paths -path_delay $side -$direction [get_ports $port] -corner [string tolower $corner]] 0]
+    if {$path eq ""} {
+      fault "$corner $mode: ${design}_${corner}_$mode.lib times no path $direction $port"
+      continue
+    }
     if {$direction eq "from"} {
       set check [expr {$side eq "max" ? "setup" : "hold"}]
       set block $slack
@@ -260,11 +277,29 @@ foreach corner $corners {
       set model [get_property [lindex [get_property $path points] end] arrival]
     }
     set difference [expr {$model - $block}]
-    note [format "%-6s %-16s %-6s %12.1f %12.1f %+12.1f" $corner $port $check $block $model $difference]
+    note [format "%-6s %-6s %-16s %-6s %12.1f %12.1f %+12.1f" $corner $mode $port $check $block $model $difference]
     if {abs($difference) > $::env(MODEL_TOLERANCE)} {
-      fault "$corner $check at $port: the model differs from the block by [format %.1f $difference] ps"
+      fault "$corner $mode $check at $port: the model differs from the block by [format %.1f $difference] ps"
     }
   }
+
+  set path [lindex [find_timing_paths -path_delay max -to [get_ports $clock_output] -corner [string tolower $corner]] 0]
+  if {$path eq ""} {
+    fault "$corner $mode: ${design}_${corner}_$mode.lib times no path to $clock_output"
+    continue
+  }
+  dict set delays $corner [get_property [lindex [get_property $path points] end] arrival]
+}
+
+# Corners are listed slowest first, so each model's clock-to-output must be shorter than the
+# one before. A fast model written with the slow corner also loaded would fail here.
+note "$mode clock-to-output at $clock_output: [join [lmap {corner delay} $delays {format "%s %.1f ps" $corner $delay}] {, }]"
+set previous {}
+dict for {corner delay} $delays {
+  if {$previous ne "" && $delay >= [dict get $delays $previous]} {
+    fault "$mode clock-to-output at $clock_output is [format %.1f $delay] ps at $corner, not below [format %.1f [dict get $delays $previous]] ps at $previous"
+  }
+  set previous $corner
 }
 
 foreach text $faults {
@@ -272,6 +307,6 @@ foreach text $faults {
 }
 close $report
 if {[llength $faults]} {
-  error "[llength $faults] faults in the hand-off views, see $::env(RESULTS_DIR)/check.rpt"
+  error "[llength $faults] faults in the hand-off views, see $::env(RESULTS_DIR)/check_$mode.rpt"
 }
-puts "hand-off views: abstract, [llength $corners] timing models and their pins agree with the layout"
+puts "hand-off views: abstract, $mode timing models at [join $corners {, }] and their pins agree with the layout"

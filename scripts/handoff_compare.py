@@ -1,15 +1,17 @@
 #!/usr/bin/env python3
-"""Compare the hand-off views of a metal-only release with those of the release below it.
+"""Compare the hand-off views of a release rebuilt on a new layout with those of the
+release below it.
 
     python3 scripts/handoff_compare.py --before DIR --after DIR --design rrob
-        --touched touched_nets.txt --report handoff_compare.rpt [--corners SS FF]
+        --report handoff_compare.rpt [--modes func shift]
 
-The abstract's outline and pins must be equal, and the timing models equal within 1% or
-0.5 ps a value. In the netlist only the touched nets may gain or lose pins. In the SPEF
-the touched nets may change, and any other net only in its capacitances, which the new
-wires beside it alter; its pins and resistors must be equal. The constraint files
-must be equal. Exit status 1 with a FAIL line on any other difference, or when a view
-is missing or can't be read.
+The abstract's outline and pins must be equal: names, direction, use, layers, shapes,
+places and the order of the pins. The constraint files must be equal. The timing models,
+netlist and parasitics come from the new layout, so their differences are reported as
+figures and not judged. A model of the release below, such as rrob_SS.lib (functional
+mode) or rrob_SS_shift.lib, is set beside the model of the same corner and mode, and a
+corner or mode that it lacks is listed as new. Exit status 1 with a FAIL line on any
+judged difference, or when a view is missing or can't be read.
 """
 
 import argparse
@@ -18,104 +20,150 @@ import sys
 from pathlib import Path
 
 NUMBER = re.compile(r"-?\d+\.?\d*(?:[eE][-+]?\d+)?")
-TOLERANCE_PS = 0.5
-TOLERANCE_SHARE = 0.01
+CLOCK_OUTPUT = "axi_rvalid"
 
 
 def lef_parts(path):
-    """The macro's header lines, each pin's text, and its obstructions."""
+    """The macro's header lines, its pins' names in order, each pin's text, and its obstructions."""
     text = Path(path).read_text()
     macro = re.search(r"^MACRO\s+(\S+)(.*?)^END\s+\1\s*$", text, re.M | re.S)
     if not macro:
         raise ValueError(f"{path} has no MACRO")
     body = macro.group(2)
+    order = []
     pins = {}
     for found in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\s*$", body, re.M | re.S):
+        order.append(found.group(1))
         pins[found.group(1)] = " ".join(found.group(2).split())
+    if not pins:
+        raise ValueError(f"{path} has no PIN")
     obstructions = re.search(r"^\s*OBS\b(.*?)^\s*END\s*$", body, re.M | re.S)
     header = re.sub(r"^\s*PIN\s+(\S+).*?^\s*END\s+\1\s*$", "", body, flags=re.M | re.S)
     header = re.sub(r"^\s*OBS\b.*?^\s*END\s*$", "", header, flags=re.M | re.S)
     header = [" ".join(line.split()) for line in header.splitlines() if line.strip()]
-    return header, pins, " ".join(obstructions.group(1).split()) if obstructions else ""
+    return header, order, pins, " ".join(obstructions.group(1).split()) if obstructions else ""
 
 
-def liberty_lines(path):
-    lines = []
-    for line in Path(path).read_text().splitlines():
-        stripped = line.strip()
-        if not stripped or stripped.startswith(("/*", "*", "//")) or re.match(r"(date|revision|comment)\s*:", stripped):
+def pin_layers(text):
+    return sorted(set(re.findall(r"\bLAYER\s+(\S+)", text)))
+
+
+def pin_shapes(text):
+    return re.findall(r"\b(?:RECT|POLYGON)\b[^;]*;", text)
+
+
+def models(folder, design):
+    """Each timing model of a folder by (corner, mode). A model without a mode in its name
+    is of the functional mode, and gives way to one that names it, so that a model left
+    from an older release in the same folder is not read."""
+    named = {}
+    unnamed = {}
+    for path in sorted(Path(folder).glob(f"{design}_*.lib")):
+        parts = path.stem[len(design) + 1:].split("_")
+        if len(parts) == 1:
+            unnamed[(parts[0], "func")] = path
+        elif len(parts) == 2:
+            named[tuple(parts)] = path
+    return {**unnamed, **named}
+
+
+def liberty_tables(path):
+    """Every table of a model's timing groups by pin, related pin, timing type, condition
+    and table, with its values. The model writer puts the early times in groups with an
+    sdf_cond."""
+    text = re.sub(r"\\\s*\n", " ", Path(path).read_text())
+    tables = {}
+    stack = []
+    timing = {}
+    for line in text.splitlines():
+        line = line.strip()
+        opened = re.match(r"(\w+)\s*\(([^)]*)\)\s*\{$", line)
+        if opened:
+            stack.append((opened.group(1), opened.group(2).strip('"')))
+            if opened.group(1) == "timing":
+                timing = {}
             continue
-        lines.append(stripped)
-    return lines
-
-
-def liberty_differences(before, after):
-    """Lines whose words differ, or whose numbers differ beyond the tolerance."""
-    if len(before) != len(after):
-        return [f"{len(before)} lines against {len(after)}"], 0.0
-    differences = []
-    largest = 0.0
-    for index, (old, new) in enumerate(zip(before, after)):
-        if old == new:
+        if line == "}":
+            if not stack:
+                raise ValueError(f"{path}: a brace closes no group")
+            stack.pop()
             continue
-        if NUMBER.sub("#", old) != NUMBER.sub("#", new):
-            differences.append(f"line {index + 1}: {old[:80]} / {new[:80]}")
+        attribute = re.match(r"(\w+)\s*:\s*\"?([^\";]*)\"?\s*;", line)
+        if attribute and stack and stack[-1][0] == "timing":
+            timing[attribute.group(1)] = attribute.group(2).strip()
             continue
-        for old_value, new_value in zip(NUMBER.findall(old), NUMBER.findall(new)):
-            gap = abs(float(old_value) - float(new_value))
-            largest = max(largest, gap)
-            if gap > TOLERANCE_PS and gap > TOLERANCE_SHARE * abs(float(old_value)):
-                differences.append(f"line {index + 1}: {old_value} against {new_value}")
-    return differences, largest
+        values = re.match(r"values\s*\((.*)\)\s*;", line)
+        if values and len(stack) >= 3 and stack[-2][0] == "timing":
+            pin = next((name for group, name in reversed(stack) if group == "pin"), None)
+            if pin is None:
+                raise ValueError(f"{path}: a table stands outside a pin")
+            key = (pin, timing.get("related_pin", ""), timing.get("timing_type", "combinational"),
+                   "early" if "sdf_cond" in timing else "late", stack[-1][0])
+            while key in tables:
+                key = key + ("again",)
+            tables[key] = [float(value) for value in NUMBER.findall(values.group(1))]
+    if stack:
+        raise ValueError(f"{path} ends inside a group")
+    if not tables:
+        raise ValueError(f"{path} has no timing table")
+    return tables
 
 
-def spef_nets(path):
-    """Each net's pins and resistors, and its capacitances, with names in place of the
-    name map's indices and without the SPEF's escapes."""
+def model_figures(before, after):
+    """Tables in both, only in one, and the largest change either way with its place."""
+    shared = [key for key in after if key in before and len(before[key]) == len(after[key])]
+    resized = [key for key in after if key in before and len(before[key]) != len(after[key])]
+    rise = (0.0, None)
+    fall = (0.0, None)
+    total = 0.0
+    count = 0
+    for key in shared:
+        for old, new in zip(before[key], after[key]):
+            change = new - old
+            total += abs(change)
+            count += 1
+            if change > rise[0]:
+                rise = (change, key)
+            if change < fall[0]:
+                fall = (change, key)
+    return {"shared": len(shared), "resized": len(resized), "only before": len([key for key in before if key not in after]),
+            "only after": len([key for key in after if key not in before]), "rise": rise, "fall": fall,
+            "mean": total / count if count else 0.0}
+
+
+def clock_to_output(tables, pin):
+    """The late rising clock-to-output of a pin at the tables' first point (an ideal clock
+    edge and the smallest load)."""
+    values = [table[0] for key, table in tables.items()
+              if key[0] == pin and key[2].startswith("rising_edge") and key[3] == "late" and key[4] == "cell_rise"]
+    return max(values) if values else None
+
+
+def place(key):
+    return f"{key[0]} {key[4]} ({key[2]} from {key[1] or 'none'}, {key[3]})" if key else "none"
+
+
+def netlist_cells(path):
+    """Instances, and those that are neither fill nor taps."""
     text = Path(path).read_text()
-    names = dict(re.findall(r"^(\*\d+)\s+(\S+)\s*$", text.split("*D_NET", 1)[0], re.M))
-    if not names:
-        raise ValueError(f"{path} has no name map")
-
-    def named(part):
-        part = re.sub(r"\*\d+", lambda found: names.get(found.group(0), found.group(0)), part)
-        return part.replace("\\", "")
-
-    nets = {}
-    for block in text.split("*D_NET")[1:]:
-        lines = [named(line) for line in block.strip().splitlines()]
-        net, total = lines[0].split()[:2]
-        sections = {"*CONN": [], "*CAP": [], "*RES": []}
-        section = None
-        for line in lines[1:]:
-            words = line.split()
-            if words and words[0] in sections:
-                section = words[0]
-            elif words and words[0] == "*END":
-                section = None
-            elif section:
-                sections[section].append(" ".join(words))
-        nets[net] = (float(total), tuple(sections["*CONN"]), tuple(sections["*RES"]), tuple(sections["*CAP"]))
-    return nets
-
-
-def netlist_pins(path):
-    """Each net's instance pins, from a flat structural Verilog netlist."""
-    text = Path(path).read_text()
-    pins = {}
-    cells = {}
-    for found in re.finditer(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", text, re.S | re.M):
-        master, instance, body = found.groups()
-        if master in ("module", "input", "output", "wire", "inout", "assign"):
+    instances = 0
+    cells = 0
+    for found in re.finditer(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(", text, re.M):
+        if found.group(1) in ("module", "input", "output", "wire", "inout", "assign", "endmodule"):
             continue
-        cells[instance] = master
-        for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", body):
-            net = net.strip().lstrip("\\")
-            if net:
-                pins.setdefault(net, set()).add((instance, pin))
-    if not cells:
+        instances += 1
+        if not found.group(1).startswith(("FILLER", "TAPCELL", "DECAP")):
+            cells += 1
+    if not instances:
         raise ValueError(f"{path} has no instance")
-    return cells, pins
+    return instances, cells
+
+
+def spef_summary(path):
+    totals = [float(value) for value in re.findall(r"^\*D_NET\s+\S+\s+(\S+)", Path(path).read_text(), re.M)]
+    if not totals:
+        raise ValueError(f"{path} has no net")
+    return len(totals), sum(totals)
 
 
 def main():
@@ -123,9 +171,7 @@ def main():
     parser.add_argument("--before", required=True)
     parser.add_argument("--after", required=True)
     parser.add_argument("--design", required=True)
-    parser.add_argument("--touched", required=True, help="nets that the change rerouted, one a line")
     parser.add_argument("--report", required=True)
-    parser.add_argument("--corners", nargs="+", default=["SS", "FF"])
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     arguments = parser.parse_args()
     before, after, design = Path(arguments.before), Path(arguments.after), arguments.design
@@ -133,29 +179,35 @@ def main():
     misses = []
     lines = []
     try:
-        touched = {line.split()[0] for line in Path(arguments.touched).read_text().splitlines()
-                   if line.strip() and not line.startswith("#")}
-        if not touched:
-            raise ValueError(f"{arguments.touched} names no net")
-
         # abstract
-        old_header, old_pins, old_obstructions = lef_parts(before / f"{design}.lef")
-        new_header, new_pins, new_obstructions = lef_parts(after / f"{design}.lef")
+        old_header, old_order, old_pins, old_obstructions = lef_parts(before / f"{design}.lef")
+        new_header, new_order, new_pins, new_obstructions = lef_parts(after / f"{design}.lef")
         if old_header != new_header:
             misses.append("the abstract's outline or class differs")
-        changed = sorted(name for name in set(old_pins) | set(new_pins) if old_pins.get(name) != new_pins.get(name))
-        if changed:
-            misses.append(f"{len(changed)} pins of the abstract differ, such as {changed[0]}")
-        lines.append(f"abstract: outline {'equal' if old_header == new_header else 'differs'}, "
-                     f"{len(new_pins)} pins, {len(changed)} differ, obstructions {'equal' if old_obstructions == new_obstructions else 'differ'}")
-
-        # timing models
-        for corner in arguments.corners:
-            differences, largest = liberty_differences(liberty_lines(before / f"{design}_{corner}.lib"),
-                                                       liberty_lines(after / f"{design}_{corner}.lib"))
-            if differences:
-                misses.append(f"timing model at {corner}: {differences[0]}" + (f" and {len(differences) - 1} more" if len(differences) > 1 else ""))
-            lines.append(f"timing model {corner}: {len(differences)} values beyond 1% and 0.5, largest change {largest:g}")
+        missing = [name for name in old_order if name not in new_pins]
+        added = [name for name in new_order if name not in old_pins]
+        if missing:
+            misses.append(f"{len(missing)} pins of the abstract are missing, such as {missing[0]}")
+        if added:
+            misses.append(f"{len(added)} pins of the abstract are new, such as {added[0]}")
+        shared = [name for name in new_order if name in old_pins]
+        layered = [name for name in shared if pin_layers(old_pins[name]) != pin_layers(new_pins[name])]
+        moved = [name for name in shared if name not in layered and pin_shapes(old_pins[name]) != pin_shapes(new_pins[name])]
+        other = [name for name in shared if name not in layered and name not in moved and old_pins[name] != new_pins[name]]
+        if layered:
+            misses.append(f"{len(layered)} pins of the abstract changed layer, such as {layered[0]} "
+                          f"({' '.join(pin_layers(old_pins[layered[0]]))} to {' '.join(pin_layers(new_pins[layered[0]]))})")
+        if moved:
+            misses.append(f"{len(moved)} pins of the abstract moved or changed shape, such as {moved[0]}")
+        if other:
+            misses.append(f"{len(other)} pins of the abstract changed direction or use, such as {other[0]}")
+        ordered = [name for name in old_order if name in new_pins] == shared
+        if not ordered:
+            first = next(index for index, (old, new) in enumerate(zip([name for name in old_order if name in new_pins], shared)) if old != new)
+            misses.append(f"the abstract's pin order differs, first at place {first + 1} ({old_order[first]} against {shared[first]})")
+        lines.append(f"abstract: outline {'equal' if old_header == new_header else 'differs'}, {len(new_pins)} pins against "
+                     f"{len(old_pins)}, {len(layered) + len(moved) + len(other)} differ, order {'equal' if ordered else 'differs'}, "
+                     f"obstructions {'equal' if old_obstructions == new_obstructions else 'differ'}")
 
         # constraints
         for mode in arguments.modes:
@@ -165,32 +217,43 @@ def main():
                 misses.append(f"constraints of mode {mode} differ")
             lines.append(f"constraints {mode}: {'equal' if old == new else 'differ'}")
 
-        # netlist
-        old_cells, old_nets = netlist_pins(before / f"{design}.v")
-        new_cells, new_nets = netlist_pins(after / f"{design}.v")
-        if old_cells != new_cells:
-            misses.append("the netlists' cells differ")
-        rewired = sorted(net for net in set(old_nets) | set(new_nets) if old_nets.get(net) != new_nets.get(net))
-        stray = [net for net in rewired if net not in touched]
-        if stray:
-            misses.append(f"{len(stray)} nets of the netlist changed pins beyond the touched nets, such as {stray[0]}")
-        lines.append(f"netlist: {len(new_cells)} cells, {'equal' if old_cells == new_cells else 'different'} cells, "
-                     f"{len(rewired)} nets with other pins ({', '.join(rewired)})")
+        # timing models, reported
+        old_models = models(before, design)
+        new_models = models(after, design)
+        if not old_models:
+            raise ValueError(f"{before} holds no timing model of {design}")
+        for corner, mode in sorted(old_models):
+            if (corner, mode) not in new_models:
+                misses.append(f"no timing model at {corner} in mode {mode} in {after}")
+        for corner, mode in sorted(new_models):
+            new_tables = liberty_tables(new_models[(corner, mode)])
+            new_delay = clock_to_output(new_tables, CLOCK_OUTPUT)
+            if (corner, mode) not in old_models:
+                lines.append(f"timing model {corner} {mode}: new, {len(new_tables)} tables, clock-to-output at "
+                             f"{CLOCK_OUTPUT} {new_delay:.1f} ps" if new_delay is not None else
+                             f"timing model {corner} {mode}: new, {len(new_tables)} tables")
+                continue
+            old_tables = liberty_tables(old_models[(corner, mode)])
+            figures = model_figures(old_tables, new_tables)
+            old_delay = clock_to_output(old_tables, CLOCK_OUTPUT)
+            delay = (f", clock-to-output at {CLOCK_OUTPUT} {old_delay:.1f} to {new_delay:.1f} ps"
+                     if old_delay is not None and new_delay is not None else "")
+            lines.append(f"timing model {corner} {mode}: {figures['shared']} tables in both, {figures['only before']} only in "
+                         f"{old_models[(corner, mode)].name}, {figures['only after']} only in {new_models[(corner, mode)].name}, "
+                         f"{figures['resized']} of another size; values changed by {figures['mean']:.1f} ps on average, "
+                         f"by {figures['fall'][0]:+.1f} ps at most down at {place(figures['fall'][1])} and by "
+                         f"{figures['rise'][0]:+.1f} ps at most up at {place(figures['rise'][1])}{delay}")
 
-        # parasitics
-        old_spef = spef_nets(before / f"{design}.spef")
-        new_spef = spef_nets(after / f"{design}.spef")
-        different = sorted(net for net in set(old_spef) | set(new_spef) if old_spef.get(net) != new_spef.get(net))
-        stray = [net for net in different if net not in touched
-                 and (net not in old_spef or net not in new_spef or old_spef[net][1:3] != new_spef[net][1:3])]
-        if stray:
-            misses.append(f"{len(stray)} untouched nets of the SPEF changed pins or resistors, such as {stray[0]}")
-        shares = [abs(new_spef[net][0] - old_spef[net][0]) / old_spef[net][0] for net in different
-                  if net not in touched and net in old_spef and net in new_spef and old_spef[net][0] > 0]
-        lines.append(f"parasitics: {len(new_spef)} nets, {len(different)} differ, "
-                     f"{len([net for net in different if net in touched])} of them touched; the others differ in "
-                     f"capacitance alone, by {100 * max(shares, default=0):.1f}% at most")
-    except (OSError, ValueError, KeyError, IndexError) as error:
+        # netlist and parasitics, reported
+        old_instances, old_cells = netlist_cells(before / f"{design}.v")
+        new_instances, new_cells = netlist_cells(after / f"{design}.v")
+        lines.append(f"netlist: {new_instances} instances against {old_instances}, {new_cells} against {old_cells} "
+                     f"without fill and taps")
+        old_nets, old_capacitance = spef_summary(before / f"{design}.spef")
+        new_nets, new_capacitance = spef_summary(after / f"{design}.spef")
+        lines.append(f"parasitics: {new_nets} nets against {old_nets}, total capacitance {new_capacitance:.1f} against "
+                     f"{old_capacitance:.1f} in the SPEF's unit")
+    except (OSError, ValueError, KeyError, IndexError, StopIteration) as error:
         print(f"FAIL handoff-compare: cannot read the views: {error}")
         return 1
 
@@ -207,8 +270,8 @@ def main():
     if misses:
         print(f"FAIL handoff-compare: {misses[0]}" + (f" and {len(misses) - 1} more" if len(misses) > 1 else ""))
         return 1
-    print("PASS handoff-compare: outline and pins equal, models within 1% or 0.5, constraints equal, "
-          "netlist changed only on the touched nets, other nets' parasitics only in capacitance")
+    print("PASS handoff-compare: outline, pins and pin order equal, constraints equal; models, netlist and "
+          "parasitics reported")
     return 0
 
 

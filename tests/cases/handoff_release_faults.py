@@ -1,65 +1,79 @@
 #!/usr/bin/env python3
 """Write copies of a release's hand-off views, each with one fault that
-scripts/handoff_compare.py must refuse.
+scripts/handoff_compare.py must refuse against the release below it.
 
-    python3 tests/cases/handoff_release_faults.py VIEWS FOLDER DESIGN TOUCHED
+    python3 tests/cases/handoff_release_faults.py VIEWS FOLDER DESIGN
 
-Each case is a folder of links to the views, with one view rewritten: a pin of the
-abstract moved, a delay of the SS model 10% longer, a line added to the func
-constraints, a pin of an untouched net moved to another net, and a resistor of an
-untouched net's SPEF doubled.
+Each case is a folder of links to the views, with one view rewritten: a signal pin of the
+abstract moved by two pin pitches along its edge, a signal pin put on another layer, two
+pins swapped in the abstract's order, the abstract made one site wider, and a line added
+to the functional constraints. The folder clean links every view unchanged.
 """
 import re
 import sys
 from pathlib import Path
 
-VIEWS = ("{d}.lef", "{d}_SS.lib", "{d}_FF.lib", "{d}_func.sdc", "{d}_shift.sdc", "{d}.v", "{d}.spef")
+PIN = re.compile(r"^\s*PIN\s+(\S+)\s*$.*?^\s*END\s+\1\s*$\n", re.M | re.S)
 
 
-def case(folder, name, views, design, changed, text):
+def case(folder, name, views, changed=None, text=None):
     target = folder / name
     target.mkdir(parents=True, exist_ok=True)
-    for pattern in VIEWS:
-        view = pattern.format(d=design)
-        path = target / view
-        if path.exists() or path.is_symlink():
-            path.unlink()
-        if view == changed:
+    for view in sorted(views.iterdir()):
+        if view.suffix not in (".lef", ".lib", ".sdc", ".v", ".spef"):
+            continue
+        path = target / view.name
+        if view.name == changed:
             path.write_text(text)
         else:
-            path.symlink_to((views / view).resolve())
+            path.symlink_to(view.resolve())
+
+
+def signal_pin(lef):
+    """The first pin of the abstract that is a signal, with its text."""
+    for found in PIN.finditer(lef):
+        if re.search(r"\bUSE\s+SIGNAL\b", found.group(0)):
+            return found
+    sys.exit("the abstract has no signal pin")
 
 
 def main():
-    if len(sys.argv) != 5:
+    if len(sys.argv) != 4:
         sys.exit(__doc__)
-    views, folder, design, touched = Path(sys.argv[1]), Path(sys.argv[2]), sys.argv[3], Path(sys.argv[4])
-    touched = {line.split()[0] for line in touched.read_text().splitlines() if line.strip() and not line.startswith("#")}
+    views, folder, design = Path(sys.argv[1]), Path(sys.argv[2]), sys.argv[3]
+    lef_name = f"{design}.lef"
+    lef = (views / lef_name).read_text()
+    case(folder, "clean", views)
 
-    lef = (views / f"{design}.lef").read_text()
-    moved = re.sub(r"(PIN\s+\S+.*?RECT\s+)(-?[\d.]+)", lambda found: f"{found.group(1)}{float(found.group(2)) + 0.048:.3f}", lef, count=1, flags=re.S)
-    case(folder, "lef_pin", views, design, f"{design}.lef", moved)
+    # The pin keeps its edge: both coordinates across the edge move by the same amount,
+    # so that the pin stays on the die's boundary and only its place changes.
+    pin = signal_pin(lef)
+    rect = re.search(r"RECT\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)", pin.group(0))
+    x0, y0, x1, y1 = (float(value) for value in rect.groups())
+    if x1 - x0 > y1 - y0:
+        moved = f"RECT {x0:.3f} {y0 + 0.96:.3f} {x1:.3f} {y1 + 0.96:.3f}"
+    else:
+        moved = f"RECT {x0 + 0.96:.3f} {y0:.3f} {x1 + 0.96:.3f} {y1:.3f}"
+    text = pin.group(0).replace(rect.group(0), moved, 1)
+    case(folder, "pin_moved", views, lef_name, lef[:pin.start()] + text + lef[pin.end():])
 
-    model = (views / f"{design}_SS.lib").read_text()
-    found = re.search(r"(cell_rise.*?values\s*\(\s*\"\s*)([\d.]+)", model, re.S)
-    longer = model[:found.start(2)] + f"{float(found.group(2)) * 1.1:.6f}" + model[found.end(2):]
-    case(folder, "model", views, design, f"{design}_SS.lib", longer)
+    layer = re.search(r"LAYER\s+M(\d)\b", pin.group(0))
+    text = pin.group(0).replace(layer.group(0), f"LAYER M{int(layer.group(1)) + 2}", 1)
+    case(folder, "pin_layer", views, lef_name, lef[:pin.start()] + text + lef[pin.end():])
+
+    first, second = list(PIN.finditer(lef))[:2]
+    swapped = lef[:first.start()] + second.group(0) + first.group(0) + lef[second.end():]
+    if second.start() != first.end():
+        sys.exit("the abstract's first two pins do not follow each other")
+    case(folder, "pin_order", views, lef_name, swapped)
+
+    size = re.search(r"^(\s*SIZE\s+)([\d.]+)(\s+BY\s+[\d.]+\s*;)", lef, re.M)
+    wider = lef[:size.start(2)] + f"{float(size.group(2)) + 0.054:.3f}" + lef[size.end(2):]
+    case(folder, "outline", views, lef_name, wider)
 
     sdc = (views / f"{design}_func.sdc").read_text()
-    case(folder, "sdc", views, design, f"{design}_func.sdc", sdc + "set_max_transition 70 [current_design]\n")
-
-    netlist = (views / f"{design}.v").read_text()
-    connections = list(re.finditer(r"\.A\(([^()\s]+)\s*\)", netlist))
-    first = next(item for item in connections if item.group(1) not in touched)
-    second = next(item for item in connections if item.group(1) not in touched and item.group(1) != first.group(1))
-    rewired = netlist[:first.start(1)] + second.group(1) + netlist[first.end(1):]
-    case(folder, "netlist", views, design, f"{design}.v", rewired)
-
-    spef = (views / f"{design}.spef").read_text()
-    found = re.search(r"^\*RES\s*\n\s*\d+\s+\S+\s+\S+\s+([\d.eE+-]+)", spef, re.M)
-    doubled = spef[:found.start(1)] + f"{2 * float(found.group(1)):g}" + spef[found.end(1):]
-    case(folder, "spef", views, design, f"{design}.spef", doubled)
-    print(f"cases in {folder}: lef_pin, model, sdc, netlist, spef")
+    case(folder, "constraint_added", views, f"{design}_func.sdc", sdc + "set_max_transition 70 [current_design]\n")
+    print(f"cases in {folder}: clean, pin_moved, pin_layer, pin_order, outline, constraint_added")
 
 
 if __name__ == "__main__":

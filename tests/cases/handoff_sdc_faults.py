@@ -21,6 +21,7 @@ FAULTS = {
                     "set_input_delay {*}$clk_edge -max 600 $west_inputs"),
     "exception_dropped": ("func", "set_false_path -to [get_ports {scan_out[*]}]\n", ""),
     "derate_at_fast": ("shift", 'set aging [expr {$corner_role eq "fast" ? 0.0 : 0.04}]', "set aging 0.04"),
+    "typical_as_fast": ("func", "TT typical TC typical", "TT fast TC typical"),
     "clock_period": ("func", "create_clock -name clk -period $clk_period [get_ports clk]",
                      "create_clock -name clk -period 1000 [get_ports clk]"),
     "case_value": ("shift", "set_case_analysis 1 [get_ports scan_en]", "set_case_analysis 0 [get_ports scan_en]"),
