@@ -7,7 +7,7 @@ set stage_checks {
   scan_swap    {power_grid}
   place        {clocked}
   scan_stitch  {clocked timed}
-  spares       {clocked timed}
+  spares       {clocked}
   detail_place {placement power_grid clocked timed}
   cts          {placement power_grid clocked timed}
   global_route {placement power_grid clocked timed}

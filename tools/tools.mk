@@ -19,3 +19,6 @@ IMAGE_RUN    = QT_QPA_PLATFORM=offscreen $(PIN) openroad -gui -no_init -exit
 
 # reading the hand-off views back
 VIEW_CHECK_RUN = $(PIN) openroad -no_init -no_splash -exit
+
+# reports on a database of the flow
+REPORT_RUN   = $(PIN) laypnr -exit
