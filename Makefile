@@ -21,9 +21,9 @@ SYNTH_NETLIST := $(FLOW)/synth/$(DESIGN).v
 SYNCHRONIZERS := $(FLOW)/synth/synchronizers.txt
 FLOORPLAN     := $(FLOW)/floorplan/$(DESIGN).odb
 SCAN          := $(FLOW)/scan/$(DESIGN).odb
+SPARES        := $(FLOW)/place/0_spares.odb
 GLOBAL        := $(FLOW)/place/1_global.odb
 STITCHED      := $(FLOW)/place/2_stitched.odb
-SPARES        := $(FLOW)/place/3_spares.odb
 PLACED        := $(FLOW)/place/$(DESIGN).odb
 PLACED_DEF    := $(FLOW)/place/$(DESIGN).def
 PLACED_NET    := $(FLOW)/place/$(DESIGN).v
@@ -43,7 +43,7 @@ LIBRARIES     := build/flow/kit.sha256
 SDC_PARTS     := $(wildcard constraints/*.tcl)
 FLOW_COMMON   := flow/settings.tcl flow/load.tcl tools/tools.mk tools/pnr_stage.tcl $(SDC) $(SDC_PARTS) $(LIBRARIES)
 
-.PHONY: kit synth floorplan scan place cts global_route equiv early check-floorplan check-floorplan-bad picture picture-small model ci-flow ci ci-function FORCE
+.PHONY: kit synth floorplan scan place cts global_route equiv early check-floorplan check-floorplan-bad picture picture-small path-spares model ci-flow ci ci-function FORCE
 .DELETE_ON_ERROR:
 
 ci-flow: place equiv early check-floorplan check-floorplan-bad
@@ -93,18 +93,18 @@ $(SCAN): $(call hash,$(FLOORPLAN) $(SYNCHRONIZERS) flow/scan_swap.tcl $(FLOW_COM
 	$(call router_stage,scan_swap,$(SCAN),INPUT_DB=$(abspath $(FLOORPLAN)) SYNCHRONIZERS=$(abspath $(SYNCHRONIZERS)))
 
 place: $(PLACED)
-$(GLOBAL): $(call hash,$(SCAN) flow/place.tcl $(FLOW_COMMON))
-	$(call router_stage,place,$(GLOBAL),INPUT_DB=$(abspath $(SCAN)))
+# spare cells for metal-only fixes, placed at their clusters before the logic
+$(SPARES): $(call hash,$(SCAN) flow/spares.tcl $(FLOW_COMMON))
+	$(call router_stage,spares,$(SPARES),INPUT_DB=$(abspath $(SCAN)))
+
+$(GLOBAL): $(call hash,$(SPARES) flow/place.tcl $(FLOW_COMMON))
+	$(call router_stage,place,$(GLOBAL),INPUT_DB=$(abspath $(SPARES)))
 
 $(STITCHED): $(call hash,$(GLOBAL) flow/scan_stitch.tcl $(FLOW_COMMON))
 	$(call router_stage,scan_stitch,$(STITCHED),INPUT_DB=$(abspath $(GLOBAL)))
 
-# spare cells for metal-only fixes, placed at their clusters and legalized with the rest
-$(SPARES): $(call hash,$(STITCHED) flow/spares.tcl $(FLOW_COMMON))
-	$(call router_stage,spares,$(SPARES),INPUT_DB=$(abspath $(STITCHED)))
-
-$(PLACED) $(PLACED_DEF) $(PLACED_NET) &: $(call hash,$(SPARES) flow/detail_place.tcl $(FLOW_COMMON))
-	$(call router_stage,detail_place,$(PLACED),INPUT_DB=$(abspath $(SPARES)))
+$(PLACED) $(PLACED_DEF) $(PLACED_NET) &: $(call hash,$(STITCHED) flow/detail_place.tcl $(FLOW_COMMON))
+	$(call router_stage,detail_place,$(PLACED),INPUT_DB=$(abspath $(STITCHED)))
 
 cts: $(CTS)
 $(CTS): $(call hash,$(PLACED) flow/cts.tcl $(FLOW_COMMON))
@@ -187,6 +187,15 @@ picture-small: $(FINAL_DEF)
 	@mkdir -p $(dir $(SMALL_PICTURE))
 	DEF_FILE=$(abspath $(FINAL_DEF)) IMAGE_FILE=$(abspath $(SMALL_PICTURE)) IMAGE_RESOLUTION=0.6 HIDDEN_LAYERS="M1 M2 M3 M4 M8 M9 V1 V2 V3 V4 V8" $(IMAGE_RUN) flow/picture.tcl \
 	  > $(FLOW)/final/picture_small.log 2>&1 || { tail -20 $(FLOW)/final/picture_small.log; exit 1; }
+
+# The worst setup paths at SS of the final database, with their length and the spare
+# cells within 3 um of their pins (runs/028-spare-trace.rst)
+PATH_SPARES := $(FLOW)/final/path_spares.tsv
+path-spares: $(FINAL) $(LIBRARIES)
+	INPUT_DB=$(abspath $(FINAL)) INPUT_SPEF=$(abspath $(FLOW)/final/$(DESIGN).spef) CORNER=SS PATHS=400 \
+	  RESULTS_DIR=$(abspath $(FLOW)/final) REPORT=$(abspath $(PATH_SPARES)) timeout 900 $(REPORT_RUN) scripts/path_spares.tcl \
+	  > $(FLOW)/final/path_spares.log 2>&1 || { tail -20 $(FLOW)/final/path_spares.log; exit 1; }
+	head -11 $(PATH_SPARES)
 
 model:
 	$(MAKE) -C model

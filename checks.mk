@@ -237,7 +237,8 @@ check-handoff-sdc-fault: $(LIBRARIES) $(CHECK_HANDOFF_FAULT_NETLIST)
 	$(call expect_failure,check-handoff-sdc,$(HANDOFF_SDC_CASES)/missing.log,$(call HANDOFF_SDC_CASE,missing),no merged SDC at $(HANDOFF_SDC_CASES)/missing/rrob_func.sdc)
 
 # Spare cells of the final layout: every cluster complete, inputs on their ties, outputs
-# open and every cell row within reach of a cluster. The report lists each spare.
+# open, flip-flops on the scan chains and every cell row within reach of a cluster. The
+# report lists each spare.
 CHECK_SPARES_DEF       ?= build/flow/final/rrob.def
 CHECK_SPARES_FAULT_DEF ?= build/flow/place/rrob.def
 CHECK_SPARES_SITES     ?= build/flow/place/spare_sites.rpt
@@ -253,7 +254,8 @@ check-spares:
 	$(call run_check,check-spares,$(CHECKS)/spares/spares.log,$(call spare_report,$(CHECK_SPARES_DEF),$(CHECKS)/spares/spares.rpt,$(CHECK_SPARES_USED)),show)
 
 # the placed DEF as it stands, then copies of it with a spare input on a logic net, a
-# spare output in use, a spare clock pin on a tie and a cluster taken out, which
+# spare output in use, a spare clock pin on a tie, a spare flip-flop off its chain and a
+# cluster taken out, which
 # tests/cases/spare_faults.py writes
 check-spares-fault:
 	@rm -rf $(SPARE_CASES) && mkdir -p $(SPARE_CASES)
@@ -262,6 +264,7 @@ check-spares-fault:
 	$(call expect_failure,check-spares,$(SPARE_CASES)/logic_net.log,$(call spare_report,$(SPARE_CASES)/logic_net.def,$(SPARE_CASES)/logic_net.rpt),spare_w4_nand2_0/A on net)
 	$(call expect_failure,check-spares,$(SPARE_CASES)/open_output.log,$(call spare_report,$(SPARE_CASES)/open_output.def,$(SPARE_CASES)/open_output.rpt),output spare_w4_inv_0/Y is not open)
 	$(call expect_failure,check-spares,$(SPARE_CASES)/tied_clock.log,$(call spare_report,$(SPARE_CASES)/tied_clock.def,$(SPARE_CASES)/tied_clock.rpt),spare_w4_sdfh_0/CLK is on net spare_w4_low_0)
+	$(call expect_failure,check-spares,$(SPARE_CASES)/off_chain.log,$(call spare_report,$(SPARE_CASES)/off_chain.def,$(SPARE_CASES)/off_chain.rpt),scan input spare_w4_sdfh_1/SI is on net spare_w4_low_0)
 	$(call expect_failure,check-spares,$(SPARE_CASES)/no_cluster.log,$(call spare_report,$(SPARE_CASES)/no_cluster.def,$(SPARE_CASES)/no_cluster.rpt),cluster w4 has no spares)
 
 # The protocol model's refresh, lookup and bank counterexamples, which the testbench's traces

@@ -21,6 +21,10 @@ foreach inst [$block getInsts] {
   lappend macro_clocks $pin
 }
 
+# the tree builder stops at a flip-flop it may not touch, so the spare flip-flops are free
+# while it runs
+unset_dont_touch [get_cells spare_*_sdfh_*]
+
 # The tree is built to a tighter clock slew limit than the sign-off's, because the routed
 # nets and the Arnoldi delay calculator read several picoseconds above the estimate.
 set_max_transition -clock_path $tree_slew_limit [all_clocks]

@@ -22,7 +22,25 @@ proc chain_order {cells} {
   set half [expr {[llength $cells] / 2}]
   set down [lsort -integer -decreasing -index 2 [lrange $cells 0 [expr {$half - 1}]]]
   set up [lsort -integer -increasing -index 2 [lrange $cells $half end]]
-  return [concat $down $up]
+  return [ends_off_spares [concat $down $up]]
+}
+
+# The port buffers can't be put on a net of a dont_touch cell, so a spare flip-flop
+# never starts or ends a chain: it trades places with the nearest cell inward.
+proc ends_off_spares {cells} {
+  set last [expr {[llength $cells] - 1}]
+  foreach {end step} [list 0 1 $last -1] {
+    if {![string match spare_* [[lindex $cells $end 0] getName]]} continue
+    for {set index [expr {$end + $step}]} {$index >= 0 && $index <= $last} {incr index $step} {
+      if {![string match spare_* [[lindex $cells $index 0] getName]]} {
+        set cell [lindex $cells $index]
+        lset cells $index [lindex $cells $end]
+        lset cells $end $cell
+        break
+      }
+    }
+  }
+  return $cells
 }
 
 proc port_net {name} {
@@ -62,8 +80,12 @@ proc stitch {index cells} {
   set previous [port_net "scan_in\[$index\]"]
   foreach entry $cells {
     set inst [lindex $entry 0]
+    # a spare flip-flop is dont_touch, and takes its place in the chain all the same
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     [$inst findITerm SI] connect $previous
     set previous [output_net $inst]
+    $inst setDoNotTouch $held
   }
   connect_output "scan_out\[$index\]" $previous
 }

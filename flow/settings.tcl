@@ -62,9 +62,11 @@ set slvt_share_limit 0.28
 
 # spare cells
 # Every cluster holds the same spares, by kind, cell and count. A cluster column runs
-# down the middle of each cell region, at the pitch that keeps every point of the
-# region within spare_reach of a cluster, and one cluster stands above and one below
-# each macro column. The reach leaves 1 um of the 25 um target for legalization.
+# down the middle of the channel and of the east strip, at the pitch that keeps every
+# point of the region within spare_reach of a cluster, and one cluster stands above and
+# one below each macro column. The control region's worst setup paths run down its
+# middle, so its clusters stand in two staggered columns 5 um inside its edges. The
+# reach leaves 1 um of the 25 um target for the spread of a cluster's cells.
 set spare_kinds {
   inv    INVx2_ASAP7_75t_L    6
   buf    BUFx4_ASAP7_75t_L    2
@@ -83,6 +85,7 @@ set spare_tie_low    TIELOx1_ASAP7_75t_L
 set spare_tie_high   TIEHIx1_ASAP7_75t_L
 set spare_tie_fanout 32
 set spare_reach      24.0
+set spare_edge_inset 5.0
 set spare_rows       6
 set spare_clock_net  clk
 

@@ -3,7 +3,8 @@ source [file join [file dirname [info script]] load.tcl]
 open_stage $::env(INPUT_DB)
 set block [ord::get_db_block]
 set core [$block getCoreArea]
-set site_width [ord::dbu_to_microns [[find_site $site_name] getWidth]]
+set site [find_site $site_name]
+set site_width [ord::dbu_to_microns [$site getWidth]]
 set row_height [ord::dbu_to_microns [[find_site $site_name] getHeight]]
 set core_x0 [ord::dbu_to_microns [$core xMin]]
 set core_y0 [ord::dbu_to_microns [$core yMin]]
@@ -18,6 +19,10 @@ foreach name [list $spare_tie_low $spare_tie_high {*}[lmap {kind master count} $
 set clock_net [$block findNet $spare_clock_net]
 if {$clock_net eq "NULL"} {
   error "no net $spare_clock_net for the spare flip-flops"
+}
+set scan_enable [$block findNet scan_en]
+if {$scan_enable eq "NULL"} {
+  error "no scan_en net for the spare flip-flops"
 }
 
 # macro columns with their keep-outs, west to east
@@ -40,8 +45,8 @@ if {[dict size $columns] != 2} {
 }
 set columns [lsort -real -index 0 [dict values $columns]]
 
-# cluster sites: a column of clusters down each cell region, then one above and one
-# below each macro column
+# cluster sites: a column of clusters down the channel and the east strip, then one
+# above and one below each macro column
 proc region_sites {prefix x0 x1 y0 y1 reach} {
   set half [expr {($x1 - $x0) / 2.0}]
   if {$half >= $reach} {
@@ -57,9 +62,44 @@ proc region_sites {prefix x0 x1 y0 y1 reach} {
   return $sites
 }
 
+# The control region's critical logic fills its middle, so its clusters stand in two
+# columns near its edges, spare_edge_inset inside them, the east column staggered by half
+# a pitch. The pitch is the widest that keeps every point of the region within reach.
+proc edge_sites {prefix x0 x1 y0 y1 reach inset edge} {
+  set west_x [expr {$x0 + $inset}]
+  set east_x [expr {$x1 - $inset}]
+  for {set count 1} {$count < 64} {incr count} {
+    set step [expr {($y1 - $y0) / $count}]
+    set sites {}
+    for {set index 0} {$index < $count} {incr index} {
+      lappend sites [list $prefix$index $west_x [expr {$y0 + ($index + 0.5) * $step}]]
+    }
+    for {set index 0} {$index <= $count} {incr index} {
+      set y [expr {min(max($y0 + $index * $step, $y0 + $edge), $y1 - $edge)}]
+      lappend sites [list $prefix[expr {$count + $index}] $east_x $y]
+    }
+    set farthest 0.0
+    for {set y $y0} {$y <= $y1} {set y [expr {$y + 0.5}]} {
+      for {set x $x0} {$x <= $x1} {set x [expr {$x + 0.5}]} {
+        set nearest 1e9
+        foreach site $sites {
+          set nearest [expr {min($nearest, hypot([lindex $site 1] - $x, [lindex $site 2] - $y))}]
+        }
+        set farthest [expr {max($farthest, $nearest)}]
+      }
+    }
+    if {$farthest <= $reach} {
+      puts [format "region %s: %d clusters, every point within %.2f um" $prefix [llength $sites] $farthest]
+      return $sites
+    }
+  }
+  error "region $prefix can't be reached with two columns of clusters"
+}
+
 lassign $columns west east
 set sites [concat \
-  [region_sites w $core_x0 [lindex $west 0] $core_y0 $core_y1 $spare_reach] \
+  [edge_sites w $core_x0 [lindex $west 0] $core_y0 $core_y1 $spare_reach $spare_edge_inset \
+    [expr {$spare_rows * $row_height / 2.0}]] \
   [region_sites c [lindex $west 2] [lindex $east 0] $core_y0 $core_y1 $spare_reach] \
   [region_sites e [lindex $east 2] $core_x1 $core_y0 $core_y1 $spare_reach]]
 foreach column $columns index {0 1} {
@@ -89,11 +129,13 @@ proc cluster_cells {cluster inputs} {
   return [lsort -integer -decreasing -index 2 $widths]
 }
 
+# A spare flip-flop is a scan cell like the others: SE on scan_en, SI and QN on a chain
+# once the chains are stitched, and only D on a tie.
 proc tied_inputs {master} {
   set pins {}
   foreach mterm [$master getMTerms] {
     if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} continue
-    if {[string match SDFH* [$master getName]] && [$mterm getName] eq "CLK"} continue
+    if {[string match SDFH* [$master getName]] && [$mterm getName] in {CLK SE SI}} continue
     lappend pins [$mterm getName]
   }
   return $pins
@@ -104,14 +146,67 @@ foreach {kind master count} $spare_kinds {
   incr inputs [expr {$count * [llength [tied_inputs [[ord::get_db] findMaster $master]]]}]
 }
 
-# Cells go into spare_rows rows about the site with a gap as wide as each cell, so
-# that legalization moves them little.
+# The clusters are placed before global placement and stay FIRM, so the placer puts the
+# logic round them. Each cluster takes spare_rows rows about its site, with a gap as wide
+# as each cell, on free sites between the taps in the rows' own orientation.
+set site_dbu [$site getWidth]
+set occupied [dict create]
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced]} continue
+  set box [$inst getBBox]
+  set x0 [$box xMin]
+  set x1 [$box xMax]
+  if {[[$inst getMaster] isBlock]} {
+    set halo [ord::microns_to_dbu $macro_halo]
+    incr x0 -$halo
+    incr x1 $halo
+    set y0 [expr {[$box yMin] - $halo}]
+    set y1 [expr {[$box yMax] + $halo}]
+  } else {
+    set y0 [$box yMin]
+    set y1 [$box yMax]
+  }
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] < $y1 && [$row_box yMax] > $y0} {
+      dict lappend occupied [$row_box yMin] [list $x0 $x1]
+    }
+  }
+}
+set row_orient [dict create]
+foreach row [$block getRows] {
+  dict set row_orient [[$row getBBox] yMin] [$row getOrient]
+}
+
+# first free x at or after x for a cell of width in the row at y
+proc free_place {y x width} {
+  global occupied core site_dbu
+  set x [expr {[$core xMin] + int(ceil(double($x - [$core xMin]) / $site_dbu)) * $site_dbu}]
+  set taken [expr {[dict exists $occupied $y] ? [dict get $occupied $y] : {}}]
+  set moved 1
+  while {$moved} {
+    set moved 0
+    foreach span $taken {
+      lassign $span x0 x1
+      if {$x < $x1 && $x + $width > $x0} {
+        set x [expr {[$core xMin] + int(ceil(double($x1 - [$core xMin]) / $site_dbu)) * $site_dbu}]
+        set moved 1
+      }
+    }
+  }
+  if {$x + $width > [$core xMax]} {
+    error "no room for a spare in the row at [ord::dbu_to_microns $y] um"
+  }
+  dict lappend occupied $y [list $x [expr {$x + $width}]]
+  return $x
+}
+
 set report [open $::env(RESULTS_DIR)/spare_sites.rpt w]
 puts $report [format "%-8s %9s %9s %6s" cluster "x (um)" "y (um)" cells]
 set flops {}
 set others {}
-foreach site $sites {
-  lassign $site cluster site_x site_y
+foreach site_entry $sites {
+  lassign $site_entry cluster site_x site_y
   set cells [cluster_cells $cluster $inputs]
   set rows [lrepeat $spare_rows {}]
   set lengths [lrepeat $spare_rows 0]
@@ -134,9 +229,10 @@ foreach site $sites {
     foreach cell [lindex $rows $index] {
       lassign $cell name master width
       set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-      set column [expr {int(round(($x - [$core xMin]) / double([ord::microns_to_dbu $site_width])))}]
-      $inst setLocation [expr {[$core xMin] + $column * [ord::microns_to_dbu $site_width]}] $y
-      $inst setPlacementStatus PLACED
+      set x [free_place $y $x $width]
+      $inst setOrient [dict get $row_orient $y]
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
       lappend made $inst
       incr x [expr {2 * $width}]
     }
@@ -160,6 +256,7 @@ foreach site $sites {
     }
     if {[string match SDFH* [$master getName]]} {
       [$inst findITerm CLK] connect $clock_net
+      [$inst findITerm SE] connect $scan_enable
       lappend flops $inst
     } else {
       lappend others $inst
@@ -172,9 +269,9 @@ foreach site $sites {
 }
 close $report
 
-# Repair and resizing leave the spares alone. The flip-flops stay free until the clock
-# tree is built, because the tree builder stops at a flip-flop it may not touch.
-foreach inst $others {
+# Repair and resizing leave the spares alone. The clock tree stage frees the flip-flops
+# while it builds the tree, because the tree builder stops at a flip-flop it may not touch.
+foreach inst [concat $flops $others] {
   $inst setDoNotTouch 1
 }
 puts "spare clusters: [llength $sites], spare cells: [expr {[llength $flops] + [llength $others]}], flip-flops among them: [llength $flops]"

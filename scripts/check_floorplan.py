@@ -347,15 +347,15 @@ def main():
                     found.append((inst, pin))
                 continue
             master = components[inst][0]
-            if pin == "A" and master.startswith(("BUF", "INV")) and depth < 16:
-                found += chain_loads(pin_net.get((inst, "Y")), inverted ^ master.startswith("INV"), depth + 1)
+            if pin == "A" and master.startswith(("BUF", "HB", "INV", "CKINV")) and depth < 16:
+                found += chain_loads(pin_net.get((inst, "Y")), inverted ^ master.startswith(("INV", "CKINV")), depth + 1)
         return found
 
     synchronizers = set(Path(arguments.synchronizers).read_text().split())
-    # Spare flip-flops are scan cells kept out of the chains with their scan pins tied
-    # low, so that a metal-only fix can take one without restitching a chain.
+    # Spare flip-flops are scan cells in the chains like the others, so that a register
+    # that a metal-only fix makes from one is tested.
     spares = {name for name in components if SPARE.match(name)}
-    flops = {name for name, value in components.items() if SCAN_TWIN.match(value[0]) and name not in spares}
+    flops = {name for name, value in components.items() if SCAN_TWIN.match(value[0])}
     plain_flops = {name for name, value in components.items() if PLAIN_FLOP.match(value[0])}
     if plain_flops - synchronizers:
         miss(f"{len(plain_flops - synchronizers)} flip-flops without scan, such as {sorted(plain_flops - synchronizers)[0]}")
@@ -398,9 +398,11 @@ def main():
             miss(f"chain {index} has {length} cells, the flow reported {reported.get(index)}")
     if flops - in_chains:
         miss(f"{len(flops - in_chains)} scan flip-flops in no chain")
-    if in_chains & spares:
-        miss(f"{len(in_chains & spares)} spare flip-flops in a chain, such as {sorted(in_chains & spares)[0]}")
-    print(f"chains {len(lengths)}, lengths {min(lengths)} to {max(lengths)}, {len(in_chains)} of {len(flops)} scan flip-flops")
+    spare_flops = spares & flops
+    if spare_flops - in_chains:
+        miss(f"{len(spare_flops - in_chains)} spare flip-flops in no chain, such as {sorted(spare_flops - in_chains)[0]}")
+    print(f"chains {len(lengths)}, lengths {min(lengths)} to {max(lengths)}, {len(in_chains)} of {len(flops)} scan flip-flops, "
+          f"{len(spare_flops & in_chains)} of them spares")
 
     for text in misses:
         print(f"MISS {text}")

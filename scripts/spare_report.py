@@ -6,7 +6,8 @@
 
 The report lists every spare by cluster, kind and place. Spares that a metal-only change
 took are named in --used: each of them must be wired, and every other spare must still
-be tied and open. Exit status 1 with a FAIL line where a check is missed or an input
+be tied and open. A spare flip-flop is a scan cell: its D is tied, SE comes from scan_en,
+and SI and QN lie on a scan chain, so that a register later made from it is tested. Exit status 1 with a FAIL line where a check is missed or an input
 can't be read.
 """
 
@@ -20,6 +21,8 @@ import numpy
 
 SPARE = re.compile(r"^spare_([a-z]+\d+)_([a-z0-9]+)_(\d+)$")
 CLOCK_PATH = re.compile(r"^(BUF|HB|INV|CKINV)")
+BUFFER = re.compile(r"^(BUF|HB|INV|CKINV)")
+SCAN_FLOP = re.compile(r"^SDFH")
 LEFS = ("asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef",
         "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeram7_64x256.lef")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
@@ -186,6 +189,53 @@ def main():
             net = pin_net.get((source[0], inputs[0])) if len(inputs) == 1 else None
         return None
 
+    # the port behind a net through buffers and inverters, with the count of inverters
+    def buffered_source(net):
+        inverted = 0
+        for _ in range(256):
+            ports = [pin for inst, pin in nets.get(net, []) if inst == "PIN"]
+            if ports:
+                return ports[0], None, inverted
+            source = driver(net)
+            if source is None or not BUFFER.match(components[source[0]][0]):
+                return None, source, inverted
+            inverted += components[source[0]][0].startswith(("INV", "CKINV"))
+            inputs = pin_names(components[source[0]][0], "INPUT")
+            net = pin_net.get((source[0], inputs[0])) if len(inputs) == 1 else None
+        return None, None, inverted
+
+    # the ends of a net through buffers and inverters
+    def buffered_loads(net, seen=None):
+        seen = seen if seen is not None else set()
+        loads = []
+        for inst, pin in nets.get(net, []):
+            if inst == "PIN":
+                loads.append((inst, pin))
+                continue
+            master = components.get(inst, ("",))[0]
+            if pin in pin_names(master, "OUTPUT") if master in masters else False:
+                continue
+            if BUFFER.match(master) and inst not in seen:
+                seen.add(inst)
+                outputs = [pin_net.get((inst, name)) for name in pin_names(master, "OUTPUT")]
+                for output in outputs:
+                    loads += buffered_loads(output, seen) if output else []
+            else:
+                loads.append((inst, pin))
+        return loads
+
+    def on_chain_input(net):
+        port, source, _ = buffered_source(net) if net else (None, None, 0)
+        if port is not None:
+            return port.startswith("scan_in[")
+        return source is not None and SCAN_FLOP.match(components[source[0]][0]) is not None and source[1] == "QN"
+
+    def on_chain_output(net):
+        loads = buffered_loads(net) if net else []
+        return bool(loads) and all((inst == "PIN" and pin.startswith("scan_out[")) or
+                                   (inst != "PIN" and SCAN_FLOP.match(components[inst][0]) and pin == "SI")
+                                   for inst, pin in loads)
+
     spares = {}
     for name, (master, x, y) in components.items():
         found = SPARE.match(name)
@@ -235,7 +285,12 @@ def main():
         loads = [end for net in outputs if net for end in nets.get(net, []) if end[0] != name]
         inputs = [pin_net.get((name, pin)) for pin in pin_names(master, "INPUT")]
         tied = [net for net in inputs if net is None or (driver(net) or ("", ""))[0] in ties]
-        if not loads or len(tied) == len(inputs):
+        if spares[name][1] == "sdfh":
+            # clock, scan enable and chain are wired in every spare flip-flop
+            data = pin_net.get((name, "D"))
+            if data is None or (driver(data) or ("", ""))[0] in ties:
+                misses.append(f"{name}, listed as used, is still tied or open")
+        elif not loads or len(tied) == len(inputs):
             misses.append(f"{name}, listed as used, is still tied or open")
         taken[name] = (loads, len(inputs) - len(tied))
     for name, (cluster, kind, master, x, y) in sorted(spares.items()):
@@ -244,6 +299,10 @@ def main():
         for pin in pin_names(master, "OUTPUT"):
             net = pin_net.get((name, pin))
             others = [end for end in nets.get(net, []) if end != (name, pin)]
+            if kind == "sdfh":
+                if not on_chain_output(net):
+                    misses.append(f"output {name}/{pin} does not lead to the next cell of a scan chain: net {net}")
+                continue
             if kind == "tielo":
                 wrong = [end for end in others if end[0] not in spares or spares[end[0]][0] != cluster or end[0] in ties or end[0] in used]
                 if not others or wrong:
@@ -257,6 +316,15 @@ def main():
             if kind == "sdfh" and pin == "CLK":
                 if net is None or clock_source(net) != clock:
                     misses.append(f"clock pin {name}/CLK is on net {net}, which does not come from the port {clock}")
+                continue
+            if kind == "sdfh" and pin == "SE":
+                port, _, inverted = buffered_source(net) if net else (None, None, 0)
+                if port != "scan_en" or inverted % 2:
+                    misses.append(f"scan enable {name}/SE is on net {net}, which does not come from the port scan_en")
+                continue
+            if kind == "sdfh" and pin == "SI":
+                if not on_chain_input(net):
+                    misses.append(f"scan input {name}/SI is on net {net}, which is not on a scan chain")
                 continue
             source = driver(net) if net else None
             if source is None or source[0] not in spares or spares[source[0]][1] != "tielo" or spares[source[0]][0] != cluster:
@@ -332,7 +400,7 @@ def main():
         return 1
     print(f"PASS check-spares: {len(spares)} spares in {len(clusters)} clusters, "
           + (f"{len(used)} used as listed, the rest " if used else "")
-          + "inputs tied, outputs open, "
+          + "inputs tied, outputs open, flip-flops on the scan chains, "
           f"every cell row within {worst[0]:.1f} um of a cluster")
     return 0
 

@@ -5,8 +5,9 @@
 
 logic_net.def has a spare input moved from its tie onto a logic net,
 open_output.def a spare output joined to a logic net, tied_clock.def a spare
-flip-flop's clock pin moved onto a tie net, and no_cluster.def every cell and tie
-net of one cluster taken out.
+flip-flop's clock pin moved onto a tie net, off_chain.def a spare flip-flop's scan
+input moved from its chain onto a tie net, and no_cluster.def every cell and tie net
+of one cluster taken out.
 """
 
 import re
@@ -16,6 +17,7 @@ from pathlib import Path
 MOVED_INPUT = ("spare_w4_nand2_0", "A")
 USED_OUTPUT = ("spare_w4_inv_0", "Y")
 MOVED_CLOCK = ("spare_w4_sdfh_0", "CLK")
+MOVED_SCAN_INPUT = ("spare_w4_sdfh_1", "SI")
 TIE_NET = "spare_w4_low_0"
 REMOVED_CLUSTER = "w4"
 
@@ -84,6 +86,7 @@ def main():
         "logic_net": (MOVED_INPUT, None, True),
         "open_output": (USED_OUTPUT, None, False),
         "tied_clock": (MOVED_CLOCK, TIE_NET, True),
+        "off_chain": (MOVED_SCAN_INPUT, TIE_NET, True),
     }
     for case, ((inst, pin), target, on_a_net) in cases.items():
         result, removed = moved_pin(lines, inst, pin, target)

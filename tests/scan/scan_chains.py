@@ -6,7 +6,7 @@ import sys
 
 SCAN_FLOP = re.compile(r"^SDFH")
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_")
-INVERTER = re.compile(r"^INV\w*_ASAP7_75t_")
+INVERTER = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_")
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+|[^\s()]+)?\s*\)")
 INSTANCE = re.compile(r"^(\w+)\s+(\\\S+|\w+)\s*\((.*)\)$", re.S)
 ASSIGN = re.compile(r"^assign\s+(\\\S+|[\w\[\]]+)\s*=\s*(\\\S+|[\w\[\]']+)$")
