@@ -1,4 +1,4 @@
-# flow deck on the windows that no sign-off DRC run of release 1.1 checked
+# flow deck on the windows that no sign-off DRC run checked
 DRC_CHECK_GDS     ?= build/flow/final/rrob.gds
 DRC_CHECK_DEF     ?= build/flow/final/rrob.def
 DRC_CHECK_LEF     ?= $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
@@ -6,10 +6,17 @@ DRC_CHECK_DECK    ?= $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
 DRC_CHECK_OUT     := $(CHECKS)/drc-windows
 DRC_FAULT_OUT     := $(CHECKS)/drc-windows-fault
 
-# column,row of each window that no sign-off run drew, from runs/025-drc-windows-1.1.txt
-DRC_CHECK_WINDOWS := 1,15 5,3 5,4 5,7 5,15 6,2 6,3 6,5 6,10 6,14 6,18 6,19 7,18 7,20 8,0 9,0 10,0 10,1 11,19 12,5 \
+# column,row of each window that no sign-off run checked. When DRC_CHECK_WINDOWS_FILE
+# names a list written by scripts/drc_windows.py report --windows-out, one window a line,
+# it takes the place of the 45 windows of release 1.1 below.
+DRC_CHECK_WINDOWS_FILE ?=
+ifneq ($(strip $(DRC_CHECK_WINDOWS_FILE)),)
+DRC_CHECK_WINDOWS := $(shell grep -v '^\#' $(DRC_CHECK_WINDOWS_FILE) 2> /dev/null)
+else
+DRC_CHECK_WINDOWS ?= 1,15 5,3 5,4 5,7 5,15 6,2 6,3 6,5 6,10 6,14 6,18 6,19 7,18 7,20 8,0 9,0 10,0 10,1 11,19 12,5 \
                      12,7 12,9 12,12 12,13 12,16 12,17 12,18 12,19 13,1 13,4 13,5 13,6 13,7 13,8 13,9 13,10 13,11 \
                      13,13 13,15 14,1 14,2 14,3 15,1 15,8 15,18
+endif
 
 # a window over a macro, where M3 is free
 DRC_FAULT_WINDOW  := 6,3
@@ -29,6 +36,8 @@ drc_deck = $(PIN) $(KLAYOUT_PYTHON) scripts/drc_clip_check.py check --deck $(DRC
 .PHONY: check-drc-windows check-drc-windows-fault
 
 check-drc-windows:
+	@test -n "$(strip $(DRC_CHECK_WINDOWS))" \
+	  || { echo "FAIL check-drc-windows: no windows in $(or $(DRC_CHECK_WINDOWS_FILE),DRC_CHECK_WINDOWS)"; exit 1; }
 	@rm -rf $(DRC_CHECK_OUT) && mkdir -p $(DRC_CHECK_OUT)
 	@$(call drc_clips,$(DRC_CHECK_OUT),$(DRC_CHECK_WINDOWS))
 	$(call run_check,check-drc-windows,$(DRC_CHECK_OUT)/check.log,$(call drc_deck,$(DRC_CHECK_OUT)/deck,$(DRC_CHECK_OUT)/*.gds),show)

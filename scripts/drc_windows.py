@@ -3,12 +3,17 @@
 
 Usage:
   drc_windows.py place [--gds GDS] [--table FILE] [--check] RUN_FOLDER...
-  drc_windows.py report --table FILE [--recorded SEED,...] [--gds GDS] [--out FILE]
+  drc_windows.py report --table FILE... [--release 1.3] [--recorded SEED,...] [--gds GDS] [--out FILE]
+                        [--seeds-out FILE] [--windows-out FILE]
+  drc_windows.py summary --table FILE RUN
 
 place reads RUN_FOLDER/drc/window*.gds of each run and writes one line a run to the
 table, replacing an earlier line of the same run. A folder under scratch/ holds the
 clips of a run stopped once they were written, and is named clips-seedN. report reads
-the table and lists the windows of each run, those checked and those left.
+the tables and lists the windows of each run, those checked and those left, and
+the seeds drawn and not run in the order that covers the most windows first.
+summary gives the line of one run, with the windows that it adds to the runs
+above it in its table.
 """
 import argparse
 import fcntl
@@ -143,11 +148,13 @@ def run_line(folder, layout, check=False):
     if len(set(windows)) != len(windows):
         raise ValueError(f"{folder}: {len(windows)} clips in {len(set(windows))} windows")
     verdict, violations, stock, rules = "clips", "-", "-", "-"
-    if os.path.exists(f"{folder}/report.json"):
-        verdict, violations, stock, rules = summary(folder)
     name = os.path.basename(os.path.normpath(folder))
     if "/scratch/" in os.path.abspath(folder):
         name = "clips-" + name
+    elif os.path.exists(f"{folder}/report.json"):
+        verdict, violations, stock, rules = summary(folder)
+    else:
+        raise ValueError(f"{folder}: no report.json; the clips of a stopped run belong under scratch/")
     cells = " ".join(f"{column},{row}" for column, row in windows)
     return name, "\t".join([name, verdict, violations, stock, rules, str(len(windows)), cells])
 
@@ -264,8 +271,39 @@ def draw_classes(draws, cells):
     return lines
 
 
-def command_report(arguments):
+def read_tables(paths):
+    runs = {}
+    for path in paths:
+        for name, entry in read_table(path).items():
+            if name in runs and runs[name] != entry:
+                raise ValueError(f"{path}: {name} differs from its line in an earlier table")
+            runs[name] = entry
+    return runs
+
+
+def run_summary(runs, name):
+    verdict, violations, stock, rules, windows = runs[name]
+    covered = set()
+    for other in runs:
+        if other == name:
+            break
+        if not other.startswith("clips-"):
+            covered |= set(runs[other][4])
+    new = set(windows) - covered
+    count = len(rules.split(",")) if rules != "-" else 0
+    return (f"{name}: {verdict}, {violations} judged markers, {stock} stock markers in {count} rules, "
+            f"{len(set(windows))} windows, {len(new)} new, {len(covered | set(windows))} in all")
+
+
+def command_summary(arguments):
     runs = read_table(arguments.table)
+    if arguments.run not in runs:
+        raise ValueError(f"{arguments.table}: no line of {arguments.run}")
+    print(run_summary(runs, arguments.run))
+
+
+def command_report(arguments):
+    runs = read_tables(arguments.table)
     recorded = arguments.recorded.split(",") if arguments.recorded else []
     full = [name for name in runs if not name.startswith("clips-")]
     draws = {seed_of(name): set(runs[name][4]) for name in runs}
@@ -275,14 +313,19 @@ def command_report(arguments):
     for name in full:
         clips = f"clips-{name}"
         if clips in runs and set(runs[clips][4]) != set(runs[name][4]):
-            sys.exit(f"{arguments.table}: {name} drew other windows than its clips")
+            sys.exit(f"{' '.join(arguments.table)}: {name} drew other windows than its clips")
 
     numbered = sorted(seed_of(name) for name in full if seed_of(name).isdigit())
-    lines = [f"# Written by scripts/drc_windows.py from the DRC runs of seeds {', '.join(map(str, sorted(map(int, numbered))))} "
-             f"on the release 1.1 layout, the runs of seeds {', '.join(recorded)} of release 1.1 recounted from "
-             f"clips of the same seeds, and the clips of {len(draws)} seeds."]
+    release = arguments.release
+    recounted = (f" the runs of seeds {', '.join(recorded)} of release {release} recounted from clips of the same "
+                 f"seeds," if recorded else "")
+    ran = (f"the DRC runs of seeds {', '.join(map(str, sorted(map(int, numbered))))} on the release {release} "
+           f"layout,{recounted} and " if numbered else "")
+    lines = [f"# Written by scripts/drc_windows.py from {ran}the clips of {len(draws)} seeds"
+             f"{'' if numbered else f' on the release {release} layout'}."]
     covered = set()
-    lines.append("recorded runs, windows from clips of the same seed:")
+    if recorded:
+        lines.append("recorded runs, windows from clips of the same seed:")
     for seed in recorded:
         new = draws[seed] - covered
         covered |= draws[seed]
@@ -295,8 +338,10 @@ def command_report(arguments):
         count = len(rules.split(",")) if rules != "-" else 0
         lines.append(f"  {name}: {verdict}, {violations} judged markers, {stock} stock markers in {count} rules, "
                      f"{len(set(windows))} windows, {len(new)} new, {len(covered)} in all")
+    if not full:
+        lines.append("  none")
     rules = sorted({rule for name in full for rule in runs[name][3].split(",") if rule != "-"})
-    lines.append(f"stock rules with markers: {' '.join(rules)}")
+    lines.append(f"stock rules with markers: {' '.join(rules) if full else 'no run yet'}")
     lines.append(f"windows checked: {len(covered)} of {COLUMNS * ROWS}")
 
     counts = {}
@@ -314,13 +359,21 @@ def command_report(arguments):
     left = everything - covered
     pool = {seed: windows for seed, windows in draws.items() if f"seed{seed}" not in runs and seed not in recorded}
     order = []
+    reach = len(covered)
     while pool:
         best = max(sorted(pool), key=lambda seed: len(pool[seed] & left))
         if not pool[best] & left:
             break
-        order.append(f"{best} (+{len(pool[best] & left)})")
+        added = len(pool[best] & left)
+        reach += added
+        order.append((best, added, reach))
         left -= pool.pop(best)
-    lines.append(f"seeds drawn and not run, in greedy order: {' '.join(order) if order else 'none that adds a window'}")
+    if order:
+        lines.append("seeds drawn and not run, in greedy order (windows added, checked in all):")
+        lines.extend(f"  seed {seed}: +{added}, {total}" for seed, added, total in order)
+        lines.append(f"windows that the runs and the seeds above would leave: {len(left)}, never drawn {len(never)}")
+    else:
+        lines.append("seeds drawn and not run, in greedy order: none that adds a window")
     for column, row in sorted(everything - covered):
         box = die_box(column, row)
         state = "never drawn" if (column, row) in never else \
@@ -336,6 +389,17 @@ def command_report(arguments):
     else:
         sys.stdout.write(text)
 
+    source = f"from {' and '.join(arguments.table)} on the release {release} layout"
+    if arguments.seeds_out:
+        with open(arguments.seeds_out, "w") as listing:
+            listing.write(f"# Written by scripts/drc_windows.py report {source}: the seeds to run, in greedy order\n")
+            listing.write("".join(f"{seed}\n" for seed, _, _ in order))
+    if arguments.windows_out:
+        with open(arguments.windows_out, "w") as listing:
+            listing.write(f"# Written by scripts/drc_windows.py report {source}: column,row of each window that "
+                          f"no run checked\n")
+            listing.write("".join(f"{column},{row}\n" for column, row in sorted(everything - covered)))
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
@@ -346,13 +410,19 @@ def main():
     placing.add_argument("--check", action="store_true", help="also hold each clip's content to the layout")
     placing.add_argument("runs", nargs="+")
     reporting = commands.add_parser("report")
-    reporting.add_argument("--table", required=True)
+    reporting.add_argument("--table", required=True, action="append", help="samples and full runs; may be repeated")
+    reporting.add_argument("--release", default="1.1")
     reporting.add_argument("--out")
+    reporting.add_argument("--seeds-out", help="writes the seeds to run, one a line, in greedy order")
+    reporting.add_argument("--windows-out", help="writes the windows that no run checked, one a line")
     reporting.add_argument("--gds", help="the layout, to class the windows by their logic cells")
     reporting.add_argument("--recorded", help="seeds of earlier runs, whose windows come from their clips")
+    summarizing = commands.add_parser("summary")
+    summarizing.add_argument("--table", required=True)
+    summarizing.add_argument("run", help="the run's name in the table, such as seed26")
     arguments = parser.parse_args()
     try:
-        {"place": command_place, "report": command_report}[arguments.command](arguments)
+        {"place": command_place, "report": command_report, "summary": command_summary}[arguments.command](arguments)
     except ValueError as error:
         sys.exit(str(error))
 
