@@ -55,17 +55,17 @@ foreach name $macros index {0 1 2 3 4 5 6 7} {
 }
 check_macros
 
-# pins
-proc port_names {pattern} {
-  lmap port [get_ports $pattern] {get_name $port}
+# Pins stand where release 1.2 has them, so that the SoC's floorplan does not change.
+# They were placed by the pin placer up to release 1.2 (west AXI, east scheduler, north
+# registers, scan, clocks and resets); its placement follows the netlist, so a rebuilt
+# netlist would move them.
+source [file join [file dirname [info script]] pin_places.tcl]
+foreach port [[ord::get_db_block] getBTerms] {
+  if {[$port getSigType] in {POWER GROUND}} continue
+  if {[llength [$port getBPins]] != 1} {
+    error "port [$port getName] has [llength [$port getBPins]] pins, not one placed pin"
+  }
 }
-set bus_region "[format %.3f $column_bottom]-[format %.3f $column_top]"
-set_io_pin_constraint -pin_names [port_names axi_rdata*] -region left:$bus_region
-set_io_pin_constraint -pin_names [port_names {axi_ar* axi_rvalid axi_rready axi_rid* axi_rresp* axi_rlast}] -region left:*
-set_io_pin_constraint -pin_names [port_names ret_data*] -region right:$bus_region
-set_io_pin_constraint -pin_names [port_names {cmd_* ret_valid ret_slot* ret_err}] -region right:*
-set_io_pin_constraint -pin_names [port_names {reg_* scan_* clk rst_n}] -region top:*
-place_pins -hor_layers $pin_layers_edge -ver_layers $pin_layers_north -min_distance $pin_spacing
 
 # taps
 tapcell -distance $tap_distance -tapcell_master $tap_master \

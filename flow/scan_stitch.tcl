@@ -15,8 +15,8 @@ proc scan_cells {clock} {
   return $cells
 }
 
-# a chain runs down the west half of its cells and back up the east half,
-# so that both of its ends lie at the north edge
+# a chain runs down the west half of its cells and back up the east half, so that both
+# of its ends lie at the north edge, where the floorplan has placed its scan pins
 proc chain_order {cells} {
   set cells [lsort -integer -index 1 $cells]
   set half [expr {[llength $cells] / 2}]
@@ -102,41 +102,6 @@ for {set index 0} {$index < $scan_chains_main} {incr index} {
 }
 lappend chains [chain_order $register]
 
-# north pins above the ends of each chain, clear of the pins already there
-set die [$block getDieArea]
-set taken {}
-foreach port [$block getBTerms] {
-  if {[regexp {^scan_(in|out)\[} [$port getName]]} continue
-  foreach pin [$port getBPins] {
-    foreach box [$pin getBoxes] {
-      if {[$box yMax] == [$die yMax]} {
-        lappend taken [expr {([$box xMin] + [$box xMax]) / 2}]
-      }
-    }
-  }
-}
-proc free_x {want taken spacing} {
-  set step [ord::microns_to_dbu 0.048]
-  set x [expr {($want / $step) * $step + [ord::microns_to_dbu 0.012]}]
-  for {set offset 0} {$offset < 4000} {incr offset} {
-    foreach candidate [list [expr {$x + $offset * $step}] [expr {$x - $offset * $step}]] {
-      set clear 1
-      foreach other $taken {
-        if {abs($other - $candidate) < $spacing} {
-          set clear 0
-          break
-        }
-      }
-      if {$clear} {
-        return $candidate
-      }
-    }
-  }
-  error "no free pin place near $want"
-}
-set spacing [ord::microns_to_dbu $pin_spacing]
-set top [ord::dbu_to_microns [$die yMax]]
-
 set report [open $::env(RESULTS_DIR)/scan_chains.rpt w]
 puts $report [format "%-6s %-8s %7s  %s" chain clock length "first / last"]
 set index 0
@@ -149,12 +114,6 @@ foreach cells $chains {
   set first [lindex $cells 0 0]
   set last [lindex $cells end 0]
   puts $report [format "%-6d %-8s %7d  %s / %s" $index $clock [llength $cells] [$first getName] [$last getName]]
-
-  foreach port [list "scan_in\[$index\]" "scan_out\[$index\]"] inst [list $first $last] {
-    set x [free_x [lindex [$inst getLocation] 0] $taken $spacing]
-    lappend taken $x
-    place_pin -pin_name $port -layer $pin_layers_north -location [list [ord::dbu_to_microns $x] $top] -force_to_die_boundary
-  }
   incr index
 }
 close $report

@@ -21,9 +21,6 @@ set macro_gap        2.0
 set macro_halo       1.5
 set signal_layers    M2-M7
 set clock_layers     M5-M7
-set pin_layers_edge  M4
-set pin_layers_north M5
-set pin_spacing      0.48
 
 # power grid
 # M8 straps sit on rails: 0.27 um apart, even rails are VSS. Their pitch of 54 rows
