@@ -13,7 +13,7 @@ puts [format "routed: setup %.1f ps, hold %.1f ps, %d pins over a limit, %d rout
 
 # A round of repair on the routed wires, rerouting only what it changed. Cells that
 # stay are locked while the new ones are legalized.
-if {$setup < 0 || $hold < 0 || $limits > 0 || $markers > 0} {
+if {$setup < 0 || $hold < $hold_margin_eco || $limits > 0 || $markers > 0} {
   remove_fillers
   set standing {}
   foreach inst [[ord::get_db_block] getInsts] {

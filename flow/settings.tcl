@@ -111,5 +111,9 @@ set route_setup_limit 20
 set antenna_margin   30
 
 # fill and repair on the routed design
+# The routed wires take hold at FF a picosecond or two below the tree stage's 10 ps,
+# on scan hops between neighbouring registers. A routed layout under 10 ps gets a round
+# of hold repair to 10 ps, which keeps the sign-off's hold at FF above release 1.2's
+# 10.6 ps.
 set fill_cells       {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
-set hold_margin_eco  2
+set hold_margin_eco  10
