@@ -101,3 +101,19 @@ check-handoff-releases-fault: $(COMPARED_VIEWS) $(RELEASE_12_BUILT)
 	$(call expect_failure,handoff-compare,$(HANDOFF_RELEASE_CASES)/pin_order.log,$(call handoff_compare,$(HANDOFF_RELEASE_CASES)/pin_order,$(HANDOFF_RELEASE_CASES)/pin_order.rpt),pin order differs$(comma) first at place 1)
 	$(call expect_failure,handoff-compare,$(HANDOFF_RELEASE_CASES)/outline.log,$(call handoff_compare,$(HANDOFF_RELEASE_CASES)/outline,$(HANDOFF_RELEASE_CASES)/outline.rpt),outline or class differs)
 	$(call expect_failure,handoff-compare,$(HANDOFF_RELEASE_CASES)/constraint_added.log,$(call handoff_compare,$(HANDOFF_RELEASE_CASES)/constraint_added,$(HANDOFF_RELEASE_CASES)/constraint_added.rpt),constraints of mode func differ)
+
+# Worst setup and hold slack at the ports of each edge in the functional mode, from the
+# hand-off netlist, SPEF and merged constraints, one corner a session. The views are taken
+# as they stand, so that this target never rebuilds the layout.
+PORT_SLACKS        := $(HANDOFF_CHECKS)/port_slacks
+PORT_SLACK_CORNERS := SS FF
+PORT_SLACK_RUNS    := $(addprefix port-slacks-,$(PORT_SLACK_CORNERS))
+
+# $(1) corner, $(2) report
+port_slacks = NETLIST=$(HANDOFF)/$(DESIGN).v SPEF=$(HANDOFF)/$(DESIGN).spef MODE_SDC=$(HANDOFF)/$(DESIGN)_func.sdc CORNER=$(1) \
+	  DESIGN_NAME=$(DESIGN) LIB_DIR=$(abspath $(KIT)) REPORT=$(2) timeout 900 $(PIN) sta -no_init -no_splash -exit scripts/port_slacks.tcl
+
+.PHONY: port-slacks $(PORT_SLACK_RUNS)
+port-slacks: $(PORT_SLACK_RUNS)
+$(PORT_SLACK_RUNS): port-slacks-%: $(LIBRARIES)
+	$(call run_check,port-slacks,$(PORT_SLACKS)/$*.log,$(call port_slacks,$*,$(PORT_SLACKS)/$*.rpt),show)
