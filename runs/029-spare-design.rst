@@ -4,7 +4,9 @@ Spare cells in the floorplan and on the scan chains
 Release 1.3 places the spare clusters before global placement and stitches the
 spare flip-flops into the scan chains. The steps below were each laid out to
 the GDS on release 1.3's RTL (eight threads) and read with the sign-off's
-timing group; the last is the release layout (runs 31 and 32).
+timing group (runs 31 and 32). The release keeps the last step's spares, with
+release 1.2's pins and a round of hold repair on the routed layout (record
+031).
 
 Placement
 ---------
@@ -46,26 +48,27 @@ Cluster places
 --------------
 
 With the control region's nine clusters still down its middle (build B3 of
-record 028), 30 of the 50 worst setup paths at SS passed within 3 um of a
-spare, and 83% of the pins of the 400 worst lay between x = 12 and 32 um. The
+record 028), 30 of the 50 worst functional setup paths at SS passed within 3 um
+of a spare, and 83% of the pins of the 400 worst lay between x = 12 and 32 um. The
 control clusters were moved into two columns 5 um inside the region's edges,
 the east column staggered by half a pitch. The stage finds the widest pitch
 that keeps every point of the region within 24 um of a site: five clusters in
 the west column and six in the east, 45.8 um apart, every point within
 23.6 um.
 
-=================================== ============ ============
-Figure                              B3           B4 (release)
-=================================== ============ ============
-clusters / spare cells              24 / 912     26 / 988
-setup, func SS (sign-off)           +34.6 ps     +54.4 ps
-hold, func FF (sign-off)            +11.3 ps     +10.3 ps
-worst 50 paths with a spare in 3 um 30           3
-electrical group                    fail (ends)  pass
-=================================== ============ ============
+=================================== ============ ============ ============
+Figure                              B3           B4           release
+=================================== ============ ============ ============
+clusters / spare cells              24 / 912     26 / 988     26 / 988
+setup, func SS (sign-off)           +34.6 ps     +54.4 ps     +43.5 ps
+hold, func FF (sign-off)            +11.3 ps     +10.3 ps     +12.4 ps
+worst 50 paths with a spare in 3 um 30           2            14
+(flow's timer, none from scan_en)
+electrical group                    fail (ends)  pass         pass
+=================================== ============ ============ ============
 
 B3 also had spares at two chain ends, which B4 no longer has. ``make
-check-spares`` on the release layout::
+check-spares`` on the release layout (run 34)::
 
     clusters 26 of 26, spares 988 (1.64% of 60281 standard cells), area 127.4 um2
     farthest cell row point 24.02 um from a cluster, at (140.1, 184.5) um
