@@ -467,3 +467,75 @@ are, and the change to each is kept as a patch applied to a copy.
        copy of the testbench, ``boot_qmap`` fails on the RTL of release 1.1 at
        its first QMAP write (``reg_error`` = 1), and the other four at their
        read of ``CTRL`` (0x3 where 0x2 is expected).
+       From release 1.3 the testbench holds that check off with
+       ``+no_arready_check``, and ``make check-boot-fault`` shows
+       ``boot_qmap`` failing on the RTL of release 1.1 at its first QMAP write
+       (``reg_error`` = 1) and ``boot_latency`` at its first AR, accepted at
+       edge 4 after ``rst_n`` rose and before the ``CTRL`` write.
+
+Release 1.3
+-----------
+
+Release 1.3 builds the change of release 1.2 from the RTL and lays the block
+out again from synthesis. The items below were found or closed on the way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 35 30
+
+   * - ID
+     - Item
+     - Resolution
+     - Covered by
+   * - G1
+     - The testbench and the four-state check held ``rst_n`` low for 3
+       ``reg_clk`` edges, where the interface specification asks for 4
+       (Resets).
+     - Every main reset holds ``rst_n`` for at least 4 ``reg_clk`` and 4
+       ``clk`` edges, and every register reset ``reg_rst_n`` for 3 and 4. The
+       testbench counts the edges of each reset and fails one below its
+       minimum. With ``+min_resets`` every reset lasts exactly its minimum.
+     - ``+test=resets +seed=16 +main_period_ns=20 +min_resets`` in the
+       sign-off's bench check, ``make check-reset-min`` at 900 and 50 MHz, and
+       ``check-reset-min-fault`` (in CI), which refuses a testbench whose reset
+       is one edge short and one whose reset is one edge long.
+   * - G2
+     - Nothing checked that ``reg_ack`` stays high until ``reg_req`` falls,
+       the four-phase rule of the register port.
+     - The testbench fails when ``reg_ack`` falls while ``reg_req`` is high.
+     - Every bench run. The check was seen to fail on a scratch copy of the
+       RTL that drops the acknowledge early (not committed).
+   * - G3
+     - Release 1.1's spare clusters were put into the placed logic after
+       global placement, which cost 10.6 to 26.6 ps of setup at SS on the
+       same global placement, and the control region's column of clusters
+       stood where its worst paths run.
+     - The clusters are placed before global placement and held FIRM, and the
+       control region's clusters stand in two columns near its edges (plan,
+       Spare cells). Setup at SS is +54.4 ps.
+     - Record 028 (five builds to the GDS, run 31) and record 029.
+   * - G4
+     - A spare flip-flop took no part in scan, so a register made from one
+       in a fix would not be tested.
+     - The spare flip-flops are stitched into the chains with ``SE`` on
+       ``scan_en`` and ``D`` alone tied, and never start or end a chain.
+     - ``make check-scan`` flushes them with the other 8,193 flip-flops;
+       ``make check-spares`` fails on a spare flip-flop off its chain, and
+       ``check-spares-fault`` (in CI) refuses such a copy.
+   * - G5
+     - The scan chain traces of ``make check-scan`` and the floorplan check
+       stopped at a ``CKINVDC`` inverter, which timing repair put on a chain
+       of this layout, so the scan check failed on a chain that is whole.
+     - Both traces pass through ``CKINV`` cells as inverters.
+     - ``make check-scan`` on the final netlist (16 chains flushed), and
+       ``check-scan-fault`` (in CI).
+   * - G6
+     - The hand-off had no TT model and no shift-mode model, and a model
+       written with several corners loaded can carry the slow clock-to-output
+       in the fast view.
+     - Six models, SS, TT and FF in each mode, are written one corner and one
+       mode a session. The read-back holds each to the block at its ports and
+       the clock-to-output at ``axi_rvalid`` to SS over TT over FF.
+     - ``make handoff``; ``check-handoff-sdc`` reads both modes at SS, TT and
+       FF, and ``check-handoff-sdc-fault`` (in CI) refuses a typical corner
+       given the fast derates.

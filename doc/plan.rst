@@ -840,11 +840,13 @@ two for each SRAM.
 Spare cells
 -----------
 
-Spare cells let a late logic fix be made in metal alone. They are added after
-global placement and scan stitching by a stage of their own
-(``flow/spares.tcl``) and legalized with the other cells by detailed
-placement. The outline and the starting utilization of 52% are set without
-them, and their area is counted apart (see Area below).
+Spare cells let a late logic fix be made in metal alone. From release 1.3 they
+are placed by a stage of their own (``flow/spares.tcl``) after the scan swap
+and before global placement, on free sites between the taps, and held FIRM, so
+that the placer puts the logic round them. Release 1.1 added them after global
+placement and legalized them into the placed logic, which cost 10 to 27 ps of
+setup at SS (record 028). The outline and the starting utilization of 52% are
+set without them, and their area is counted apart (see Area below).
 
 Kinds and mix
 ~~~~~~~~~~~~~
@@ -910,15 +912,17 @@ and hold time are those of the registers round it.
 Amount and spread
 ~~~~~~~~~~~~~~~~~
 
-24 clusters of 38 cells give 912 cells, 1.5% of the 59,540 cells of the final
-layout of release 1.0, which had no spares. A cluster column runs down the middle of each cell
-region, and one cluster stands above and one below each macro column, near the
-north and south edges. The regions are taken between the macros' keep-outs.
+26 clusters of 38 cells give 988 cells, 1.64% of the 60,281 standard cells of
+the final layout of release 1.3. A cluster column runs down the middle of the
+data channel and of the east strip, the control region has two columns, and one
+cluster stands above and one below each macro column, near the north and south
+edges. The regions are taken between the macros' keep-outs.
 
 ======================= ========== ======== ======== ========================
 Region                  Cell width Clusters Pitch    Names
 ======================= ========== ======== ======== ========================
-control                 39.5 um    9        25.5 um  ``w0`` to ``w8``
+control, west column    39.5 um    5        45.8 um  ``w0`` to ``w4``
+control, east column               6        45.8 um  ``w5`` to ``w10``
 data channel            27.0 um    6        38.2 um  ``c0`` to ``c5``
 east strip              13.1 um    5        45.8 um  ``e0`` to ``e4``
 above the macro columns 18.0 um    2                 ``n0`` (west), ``n1``
@@ -927,37 +931,49 @@ below the macro columns 18.0 um    2                 ``s0`` (west), ``s1``
                         high                         (east)
 ======================= ========== ======== ======== ========================
 
-The control column lies next to the west port group, the east strip's next to
-the east port group, and the clusters above the macro columns next to the
-north port group.
+The control region's worst setup paths, from the allocator and the request
+table to the head scan and the command stage, run down its middle: 83% of the
+pins of the 400 worst paths at SS lay between x = 12 and 32 um when its
+clusters still stood there (record 028). Its clusters therefore stand in two
+columns 5 um inside its west and east edges, the east column staggered by half
+a pitch and ending at the core's edges, with the pitch the largest that keeps
+every point of the region within 24 um (23.6 um at 45.8 um). The west column
+lies next to the west port group, the east strip's next to the east port group,
+and the clusters above the macro columns next to the north port group.
 
-Clusters are numbered from south to north. In a region of width w, a column of
-clusters at a pitch p keeps every point within the square root of
+Clusters are numbered from south to north. In a region of width w, one column
+of clusters at a pitch p keeps every point within the square root of
 (w/2)² + (p/2)² of a cluster. The pitch is the largest that keeps this within
 24 um, shortened so that the clusters divide the core height evenly. The
-target is 25 um, and the remaining 1 um is left for legalization, which put
-every spare within 4.6 um of its cluster's site. A spare 25 um away is reached
+target is 25 um, and the remaining 1 um is left for the spread of a cluster's
+cells, whose centre lies up to 0.8 um from its site where taps push them
+aside. A spare 25 um away is reached
 with at most about 35 um of wire each way, 5.4 fF on M3, which an INVx2 spare
 drives at about 40 ps of transition at SS, within the 80 ps data limit, so a
 fix needs no repeater of its own.
 
 The cells of a cluster are placed in six rows about its site, each cell
-followed by a gap of its own width, so that the cluster covers about 6 by
-1.6 um at half density and legalization moves it little.
+followed by a gap of its own width and moved past any tap in its way, so that
+the cluster covers about 6 by 1.6 um at half density.
 
 Wiring
 ~~~~~~
 
 Every spare input is tied low through the low ties of its own cluster, one
-TIELO for every 32 pins, except the flip-flops' ``CLK``. Every output is left
-open, that of the TIEHI included. The spare flip-flops take no part in scan:
-their ``SI`` and ``SE`` are tied low like ``D``, and the scan checks leave out
-cells named ``spare_*``.
+TIELO for every 32 pins, except the flip-flops' ``CLK``, ``SE`` and ``SI``.
+Every output is left open, that of the TIEHI included, except the flip-flops'
+``QN``. The spare flip-flops are scan cells like the others: ``SE`` is on
+``scan_en``, and ``SI`` and ``QN`` are stitched into the chains by place, so a
+register that a fix makes from a spare is tested and flushed. Only ``D`` is
+tied. A spare flip-flop never starts or ends a chain, since the port buffer of
+``scan_in`` or ``scan_out`` can't be put on the net of a dont_touch cell; the
+stitching trades it with the nearest other register.
 
-The spare gates, the ties and the tie nets are set dont_touch when they are
-created, so that repair, resizing and buffering leave them as placed. The
-spare flip-flops get dont_touch right after the clock tree is built, because
-the tree builder stops at a flip-flop that it may not touch.
+Every spare, the ties and the tie nets are set dont_touch when they are created,
+so that repair, resizing and buffering leave them as placed. The clock tree
+stage frees the spare flip-flops while the tree is built, because the tree
+builder stops at a flip-flop that it may not touch, and sets them dont_touch
+again right after.
 
 Clock of the spares
 ~~~~~~~~~~~~~~~~~~~
@@ -966,7 +982,7 @@ The spare flip-flops' ``CLK`` is joined to ``clk`` before the clock tree, so
 that the tree builder gives each of them a leaf like any other register. A fix
 then wires only ``D`` and ``QN``, the spare's clock arrival is already part of
 the signed-off tree, and no clock net is touched. This costs the clock load of
-96 flip-flops, about 1.2% of those on ``clk``. The spare clock gate's ``CLK``
+104 flip-flops, about 1.3% of those on ``clk``. The spare clock gate's ``CLK``
 is tied low like its other inputs, because a fix that gates a group of
 registers moves those registers' clock pins in any case.
 
@@ -985,12 +1001,13 @@ Area
 =============================== =============================================
 Item                            Value
 =============================== =============================================
-spare cells                     912: 816 spares, 72 TIELO and 24 TIEHI
-spare area                      117.6 um2, 4.9 um2 a cluster, 0.34% of the
+spare cells                     988: 884 spares, 78 TIELO and 26 TIEHI
+spare area                      127.4 um2, 4.9 um2 a cluster, 0.37% of the
                                 core
-utilization at the start        52%, unchanged, since the spares come after
-                                the floorplan
-placed utilization              58.0%, against 57.7% without spares
+utilization at the start        52%, unchanged, since the core is sized
+                                without the spares
+placed utilization              60.0% in release 1.3 (run 33), 58.0% in
+                                release 1.1
 die                             154.224 by 231.390 um (35,685.9 um2),
                                 unchanged
 =============================== =============================================
@@ -1000,8 +1017,12 @@ lists every spare by cluster, kind and place, and fails unless every cluster
 holds all of its kinds, every spare input but a flip-flop's ``CLK`` is on a low
 tie of its own cluster, every such ``CLK`` is reached from ``clk`` through the
 clock tree, every spare output is open, and every point of the cell rows lies
-within 25 um of a cluster's centre. On the final layout the farthest point is
-24.0 um away, at the west edge of the control region.
+within 25 um of a cluster's centre. It also fails unless every spare
+flip-flop has ``SE`` from ``scan_en`` through buffers and an even number of
+inverters, ``SI`` fed from a scan cell's ``QN`` or a ``scan_in`` port, and
+``QN`` leading only to scan inputs or a ``scan_out`` port. On the final layout
+of release 1.3 the farthest point is 24.0 um away, in the east strip at
+(140.1, 184.5) um.
 
 Release 1.1 (run 21) carries the spares together with the clock tree built to
 44 ps, so the sign-off's figures below hold both changes against release 1.0
@@ -1017,14 +1038,25 @@ cell area                    8,033 um2          8,177 um2
 clock power / total power    2.90 / 61.81 mW    3.00 / 62.03 mW
 ============================ ================== ==================
 
-Setup at SS fell by 15 ps. The flow's worst path is now the allocation's
-lookup size into the free map. Setup at SS was +64.6 ps with the new tree
-alone (run 20, try B) and +38.0 ps with the tree and the spares (run 21). The
-spare stage is the only layout change between them, so the loss came with the
-spares. Whether it comes from the cluster places, or from the placement and
-repair after them, has not been traced. The clusters are placed after global
-placement and legalized into the control region and the channel. The 96 spare
-flip-flops add about 0.1 mW of clock power.
+Setup at SS fell by 15 ps. Release 1.1's clusters were put in after global
+placement and legalized into the placed logic of the control region's middle
+and the channel, where the worst paths run. On one global placement that cost
+26.6 ps on release 1.1's RTL and 10.6 ps on release 1.3's (record 028). The
+spare flip-flops add about 0.1 mW of clock power.
+
+Release 1.3 places the clusters before global placement, off the control
+region's middle, with release 1.2's pins and a round of hold repair on the
+routed layout (run 33).
+
+============================ ================== ==================
+Sign-off figure              Release 1.2        Release 1.3
+============================ ================== ==================
+setup, func SS / FF          +38.0 / +239.4 ps  +43.5 / +246.7 ps
+hold, SS / FF                +21.8 / +10.6 ps   +33.7 / +12.4 ps
+placed cells                 59,488, 912 spares 62,248, 988 spares
+cell area                    8,177 um2          8,408 um2
+clock power / total power    2.99 / 61.90 mW    2.90 / 61.79 mW
+============================ ================== ==================
 
 Metal-only change of release 1.2
 --------------------------------
