@@ -512,7 +512,7 @@ out again from synthesis. The items below were found or closed on the way.
        stood where its worst paths run.
      - The clusters are placed before global placement and held FIRM, and the
        control region's clusters stand in two columns near its edges (plan,
-       Spare cells). Setup at SS is +54.4 ps.
+       Spare cells). Setup at SS is +43.5 ps on the release layout.
      - Record 028 (five builds to the GDS, run 31) and record 029.
    * - G4
      - A spare flip-flop took no part in scan, so a register made from one
@@ -539,3 +539,21 @@ out again from synthesis. The items below were found or closed on the way.
      - ``make handoff``; ``check-handoff-sdc`` reads both modes at SS, TT and
        FF, and ``check-handoff-sdc-fault`` (in CI) refuses a typical corner
        given the fast derates.
+   * - G7
+     - The pin placer follows the netlist, and on release 1.3's netlist it
+       moved 712 of the 746 pins of release 1.2's abstract, which would have
+       changed the SoC's floorplan.
+     - The floorplan places every signal pin from ``flow/pin_places.tcl``,
+       written by ``scripts/pin_places.py`` from release 1.2's final DEF.
+     - ``check-handoff-releases`` in ``make handoff`` and ``make signoff``
+       (run 34): outline, pins, pin order and constraints equal to 1.2's.
+       ``check-handoff-releases-fault`` refuses a moved pin, a pin on another
+       layer, another pin order, another outline and an added constraint.
+   * - G8
+     - With release 1.2's pins, hold at FF was +9.7 ps at sign-off, below
+       release 1.2's +10.6 ps, on scan hops that the routed wires had taken
+       under the tree stage's 10 ps.
+     - The repair stage on the routed layout runs a round of hold repair to
+       10 ps whenever hold is under it: 1,543 hold buffers, 491 resized
+       cells, no router marker.
+     - Run 33: hold +12.4 ps at FF, setup unchanged.
