@@ -595,7 +595,11 @@ south   none
 
 Pins are on M4 at the west and east edges and on M5 at the north edge, at
 least 0.48 um apart. The 256-bit buses (``axi_rdata`` and ``ret_data``) lie
-within the height of the macro columns that they cross.
+within the height of the macro columns that they cross. The pin placer put them there
+up to release 1.2. Its choice follows the netlist, so from release 1.3 the
+floorplan places every signal pin where release 1.2 has it
+(``flow/pin_places.tcl``), and the SoC's floorplan does not change with a new
+netlist.
 
 Power grid
 ----------
