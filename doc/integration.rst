@@ -9,26 +9,29 @@ arrive and releases them on the AXI R channel in order for each ID. A register
 port on its own 100 MHz clock holds the queue map, enables, error status and
 occupancy counters. The block is a hard macro on ASAP7, 154.224 by 231.390 um,
 closed as one flat level at 900 MHz at SS (0.63 V, 100 C) with 5% OCV and 4%
-aging. Its behaviour at the ports is given in the Interface of rrob. This page
-describes release 1.2, which is the layout of release 1.1 with one change made
-in metal alone: ``CTRL`` resets to 0x0000_0002, so that the block leaves every
-main reset with intake disabled (Boot sequence, below). Release 1.1 added 912
-spare cells (Spare cells, below) and a clock tree built to a tighter slew limit
-to the layout of release 1.0, and release 1.2 uses two of the spares. Figures
-that name run 28 or 29 are those of release 1.2 (its sign-off and hand-off
-build, ``runs/README.rst``), and those that name run 21, 23 or 24 are those of
-release 1.1, which release 1.2 keeps at every port (Views, below). Figures that
-name run 12 or 13 are those of release 1.0's routed reference and its first
-hand-off build, and were not measured again on the later layouts, whose port
-slacks and power moved by the amounts that the README gives.
+aging. Its behaviour at the ports is given in the Interface of rrob.
+
+This page describes release 1.3, which rebuilds the block from its RTL with the
+outline, ports and function of release 1.2. ``CTRL`` resets to 0x0000_0002, so
+that the block leaves every main reset with intake disabled (Boot sequence,
+below). Release 1.2 made that change in metal on the layout of release 1.1,
+and release 1.3 has it in the RTL. The spare cells are now placed before the
+logic and stitched into the scan chains (Spare cells, below). Every pin is
+placed where release 1.2 has it, on the same layer and with the same shape, so
+the SoC's routing to the block stays as it is (Checks of the views). The timing
+models come from the new layout, so the SoC must be timed again with them.
+
+Figures that name run 33 come from the sign-off of the release 1.3 layout.
+Those that name run 34 come from the project's checks and ``make handoff`` on
+the same build, and from ``make port-slacks`` on its views.
 
 Boot sequence
 -------------
 
-From release 1.2, ``CTRL`` resets to 0x0000_0002 (``INTAKE_EN`` = 0,
-``RELEASE_EN`` = 1). After every main reset ``axi_arready`` stays low, and no
-AR is accepted, until a register write sets ``CTRL.INTAKE_EN``. The SoC's boot
-and safety sequence therefore programs the queue map and turns intake on last:
+``CTRL`` resets to 0x0000_0002 (``INTAKE_EN`` = 0, ``RELEASE_EN`` = 1). After
+every main reset ``axi_arready`` stays low, and no AR is accepted, until a
+register write sets ``CTRL.INTAKE_EN``. The SoC's boot and safety sequence
+therefore programs the queue map and turns intake on last:
 
 1. Release ``rst_n`` and ``reg_rst_n``.
 2. Write each QMAP entry that differs from its reset value. Every such write is
@@ -47,113 +50,225 @@ made straight after reset were refused.
 Views
 -----
 
-``make handoff`` writes the views of release 1.2 into ``build/handoff/`` from
-the final database of the metal-only change, and first rebuilds whatever of the
-layout is out of date. It then reads the abstract and both timing models back
-in OpenROAD and compares them with the layout (see Checks of the views). It
-also writes release 1.1's views from 1.1's final database into
-``build/handoff-1.1/`` (``make handoff HANDOFF_RELEASE=1.1`` writes those
-alone), and compares the two releases' views
-(``scripts/handoff_compare.py``): the abstract's outline and pins must be
-equal, the timing models equal within 1% or 0.5 ps a value, the constraints
-equal, the netlist changed only on the nets that the change touched, and every
-other net's parasitics changed only in capacitance. The two netlists are also
-compared point by point in the equivalence checker, which finds only the next
-state of ``u_regs.intake_enable`` changed.
+``make handoff`` writes the views of release 1.3 into ``build/handoff/`` from
+the final database, and first rebuilds whatever of the layout is out of date.
+It then reads the abstract and the six timing models back in OpenROAD, one
+session for each mode, and compares the merged constraint files with the
+committed ones in the timer. Last, it compares the views with release 1.2's
+(``scripts/handoff_compare.py``), which ``make release-1.2`` builds from
+commit 68b3517 when they are missing. The outline, the pins, their order in
+the abstract and the constraints must be equal. The models, the netlist and
+the parasitics come from a new layout, so their differences are reported and
+not judged.
 
 Each view can also be rebuilt alone with ``make build/handoff/FILE``, which
 first rebuilds what it depends on.
 
-=================== ========================== ============== =================================
-File                Content                    Corner, mode   Written by
-=================== ========================== ============== =================================
-``rrob.gds``        routed layout, with the    all            ``make eco-gds`` (the GDS merge
-                    kit's cells as instances                  of the final DEF), copied
-                    and the macros as empty
-                    cells
-``rrob.lef``        abstract with size, pins   all            ``flow/abstract.tcl``
-                    and obstructions
-``rrob_SS.lib``     timing model               SS, func       ``flow/timing_model.tcl`` with
-                                                              ``MODEL_CORNER=SS``
-``rrob_FF.lib``     timing model               FF, func       the same with ``MODEL_CORNER=FF``
-``rrob.v``          final netlist, flat, with  all            the metal-only stage
-                    the scan chains                           (``flow/spare_eco.tcl``), copied
-``rrob.spef``       parasitics of the final    the kit's one  the metal-only stage, copied
-                    layout                     RC, every
-                                               corner
-``rrob_func.sdc``   sign-off constraints,      every corner,  ``flow/constraints.tcl``
-                    with the files that they   func
-                    source merged in
-``rrob_shift.sdc``  the same                   every corner,  ``flow/constraints.tcl``
-                                               shift
-``grade_setup.py``  grade set-up script        SS, TT, FF     ``scripts/grade_setup.py``,
-                                                              copied
-``clock_trunk.rpt`` clock wire by layer        none           ``make check-trunk`` on the
-                                                              final DEF
-=================== ========================== ============== =================================
+========================== ========================== ============== =================================
+File                       Content                    Corner, mode   Written by
+========================== ========================== ============== =================================
+``rrob.gds``               routed layout, with the    all            the GDS merge of the final DEF
+                           kit's cells as instances                  (``make gds``), copied
+                           and the macros as empty
+                           cells
+``rrob.lef``               abstract with size, pins   all            ``flow/abstract.tcl``
+                           and obstructions
+``rrob_SS_func.lib``       timing model               SS, func       ``flow/timing_model.tcl`` with
+                                                                     ``MODEL_CORNER=SS``,
+                                                                     ``MODEL_MODE=func``
+``rrob_SS_shift.lib``      timing model               SS, shift      the same, ``MODEL_MODE=shift``
+``rrob_TT_func.lib``       timing model               TT, func       the same, ``MODEL_CORNER=TT``
+``rrob_TT_shift.lib``      timing model               TT, shift      the same
+``rrob_FF_func.lib``       timing model               FF, func       the same, ``MODEL_CORNER=FF``
+``rrob_FF_shift.lib``      timing model               FF, shift      the same
+``rrob.v``                 final netlist, flat, with  all            the flow's repair stage
+                           the scan chains and the                   (``flow/eco.tcl``), copied
+                           spare cells
+``rrob.spef``              parasitics of the final    the kit's one  the flow's repair stage, copied
+                           layout                     RC, every
+                                                      corner
+``rrob_func.sdc``          sign-off constraints,      every corner,  ``flow/constraints.tcl``
+                           with the files that they   func
+                           source merged in
+``rrob_shift.sdc``         the same                   every corner,  ``flow/constraints.tcl``
+                                                      shift
+``grade_setup.py``         grade set-up script        SS, TT, FF     ``scripts/grade_setup.py``,
+                                                                     copied
+``clock_trunk.rpt``        clock wire by layer        none           ``make check-trunk`` on the
+                                                                     final DEF
+========================== ========================== ============== =================================
 
 Timing models
 ~~~~~~~~~~~~~
 
-Each model was written in a session of its own with only its corner's
-libraries loaded, from the final SPEF and the functional constraints less the
-driving cell of the ports, which the model would otherwise count into every
-arc. It holds the setup and hold checks of each input against its clock,
-clock-to-output arcs, pin capacitances, pin limits and, for ``clk`` and
-``reg_clk``, clock tree arcs that carry the insertion delay.
+There is a model for each corner and mode. Each was written in a session of
+its own, which loads that corner's libraries alone and takes that corner's
+derates, from the final database and SPEF and a copy of the mode's merged
+constraints without the ``set_driving_cell`` line. The session stops if the
+constraints set no driving cell, because the model would otherwise count the
+ports' driver into every arc. A model holds the setup and hold checks of each
+input against its clock, clock-to-output arcs, pin capacitances, pin limits
+and, for ``clk`` and ``reg_clk``, clock tree arcs that carry the insertion
+delay.
+
+The TT models rest on the kit's TT Liberty files, in the grade's copies (Grade
+set-up script, below), on the single typical view of ``fakeram7_64x256``
+with its 10% derate, and on the kit's one set of RC rules. The macro's view
+and the RC are the same at every corner, so the paths through the SRAMs are
+estimates in all six models. TT takes the derates of the slow corner, 5% OCV
+with 4% aging on late cell delays.
+
+The shift models are timed with ``scan_en`` = 1 and both clocks at 100 MHz.
+In the functional models ``scan_en`` and ``scan_in`` are held at 0 and have no
+arcs. The model writer leaves out the exceptions given with ``-through`` or
+``-to``. ``scan_out`` therefore has clock-to-output arcs in the functional
+models that the functional constraints do not time, and ``rst_n`` and
+``reg_rst_n`` have setup checks against their clocks in place of the block's
+bound of one ``clk`` period on the reset paths.
 
 The SoC must time the models with propagated clocks, so that the clock tree
 arcs are added, and derate the block's cell like every other cell. The output
 arcs carry no derate of their own, while the checks already hold the block's
-derates. Timed that way, the models gave the block's own arrivals and slacks at
-the compared ports within 2.7 ps (run 24).
+derates.
 
-The paths through the macros rest on the macro's typical-only view with a 10%
-derate, so the models are estimates for them. There is no TT model and no model
-of the shift mode. In the functional mode ``scan_en`` is held at 0, so
-``scan_en`` and ``scan_in`` have no arcs. The model writer leaves out the
-exceptions given with ``-through`` or ``-to``. ``scan_out`` therefore has
-clock-to-output arcs that the functional constraints do not time, and
-``rst_n`` and ``reg_rst_n`` have setup checks against their clocks in place of
-the block's bound of one ``clk`` period on the reset paths.
+The read-back builds a top level that holds the block alone and times each
+model there with propagated clocks, the block's cell derates, 5 fF on every
+output and no input driver. Each compared port gets the arrival that it had in
+the model's own session, and the check fails where a model differs from the
+block by more than 5 ps. The ports are the worst ``ret_data`` input and
+``axi_rdata`` output of the block's session, and in shift also the worst
+``scan_in`` and ``scan_out``. In run 34 the models gave the block's slacks and
+arrivals within 2.4 ps.
+
+====== ===== ================== ============= ========== ========== ==========
+Corner Mode  Port               Figure (ps)   Block      Model      Difference
+====== ===== ================== ============= ========== ========== ==========
+SS     func  ``ret_data[93]``   setup slack   +384.6     +384.6     0.0
+SS     func  ``ret_data[121]``  hold slack    +45.5      +45.5      0.0
+SS     func  ``axi_rdata[23]``  late arrival  621.9      624.3      +2.4
+SS     func  ``axi_rdata[27]``  early arrival 359.8      359.8      0.0
+TT     func  ``ret_data[93]``   setup slack   +468.1     +468.1     0.0
+TT     func  ``ret_data[121]``  hold slack    +25.6      +25.6      0.0
+TT     func  ``axi_rdata[23]``  late arrival  439.3      441.2      +1.9
+TT     func  ``axi_rdata[27]``  early arrival 261.7      261.7      0.0
+FF     func  ``ret_data[15]``   setup slack   +520.3     +520.3     0.0
+FF     func  ``ret_data[111]``  hold slack    +19.3      +19.3      0.0
+FF     func  ``axi_rdata[23]``  late arrival  326.4      326.9      +0.5
+FF     func  ``axi_rdata[27]``  early arrival 206.2      206.2      0.0
+SS     shift ``scan_in[13]``    setup slack   +4,706.0   +4,706.0   0.0
+SS     shift ``scan_in[15]``    hold slack    +48.3      +48.3      0.0
+SS     shift ``scan_out[1]``    late arrival  566.6      568.4      +1.8
+SS     shift ``scan_out[4]``    early arrival 365.3      365.0      -0.3
+TT     shift ``scan_in[13]``    setup slack   +4,794.8   +4,794.8   0.0
+TT     shift ``scan_in[15]``    hold slack    +26.8      +26.8      0.0
+TT     shift ``scan_out[1]``    late arrival  398.3      399.7      +1.4
+TT     shift ``scan_out[4]``    early arrival 262.7      262.5      -0.2
+FF     shift ``scan_in[13]``    setup slack   +4,850.2   +4,850.2   0.0
+FF     shift ``scan_in[15]``    hold slack    +17.6      +17.6      0.0
+FF     shift ``scan_out[1]``    late arrival  294.1      294.4      +0.3
+FF     shift ``scan_out[4]``    early arrival 203.9      203.8      -0.1
+====== ===== ================== ============= ========== ========== ==========
+
+The shift models were also compared at ``axi_rdata[23]`` and
+``axi_rdata[27]``, with the figures of the functional rows. Neither the block's
+session nor the read-back has an input driver, so these input slacks are not
+those of the port budgets below.
+
+The clock-to-output at ``axi_rvalid`` is the same in both modes. The read-back
+times it through the clock tree arcs with the top's derates and 5 fF of load.
+The models' own late rising table, at an ideal clock edge and the smallest
+load, is the figure that the comparison with release 1.2 reads.
+
+====== ============= =============== =====================
+Corner Read back     Model's table   Release 1.2's table
+====== ============= =============== =====================
+SS     555.1 ps      491.5 ps        519.5 ps
+TT     387.9 ps      344.7 ps        no TT model
+FF     284.0 ps      262.2 ps        291.1 ps
+====== ============= =============== =====================
 
 SPEF and constraints
 ~~~~~~~~~~~~~~~~~~~~
 
 ASAP7 has one set of extraction rules, so ``rrob.spef`` holds the kit's only
-RC and serves every corner. It was extracted from the final layout by the
-flow's repair stage, and its names match ``rrob.v``. The sign-off extracted its
-own parasitics from the same rules, with 94.1 pF of wire capacitance at every
-corner (run 12).
+RC and serves every corner. The flow's repair stage extracted it from the
+final layout, and its names match ``rrob.v``. It holds 63,989 nets with
+104.7 pF of capacitance in all (run 34). The sign-off extracted its own
+parasitics from the same rules, with 98.4 pF of wire capacitance at every
+corner (run 33).
 
 ``rrob_func.sdc`` and ``rrob_shift.sdc`` are the committed constraints that the
 sign-off reads, with the files that they source merged in place. They still
 source the sign-off's clock-arrival procedures, which place each port budget
 at the mean clock arrival of the block's registers once the tree is built, and
 they take their derates from ``SIGNOFF_CORNER`` or ``SIGNOFF_ROLE`` (slow when
-neither is set). They set the driving cell and loads of the budgets below. Both
-were read on the final layout in the hand-off build, the functional file by the
-model sessions and the shift file by a session of its own.
+neither is set). They set the driver and loads of the port budgets below. Both
+were read on the final layout in run 34 by the model sessions of their mode.
 
 Checks of the views
 ~~~~~~~~~~~~~~~~~~~
 
 ================================= =============================================
-Check                             Result (run 13)
+Check                             Result (run 34)
 ================================= =============================================
 abstract size                     154.224 by 231.390 um, equal to the die
 signal pins                       744, each on the layer, edge and shape that
-                                  the layout gives it
+                                  the layout gives it (316 west and 314 east on
+                                  M4, 114 north on M5)
 supply pins                       VDD and VSS, 14 shapes each, all on M9
-obstructions                      M1 to M9 over the whole die
-pins of each model                744, the abstract's signal pins
-model against the block           within 2.4 ps at ``ret_data`` setup and hold
-                                  and ``axi_rdata`` late and early arrival,
-                                  at SS and FF
+obstructions                      M1 to M9 and the threshold layers over the
+                                  whole die
+pins of each model                744 in each of the six, the abstract's signal
+                                  pins
+model against the block           within 2.4 ps at every compared port, SS, TT
+                                  and FF, both modes
+clock-to-output by corner         shorter at each faster corner in both modes
+merged against committed          equal item by item in both modes at SS, TT
+constraints                       and FF, 0 differences
 ================================= =============================================
+
+The constraint comparison reads each file into the timer at each corner on the
+hand-off netlist with propagated clocks, writes it back and queries every
+clock and port. Each functional session compared 8 clock statements, 2,610
+port budget statements, 26 exceptions and 11,904 port queries, and each shift
+session the same with 9 exceptions.
+
+The comparison with release 1.2's views passed in run 34, and ``make handoff``
+ended without error.
+
+================================= =============================================
+Release 1.3 against 1.2           Result (run 34)
+================================= =============================================
+outline                           equal
+pins                              746 in both, each on the same layer, with
+                                  the same shape at the same place
+pin order in the abstract         equal
+obstructions                      equal
+constraints, func and shift       equal
+SS and FF functional models       4,260 tables in both, 1,113 and 1,282 of
+                                  them of another size, the values of the
+                                  others changed by 20.0 and 12.7 ps on
+                                  average
+TT models and shift models        new
+netlist                           62,256 cells without fill and taps, against
+                                  59,496
+parasitics                        63,989 nets and 104.7 pF, against 61,207
+                                  nets and 101.3 pF
+================================= =============================================
+
+The floorplan places every signal pin where release 1.2 has it
+(``flow/pin_places.tcl``), and the supply pins are the same M9 straps. A SoC
+floorplan made for release 1.2 therefore takes release 1.3 with its routing to
+the block unchanged. The sign-off of release 1.3 does not compare the layout
+with release 1.2's, so the pins are held in place by this comparison, which
+fails ``make handoff`` on any pin that differs in layer, shape, place or
+order.
 
 Pins
 ----
+
+The figures here are those of release 1.3's abstract (run 34), whose pins
+equal release 1.2's.
 
 ========= ======= ===== ==============================================
 Edge      Layer   Pins  Ports
@@ -167,43 +282,53 @@ south             none
 
 Each pin is a shape 0.084 um deep and 0.024 um wide at the die edge, and pins
 stand at least 0.48 um apart. The 256-bit buses lie within the height of the
-macro columns, ``axi_rdata`` between y = 19.4 and 149.6 um and ``ret_data``
-between 19.4 and 157.7 um. Directions and meanings are given in the Interface
-of rrob, section Ports. The supply pins are described under Power.
+macro columns (y = 19.1 to 212.3 um), with the centres of the ``axi_rdata``
+pins between y = 19.5 and 149.5 um and those of ``ret_data`` between 19.5 and
+157.7 um. Directions and meanings are given in the Interface of rrob, section
+Ports. The supply pins are described under Power.
 
 Clocks
 ------
 
 Both clocks enter at the north edge, ``clk`` at x = 58.8 um and ``reg_clk`` at
 x = 64.6 um. They are asynchronous to each other, and every path between them
-inside the block passes a synchronizer or a held register. The register port works with ``clk`` at any rate from 50 to
-900 MHz and ``reg_clk`` at 100 MHz (Interface of rrob, Register port), but the
-block is timed, and its models written, at 900 MHz only. In shift both run
-at 100 MHz.
+inside the block passes a synchronizer or a held register. The register port
+works with ``clk`` at any rate from 50 to 900 MHz and ``reg_clk`` at 100 MHz
+(Interface of rrob, Register port), but the block is timed, and its models
+written, at 900 MHz only. In shift both run at 100 MHz.
 
 =========== ======== ================================ ==========================
-Clock       Period   Mean arrival at the registers    Skew (run 21)
-                     (SS / TT / FF, run 21)
+Clock       Period   Mean arrival at the registers    Skew (run 33)
+                     (SS / TT / FF, run 33)
 =========== ======== ================================ ==========================
-``clk``     1111 ps  290 / 217 / 172 ps               skew 34.4 ps at SS, port
-                                                      registers within 17.8 ps
-                                                      of the mean
-``reg_clk`` 10 ns    64 / 46 / 36 ps                  port registers within
-                                                      1.0 ps of the mean
+``clk``     1111 ps  297 / 220 / 174 ps               35.3 ps, port
+                                                      registers within 18.8 /
+                                                      15.2 / 13.1 ps of the
+                                                      mean
+``reg_clk`` 10 ns    68 / 49 / 38 ps                  port registers within
+                                                      0.8 / 0.8 / 0.8 ps of
+                                                      the mean
 =========== ======== ================================ ==========================
 
-The arrivals were measured with a BUFx4 driving each clock pin. The models'
-clock tree arcs give 239 to 300 ps for ``clk`` at SS and 147 to 179 ps at FF,
-and 40 to 48 ps and 25 to 27 ps for ``reg_clk``, with an ideal transition at
-the pin (run 24). The SoC's clock tree must clock the registers that talk to ``rrob``
-at the mean arrival, or take the difference out of the budgets below. The
-transition at ``clk`` and ``reg_clk`` must stay within the block's clock slew
-limit of 50 ps. The models do not state that limit, since their limit on those
-pins (78 ps at SS) is the data limit of the first buffer behind them. The worst
-clock slew inside the block is 24.2 ps at the registers' clock pins at TT. On
-any clock net at SS it is 41.0 ps with the timer's default delay calculator
-and 42.4 ps with Arnoldi, on the tree net ``clknet_8_12__f_clk``
-(``make check-clock-slew``, run 21).
+The arrivals were measured with a BUFx4 driving each clock pin. The limit on
+the port registers' distance from the mean is 55.6 ps for ``clk`` (5% of its
+period) in the functional mode, and the worst of them at SS is
+``u_req_table.u_command_queue.out_data[26]`` at 315.8 ps. With an ideal
+transition at the pin, the models' clock tree arcs give 238 to 300 ps for
+``clk`` at SS, 179 to 224 ps at TT and 145 to 181 ps at FF, and 43 to 51, 33
+to 37 and 26 to 30 ps for ``reg_clk`` (run 34). The SoC's clock tree must
+clock the registers that talk to ``rrob`` at the mean arrival, or take the
+difference out of the budgets below.
+
+The transition at ``clk`` and ``reg_clk`` must stay within the block's clock
+slew limit of 50 ps. The models do not state that limit, since their limits on
+those pins at SS are 77.6 and 79.0 ps. The worst clock slew at the registers'
+clock pins is 24.9 ps at TT (run 33). On any clock net at SS it is 42.7 ps
+with the timer's default delay calculator and 44.2 ps with Arnoldi, in the
+gated subtrees behind the request table's clock gates (``make
+check-clock-slew``, 10,141 clock pins, run 34). The nets from the pins, which
+the constraints' BUFx4 drives, reach 36.4 ps on ``clk`` and 31.7 ps on
+``reg_clk``, so the SoC's own drivers decide those two.
 
 Resets
 ------
@@ -222,20 +347,45 @@ Port budgets
 ------------
 
 The block was closed to these budgets in both modes. Each counts from the mean
-clock arrival of the block's registers at that corner, with a BUFx4_ASAP7_75t_L
-driving every input and 5 fF on every output, and every minimum is 0.
+clock arrival of the block's registers at that corner, with a
+BUFx4_ASAP7_75t_L driving every input and 5 fF on every output, and every
+minimum is 0. Release 1.3 keeps the budgets of release 1.2.
 
-=============== =========== ======= ======== ================ ================
-Edge            Clock       Input   Output   Setup slack at   Hold slack at
-                                             SS, in and out   FF, in and out
-=============== =========== ======= ======== ================ ================
-west            ``clk``     610 ps  555 ps   +53.3, +173.7    +18.5, +49.6
-east            ``clk``     445 ps  445 ps   +128.8, +200.5   +23.3, +47.9
-north register  ``reg_clk`` 5 ns    5 ns     +4,822, +4,573   +12.3, +60.5
-scan, in shift  both        5 ns    5 ns     +4,700, +4,797   +14.0, +42.5
-=============== =========== ======= ======== ================ ================
+============== =========== ======= ======== ======== ======== ======== ========
+Ports          Clock       Budget  Ports    Setup at Hold at  Setup at Hold at
+                                            SS       SS       FF       FF
+============== =========== ======= ======== ======== ======== ======== ========
+west inputs    ``clk``     610 ps  47       +56.1    +53.2    +248.7   +27.4
+west outputs   ``clk``     555 ps  269      +193.5   +108.2   +367.6   +49.4
+east inputs    ``clk``     445 ps  268      +46.7    +58.1    +333.7   +26.8
+east outputs   ``clk``     445 ps  46       +271.3   +113.5   +465.4   +50.6
+north inputs   ``reg_clk`` 5 ns    43       +4,809.7 +37.5    +4,893.1 +12.8
+north outputs  ``reg_clk`` 5 ns    34       +4,531.5 +131.1   +4,767.8 +59.5
+============== =========== ======= ======== ======== ======== ======== ========
 
-The slacks are the worst at the pins of each edge in run 12, in ps.
+The slacks are the worst at the pins of each group in the functional mode, in
+ps, from ``make port-slacks`` on the views of run 34. The north groups are the
+register port. The resets have no budget and are bounded as described under
+Resets, and the scan ports are held or not timed in the functional mode. The
+scan ports' budget in shift is 5 ns, and they were not measured by group on
+release 1.3.
+
+``make port-slacks`` times ``rrob.v`` with ``rrob.spef`` and
+``rrob_func.sdc`` at SS and FF, one corner a session, with the grade's copies
+of the kit's Liberty files and the macro's view, and with propagated clocks.
+The BUFx4 drivers and 5 fF loads of the merged constraints are kept, as in the
+sign-off. It writes ``build/checks/port_slacks/SS.rpt`` and ``FF.rpt`` with
+the worst pin of each group and the worst paths in full, and fails on a budget
+that is not met, on constraints without a driving cell and on a missing input.
+The smallest setup margin is at ``cmd_ready`` at SS, on its path to a clock
+gate of the command queue, and the smallest hold margin at ``reg_wdata[1]`` at
+FF. The worst west input is ``axi_rready`` for setup at both corners, and for
+hold ``axi_arvalid`` at SS and ``axi_arid[6]`` at FF. Where the sign-off
+reports the same path, its slack is within 3.0 ps of these (run 33, output
+setup and hold at ``axi_rdata[23]`` and ``axi_rdata[27]`` at SS, output setup
+at ``axi_rdata[23]``, output hold at ``cmd_addr[6]`` and input hold at
+``reg_wdata[1]`` at FF). The mean ``clk`` arrival from the SPEF is 291.8 ps at
+SS, 5.2 ps below the sign-off's, which extracts its own parasitics.
 
 The SoC must hold the following at every corner.
 
@@ -248,45 +398,55 @@ The SoC must hold the following at every corner.
 * The block's side already allows for 33 ps of setup and 8 ps of hold
   uncertainty on both clocks.
 * A weaker driver or a larger load than above uses up the block's margin and
-  must be timed with the models. The hold margins at the inputs at FF are small
-  and rest on the BUFx4 drive. Without a driver they fall, for example at
-  ``ret_data[177]`` from 23.7 ps (run 12) to 14.6 ps (run 13), so hold at FF
-  must be timed with the models.
+  must be timed with the models. The hold margins at the inputs at FF are
+  small and rest on the BUFx4 drive. Without a driver they fall, at
+  ``ret_data[111]`` for example from +26.8 ps or more (``make port-slacks``)
+  to +19.3 ps in the model's session (run 34), so hold at FF must be timed
+  with the models.
 
 Power
 -----
 
 The supply pins are the block's M9 straps, 14 for each net, 0.64 um wide, and
 the straps of each net stand 10.8 um apart. The VSS straps start at x = 5.76 um
-and the VDD straps at x = 11.16 um, and each runs from y = 1.04 to 230.35 um.
-The SoC's grid must join every strap along its length, as the drop below
-assumes.
+and the VDD straps at x = 11.16 um. The VSS straps run from y = 1.04 to
+230.32 um and the VDD straps from y = 1.07 to 230.35 um. They are the same
+shapes as in release 1.2. The SoC's grid must join every strap along its
+length, as the drop below assumes.
 
 ================================ ==============================================
-Figure                           Value (run 12)
+Figure (run 33)                  Value
 ================================ ==============================================
-power at TT, workload            61.8 mW, 44.7 mW of it in the eight macros
-                                 (72%), 17.1 mW in the cells
-static IR drop, VDD              1.36% (9.5 mV) of 0.70 V, at (77.0, 139.6) um
-static IR drop, VSS              1.19% (8.3 mV) of 0.70 V, at (140.7, 82.6) um
+power at TT, workload            61.8 mW
+macros                           44.7 mW (72%)
+combinational cells              9.7 mW
+sequential cells                 4.5 mW
+clock network                    2.9 mW
+internal / switching / leakage   28.8 / 8.0 / 1.1 mW
+workload                         11,953 ns, 738.6 nJ
+static IR drop, VDD              1.46% (10.20 mV) of 0.70 V, at
+                                 ``hold121394`` (77.2, 114.8) um
+static IR drop, VSS              0.72% (5.04 mV) of 0.70 V, at
+                                 ``clkbuf_6_10_0_clk`` (77.3, 205.2) um
 ================================ ==============================================
 
 The power is that of the testbench's workload run in the functional mode at
-900 MHz, at TT. The macros' share rests on their typical-only view and is an
-estimate. It does not set either worst drop, which lies on cell rails beside a
-macro column where the rails are fed from one end, and the worst drop at a
-macro is 0.39%. The drop was computed at TT with
-that power and ideal supplies on the 28 M9 pin shapes. No drop was computed at
-SS.
+900 MHz, at TT, with activity from a run without cell delays, so glitch power
+is left out. The four groups add up to the total. The split into internal,
+switching and leakage power adds up to 37.8 mW, and the report gives no kind
+for the other 24.0 mW. The macros' share rests on their typical-only view and
+is an estimate. The drop was computed at TT with that power and ideal supplies
+on the 28 M9 pin shapes. The worst VDD and VSS drops both lie at the west edge
+of the data channel, beside the west macro column. No drop was computed at SS.
 
 The specification limits static drop to 2% of the supply on each rail, and the
 drops of the levels of a hierarchy add. The SoC's grid must therefore keep its
 own drop from the bumps to the block's pins within what is left of the SoC's
-budget. The block uses 68% of the 2% budget on VDD (1.36%, 9.5 mV at 0.70 V) and 59%
-on VSS (1.19%, 8.3 mV). If the SoC holds 2% on each rail from bump to cell,
-0.64% (4.5 mV) on VDD and 0.81% (5.7 mV) on VSS are left for the SoC's grid
-between the bumps and the block's M9 pins, provided every strap is joined along
-its length, and the integrator shares that out among the SoC's levels.
+budget. The block uses 73% of the 2% budget on VDD and 36% on VSS. If the SoC
+holds 2% on each rail from bump to cell, 0.54% (3.8 mV) on VDD and 1.28%
+(9.0 mV) on VSS are left for the SoC's grid between the bumps and the block's
+M9 pins, provided every strap is joined along its length, and the integrator
+shares that out among the SoC's levels.
 
 Routing layers
 --------------
@@ -304,9 +464,23 @@ M9       vertical supply straps, the supply pins    obstructed, with the supply
 V9, Pad  not used                                   free
 ======== ========================================== ============================
 
-The signal wire is 537,868 um, all of it on M2 to M7. The sign-off found no
-signal above M7 and no supply above M9 (run 12). The abstract obstructs M1 to
-M9 over the whole die, so SoC signals must go round the block.
+The signal wire is 557,477 um with 605,714 vias, all of it on M2 to M7 (run
+33). The sign-off found no signal above M7 and no supply above M9. The
+abstract obstructs M1 to M9 over the whole die, so SoC signals must go round
+the block.
+
+======== ============ ======
+Layer    Wire (um)    Share
+======== ============ ======
+M2       66,104       11.9%
+M3       129,029      23.1%
+M4       108,882      19.5%
+M5       121,997      21.9%
+M6       69,094       12.4%
+M7       62,370       11.2%
+M1, M8,  0
+M9
+======== ============ ======
 
 Scan
 ----
@@ -314,35 +488,55 @@ Scan
 ``scan_en`` = 1 selects scan shift, at 100 MHz on both clocks, and in
 functional use it must be 0. The SRAMs are not enabled while it is 1. There
 are 16 chains, from ``scan_in[i]`` to ``scan_out[i]``. Every scan flip-flop
-has only an inverting output, so a chain of odd length inverts. The
+has only an inverting output, and every chain also passes inverters, so a chain
+inverts when its flip-flops and inverters add up to an odd number. The
 synchronizer flip-flops are on no chain.
 
-=============== =========== ======== =========
-Chains          Clock       Length   Inverts
-=============== =========== ======== =========
-0 to 6, 8 to 13 ``clk``     543      yes
-7 and 14        ``clk``     544      no
-15              ``reg_clk`` 54       no
-=============== =========== ======== =========
+===== =========== ======== ========== =======
+Chain Clock       Length   Inverters  Inverts
+===== =========== ======== ========== =======
+0     ``clk``     550      38         no
+1     ``clk``     550      56         no
+2     ``clk``     550      54         no
+3     ``clk``     550      82         no
+4     ``clk``     550      78         no
+5     ``clk``     550      34         no
+6     ``clk``     550      88         no
+7     ``clk``     550      90         no
+8     ``clk``     550      94         no
+9     ``clk``     550      80         no
+10    ``clk``     550      138        no
+11    ``clk``     550      100        no
+12    ``clk``     550      48         no
+13    ``clk``     550      54         no
+14    ``clk``     551      22         yes
+15    ``reg_clk`` 54       4          no
+===== =========== ======== ========== =======
 
-The chains hold 8,201 flip-flops. The project's scan shift check shifted a
-pattern through all 16 chains of the final netlist and measured these lengths
-and inversions (run 12). The flow's chain report
-(``build/flow/place/scan_chains.rpt``) names the first and last flip-flop of
-each chain.
+The chains hold 8,305 flip-flops, 104 of them the spare flip-flops (plan of
+rrob, section Spare cells). The scan shift check traced the chains of the final
+netlist, counting the inverters on each chain's path, then shifted a pattern
+through all 16 of them in 807 shift cycles and measured these lengths and
+inversions (``make check-scan``, run 34)::
+
+    PASS check-scan: 16 chains flushed, 8305 flip-flops, lengths 54 to 551, 807 shift cycles
+
+The flow's chain report (``build/flow/place/scan_chains.rpt``) names the first
+and last flip-flop of each chain. No spare starts or ends a chain.
 
 Spare cells
 -----------
 
-The block carries 912 spare cells for fixes made in metal alone, in 24 clusters
-spread so that every point of the cell rows lies within 25 um of one. Each
-cluster holds inverters, buffers, NAND2, NOR2, AOI, OAI, AO22 (the kit's
-stand-in for a multiplexer), an XOR2, four scan flip-flops and a clock gate,
-with low ties on every input and every output open. The plan of rrob, section
-Spare cells, gives the kinds, counts and places. The spares have no function,
-so the ports, the timing models and the scan chains are the same with or
-without them. They appear in ``rrob.v`` and ``rrob.def`` under names that
-start with ``spare_``.
+The block carries 988 spare cells for fixes made in metal alone, in 26 clusters
+spread so that every point of the cell rows lies within 24.0 um of one (``make
+check-spares``, run 34). Each cluster holds six inverters, two buffers, four
+NAND2, four NOR2, two each of AOI21, OAI21, AOI22 and OAI22, four AO22 (the
+kit's stand-in for a multiplexer), an XOR2, four scan flip-flops and a clock
+gate, with three low ties and a high tie. The plan of rrob, section Spare cells,
+gives the kinds, counts and places. The spares have no function, but the spare
+flip-flops are on the scan chains and clocked by ``clk``, so they appear in the
+chain lengths above and in the clock tree's load. They appear in ``rrob.v`` and
+``rrob.def`` under names that start with ``spare_``.
 
 ========================================== ====================================
 Pattern                                    Matches
@@ -367,16 +561,19 @@ unused stays on its low tie, or moves to the cluster's TIEHI where the gate
 needs a 1 (a NAND2 used as an inverter, say).
 
 A spare flip-flop is already clocked. Its ``CLK`` hangs on a leaf of the
-``clk`` tree, built and signed off with the rest, so a fix wires only ``D`` and
-``QN`` and touches no clock net. Its ``SI`` and ``SE`` stay tied low, so a
-register made from a spare is on no scan chain. A fix that gates registers
-with the spare clock gate joins its ``CLK`` to their clock leaf and its
-``GCLK`` to their clock pins, which moves those clock pins.
+``clk`` tree, built and signed off with the rest, and its ``SE``, ``SI`` and
+``QN`` are on its chain, so a fix wires only ``D`` and adds its loads to
+``QN``, and the new register is tested and flushed with the chain. No fix has
+yet wired a spare flip-flop into logic while it stays on its chain. The spare
+clock gate's ``CLK`` is tied low like its other inputs, so a fix that gates
+registers joins it to their clock leaf and its ``GCLK`` to their clock pins,
+which moves those clock pins.
 
 The sign-off run of a fix compares the layout with the release's final DEF
 under ``[frozen]``, which keeps the ports, pins, outline, placement, base
 layers and clock tree and lists the metal layers that the fix leaves as they
-were. Release 1.2 is such a fix (``signoff/rrob_eco.toml``)::
+were. Release 1.2 was such a fix, and its configuration stays at commit
+68b3517::
 
     [frozen]
     start = "build/flow/final/rrob.def"
@@ -387,10 +584,8 @@ None of these items compares connections, so the spares that the fix takes
 need no except entry. A gating fix changes the clock tree's sinks, and the
 registers that it gates are then listed under except. The fix's stage writes
 the spares that it took, and ``make check-spares`` reads that list
-(``CHECK_SPARES_USED``): it fails on a listed spare that is still tied or
-open, and on any other spare that is not. Release 1.2 took
-``spare_n0_inv_5`` and ``spare_n0_nor2_3`` (plan of rrob, section Metal-only
-change of release 1.2).
+(``CHECK_SPARES_USED``). It fails on a listed spare that is still tied or
+open, and on any other spare that is not. Release 1.3 uses no spare.
 
 Grade set-up script
 -------------------
@@ -412,8 +607,8 @@ Clock trunk report
 ``clock_trunk.rpt`` is the output of ``scripts/clock_trunk.py`` (``make
 check-trunk``) on the final DEF. It gives the wire of the ``clk`` and
 ``reg_clk`` nets above the leaf level (the trunk) and at the leaf level, layer
-by layer. In run 24, 96.3% of the 11,017 um of trunk wire lay on M5 to M7
-(8.7% on M5, 43.6% on M6 and 44.1% on M7), against a target of 90%.
+by layer. In run 34, 96.7% of the 11,218 um of trunk wire lay on M5 to M7
+(10.2% on M5, 37.4% on M6 and 49.2% on M7), against a target of 90%.
 
 Limits of the hand-off
 ----------------------
@@ -422,18 +617,17 @@ Limits of the hand-off
   with the SoC, and the models have not been timed in the SoC.
 * The kit has no antenna rules, so no antenna check was run, and the abstract
   gives its pins no antenna values.
-* DRC ran the kit's deck on the GDS with the macros as black boxes, on 77 of
-  the die's 384 windows in each sign-off run, and 73,995 markers in 20 rules
-  that the kit's stock blocks also break were not judged (run 28). Further
-  runs with other seeds found no other marker, and together they covered 339
-  of the 384 windows, and the four windows that release 1.2 changed on its own
-  layout (runs 25 and 30). The other 45, which no sampled seed drew, were
-  checked only by the project's run of the same deck on clips of them.
-* There is no TT timing model and no model of the shift mode, and the paths
-  through the SRAMs rest on the macro's typical-only view.
-* The clock-net slew at SS has 7.6 ps in hand under the Arnoldi delay
-  calculator and 9.0 ps under the default one (run 23). The SoC's extraction
+* The sign-off's DRC ran the kit's deck on the GDS with the macros as black
+  boxes, on 77 of the die's 384 windows (run 33), and 74,368 markers in 20
+  rules that the kit's stock blocks also break were not judged. The DRC of
+  further seeds on this layout, and the windows that it covers, are given in
+  run record 030.
+* The paths through the SRAMs rest on the macro's typical-only view in every
+  model, the TT models included.
+* The clock-net slew at SS has 5.8 ps in hand under the Arnoldi delay
+  calculator and 7.3 ps under the default one (run 34). The SoC's extraction
   of the block's nets was not compared with the block's own.
+* The port slacks in shift were not measured by edge group on release 1.3.
 * The kit has no LVS deck. The sign-off traced the GDS's metal and vias to the
   cells' pins with the macros as black boxes, and extracted no device.
 * The kit has no layout for ``fakeram7_64x256``, so its eight instances are
