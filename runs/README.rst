@@ -46,6 +46,12 @@ Run Record                          Stage        WNS (ps) TNS (ps) Hold (ps) Ove
 28  ``027-release-1.2.rst``         sign-off     +38.0    0        +10.6     13       0     8,177      59,488
 29  ``027-release-1.2.rst``         hand-off     as 28    as 28    as 28     as 28    as 28 as 28      as 28
 30  ``026-metal-eco.rst``           DRC only     as 27    as 27    as 27     n/a      0     as 27      as 27
+31  ``028-spare-trace.rst``         sign-off grp see rec. 0        see rec.  n/a      0     n/a        n/a
+32  ``029-spare-design.rst``        sign-off grp +54.4    0        +10.3     17       0     n/a        60,281
+33  ``031-release-1.3.rst``         sign-off     +43.5    0        +12.4     18       0     8,408      62,248
+34  ``031-release-1.3.rst``         hand-off     as 33    as 33    as 33     as 33    as 33 as 33      as 33
+35  ``030-drc-windows-1.3.rst``     DRC only     as 33    as 33    as 33     as 33    0     as 33      as 33
+36  ``031-release-1.3.rst``         sign-off     +43.5    0        +12.4     18       0     8,408      62,248
 === =============================== ============ ======== ======== ========= ======== ===== ========== ======
 
 Run 6 is the trial at ``NUM_QUEUES`` = 16; its record has the other sizes.
@@ -69,7 +75,22 @@ group of ``signoff/rrob_eco.toml`` on the seeds that cover the windows that the
 change's wires cross. The rows of 26, 27 and 30 give the 1.2 layout, whose
 cells are those of 1.1; its overflow is n/a because the change's stage routes
 five nets and reports no global route figure.
-``signoff.csv`` holds the main figures of run 21 as the sign-off wrote them
+Run 31 is five builds to the GDS on release 1.1's and 1.3's RTL, with and
+without spares, each with the sign-off's timing group (record 028). Run 32 is
+B4 of that record, the layout with release 1.3's spares before the pins of
+release 1.2 were kept, with that group. Run 33 is the whole sign-off of the
+final layout (release 1.2's pins and the hold round) with ``--record``, run
+34 the project's checks, ``make handoff`` and ``make release-checks`` in the
+same build, run 35 the DRC group on further seeds of the same layout, and run
+36 the clean ``make signoff`` of release 1.3 with the release bars.
+
+``signoff.csv`` holds the main figures of run 33 as the sign-off wrote them
+(``--record``); later sign-off runs of ``signoff/rrob.toml`` are held to them
+within 2%. Up to release 1.2 it held those of run 21, and the rows named
+``rrob-eco``, which held those of run 27, left with release 1.2's
+configuration.
+
+Before release 1.3, ``signoff.csv`` held the main figures of run 21 as the sign-off wrote them
 (``make signoff SIGNOFF_FLAGS=--record``), and later sign-off runs of
 ``signoff/rrob.toml`` are held to them within 2%. Up to release 1.0 it held
 those of run 12. The rows named ``rrob-eco`` are those of run 27, which later
