@@ -165,6 +165,11 @@ DEF is byte-equal to run 33's. Its GDS differs from run 33's only in the time
 stamps of the file: the same size, and KLayout's layout comparison finds the
 two equal, so the DRC runs of record 030 on run 33's GDS hold for it.
 
+Run 37 is ``make handoff`` in the build of run 36, on one core: the six models,
+the read-back of the abstract and the models, ``check-handoff-sdc`` at SS, TT
+and FF in both modes and the comparison with release 1.2's views all passed,
+as in run 34.
+
 Not done
 --------
 

@@ -52,6 +52,7 @@ Run Record                          Stage        WNS (ps) TNS (ps) Hold (ps) Ove
 34  ``031-release-1.3.rst``         hand-off     as 33    as 33    as 33     as 33    as 33 as 33      as 33
 35  ``030-drc-windows-1.3.rst``     DRC only     as 33    as 33    as 33     as 33    0     as 33      as 33
 36  ``031-release-1.3.rst``         sign-off     +43.5    0        +12.4     18       0     8,408      62,248
+37  ``031-release-1.3.rst``         hand-off     as 36    as 36    as 36     as 36    as 36 as 36      as 36
 === =============================== ============ ======== ======== ========= ======== ===== ========== ======
 
 Run 6 is the trial at ``NUM_QUEUES`` = 16; its record has the other sizes.
@@ -82,7 +83,8 @@ release 1.2 were kept, with that group. Run 33 is the whole sign-off of the
 final layout (release 1.2's pins and the hold round) with ``--record``, run
 34 the project's checks, ``make handoff`` and ``make release-checks`` in the
 same build, run 35 the DRC group on further seeds of the same layout, and run
-36 the clean ``make signoff`` of release 1.3 with the release bars.
+36 the clean ``make signoff`` of release 1.3 with the release bars, and run 37
+``make handoff`` in the build of run 36.
 
 ``signoff.csv`` holds the main figures of run 33 as the sign-off wrote them
 (``--record``); later sign-off runs of ``signoff/rrob.toml`` are held to them
