@@ -6,24 +6,17 @@ DRC_CHECK_DECK    ?= $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
 DRC_CHECK_OUT     := $(CHECKS)/drc-windows
 DRC_FAULT_OUT     := $(CHECKS)/drc-windows-fault
 
-# column,row of each window that no sign-off run checked. When DRC_CHECK_WINDOWS_FILE
-# names a list written by scripts/drc_windows.py report --windows-out, one window a line,
-# it takes the place of the 45 windows of release 1.1 below.
-DRC_CHECK_WINDOWS_FILE ?=
-ifneq ($(strip $(DRC_CHECK_WINDOWS_FILE)),)
+# column,row of each window that no sign-off DRC run of release 1.3 checked, as
+# scripts/drc_windows.py report --windows-out wrote them (record 030)
+DRC_CHECK_WINDOWS_FILE ?= runs/030-drc-windows-1.3-left.txt
 DRC_CHECK_WINDOWS := $(shell grep -v '^\#' $(DRC_CHECK_WINDOWS_FILE) 2> /dev/null)
-else
-DRC_CHECK_WINDOWS ?= 1,15 5,3 5,4 5,7 5,15 6,2 6,3 6,5 6,10 6,14 6,18 6,19 7,18 7,20 8,0 9,0 10,0 10,1 11,19 12,5 \
-                     12,7 12,9 12,12 12,13 12,16 12,17 12,18 12,19 13,1 13,4 13,5 13,6 13,7 13,8 13,9 13,10 13,11 \
-                     13,13 13,15 14,1 14,2 14,3 15,1 15,8 15,18
-endif
 
 # a window over a macro, where M3 is free
 DRC_FAULT_WINDOW  := 6,3
 DRC_FAULT_CLIP    := window_6_3
 
-# The rules that the sign-off reports as stock on the release 1.1 layout, taken from
-# the violations of its DRC runs. A marker of any other rule fails the check.
+# The rules that the sign-off reports as stock on the layouts of releases 1.1 and 1.3,
+# taken from the violations of their DRC runs. A marker of any other rule fails the check.
 DRC_STOCK_RULES   := GATE.S.1 LIG.LISD.S.7 LIG.S.4-5 LIG.SDT.S.8 M1.S.2 M4.S.3 M4.S.4 M4.S.5 M5.S.5 M5.W.2 M8.S.7 \
                      M8.S.8 M8.W.3 V0.S.1 V1.S.4 V2.M3.AUX.2 V4.M5.AUX.2 V5.M6.AUX.2 V6.M7.AUX.2 V7.M8.AUX.2
 

@@ -5,10 +5,89 @@ Release notes of rrob
 154.224 by 231.390 um on ASAP7 with eight ``fakeram7_64x256`` macros, closed
 as one flat level at 900 MHz under the automotive 15-year grade. A release is
 the block as the controller's integration team takes it: the routed GDS, the
-block abstract, the SS and FF timing models, the final netlist and SPEF, the
+block abstract, the timing models (SS and FF up to 1.2; SS, TT and FF in both
+modes from 1.3), the final netlist and SPEF, the
 constraints of the functional and shift modes, the grade set-up script and the
 clock trunk report. ``doc/integration.rst`` describes each view and what the
 SoC must hold at the block's pins.
+
+Release 1.3
+-----------
+
+Release 1.3 is the all-layer respin of release 1.2, with the same function,
+outline and pins. The ``CTRL`` reset change of 1.2 (``CTRL`` resets to
+0x0000_0002; design review E1) is in the RTL and the testbenches, and the layout
+is built again from synthesis (``runs/031-release-1.3.rst``):
+
+* the spare clusters are placed in the floorplan, before global placement and
+  out of the middle of the control region where its worst paths ran, and the
+  spare flip-flops are on the scan chains (records 028 and 029; design review G3, G4);
+* every signal pin is where release 1.2 has it (``flow/pin_places.tcl``);
+* hold is repaired on the routed layout to 10 ps (+12.4 ps at FF at sign-off);
+* the testbenches hold each reset for its specified length, and the bring-up
+  tests fail on release 1.1's RTL at their own checks (G1, G2);
+* the hand-off has timing models at SS, TT and FF, each in the functional and
+  the shift mode, each written with its corner alone (G6).
+
+============================================= ===============================
+Run                                           Result
+============================================= ===============================
+``make signoff SIGNOFF_FLAGS=--release`` on a SIGNOFF PASS with the release
+clean checkout of 58469f5 (run 36)            bars, 29 checks; every project
+                                              check, the netlist proof
+                                              against 1.2 and the views'
+                                              comparison pass
+The sign-off with ``--record`` on the same    SIGNOFF PASS, 28 checks, the
+layout (run 33)                               figures of ``runs/signoff.csv``
+``make handoff`` and ``make release-checks``  every view written and read
+(run 34)                                      back; 1.3's synthesized netlist
+                                              equal to 1.2's final netlist at
+                                              36,140 compare points; outline,
+                                              pins and constraints equal to
+                                              1.2's
+DRC on further seeds (run 35)                 all pass; 332 of 384 windows
+                                              with run 33's default seed
+============================================= ===============================
+
+============================= ===================== =====================
+Figure                        1.2 (run 28)          1.3 (run 36)
+============================= ===================== =====================
+setup, func SS / FF           +38.0 / +239.4 ps     +43.5 / +246.7 ps
+hold, SS / FF                 +21.8 / +10.6 ps      +33.7 / +12.4 ps
+data slew at SS               74.3 ps               67.8 ps
+clock-net slew at SS, default 41.0 / 42.4 ps        42.7 / 44.2 ps
+/ Arnoldi
+static drop, VDD / VSS        1.35% / 0.61%         1.46% / 0.72%
+power at TT                   61.9 mW               61.8 mW
+cells, placed / spares        59,488 / 912          62,248 / 988
+============================= ===================== =====================
+
+Open items of 1.3
+~~~~~~~~~~~~~~~~~
+
+* The static drop and the clock-net slew are a little above release 1.2's. Both
+  are traced in the release record: the drop peaks at clock buffers at the
+  unfed ends of the channel's rails, and the slew in gated subtrees that the
+  tree builds to its 44 ps limit.
+* The sign-off's DRC has checked 332 of the 384 windows (record 030). The
+  other 52 were checked only by the project's run of the same deck; they are
+  the project row of ``signoff/pending``.
+* The testbench, to be locked after this release, does not check what the
+  project rows ``bench-*`` of ``signoff/pending`` list.
+* No fix has been made with a spare flip-flop on a chain.
+
+Rebuilding release 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+From a clean checkout with the project's history, with ``build`` pointing to
+an empty folder, on eight threads::
+
+    git checkout 58469f5
+    make signoff SIGNOFF_FLAGS=--release
+    make handoff
+
+``make signoff`` also builds release 1.2 from its commit, which it compares
+with.
 
 Release 1.2
 -----------
@@ -96,6 +175,16 @@ threads::
 metal-only change on it, and runs both sign-offs and the project's checks on
 each. ``make handoff`` writes 1.2's views into ``build/handoff`` and 1.1's into
 ``build/handoff-1.1``, and compares them.
+
+From release 1.3 on, the head no longer holds release 1.2's metal-only stage
+(``flow/spare_eco.tcl``), its configuration (``signoff/rrob_eco.toml``) or its
+patches and make rules (``eco/``), because the change is in the RTL and the
+layout is built again. They stay at commit 68b3517. At the head, ``make
+release-1.2`` extracts that commit with ``git archive`` into
+``build/release-1.2``, and builds there, on eight threads, 1.2's final netlist
+and views, which are byte-equal to those of run 28 (the GDS apart from its time
+stamps). ``make signoff`` of release 1.3 uses them as its reference. A shallow
+clone lacks the commit, and the rule then stops with a message.
 
 Release 1.1
 -----------
