@@ -53,8 +53,20 @@ module rrob_buffer (
       end
     end
 
+    // The macro is clocked only in cycles that access it. The gate is enabled by the
+    // registered chip enable itself, which is steady through the low phase in which the
+    // gate's latch samples it.
+    logic bank_clock;
+
+    rrob_clock_gate u_bank_gate (
+      .clk         (clk),
+      .enable      (port_enable),
+      .test_enable (test_enable),
+      .gated_clk   (bank_clock)
+    );
+
     rrob_sram_64x256 u_sram (
-      .clk          (clk),
+      .clk          (bank_clock),
       .test_enable  (test_enable),
       .chip_enable  (port_enable),
       .write_enable (port_write),
@@ -64,6 +76,13 @@ module rrob_buffer (
     );
 
     bank_conflict: assert property (@(posedge clk) disable iff (!rst_n) !(write_here & read_here));
+
+    // The gate's latch holds its enable's value at the rising edge, so every access must
+    // find the enable high there, and every edge of the gated clock must be an access.
+    bank_clock_on_access: assert property (@(posedge clk) disable iff (!rst_n)
+      (port_enable & ~test_enable) |-> u_bank_gate.enable);
+    bank_clock_idle: assert property (@(posedge bank_clock) disable iff (!rst_n)
+      port_enable | test_enable);
   end
 
   // forwarding history of written beats
