@@ -7,18 +7,29 @@ set block [ord::get_db_block]
 # The platform's clock wire is 51 ohm/um, while the trunk layer has a third of that.
 set_wire_rc -clock -layer $clock_rc_layer
 
-# The tree builder would give the macros a tree of their own and clock them early,
-# so their clock pins wait off the net until the register tree stands.
+# Each macro is clocked through a clock gate of its own. The tree builder would give the
+# gates and macros a tree of their own and clock them early, so every gate waits off the
+# clock net until the register tree stands.
 set macro_clocks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $macro_master} continue
   set pin [$inst findITerm $macro_clock_pin]
-  set net [$pin getNet]
-  if {$net eq "NULL" || [$net getName] ne $macro_clock_net} {
-    error "[$inst getName] is not clocked by $macro_clock_net"
+  set gate {}
+  foreach iterm [[$pin getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gate [$iterm getInst]
+    }
   }
-  $pin disconnect
-  lappend macro_clocks $pin
+  if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+    error "[$inst getName] is not clocked through a clock gate"
+  }
+  set gate_clock [$gate findITerm CLK]
+  set net [$gate_clock getNet]
+  if {$net eq "NULL" || [$net getName] ne $macro_clock_net} {
+    error "clock gate [$gate getName] of [$inst getName] is not clocked by $macro_clock_net"
+  }
+  $gate_clock disconnect
+  lappend macro_clocks [list $pin $gate]
 }
 
 # the tree builder stops at a flip-flop it may not touch, so the spare flip-flops are free
@@ -62,12 +73,13 @@ proc clock_leaves {port} {
   return $leaves
 }
 
-# Each macro gets a buffer of its own beside its clock pin, driven from the net ahead of
-# the nearest leaf buffer, so that it is clocked with the registers around it and adds
-# no load to their leaf.
+# Each macro's gate stands where the net ahead of the nearest leaf buffer branches, and a
+# buffer beside the macro's clock pin drives the pin. The macro then sees as many stages as
+# the registers around it, and the gate adds no load to their branch.
 set channel_x [expr {$core_margin + $control_width + [ord::dbu_to_microns [[[ord::get_db] findMaster $macro_master] getWidth]] + $channel_width / 2}]
 set leaves [clock_leaves $macro_clock_net]
-foreach pin $macro_clocks {
+foreach macro_clock $macro_clocks {
+  lassign $macro_clock pin gate
   lassign [lrange [$pin getAvgXY] 1 2] x y
   set best {}
   foreach leaf $leaves {
@@ -87,10 +99,8 @@ foreach pin $macro_clocks {
   }
   set feed [[$driver findITerm A] getNet]
 
-  # The macro's buffer hangs on a branch of its own, taken from the net ahead of the one
-  # that feeds the leaf, through a copy of that net's driver beside it. The macro then
-  # sees as many stages as the registers around it, and its buffer's input adds no load
-  # to their branch.
+  # the gate takes the place of a buffer on a branch of its own, fed from the net ahead
+  # of the one that feeds the leaf
   set branch {}
   foreach iterm [$feed getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -98,29 +108,23 @@ foreach pin $macro_clocks {
     }
   }
   set source $feed
+  set gate_place [$driver getLocation]
   if {$branch ne "" && [string match BUF* [[$branch getMaster] getName]]} {
     set source [[$branch findITerm A] getNet]
+    set gate_place [$branch getLocation]
   }
-  $pin connect $source
+  [$gate findITerm CLK] connect $source
+  $gate swapMaster [[ord::get_db] findMaster $macro_gate_cell]
+  $gate setLocation {*}$gate_place
+  $gate setPlacementStatus PLACED
+
   set x [ord::dbu_to_microns $x]
   set step [expr {$macro_halo + 1.0}]
   set place [list [expr {$channel_x > $x ? $x + $step : $x - $step}] [ord::dbu_to_microns $y]]
   regsub -all {[^A-Za-z0-9]+} [[$pin getInst] getName] _ name
   insert_buffer -buffer_cell $macro_clock_cell -load_pins [get_pins "[[$pin getInst] getName]/$macro_clock_pin"] \
     -location $place -buffer_name ${name}_clock -net_name ${name}_clock
-  if {$source ne $feed} {
-    set buffer {}
-    foreach iterm [[$pin getNet] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set buffer [[$iterm getInst] getName]
-      }
-    }
-    lassign [$branch getLocation] branch_x branch_y
-    insert_buffer -buffer_cell [[$branch getMaster] getName] -load_pins [get_pins $buffer/A] \
-      -location [list [ord::dbu_to_microns $branch_x] [ord::dbu_to_microns $branch_y]] \
-      -buffer_name ${name}_branch -net_name ${name}_branch
-  }
-  puts "[[$pin getInst] getName] clocked from [$source getName] through [expr {$source eq $feed ? "one buffer" : "a branch of its own"}], beside leaf [$leaf getName]"
+  puts "[[$pin getInst] getName] clocked from [$source getName] through gate [$gate getName] [expr {$source eq $feed ? "on the leaf's own feed" : "on a branch of its own"}], beside leaf [$leaf getName]"
 }
 
 foreach inst [$block getInsts] {
@@ -137,12 +141,14 @@ report_checks -path_delay min -group_path_count 20 -format end > $::env(RESULTS_
 
 # repair at SS for setup and at both corners for hold
 repair_design -slew_margin $slew_margin
+set held [hold_bus_trees]
 repair_timing -setup -setup_margin $setup_margin
 if {[worst_slack -max] < 0} {
   unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
   repair_timing -setup -setup_margin $setup_margin
 }
-repair_timing -hold -hold_margin $hold_margin_tree
+free_bus_trees $held
+repair_hold $hold_margin_tree
 detailed_placement
 check_placement -verbose
 

@@ -11,11 +11,13 @@ estimate_parasitics -placement
 repair_design -slew_margin $slew_margin
 
 # SLVT only where LVT and RVT leave setup missed
+set held [hold_bus_trees]
 repair_timing -setup -setup_margin $setup_margin
 if {[worst_slack -max] < 0} {
   unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
   repair_timing -setup -setup_margin $setup_margin
 }
+free_bus_trees $held
 detailed_placement
 improve_placement
 

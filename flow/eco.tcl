@@ -23,8 +23,10 @@ if {$setup < 0 || $hold < $hold_margin_eco || $limits > 0 || $markers > 0} {
   }
   global_route -start_incremental
   repair_design -slew_margin 0
+  set held [hold_bus_trees]
   repair_timing -setup -setup_margin 0
-  repair_timing -hold -hold_margin $hold_margin_eco
+  free_bus_trees $held
+  repair_hold $hold_margin_eco
   foreach inst $standing {
     $inst setPlacementStatus LOCKED
   }

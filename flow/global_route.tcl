@@ -16,12 +16,14 @@ report_corner_slacks $::env(RESULTS_DIR)/routed.corners.rpt
 # repair on the global routes, which are then mended where cells changed
 global_route -start_incremental
 repair_design -slew_margin $slew_margin
+set held [hold_bus_trees]
 repair_timing -setup -setup_margin $setup_margin
 if {[worst_slack -max] < 0} {
   unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
   repair_timing -setup -setup_margin $setup_margin
 }
-repair_timing -hold -hold_margin $hold_margin
+free_bus_trees $held
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(RESULTS_DIR)/congestion_repaired.rpt

@@ -68,6 +68,58 @@ proc read_constraints {} {
   set_dont_use $dont_use_cells
 }
 
+# The write-data bus leaves its register through slew repair's buffer trees with several
+# hundred picoseconds to spare, and setup repair would rebuild those trees. Their nets are
+# held while setup is repaired, and freed again for hold and slew repair.
+proc hold_bus_trees {} {
+  global slack_buses
+  set queue {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach pattern $slack_buses {
+      if {[string match $pattern [$inst getName]]} {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend queue [$iterm getNet]
+          }
+        }
+      }
+    }
+  }
+  set held {}
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[$net isDoNotTouch]} continue
+    $net setDoNotTouch 1
+    lappend held $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  puts "holding [llength $held] nets of the slack buses while setup is repaired"
+  return $held
+}
+
+proc free_bus_trees {held} {
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+}
+
+# Hold repair alone may use the kit's delay cells, which the dont-use list bars from
+# every other step.
+proc repair_hold {margin} {
+  global hold_cells
+  unset_dont_use [get_lib_cells $hold_cells]
+  repair_timing -hold -hold_margin $margin -hold_missed_only
+  set_dont_use [get_lib_cells $hold_cells]
+}
+
 proc open_stage {db {corners {}}} {
   read_libraries $corners
   read_db $db

@@ -56,6 +56,8 @@ set channel_density  75
 set slew_margin      10
 set setup_margin     0.0
 set slvt_share_limit 0.28
+# registers whose buffer trees setup repair leaves alone
+set slack_buses      {u_ret_write.write_data*}
 
 # spare cells
 # Every cluster holds the same spares, by kind, cell and count. A cluster column runs
@@ -99,21 +101,24 @@ set macro_clock_pin  clk
 set macro_clock_net  clk
 # the macro clock pin is 25 fF
 set macro_clock_cell BUFx12f_ASAP7_75t_L
-set hold_margin_tree 10
+# each macro's clock gate drives the wire to that buffer from where the tree branches
+set macro_gate_cell  ICGx5_ASAP7_75t_L
+# the kit's delay cells, for hold repair alone
+set hold_cells       {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}
+set hold_margin_tree 6
 
 # routing
 # Global routing keeps a quarter of the tracks on M2 to M4 for pin access and vias, and a
-# tenth on M5 to M7, which carry no pins. Hold is padded to 10 ps behind the tree and to
-# 5 ps on the global routes, whose wires move most ends by a few picoseconds.
+# tenth on M5 to M7, which carry no pins. Hold is padded to 6 ps behind the tree and to
+# 5 ps on the global routes.
 set route_adjustment {M2-M4 0.25 M5-M7 0.10}
 set hold_margin      5
 set route_setup_limit 20
 set antenna_margin   30
 
 # fill and repair on the routed design
-# The routed wires take hold at FF a picosecond or two below the tree stage's 10 ps,
-# on scan hops between neighbouring registers. A routed layout under 10 ps gets a round
-# of hold repair to 10 ps, which keeps the sign-off's hold at FF above release 1.2's
-# 10.6 ps.
+# A routed layout whose hold at FF is under 5 ps gets a round of hold repair to 5 ps.
+# The sign-off's hold at FF read 0.6 and 2.4 ps above the flow's own on releases 1.2
+# and 1.3, so 5 ps keeps the sign-off at 5 ps or more with the 8 ps uncertainty in.
 set fill_cells       {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
-set hold_margin_eco  10
+set hold_margin_eco  5
