@@ -76,24 +76,24 @@ $(HANDOFF_LOGS)/checked: $(HANDOFF)/$(DESIGN).lef $(MODEL_LIBS) $(HANDOFF_SDCS) 
 	done
 	touch $@
 
-# Release 1.3 keeps the outline, pins and constraints of release 1.2. The models, netlist
+# Release 1.4 keeps the outline, pins and constraints of release 1.3. The models, netlist
 # and parasitics come from a new layout, so their differences are reported and not judged.
-# Release 1.2's views are built by release-1.2 (release.mk) only when they are missing, so
+# Release 1.3's views are built by release-1.3 (release.mk) only when they are missing, so
 # that a folder given on the command line is taken as it stands.
-RELEASE_12_HANDOFF    ?= build/release-1.2/build/handoff
-RELEASE_12_BUILT      := $(if $(wildcard $(RELEASE_12_HANDOFF)/$(DESIGN).lef),,release-1.2)
+RELEASE_13_HANDOFF    ?= build/release-1.3/build/handoff
+RELEASE_13_BUILT      := $(if $(wildcard $(RELEASE_13_HANDOFF)/$(DESIGN).lef),,release-1.3)
 COMPARED_VIEWS        := $(addprefix $(HANDOFF)/$(DESIGN),.lef .v .spef) $(HANDOFF_SDCS) $(MODEL_LIBS)
 HANDOFF_RELEASE_CASES := $(HANDOFF_CHECKS)/handoff-releases-fault
 
-# $(1) views of release 1.3, $(2) report
-handoff_compare = $(PYTHON) scripts/handoff_compare.py --before $(RELEASE_12_HANDOFF) --after $(1) --design $(DESIGN) --report $(2)
+# $(1) views of release 1.4, $(2) report
+handoff_compare = $(PYTHON) scripts/handoff_compare.py --before $(RELEASE_13_HANDOFF) --after $(1) --design $(DESIGN) --report $(2)
 
 .PHONY: check-handoff-releases check-handoff-releases-fault
-check-handoff-releases: $(COMPARED_VIEWS) $(RELEASE_12_BUILT)
+check-handoff-releases: $(COMPARED_VIEWS) $(RELEASE_13_BUILT)
 	$(call run_check,handoff-compare,$(HANDOFF_CHECKS)/handoff-releases/compare.log,$(call handoff_compare,$(HANDOFF),$(HANDOFF_CHECKS)/handoff-releases/handoff_releases.rpt),show)
 
-# copies of 1.3's views, each with one fault, which tests/cases/handoff_release_faults.py writes
-check-handoff-releases-fault: $(COMPARED_VIEWS) $(RELEASE_12_BUILT)
+# copies of 1.4's views, each with one fault, which tests/cases/handoff_release_faults.py writes
+check-handoff-releases-fault: $(COMPARED_VIEWS) $(RELEASE_13_BUILT)
 	@rm -rf $(HANDOFF_RELEASE_CASES) && $(PYTHON) tests/cases/handoff_release_faults.py $(HANDOFF) $(HANDOFF_RELEASE_CASES) $(DESIGN)
 	$(call run_check,handoff-compare,$(HANDOFF_RELEASE_CASES)/clean.log,$(call handoff_compare,$(HANDOFF_RELEASE_CASES)/clean,$(HANDOFF_RELEASE_CASES)/clean.rpt))
 	$(call expect_failure,handoff-compare,$(HANDOFF_RELEASE_CASES)/pin_moved.log,$(call handoff_compare,$(HANDOFF_RELEASE_CASES)/pin_moved,$(HANDOFF_RELEASE_CASES)/pin_moved.rpt),pins of the abstract moved or changed shape)

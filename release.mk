@@ -1,59 +1,72 @@
 include tools/release.mk
 
-# Release 1.2 is built from its own commit in a tree of its own, and its final netlist
-# and hand-off views are the reference for release 1.3.
-RELEASE_12_COMMIT  := 68b3517788b11185b112d36be9892ddbfcd650d6
-RELEASE_12         := build/release-1.2
-RELEASE_12_BUILD   := $(RELEASE_12)/build
-RELEASE_12_NETLIST := $(RELEASE_12_BUILD)/eco/final/$(DESIGN).v
-RELEASE_12_HANDOFF := $(RELEASE_12_BUILD)/handoff
+# Release 1.3 is built from its own commit in a tree of its own, and its final netlist
+# and hand-off views are the reference for release 1.4.
+RELEASE_13_COMMIT  := 58469f589ac5c1ce45677dcc004ca039b6ba8f8f
+RELEASE_13         := build/release-1.3
+RELEASE_13_BUILD   := $(RELEASE_13)/build
+RELEASE_13_NETLIST := $(RELEASE_13_BUILD)/flow/final/$(DESIGN).v
+RELEASE_13_HANDOFF := $(RELEASE_13_BUILD)/handoff
 
 # The flow repeats exactly only at the thread count that built the release.
-RELEASE_12_THREADS := 8
+RELEASE_13_THREADS := 8
 
 # Variables of this make, those set on its command line included, are dropped from the
 # release's environment, so that its own Makefile sets every one of them.
-RELEASE_12_UNSET = MAKEFLAGS MFLAGS MAKELEVEL DESIGN_NAME PLATFORM_DIR LIB_DIR SDC_FILE NUM_CORES \
+RELEASE_13_UNSET = MAKEFLAGS MFLAGS MAKELEVEL DESIGN_NAME PLATFORM_DIR LIB_DIR SDC_FILE NUM_CORES \
 	  $(foreach setting,$(MAKEOVERRIDES),$(if $(findstring $$,$(setting)),,$(if $(findstring =,$(setting)), \
 	    $(firstword $(subst :, ,$(subst =, ,$(setting)))))))
-release_12_make = (cd $(RELEASE_12) && env $(addprefix -u ,$(sort $(RELEASE_12_UNSET))) \
-	  $(MAKE) --no-print-directory THREADS=$(RELEASE_12_THREADS) CPUS=$(CPUS) $(1) > build/$(1).log 2>&1) \
-	  || { tail -40 $(RELEASE_12_BUILD)/$(1).log; echo "FAIL release-1.2: make $(1) of commit $(RELEASE_12_COMMIT) failed, see $(RELEASE_12_BUILD)/$(1).log"; exit 1; }
+
+# $(1) goal, which also names the log, $(2) options
+release_13_make = (cd $(RELEASE_13) && env $(addprefix -u ,$(sort $(RELEASE_13_UNSET))) \
+	  $(MAKE) --no-print-directory THREADS=$(RELEASE_13_THREADS) CPUS=$(CPUS) $(2) $(1) > build/$(1).log 2>&1) \
+	  || { tail -40 $(RELEASE_13_BUILD)/$(1).log; echo "FAIL release-1.3: make $(1) of commit $(RELEASE_13_COMMIT) failed, see $(RELEASE_13_BUILD)/$(1).log"; exit 1; }
+
+# The release's make handoff ends by comparing its views with release 1.2's, which it
+# would build from the project's history, and the extracted tree has none. The rest of
+# that target is handed to the release's make instead, in its own variables: the views,
+# their read-back and the constraint check.
+RELEASE_13_VIEWS := handoff-views: ; $$(MAKE) --no-print-directory $$(HANDOFF_FILES) $$(HANDOFF_LOGS)/checked \
+	  && $$(MAKE) --no-print-directory check-handoff-sdc CHECK_HANDOFF_NETLIST=$$(HANDOFF)/$$(DESIGN).v \
+	  CHECK_HANDOFF_SDC_DIR=$$(HANDOFF) CHECKS=$$(HANDOFF_CHECKS)
 
 # The tree is extracted again only for another commit, and the release's own make
 # takes up whatever an earlier run left unfinished.
-.PHONY: release-1.2
-release-1.2:
-	@git rev-parse --verify --quiet '$(RELEASE_12_COMMIT)^{commit}' > /dev/null || { \
-	  echo "FAIL release-1.2: commit $(RELEASE_12_COMMIT) is not in this clone, which may be shallow (git fetch --unshallow)"; exit 1; }
-	@if [ "$$(cat $(RELEASE_12_BUILD)/built.commit 2>/dev/null)" = $(RELEASE_12_COMMIT) ] \
-	  && [ -s $(RELEASE_12_NETLIST) ] && [ -d $(RELEASE_12_HANDOFF) ]; then \
-	  echo "release 1.2 is built from $(RELEASE_12_COMMIT) in $(RELEASE_12)"; exit 0; fi; \
-	if [ "$$(cat $(RELEASE_12_BUILD)/extracted.commit 2>/dev/null)" != $(RELEASE_12_COMMIT) ]; then \
-	  rm -rf $(RELEASE_12) && mkdir -p $(RELEASE_12_BUILD) \
-	  && git archive --format=tar $(RELEASE_12_COMMIT) | tar -x -C $(RELEASE_12) && test -f $(RELEASE_12)/Makefile \
-	  || { echo "FAIL release-1.2: commit $(RELEASE_12_COMMIT) could not be extracted into $(RELEASE_12)"; exit 1; }; \
-	  echo $(RELEASE_12_COMMIT) > $(RELEASE_12_BUILD)/extracted.commit; \
+.PHONY: release-1.3
+release-1.3:
+	@git rev-parse --verify --quiet '$(RELEASE_13_COMMIT)^{commit}' > /dev/null || { \
+	  echo "FAIL release-1.3: commit $(RELEASE_13_COMMIT) is not in this clone, which may be shallow (git fetch --unshallow)"; exit 1; }
+	@if [ "$$(cat $(RELEASE_13_BUILD)/built.commit 2>/dev/null)" = $(RELEASE_13_COMMIT) ] \
+	  && [ -s $(RELEASE_13_NETLIST) ] && [ -s $(RELEASE_13_HANDOFF)/$(DESIGN).lef ]; then \
+	  echo "release 1.3 is built from $(RELEASE_13_COMMIT) in $(RELEASE_13)"; exit 0; fi; \
+	if [ "$$(cat $(RELEASE_13_BUILD)/extracted.commit 2>/dev/null)" != $(RELEASE_13_COMMIT) ]; then \
+	  rm -rf $(RELEASE_13) && mkdir -p $(RELEASE_13_BUILD) \
+	  && git archive --format=tar $(RELEASE_13_COMMIT) | tar -x -C $(RELEASE_13) && test -f $(RELEASE_13)/Makefile \
+	  || { echo "FAIL release-1.3: commit $(RELEASE_13_COMMIT) could not be extracted into $(RELEASE_13)"; exit 1; }; \
+	  echo $(RELEASE_13_COMMIT) > $(RELEASE_13_BUILD)/extracted.commit; \
 	fi; \
-	if [ -L $(RELEASE_12_BUILD) ] || [ ! -d $(RELEASE_12_BUILD) ]; then \
-	  echo "FAIL release-1.2: $(RELEASE_12_BUILD) must be a folder of its own, not a link"; exit 1; fi; \
-	echo "release 1.2: make eco-layout and make handoff of $(RELEASE_12_COMMIT) in $(RELEASE_12), $(RELEASE_12_THREADS) threads on cores $(CPUS)"; \
-	$(call release_12_make,eco-layout); \
-	$(call release_12_make,handoff); \
-	test -s $(RELEASE_12_NETLIST) || { echo "FAIL release-1.2: no final netlist at $(RELEASE_12_NETLIST)"; exit 1; }; \
-	echo $(RELEASE_12_COMMIT) > $(RELEASE_12_BUILD)/built.commit; \
-	echo "release 1.2 built: final netlist $(RELEASE_12_NETLIST), sha256 $$(sha256sum < $(RELEASE_12_NETLIST) | cut -d' ' -f1)"
+	if [ -L $(RELEASE_13_BUILD) ] || [ ! -d $(RELEASE_13_BUILD) ]; then \
+	  echo "FAIL release-1.3: $(RELEASE_13_BUILD) must be a folder of its own, not a link"; exit 1; fi; \
+	echo "release 1.3: make gds and the hand-off views of $(RELEASE_13_COMMIT) in $(RELEASE_13), $(RELEASE_13_THREADS) threads on cores $(CPUS)"; \
+	$(call release_13_make,gds); \
+	$(call release_13_make,handoff-views,--eval='$(RELEASE_13_VIEWS)'); \
+	test -s $(RELEASE_13_NETLIST) || { echo "FAIL release-1.3: no final netlist at $(RELEASE_13_NETLIST)"; exit 1; }; \
+	test -s $(RELEASE_13_HANDOFF)/$(DESIGN).lef || { echo "FAIL release-1.3: no abstract at $(RELEASE_13_HANDOFF)/$(DESIGN).lef"; exit 1; }; \
+	echo $(RELEASE_13_COMMIT) > $(RELEASE_13_BUILD)/built.commit; \
+	echo "release 1.3 built: final netlist $(RELEASE_13_NETLIST), sha256 $$(sha256sum < $(RELEASE_13_NETLIST) | cut -d' ' -f1)"
 
-# Release 1.3's synthesized netlist against release 1.2's final netlist, with scan_en
-# held at 0 and no point allowed to differ. Neither netlist is a prerequisite, so that
-# the check never starts a flow.
+# The synthesized netlist against release 1.3's final netlist, with scan_en held at 0.
+# Only the points of release_points.txt may differ, and each of them must. Neither
+# netlist is a prerequisite, so that the check never starts a flow.
 RELEASE_CHECKS          := $(CHECKS)/release
+RELEASE_POINTS          := release_points.txt
 CHECK_RELEASE_NETLIST   ?= $(SYNTH_NETLIST)
-CHECK_RELEASE_REFERENCE ?= $(RELEASE_12_NETLIST)
+CHECK_RELEASE_REFERENCE ?= $(RELEASE_13_NETLIST)
 
-# $(1) netlist, $(2) results folder, $(3) reference
+# $(1) netlist, $(2) results folder, $(3) reference, $(4) list of points
 release_equiv = CHECK_NAME=check-release-netlist GOLDEN=$(or $(3),$(CHECK_RELEASE_REFERENCE)) CANDIDATE=$(1) \
-	  RESULTS_DIR=$(2) HELD="scan_en=0" ECO_EQUIV_WALL_S=$(RELEASE_EQUIV_WALL_S) $(RELEASE_EQUIV_RUN)
+	  POINTS=$(or $(4),$(RELEASE_POINTS)) RESULTS_DIR=$(2) HELD="scan_en=0" ECO_EQUIV_WALL_S=$(RELEASE_EQUIV_WALL_S) \
+	  $(RELEASE_EQUIV_RUN)
 
 .PHONY: check-release-netlist check-release-netlist-fault release-checks
 
@@ -62,11 +75,15 @@ check-release-netlist:
 	$(call run_check,check-release-netlist,$(RELEASE_CHECKS)/netlist.log,$(call release_equiv,$(CHECK_RELEASE_NETLIST),$(RELEASE_CHECKS)/netlist),show)
 
 # Release 1.1's RTL synthesized with the same script, which the check must refuse at
-# intake_enable alone. Then copies of release 1.3's netlist that
+# intake_enable alone. Then copies of the synthesized netlist that
 # tests/cases/eco_netlist_faults.py writes: a live register renamed, refused because it
 # has no partner, and a spare flip-flop added with its inputs tied and its output open,
-# passed as the spares of the final netlist are. Last, a missing netlist on each side.
-RELEASE_FAULT := $(RELEASE_CHECKS)/netlist-fault
+# which must pass. Then the list emptied, refused at the macro clocks, and the list with
+# a macro's chip enable added, refused because that point is equal. Last, a missing
+# netlist on each side.
+RELEASE_FAULT        := $(RELEASE_CHECKS)/netlist-fault
+RELEASE_CLOCK_POINTS := $(subst clk ,clk$(comma) ,$(foreach bank,0 1 2 3 4 5 6 7,u_buffer.g_bank[$(bank)].u_sram.u_ram.clk))
+RELEASE_EQUAL_POINT  := u_buffer.g_bank[0].u_sram.u_ram.ce_in
 
 check-release-netlist-fault:
 	@test -s $(LIBRARIES) || { echo "FAIL check-release-netlist: no cell libraries, run make kit"; exit 1; }
@@ -75,16 +92,20 @@ check-release-netlist-fault:
 	@RESULTS_DIR=$(abspath $(RELEASE_FAULT)/synth) RTL_FILES="$(abspath $(addprefix $(RELEASE_FAULT)/,$(RTL)))" \
 	  SYNTH_PARAMETERS="$(PARAMETERS)" $(SYNTH_RUN) > $(RELEASE_FAULT)/synth/synth.log 2>&1 \
 	  || { tail -20 $(RELEASE_FAULT)/synth/synth.log; echo "FAIL check-release-netlist: release 1.1's RTL did not synthesize"; exit 1; }
-	$(call expect_failure,check-release-netlist,$(RELEASE_FAULT)/release_1.1.log,$(call release_equiv,$(RELEASE_FAULT)/synth/$(DESIGN).v,$(RELEASE_FAULT)/release_1.1),differs but not listed: u_regs.intake_enable$$_SDFFE_PP1P_:data;)
+	$(call expect_failure,check-release-netlist,$(RELEASE_FAULT)/release_1.1.log,$(call release_equiv,$(RELEASE_FAULT)/synth/$(DESIGN).v,$(RELEASE_FAULT)/release_1.1),differs but not listed: u_regs.intake_enable$$_SDFFE_PP0P_:data;)
 	@$(PYTHON) tests/cases/eco_netlist_faults.py $(CHECK_RELEASE_NETLIST) $(RELEASE_FAULT)
 	$(call expect_failure,check-release-netlist,$(RELEASE_FAULT)/renamed.log,$(call release_equiv,$(RELEASE_FAULT)/renamed.v,$(RELEASE_FAULT)/renamed),registers without a partner that a port or register reads: golden u_regs.release_enable$$_SDFFE_PP1P_$(comma) candidate u_regs.release_enable_renamed)
 	$(call run_check,check-release-netlist,$(RELEASE_FAULT)/spare.log,$(call release_equiv,$(RELEASE_FAULT)/spare.v,$(RELEASE_FAULT)/spare))
+	@echo "# no point may differ" > $(RELEASE_FAULT)/no_points.txt
+	$(call expect_failure,check-release-netlist,$(RELEASE_FAULT)/no_points.log,$(call release_equiv,$(CHECK_RELEASE_NETLIST),$(RELEASE_FAULT)/no_points,,$(RELEASE_FAULT)/no_points.txt),differs but not listed: $(RELEASE_CLOCK_POINTS);)
+	@{ cat $(RELEASE_POINTS); echo "$(RELEASE_EQUAL_POINT)  # equal, listed to be refused"; } > $(RELEASE_FAULT)/equal_point.txt
+	$(call expect_failure,check-release-netlist,$(RELEASE_FAULT)/equal_point.log,$(call release_equiv,$(CHECK_RELEASE_NETLIST),$(RELEASE_FAULT)/equal_point,,$(RELEASE_FAULT)/equal_point.txt),listed but not seen to differ: $(RELEASE_EQUAL_POINT))
 	$(call expect_failure,check-release-netlist,$(RELEASE_FAULT)/missing.log,$(call release_equiv,$(RELEASE_FAULT)/missing.v,$(RELEASE_FAULT)/missing),no candidate netlist at $(RELEASE_FAULT)/missing.v)
 	$(call expect_failure,check-release-netlist,$(RELEASE_FAULT)/missing_reference.log,$(call release_equiv,$(CHECK_RELEASE_NETLIST),$(RELEASE_FAULT)/missing_reference,$(RELEASE_FAULT)/missing_reference.v),no golden netlist at $(RELEASE_FAULT)/missing_reference.v)
 
 # The end of make signoff. check-handoff-releases compares build/handoff with
-# $(RELEASE_12_HANDOFF). The checks run in this order and all of them run.
-release-checks: release-1.2
+# $(RELEASE_13_HANDOFF). The checks run in this order and all of them run.
+release-checks: release-1.3
 	@status=0; \
 	for check in check-release-netlist check-release-netlist-fault check-handoff-releases; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \

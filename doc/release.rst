@@ -86,8 +86,19 @@ an empty folder, on eight threads::
     make signoff SIGNOFF_FLAGS=--release
     make handoff
 
-``make signoff`` also builds release 1.2 from its commit, which it compares
-with.
+At that commit, ``make signoff`` and ``make handoff`` also build release 1.2
+from its commit and compare with it, so they need the project's history.
+
+Release 1.3 is the reference of release 1.4. At the head, ``make release-1.3``
+extracts commit 58469f5 with ``git archive`` into ``build/release-1.3`` and
+runs the release's own make there on eight threads: ``make gds`` for the final
+netlist, then the part of its ``make handoff`` that writes the views, reads
+them back and compares the merged constraints with the committed ones. The
+comparison with release 1.2 is left out, because the extracted tree has no
+history to build 1.2 from. The final netlist and DEF built in this way are
+byte-equal to those of run 33, and so are the views, except for the time
+stamps in the GDS. A shallow clone lacks the commit, and the rule then stops
+with a message.
 
 Release 1.2
 -----------
@@ -179,12 +190,12 @@ each. ``make handoff`` writes 1.2's views into ``build/handoff`` and 1.1's into
 From release 1.3 on, the head no longer holds release 1.2's metal-only stage
 (``flow/spare_eco.tcl``), its configuration (``signoff/rrob_eco.toml``) or its
 patches and make rules (``eco/``), because the change is in the RTL and the
-layout is built again. They stay at commit 68b3517. At the head, ``make
-release-1.2`` extracts that commit with ``git archive`` into
-``build/release-1.2``, and builds there, on eight threads, 1.2's final netlist
+layout is built again. They stay at commit 68b3517. At release 1.3's commit,
+``make release-1.2`` extracts that commit with ``git archive`` into
+``build/release-1.2`` and builds there, on eight threads, 1.2's final netlist
 and views, which are byte-equal to those of run 28 (the GDS apart from its time
-stamps). ``make signoff`` of release 1.3 uses them as its reference. A shallow
-clone lacks the commit, and the rule then stops with a message.
+stamps), as the reference of 1.3's ``make signoff``. The head builds release
+1.3 in its place.
 
 Release 1.1
 -----------

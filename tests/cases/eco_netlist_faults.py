@@ -1,12 +1,11 @@
 #!/usr/bin/env python3
-"""Write copies of release 1.3's synthesized netlist for the release netlist check.
+"""Write copies of the synthesized netlist for the release netlist check.
 
     python3 tests/cases/eco_netlist_faults.py SYNTH.v FOLDER
 
-renamed.v has release_enable's register under a name that release 1.2's final
+renamed.v has release_enable's register under a name that release 1.3's final
 netlist lacks, so that it has no partner. spare.v has a spare flip-flop added on
-clk, its D on a tie cell and its output open, as the spare flip-flops of the
-final netlist are.
+clk, its D on a tie cell and its output open, which nothing reads.
 """
 
 import re
