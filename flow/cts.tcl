@@ -107,12 +107,11 @@ foreach macro_clock $macro_clocks {
       set branch [$iterm getInst]
     }
   }
-  set source $feed
-  set gate_place [$driver getLocation]
-  if {$branch ne "" && [string match BUF* [[$branch getMaster] getName]]} {
-    set source [[$branch findITerm A] getNet]
-    set gate_place [$branch getLocation]
+  if {$branch eq "" || ![string match BUF* [[$branch getMaster] getName]]} {
+    error "the feed of leaf [$leaf getName] has no buffer, so gate [$gate getName] would add a stage"
   }
+  set source [[$branch findITerm A] getNet]
+  set gate_place [$branch getLocation]
   [$gate findITerm CLK] connect $source
   $gate swapMaster [[ord::get_db] findMaster $macro_gate_cell]
   $gate setLocation {*}$gate_place
@@ -124,7 +123,7 @@ foreach macro_clock $macro_clocks {
   regsub -all {[^A-Za-z0-9]+} [[$pin getInst] getName] _ name
   insert_buffer -buffer_cell $macro_clock_cell -load_pins [get_pins "[[$pin getInst] getName]/$macro_clock_pin"] \
     -location $place -buffer_name ${name}_clock -net_name ${name}_clock
-  puts "[[$pin getInst] getName] clocked from [$source getName] through gate [$gate getName] [expr {$source eq $feed ? "on the leaf's own feed" : "on a branch of its own"}], beside leaf [$leaf getName]"
+  puts "[[$pin getInst] getName] clocked from [$source getName] through gate [$gate getName] on a branch of its own, beside leaf [$leaf getName]"
 }
 
 foreach inst [$block getInsts] {
