@@ -271,7 +271,7 @@ check-spares-fault:
 # test replays at full size, on the RTL and on copies with each fault put back. The testbench
 # ends with a verdict line whatever happened, so the helper turns it into the check's line.
 REPLAY_SEEDS  := 13 14
-REPLAY_FAULTS := pipeline_refresh pipeline_lookup pipeline_bank
+REPLAY_FAULTS := pipeline_refresh pipeline_lookup pipeline_bank bank_gate_write_only bank_gate_always_on
 REPLAY        := $(CHECKS)/replay
 REPLAY_RUNS   := $(addprefix check-replay-,$(REPLAY_SEEDS))
 REPLAY_FAULT_RUNS := $(addprefix check-replay-fault-,$(REPLAY_FAULTS))
@@ -279,6 +279,8 @@ REPLAY_FAULT_RUNS := $(addprefix check-replay-fault-,$(REPLAY_FAULTS))
 REPLAY_EXPECT_pipeline_refresh := released before it was returned
 REPLAY_EXPECT_pipeline_lookup  := no beat released for 40 cycles
 REPLAY_EXPECT_pipeline_bank    := (slot 1): data
+REPLAY_EXPECT_bank_gate_write_only := bank_clock_on_access
+REPLAY_EXPECT_bank_gate_always_on  := bank_clock_idle
 
 # $(1) RTL folder, $(2) seed
 replay_bench = { $(call xprop_sim,tests/cases/replay_bench.f,$(1),rrob_tb,1,-v $(CELL_MODELS)/asap7_L.v +test=traces +seed=$(2)); \

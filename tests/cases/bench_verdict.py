@@ -7,9 +7,16 @@ def main():
     check, label = sys.argv[1], sys.argv[2]
     verdict = None
     status = None
+    assertion = None
+    failing = False
     for line in sys.stdin:
         sys.stdout.write(line)
         text = line.strip()
+        if "[ProcAssertFail]" in text:
+            failing = True
+        scope = re.search(r"Scope: (\S+)", text)
+        if failing and scope and assertion is None:
+            assertion = scope.group(1)
         if verdict is None and re.match(r"BENCH (PASS|FAIL)\b", text):
             verdict = text
         found = re.fullmatch(r"simulator status (\d+)", text)
@@ -23,11 +30,13 @@ def main():
     if verdict is None:
         print(f"FAIL {check}: {label}: no verdict from the testbench, simulator status {status}")
         return 1
+    # the first failed assertion of the RTL leads the line, since the testbench goes on after it
+    failed = f"assertion {assertion} failed; " if assertion else ""
     if verdict.startswith("BENCH FAIL"):
-        print(f"FAIL {check}: {label}: {verdict[len('BENCH FAIL '):]}")
+        print(f"FAIL {check}: {label}: {failed}{verdict[len('BENCH FAIL '):]}")
         return 1
     if status != 0:
-        print(f"FAIL {check}: {label}: the testbench passed, but the simulator ended with status {status}")
+        print(f"FAIL {check}: {label}: {failed}the testbench passed, but the simulator ended with status {status}")
         return 1
     print(f"PASS {check}: {label}")
     return 0
