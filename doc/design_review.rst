@@ -557,3 +557,94 @@ out again from synthesis. The items below were found or closed on the way.
        10 ps whenever hold is under it: 1,543 hold buffers, 491 resized
        cells, no router marker.
      - Run 33: hold +12.4 ps at FF, setup unchanged.
+
+Release 1.4
+-----------
+
+Release 1.4 clocks each macro through a clock gate of its own, repairs hold
+without padding and keeps setup repair off the write-data trees (plan,
+Power). The plan's Power section, the RTL change and the flow change were read
+by a reviewer with no part in them, against the statement of work and the
+plan, working concrete cases. Every case of a lost or an extra macro clock edge
+that was worked (reset entry and exit, a main reset in mid-cycle, the first
+cycle after reset, scan shift and the return from it, a write and a read of one
+bank in consecutive cycles, the forwarding path) was found sound. The findings
+follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 35 30
+
+   * - ID
+     - Item
+     - Resolution
+     - Covered by
+   * - H1
+     - Serious. The fault patch of the bank-conflict replay no longer applied
+       once the gate's assertions stood beside the assertion that it removes,
+       so ``check-replay-fault`` stopped at the patch, and CI with it.
+     - The patch is written again against the gated RTL.
+     - ``make check-replay-fault``: the bank case is refused at its data
+       check, as before.
+   * - H2
+     - Minor. ``bank_clock_on_access`` compares the gate's enable port with
+       the chip enable that drives it, so it checks the wiring at the gate and
+       not the edge that reaches the macro, and neither assertion had been
+       seen to fail.
+     - The plan says what the assertion checks. Two fault cases replay the
+       protocol model's traces on copies of the RTL: a gate enabled by the
+       write enable and a gate held open. That reads lose their edge is also
+       caught by the testbench's data check.
+     - ``check-replay-fault-bank_gate_write_only`` (refused at
+       ``bank_clock_on_access`` and at a beat's data) and
+       ``check-replay-fault-bank_gate_always_on`` (refused at
+       ``bank_clock_idle``, with the testbench passing), both in CI.
+   * - H3
+     - Minor. The plan derived the routed hold margin from the sign-off's hold
+       minus the old 10 ps margin, not minus the flow's own hold, and worst
+       against worst is no bound endpoint by endpoint. On release 1.3 the
+       sign-off read up to 0.85 ps under the flow at endpoints under 20 ps,
+       and 2.83 ps under it at macro data pins, so an endpoint left at 5.0 ps
+       could sign off near 4.2 ps.
+     - The plan's table is corrected. The margin is kept, because a new
+       margin changes the layout and restarts its DRC cover. Run 41 signs off
+       at +6.3 ps at FF, and the release run is the figure of record.
+     - The sign-off's hold check at FF on every release run; the target of
+       +5 ps stays in the README's table.
+   * - H4
+     - Minor, latent. The walk that holds the write-data trees follows
+       buffers and inverters and stops at the HB delay cells that hold repair
+       puts into those trees, so from global routing on 664 of their 2,693
+       nets were free to setup repair.
+     - Not changed in release 1.4: with the walk extended through the delay
+       cells the final layout differs, which would restart its DRC cover. No
+       net behind a delay cell was rebuilt on the release layout (the held
+       counts are 2,506, 2,087 and 2,029 from the tree stage on). The walk is
+       to follow the delay cells in the next layout change.
+     - The held-net counts that each stage's log prints.
+   * - H5
+     - Minor. A gate takes the branch buffer's place with no bound on the
+       distance, and bank 2's gate stands west of the west macro column and
+       drives 55.4 um of wire over the macro. The tree stage reported its
+       output at 50.38 ps against its 50 ps limit and went on.
+     - Not changed in release 1.4, for the same reason as H4. The routed net
+       reads 33.3 ps and 35.6 ps (default and Arnoldi calculators), inside
+       the limit, on the release layout.
+     - ``check-clock-slew`` on every release run.
+   * - H6
+     - Minor, latent. Where the feed of the nearest leaf has no buffer ahead
+       of it, the gate would be fed from the leaf's own feed, one stage more
+       than the registers round the macro.
+     - The tree stage stops with an error there. The release layout takes
+       the branch for all eight banks, and its DEF is byte-equal with the
+       change.
+     - The tree stage of every build.
+   * - H7
+     - Minor. The gate is slower than the buffer copy that it replaced, by
+       about 4 ps at FF and 6 to 8 ps at SS from the kit's tables, so the
+       macros are clocked slightly later than in release 1.3, against the
+       plan's statement that their timing is kept.
+     - The plan says so. The margins absorb it: macro input hold at FF is
+       8.5 ps at least, and the read path into the read-data register has
+       303.6 ps of setup slack at SS.
+     - The sign-off's timing groups.

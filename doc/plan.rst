@@ -509,8 +509,8 @@ Clock gating and scan
 Clock gates are instantiated through ``rrob_clock_gate`` on the request-table
 entries, the queue heads and tails, the head-scan state of each queue, the
 valid and error bitmaps in groups of 64 slots, the queue map in groups of 32
-IDs, and the wide data registers (east input, write data, history, read data
-and both output queues). Gates are ICGx2 or larger, because an ICGx1 output
+IDs, the wide data registers (east input, write data, history, read data
+and both output queues), and the clock of each SRAM (Power). Gates are ICGx2 or larger, because an ICGx1 output
 reaches 62 ps at 5 fF, beyond the 50 ps clock slew limit. The test enable of
 each gate is ``scan_en``, so every gated register shifts.
 
@@ -528,15 +528,126 @@ project script reports the share on each layer.
 
 The tree is built to a clock slew limit of 44 ps, 6 ps under the limit of
 50 ps at SS, because routed clock nets and the Arnoldi delay calculator read up
-to 8 ps above the tree stage's estimate on the gated subtrees. The SRAM clock
-pins are taken off ``clk`` while the tree is built, because the tree builder
-would clock them on a tree of their own, early. Each SRAM then gets a BUFx12f
-beside its clock pin, driven by a copy of the buffer that feeds the nearest
-register leaf's net, placed beside that buffer and fed from the net ahead of
-it. The SRAM therefore sees as many buffers as the registers round it, and its
-buffer adds no load to their branch. The clock-net slew check times every pin
+to 8 ps above the tree stage's estimate on the gated subtrees. The clock gates
+of the SRAMs are taken off ``clk`` while the tree is built, because the tree
+builder would clock the SRAMs on a tree of their own, early. Each SRAM's gate
+then stands in the place of a copy of the buffer that feeds the nearest
+register leaf's net, fed from the net ahead of it, and a BUFx12f beside the
+SRAM's clock pin drives the pin. The SRAM therefore sees as many stages as the
+registers round it, and its gate adds no load to their branch (Power). The clock-net slew check times every pin
 of the clock network at SS under both the default and the Arnoldi delay
 calculator, and fails at 50 ps under either.
+
+Power
+-----
+
+Release 1.3 drew 61.8 mW on the testbench's workload at TT (run 33). The
+macros took 44.7 mW of it, and 24.0 mW of that is the specification's fixed
+3 mW for each macro, which no design change moves. The rest of the macros'
+power was almost all clock: the fakeram view charges its clock pin 1.345 pJ
+on every rising and every falling edge, whether or not ``ce_in`` is high,
+2.42 mW a bank, while each bank is accessed in 19.5 to 24.9% of the cycles.
+The standard cells drew 17.1 mW, and 7.9 mW of that went to cells that the
+flow's repairs add. The write-data register's buffer trees to the 2,048 data
+pins of the macros alone drew 4.5 mW (Power and cell breakdown of release
+1.3, record 032). Leakage is 1.06 mW, of which the macros draw 1.03 mW, so
+threshold voltage is no lever at TT.
+
+Release 1.4 takes three measures, each from that breakdown.
+
+Macro clocks
+~~~~~~~~~~~~
+
+Each bank's macro is clocked through a clock gate of its own
+(``u_buffer.g_bank[N].u_bank_gate``), enabled by the bank's registered chip
+enable ``port_enable`` and tested by ``scan_en``. The gate's latch is
+transparent while ``clk`` is low and samples its enable then. ``port_enable``
+is a register on ``clk`` and changes only after a rising edge, so through the
+whole low phase ahead of an edge it holds the value that the macro samples at
+that edge as ``ce_in`` (``port_enable`` and not ``scan_en``). An access
+therefore always gets its edge, and a cycle without an access gets none. In
+shift mode the gate is open and the SRAM wrapper holds ``ce_in`` low, as
+before. Two assertions in the RTL, which every testbench run on the RTL
+evaluates, check that the gate's enable is high at the rising edge of every
+access, which is the wiring at the gate and not the edge at the macro, and that
+every edge of the gated clock is an access. A gate that cut the edge of a read
+would also show as stale data at the testbench's data check.
+
+The expected saving is the clock power of the idle cycles, 15.1 mW at the
+workload's access rates. It rests on the fakeram view. A compiled SRAM that
+charges its clock mainly in accessed cycles would gain much less, so the
+figure is an estimate of the design and not of silicon.
+
+The clock tree stage keeps the macros' clock structure of release 1.3. Each
+gate takes the place of the copy of the branch buffer that fed the macro's own
+BUFx12f, fed from the net ahead of the nearest register leaf's net, so the
+macro still sees as many stages as the registers round it (Clock gating and
+scan). The gate is sized up to ICGx5 for the wire to the macro's buffer. It is
+slower than the buffer that it replaced, so the macros are clocked about 4 ps
+(FF) to 8 ps (SS) later than in release 1.3 (design review, H7). Where the
+leaf's feed has no buffer ahead of it, the stage stops, since the gate would
+add a stage there.
+
+Hold repair
+~~~~~~~~~~~
+
+Release 1.3 padded hold to 10 ps behind the tree and again on the routed
+layout, on top of the 8 ps uncertainty, and the repair also padded every
+endpoint that met its margin narrowly. Its 6,317 hold cells were 69% scan-in
+hops. Release 1.4 repairs only endpoints under the margin, lets hold repair
+alone use the kit's HB delay cells (which the dont-use list bars from every
+other step, because their names carry ``xp``), and sets the margins from the
+measured movement of hold between stages.
+
+================================ ======== ===================================
+Stage                            Margin   Derivation
+================================ ======== ===================================
+clock tree, estimated wires      6 ps     routed minus placed hold at FF on
+                                          release 1.3 has its 1% point at
+                                          -4.3 ps (record 032), so 6 ps keeps
+                                          nearly every endpoint above 0 ps
+                                          when routed
+global routes                    5 ps     the routed layout's own margin
+routed layout                    5 ps     the target at sign-off; the sign-off
+                                          read the worst hold at FF 1.25 ps
+                                          above the flow's own on run 41
+================================ ======== ===================================
+
+Endpoint by endpoint the sign-off can read below the flow: on release 1.3 by
+up to 0.85 ps at endpoints under 20 ps, and by 2.83 ps at macro data pins, so
+5 ps in the flow alone does not bound the sign-off at 5 ps (design review, H3).
+The release run's sign-off figure is the one of record.
+
+A routed layout with any endpoint under 5 ps at FF gets a round of hold
+repair on the routed wires, which reroutes only what it changed.
+
+Write-data bus
+~~~~~~~~~~~~~~
+
+Slew repair buffers the write-data register's 256 nets to the eight macros,
+and those trees reach the macros' data pins with about 680 ps to spare at
+placement. Setup repair nevertheless rebuilt them, 2,761 cells at placement
+and 3,612 at the end in release 1.4's first layout (run 38). Setup repair now
+holds the nets of these trees, and frees them again for hold and slew repair.
+
+Levers weighed and not taken
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each was built to the GDS on the gated RTL and compared with the same base
+(record 033).
+
+* A write-data register for each macro column, loaded only for writes to its
+  column, so that the other column's data pins and trees keep still. It cut
+  the standard cells' power to 15.1 mW, but added 2,137 placed cells and
+  260 um2, which puts the cell count over its target.
+* Synthesis at high effort saved 62 um2, but the equivalence checker left
+  one point of its netlist undecided against release 1.3's.
+* Power recovery on paths with slack, on placement and on global routes: the
+  router took its changes back as saving no area.
+* Estimates from the extraction rules, and setup repair that gives spare
+  slack to area: both ended with more area.
+* A slew margin of 5% in place of 10% saved 23 um2 and cut the headroom to
+  the data slew limit, so it was left.
 
 Floorplan
 ---------
