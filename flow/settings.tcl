@@ -117,8 +117,8 @@ set route_setup_limit 20
 set antenna_margin   30
 
 # fill and repair on the routed design
-# A routed layout whose hold at FF is under 5 ps gets a round of hold repair to 5 ps.
-# The sign-off's hold at FF read 0.6 and 2.4 ps above the flow's own on releases 1.2
-# and 1.3, so 5 ps keeps the sign-off at 5 ps or more with the 8 ps uncertainty in.
+# A routed layout whose hold at FF is under 5 ps, the target at sign-off, gets a round
+# of hold repair to 5 ps. Endpoint by endpoint the sign-off can read a little lower
+# than the flow, so the sign-off's own figure is the one that counts.
 set fill_cells       {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 set hold_margin_eco  5
