@@ -255,8 +255,9 @@ check-spares:
 
 # the placed DEF as it stands, then copies of it with a spare input on a logic net, a
 # spare output in use, a spare clock pin on a tie, a spare flip-flop off its chain and a
-# cluster taken out, which
-# tests/cases/spare_faults.py writes
+# cluster taken out, which tests/cases/spare_faults.py writes. The spare taken off its
+# chain can also break the chain at the spare ahead of it, which the report may name
+# first, so its own miss is looked for in the report's lines.
 check-spares-fault:
 	@rm -rf $(SPARE_CASES) && mkdir -p $(SPARE_CASES)
 	$(call run_check,check-spares,$(SPARE_CASES)/clean.log,$(call spare_report,$(CHECK_SPARES_FAULT_DEF),$(SPARE_CASES)/clean.rpt))
@@ -264,7 +265,9 @@ check-spares-fault:
 	$(call expect_failure,check-spares,$(SPARE_CASES)/logic_net.log,$(call spare_report,$(SPARE_CASES)/logic_net.def,$(SPARE_CASES)/logic_net.rpt),spare_w4_nand2_0/A on net)
 	$(call expect_failure,check-spares,$(SPARE_CASES)/open_output.log,$(call spare_report,$(SPARE_CASES)/open_output.def,$(SPARE_CASES)/open_output.rpt),output spare_w4_inv_0/Y is not open)
 	$(call expect_failure,check-spares,$(SPARE_CASES)/tied_clock.log,$(call spare_report,$(SPARE_CASES)/tied_clock.def,$(SPARE_CASES)/tied_clock.rpt),spare_w4_sdfh_0/CLK is on net spare_w4_low_0)
-	$(call expect_failure,check-spares,$(SPARE_CASES)/off_chain.log,$(call spare_report,$(SPARE_CASES)/off_chain.def,$(SPARE_CASES)/off_chain.rpt),scan input spare_w4_sdfh_1/SI is on net spare_w4_low_0)
+	$(call expect_failure,check-spares,$(SPARE_CASES)/off_chain.log,$(call spare_report,$(SPARE_CASES)/off_chain.def,$(SPARE_CASES)/off_chain.rpt),spare_w4_sdfh_)
+	@grep -q -F 'MISS scan input spare_w4_sdfh_1/SI is on net spare_w4_low_0' $(SPARE_CASES)/off_chain.log \
+	  || { echo "check-spares-fault: the spare flip-flop taken off its chain is not named"; exit 1; }
 	$(call expect_failure,check-spares,$(SPARE_CASES)/no_cluster.log,$(call spare_report,$(SPARE_CASES)/no_cluster.def,$(SPARE_CASES)/no_cluster.rpt),cluster w4 has no spares)
 
 # The protocol model's refresh, lookup and bank counterexamples, which the testbench's traces
