@@ -11,6 +11,81 @@ constraints of the functional and shift modes, the grade set-up script and the
 clock trunk report. ``doc/integration.rst`` describes each view and what the
 SoC must hold at the block's pins.
 
+Release 1.4
+-----------
+
+Release 1.4 is the power and area recovery of release 1.3, with the same
+function, clock, corners, limits, outline and pins, so that it takes 1.3's
+place in the SoC (``runs/035-release-1.4.rst``):
+
+* each macro is clocked only in the cycles that access its bank, through a
+  clock gate enabled by the bank's registered chip enable (plan, Power; design
+  review H1, H2, H6, H7);
+* hold repair pads nothing that meets its margin and may use the kit's delay
+  cells, with margins derived from the measured movement of hold between
+  stages (H3);
+* setup repair keeps off the write-data register's buffer trees;
+* release 1.3 builds from its commit and is the reference of the netlist and
+  view comparisons (``make release-1.3``);
+* the testbench is locked.
+
+============================================= ===============================
+Run                                           Result
+============================================= ===============================
+``make signoff SIGNOFF_FLAGS=--release`` on a SIGNOFF PASS with the release
+clean checkout of 6a4437b (run 45)            bars, 29 checks; every project
+                                              check, the netlist proof
+                                              against 1.3 and the views'
+                                              comparison pass
+The sign-off with ``--record`` on the same    SIGNOFF PASS, 28 checks, the
+layout (run 42)                               figures of ``runs/signoff.csv``
+``make handoff`` (run 46)                     every view written and read
+                                              back; outline, pins and
+                                              constraints equal to 1.3's
+DRC on further seeds (run 44)                 see record 034
+============================================= ===============================
+
+============================= ===================== =====================
+Figure                        1.3 (run 36)          1.4 (run 45)
+============================= ===================== =====================
+power at TT                   61.8 mW               45.9 mW
+macros / standard cells       44.7 / 17.1 mW        29.6 / 16.3 mW
+cell area                     8,408 um2             7,916 um2
+cells, placed / spares        62,248 / 988          54,849 / 988
+setup, func SS / FF           +43.5 / +246.7 ps     +46.8 / +254.3 ps
+hold, SS / FF                 +33.7 / +12.4 ps      +17.8 / +6.3 ps
+data slew at SS               67.8 ps               68.9 ps
+clock-net slew at SS, default 42.7 / 44.2 ps        45.3 / 46.6 ps
+/ Arnoldi
+static drop, VDD / VSS        1.46% / 0.72%         1.01% / 0.70%
+============================= ===================== =====================
+
+The macros' power rests on the fakeram view, which charges its clock pin on
+every edge, so the saving of the clock gates is an estimate of the design.
+
+Open items of 1.4
+~~~~~~~~~~~~~~~~~
+
+* The standard-cell power (16.3 mW against 15.4) and the cell area (7,916 um2
+  against 7,567) miss their targets after three attempts each (record 033).
+* The clock-net slew is over its 45 ps aim, and the static drop on VSS and the
+  data slew are not back within the earlier releases' figures.
+* Design review H4 and H5 stand, latent on the release layout.
+* The DRC windows that no sign-off run checked are listed in record 034 and
+  in ``signoff/pending``.
+
+Rebuilding release 1.4
+~~~~~~~~~~~~~~~~~~~~~~
+
+From a clean checkout with the project's history, with ``build`` pointing to
+an empty folder, on eight threads::
+
+    git checkout 6a4437b
+    make signoff SIGNOFF_FLAGS=--release
+    make handoff
+
+``make signoff`` also builds release 1.3 from its commit and compares with it.
+
 Release 1.3
 -----------
 

@@ -53,6 +53,15 @@ Run Record                          Stage        WNS (ps) TNS (ps) Hold (ps) Ove
 35  ``030-drc-windows-1.3.rst``     DRC only     as 33    as 33    as 33     as 33    0     as 33      as 33
 36  ``031-release-1.3.rst``         sign-off     +43.5    0        +12.4     18       0     8,408      62,248
 37  ``031-release-1.3.rst``         hand-off     as 36    as 36    as 36     as 36    as 36 as 36      as 36
+38  ``033-power-levers.rst``        sign-off     +38.8    0        +10.2     not kept 0     8,142      61,205
+39  ``033-power-levers.rst``        final (flow) see rec. see rec. see rec.  see rec. 0     see rec.   see rec.
+40  ``033-power-levers.rst``        sign-off     +41.2    0        +7.1      16       0     7,855      54,281
+41  ``033-power-levers.rst``        sign-off     +46.8    0        +6.3      14       0     7,916      54,849
+42  ``033-power-levers.rst``        sign-off     as 41    as 41    as 41     as 41    as 41 as 41      as 41
+43  ``033-power-levers.rst``        checks       as 41    as 41    as 41     as 41    as 41 as 41      as 41
+44  ``034-drc-windows-1.4.rst``     DRC only     as 41    as 41    as 41     as 41    0     as 41      as 41
+45  ``035-release-1.4.rst``         sign-off     +46.8    0        +6.3      14       0     7,916      54,849
+46  ``035-release-1.4.rst``         hand-off     as 45    as 45    as 45     as 45    as 45 as 45      as 45
 === =============================== ============ ======== ======== ========= ======== ===== ========== ======
 
 Run 6 is the trial at ``NUM_QUEUES`` = 16; its record has the other sizes.
@@ -85,10 +94,19 @@ final layout (release 1.2's pins and the hold round) with ``--record``, run
 same build, run 35 the DRC group on further seeds of the same layout, and run
 36 the clean ``make signoff`` of release 1.3 with the release bars, and run 37
 ``make handoff`` in the build of run 36.
+Run 38 is release 1.4's gated RTL with release 1.3's hold padding, signed off
+in full. Run 39 is eleven flow trials to the GDS on the gated RTL, judged by
+the flow's own final reports (record 033 has each). Run 40 is the trial with
+synthesis at high effort, signed off in full, and run 41 the kept flow signed
+off in full. Run 42 is the sign-off of run 41's layout with ``--record``, run
+43 the project's checks and ``make handoff`` on the same build, run 44 the
+DRC group on further seeds of the same layout, run 45 the clean ``make
+signoff`` of release 1.4 with the release bars, and run 46 ``make handoff`` in
+the build of run 45.
 
-``signoff.csv`` holds the main figures of run 33 as the sign-off wrote them
+``signoff.csv`` holds the main figures of run 42 as the sign-off wrote them
 (``--record``); later sign-off runs of ``signoff/rrob.toml`` are held to them
-within 2%. Up to release 1.2 it held those of run 21, and the rows named
+within 2%. In release 1.3 it held those of run 33. Up to release 1.2 it held those of run 21, and the rows named
 ``rrob-eco``, which held those of run 27, left with release 1.2's
 configuration.
 
