@@ -6,7 +6,10 @@ and measured each on the layout before it was kept. Every build below went
 from synthesis to the GDS on eight threads. Runs 38, 40 and 41 were then
 signed off in full. The trials of run 39 were judged on the flow's own final
 reports and the final DEF, and only the column registers' trial also got the
-sign-off's power.
+sign-off's power. A build from synthesis to the GDS took about four minutes, so
+each lever was judged on its routed layout rather than at placement or global
+route, and every trial of run 39 started from the same synthesized netlist but
+those that change the RTL or synthesis.
 
 Macro clocks (run 38)
 ---------------------
