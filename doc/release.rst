@@ -42,7 +42,8 @@ layout (run 42)                               figures of ``runs/signoff.csv``
 ``make handoff`` (run 46)                     every view written and read
                                               back; outline, pins and
                                               constraints equal to 1.3's
-DRC on further seeds (run 44)                 see record 034
+DRC on further seeds (run 44)                 all pass; 338 of 384 windows
+                                              with run 41's default seed
 ============================================= ===============================
 
 ============================= ===================== =====================
@@ -71,8 +72,9 @@ Open items of 1.4
 * The clock-net slew is over its 45 ps aim, and the static drop on VSS and the
   data slew are not back within the earlier releases' figures.
 * Design review H4 and H5 stand, latent on the release layout.
-* The DRC windows that no sign-off run checked are listed in record 034 and
-  in ``signoff/pending``.
+* The sign-off's DRC has checked 338 of the 384 windows (record 034). The
+  other 46 were checked only by the project's run of the same deck; they are
+  the project row of ``signoff/pending``.
 
 Rebuilding release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~
