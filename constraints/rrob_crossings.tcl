@@ -1,5 +1,5 @@
-# register port crossings, one functional clk period in every mode
-set crossing_bound 1111
+# register port crossings, one functional clk period of the grade in every mode
+set crossing_bound $grade_period
 
 # asynchronous clocks: bound the synchronized request and the held write, address and data into clk
 set_max_delay -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk] $crossing_bound

@@ -1,6 +1,10 @@
 set constraints [file dirname [file normalize [info script]]]
 
-set clk_period 1111
+# the 900 MHz grade
+set grade 900m
+source [file join $constraints rrob_grades.tcl]
+
+set clk_period $grade_period
 set reg_clk_period 10000
 source [file join $constraints rrob_clocks.tcl]
 

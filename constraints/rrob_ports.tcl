@@ -11,17 +11,17 @@ set reg_clk_edge [at_mean_arrival reg_clk]
 # west edge, axi read channels
 set west_inputs [get_ports -filter "direction == input" axi_*]
 set west_outputs [get_ports -filter "direction == output" axi_*]
-set_input_delay {*}$clk_edge -max 610 $west_inputs
+set_input_delay {*}$clk_edge -max $west_input_budget $west_inputs
 set_input_delay {*}$clk_edge -min 0 $west_inputs
-set_output_delay {*}$clk_edge -max 555 $west_outputs
+set_output_delay {*}$clk_edge -max $west_output_budget $west_outputs
 set_output_delay {*}$clk_edge -min 0 $west_outputs
 
 # east edge, scheduler commands and returns
 set east_inputs [get_ports -filter "direction == input" {cmd_* ret_*}]
 set east_outputs [get_ports -filter "direction == output" {cmd_* ret_*}]
-set_input_delay {*}$clk_edge -max 445 $east_inputs
+set_input_delay {*}$clk_edge -max $east_input_budget $east_inputs
 set_input_delay {*}$clk_edge -min 0 $east_inputs
-set_output_delay {*}$clk_edge -max 445 $east_outputs
+set_output_delay {*}$clk_edge -max $east_output_budget $east_outputs
 set_output_delay {*}$clk_edge -min 0 $east_outputs
 
 # north edge, register port

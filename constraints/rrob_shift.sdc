@@ -1,5 +1,9 @@
 set constraints [file dirname [file normalize [info script]]]
 
+# the 900 MHz grade
+set grade 900m
+source [file join $constraints rrob_grades.tcl]
+
 set clk_period 10000
 set reg_clk_period 10000
 source [file join $constraints rrob_clocks.tcl]
