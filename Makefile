@@ -4,7 +4,13 @@ DESIGN       := rrob
 FLOW         := build/flow
 KIT          := build/kit
 SIGNOFF_OUT  := build/signoff
-SDC          ?= constraints/rrob_flow.sdc
+# Speed grade of the layout: 1g, from release 1.5 on, or 900m. A layout of the 1 GHz
+# grade is signed off at 900 MHz too.
+GRADE        ?= 1g
+GRADE_STEM   := $(if $(filter 900m,$(GRADE)),$(DESIGN),$(DESIGN)_$(GRADE))
+CONFIG       := signoff/$(GRADE_STEM).toml
+CONFIG_900M  := signoff/$(DESIGN).toml
+SDC          ?= constraints/$(GRADE_STEM)_flow.sdc
 PARAMETERS   ?=
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -54,7 +60,7 @@ ci: ci-function ci-flow check-xprop check-xprop-fault check-scan check-vt check-
     check-stall check-stall-fault check-handoff-sdc-fault check-spares-fault $(BENCH_CI_CHECKS)
 
 ci-function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 # A stage is redone when the content of an input changes. Each input has a hash
 # file that is rewritten only then, and the stage depends on the hash files.
@@ -144,7 +150,8 @@ $(GDS): $(call hash,$(FINAL_DEF) scripts/gds.py)
 SIGNOFF_FLAGS ?=
 signoff: $(GDS) $(FINAL_DEF) $(FINAL_NET) $(SYNTH_NETLIST)
 	@status=0; \
-	$(PIN) signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN) || status=1; \
+	$(PIN) signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(GRADE_STEM) || status=1; \
+	$(if $(filter-out $(CONFIG_900M),$(CONFIG)),$(PIN) signoff run $(CONFIG_900M) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN) || status=1;) \
 	$(MAKE) --no-print-directory checks CHECK_SCAN_NETLIST=$(FINAL_NET) CHECK_VT_DESIGN=$(FINAL_DEF) \
 	  CHECK_TRUNK_DEF=$(FINAL_DEF) CHECK_SLEW_NETLIST=$(FINAL_NET) CHECK_SLEW_SPEF=$(FLOW)/final/$(DESIGN).spef || status=1; \
 	$(MAKE) --no-print-directory release-checks || status=1; \
@@ -160,7 +167,7 @@ $(EQUIV): $(call hash,$(PLACED_NET) $(SYNTH_NETLIST) $(RTL) tools/equiv.sh tools
 	touch $@
 
 early: $(PLACED_DEF)
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
+	signoff run $(CONFIG) -j $(THREADS) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
 
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --def $(PLACED_DEF) --netlist $(SYNTH_NETLIST) \
 	  --synchronizers $(SYNCHRONIZERS) --chains $(FLOW)/place/scan_chains.rpt
