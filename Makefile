@@ -210,4 +210,4 @@ model:
 include checks.mk
 include drc.mk
 include handoff.mk
-include $(wildcard bench.mk release.mk tools/eco.mk)
+include $(wildcard bench.mk release.mk study.mk tools/eco.mk)
