@@ -73,58 +73,136 @@ proc clock_leaves {port} {
   return $leaves
 }
 
-# Each macro's gate stands where the net ahead of the nearest leaf buffer branches, and a
-# buffer beside the macro's clock pin drives the pin. The macro then sees as many stages as
-# the registers around it, and the gate adds no load to their branch.
+# Each macro's gate takes the place of the nearest branch buffer, one that feeds leaf
+# buffers, on a branch of its own from the same net, and a buffer beside the macro's clock
+# pin drives the pin. The macro then sees as many stages as the registers around it, and
+# the gate adds no load to their branch.
 set channel_x [expr {$core_margin + $control_width + [ord::dbu_to_microns [[[ord::get_db] findMaster $macro_master] getWidth]] + $channel_width / 2}]
-set leaves [clock_leaves $macro_clock_net]
-foreach macro_clock $macro_clocks {
-  lassign $macro_clock pin gate
-  lassign [lrange [$pin getAvgXY] 1 2] x y
-  set best {}
-  foreach leaf $leaves {
-    foreach place [lindex $leaf 1] {
-      set distance [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
-      if {$best eq "" || $distance < [lindex $best 1]} {
-        set best [list [lindex $leaf 0] $distance]
+set branches {}
+foreach leaf [clock_leaves $macro_clock_net] {
+  foreach iterm [[lindex $leaf 0] getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set feed [[[$iterm getInst] findITerm A] getNet]
+    foreach feed_iterm [$feed getITerms] {
+      if {[$feed_iterm isOutputSignal] && [string match BUF* [[[$feed_iterm getInst] getMaster] getName]]} {
+        lappend branches [$feed_iterm getInst]
       }
     }
   }
-  set leaf [lindex $best 0]
+}
+set branches [lsort -unique $branches]
+if {[llength $branches] == 0} {
+  error "the tree of $macro_clock_net has no buffer that feeds a leaf buffer"
+}
+
+set gated_nets {}
+foreach macro_clock $macro_clocks {
+  lassign $macro_clock pin gate
+  lassign [lrange [$pin getAvgXY] 1 2] x y
+  set x [ord::dbu_to_microns $x]
+  set y [ord::dbu_to_microns $y]
+  set step [expr {$macro_halo + 1.0}]
+  set place [list [expr {$channel_x > $x ? $x + $step : $x - $step}] $y]
+
+  set branch {}
+  foreach candidate $branches {
+    lassign [$candidate getLocation] branch_x branch_y
+    set distance [expr {abs([ord::dbu_to_microns $branch_x] - [lindex $place 0]) + abs([ord::dbu_to_microns $branch_y] - $y)}]
+    if {$branch eq "" || $distance < $reach} {
+      set branch $candidate
+      set reach $distance
+    }
+  }
+  set source [[$branch findITerm A] getNet]
+  [$gate findITerm CLK] connect $source
+  $gate swapMaster [[ord::get_db] findMaster $macro_gate_cell]
+
+  # a branch beyond the gate's reach would leave the gate a long wire, so the gate then
+  # stands within reach of the macro's clock buffer, towards the branch, and the tree net
+  # takes the rest of the wire
+  lassign [$branch getLocation] branch_x branch_y
+  if {$reach > $macro_gate_reach} {
+    set share [expr {$macro_gate_reach / $reach}]
+    set branch_x [ord::microns_to_dbu [expr {[lindex $place 0] + $share * ([ord::dbu_to_microns $branch_x] - [lindex $place 0])}]]
+    set branch_y [ord::microns_to_dbu [expr {$y + $share * ([ord::dbu_to_microns $branch_y] - $y)}]]
+  }
+  $gate setLocation $branch_x $branch_y
+  $gate setPlacementStatus PLACED
+  lappend gated_nets $source
+
+  regsub -all {[^A-Za-z0-9]+} [[$pin getInst] getName] _ name
+  insert_buffer -buffer_cell $macro_clock_cell -load_pins [get_pins "[[$pin getInst] getName]/$macro_clock_pin"] \
+    -location $place -buffer_name ${name}_clock -net_name ${name}_clock
+  puts [format "%s clocked from %s through gate %s in the place of branch buffer %s, %.1f um from the clock buffer" \
+    [[$pin getInst] getName] [$source getName] [$gate getName] [$branch getName] $reach]
+}
+
+# Several gates can hang on one tree net, so its driver is sized up along the buffer list
+# until the net meets the tree's slew limit again.
+estimate_parasitics -placement
+foreach net [lsort -unique $gated_nets] {
   set driver {}
-  foreach iterm [$leaf getITerms] {
+  foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
     }
   }
-  set feed [[$driver findITerm A] getNet]
+  set sizes [lrange $clock_buffers [lsearch $clock_buffers [[$driver getMaster] getName]] end]
+  if {[llength $sizes] == 0} {
+    error "the driver of [$net getName] is [[$driver getMaster] getName], which is not in the clock buffer list"
+  }
+  foreach cell $sizes {
+    if {$cell ne [[$driver getMaster] getName]} {
+      replace_cell [get_cells [$driver getName]] $cell
+      estimate_parasitics -placement
+    }
+    set worst 0
+    foreach load [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+      set worst [expr {max($worst, [get_property $load slew_max])}]
+    }
+    if {$worst <= $tree_slew_limit} break
+  }
+  puts [format "%s drives %s with its gates, %.1f ps at the pins" [$driver getName] [$net getName] $worst]
+  if {$worst > $tree_slew_limit} {
+    error [format "%s is %.1f ps at its pins with the largest clock buffer, over the tree's %s ps" [$net getName] $worst $tree_slew_limit]
+  }
+}
 
-  # the gate takes the place of a buffer on a branch of its own, fed from the net ahead
-  # of the one that feeds the leaf
-  set branch {}
-  foreach iterm [$feed getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set branch [$iterm getInst]
+# In the east strip the VSS rails are fed from one strap only, several microns east of the
+# strip's west edge, where the legalizer puts the tree's strongest drivers. Those drivers
+# move to that strap, so that their current does not run the length of the rails.
+set strip_x [expr {$core_margin + $control_width + 2 * [ord::dbu_to_microns [[[ord::get_db] findMaster $macro_master] getWidth]] + $channel_width + $macro_halo}]
+set strap_x {}
+foreach swire [[$block findNet VSS] getSWires] {
+  foreach box [$swire getWires] {
+    if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
+    set centre [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    if {$centre > $strip_x && ($strap_x eq "" || $centre < $strap_x)} {
+      set strap_x $centre
     }
   }
-  if {$branch eq "" || ![string match BUF* [[$branch getMaster] getName]]} {
-    error "the feed of leaf [$leaf getName] has no buffer, so gate [$gate getName] would add a stage"
-  }
-  set source [[$branch findITerm A] getNet]
-  set gate_place [$branch getLocation]
-  [$gate findITerm CLK] connect $source
-  $gate swapMaster [[ord::get_db] findMaster $macro_gate_cell]
-  $gate setLocation {*}$gate_place
-  $gate setPlacementStatus PLACED
-
-  set x [ord::dbu_to_microns $x]
-  set step [expr {$macro_halo + 1.0}]
-  set place [list [expr {$channel_x > $x ? $x + $step : $x - $step}] [ord::dbu_to_microns $y]]
-  regsub -all {[^A-Za-z0-9]+} [[$pin getInst] getName] _ name
-  insert_buffer -buffer_cell $macro_clock_cell -load_pins [get_pins "[[$pin getInst] getName]/$macro_clock_pin"] \
-    -location $place -buffer_name ${name}_clock -net_name ${name}_clock
-  puts "[[$pin getInst] getName] clocked from [$source getName] through gate [$gate getName] on a branch of its own, beside leaf [$leaf getName]"
 }
+if {$strap_x eq ""} {
+  error "no VSS strap on M9 in the east strip, east of [format %.2f $strip_x] um"
+}
+set moved 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp $strip_driver_cells $master] || [$inst isDoNotTouch] || [string match spare_* [$inst getName]]} continue
+  set clock_driver 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      set clock_driver 1
+    }
+  }
+  if {!$clock_driver} continue
+  set cell_x [ord::dbu_to_microns [lindex [$inst getLocation] 0]]
+  if {$cell_x < $strip_x || $cell_x >= $strap_x} continue
+  set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
+  $inst setLocation [ord::microns_to_dbu [expr {$strap_x - $width / 2}]] [lindex [$inst getLocation] 1]
+  incr moved
+}
+puts [format "%d clock drivers moved to the VSS strap at %.2f um in the east strip" $moved $strap_x]
 
 foreach inst [$block getInsts] {
   if {[string match ICGx1_* [[$inst getMaster] getName]]} {

@@ -64,8 +64,20 @@ proc find_site {name} {
 proc read_constraints {} {
   global dont_use_cells
   read_sdc $::env(SDC_FILE)
+  macro_hold_margin
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_dont_use $dont_use_cells
+}
+
+# The sign-off reads hold at the macros' data pins up to a few picoseconds under the flow,
+# more than at the registers, so the flow asks those pins for more hold than the rest.
+proc macro_hold_margin {} {
+  global macro_master macro_clock_pin macro_hold_uncertainty
+  set pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $macro_master"] -filter "name == $macro_clock_pin"]
+  if {[llength $pins] == 0} {
+    error "no $macro_master clock pin to give the macros' hold margin"
+  }
+  set_clock_uncertainty -hold $macro_hold_uncertainty $pins
 }
 
 # The write-data bus leaves its register through slew repair's buffer trees with several
@@ -93,7 +105,7 @@ proc hold_bus_trees {} {
     lappend held $net
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+      if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend queue [$output getNet]
@@ -333,6 +345,7 @@ proc read_tree_constraints {parasitics} {
   set_wire_rc -clock -layer $clock_rc_layer
   uplevel #0 $parasitics
   read_sdc $::env(SDC_FILE)
+  macro_hold_margin
   uplevel #0 $parasitics
 }
 

@@ -101,11 +101,18 @@ set macro_clock_pin  clk
 set macro_clock_net  clk
 # the macro clock pin is 25 fF
 set macro_clock_cell BUFx12f_ASAP7_75t_L
-# each macro's clock gate drives the wire to that buffer from where the tree branches
+# each macro's clock gate drives the wire to that buffer from where the tree branches,
+# unless the branch is farther than the reach from the buffer
 set macro_gate_cell  ICGx5_ASAP7_75t_L
+set macro_gate_reach 20.0
+# clock cells that stand at a VSS strap in the east strip
+set strip_driver_cells {^(ICG|BUFx12f|BUFx16f)}
 # the kit's delay cells, for hold repair alone
 set hold_cells       {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}
 set hold_margin_tree 6
+# hold uncertainty at the macros' clock pins in the flow: the constraints' 8 ps and 3 ps
+# more, because the sign-off reads their data pins up to 2.8 ps under the flow
+set macro_hold_uncertainty 11
 
 # routing
 # Global routing keeps a quarter of the tracks on M2 to M4 for pin access and vias, and a
@@ -117,8 +124,8 @@ set route_setup_limit 20
 set antenna_margin   30
 
 # fill and repair on the routed design
-# A routed layout whose hold at FF is under 5 ps, the target at sign-off, gets a round
-# of hold repair to 5 ps. Endpoint by endpoint the sign-off can read a little lower
-# than the flow, so the sign-off's own figure is the one that counts.
+# A routed layout whose hold at FF is under 6 ps gets a round of hold repair to 6 ps.
+# Endpoint by endpoint the sign-off read registers up to 0.94 ps under the flow where the
+# flow had less than 20 ps, so 6 ps keeps the sign-off at the 5 ps target.
 set fill_cells       {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
-set hold_margin_eco  5
+set hold_margin_eco  6
