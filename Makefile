@@ -144,7 +144,7 @@ $(GDS): $(call hash,$(FINAL_DEF) scripts/gds.py)
 	  --out $@ > $(FLOW)/final/gds.log 2>&1 || { tail -20 $(FLOW)/final/gds.log; rm -f $@; exit 1; }
 
 # Every result from the RTL to the GDS, then the sign-off, the project's own checks on the
-# final netlist and layout, and the comparison with release 1.2; all run, and any failing
+# final netlist and layout, and the comparison with release 1.4; all run, and any failing
 # fails the target.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=

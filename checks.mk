@@ -184,7 +184,7 @@ clock_slew = NETLIST=$(1) SPEF=$(2) MODE_SDC=$(3) DESIGN_NAME=$(4) REPORT=$(5) L
 	  CLOCKS="clk reg_clk" LIMIT_PS=$(CHECK_SLEW_LIMIT) timeout 900 $(PIN) sta -no_init -no_splash -exit scripts/clock_slew.tcl
 
 check-clock-slew: $(LIBRARIES)
-	$(call run_check,check-clock-slew,$(CHECKS)/clock_slew/clock_slew.log,$(call clock_slew,$(CHECK_SLEW_NETLIST),$(CHECK_SLEW_SPEF),constraints/rrob_func.sdc,rrob,$(CHECKS)/clock_slew/clock_slew.rpt),show)
+	$(call run_check,check-clock-slew,$(CHECKS)/clock_slew/clock_slew.log,$(call clock_slew,$(CHECK_SLEW_NETLIST),$(CHECK_SLEW_SPEF),constraints/$(GRADE_STEM)_func.sdc,rrob,$(CHECKS)/clock_slew/clock_slew.rpt),show)
 
 # a weak buffer on a clock net of 48 flip-flops, the same case with that net left out of
 # the SPEF, no SPEF at all, and an SRAM clock wire that only the Arnoldi calculator reads
@@ -192,13 +192,13 @@ check-clock-slew: $(LIBRARIES)
 SLEW_CASE = $(call clock_slew,$(SLEW_CASES)/clock_slew_fault$(3).v,$(SLEW_CASES)/$(1),$(SLEW_CASES)/clock_slew_fault.sdc,clock_slew_fault,$(SLEW_CASES)/$(2).rpt)
 
 check-clock-slew-fault: $(LIBRARIES)
-	@rm -rf $(SLEW_CASES) && $(PYTHON) tests/cases/clock_slew_fault.py $(SLEW_CASES)
+	@rm -rf $(SLEW_CASES) && $(PYTHON) tests/cases/clock_slew_fault.py $(SLEW_CASES) $(GRADE)
 	$(call expect_failure,check-clock-slew,$(SLEW_CASES)/weak.log,$(call SLEW_CASE,clock_slew_fault.spef,weak),ps at ff_47/CLK on net clk_weak)
 	$(call expect_failure,check-clock-slew,$(SLEW_CASES)/bare.log,$(call SLEW_CASE,clock_slew_fault_bare.spef,bare),clock nets without parasitics in $(SLEW_CASES)/clock_slew_fault_bare.spef: clk_weak)
 	$(call expect_failure,check-clock-slew,$(SLEW_CASES)/missing.log,$(call SLEW_CASE,missing.spef,missing),no SPEF at $(SLEW_CASES)/missing.spef)
 	$(call expect_failure,check-clock-slew,$(SLEW_CASES)/calculator.log,$(call SLEW_CASE,clock_slew_fault_long.spef,calculator,_strong),worst under arnoldi)
 
-# The merged hand-off SDCs against the committed constraints that they come from. Each
+# The merged hand-off SDCs against the committed constraints of the grade. Each
 # mode is read at SS, TT and FF into the timer once from each side, written back and queried,
 # and the two are compared item by item. With the clock tree in the netlist the clocks are
 # propagated, so that the port budgets get the reference pins that they have after the tree.
@@ -211,26 +211,28 @@ HANDOFF_SDC_CASES           := $(CHECKS)/handoff-sdc-fault
 comma                       := ,
 
 # $(1) netlist, $(2) folder of the merged SDCs, $(3) report, $(4) 1 where the netlist has its clock tree
-sdc_compare = NETLIST=$(1) MERGED_DIR=$(2) REPORT=$(3) CLOCK_TREE=$(4) COMMITTED_DIR=constraints DESIGN_NAME=rrob MODES="func shift" \
+sdc_compare = NETLIST=$(1) MERGED_DIR=$(2) REPORT=$(3) CLOCK_TREE=$(4) COMMITTED_DIR=constraints COMMITTED_STEM=$(GRADE_STEM) \
+	  DESIGN_NAME=rrob MODES="func shift" \
 	  CORNERS="SS TT FF" LIB_DIR=$(abspath $(CHECK_HANDOFF_KIT)) SESSIONS_DIR=$(HANDOFF_SDC_SESSIONS) JOBS=$(THREADS) \
 	  timeout 3600 $(PIN) tclsh scripts/sdc_compare.tcl
 
 check-handoff-sdc: $(LIBRARIES)
 	$(call run_check,check-handoff-sdc,$(CHECKS)/handoff_sdc/compare.log,$(call sdc_compare,$(CHECK_HANDOFF_NETLIST),$(CHECK_HANDOFF_SDC_DIR),$(CHECKS)/handoff_sdc/handoff_sdc.rpt,1),show)
 
-# The cases are written by their generator from the committed constraints, and read on the
-# placed netlist with ideal clocks, so that they run without a routed layout. The unchanged
-# merge must pass.
+# The cases are written by their generator from the grade's committed constraints, and read
+# on the placed netlist with ideal clocks, so that they run without a routed layout. The
+# unchanged merge must pass. A changed value is looked for on the merged side alone, so that
+# the cases hold at every grade.
 HANDOFF_SDC_CASE = $(call sdc_compare,$(CHECK_HANDOFF_FAULT_NETLIST),$(HANDOFF_SDC_CASES)/$(1),$(HANDOFF_SDC_CASES)/$(1).rpt,0)
 
 check-handoff-sdc-fault: $(LIBRARIES) $(CHECK_HANDOFF_FAULT_NETLIST)
-	@rm -rf $(HANDOFF_SDC_CASES) && $(PYTHON) tests/cases/handoff_sdc_faults.py $(HANDOFF_SDC_CASES)
+	@rm -rf $(HANDOFF_SDC_CASES) && $(PYTHON) tests/cases/handoff_sdc_faults.py $(HANDOFF_SDC_CASES) $(GRADE_STEM)
 	$(call run_check,check-handoff-sdc,$(HANDOFF_SDC_CASES)/clean.log,$(call HANDOFF_SDC_CASE,clean))
-	$(call expect_failure,check-handoff-sdc,$(HANDOFF_SDC_CASES)/input_delay.log,$(call HANDOFF_SDC_CASE,input_delay),committed "set_input_delay 610 -clock [get_clocks {clk}] -max -add_delay [get_ports {axi_araddr[0]}]" but merged "set_input_delay 600)
+	$(call expect_failure,check-handoff-sdc,$(HANDOFF_SDC_CASES)/input_delay.log,$(call HANDOFF_SDC_CASE,input_delay),-max -add_delay [get_ports {axi_araddr[0]}]" but merged "set_input_delay 540 -clock [get_clocks {clk}] -max -add_delay [get_ports {axi_araddr[0]}]")
 	$(call expect_failure,check-handoff-sdc,$(HANDOFF_SDC_CASES)/exception_dropped.log,$(call HANDOFF_SDC_CASE,exception_dropped),exceptions: only in the committed set: set_false_path -to [list [get_ports {scan_out[0]}])
 	$(call expect_failure,check-handoff-sdc,$(HANDOFF_SDC_CASES)/derate_at_fast.log,$(call HANDOFF_SDC_CASE,derate_at_fast),first at shift FF$(comma) derates: only in the merged set: set_timing_derate -cell_delay -late 1.09;)
 	$(call expect_failure,check-handoff-sdc,$(HANDOFF_SDC_CASES)/typical_as_fast.log,$(call HANDOFF_SDC_CASE,typical_as_fast),first at func TT$(comma) derates: only in the committed set: set_timing_derate -cell_delay -late 1.09;)
-	$(call expect_failure,check-handoff-sdc,$(HANDOFF_SDC_CASES)/clock_period.log,$(call HANDOFF_SDC_CASE,clock_period),committed "create_clock -name clk -period 1111 [get_ports {clk}]" but merged "create_clock -name clk -period 1000 [get_ports {clk}]")
+	$(call expect_failure,check-handoff-sdc,$(HANDOFF_SDC_CASES)/clock_period.log,$(call HANDOFF_SDC_CASE,clock_period),[get_ports {clk}]" but merged "create_clock -name clk -period 1100 [get_ports {clk}]")
 	$(call expect_failure,check-handoff-sdc,$(HANDOFF_SDC_CASES)/case_value.log,$(call HANDOFF_SDC_CASE,case_value),committed "set_case_analysis 1 [get_ports {scan_en}]" but merged "set_case_analysis 0 [get_ports {scan_en}]")
 	$(call expect_failure,check-handoff-sdc,$(HANDOFF_SDC_CASES)/multicycle_added.log,$(call HANDOFF_SDC_CASE,multicycle_added),only in the merged set: set_multicycle_path -setup -from [get_clocks {reg_clk}] -to [get_clocks {clk}] 2;)
 	$(call expect_failure,check-handoff-sdc,$(HANDOFF_SDC_CASES)/cut_short.log,$(call HANDOFF_SDC_CASE,cut_short),cannot read $(HANDOFF_SDC_CASES)/cut_short/rrob_shift.sdc at)

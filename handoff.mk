@@ -1,16 +1,17 @@
 # Hand-off views for the integration, from the final database: layout, abstract, netlist,
 # SPEF, a timing model for each corner and mode, and the sign-off constraints, each mode's in
-# one file.
+# one file. The constraints are the grade's, and every view keeps its name whatever the
+# grade, so that the integration reads one set of names.
 HANDOFF        ?= build/handoff
 HANDOFF_FROM   ?= $(FLOW)/final
 HANDOFF_LOGS   ?= $(FLOW)/handoff
 HANDOFF_CHECKS ?= build/checks
 HANDOFF_DB    := $(HANDOFF_FROM)/$(DESIGN).odb
-MODE_SDCS     := constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
 MODEL_CORNERS := SS TT FF
 MODEL_MODES   := func shift
+MODE_SDCS     := $(foreach mode,$(MODEL_MODES),constraints/$(GRADE_STEM)_$(mode).sdc)
 MODEL_LIBS    := $(foreach corner,$(MODEL_CORNERS),$(foreach mode,$(MODEL_MODES),$(HANDOFF)/$(DESIGN)_$(corner)_$(mode).lib))
-HANDOFF_SDCS  := $(addprefix $(HANDOFF)/,$(notdir $(MODE_SDCS)))
+HANDOFF_SDCS  := $(foreach mode,$(MODEL_MODES),$(HANDOFF)/$(DESIGN)_$(mode).sdc)
 HANDOFF_FILES := $(addprefix $(HANDOFF)/$(DESIGN),.gds .lef .v .spef) $(HANDOFF_SDCS) $(MODEL_LIBS) \
                  $(HANDOFF)/grade_setup.py $(HANDOFF)/clock_trunk.rpt
 # largest gap between a model and the block at a compared port
@@ -56,7 +57,7 @@ $(HANDOFF)/$(DESIGN).lef: $(call hash,$(HANDOFF_DB) flow/abstract.tcl $(FLOW_COM
 	$(call handoff_stage,abstract,abstract,$@)
 
 $(HANDOFF_SDCS) &: $(call hash,$(HANDOFF_DB) $(MODE_SDCS) flow/constraints.tcl $(FLOW_COMMON))
-	$(call handoff_stage,constraints,constraints,,MODE_SDCS="$(abspath $(MODE_SDCS))")
+	$(call handoff_stage,constraints,constraints,,MODE_SDCS="$(abspath $(MODE_SDCS))" MODEL_MODES="$(MODEL_MODES)")
 
 # one session for each model, with the stem SS_func giving its corner and mode
 $(MODEL_LIBS): $(HANDOFF)/$(DESIGN)_%.lib: $(call hash,$(HANDOFF_DB) $(HANDOFF_SDCS) flow/timing_model.tcl $(FLOW_COMMON))
@@ -76,24 +77,28 @@ $(HANDOFF_LOGS)/checked: $(HANDOFF)/$(DESIGN).lef $(MODEL_LIBS) $(HANDOFF_SDCS) 
 	done
 	touch $@
 
-# Release 1.4 keeps the outline, pins and constraints of release 1.3. The models, netlist
+# Release 1.5 keeps the outline, pins and constraints of release 1.4 at the 1 GHz grade.
+# The constraints are compared once the grade's period and budgets, taken from
+# constraints/rrob_grades.tcl, are set back to release 1.4's grade. The models, netlist
 # and parasitics come from a new layout, so their differences are reported and not judged.
-# Release 1.3's views are built by release-1.3 (release.mk) only when they are missing, so
+# Release 1.4's views are built by release-1.4 (release.mk) only when they are missing, so
 # that a folder given on the command line is taken as it stands.
-RELEASE_13_HANDOFF    ?= build/release-1.3/build/handoff
-RELEASE_13_BUILT      := $(if $(wildcard $(RELEASE_13_HANDOFF)/$(DESIGN).lef),,release-1.3)
+RELEASE_14_HANDOFF    ?= build/release-1.4/build/handoff
+RELEASE_14_GRADE      := 900m
+RELEASE_14_BUILT      := $(if $(wildcard $(RELEASE_14_HANDOFF)/$(DESIGN).lef),,release-1.4)
 COMPARED_VIEWS        := $(addprefix $(HANDOFF)/$(DESIGN),.lef .v .spef) $(HANDOFF_SDCS) $(MODEL_LIBS)
 HANDOFF_RELEASE_CASES := $(HANDOFF_CHECKS)/handoff-releases-fault
 
-# $(1) views of release 1.4, $(2) report
-handoff_compare = $(PYTHON) scripts/handoff_compare.py --before $(RELEASE_13_HANDOFF) --after $(1) --design $(DESIGN) --report $(2)
+# $(1) views of release 1.5, $(2) report
+handoff_compare = $(PYTHON) scripts/handoff_compare.py --before $(RELEASE_14_HANDOFF) --after $(1) --design $(DESIGN) \
+	  --grades constraints/$(DESIGN)_grades.tcl --before-grade $(RELEASE_14_GRADE) --report $(2)
 
 .PHONY: check-handoff-releases check-handoff-releases-fault
-check-handoff-releases: $(COMPARED_VIEWS) $(RELEASE_13_BUILT)
+check-handoff-releases: $(COMPARED_VIEWS) $(RELEASE_14_BUILT)
 	$(call run_check,handoff-compare,$(HANDOFF_CHECKS)/handoff-releases/compare.log,$(call handoff_compare,$(HANDOFF),$(HANDOFF_CHECKS)/handoff-releases/handoff_releases.rpt),show)
 
-# copies of 1.4's views, each with one fault, which tests/cases/handoff_release_faults.py writes
-check-handoff-releases-fault: $(COMPARED_VIEWS) $(RELEASE_13_BUILT)
+# copies of 1.5's views, each with one fault, which tests/cases/handoff_release_faults.py writes
+check-handoff-releases-fault: $(COMPARED_VIEWS) $(RELEASE_14_BUILT)
 	@rm -rf $(HANDOFF_RELEASE_CASES) && $(PYTHON) tests/cases/handoff_release_faults.py $(HANDOFF) $(HANDOFF_RELEASE_CASES) $(DESIGN)
 	$(call run_check,handoff-compare,$(HANDOFF_RELEASE_CASES)/clean.log,$(call handoff_compare,$(HANDOFF_RELEASE_CASES)/clean,$(HANDOFF_RELEASE_CASES)/clean.rpt))
 	$(call expect_failure,handoff-compare,$(HANDOFF_RELEASE_CASES)/pin_moved.log,$(call handoff_compare,$(HANDOFF_RELEASE_CASES)/pin_moved,$(HANDOFF_RELEASE_CASES)/pin_moved.rpt),pins of the abstract moved or changed shape)
@@ -101,6 +106,7 @@ check-handoff-releases-fault: $(COMPARED_VIEWS) $(RELEASE_13_BUILT)
 	$(call expect_failure,handoff-compare,$(HANDOFF_RELEASE_CASES)/pin_order.log,$(call handoff_compare,$(HANDOFF_RELEASE_CASES)/pin_order,$(HANDOFF_RELEASE_CASES)/pin_order.rpt),pin order differs$(comma) first at place 1)
 	$(call expect_failure,handoff-compare,$(HANDOFF_RELEASE_CASES)/outline.log,$(call handoff_compare,$(HANDOFF_RELEASE_CASES)/outline,$(HANDOFF_RELEASE_CASES)/outline.rpt),outline or class differs)
 	$(call expect_failure,handoff-compare,$(HANDOFF_RELEASE_CASES)/constraint_added.log,$(call handoff_compare,$(HANDOFF_RELEASE_CASES)/constraint_added,$(HANDOFF_RELEASE_CASES)/constraint_added.rpt),constraints of mode func differ)
+	$(call expect_failure,handoff-compare,$(HANDOFF_RELEASE_CASES)/budget_changed.log,$(call handoff_compare,$(HANDOFF_RELEASE_CASES)/budget_changed,$(HANDOFF_RELEASE_CASES)/budget_changed.rpt),constraints of mode func differ at the slow role in 2 statements$(comma) where only the later release makes set_input_delay [at_mean_arrival clk] -max 540 [get_ports -filter direction == input axi_*])
 
 # Worst setup and hold slack at the ports of each edge in the functional mode, from the
 # hand-off netlist, SPEF and merged constraints, one corner a session. The views are taken

@@ -86,7 +86,34 @@ an empty folder, on eight threads::
     make signoff SIGNOFF_FLAGS=--release
     make handoff
 
-``make signoff`` also builds release 1.3 from its commit and compares with it.
+At that commit, ``make signoff`` also builds release 1.3 from its commit and
+compares with it, so it needs the project's history.
+
+Release 1.4 is the reference of release 1.5. At the head, ``make release-1.4``
+extracts commit 6a4437b with ``git archive`` into ``build/release-1.4`` and
+runs the release's own make there on eight threads: ``make gds`` for the final
+netlist, then the part of its ``make handoff`` that writes the views, reads
+them back and compares the merged constraints with the committed ones. The
+comparison with release 1.3 is left out, because the extracted tree has no
+history to build 1.3 from. The final DEF built in this way is byte-equal to the
+release's (SHA-256 848bad82), and the final netlist's SHA-256 is ccba88e2. A
+shallow clone lacks the commit, and the rule then stops with a message.
+
+Every release is built from its own commit:
+
+======= ======= ==============================================================
+Release Commit  Build
+======= ======= ==============================================================
+1.0     ee56b4d ``make signoff`` and ``make handoff`` at its commit
+1.1     4dfd8db ``make signoff`` and ``make handoff`` at its commit
+1.2     68b3517 ``make signoff`` and ``make handoff`` at its commit, which
+                also build release 1.1's layout from the frozen sources
+1.3     58469f5 ``make release-1.3`` at release 1.4's commit, or ``make
+                signoff`` and ``make handoff`` at its own commit with the
+                project's history
+1.4     6a4437b ``make release-1.4`` at the head, or ``make signoff`` and
+                ``make handoff`` at its own commit with the project's history
+======= ======= ==============================================================
 
 Release 1.3
 -----------
@@ -166,8 +193,8 @@ an empty folder, on eight threads::
 At that commit, ``make signoff`` and ``make handoff`` also build release 1.2
 from its commit and compare with it, so they need the project's history.
 
-Release 1.3 is the reference of release 1.4. At the head, ``make release-1.3``
-extracts commit 58469f5 with ``git archive`` into ``build/release-1.3`` and
+Release 1.3 is the reference of release 1.4. At release 1.4's commit, ``make
+release-1.3`` extracts commit 58469f5 with ``git archive`` into ``build/release-1.3`` and
 runs the release's own make there on eight threads: ``make gds`` for the final
 netlist, then the part of its ``make handoff`` that writes the views, reads
 them back and compares the merged constraints with the committed ones. The
@@ -175,7 +202,7 @@ comparison with release 1.2 is left out, because the extracted tree has no
 history to build 1.2 from. The final netlist and DEF built in this way are
 byte-equal to those of run 33, and so are the views, except for the time
 stamps in the GDS. A shallow clone lacks the commit, and the rule then stops
-with a message.
+with a message. The head builds release 1.4 in its place.
 
 Release 1.2
 -----------

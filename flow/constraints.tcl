@@ -21,12 +21,20 @@ proc merge_constraints {file} {
   return [string trimleft [join $merged \n] \n]
 }
 
-foreach source $::env(MODE_SDCS) {
+# The grade's files are written under the design's name, one for each mode, in the
+# order of MODEL_MODES.
+if {[llength $::env(MODE_SDCS)] != [llength $::env(MODEL_MODES)]} {
+  error "MODE_SDCS names [llength $::env(MODE_SDCS)] files for the modes $::env(MODEL_MODES)"
+}
+foreach source $::env(MODE_SDCS) mode $::env(MODEL_MODES) {
+  if {![string match *_$mode.sdc [file tail $source]]} {
+    error "[file tail $source] is not the constraint file of mode $mode"
+  }
   set text [merge_constraints $source]
   if {[regexp -line {^.*\$constraints.*$} $text line]} {
     error "[file tail $source] still names a part by its folder: $line"
   }
-  set stream [open $::env(HANDOFF_DIR)/[file tail $source] w]
+  set stream [open $::env(HANDOFF_DIR)/$::env(DESIGN_NAME)_$mode.sdc w]
   puts $stream $text
   close $stream
 }

@@ -222,15 +222,26 @@ link_design ${design}_top
 
 # The clocks, their uncertainty and the port load are those of the mode's constraints, with
 # no driving cell, as in the model's own session, so that each port's arrival and slack can
-# be set beside the block's. Each port gets the arrival that it had there.
+# be set beside the block's. Each port gets the arrival that it had there. The periods
+# come from the grade's table, so the part of the file ahead of its first clock is run in
+# an interpreter of its own.
 set stream [open $views/${design}_$mode.sdc]
 set text [read $stream]
 close $stream
+set first_clock [string first create_clock $text]
+if {$first_clock < 0} {
+  error "${design}_$mode.sdc creates no clock"
+}
+set periods [interp create -safe]
+if {[catch {$periods eval [string range $text 0 $first_clock-1]} message]} {
+  error "${design}_$mode.sdc cannot be read up to its first clock: $message"
+}
 foreach name {clk_period reg_clk_period} {
-  if {![regexp -line "^set $name (\[0-9.\]+)" $text -> $name]} {
+  if {[catch {$periods eval [list set $name]} $name] || ![string is double -strict [set $name]]} {
     error "${design}_$mode.sdc sets no $name"
   }
 }
+interp delete $periods
 source $::env(CONSTRAINTS_DIR)/${design}_clocks.tcl
 set_load 5 [all_outputs]
 set_propagated_clock [all_clocks]

@@ -4,9 +4,16 @@ release below it.
 
     python3 scripts/handoff_compare.py --before DIR --after DIR --design rrob
         --report handoff_compare.rpt [--modes func shift]
+        [--grades constraints/rrob_grades.tcl --before-grade 900m]
 
 The abstract's outline and pins must be equal: names, direction, use, layers, shapes,
-places and the order of the pins. The constraint files must be equal. The timing models,
+places and the order of the pins. Each mode's constraints are run in tclsh, which lists
+every constraint that they make with its values, once for each derate role, and the two
+lists must be equal. With --grades, the later release's constraints must hold that table
+of speed grades as it stands, and they are run with their grade set to --before-grade,
+so that the period, the port budgets and the bounds that follow the period take the
+earlier release's values. Statements that the grade changes are listed in the report,
+and only clocks, port delays and delay bounds may change with it. The timing models,
 netlist and parasitics come from the new layout, so their differences are reported as
 figures and not judged. A model of the release below, such as rrob_SS.lib (functional
 mode) or rrob_SS_shift.lib, is set beside the model of the same corner and mode, and a
@@ -15,12 +22,56 @@ judged difference, or when a view is missing or can't be read.
 """
 
 import argparse
+import difflib
+import os
 import re
+import subprocess
 import sys
+from collections import Counter
 from pathlib import Path
 
 NUMBER = re.compile(r"-?\d+\.?\d*(?:[eE][-+]?\d+)?")
 CLOCK_OUTPUT = "axi_rvalid"
+DERATE_ROLES = ("slow", "typical", "fast")
+GRADE_COMMANDS = ("create_clock", "set_input_delay", "set_output_delay", "set_max_delay")
+
+# Runs one merged constraint file and prints each constraint that it makes, one a line with
+# its words separated by tabs. An object query stands for itself, the timer's own helpers
+# are named and not read, and with GRADE set the variable grade keeps that value whatever
+# the file sets.
+RECORDER = r"""
+if {[catch {
+  set queries {all_clocks all_inputs all_outputs all_registers current_design get_cells get_clocks
+               get_lib_cells get_nets get_pins get_ports}
+  proc unknown {args} {
+    set args [lmap word $args {regsub -all {\s+} [string trim $word] " "}]
+    set command [lindex $args 0]
+    if {$command in $::queries} {
+      return "\[[join $args]\]"
+    }
+    if {$command eq "at_mean_arrival"} {
+      return [list "\[[join $args]\]"]
+    }
+    puts [join $args \t]
+    return ""
+  }
+  rename source tcl_source
+  proc source {file} {
+    puts [join [list source $file] \t]
+  }
+  if {$::env(GRADE) ne ""} {
+    trace add variable ::grade write {apply {{args} {set ::grade $::env(GRADE)}}}
+  }
+  set stream [open $::env(CONSTRAINT_FILE)]
+  set text [read $stream]
+  close $stream
+  uplevel #0 $text
+} message]} {
+  puts stderr $message
+  exit 1
+}
+exit 0
+"""
 
 
 def lef_parts(path):
@@ -143,6 +194,78 @@ def place(key):
     return f"{key[0]} {key[4]} ({key[2]} from {key[1] or 'none'}, {key[3]})" if key else "none"
 
 
+def word(text):
+    try:
+        return f"{float(text):.9g}"
+    except ValueError:
+        return text
+
+
+def constraint_statements(path, role, grade=""):
+    """The constraints that a file makes at a derate role, each a tuple of its words."""
+    if not Path(path).is_file():
+        raise ValueError(f"no constraints at {path}")
+    environment = {name: value for name, value in os.environ.items() if name != "SIGNOFF_CORNER"}
+    environment.update(SIGNOFF_ROLE=role, GRADE=grade, CONSTRAINT_FILE=str(path))
+    try:
+        run = subprocess.run(["tclsh"], input=RECORDER, env=environment, capture_output=True, text=True, timeout=60)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        raise ValueError(f"tclsh did not run {path}: {error}")
+    if run.returncode != 0:
+        raise ValueError(f"{path} could not be run at the {role} role{f' and grade {grade}' if grade else ''}: "
+                         f"{run.stderr.strip().splitlines()[-1] if run.stderr.strip() else f'status {run.returncode}'}")
+    statements = [tuple(word(text) for text in line.split("\t")) for line in run.stdout.splitlines() if line.strip()]
+    if not any(statement[0] == "create_clock" for statement in statements):
+        raise ValueError(f"{path} creates no clock at the {role} role")
+    return statements
+
+
+def shown(statement):
+    return " ".join(statement)
+
+
+def compare_constraints(before, after, mode, grades, before_grade):
+    """Lines for the report, the statements that the grade changes, and the misses."""
+    lines = []
+    changed = []
+    misses = []
+    after_text = after.read_text()
+    if grades is not None and grades.read_text().strip() not in after_text:
+        misses.append(f"constraints of mode {mode} differ from the grade table {grades} as it stands")
+    grade = re.search(r"^\s*set\s+grade\s+(\S+)", after_text, re.M)
+    for role in DERATE_ROLES:
+        old = constraint_statements(before, role)
+        new = constraint_statements(after, role, before_grade if grades is not None else "")
+        if grades is not None:
+            own = constraint_statements(after, role)
+            if len(own) != len(new):
+                misses.append(f"constraints of mode {mode} make {len(own)} statements at their grade and {len(new)} "
+                              f"at grade {before_grade}")
+            graded = [(back, ahead) for back, ahead in zip(new, own) if back != ahead]
+            others = sorted({ahead[0] for back, ahead in graded if ahead[0] not in GRADE_COMMANDS})
+            if others:
+                misses.append(f"constraints of mode {mode} change with the grade in {', '.join(others)}, "
+                              f"which is no clock, port delay or delay bound")
+            if role == DERATE_ROLES[0]:
+                changed = graded
+        differences = [line for line in difflib.unified_diff([shown(item) for item in old], [shown(item) for item in new],
+                                                             lineterm="", n=0) if line[:1] in "+-" and line[:3] not in ("+++", "---")]
+        if differences:
+            first = next((line for line in differences if line.startswith("+")), differences[0])
+            misses.append(f"constraints of mode {mode} differ at the {role} role in {len(differences)} "
+                          f"statement{'s' if len(differences) > 1 else ''}, where only "
+                          f"the {'later' if first.startswith('+') else 'earlier'} release makes {first[1:]}")
+            break
+    counts = Counter(ahead[0] for back, ahead in changed)
+    summary = ", ".join(f"{command} {count}" for command, count in sorted(counts.items())) or "none"
+    equal = not [text for text in misses if text.startswith(f"constraints of mode {mode}")]
+    lines.append(f"constraints {mode}: {'equal' if equal else 'differ'}"
+                 + (f" with grade {grade.group(1) if grade else 'none'} set back to {before_grade}; statements that the "
+                    f"grade sets: {summary}" if grades is not None else ""))
+    details = [f"  {mode} {shown(back)}  ->  {shown(ahead)}" for back, ahead in changed]
+    return lines, details, misses
+
+
 def netlist_cells(path):
     """Instances, and those that are neither fill nor taps."""
     text = Path(path).read_text()
@@ -173,11 +296,18 @@ def main():
     parser.add_argument("--design", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
+    parser.add_argument("--grades")
+    parser.add_argument("--before-grade")
     arguments = parser.parse_args()
     before, after, design = Path(arguments.before), Path(arguments.after), arguments.design
+    if bool(arguments.grades) != bool(arguments.before_grade):
+        print("FAIL handoff-compare: --grades and --before-grade go together")
+        return 1
+    grades = Path(arguments.grades) if arguments.grades else None
 
     misses = []
     lines = []
+    graded = []
     try:
         # abstract
         old_header, old_order, old_pins, old_obstructions = lef_parts(before / f"{design}.lef")
@@ -210,12 +340,14 @@ def main():
                      f"obstructions {'equal' if old_obstructions == new_obstructions else 'differ'}")
 
         # constraints
+        if grades is not None and not grades.is_file():
+            raise ValueError(f"no grade table at {grades}")
         for mode in arguments.modes:
-            old = (before / f"{design}_{mode}.sdc").read_text()
-            new = (after / f"{design}_{mode}.sdc").read_text()
-            if old != new:
-                misses.append(f"constraints of mode {mode} differ")
-            lines.append(f"constraints {mode}: {'equal' if old == new else 'differ'}")
+            found, details, missed = compare_constraints(before / f"{design}_{mode}.sdc", after / f"{design}_{mode}.sdc",
+                                                         mode, grades, arguments.before_grade)
+            lines += found
+            graded += details
+            misses += missed
 
         # timing models, reported
         old_models = models(before, design)
@@ -261,6 +393,10 @@ def main():
         stream.write(f"Hand-off views of {after} against {before}, written by scripts/handoff_compare.py\n\n")
         for line in lines:
             stream.write(line + "\n")
+        if graded:
+            stream.write(f"\nstatements that the grade sets, at {arguments.before_grade} and as given\n")
+            for line in graded:
+                stream.write(line + "\n")
         for text in misses:
             stream.write(f"MISS {text}\n")
     for line in lines:
@@ -270,8 +406,9 @@ def main():
     if misses:
         print(f"FAIL handoff-compare: {misses[0]}" + (f" and {len(misses) - 1} more" if len(misses) > 1 else ""))
         return 1
-    print("PASS handoff-compare: outline, pins and pin order equal, constraints equal; models, netlist and "
-          "parasitics reported")
+    print("PASS handoff-compare: outline, pins and pin order equal, constraints equal"
+          + (f" once the grade is set back to {arguments.before_grade}" if grades is not None else "")
+          + "; models, netlist and parasitics reported")
     return 0
 
 

@@ -65,6 +65,13 @@ if {[catch {read_sdc $::env(MODE_SDC)} message]} {
 }
 set_propagated_clock [all_clocks]
 
+# the grade's period, as the hand-off's constraints give it
+set clock [get_clocks -quiet clk]
+if {$clock eq ""} {
+  fail "$::env(MODE_SDC) defines no clock clk"
+}
+set period [format %.0f [get_property $clock period]]
+
 # A mean arrival of 0 would mean that the budgets count from the ideal clock edge.
 set means {}
 foreach clock [lsort [lmap object [all_clocks] {get_name $object}]] {
@@ -86,7 +93,7 @@ set groups {
 }
 
 set stream [open $::env(REPORT) w]
-puts $stream "corner $corner ([llength $libraries] Liberty files), constraints $::env(MODE_SDC)"
+puts $stream "corner $corner ([llength $libraries] Liberty files), constraints $::env(MODE_SDC), clk period $period ps"
 puts $stream "inputs driven by $driver, clocks propagated, mean arrival at the registers [join $means {, }]"
 puts $stream [format "%-14s %5s %10s  %-22s %10s  %-22s" group ports "setup (ps)" "setup at" "hold (ps)" "hold at"]
 set lines {}
@@ -132,4 +139,4 @@ foreach line $lines {
 if {[llength $missed] > 0} {
   fail "$corner: budget missed by [llength $missed] of [expr {2 * [llength $groups] / 3}] group checks, first the [lindex $missed 0]"
 }
-puts "PASS port-slacks: [expr {[llength $groups] / 3}] port groups met at $corner, inputs driven by $driver"
+puts "PASS port-slacks: [expr {[llength $groups] / 3}] port groups met at $corner with a clk period of $period ps, inputs driven by $driver"

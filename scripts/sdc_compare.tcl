@@ -313,7 +313,9 @@ proc constraint_inputs {file} {
 }
 
 # driver
-required_env {NETLIST DESIGN_NAME LIB_DIR COMMITTED_DIR MERGED_DIR MODES CORNERS SESSIONS_DIR REPORT}
+# The committed files are the grade's, such as rrob_1g_func.sdc, and the merged ones keep
+# the design's name, such as rrob_func.sdc, at every grade.
+required_env {NETLIST DESIGN_NAME LIB_DIR COMMITTED_DIR COMMITTED_STEM MERGED_DIR MODES CORNERS SESSIONS_DIR REPORT}
 set netlist [file normalize $::env(NETLIST)]
 set sessions_dir [file normalize $::env(SESSIONS_DIR)]
 set report [file normalize $::env(REPORT)]
@@ -324,8 +326,8 @@ if {![file isfile $netlist] || [file size $netlist] == 0} {
   fail "no netlist at $::env(NETLIST)"
 }
 foreach mode $::env(MODES) {
-  foreach {side folder} [list committed $::env(COMMITTED_DIR) merged $::env(MERGED_DIR)] {
-    set file [file join $folder $::env(DESIGN_NAME)_$mode.sdc]
+  foreach {side folder stem} [list committed $::env(COMMITTED_DIR) $::env(COMMITTED_STEM) merged $::env(MERGED_DIR) $::env(DESIGN_NAME)] {
+    set file [file join $folder ${stem}_$mode.sdc]
     if {![file isfile $file] || [file size $file] == 0} {
       fail "no $side SDC at $file"
     }

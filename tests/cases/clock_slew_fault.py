@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 """Writes the bad inputs of the clock slew check into a folder.
 
-    python3 tests/cases/clock_slew_fault.py FOLDER
+    python3 tests/cases/clock_slew_fault.py FOLDER GRADE
+
+The constraints take the clk period of GRADE (1g or 900m) from constraints/rrob_grades.tcl.
 """
 import pathlib
 import sys
@@ -118,10 +120,12 @@ def resistive_net(net, pins, ohm, farad_ff, count=10):
     return lines + ["*END", ""]
 
 
-def constraints():
+def constraints(grade):
     return "\n".join([
         "# Written by tests/cases/clock_slew_fault.py: the block's clocks and derates.",
-        "set clk_period 1111",
+        f"set grade {grade}",
+        f"source {CONSTRAINTS / 'rrob_grades.tcl'}",
+        "set clk_period $grade_period",
         "set reg_clk_period 10000",
         f"source {CONSTRAINTS / 'rrob_clocks.tcl'}",
         f"source {CONSTRAINTS / 'rrob_derates.tcl'}",
@@ -130,14 +134,14 @@ def constraints():
 
 
 def main():
-    if len(sys.argv) != 2:
+    if len(sys.argv) != 3:
         sys.exit(__doc__)
-    folder = pathlib.Path(sys.argv[1])
+    folder, grade = pathlib.Path(sys.argv[1]), sys.argv[2]
     folder.mkdir(parents=True, exist_ok=True)
     (folder / f"{DESIGN}.v").write_text(netlist())
     (folder / f"{DESIGN}.spef").write_text(spef())
     (folder / f"{DESIGN}_bare.spef").write_text(spef(left_out=("clk_weak",)))
-    (folder / f"{DESIGN}.sdc").write_text(constraints())
+    (folder / f"{DESIGN}.sdc").write_text(constraints(grade))
     (folder / f"{DESIGN}_strong.v").write_text(netlist(weak_cell="BUFx8_ASAP7_75t_L", flops=4))
     (folder / f"{DESIGN}_long.spef").write_text(spef(segments={"clk_sram": SRAM_WIRE}, flops=4))
 

@@ -3,7 +3,7 @@
 
     python3 tests/cases/eco_netlist_faults.py SYNTH.v FOLDER
 
-renamed.v has release_enable's register under a name that release 1.3's final
+renamed.v has release_enable's register under a name that release 1.4's final
 netlist lacks, so that it has no partner. spare.v has a spare flip-flop added on
 clk, its D on a tie cell and its output open, which nothing reads.
 """

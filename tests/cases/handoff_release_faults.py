@@ -6,8 +6,9 @@ scripts/handoff_compare.py must refuse against the release below it.
 
 Each case is a folder of links to the views, with one view rewritten: a signal pin of the
 abstract moved by two pin pitches along its edge, a signal pin put on another layer, two
-pins swapped in the abstract's order, the abstract made one site wider, and a line added
-to the functional constraints. The folder clean links every view unchanged.
+pins swapped in the abstract's order, the abstract made one site wider, a line added to
+the functional constraints, and the functional west input budget set to 540 ps, which
+belongs to no grade. The folder clean links every view unchanged.
 """
 import re
 import sys
@@ -73,7 +74,13 @@ def main():
 
     sdc = (views / f"{design}_func.sdc").read_text()
     case(folder, "constraint_added", views, f"{design}_func.sdc", sdc + "set_max_transition 70 [current_design]\n")
-    print(f"cases in {folder}: clean, pin_moved, pin_layer, pin_order, outline, constraint_added")
+
+    # a west input budget that no grade gives
+    budget = "set_input_delay {*}$clk_edge -max $west_input_budget $west_inputs"
+    if sdc.count(budget) != 1:
+        sys.exit(f"'{budget}' stands {sdc.count(budget)} times in {design}_func.sdc")
+    case(folder, "budget_changed", views, f"{design}_func.sdc", sdc.replace(budget, budget.replace("$west_input_budget", "540")))
+    print(f"cases in {folder}: clean, pin_moved, pin_layer, pin_order, outline, constraint_added, budget_changed")
 
 
 if __name__ == "__main__":

@@ -1,10 +1,13 @@
 #!/usr/bin/env python3
 """Writes merged mode SDCs with known faults for the hand-off SDC check, one folder a case.
 
-    python3 tests/cases/handoff_sdc_faults.py FOLDER
+    python3 tests/cases/handoff_sdc_faults.py FOLDER STEM
 
-Every case starts from the committed constraints with their parts merged in. The folder
-clean holds that merge unchanged; each other folder holds it with one fault.
+Every case starts from the grade's committed constraints (STEM is rrob_1g for
+constraints/rrob_1g_func.sdc and rrob_1g_shift.sdc) with their parts merged in, written
+under the design's names as the hand-off has them. The folder clean holds that merge
+unchanged; each other folder holds it with one fault. The faulty values, a west input
+budget of 540 ps and a clk period of 1100 ps, belong to no grade.
 """
 import pathlib
 import re
@@ -17,13 +20,13 @@ SOURCE = re.compile(r"^\s*source \[file join \$constraints (\S+)\]\s*$")
 
 # case: mode, text in the merged file, its replacement
 FAULTS = {
-    "input_delay": ("func", "set_input_delay {*}$clk_edge -max 610 $west_inputs",
-                    "set_input_delay {*}$clk_edge -max 600 $west_inputs"),
+    "input_delay": ("func", "set_input_delay {*}$clk_edge -max $west_input_budget $west_inputs",
+                    "set_input_delay {*}$clk_edge -max 540 $west_inputs"),
     "exception_dropped": ("func", "set_false_path -to [get_ports {scan_out[*]}]\n", ""),
     "derate_at_fast": ("shift", 'set aging [expr {$corner_role eq "fast" ? 0.0 : 0.04}]', "set aging 0.04"),
     "typical_as_fast": ("func", "TT typical TC typical", "TT fast TC typical"),
     "clock_period": ("func", "create_clock -name clk -period $clk_period [get_ports clk]",
-                     "create_clock -name clk -period 1000 [get_ports clk]"),
+                     "create_clock -name clk -period 1100 [get_ports clk]"),
     "case_value": ("shift", "set_case_analysis 1 [get_ports scan_en]", "set_case_analysis 0 [get_ports scan_en]"),
     "multicycle_added": ("func", "set_false_path -to [get_ports {scan_out[*]}]\n",
                          "set_false_path -to [get_ports {scan_out[*]}]\n"
@@ -54,10 +57,10 @@ def write(folder, texts):
 
 
 def main():
-    if len(sys.argv) != 2:
+    if len(sys.argv) != 3:
         sys.exit(__doc__)
-    out = pathlib.Path(sys.argv[1])
-    clean = {mode: merge(CONSTRAINTS / f"{DESIGN}_{mode}.sdc") for mode in MODES}
+    out, stem = pathlib.Path(sys.argv[1]), sys.argv[2]
+    clean = {mode: merge(CONSTRAINTS / f"{stem}_{mode}.sdc") for mode in MODES}
     for mode, text in clean.items():
         if "$constraints" in text:
             sys.exit(f"{mode}: a part is still named by its folder after the merge")
