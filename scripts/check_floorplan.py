@@ -338,8 +338,13 @@ def main():
             net = pin_net.get((inst, passes(master) or ""))
         return None, inverted
 
-    # repair may put buffers or inverter pairs between a cell and the next one in its chain
-    def chain_loads(net, inverted=False, depth=0):
+    # Repair may put buffers, delay cells or inverter pairs between a cell and the next one
+    # in its chain, as many as it needs, so the walk follows them until it meets a net twice.
+    def chain_loads(net, inverted=False, seen=None):
+        seen = set() if seen is None else seen
+        if net is None or net in seen:
+            return []
+        seen.add(net)
         found = []
         for inst, pin in loads.get(net, []):
             if inst == "PIN" or pin == "SI":
@@ -347,8 +352,8 @@ def main():
                     found.append((inst, pin))
                 continue
             master = components[inst][0]
-            if pin == "A" and master.startswith(("BUF", "HB", "INV", "CKINV")) and depth < 16:
-                found += chain_loads(pin_net.get((inst, "Y")), inverted ^ master.startswith(("INV", "CKINV")), depth + 1)
+            if pin == "A" and master.startswith(("BUF", "HB", "INV", "CKINV")):
+                found += chain_loads(pin_net.get((inst, "Y")), inverted ^ master.startswith(("INV", "CKINV")), seen)
         return found
 
     synchronizers = set(Path(arguments.synchronizers).read_text().split())
