@@ -453,7 +453,8 @@ Clocks and modes
 ======= ====================== ====================== =============
 Mode    ``clk``                ``reg_clk``            ``scan_en``
 ======= ====================== ====================== =============
-func    1.111 ns (900 MHz)     10 ns, asynchronous    0
+func    1.000 ns (1 GHz) or    10 ns, asynchronous    0
+        1.111 ns (900 MHz)
 shift   10 ns                  10 ns                  1
 ======= ====================== ====================== =============
 
@@ -579,14 +580,21 @@ charges its clock mainly in accessed cycles would gain much less, so the
 figure is an estimate of the design and not of silicon.
 
 The clock tree stage keeps the macros' clock structure of release 1.3. Each
-gate takes the place of the copy of the branch buffer that fed the macro's own
-BUFx12f, fed from the net ahead of the nearest register leaf's net, so the
-macro still sees as many stages as the registers round it (Clock gating and
-scan). The gate is sized up to ICGx5 for the wire to the macro's buffer. It is
-slower than the buffer that it replaced, so the macros are clocked about 4 ps
-(FF) to 8 ps (SS) later than in release 1.3 (design review, H7). Where the
-leaf's feed has no buffer ahead of it, the stage stops, since the gate would
-add a stage there.
+gate is fed from the same net as the branch buffer nearest to the macro's own
+BUFx12f, among the buffers that feed register leaf buffers, so the macro still
+sees as many stages as the registers round it (Clock gating and scan). The
+gate is sized up to ICGx5 for the wire to the macro's buffer. It is slower
+than the buffer that it replaced, so the macros are clocked about 4 ps (FF) to
+8 ps (SS) later than in release 1.3 (design review, H7).
+
+From release 1.5 the gate stands at that branch buffer's place only if that is
+within 20 um of the macro's buffer. Otherwise it stands 20 um from the buffer
+towards the branch, and the tree net, whose driver is stronger, takes the rest
+of the wire (design review, H5). Several gates can hang on one tree net, so
+the stage sizes the net's driver up along the clock buffer list until the net
+meets the tree's 44 ps slew limit again, and stops if the largest buffer does
+not. On the release layout the branches stand 6.6 to 43.0 um from the macros'
+buffers, and the four tree nets with gates read 32.1 to 40.3 ps.
 
 Hold repair
 ~~~~~~~~~~~
@@ -608,17 +616,25 @@ clock tree, estimated wires      6 ps     routed minus placed hold at FF on
                                           nearly every endpoint above 0 ps
                                           when routed
 global routes                    5 ps     the routed layout's own margin
-routed layout                    5 ps     the target at sign-off; the sign-off
-                                          read the worst hold at FF 1.25 ps
-                                          above the flow's own on run 41
+routed layout                    6 ps     the 5 ps target at sign-off and
+                                          1 ps for the sign-off reading
+                                          registers below the flow
+macros' data pins, every stage   3 ps     the sign-off reading macro data
+                                          pins below the flow
+                                 more
 ================================ ======== ===================================
 
-Endpoint by endpoint the sign-off can read below the flow: on release 1.3 by
-up to 0.85 ps at endpoints under 20 ps, and by 2.83 ps at macro data pins, so
-5 ps in the flow alone does not bound the sign-off at 5 ps (design review, H3).
-The release run's sign-off figure is the one of record.
+Endpoint by endpoint the sign-off reads hold below the flow at some endpoints,
+because it extracts the layout itself. Among the endpoints that the flow put
+under 20 ps, the sign-off read registers up to 0.85 ps lower on release 1.3
+and up to 0.94 ps lower on the first 1 GHz layout (trial G0), and macro data
+pins up to 2.83 and 2.40 ps lower. A routed margin of 6 ps therefore keeps
+the registers at 5 ps at sign-off, and the macros' clock pins carry a hold
+uncertainty of 11 ps in the flow, the constraints' 8 ps and 3 ps more
+(design review, H3). The bound is measured on two layouts and is not a proof,
+so the release run's sign-off figure is the one of record.
 
-A routed layout with any endpoint under 5 ps at FF gets a round of hold
+A routed layout with any endpoint under its margin at FF gets a round of hold
 repair on the routed wires, which reroutes only what it changed.
 
 Write-data bus
@@ -801,6 +817,14 @@ routing and gain about 0.1% on each rail, but the grid generator inserted no
 rail stack at all with the single-cut V5 excluded, and the cause was not
 traced.
 
+The legalizer puts the tree's strongest drivers at the east strip's west edge,
+the unfed end of its VSS rails, and in release 1.4 the worst VSS drop (0.70%)
+was at a clock leaf buffer there. From release 1.5 the clock tree stage moves
+every clock gate and every BUFx12f and BUFx16f clock driver that stands
+between that edge and the strip's VSS strap (x = 146.48 um) onto the strap.
+On the release layout 13 cells moved, and the worst VSS drop fell to 0.57%,
+now in the channel.
+
 Timing budget
 -------------
 
@@ -879,6 +903,128 @@ worst slack was +65.0 ps (run 6, RTL at commit f000202).
 
 Synthesis maps to LVT and RVT. SLVT is used only where placed timing needs it,
 at most 28% of the cells. Run 7 uses none.
+
+Speed grade
+-----------
+
+From release 1.5 the block has a 1 GHz grade. It keeps the corner, derates,
+uncertainties, slew and layer limits and macro power of the 900 MHz grade, as
+well as release 1.4's RTL, outline, pins, macro places and power grid. The
+west and east port budgets keep their share of the period, and the north port
+and scan keep 5 ns. ``constraints/rrob_grades.tcl`` holds both grades. A
+layout of the 1 GHz grade is signed off under both configurations, so that it
+also serves a 900 MHz socket.
+
+========= ====== ====================== ======================
+Edge      Dir    900 MHz                1 GHz
+========= ====== ====================== ======================
+``clk``          1111 ps                1000 ps
+west      in     610 ps, 468 ps left    550 ps, 417 ps left
+west      out    555 ps, 523 ps left    500 ps, 467 ps left
+east      both   445 ps, 633 ps left    400 ps, 567 ps left
+north     both   5000 ps                5000 ps
+========= ====== ====================== ======================
+
+Cycle budget
+~~~~~~~~~~~~
+
+A register-to-register path at SS gets the period less the setup uncertainty,
+the clock's spread between launch and capture, the launching flip-flop's clock
+to QN and the capturing one's setup time. The figures are those of the worst
+internal path of the first 1 GHz layout, from the lookup stage's chunk count
+into the command stage's tag (trial G0, record 037).
+
+=============================== ========== ==========
+Item                            900 MHz    1 GHz
+=============================== ========== ==========
+period                          1111 ps    1000 ps
+setup uncertainty               33 ps      33 ps
+clock spread: launch 340.8 ps   58 ps      58 ps
+late, capture 270.8 ps early,
+12.2 ps of common path given
+back
+clock to QN, SDFHx4 SLVT        51 ps      51 ps
+setup, SDFHx1                   18 ps      18 ps
+left for logic and wire         951 ps     840 ps
+the same, nominal (/1.09)       872 ps     771 ps
+=============================== ========== ==========
+
+The clock spread is mostly the OCV derates on the unshared part of a tree of
+about 290 ps: launch at 1.09 and capture at 0.95 differ by 14% of about
+250 ps. An RVT SDFHx1 or SDFHx2, the usual flip-flop, takes 95 to 110 ps from
+clock to QN under its load, about twice the SLVT SDFHx4's. The 1 GHz grade
+therefore leaves about 110 ps less for logic and wire in every cycle.
+
+Paths
+~~~~~
+
+Timed at 1.000 ns with the 1 GHz budgets, release 1.4's layout misses setup by
+64.2 ps at 425 of 18,744 endpoints (Path study of release 1.4 at 1 GHz, record
+036). Every failing endpoint is register to register. The request table into
+the head scan holds 266 of them, and the head scan, the allocation into the
+request table, the return write into the buffer and the head scan into the
+buffer follow, each within 10 ps of the worst. No port and no SRAM path fails.
+
+The worst path of each failing group holds 12 to 19 logic cells, and its logic
+takes 52 to 98% of the time that it has, but on none does the logic alone take
+more than the period allows. The wire's own RC is 9 to 35 ps a path. The
+buffering that the wire brings costs 29 to 398 ps, most on the head scan paths,
+which run out to the shared lookup in the request table and back (179 um of
+wire between registers 13 um apart). Release 1.4 has no SLVT cell and is 82%
+RVT. Changing only a path's RVT cells to LVT gains 37 to 169 ps, more than the
+miss of every group's worst path.
+
+Fixes
+~~~~~
+
+Each failing group is mended at its cause, in this order.
+
+1. RTL logic depth. The specification and the locked testbench allow a return
+   latency of up to 8 cycles, but the testbench holds the command latency at 4,
+   and the head scan, the allocation and the credit each close a loop in one
+   cycle (Pipeline). A stage added in one of these loops changes the function
+   that the testbench checks, and a stage in the return path would mend no
+   failing group. Since the depth fits the period on every path, the RTL is
+   kept.
+2. Placement. The floorplan, macro places and grid stand. The detour of the
+   head scan paths comes from the shared lookup, which placement cannot
+   shorten without a change of structure.
+3. Threshold voltage. Setup repair sizes and swaps within LVT and RVT first,
+   and turns to SLVT only where a miss is left, within 28% of the cells. With
+   SLVT barred, the same flow misses by 62.3 ps on the global routes (record
+   037), so SLVT is needed. The release layout uses it for 10.5% of its cells.
+4. Sizing, by setup repair.
+
+SRAM access
+~~~~~~~~~~~
+
+The macro has only a typical timing view, which the constraints derate by
+1.14 late (10% for the view and 4% aging) and 0.90 early at every corner. On
+the release layout the read from a macro through the 8:1 read multiplexer into
+the read-data register has 325.7 ps of setup slack at SS, and the write-data
+register reaches the macros' data pins with 256.5 ps. The read path would
+still meet 1 GHz if a slow view of the macro took 325 ps longer than the
+derated typical access, about 2.3 times that access. This is a margin against
+the view and not a statement about a real SRAM's slow corner.
+
+Register port
+~~~~~~~~~~~~~
+
+The crossings of the register port are bounded by one ``clk`` period of the
+grade, 1000 ps at 1 GHz. The request and the acknowledge still cross through
+two-stage synchronizers, and no step counts cycles of the other clock, so a
+faster ``clk`` only shortens an access. The interface specification gives
+``clk`` from 50 MHz to 1 GHz. The synchronizers' resolution time is one
+``clk`` period less the flip-flop's clock to QN and setup. No MTBF figure is
+computed, since the kit gives no metastability data.
+
+Hold
+~~~~
+
+Faster cells shorten short paths too. The SLVT cells come in during setup
+repair, and hold repair follows at both corners on every stage after them. On
+the release layout the sign-off reads +7.7 ps of hold at FF with 1,476 hold
+cells (record 037). The margins are derived under Hold repair.
 
 Planned size
 ------------
