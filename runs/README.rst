@@ -62,6 +62,10 @@ Run Record                          Stage        WNS (ps) TNS (ps) Hold (ps) Ove
 44  ``034-drc-windows-1.4.rst``     DRC only     as 41    as 41    as 41     as 41    0     as 41      as 41
 45  ``035-release-1.4.rst``         sign-off     +46.8    0        +6.3      14       0     7,916      54,849
 46  ``035-release-1.4.rst``         hand-off     as 45    as 45    as 45     as 45    as 45 as 45      as 45
+47  ``037-speed-grade-levers.rst`` sign-off     +27.0    0        +5.8      10       0     7,689      54,754
+48  ``037-speed-grade-levers.rst`` global route -62.3    -1,560.5 n/a       12       n/a   n/a        n/a
+49  ``037-speed-grade-levers.rst`` final (flow) +38.9    0        +5.2      10       0     see rec.   see rec.
+50  ``037-speed-grade-levers.rst`` sign-off     +39.3    0        +7.7      7        0     7,849      55,811
 === =============================== ============ ======== ======== ========= ======== ===== ========== ======
 
 Run 6 is the trial at ``NUM_QUEUES`` = 16; its record has the other sizes.
@@ -103,6 +107,13 @@ off in full. Run 42 is the sign-off of run 41's layout with ``--record``, run
 DRC group on further seeds of the same layout, run 45 the clean ``make
 signoff`` of release 1.4 with the release bars, and run 46 ``make handoff`` in
 the build of run 45.
+From run 47 the rows are of the 1 GHz grade, timed at 1.000 ns with its port
+budgets. Run 47 is trial G0, release 1.4's flow with the 1 GHz constraints,
+signed off in full. Run 48 is trial L1 with SLVT barred, which the flow
+stopped on the global routes. Run 49 is trial G2, the clock tree stage's
+changes, judged by the flow's final reports and the clock-net slew check,
+and run 50 trial G3, G2 with the new hold margins, signed off in full; it is
+the release layout.
 
 ``signoff.csv`` holds the main figures of run 42 as the sign-off wrote them
 (``--record``); later sign-off runs of ``signoff/rrob.toml`` are held to them

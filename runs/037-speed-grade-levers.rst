@@ -1,0 +1,136 @@
+Levers of the 1 GHz grade
+=========================
+
+Release 1.4's layout misses the 1 GHz grade by 64.2 ps, and record 036 puts
+the miss on the RVT share of deep logic rather than on depth or wire. This
+record builds the layout again for the grade and takes the levers one at a
+time on one base, each built to the GDS on eight threads pinned to cores 8 to
+14 (runs 47 to 50). The RTL is release 1.4's throughout.
+
+Base
+----
+
+Trial G0 is release 1.4's flow as it stood at commit 562cff9, with the 1 GHz
+constraints (``constraints/rrob_1g_flow.sdc``) and nothing else changed. Its
+setup repair turns to SLVT once LVT and RVT leave a miss, as release 1.4's
+did, and at 1 GHz it does so at the clock tree and on the global routes. The
+sign-off of ``signoff/rrob_1g.toml`` on it passed every check but the record,
+which had no row for the new configuration yet (run 47)::
+
+    SIGNOFF FAIL rrob_1g (not signed off): 27 passed; failed: record
+    figures: setup_slack_ns=0.027025 hold_slack_ns=0.005774 power_mw=48.141 cell_area_um2=7688.6
+
+G0 closes the grade without a change of RTL or floorplan, and is the base of
+the levers below. Its worst internal path is the allocation path of the plan's
+cycle budget (Speed grade), at +27.0 ps. Its weak points were those of release
+1.4 made worse: the clock-net slew read 46.9 ps (48.8 ps with the Arnoldi
+calculator), on a tree net that carried the clock gates of banks 2, 3, 6 and 7
+to both macro columns, and the VSS drop read 0.72% at the clock gates and
+gated-tree roots that the legalizer had put at the east strip's west edge.
+
+Threshold voltage (L1)
+----------------------
+
+Trial L1 bars SLVT from every repair. It missed setup by 49.6 ps after the
+clock tree and by 62.3 ps on the global routes (1.56 ns of negative slack),
+and the flow stopped there, since routing gains some tens of picoseconds at
+most (run 48). Judged on the global routes:
+
+========================= ============ ============
+Figure                    G0           L1
+========================= ============ ============
+setup at SS               +2.3 ps      -62.3 ps
+negative slack in all     0            1.56 ns
+LVT / SLVT after the tree 16.6% / 14.2% 32.6% / 0%
+LVT / SLVT on the routes  21.5% / 9.4% not reached
+========================= ============ ============
+
+LVT alone does not close the grade, so SLVT stays in the flow, limited to the
+cones that miss. No routed layout of L1 exists, so its power, leakage and
+area were not measured.
+
+Clock tree and drop (G2)
+------------------------
+
+Trial G2 changes the clock tree stage (``flow/cts.tcl``):
+
+* each macro's clock gate is fed from the net of the branch buffer nearest to
+  the macro's clock buffer, among those that feed register leaf buffers, and
+  stands within 20 um of the macro's buffer (design review, H5);
+* a tree net that takes gates has its driver sized up until it meets the
+  tree's 44 ps slew limit;
+* the clock gates and the BUFx12f and BUFx16f clock drivers between the east
+  strip's west edge and its VSS strap move onto the strap;
+* the write-data walk also follows the HB delay cells (H4), which holds 2,688
+  nets on the global routes where G0 held 2,034.
+
+The first attempts failed in the tree stage. With the reach as a hard bound,
+banks 3 and 7 had no branch buffer within 20 or even 40 um (32.0 and 43.0 um).
+With the gates kept at their old branches but moved towards their macros, the
+net ``clknet_7_4_0_clk`` carried four gates and read 52.9 ps even behind a
+BUFx12f, which the stage refused. The kept version chooses the branch by its
+distance to the macro, so each net carries fewer and nearer gates: the four
+nets with gates read 32.1 to 40.3 ps. The first move of the strip's drivers
+took 201 cells, repair buffers among them, and was narrowed to cells that
+drive a clock net (13 cells). G2's sign-off was stopped in favour of G3
+(run 49), so only the flow's figures and the clock-net check are given.
+
+========================= ============ ============
+Figure                    G0           G2
+========================= ============ ============
+setup at SS, global route +2.3 ps      +14.4 ps
+setup at SS, final (flow) +15.8 ps     +38.9 ps
+hold at FF, final (flow)  +5.1 ps      +5.2 ps
+clock-net slew, default / 46.9 / 48.8  42.3 / 43.4
+Arnoldi (check-clock-slew) ps          ps
+LVT / SLVT, final         21.5% / 9.4% 19.9% / 13.0%
+========================= ============ ============
+
+Hold margins (G3)
+-----------------
+
+Trial G3 is G2 with the routed layout's hold margin at 6 ps and a hold
+uncertainty of 11 ps at the macros' clock pins in the flow (plan, Hold
+repair). The margins come from G0: the flow's own hold at FF on its final
+database was set beside the sign-off's for each of its 19,091 hold endpoints.
+Where the flow read under 15 ps, the sign-off read at most 0.54 ps lower, and
+under 20 ps at most 0.94 ps lower. At the macros' data pins it read up to
+2.40 ps lower (``u_buffer.g_bank[3].u_sram.u_ram/addr_in[2]``). Release 1.3 gave
+0.85 and 2.83 ps (record 032).
+
+G3 is the release layout (run 50): its sign-off passed every check but the
+record.
+
+========================= ============ ============
+Figure (sign-off)         G0           G3
+========================= ============ ============
+setup, func, SS           +27.0 ps     +39.3 ps
+hold, func, SS / FF       +16.3 / +5.8 +17.8 / +7.7
+                          ps           ps
+power of the workload, TT 48.14 mW     48.33 mW
+standard cells            18.07 mW     18.26 mW
+leakage                   1.108 mW     1.121 mW
+cell area                 7,688.6 um2  7,849.1 um2
+placed cells              54,754       55,811
+hold cells                1,491        1,476
+LVT / SLVT                21.7% / 9.4% 21.8% / 10.5%
+static drop VDD / VSS     0.96 / 0.72% 0.96 / 0.57%
+clock-net slew, default / 46.9 / 48.8  43.1 / 44.4
+Arnoldi                   ps           ps
+data slew at SS           71.6 ps      73.7 ps
+========================= ============ ============
+
+The worst VSS drop moved from the east strip's clock drivers to the write-data
+buffers at the channel's east edge. The added setup slack cost 161 um2 and
+1,057 cells, most of them setup repair buffers (10,848 against 9,071).
+
+Not done
+--------
+
+The data slew rose from 68.9 ps in release 1.4 to 71.6 ps in G0 and 73.7 ps in
+G3, at a slew repair buffer's input, within the 80 ps limit. No trial with a
+tighter slew margin was built, so the trade is not measured. G2 has no
+sign-off. L1 has no routed layout. Each trial was built once, and the
+difference between G0 and G3 in area and cells includes the different path
+that repair took after the tree changed, which one build each does not
+separate from the levers themselves.
