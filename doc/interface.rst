@@ -94,7 +94,7 @@ North edge, clocks, resets, register port and scan:
 ================= ==== ===== ===================================================
 Port              Dir  Width Meaning
 ================= ==== ===== ===================================================
-``clk``           in   1     main clock, 900 MHz
+``clk``           in   1     main clock, 1 GHz (900 MHz in the 900 MHz grade)
 ``rst_n``         in   1     main reset, active low, asynchronous assertion
 ``reg_clk``       in   1     register port clock, 100 MHz, asynchronous to
                              ``clk``
@@ -322,7 +322,7 @@ Clock rates
 ~~~~~~~~~~~
 
 The register port works with ``reg_clk`` at 100 MHz and ``clk`` at any rate
-from 50 MHz to 900 MHz, so a controller that runs its main clock slower for a
+from 50 MHz to 1 GHz, so a controller that runs its main clock slower for a
 lower LPDDR5 data rate keeps the same register port. The request and the
 acknowledge each cross through a two-stage synchronizer, and the fields behind
 each of them stay in registers for as long as the other side may read them. No
@@ -330,7 +330,7 @@ step counts cycles of the other clock, so a slower ``clk`` only makes an access
 longer, by about three ``clk`` cycles. The minimum reset lengths are counted in
 edges of both clocks for the same reason (see Resets). The lower bound of
 50 MHz is the slowest main clock at which the testbench has been run against
-the register port and the resets. Below it the testbench's check that
+the register port and the resets, and 1 GHz the fastest. Below it the testbench's check that
 ``axi_arready`` is low after a write of ``CTRL.INTAKE_EN`` = 0, which counts from
 ``reg_ack``, would no longer hold, so slower rates are not specified.
 
@@ -434,18 +434,23 @@ was refused.
 
 Intake starts on the main side as soon as the write of ``INTAKE_EN`` = 1 is
 carried out, while its acknowledge is still crossing back to ``reg_clk``. An
-AR that waits is therefore accepted before ``reg_ack`` rises. With ``clk`` at
-900 MHz and ``reg_clk`` at 100 MHz, and space in the block:
+AR that waits is therefore accepted before ``reg_ack`` rises. With ``reg_clk``
+at 100 MHz and space in the block:
 
 ====================================== =======================================
 AR                                     First AR transfer
 ====================================== =======================================
-offered at every edge since before the 22 or 23 cycles before the first ``clk``
-write                                  edge at which ``reg_ack`` is high,
-                                       depending on the phase of the clocks
+offered at every edge since before the about 25 ns before the first ``clk``
+write                                  edge at which ``reg_ack`` is high: 22 or
+                                       23 cycles at 900 MHz, depending on the
+                                       phase of the clocks
 first offered once ``reg_ack`` is high at the first edge at which it is
                                        offered
 ====================================== =======================================
+
+The interval is set by the ``reg_clk`` edges of the acknowledge's crossing, so
+at 1 GHz it is about 25 cycles. That count is derived from the 900 MHz figure
+and has not been measured.
 
 With a slower ``clk``, down to 50 MHz, a waiting AR is accepted at the first
 ``clk`` edge at which ``reg_ack`` is high or before it.
