@@ -9,5 +9,6 @@ set clk_period $grade_period
 set reg_clk_period 10000
 source [file join $constraints rrob_clocks.tcl]
 source [file join $constraints rrob_derates.tcl]
+set scan_share 0
 source [file join $constraints rrob_ports.tcl]
 source [file join $constraints rrob_crossings.tcl]

@@ -33,10 +33,14 @@ set_output_delay {*}$reg_clk_edge -max 5000 $register_outputs
 set_output_delay {*}$reg_clk_edge -min 0 $register_outputs
 
 # north edge, scan
-# Each chain port gets half the period of its chain's clock, which is the 5 ns of shift. The flow times
-# the chains on the functional clocks with the same share. Chain 15 is on reg_clk.
-set scan_clk_budget [expr {$clk_period / 2}]
-set scan_reg_clk_budget [expr {$reg_clk_period / 2}]
+# Each chain port gets half the period of its chain's clock, which is the 5 ns of shift. Chain 15 is
+# on reg_clk. The flow times the chains and scan_en on the functional clocks, which are ten times
+# faster than shift, so its constraints set scan_share to 0 and give them the whole period.
+if {![info exists scan_share]} {
+  set scan_share 0.5
+}
+set scan_clk_budget [expr {$clk_period * $scan_share}]
+set scan_reg_clk_budget [expr {$reg_clk_period * $scan_share}]
 set scan_clk_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
   scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set scan_clk_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]

@@ -147,10 +147,14 @@ foreach net [lsort -unique $gated_nets] {
       set driver [$iterm getInst]
     }
   }
-  set sizes [lrange $clock_buffers [lsearch $clock_buffers [[$driver getMaster] getName]] end]
-  if {[llength $sizes] == 0} {
+  if {$driver eq ""} {
+    error "[$net getName] takes a macro clock gate but is driven by no cell"
+  }
+  set size [lsearch $clock_buffers [[$driver getMaster] getName]]
+  if {$size < 0} {
     error "the driver of [$net getName] is [[$driver getMaster] getName], which is not in the clock buffer list"
   }
+  set sizes [lrange $clock_buffers $size end]
   foreach cell $sizes {
     if {$cell ne [[$driver getMaster] getName]} {
       replace_cell [get_cells [$driver getName]] $cell
@@ -221,8 +225,7 @@ repair_design -slew_margin $slew_margin
 set held [hold_bus_trees]
 repair_timing -setup -setup_margin $setup_margin
 if {[worst_slack -max] < 0} {
-  unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
-  repair_timing -setup -setup_margin $setup_margin
+  repair_setup_with_slvt $setup_margin
 }
 free_bus_trees $held
 repair_hold $hold_margin_tree

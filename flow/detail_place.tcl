@@ -14,8 +14,7 @@ repair_design -slew_margin $slew_margin
 set held [hold_bus_trees]
 repair_timing -setup -setup_margin $setup_margin
 if {[worst_slack -max] < 0} {
-  unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
-  repair_timing -setup -setup_margin $setup_margin
+  repair_setup_with_slvt $setup_margin
 }
 free_bus_trees $held
 detailed_placement

@@ -15,12 +15,21 @@ report_corner_slacks $::env(RESULTS_DIR)/routed.corners.rpt
 
 # repair on the global routes, which are then mended where cells changed
 global_route -start_incremental
+
+# The tree was built on estimated wires, and a branch can read over its limit on the
+# global routes, so the clock nets are checked again there.
+set clock_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    lappend clock_nets $net
+  }
+}
+puts "clock drivers sized on the global routes: [size_clock_drivers $clock_nets $tree_slew_limit {estimate_parasitics -global_routing}]"
 repair_design -slew_margin $slew_margin
 set held [hold_bus_trees]
 repair_timing -setup -setup_margin $setup_margin
 if {[worst_slack -max] < 0} {
-  unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
-  repair_timing -setup -setup_margin $setup_margin
+  repair_setup_with_slvt $setup_margin
 }
 free_bus_trees $held
 repair_hold $hold_margin

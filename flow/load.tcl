@@ -71,13 +71,76 @@ proc read_constraints {} {
 
 # The sign-off reads hold at the macros' data pins up to a few picoseconds under the flow,
 # more than at the registers, so the flow asks those pins for more hold than the rest.
+# An uncertainty set on a pin replaces the clock's for both checks, so the setup side is
+# set again at the constraints' value.
 proc macro_hold_margin {} {
-  global macro_master macro_clock_pin macro_hold_uncertainty
+  global macro_master macro_clock_pin macro_hold_uncertainty macro_setup_uncertainty
   set pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $macro_master"] -filter "name == $macro_clock_pin"]
   if {[llength $pins] == 0} {
     error "no $macro_master clock pin to give the macros' hold margin"
   }
+  set_clock_uncertainty -setup $macro_setup_uncertainty $pins
   set_clock_uncertainty -hold $macro_hold_uncertainty $pins
+}
+
+# A clock net over the limit has its driving buffer or clock gate sized up along its list
+# until the net meets the limit. A net that the largest size leaves over it, or whose
+# driver is in neither list, is reported and left to the clock-net slew check.
+proc size_clock_drivers {nets limit parasitics} {
+  global clock_buffers clock_gate_sizes
+  set sized 0
+  foreach net $nets {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    set worst [clock_net_slew $net]
+    if {$worst <= $limit} continue
+    set sizes {}
+    foreach list [list $clock_buffers $clock_gate_sizes] {
+      if {$driver ne "" && [lsearch $list [[$driver getMaster] getName]] >= 0} {
+        set sizes [lrange $list [lsearch $list [[$driver getMaster] getName]] end]
+      }
+    }
+    if {[llength $sizes] == 0} {
+      puts [format "warning: clock net %s is %.1f ps at its pins, over %s ps, and has no clock buffer or gate to size" [$net getName] $worst $limit]
+      continue
+    }
+    foreach cell $sizes {
+      if {$cell ne [[$driver getMaster] getName]} {
+        replace_cell [get_cells [$driver getName]] $cell
+        uplevel #0 $parasitics
+        incr sized
+      }
+      set worst [clock_net_slew $net]
+      if {$worst <= $limit} break
+    }
+    puts [format "%s drives %s as %s, %.1f ps at the pins" [$driver getName] [$net getName] [[$driver getMaster] getName] $worst]
+    if {$worst > $limit} {
+      puts [format "warning: %s is %.1f ps at its pins with the largest size, over %s ps" [$net getName] $worst $limit]
+    }
+  }
+  return $sized
+}
+
+proc clock_net_slew {net} {
+  set worst 0
+  foreach load [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+    set worst [expr {max($worst, [get_property $load slew_max])}]
+  }
+  return $worst
+}
+
+# Setup repair may turn to SLVT where LVT and RVT leave a miss, but never to the cells that the
+# dont-use list bars in every flavour, and slew and hold repair after it keep to LVT and RVT.
+proc repair_setup_with_slvt {margin} {
+  global dont_use_cells
+  unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+  set_dont_use $dont_use_cells
+  repair_timing -setup -setup_margin $margin
+  set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 }
 
 # The write-data bus leaves its register through slew repair's buffer trees with several

@@ -104,6 +104,8 @@ set macro_clock_cell BUFx12f_ASAP7_75t_L
 # each macro's clock gate drives the wire to that buffer from where the tree branches,
 # unless the branch is farther than the reach from the buffer
 set macro_gate_cell  ICGx5_ASAP7_75t_L
+# clock gate sizes, smallest first, for clock nets that read over the tree's limit
+set clock_gate_sizes {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
 set macro_gate_reach 20.0
 # clock cells that stand at a VSS strap in the east strip
 set strip_driver_cells {^(ICG|BUFx12f|BUFx16f)}
@@ -113,6 +115,7 @@ set hold_margin_tree 6
 # hold uncertainty at the macros' clock pins in the flow: the constraints' 8 ps and 3 ps
 # more, because the sign-off reads their data pins up to 2.8 ps under the flow
 set macro_hold_uncertainty 11
+set macro_setup_uncertainty 33
 
 # routing
 # Global routing keeps a quarter of the tracks on M2 to M4 for pin access and vias, and a
