@@ -119,9 +119,24 @@ check-release-netlist-fault:
 
 # The end of make signoff. check-handoff-releases compares build/handoff with
 # $(RELEASE_14_HANDOFF). The checks run in this order and all of them run.
+# The RTL files of the head against release 1.4's, file by file, and a copy of the RTL
+# with the macro clock gates held open, which the check must refuse. With no RTL change,
+# this and the proofs of each netlist against the RTL stand beside the netlist comparison.
+RELEASE_RTL_FAULT := $(RELEASE_CHECKS)/rtl-fault
+release_rtl = timeout 120 bash scripts/release_rtl.sh $(RELEASE_14_COMMIT) design.json $(1)
+
+.PHONY: check-release-rtl check-release-rtl-fault
+check-release-rtl:
+	$(call run_check,check-release-rtl,$(RELEASE_CHECKS)/rtl.log,$(call release_rtl,.),show)
+
+check-release-rtl-fault:
+	@rm -rf $(RELEASE_RTL_FAULT) && mkdir -p $(RELEASE_RTL_FAULT) && cp -r rtl $(RELEASE_RTL_FAULT)/rtl
+	@patch -s -p1 -d $(RELEASE_RTL_FAULT) < tests/cases/bank_gate_always_on.patch
+	$(call expect_failure,check-release-rtl,$(RELEASE_RTL_FAULT)/check.log,$(call release_rtl,$(RELEASE_RTL_FAULT)),rtl/rrob_buffer.sv differs from its copy)
+
 release-checks: release-1.4
 	@status=0; \
-	for check in check-release-netlist check-release-netlist-fault check-handoff-releases; do \
+	for check in check-release-rtl check-release-rtl-fault check-release-netlist check-release-netlist-fault check-handoff-releases; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
