@@ -172,27 +172,53 @@ foreach net [lsort -unique $gated_nets] {
   }
 }
 
-# In the east strip the VSS rails are fed from one strap only, several microns east of the
-# strip's west edge, where the legalizer puts the tree's strongest drivers. Those drivers
-# move to that strap, so that their current does not run the length of the rails.
-set strip_x [expr {$core_margin + $control_width + 2 * [ord::dbu_to_microns [[[ord::get_db] findMaster $macro_master] getWidth]] + $channel_width + $macro_halo}]
-set strap_x {}
-foreach swire [[$block findNet VSS] getSWires] {
-  foreach box [$swire getWires] {
-    if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
-    set centre [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-    if {$centre > $strip_x && ($strap_x eq "" || $centre < $strap_x)} {
-      set strap_x $centre
+# Beside a macro column the rails stop at the halo, and a strap over the halo lands no
+# stack, so each rail there is fed from one end only, at the first strap of its net away
+# from the column. The legalizer puts the tree's strongest drivers against the halo, at
+# the unfed end. Those drivers move out to the first place where both nets are fed, so
+# that their current does not run the length of the rails.
+set straps [dict create VDD {} VSS {}]
+foreach supply {VDD VSS} {
+  foreach swire [[$block findNet $supply] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
+      dict lappend straps $supply [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
     }
   }
 }
-if {$strap_x eq ""} {
-  error "no VSS strap on M9 in the east strip, east of [format %.2f $strip_x] um"
+set edges {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $macro_master} continue
+  set box [$inst getBBox]
+  lappend edges [list [expr {[ord::dbu_to_microns [$box xMin]] - $macro_halo}] -1] [list [expr {[ord::dbu_to_microns [$box xMax]] + $macro_halo}] 1]
+}
+# each band runs from a halo edge, on the side away from the column, to the farther of
+# the two nets' first straps
+set bands {}
+foreach edge [lsort -unique $edges] {
+  lassign $edge edge_x side
+  set target {}
+  foreach supply {VDD VSS} {
+    set first {}
+    foreach strap_x [dict get $straps $supply] {
+      if {($strap_x - $edge_x) * $side <= 0} continue
+      if {$first eq "" || abs($strap_x - $edge_x) < abs($first - $edge_x)} {
+        set first $strap_x
+      }
+    }
+    if {$first eq ""} {
+      error "no $supply strap on M9 beside the macro halo edge at [format %.2f $edge_x] um"
+    }
+    if {$target eq "" || abs($first - $edge_x) > abs($target - $edge_x)} {
+      set target $first
+    }
+  }
+  lappend bands [list $edge_x $target $side]
 }
 set moved 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {![regexp $strip_driver_cells $master] || [$inst isDoNotTouch] || [string match spare_* [$inst getName]]} continue
+  if {![regexp $edge_driver_cells $master] || [$inst isDoNotTouch] || [string match spare_* [$inst getName]]} continue
   set clock_driver 0
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
@@ -200,13 +226,18 @@ foreach inst [$block getInsts] {
     }
   }
   if {!$clock_driver} continue
-  set cell_x [ord::dbu_to_microns [lindex [$inst getLocation] 0]]
-  if {$cell_x < $strip_x || $cell_x >= $strap_x} continue
   set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
-  $inst setLocation [ord::microns_to_dbu [expr {$strap_x - $width / 2}]] [lindex [$inst getLocation] 1]
-  incr moved
+  set cell_x [expr {[ord::dbu_to_microns [lindex [$inst getLocation] 0]] + $width / 2}]
+  foreach band $bands {
+    lassign $band edge_x target side
+    if {($cell_x - $edge_x) * $side > 0 && ($target - $cell_x) * $side > 0} {
+      $inst setLocation [ord::microns_to_dbu [expr {$target - $width / 2}]] [lindex [$inst getLocation] 1]
+      incr moved
+      break
+    }
+  }
 }
-puts [format "%d clock drivers moved to the VSS strap at %.2f um in the east strip" $moved $strap_x]
+puts "$moved clock drivers moved out of the one-ended rails beside the macro columns, bands [join [lmap band $bands {format %.2f-%.2f {*}[lrange $band 0 1]}] {, }]"
 
 foreach inst [$block getInsts] {
   if {[string match ICGx1_* [[$inst getMaster] getName]]} {

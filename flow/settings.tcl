@@ -107,8 +107,8 @@ set macro_gate_cell  ICGx5_ASAP7_75t_L
 # clock gate sizes, smallest first, for clock nets that read over the tree's limit
 set clock_gate_sizes {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
 set macro_gate_reach 20.0
-# clock cells that stand at a VSS strap in the east strip
-set strip_driver_cells {^(ICG|BUFx12f|BUFx16f)}
+# clock cells that move out of the rails fed from one end beside the macro columns
+set edge_driver_cells {^(ICG|BUFx12f|BUFx16f)}
 # the kit's delay cells, for hold repair alone
 set hold_cells       {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}
 set hold_margin_tree 6
