@@ -134,9 +134,15 @@ check-release-rtl-fault:
 	@patch -s -p1 -d $(RELEASE_RTL_FAULT) < tests/cases/bank_gate_always_on.patch
 	$(call expect_failure,check-release-rtl,$(RELEASE_RTL_FAULT)/check.log,$(call release_rtl,$(RELEASE_RTL_FAULT)),rtl/rrob_buffer.sv differs from its copy)
 
+# The fault cases are run at the 900 MHz grade against release 1.4's own synthesized
+# netlist, where the checker decides every point in minutes. At 1 GHz the data input of
+# u_alloc.arready stays undecided against 1.4's final netlist, so every case would end
+# there and say nothing of the fault planted in it.
 release-checks: release-1.4
 	@status=0; \
-	for check in check-release-rtl check-release-rtl-fault check-release-netlist check-release-netlist-fault check-handoff-releases; do \
+	for check in check-release-rtl check-release-rtl-fault check-release-netlist check-handoff-releases; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
+	$(MAKE) --no-print-directory check-release-netlist-fault GRADE=900m \
+	  CHECK_RELEASE_NETLIST=$(RELEASE_14_BUILD)/flow/synth/$(DESIGN).v || status=1; \
 	exit $$status

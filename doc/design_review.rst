@@ -648,3 +648,104 @@ follow.
        8.5 ps at least, and the read path into the read-data register has
        303.6 ps of setup slack at SS.
      - The sign-off's timing groups.
+
+Release 1.5
+-----------
+
+Release 1.5 is the 1 GHz grade of release 1.4, with its RTL, outline and pins
+(plan, Speed grade). The plan's Speed grade section, the path study of record
+036, the constraints of the grade and the flow change of the first 1 GHz
+layouts were read by a reviewer with no part in them, against the statement of
+work and the plan, working the allocator loop with aging, the SRAM access on
+its typical-only view, every port at its new budget, the register port's
+handshake with ``clk`` at 1 GHz, hold after the faster cells, the macro clock
+gates and the limits of the statement of work. The cases were worked on the
+sign-off reports of trial G3 (run 50) and, where a figure needed it, in
+OpenSTA sessions on its layout. The findings follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 35 30
+
+   * - ID
+     - Item
+     - Resolution
+     - Covered by
+   * - I1
+     - Serious. The flow's constraints gave the scan ports half the
+       functional period, 500 ps at 1 GHz, where shift gives them 5 ns, and
+       ``scan_en`` into the clock gates' test enables was the path that
+       turned setup repair to SLVT after the tree: the ``scan_en`` tree grew
+       from 1,407 buffers in release 1.4 to 2,163 in G3, 1,714 of them SLVT.
+       The sign-off holds ``scan_en`` by case analysis in both modes, so no
+       sign-off figure showed it, and record 037 took the miss for a
+       functional one.
+     - The flow's constraints give the scan ports no external delay
+       (``scan_share`` of 0), so their paths have the whole functional
+       period, still five times stricter than shift. The sign-off's
+       constraints are unchanged. G4_RESULT_TEXT
+     - Run 51 (trial G4), record 037.
+   * - I2
+     - Serious. The 11 ps hold uncertainty set on the macros' clock pins in
+       the flow replaced the clock's uncertainty for setup too, so setup
+       repair saw every macro input 33 ps easier than the sign-off (bank 0
+       ``wd_in[35]``: 286.0 ps against 253.0 ps).
+     - The flow sets the setup uncertainty on the same pins again, at the
+       constraints' 33 ps.
+     - The OpenSTA case of the review; no standing check in the flow.
+   * - I3
+     - Minor. Lifting the SLVT bar also lifted the bar on the SLVT ``xp``
+       cells and delay cells, and slew and hold repair kept it: G3 holds
+       1,835 SLVT ``xp`` logic cells and 666 SLVT delay cells.
+     - Setup repair with SLVT now keeps the kit-wide dont-use list and bars
+       SLVT again when it ends (``repair_setup_with_slvt``).
+     - The threshold-voltage report of every stage.
+   * - I4
+     - Minor. The SRAM read slack quoted was not the worst read path, and the
+       macro derate is 1.10 at FF, not 1.14 at every corner.
+     - The plan quotes the worst read from the macros' clock pins and the
+       derate at each corner.
+     - Plan, Speed grade, SRAM access.
+   * - I5
+     - Minor. The view margin of the macro derate reaches the clock-to-output
+       arc but not the macro's 50 ps setup and hold checks, so a 10% margin
+       on the hold check would leave G3's macro input hold at FF at +4.9 ps.
+     - The plan states that the checks carry no view margin and that the
+       macros' input hold at FF is an estimate.
+     - Plan, Speed grade, SRAM access.
+   * - I6
+     - Minor. The flow times FF with the slow corner's aging derate, so it
+       reads hold at FF 1.8 to 4.4 ps below the sign-off's derates, and the
+       hold correlation behind the margins contains that difference.
+     - The plan says so, and the margins are kept on the flow's derates.
+     - Plan, Power, Hold repair.
+   * - I7
+     - Minor. The driver sizing loop for the nets that take macro clock gates
+       had a guard that never fired (a driver outside the buffer list would
+       have been sized down), failed with a bare error on a net driven by a
+       port, and does not check the driver's input net or the gates' output
+       nets again.
+     - The stage stops on a driver outside the list and on a net without a
+       driving cell. The nets around the sized driver are left to the
+       clock-net slew check.
+     - ``check-clock-slew`` on every release run.
+   * - I8
+     - Minor. About half of the cycle budget's clock spread is skew of the
+       tree (26.5 ps), not derate (31.3 ps).
+     - The plan is corrected, and says why useful skew is not used.
+     - Plan, Speed grade, Cycle budget.
+   * - I9
+     - Minor. The sign-off's testbench measured the first AR transfer 25
+       cycles before ``reg_ack`` at 1 GHz, which the interface specification
+       called derived, and the testbench checks the 22 or 23 cycles only at
+       1111 ps, so at 1 GHz it checks only that the transfer comes first.
+     - The interface specification gives the measured 25 cycles. The
+       testbench is locked, so its check stays as it is, and the gap is the
+       project row ``bench-clock-rates``.
+     - The sign-off's bench, directed seeds 13 and 14.
+   * - I10
+     - Minor. The plan's reason for the 5 ps margin on the global routes
+       still named the routed layout's old 5 ps.
+     - The reason is restated: what the global routes leave under 6 ps, the
+       routed round repairs.
+     - Plan, Power, Hold repair.

@@ -593,8 +593,13 @@ towards the branch, and the tree net, whose driver is stronger, takes the rest
 of the wire (design review, H5). Several gates can hang on one tree net, so
 the stage sizes the net's driver up along the clock buffer list until the net
 meets the tree's 44 ps slew limit again, and stops if the largest buffer does
-not. On the release layout the branches stand 6.6 to 43.0 um from the macros'
-buffers, and the four tree nets with gates read 32.1 to 40.3 ps.
+not. On the release layout the branches stand 0.7 to 20.5 um from the macros'
+buffers, and the seven tree nets with gates read 16.9 to 32.2 ps on the
+estimate. On the global routes every clock net is checked against the same
+limit, and one that reads over it has its buffer or clock gate sized up
+along its list. Where the largest size is already in place the net is
+reported and left to the clock-net slew check, because the global-route
+estimate reads trunk nets up to 18 ps above their routed slew.
 
 Hold repair
 ~~~~~~~~~~~
@@ -615,7 +620,10 @@ clock tree, estimated wires      6 ps     routed minus placed hold at FF on
                                           -4.3 ps (record 032), so 6 ps keeps
                                           nearly every endpoint above 0 ps
                                           when routed
-global routes                    5 ps     the routed layout's own margin
+global routes                    5 ps     the routed layout moves hold by a
+                                          few ps either way; what it leaves
+                                          under 6 ps the routed round
+                                          repairs
 routed layout                    6 ps     the 5 ps target at sign-off and
                                           1 ps for the sign-off reading
                                           registers below the flow
@@ -632,7 +640,12 @@ pins up to 2.83 and 2.40 ps lower. A routed margin of 6 ps therefore keeps
 the registers at 5 ps at sign-off, and the macros' clock pins carry a hold
 uncertainty of 11 ps in the flow, the constraints' 8 ps and 3 ps more
 (design review, H3). The bound is measured on two layouts and is not a proof,
-so the release run's sign-off figure is the one of record.
+so the release run's sign-off figure is the one of record. The flow times FF
+with the slow corner's aging derate (1.09 on cells, 1.14 on the macros), where
+the sign-off uses 1.05 and 1.10, so the flow reads hold at FF 1.8 to 4.4 ps
+below the sign-off's own derates. The correlation above is measured with that
+difference in it, so the margins rest on the flow's derates as they stand
+(design review, I6).
 
 A routed layout with any endpoint under its margin at FF gets a round of hold
 repair on the routed wires, which reroutes only what it changed.
@@ -817,13 +830,17 @@ routing and gain about 0.1% on each rail, but the grid generator inserted no
 rail stack at all with the single-cut V5 excluded, and the cause was not
 traced.
 
-The legalizer puts the tree's strongest drivers at the east strip's west edge,
-the unfed end of its VSS rails, and in release 1.4 the worst VSS drop (0.70%)
-was at a clock leaf buffer there. From release 1.5 the clock tree stage moves
-every clock gate and every BUFx12f and BUFx16f clock driver that stands
-between that edge and the strip's VSS strap (x = 146.48 um) onto the strap.
-On the release layout 13 cells moved, and the worst VSS drop fell to 0.57%,
-now in the channel.
+The legalizer puts the tree's strongest drivers against the macro halos, at
+the unfed ends of the rails. In release 1.4 the worst VSS drop (0.70%) was at a
+clock leaf buffer at the east strip's west edge, and in a first 1 GHz layout
+the worst VDD drop (1.54%) at a gated subtree's BUFx12f at the channel's west
+edge (record 037). From release 1.5 the clock tree stage moves every clock
+gate and every BUFx12f and BUFx16f clock driver that stands in such a band,
+from a halo edge to the farther of the first VDD and VSS straps away from the
+column, onto that strap. The bands are 33.08 to 40.58 um (east edge of the
+control region), 76.83 to 87.08 um and 97.88 to 103.83 um (the channel's two
+edges) and 140.08 to 146.48 um (the east strip). On the release layout 102
+cells moved. DROP_TEXT
 
 Timing budget
 -------------
@@ -949,9 +966,12 @@ left for logic and wire         951 ps     840 ps
 the same, nominal (/1.09)       872 ps     771 ps
 =============================== ========== ==========
 
-The clock spread is mostly the OCV derates on the unshared part of a tree of
-about 290 ps: launch at 1.09 and capture at 0.95 differ by 14% of about
-250 ps. An RVT SDFHx1 or SDFHx2, the usual flip-flop, takes 95 to 110 ps from
+About half of the clock spread is skew of the tree itself: with every derate
+at 1.0 the launch clock arrives at 314.2 ps and the capture clock at 285.0 ps,
+26.5 ps apart after 2.7 ps of common path. The OCV derates on the unshared
+part of the tree add the other 31.3 ps (design review, I8). Useful skew is not
+used, since the tree builder balances the registers and the grade closes
+without it. An RVT SDFHx1 or SDFHx2, the usual flip-flop, takes 95 to 110 ps from
 clock to QN under its load, about twice the SLVT SDFHx4's. The 1 GHz grade
 therefore leaves about 110 ps less for logic and wire in every cycle.
 
@@ -990,22 +1010,25 @@ Each failing group is mended at its cause, in this order.
    head scan paths comes from the shared lookup, which placement cannot
    shorten without a change of structure.
 3. Threshold voltage. Setup repair sizes and swaps within LVT and RVT first,
-   and turns to SLVT only where a miss is left, within 28% of the cells. With
-   SLVT barred, the same flow misses by 62.3 ps on the global routes (record
-   037), so SLVT is needed. The release layout uses it for 10.5% of its cells.
+   and turns to SLVT only where a miss is left, within 28% of the cells. The
+   first 1 GHz layouts used SLVT for 9 to 11% of their cells, but the miss
+   that turned repair to it was ``scan_en``, which the flow's constraints
+   timed at half the functional period (design review, I1). With the scan
+   ports given the whole period, LVT and RVT close the grade, and the release
+   layout has no SLVT cell (record 037). LVT takes 24.2% of its cells, against
+   18.2% in release 1.4.
 4. Sizing, by setup repair.
 
 SRAM access
 ~~~~~~~~~~~
 
 The macro has only a typical timing view, which the constraints derate by
-1.14 late (10% for the view and 4% aging) and 0.90 early at every corner. On
-the release layout the read from a macro through the 8:1 read multiplexer into
-the read-data register has 325.7 ps of setup slack at SS, and the write-data
-register reaches the macros' data pins with 256.5 ps. The read path would
-still meet 1 GHz if a slow view of the macro took 325 ps longer than the
-derated typical access, about 2.3 times that access. This is a margin against
-the view and not a statement about a real SRAM's slow corner.
+1.14 late (10% for the view and 4% aging) at SS and TT, 1.10 at FF, and 0.90
+early. The derate reaches the macro's clock-to-output arc but not its 50 ps
+setup and hold checks, which are the view's own, so the macros' input hold at
+FF is an estimate without a view margin (design review, I5). SRAM_MARGIN_TEXT
+This is a margin against the view and not a statement about a real SRAM's
+slow corner.
 
 Register port
 ~~~~~~~~~~~~~
@@ -1015,8 +1038,9 @@ grade, 1000 ps at 1 GHz. The request and the acknowledge still cross through
 two-stage synchronizers, and no step counts cycles of the other clock, so a
 faster ``clk`` only shortens an access. The interface specification gives
 ``clk`` from 50 MHz to 1 GHz. The synchronizers' resolution time is one
-``clk`` period less the flip-flop's clock to QN and setup. No MTBF figure is
-computed, since the kit gives no metastability data.
+``clk`` period less the flip-flop's clock to QN, the gate between the stages
+(the reset's NOR2, NAND2 or inverter) and setup. No MTBF figure is computed,
+since the kit gives no metastability data.
 
 Hold
 ~~~~

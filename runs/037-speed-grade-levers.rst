@@ -4,8 +4,10 @@ Levers of the 1 GHz grade
 Release 1.4's layout misses the 1 GHz grade by 64.2 ps, and record 036 puts
 the miss on the RVT share of deep logic rather than on depth or wire. This
 record builds the layout again for the grade and takes the levers one at a
-time on one base, each built to the GDS on eight threads pinned to cores 8 to
-14 (runs 47 to 50). The RTL is release 1.4's throughout.
+time on one base, each built to the GDS on eight threads (runs 47 to 53). The
+RTL is release 1.4's throughout. The design review of the grade (design
+review, I1 to I10) then found that the first trials had been steered by a
+scan path, and the release layout is trial G6, built after it.
 
 Base
 ----
@@ -45,9 +47,11 @@ LVT / SLVT after the tree 16.6% / 14.2% 32.6% / 0%
 LVT / SLVT on the routes  21.5% / 9.4% not reached
 ========================= ============ ============
 
-LVT alone does not close the grade, so SLVT stays in the flow, limited to the
-cones that miss. No routed layout of L1 exists, so its power, leakage and
-area were not measured.
+No routed layout of L1 exists, so its power, leakage and area were not
+measured. The design review later showed that the miss after the tree was
+``scan_en`` into the test enable of ``u_req_table.u_command_queue.u_head_gate``
+(design review, I1), not a functional path, so L1 does not show that the
+function needs SLVT. Trial G4 below does not.
 
 Clock tree and drop (G2)
 ------------------------
@@ -98,8 +102,7 @@ under 20 ps at most 0.94 ps lower. At the macros' data pins it read up to
 2.40 ps lower (``u_buffer.g_bank[3].u_sram.u_ram/addr_in[2]``). Release 1.3 gave
 0.85 and 2.83 ps (record 032).
 
-G3 is the release layout (run 50): its sign-off passed every check but the
-record.
+G3's sign-off passed every check but the record (run 50).
 
 ========================= ============ ============
 Figure (sign-off)         G0           G3
@@ -123,6 +126,42 @@ data slew at SS           71.6 ps      73.7 ps
 The worst VSS drop moved from the east strip's clock drivers to the write-data
 buffers at the channel's east edge. The added setup slack cost 161 um2 and
 1,057 cells, most of them setup repair buffers (10,848 against 9,071).
+
+After the design review
+-----------------------
+
+The flow's constraints gave the scan ports half the functional period, 500 ps
+at 1 GHz, and setup repair spent SLVT cells on the ``scan_en`` tree: 954 in G0
+and 1,714 in G3, 29% of G3's SLVT cells (design review, I1). The review also
+found that the hold uncertainty at the macros' clock pins had taken away
+their setup uncertainty in the flow (I2), and that SLVT repair had lifted the
+bar on the SLVT ``xp`` and delay cells (I3).
+
+Trial G4 gives the scan ports the whole period in the flow's constraints,
+keeps the macros' setup uncertainty and the dont-use list, and bars SLVT again
+after setup repair (run 51). It closed with no SLVT cell at all. Its sign-off
+timed setup at +23.2 ps and hold at FF at +6.9 ps; the run was stopped after
+its power check, in favour of G6. The clock-net check failed on it: a BUFx4
+of the return gate's subtree drove two leaf buffers 53 um away, and the net
+read 49.3 / 51.8 ps routed while the tree had built it to 44 ps on estimated
+wires.
+
+Trial G5 added a setup margin of 10 ps to G4's repair, for the +20 ps aim. It
+missed by 29.7 ps after the tree and by 46.5 ps on the global routes, and the
+flow stopped there (run 52), so the margin was not taken.
+
+Trial G6 is G4 with the clock nets checked again on the global routes: a net
+over the tree's 44 ps limit has its buffer or clock gate sized up along its
+list (run 53). Two drivers were sized, the return gate's branch to BUFx6f
+(36.2 ps) and one of the R output queue's to BUFx8. Three nets read 47.2 to
+56.3 ps on the global-route estimate with the largest size already in place
+and were left. Routed, two of them read 37.8 ps at most, and the third, the
+root of a command queue entry's gated subtree behind a BUFx16f, reads 43.5 ps
+(45.4 ps under the Arnoldi calculator), the worst clock net of the layout. The
+global-route estimate of these nets is pessimistic by up to 18 ps, so the
+check there sizes only where a larger size exists. G6 is the release layout.
+
+G6_TABLE
 
 Not done
 --------
