@@ -41,19 +41,58 @@ if {$setup < 0 || $hold < $hold_margin_eco || $limits > 0 || $markers > 0} {
   filler_placement $fill_cells
 }
 
+# A delay cell of the hold round can be left driving a large buffer over the slew limit,
+# which shows only on the extracted wires. Such pins get a round of slew repair on them,
+# in which only a larger delay cell can mend a single load, so the delay cells are free.
+set spef $::env(RESULTS_DIR)/$::env(DESIGN_NAME).spef
+for {set round 1} {1} {incr round} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $spef
+  read_tree_constraints [list read_spef $spef]
+  set limits [count_limit_violations]
+  if {$limits == 0 || $round > 2} break
+  puts "extracted: $limits pins over a limit, slew round $round"
+  remove_fillers
+  set standing {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend standing $inst
+    }
+  }
+  global_route -start_incremental
+  unset_dont_use [get_lib_cells $hold_cells]
+  repair_design -slew_margin 0
+  set_dont_use [get_lib_cells $hold_cells]
+  foreach inst $standing {
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement
+  foreach inst $standing {
+    $inst setPlacementStatus PLACED
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -output_drc $::env(RESULTS_DIR)/eco_drc.rpt -verbose 1
+  puts "router markers after the slew round: [count_markers $::env(RESULTS_DIR)/eco_drc.rpt]"
+  filler_placement $fill_cells
+}
+
 global_connect
 check_placement -verbose
 check_supplies
 write_db $::env(OUTPUT_DB)
 write_def $::env(RESULTS_DIR)/$::env(DESIGN_NAME).def
 write_verilog $::env(RESULTS_DIR)/$::env(DESIGN_NAME).v
-
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(RESULTS_DIR)/$::env(DESIGN_NAME).spef
-read_tree_constraints [list read_spef $::env(RESULTS_DIR)/$::env(DESIGN_NAME).spef]
 report_timing_summary $::env(RESULTS_DIR)/final
 report_corner_slacks $::env(RESULTS_DIR)/final.corners.rpt
 report_clock_corners $::env(RESULTS_DIR)/final
 report_worst_paths $::env(RESULTS_DIR)/final.paths.rpt 20
 report_cells_by_unit $::env(RESULTS_DIR)/final_cells_by_unit.rpt
 report_threshold_mix $::env(RESULTS_DIR)/final.vt.rpt $slvt_share_limit
+
+# the sign-off judges slew and capacitance on its own extraction, and a pin over a limit
+# here stops the flow before it
+set limits [count_limit_violations]
+if {$limits > 0} {
+  error "$limits pins of the final layout are over a slew, capacitance or fanout limit, see $::env(RESULTS_DIR)/final.drv.rpt"
+}
