@@ -39,8 +39,8 @@ set_output_delay {*}$reg_clk_edge -min 0 $register_outputs
 if {![info exists scan_share]} {
   set scan_share 0.5
 }
-set scan_clk_budget [expr {$clk_period * $scan_share}]
-set scan_reg_clk_budget [expr {$reg_clk_period * $scan_share}]
+set scan_clk_budget [expr {int($clk_period * $scan_share)}]
+set scan_reg_clk_budget [expr {int($reg_clk_period * $scan_share)}]
 set scan_clk_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
   scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set scan_clk_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
