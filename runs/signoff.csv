@@ -2,16 +2,32 @@ name,figure,value
 rrob,bench_command_latency_cycles,4
 rrob,bench_release_beats_per_cycle,1
 rrob,bench_return_latency_cycles,6
-rrob,cell_area_um2,7916.4
+rrob,cell_area_um2,7892.94
 rrob,core_area_um2,34857.6
 rrob,die_area_um2,35685.9
 rrob,excepted_endpoints,252
 rrob,exceptions,13
-rrob,hold_slack_ns,0.006348
+rrob,hold_slack_ns,0.007579
 rrob,max_delays_ns,1.111
 rrob,period_ns,1.111
-rrob,power_mw,45.8823
-rrob,setup_slack_ns,0.046848
-rrob,synth_cells,35939
+rrob,power_mw,46.2777
+rrob,setup_slack_ns,0.070589
+rrob,synth_cells,36515
 rrob,timed_endpoints,38220
-rrob,wire_length_um,545252
+rrob,wire_length_um,564953
+rrob_1g,bench_command_latency_cycles,4
+rrob_1g,bench_release_beats_per_cycle,0.999
+rrob_1g,bench_return_latency_cycles,6
+rrob_1g,cell_area_um2,7892.94
+rrob_1g,core_area_um2,34857.6
+rrob_1g,die_area_um2,35685.9
+rrob_1g,excepted_endpoints,252
+rrob_1g,exceptions,13
+rrob_1g,hold_slack_ns,0.007579
+rrob_1g,max_delays_ns,1
+rrob_1g,period_ns,1
+rrob_1g,power_mw,48.4371
+rrob_1g,setup_slack_ns,0.015602
+rrob_1g,synth_cells,36515
+rrob_1g,timed_endpoints,38220
+rrob_1g,wire_length_um,564953
