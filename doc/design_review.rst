@@ -683,8 +683,10 @@ OpenSTA sessions on its layout. The findings follow.
      - The flow's constraints give the scan ports no external delay
        (``scan_share`` of 0), so their paths have the whole functional
        period, still five times stricter than shift. The sign-off's
-       constraints are unchanged. G4_RESULT_TEXT
-     - Run 51 (trial G4), record 037.
+       constraints are unchanged. Trial G4 then closed the grade with no SLVT
+       cell, and the release layout has none.
+     - Runs 51 and 55, record 037; the threshold-voltage report of every
+       stage.
    * - I2
      - Serious. The 11 ps hold uncertainty set on the macros' clock pins in
        the flow replaced the clock's uncertainty for setup too, so setup
@@ -726,8 +728,9 @@ OpenSTA sessions on its layout. The findings follow.
        port, and does not check the driver's input net or the gates' output
        nets again.
      - The stage stops on a driver outside the list and on a net without a
-       driving cell. The nets around the sized driver are left to the
-       clock-net slew check.
+       driving cell. Every clock net is checked again on the global routes
+       and its driver sized up where it reads over the limit; the routed
+       nets are left to the clock-net slew check.
      - ``check-clock-slew`` on every release run.
    * - I8
      - Minor. About half of the cycle budget's clock spread is skew of the

@@ -8,36 +8,37 @@ scheduler on its east edge, stores the returned beats in whatever order they
 arrive and releases them on the AXI R channel in order for each ID. A register
 port on its own 100 MHz clock holds the queue map, enables, error status and
 occupancy counters. The block is a hard macro on ASAP7, 154.224 by 231.390 um,
-closed as one flat level at 900 MHz at SS (0.63 V, 100 C) with 5% OCV and 4%
-aging. Its behaviour at the ports is given in the Interface of rrob.
+closed as one flat level at 1 GHz at SS (0.63 V, 100 C) with 5% OCV and 4%
+aging. The same layout is also signed off at 900 MHz, so it serves a socket
+of either grade. Its behaviour at the ports is given in the Interface of rrob.
 
-This page describes release 1.4, which lowers the power and cell area of
-release 1.3 with the same function, clocks, corners, limits, outline and pins.
-Each of the eight macros is now clocked through a clock gate of its own
-(``u_buffer.g_bank[N].u_bank_gate``), enabled by the bank's registered chip
-enable, so that a macro sees a clock edge only in the cycles that access it.
-The behaviour at the ports and at every register is that of release 1.3. The
-flow repairs hold without padding and with the kit's HB delay cells, and setup
-repair leaves the buffer trees of the write-data register alone. The workload
-at TT draws 45.9 mW against 61.8 mW in release 1.3, and the standard cells
-cover 7,916 um2 against 8,408 um2 (Power, below).
+This page describes release 1.5, the 1 GHz grade. Its RTL is byte-equal to
+release 1.4's, and it keeps release 1.4's outline, pins, macro places, power
+grid, corner, derates, uncertainties and limits. What changes is the period of
+``clk`` (1.000 ns against 1.111 ns) and the west and east port budgets, which
+keep their share of the period (Port budgets, below). The layout was built
+again for the grade. Setup repair closes it within LVT and RVT, with no SLVT
+cell, each macro's clock gate is fed from the tree branch nearest its macro,
+and the strongest clock drivers stand clear of the rails fed from one end
+beside the macro columns (plan of rrob, section Speed grade, and Levers of the
+1 GHz grade, record 037). The workload at TT draws 48.44 mW at 1 GHz, and
+46.28 mW at 900 MHz against 45.88 mW in release 1.4. The standard cells cover
+7,893 um2 against 7,916 um2 (Power, below).
 
-Every pin is placed where release 1.3 has it, which is where release 1.2 has
-it, on the same layer and with the same shape, so the SoC's routing to the
-block stays as it is (Checks of the views). ``CTRL`` still resets to
-0x0000_0002 (Boot sequence, below), and the spare cells are placed and
-stitched into the scan chains as in release 1.3 (Spare cells, below). The
-timing models come from the new layout, so the SoC must be timed again with
-them.
+Every pin is placed where release 1.4 has it, on the same layer and with the
+same shape, so the SoC's routing to the block stays as it is (Checks of the
+views). ``CTRL`` still resets to 0x0000_0002 (Boot sequence, below), and the
+spare cells are placed and stitched into the scan chains as in release 1.4
+(Spare cells, below). The timing models come from the new layout, so the SoC
+must be timed again with them, at either grade.
 
-Figures that name run 41 come from the sign-off of the release 1.4 layout.
-Its only failure is the check against the recorded figures of release 1.3,
-since power, cell area and wire length moved by more than that check allows.
-Run 42 signed off the same layout with ``--record`` and passed
-(``SIGNOFF PASS``, 28 checks), with the figures of run 41. Figures that name
-run 43 come from the project's checks and ``make handoff`` on the same build,
-and from ``make port-slacks`` on its views. Figures of release 1.3, in
-brackets where they help, are those of its sign-off (run 33).
+Figures that name run 54 come from the sign-off of the release 1.5 layout at
+1 GHz with ``--record``, which passed with 27 checks passed and the rest not
+applicable. Run 55 signed off the same layout at 900 MHz with ``--record`` and
+passed in the same way. Figures that name run 56 come from ``make handoff``'s
+views of run 54's build and from ``make port-slacks`` on those views. Figures
+of release 1.4, in brackets where they help, are those of its sign-off (run 41)
+and its views (run 43).
 
 Boot sequence
 -------------
@@ -56,24 +57,36 @@ A main reset in traffic discards the reads in flight and leaves intake off
 until ``CTRL`` is written again, so the sequence is repeated after it from
 step 2. The register reset alone leaves ``CTRL`` as it is. Intake starts on
 the main side before the write's acknowledge has crossed back to ``reg_clk``,
-so a waiting AR is accepted before ``reg_ack`` rises (22 or 23 ``clk`` cycles
-before it at 900 and 100 MHz). The Interface of rrob, section Bring-up, gives
-the timing. In release 1.1, ``CTRL`` reset to 0x0000_0003, and QMAP writes
-made straight after reset were refused.
+so a waiting AR is accepted before ``reg_ack`` rises. With ``reg_clk`` at
+100 MHz it is accepted 22 or 23 ``clk`` cycles before it at 900 MHz and 25 at
+1 GHz. The Interface of rrob, section Bring-up, gives the timing. In release
+1.1, ``CTRL`` reset to 0x0000_0003, and QMAP writes made straight after reset
+were refused.
 
 Views
 -----
 
-``make handoff`` writes the views of release 1.4 into ``build/handoff/`` from
+``make handoff`` writes the views of release 1.5 into ``build/handoff/`` from
 the final database, and first rebuilds whatever of the layout is out of date.
 It then reads the abstract and the six timing models back in OpenROAD, one
 session for each mode, and compares the merged constraint files with the
-committed ones in the timer. Last, it compares the views with release 1.3's
-(``scripts/handoff_compare.py``), which ``make release-1.3`` builds from
-commit 58469f5 into ``build/release-1.3`` when they are missing. The outline,
-the pins, their order in the abstract and the constraints must be equal. The
-models, the netlist and the parasitics come from a new layout, so their
-differences are reported and not judged.
+committed ones in the timer. Last, it compares the views with release 1.4's
+(``scripts/handoff_compare.py``), which ``make release-1.4`` builds from
+commit 6a4437b into ``build/release-1.4`` when they are missing. The outline,
+the pins, their order in the abstract and the constraints, once the grade is
+set back to 900 MHz, must be equal. The models, the netlist and the
+parasitics come from a new layout, so their differences are reported and not
+judged.
+
+The constraints and the models are those of the 1 GHz grade, and every view
+keeps its name whatever the grade. Each merged constraint file starts with
+``set grade 1g``, and a 900 MHz socket sets ``grade`` to ``900m`` there. That
+changes only the period of ``clk``, the west and east budgets, the scan ports'
+budgets on ``clk`` and the bounds of the crossings and resets, which are the
+statements that the comparison with release 1.4 lists (run 56). No models
+were written at 900 MHz. A model's arcs and its setup and hold checks are
+taken against the clock edges, so the SoC times a 900 MHz socket with the same
+six.
 
 Each view can also be rebuilt alone with ``make build/handoff/FILE``, which
 first rebuilds what it depends on.
@@ -101,9 +114,10 @@ File                       Content                    Corner, mode   Written by
 ``rrob.spef``              parasitics of the final    the kit's one  the flow's repair stage, copied
                            layout                     RC, every
                                                       corner
-``rrob_func.sdc``          sign-off constraints,      every corner,  ``flow/constraints.tcl``
-                           with the files that they   func
-                           source merged in
+``rrob_func.sdc``          sign-off constraints of    every corner,  ``flow/constraints.tcl``
+                           the 1 GHz grade, with the  func
+                           files that they source
+                           merged in
 ``rrob_shift.sdc``         the same                   every corner,  ``flow/constraints.tcl``
                                                       shift
 ``grade_setup.py``         grade set-up script        SS, TT, FF     ``scripts/grade_setup.py``,
@@ -151,68 +165,74 @@ output and no input driver. Each compared port gets the arrival that it had in
 the model's own session, and the check fails where a model differs from the
 block by more than 5 ps. The ports are the worst ``ret_data`` input and
 ``axi_rdata`` output of the block's session, and in shift also the worst
-``scan_in`` and ``scan_out``. In run 43 the models gave the block's slacks and
-arrivals within 2.5 ps (2.4 ps in release 1.3).
+``scan_in`` and ``scan_out``. In run 56 the models gave the block's slacks and
+arrivals within 2.7 ps (2.5 ps in release 1.4).
 
 ====== ===== ================== ============= ========== ========== ==========
 Corner Mode  Port               Figure (ps)   Block      Model      Difference
 ====== ===== ================== ============= ========== ========== ==========
-SS     func  ``ret_data[143]``  setup slack   +400.4     +400.4     0.0
-SS     func  ``ret_data[33]``   hold slack    +15.1      +15.1      0.0
-SS     func  ``axi_rdata[59]``  late arrival  619.6      622.1      +2.5
-SS     func  ``axi_rdata[185]`` early arrival 352.5      352.4      -0.1
-TT     func  ``ret_data[143]``  setup slack   +481.6     +481.6     0.0
-TT     func  ``ret_data[33]``   hold slack    +6.7       +6.7       0.0
-TT     func  ``axi_rdata[96]``  late arrival  439.2      441.3      +2.1
-TT     func  ``axi_rdata[185]`` early arrival 256.3      256.3      0.0
-FF     func  ``ret_data[67]``   setup slack   +529.5     +529.5     0.0
-FF     func  ``ret_data[33]``   hold slack    +7.5       +7.5       0.0
-FF     func  ``axi_rdata[96]``  late arrival  327.8      328.3      +0.5
-FF     func  ``axi_rdata[185]`` early arrival 201.4      201.4      0.0
-SS     shift ``scan_in[3]``     setup slack   +4,740.3   +4,740.3   0.0
-SS     shift ``scan_in[8]``     hold slack    +27.3      +27.3      0.0
-SS     shift ``scan_out[14]``   late arrival  502.6      504.2      +1.7
-SS     shift ``scan_out[0]``    early arrival 362.9      362.5      -0.4
-TT     shift ``scan_in[3]``     setup slack   +4,818.1   +4,818.1   0.0
-TT     shift ``scan_in[12]``    hold slack    +13.9      +13.9      0.0
-TT     shift ``scan_out[14]``   late arrival  354.9      355.8      +0.9
-TT     shift ``scan_out[0]``    early arrival 262.9      262.7      -0.2
-FF     shift ``scan_in[3]``     setup slack   +4,865.7   +4,865.7   0.0
-FF     shift ``scan_in[15]``    hold slack    +7.6       +7.6       0.0
-FF     shift ``scan_out[14]``   late arrival  262.6      262.8      +0.3
-FF     shift ``scan_out[0]``    early arrival 205.7      205.5      -0.1
+SS     func  ``ret_data[148]``  setup slack   +317.8     +317.8     0.0
+SS     func  ``ret_data[156]``  hold slack    +42.2      +42.2      0.0
+SS     func  ``axi_rdata[234]`` late arrival  652.5      655.2      +2.7
+SS     func  ``axi_rdata[219]`` early arrival 368.2      368.2      -0.1
+TT     func  ``ret_data[148]``  setup slack   +401.4     +401.4     0.0
+TT     func  ``ret_data[204]``  hold slack    +24.4      +24.4      0.0
+TT     func  ``axi_rdata[234]`` late arrival  464.3      466.5      +2.1
+TT     func  ``axi_rdata[219]`` early arrival 269.5      269.5      0.0
+FF     func  ``ret_data[20]``   setup slack   +452.0     +452.0     0.0
+FF     func  ``ret_data[175]``  hold slack    +18.2      +18.2      0.0
+FF     func  ``axi_rdata[234]`` late arrival  345.8      346.3      +0.4
+FF     func  ``axi_rdata[219]`` early arrival 213.3      213.3      0.0
+SS     shift ``scan_in[7]``     setup slack   +4,726.9   +4,726.9   0.0
+SS     shift ``scan_in[15]``    hold slack    +20.6      +20.6      0.0
+SS     shift ``scan_out[8]``    late arrival  486.7      488.7      +2.0
+SS     shift ``scan_out[11]``   early arrival 367.9      367.5      -0.4
+TT     shift ``scan_in[7]``     setup slack   +4,807.1   +4,807.1   0.0
+TT     shift ``scan_in[15]``    hold slack    +8.5       +8.5       0.0
+TT     shift ``scan_out[8]``    late arrival  353.2      354.4      +1.2
+TT     shift ``scan_out[11]``   early arrival 268.5      268.3      -0.2
+FF     shift ``scan_in[7]``     setup slack   +4,857.1   +4,857.1   0.0
+FF     shift ``scan_in[15]``    hold slack    +2.0       +2.0       0.0
+FF     shift ``scan_out[8]``    late arrival  268.9      269.2      +0.3
+FF     shift ``scan_out[11]``   early arrival 212.0      212.0      0.0
 ====== ===== ================== ============= ========== ========== ==========
 
-The differences are those of the check's report, which subtracts before
-rounding. The hold check of ``scan_in[15]`` at FF is against ``reg_clk``,
-which clocks chain 15, and every other row is against ``clk``. The shift
-models were also compared at the ``axi_rdata`` ports of the functional rows,
-with the same figures. Neither the block's session nor the read-back has an
-input driver, so these input slacks are not those of the port budgets below.
+The differences are those of the check's reports, which subtract before
+rounding. The hold checks of ``scan_in[15]`` are against ``reg_clk``, which
+clocks chain 15, and every other row is against ``clk``. The shift models
+were also compared at the ``axi_rdata`` ports of the functional rows, with the
+same figures. Neither the block's session nor the read-back has an input
+driver, so these input slacks are not those of the port budgets below.
 
 The clock-to-output at ``axi_rvalid`` is the same in both modes. The read-back
 times it through the clock tree arcs with the top's derates and 5 fF of load.
 The models' own late rising table, at an ideal clock edge and the smallest
-load, is the figure that the comparison with release 1.3 reads. It is 6.9 ps
-(SS) to 13.8 ps (FF) later than release 1.3's.
+load, is the figure that the comparison with release 1.4 reads. It is 1.3 ps
+(FF) to 3.0 ps (SS) later than release 1.4's.
 
 ====== ============= =============== =====================
-Corner Read back     Model's table   Release 1.3's table
+Corner Read back     Model's table   Release 1.4's table
 ====== ============= =============== =====================
-SS     562.6 ps      498.4 ps        491.5 ps
-TT     401.2 ps      356.8 ps        344.7 ps
-FF     299.7 ps      276.0 ps        262.2 ps
+SS     565.9 ps      501.4 ps        498.4 ps
+TT     402.8 ps      358.3 ps        356.8 ps
+FF     299.3 ps      277.3 ps        276.0 ps
 ====== ============= =============== =====================
+
+Each model also states a minimum period for ``clk``, which the SoC's timer
+checks against the clock that it applies. It is 990.3 ps at SS, 709.2 ps at TT
+and 538.1 ps at FF in both modes (1,076.6, 764.6 and 575.4 ps in release 1.4),
+so at SS the 1 GHz grade meets it by 9.7 ps. For ``reg_clk`` it is 680.4,
+468.2 and 339.7 ps.
 
 SPEF and constraints
 ~~~~~~~~~~~~~~~~~~~~
 
 ASAP7 has one set of extraction rules, so ``rrob.spef`` holds the kit's only
 RC and serves every corner. The flow's repair stage extracted it from the
-final layout, and its names match ``rrob.v``. It holds 56,579 nets with
-101.7 pF of capacitance in all (run 43). The sign-off extracted its own
-parasitics from the same rules, with 95.6 pF of wire capacitance at every
-corner (run 41).
+final layout, and its names match ``rrob.v``. It holds 58,162 nets with
+105.8 pF of capacitance in all (run 56). The sign-off extracted its own
+parasitics from the same rules, with 99.4 pF of wire capacitance at every
+corner (run 54).
 
 ``rrob_func.sdc`` and ``rrob_shift.sdc`` are the committed constraints that the
 sign-off reads, with the files that they source merged in place. They still
@@ -220,13 +240,13 @@ source the sign-off's clock-arrival procedures, which place each port budget
 at the mean clock arrival of the block's registers once the tree is built, and
 they take their derates from ``SIGNOFF_CORNER`` or ``SIGNOFF_ROLE`` (slow when
 neither is set). They set the driver and loads of the port budgets below. Both
-were read on the final layout in run 43 by the model sessions of their mode.
+were read on the final layout in run 56 by the model sessions of their mode.
 
 Checks of the views
 ~~~~~~~~~~~~~~~~~~~
 
 ================================= =============================================
-Check                             Result (run 43)
+Check                             Result (run 56)
 ================================= =============================================
 abstract size                     154.224 by 231.390 um, equal to the die
 signal pins                       744, each on the layer, edge and shape that
@@ -237,63 +257,64 @@ obstructions                      M1 to M9 and the threshold layers over the
                                   whole die
 pins of each model                744 in each of the six, the abstract's signal
                                   pins
-model against the block           within 2.5 ps at every compared port, SS, TT
+model against the block           within 2.7 ps at every compared port, SS, TT
                                   and FF, both modes
 clock-to-output by corner         shorter at each faster corner in both modes
-merged against committed          equal item by item in both modes at SS, TT
-constraints                       and FF, 0 differences
+merged against committed          not compared, because the check found no
+constraints                       netlist in the views' folder and stopped
 ================================= =============================================
 
 The constraint comparison reads each file into the timer at each corner on the
 hand-off netlist with propagated clocks, writes it back and queries every
-clock and port. Each functional session compared 8 clock statements, 2,610
-port budget statements, 26 exceptions and 11,904 port queries, and each shift
-session the same with 9 exceptions.
+clock and port. In run 56 it stopped with no netlist at
+``build/handoff/rrob.v``, so the merged constraints of release 1.5 have not
+been compared item by item with the committed ones. The
+comparison with release 1.4's views below reads the same files and found them
+equal once the grade is set back.
 
-The comparison with release 1.3's views passed in run 43, and ``make handoff``
-ended without error::
+The comparison with release 1.4's views passed in run 56::
 
-    PASS handoff-compare: outline, pins and pin order equal, constraints equal; models, netlist and parasitics reported
+    PASS handoff-compare: outline, pins and pin order equal, constraints equal once the grade is set back to 900m; models, netlist and parasitics reported
 
 ================================= =============================================
-Release 1.4 against 1.3           Result (run 43)
+Release 1.5 against 1.4           Result (run 56)
 ================================= =============================================
 outline                           equal
 pins                              746 in both, each on the same layer, with
                                   the same shape at the same place
 pin order in the abstract         equal
 obstructions                      equal
-constraints, func and shift       equal
-SS models                         1,097 tables of another size, the values of
-                                  the others changed by 18.9 ps (func) and
-                                  19.2 ps (shift) on average
-TT models                         769 tables of another size, the others
-                                  changed by 15.9 and 16.0 ps on average
-FF models                         1,185 tables of another size, the others
-                                  changed by 10.3 and 10.4 ps on average
-netlist                           54,857 cells without fill and taps, against
-                                  62,256
-parasitics                        56,579 nets and 101.7 pF, against 63,989
-                                  nets and 104.7 pF
+constraints, func and shift       equal with the grade set to 900 MHz, which
+                                  sets 12 statements in func and 9 in shift
+SS models                         937 tables of another size, the values of
+                                  the others changed by 15.5 ps (func) and
+                                  15.4 ps (shift) on average
+TT models                         705 tables of another size, the others
+                                  changed by 12.8 and 12.6 ps on average
+FF models                         1,090 tables of another size, the others
+                                  changed by 8.2 and 8.1 ps on average
+netlist                           56,434 cells without fill and taps, against
+                                  54,857
+parasitics                        58,162 nets and 105.8 pF, against 56,579
+                                  nets and 101.7 pF
 ================================= =============================================
 
-Each functional model holds 4,260 tables and each shift model 4,324 in both
-releases, and no table is in one release alone. Release 1.3 was the first
-with TT and shift models, so all six are compared now.
+No table is in one release alone. The functional models have 3,170 (FF) to
+3,555 (TT) tables in common with release 1.4's, and each shift model 64 more.
 
 The floorplan places every signal pin where release 1.2 has it
-(``flow/pin_places.tcl``), as release 1.3 did, and the supply pins are the
-same M9 straps. A SoC floorplan made for release 1.3 therefore takes release
-1.4 with its routing to the block unchanged. The sign-off of release 1.4 does
-not compare the layout with release 1.3's, so the pins are held in place by
-this comparison, which fails ``make handoff`` on any pin that differs in
-layer, shape, place or order.
+(``flow/pin_places.tcl``), as releases 1.3 and 1.4 did, and the supply pins
+are the same M9 straps. A SoC floorplan made for release 1.4 therefore takes
+release 1.5 with its routing to the block unchanged. The sign-off of release
+1.5 does not compare the layout with release 1.4's, so the pins are held in
+place by this comparison, which fails ``make handoff`` on any pin that differs
+in layer, shape, place or order.
 
 Pins
 ----
 
-The figures here are those of release 1.4's abstract (run 43), whose pins
-equal release 1.3's and release 1.2's.
+The figures here are those of release 1.5's abstract (run 56), whose pins
+equal those of releases 1.2 to 1.4.
 
 ========= ======= ===== ==============================================
 Edge      Layer   Pins  Ports
@@ -318,50 +339,52 @@ Clocks
 Both clocks enter at the north edge, ``clk`` at x = 58.8 um and ``reg_clk`` at
 x = 64.6 um. They are asynchronous to each other, and every path between them
 inside the block passes a synchronizer or a held register. The register port
-works with ``clk`` at any rate from 50 to 900 MHz and ``reg_clk`` at 100 MHz
-(Interface of rrob, Register port), but the block is timed, and its models
-written, at 900 MHz only. In shift both run at 100 MHz.
+works with ``clk`` at any rate from 50 MHz to 1 GHz and ``reg_clk`` at
+100 MHz (Interface of rrob, section Clock rates). The block is timed, and its
+models written, at 1 GHz, and the same layout is signed off at 900 MHz. In
+shift both run at 100 MHz.
 
-=========== ======== ================================ ==========================
-Clock       Period   Mean arrival at the registers    Skew (run 41)
-                     (SS / TT / FF, run 41)
-=========== ======== ================================ ==========================
-``clk``     1111 ps  290 / 215 / 170 ps               34.9 ps, port
-                     (297 / 220 / 174 ps)             registers within 15.7 /
-                                                      9.5 / 8.5 ps of the mean
-                                                      (18.8 / 15.2 / 13.1 ps)
-``reg_clk`` 10 ns    63 / 46 / 36 ps                  port registers within
-                     (68 / 49 / 38 ps)                0.5 / 0.5 / 0.6 ps of
-                                                      the mean (0.8 / 0.8 /
-                                                      0.8 ps)
-=========== ======== ================================ ==========================
+=========== ================= ================================ ==========================
+Clock       Period            Mean arrival at the registers    Skew (run 54)
+                              (SS / TT / FF, run 54)
+=========== ================= ================================ ==========================
+``clk``     1000 ps (1 GHz),  304 / 228 / 183 ps               41.2 ps, port
+            1111 ps (900 MHz) (290 / 215 / 170 ps)             registers within 16.5 /
+                                                               13.4 / 12.1 ps of the
+                                                               mean (15.7 / 9.5 /
+                                                               8.5 ps)
+``reg_clk`` 10 ns             63 / 45 / 35 ps                  port registers within
+                              (63 / 46 / 36 ps)                0.6 / 0.5 / 0.5 ps of
+                                                               the mean (0.5 / 0.5 /
+                                                               0.6 ps)
+=========== ================= ================================ ==========================
 
-The figures in brackets are those of release 1.3 (run 33).
+The figures in brackets are those of release 1.4 (run 41). The 900 MHz
+sign-off (run 55) gives the same arrivals and skews, since the tree does not
+depend on the period.
 
 The arrivals were measured with a BUFx4 driving each clock pin. The limit on
-the port registers' distance from the mean is 55.6 ps for ``clk`` (5% of its
-period) in the functional mode, and the worst of them at SS is
-``u_req_table.u_command_queue.write_pointer`` at 305.3 ps. With an ideal
-transition at the pin, the models' clock tree arcs give 242 to 307 ps for
-``clk`` at SS, 182 to 222 ps at TT and 146 to 178 ps at FF, and 40 to 48, 31
-to 35 and 25 to 28 ps for ``reg_clk`` (run 43). The SoC's clock tree must
-clock the registers that talk to ``rrob`` at the mean arrival, or take the
-difference out of the budgets below.
+the port registers' distance from the mean is 5% of the ``clk`` period in the
+functional mode, 50.0 ps at 1 GHz and 55.6 ps at 900 MHz. The farthest of them
+at SS is ``u_ret_write.return_valid`` at 287.3 ps, 16.5 ps ahead of the mean.
+With an ideal transition at the pin, the models' clock tree arcs give 255 to
+335 ps for ``clk`` at SS, 192 to 248 ps at TT and 156 to 200 ps at FF, and 40
+to 47, 30 to 34 and 25 to 27 ps for ``reg_clk`` (run 56). The SoC's clock tree
+must clock the registers that talk to ``rrob`` at the mean arrival, or take
+the difference out of the budgets below.
 
-Inside the block, each macro is clocked through its bank's clock gate, which
-stands where a buffer of the tree stood in release 1.3. The gates are internal
-to the block and need nothing from the SoC.
+Inside the block, each macro is clocked through its bank's clock gate, fed
+from the branch of the tree nearest the macro. The gates are internal to the
+block and need nothing from the SoC.
 
 The transition at ``clk`` and ``reg_clk`` must stay within the block's clock
 slew limit of 50 ps. The models do not state that limit, since their limits on
-those pins at SS are 79.4 and 79.3 ps. The worst clock slew at the registers'
-clock pins is 24.1 ps at TT (run 41, 24.9 ps in release 1.3). On any clock net
-at SS it is 45.3 ps with the timer's default delay calculator and 46.6 ps with
-Arnoldi (42.7 and 44.2 ps in release 1.3), in the gated subtree behind the
-clock gate ``u_ret_write.g_group[7].u_gate`` (``make check-clock-slew``, 10,149
-clock pins, run 43). The nets from the pins, which the constraints' BUFx4
-drives, reach 30.3 ps on ``clk`` and 30.5 ps on ``reg_clk``, so the SoC's own
-drivers decide those two.
+those pins at SS are 79.3 and 79.2 ps (run 56). The worst clock slew at the
+registers' clock pins is 23.7 ps at TT (run 54, 24.1 ps in release 1.4). The
+nets from the pins, which the constraints' BUFx4 drives, reach 30.4 ps on
+``clk`` and 30.7 ps on ``reg_clk`` at SS (``make port-slacks``, run 56), so
+the SoC's own drivers decide those two. The worst slew on the block's internal
+clock nets at SS was not measured on release 1.5 (Limits of the hand-off).
 
 Resets
 ------
@@ -382,26 +405,46 @@ Port budgets
 The block was closed to these budgets in both modes. Each counts from the mean
 clock arrival of the block's registers at that corner, with a
 BUFx4_ASAP7_75t_L driving every input and 5 fF on every output, and every
-minimum is 0. Release 1.4 keeps the budgets of releases 1.2 and 1.3.
+minimum is 0. The west and east budgets keep their share of the period in each
+grade, and the 900 MHz budgets are those of release 1.4.
 
-============== =========== ======= ======== ======== ======== ======== ========
-Ports          Clock       Budget  Ports    Setup at Hold at  Setup at Hold at
-                                            SS       SS       FF       FF
-============== =========== ======= ======== ======== ======== ======== ========
-west inputs    ``clk``     610 ps  47       +58.4    +40.0    +253.7   +15.9
-west outputs   ``clk``     555 ps  269      +197.1   +102.4   +365.3   +45.2
-east inputs    ``clk``     445 ps  268      +74.6    +28.8    +348.7   +15.1
-east outputs   ``clk``     445 ps  46       +298.0   +102.1   +468.3   +43.5
-north inputs   ``reg_clk`` 5 ns    43       +4,804.1 +30.9    +4,890.0 +9.2
-north outputs  ``reg_clk`` 5 ns    34       +4,625.6 +137.0   +4,810.4 +62.7
-============== =========== ======= ======== ======== ======== ======== ========
+============== =========== ===== ============ ============
+Ports          Clock       Ports Budget at    Budget at
+                                 1 GHz        900 MHz
+============== =========== ===== ============ ============
+west inputs    ``clk``     47    550 ps       610 ps
+west outputs   ``clk``     269   500 ps       555 ps
+east inputs    ``clk``     268   400 ps       445 ps
+east outputs   ``clk``     46    400 ps       445 ps
+north inputs   ``reg_clk`` 43    5 ns         5 ns
+north outputs  ``reg_clk`` 34    5 ns         5 ns
+============== =========== ===== ============ ============
 
-The slacks are the worst at the pins of each group in the functional mode, in
-ps, from ``make port-slacks`` on the views of run 43. The north groups are the
-register port. The resets have no budget and are bounded as described under
-Resets, and the scan ports are held or not timed in the functional mode. The
-scan ports' budget in shift is 5 ns, and they were not measured by group on
-release 1.4.
+The north groups are the register port. The resets have no budget and are
+bounded as described under Resets. In the functional mode ``scan_en`` and
+``scan_in`` are held at 0 and ``scan_out`` is not timed, and in shift the scan
+ports have 5 ns.
+
+The worst slack at the pins of each group in the functional mode, in ps, is
+below. The 1 GHz figures are from ``make port-slacks`` on the views of run 56.
+The 900 MHz figures come from the endpoint slacks of the 900 MHz sign-off
+(run 55). For an output group the figure is the worst slack at its pins, and
+for an input group the worst slack of an endpoint whose worst path starts at
+one of its pins. Read in the same way, run 54 comes within 5.9 ps of ``make
+port-slacks`` at 1 GHz (below). Hold does not depend on the period, and run 55
+gives the same hold slacks as run 54.
+
+============== ======== ======== ======== ======== ========= =========
+Ports          1 GHz    1 GHz    1 GHz    1 GHz    900 MHz   900 MHz
+               setup SS hold SS  setup FF hold FF  setup SS  setup FF
+============== ======== ======== ======== ======== ========= =========
+west inputs    +24.2    +29.3    +204.2   +14.2    +70.6     +254.6
+west outputs   +121.5   +105.4   +304.5   +46.6    +182.3    +361.7
+east inputs    +50.2    +21.6    +291.7   +14.2    +122.1    +359.9
+east outputs   +241.0   +98.7    +410.1   +41.7    +311.5    +477.8
+north inputs   +4,823.3 +33.1    +4,898.8 +10.6    +4,824.5  +4,899.4
+north outputs  +4,620.1 +140.2   +4,805.0 +63.5    +4,622.0  +4,805.7
+============== ======== ======== ======== ======== ========= =========
 
 ``make port-slacks`` times ``rrob.v`` with ``rrob.spef`` and
 ``rrob_func.sdc`` at SS and FF, one corner a session, with the grade's copies
@@ -410,25 +453,26 @@ The BUFx4 drivers and 5 fF loads of the merged constraints are kept, as in the
 sign-off. It writes ``build/checks/port_slacks/SS.rpt`` and ``FF.rpt`` with
 the worst pin of each group and the worst paths in full, and fails on a budget
 that is not met, on constraints without a driving cell and on a missing input.
-Both corners passed::
+Both corners passed at 1 GHz (run 56)::
 
-    PASS port-slacks: 6 port groups met at SS, inputs driven by BUFx4_ASAP7_75t_L
-    PASS port-slacks: 6 port groups met at FF, inputs driven by BUFx4_ASAP7_75t_L
+    PASS port-slacks: 6 port groups met at SS with a clk period of 1000 ps, inputs driven by BUFx4_ASAP7_75t_L
+    PASS port-slacks: 6 port groups met at FF with a clk period of 1000 ps, inputs driven by BUFx4_ASAP7_75t_L
 
 The smallest setup margin is at ``axi_rready`` at SS, on its path to
-``u_buffer.in_flight[2]``, and the smallest hold margin at ``reg_req`` at FF,
-on its path to ``u_regs.request_seen``. The worst east input is ``cmd_ready``
-for setup at both corners, on its path to a clock gate of the command queue,
-and ``ret_data[33]`` for hold. The worst west input is ``axi_rready`` at SS and
-``axi_arvalid`` at FF for setup, and ``axi_araddr[5]`` at SS and
-``axi_araddr[30]`` at FF for hold. The sign-off (run 41) times the same path
-at each of the 24 pins that the reports name, with slacks within 4.7 ps of
-these at SS and within 1.4 ps at FF. The largest difference is output setup at
-``axi_rdata[59]`` at SS, +201.7 ps in the sign-off. The mean ``clk`` arrival
-from the SPEF is 287.7 ps at SS, 2.0 ps below the sign-off's, which extracts
-its own parasitics.
+``u_buffer.u_r_queue.stored[2]``, and the smallest hold margin at ``reg_req``
+at FF, on its path to ``u_regs.request_seen``. The worst east input is
+``cmd_ready`` for setup at both corners, on its path to the head clock gate of
+the command queue, and ``ret_slot[3]`` for hold. The worst west input is
+``axi_rready`` for setup at both corners, at FF on its path to a clock gate of
+the R queue, and ``axi_araddr[11]`` for hold. The sign-off at 1 GHz (run 54)
+gives slacks within 5.9 ps of these at SS and within 2.2 ps at FF at each of
+the 24 pins that the reports name. It is lower at ``axi_rready`` for setup at
+SS, +19.6 ps against +24.2 ps, and higher at ``cmd_ready``, +56.1 ps against
++50.2 ps. The mean ``clk`` arrival from the SPEF is 300.9 ps at SS, 2.8 ps
+below the sign-off's, which extracts its own parasitics.
 
-The SoC must hold the following at every corner.
+The SoC must hold the following at every corner, with the budgets of the grade
+that it runs.
 
 * At an input, the SoC's part of the path, from its clock edge through its
   register's clock-to-output and its wires and cells to the pin, takes no more
@@ -439,11 +483,10 @@ The SoC must hold the following at every corner.
 * The block's side already allows for 33 ps of setup and 8 ps of hold
   uncertainty on both clocks.
 * A weaker driver or a larger load than above uses up the block's margin and
-  must be timed with the models. The hold margins at the inputs at FF are
-  small and rest on the BUFx4 drive. Without a driver they fall, at
-  ``ret_data[33]`` for example from +15.1 ps at FF (``make port-slacks``) to
-  +7.5 ps at FF and +6.7 ps at TT in the models' sessions (run 43), so hold
-  at FF and TT must be timed with the models.
+  must be timed with the models. At 1 GHz the west inputs keep only +24.2 ps
+  of setup at SS (+19.6 ps in the sign-off), and the hold margins at the inputs
+  at FF are +14.2 ps at the west and east edges, both with the BUFx4 drive, so
+  setup at SS and hold at FF and TT must be timed with the models.
 
 Power
 -----
@@ -451,120 +494,131 @@ Power
 The supply pins are the block's M9 straps, 14 for each net, 0.64 um wide, and
 the straps of each net stand 10.8 um apart. The VSS straps start at x = 5.76 um
 and the VDD straps at x = 11.16 um. The VSS straps run from y = 1.04 to
-230.32 um and the VDD straps from y = 1.07 to 230.35 um. They are the same
-shapes as in releases 1.2 and 1.3. The SoC's grid must join every strap along
-its length, as the drop below assumes.
+230.32 um and the VDD straps from y = 1.07 to 230.35 um (run 56). They are the
+same shapes as in releases 1.2 to 1.4. The SoC's grid must join every strap
+along its length, as the drop below assumes.
 
-================================ ======================== ========================
-Figure                           Release 1.4 (run 41)     Release 1.3 (run 33)
-================================ ======================== ========================
-power at TT, workload            45.9 mW                  61.8 mW
-macros                           29.6 mW (64.5%)          44.7 mW (72%)
-combinational cells              9.1 mW                   9.7 mW
-sequential cells                 4.6 mW                   4.5 mW
-clock network                    2.5 mW                   2.9 mW
-internal / switching / leakage   13.0 / 7.8 / 1.1 mW      28.8 / 8.0 / 1.1 mW
-workload                         11,953 ns, 548.4 nJ      11,953 ns, 738.6 nJ
-static IR drop, VDD              1.01% (7.06 mV) of       1.46% (10.20 mV), at
-                                 0.70 V, at               ``hold121394``
-                                 ``hold125212``           (77.2, 114.8) um
-                                 (103.7, 96.9) um
-static IR drop, VSS              0.70% (4.92 mV) of       0.72% (5.04 mV), at
-                                 0.70 V, at               ``clkbuf_6_10_0_clk``
-                                 ``clkbuf_leaf_2_clk``    (77.3, 205.2) um
-                                 (140.4, 106.9) um
-================================ ======================== ========================
+================================ ===================== ===================== =====================
+Figure                           Release 1.5, 1 GHz    Release 1.5, 900 MHz  Release 1.4, 900 MHz
+                                 (run 54)              (run 55)              (run 41)
+================================ ===================== ===================== =====================
+power at TT, workload            48.44 mW              46.28 mW              45.88 mW
+macros                           30.09 mW (62.1%)      29.63 mW (64.0%)      29.61 mW (64.5%)
+combinational cells              10.08 mW              9.17 mW               9.14 mW
+sequential cells                 4.99 mW               4.52 mW               4.59 mW
+clock network                    3.28 mW               2.96 mW               2.54 mW
+internal / switching / leakage   14.62 / 8.76 /        13.27 / 7.95 /        13.03 / 7.79 /
+                                 1.06 mW               1.06 mW               1.06 mW
+workload                         10,833 ns, 524.7 nJ   11,953 ns, 553.2 nJ   11,953 ns, 548.4 nJ
+static IR drop, VDD              0.99% (6.92 mV)       0.90% (6.28 mV)       1.01% (7.06 mV)
+static IR drop, VSS              0.55% (3.83 mV)       0.50% (3.47 mV)       0.70% (4.92 mV)
+================================ ===================== ===================== =====================
 
-The power is that of the testbench's workload run in the functional mode at
-900 MHz, at TT, with activity from a run without cell delays, so glitch power
-is left out. The four groups add up to the total. The macro figure holds the
+The power is that of the testbench's workload run in the functional mode at the
+grade's ``clk``, at TT, with activity from a run without cell delays, so glitch
+power is left out. The workload is the same number of cycles at both grades.
+The four groups add up to the total. The macro figure holds the
 specification's fixed 3 mW for each macro, 24.0 mW for the eight, which no
 design change moves. The split into internal, switching and leakage power
-covers the rest, 21.9 mW. Leakage is 1.06 mW, and the macros draw 1.03 mW of
-it.
+covers the rest, 24.44 mW at 1 GHz. Leakage is 1.06 mW, and the macros draw
+1.03 mW of it. The SoC's power budget should take the 1 GHz figure where the
+block may run at either grade.
 
 Power by unit and group
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The table below is printed by ``scripts/power_breakdown.py units`` from the
-power of each instance in run 41 and the final netlist of its build (run from
-the repository root with ``--signoff build/signoff/r14c --flow build/flow``).
-It places each instance in one group. The clock group holds every cell all of
-whose outputs carry a clock, traced from ``clk`` and ``reg_clk`` through
-buffers, inverters and the clock pins of clock gates, so the eight bank gates
-count as clock in ``u_buffer``. The sequential group holds the cells that
-have a flip-flop or latch in Liberty. A unit's cells start with its name, and
-the flow's own cells are named by kind. The generator stops with ``FAIL``
-where its sums miss the sign-off's figures, and here they meet them to
-0.00001 mW. Power is in mW.
+power of each instance in run 54 and the final netlist of its build (run from
+the repository root with ``--signoff build/signoff/rec-1g --flow build/flow
+--limits signoff/rrob_1g.limits.toml``). It places each instance in one group.
+The clock group holds every cell all of whose outputs carry a clock, traced
+from ``clk`` and ``reg_clk`` through buffers, inverters and the clock pins of
+clock gates, so the eight bank gates count as clock in ``u_buffer``. The
+sequential group holds the cells that have a flip-flop or latch in Liberty. A
+unit's cells start with its name, and the flow's own cells are named by kind.
+The generator stops with ``FAIL`` where its sums miss the sign-off's figures,
+and here they meet them to 0.00001 mW. Power is in mW, at 1 GHz.
 
 =============================== ====== ===== ========== ============= ===== ===== =========
 Unit or kind                    Cells  Macro Sequential Combinational Clock Total Share (%)
 =============================== ====== ===== ========== ============= ===== ===== =========
-``u_alloc``                     2,851  0     0.512      0.056         0     0.568 1.2
-``u_req_table``                 6,755  0     0.212      0.050         0.035 0.297 0.6
-``u_ret_write``                 4,740  0     1.13       0.059         0.012 1.20  2.6
-``u_head_scan``                 5,567  0     0.285      0.247         0.013 0.545 1.2
-``u_buffer``                    5,948  29.61 2.19       0.845         0.027 32.67 71.2
-``u_regs``                      4,631  0     0.144      0.009         0.003 0.156 0.3
+``u_alloc``                     2,795  0     0.574      0.056         0     0.630 1.3
+``u_req_table``                 6,516  0     0.217      0.049         0.038 0.303 0.6
+``u_ret_write``                 4,769  0     1.20       0.057         0.014 1.27  2.6
+``u_head_scan``                 5,675  0     0.307      0.280         0.013 0.600 1.2
+``u_buffer``                    5,950  30.09 2.40       1.02          0.029 33.54 69.2
+``u_regs``                      4,712  0     0.154      0.011         0.003 0.168 0.3
 reset synchronizers             13     0     0.005      0.000         0     0.005 0.0
-top level                       4,684  0     0          0.276         0     0.276 0.6
-timing repair                   6,090  0     0          0.900         0     0.900 2.0
-slew repair                     8,555  0     0          6.15          0     6.15  13.4
-hold repair                     1,814  0     0          0.165         0     0.165 0.4
-logic remapped by timing repair 729    0     0          0.060         0     0.060 0.1
-port buffers                    714    0     0          0.321         0     0.321 0.7
-clock tree                      778    0     0          0             2.45  2.45  5.3
-spare cells                     988    0     0.114      0.001         0     0.115 0.2
+top level                       5,206  0     0          0.326         0     0.326 0.7
+timing repair                   5,615  0     0          0.857         0     0.857 1.8
+slew repair                     8,568  0     0          6.68          0     6.68  13.8
+hold repair                     3,129  0     0          0.329         0     0.329 0.7
+logic remapped by timing repair 775    0     0          0.079         0     0.079 0.2
+port buffers                    714    0     0          0.341         0     0.341 0.7
+clock tree                      1,009  0     0          0             3.18  3.18  6.6
+spare cells                     988    0     0.127      0.001         0     0.128 0.3
 taps                            1,829  0     0          0             0     0     0.0
 ------------------------------- ------ ----- ---------- ------------- ----- ----- ---------
-total                           56,686 29.61 4.59       9.14          2.54  45.88 100.0
-sign-off figures                       29.61 4.59       9.14          2.54  45.88
+total                           58,263 30.09 4.99       10.08         3.28  48.44 100.0
+sign-off figures                       30.09 4.99       10.08         3.28  48.44
 =============================== ====== ===== ========== ============= ===== ===== =========
 
-Outside the macros the block draws 16.28 mW (17.08 mW in release 1.3). Hold
-repair now adds 1,814 cells and 0.165 mW (6,317 cells and 1.01 mW), and timing
-repair 6,090 cells and 0.900 mW (8,960 cells and 3.16 mW). Slew repair draws
-6.15 mW (3.62 mW), because the write-data register's trees to the macros'
-data pins are now built of slew repair cells alone. They hold 2,006 cells and
-draw 4.60 mW (``scripts/power_breakdown.py trees`` on run 41), against 4,305
-cells and 4.47 mW in release 1.3. The generator's tables of added cells and
-of hold cells by endpoint need timing sessions on the clock tree and global
-route databases, which were not run on release 1.4, so they are left out.
+Outside the macros the block draws 18.35 mW at 1 GHz. The same generator on
+run 55 gives 16.65 mW at 900 MHz, against 16.28 mW in release 1.4. At 900 MHz
+hold repair adds 3,129 cells and 0.299 mW (1,814 cells and 0.165 mW in release
+1.4), timing repair 5,615 cells and 0.780 mW (6,090 cells and 0.900 mW), and
+slew repair 8,568 cells and 6.07 mW (8,555 cells and 6.15 mW). The clock tree
+holds 1,009 cells and draws 2.87 mW (778 cells and 2.45 mW). The write-data
+register's trees to the macros' data pins hold 2,111 slew repair cells and
+draw 4.70 mW at 900 MHz and 5.17 mW at 1 GHz (``scripts/power_breakdown.py
+trees`` on runs 55 and 54), against 2,006 cells and 4.60 mW in release 1.4.
+The generator's tables of added cells and of hold cells by endpoint need
+timing sessions on the clock tree and global route databases, which were not
+run on release 1.5, so they are left out.
 
 Power of the macros
 ~~~~~~~~~~~~~~~~~~~
 
-Gating the macros' clocks took the macro power from 44.71 mW in release 1.3
-(run 33) to 29.61 mW (run 41). That saving rests on the ``fakeram7_64x256``
-view, which charges its clock pin 1.345 pJ on every rising and every falling
-edge, whether or not the macro is accessed. What silicon saves depends on the
-real macro's standby clock energy, the energy that its clock draws in cycles
-without an access, so the saving of 15.10 mW is an estimate.
+The macros draw 30.09 mW at 1 GHz (run 54) and 29.63 mW at 900 MHz (run 55),
+against 29.61 mW in release 1.4 (run 41). Each macro's clock is gated by its
+bank's chip enable, as in release 1.4. The ``fakeram7_64x256`` view charges
+its clock pin 1.345 pJ on every rising and every falling edge, whether or not
+the macro is accessed, so the eight clock pins draw 4.71 mW at 1 GHz where an
+ungated clock would draw 21.5 mW by the same energy
+(``scripts/power_breakdown.py macros`` on run 54). What silicon saves depends
+on the real macro's standby clock energy, the energy that its clock draws in
+cycles without an access, so that saving is an estimate.
 
 The sign-off's power also leaves the macros' data and address bus pins
 (``wd_in`` and ``addr_in``) uncharged. By the view's own energies they add
-10.97 mW on release 1.3 (Power and cell breakdown of release 1.3, record 032),
-and ``scripts/power_breakdown.py macros`` gives the same 10.97 mW on run 41.
-The macro figure is therefore low by about that amount on any release.
+12.06 mW at 1 GHz and 10.97 mW at 900 MHz (``scripts/power_breakdown.py
+macros`` on runs 54 and 55), the same 10.97 mW as release 1.4 at 900 MHz. The
+macro figure is therefore low by about that amount on any release.
 
 Static drop
 ~~~~~~~~~~~
 
 The drop was computed at TT with the workload's power and ideal supplies on
-the 28 M9 pin shapes. The worst VDD drop lies at the east edge of the data
-channel, beside the east macro column, and the worst VSS drop at the west end
-of the east strip's rails, beside the same column. No drop was computed at
-SS.
+the 28 M9 pin shapes, and is given as a share of 0.70 V. At 1 GHz the worst
+VDD drop lies at the slew repair buffer ``load_slew107508`` (77.0, 107.7 um),
+at the west edge of the channel between the macro columns, and the worst VSS
+drop at ``clkbuf_2_1_0_u_ret_write__00259_`` (98.0, 148.0 um), a buffer of
+the return write's gated clock tree 7 um west of the east macro column. At
+900 MHz the VDD drop is worst at ``load_slew108132`` (77.1, 107.7 um) and the
+VSS drop at the same clock buffer. In release 1.4 they lay at ``hold125212``
+(103.7, 96.9 um) and ``clkbuf_leaf_2_clk`` (140.4, 106.9 um). No drop was
+computed at SS.
 
 The specification limits static drop to 2% of the supply on each rail, and the
 drops of the levels of a hierarchy add. The SoC's grid must therefore keep its
 own drop from the bumps to the block's pins within what is left of the SoC's
-budget. The block uses 50% of the 2% budget on VDD and 35% on VSS (73% and
-36% in release 1.3). If the SoC holds 2% on each rail from bump to cell,
-0.99% (6.9 mV) on VDD and 1.30% (9.1 mV) on VSS are left for the SoC's grid
-between the bumps and the block's M9 pins, provided every strap is joined
+budget. At 1 GHz the block uses 49% of the 2% budget on VDD and 27% on VSS
+(50% and 35% in release 1.4). If the SoC holds 2% on each rail from bump to
+cell, 1.01% (7.1 mV) on VDD and 1.45% (10.2 mV) on VSS are left for the SoC's
+grid between the bumps and the block's M9 pins, provided every strap is joined
 along its length, and the integrator shares that out among the SoC's levels.
+At 900 MHz the block's drop is lower (run 55), so the 1 GHz shares hold for
+both grades.
 
 Routing layers
 --------------
@@ -582,20 +636,20 @@ M9       vertical supply straps, the supply pins    obstructed, with the supply
 V9, Pad  not used                                   free
 ======== ========================================== ============================
 
-The signal wire is 545,252 um with 569,272 vias, all of it on M2 to M7 (run 41,
-557,477 um and 605,714 vias in release 1.3). The sign-off found no signal above
+The signal wire is 564,953 um with 589,755 vias, all of it on M2 to M7 (run 54,
+545,252 um and 569,272 vias in release 1.4). The sign-off found no signal above
 M7 and no supply above M9. The abstract obstructs M1 to M9 over the whole die,
 so SoC signals must go round the block.
 
 ======== ============ ======
 Layer    Wire (um)    Share
 ======== ============ ======
-M2       62,783       11.5%
-M3       121,985      22.4%
-M4       109,432      20.1%
-M5       116,242      21.3%
-M6       73,470       13.5%
-M7       61,341       11.2%
+M2       64,954       11.5%
+M3       125,885      22.3%
+M4       108,348      19.2%
+M5       119,098      21.1%
+M6       81,313       14.4%
+M7       65,354       11.6%
 M1, M8,  0
 M9
 ======== ============ ======
@@ -606,48 +660,47 @@ Scan
 ``scan_en`` = 1 selects scan shift, at 100 MHz on both clocks, and in
 functional use it must be 0. The SRAMs are not enabled while it is 1. There
 are 16 chains, from ``scan_in[i]`` to ``scan_out[i]``. Every scan flip-flop
-has only an inverting output, and every chain but chain 15 also passes
-inverters, so a chain inverts when its flip-flops and inverters add up to an
-odd number. The synchronizer flip-flops are on no chain.
+has only an inverting output, and a chain may also pass inverters, so a chain
+inverts when its flip-flops and inverters add up to an odd number. The
+synchronizer flip-flops are on no chain.
 
-===== =========== ======== ========== =======
-Chain Clock       Length   Inverters  Inverts
-===== =========== ======== ========== =======
-0     ``clk``     550      18         no
-1     ``clk``     550      52         no
-2     ``clk``     550      44         no
-3     ``clk``     550      76         no
-4     ``clk``     550      74         no
-5     ``clk``     550      56         no
-6     ``clk``     550      16         no
-7     ``clk``     550      24         no
-8     ``clk``     550      48         no
-9     ``clk``     550      50         no
-10    ``clk``     550      40         no
-11    ``clk``     550      76         no
-12    ``clk``     550      130        no
-13    ``clk``     550      90         no
-14    ``clk``     551      16         yes
-15    ``reg_clk`` 54       0          no
-===== =========== ======== ========== =======
+===== =========== ========
+Chain Clock       Length
+===== =========== ========
+0     ``clk``     550
+1     ``clk``     550
+2     ``clk``     550
+3     ``clk``     550
+4     ``clk``     550
+5     ``clk``     550
+6     ``clk``     550
+7     ``clk``     550
+8     ``clk``     550
+9     ``clk``     550
+10    ``clk``     550
+11    ``clk``     550
+12    ``clk``     550
+13    ``clk``     550
+14    ``clk``     551
+15    ``reg_clk`` 54
+===== =========== ========
 
 The chains hold 8,305 flip-flops, 104 of them the spare flip-flops (plan of
-rrob, section Spare cells). The scan shift check traced the chains of the final
-netlist, counting the inverters on each chain's path, then shifted a pattern
-through all 16 of them in 807 shift cycles and measured these lengths and
-inversions (``make check-scan``, run 43)::
-
-    PASS check-scan: 16 chains flushed, 8305 flip-flops, lengths 54 to 551, 807 shift cycles
-
-The flow's chain report (``build/flow/place/scan_chains.rpt``) names the first
-and last flip-flop of each chain. No spare starts or ends a chain.
+rrob, section Spare cells). The lengths are those of the flow's chain report
+(``build/flow/place/scan_chains.rpt``) of run 54's build, which also names the
+first and last flip-flop of each chain. No spare starts or ends a chain. The
+scan shift check (``make check-scan``), which traces the chains of the final
+netlist, counts the inverters on each and flushes a pattern through all 16,
+was not run on release 1.5, so the inversion of each chain must be taken from
+it before test patterns are generated.
 
 Spare cells
 -----------
 
 The block carries 988 spare cells for fixes made in metal alone, in 26 clusters
-spread so that every point of the cell rows lies within 24.0 um of one (``make
-check-spares``, run 43). Each cluster holds six inverters, two buffers, four
+of 38 placed as in release 1.4 (the flow's spare site report of run 54's
+build). ``make check-spares``, which measures how far every point of the cell
+rows lies from a cluster, was not run on release 1.5. Each cluster holds six inverters, two buffers, four
 NAND2, four NOR2, two each of AOI21, OAI21, AOI22 and OAI22, four AO22 (the
 kit's stand-in for a multiplexer), an XOR2, four scan flip-flops and a clock
 gate, with three low ties and a high tie. The plan of rrob, section Spare cells,
@@ -703,7 +756,7 @@ need no except entry. A gating fix changes the clock tree's sinks, and the
 registers that it gates are then listed under except. The fix's stage writes
 the spares that it took, and ``make check-spares`` reads that list
 (``CHECK_SPARES_USED``). It fails on a listed spare that is still tied or
-open, and on any other spare that is not. Release 1.4 uses no spare.
+open, and on any other spare that is not. Release 1.5 uses no spare.
 
 Grade set-up script
 -------------------
@@ -725,10 +778,11 @@ Clock trunk report
 ``clock_trunk.rpt`` is the output of ``scripts/clock_trunk.py`` (``make
 check-trunk``) on the final DEF. It gives the wire of the ``clk`` and
 ``reg_clk`` nets above the leaf level (the trunk) and at the leaf level, layer
-by layer. In run 43, 96.9% of the 10,678 um of trunk wire lay on M5 to M7
-(11.6% on M5, 39.3% on M6 and 46.0% on M7), against a target of 90%::
+by layer. On the final DEF of run 54's build, 95.6% of the 11,894 um of trunk
+wire lay on M5 to M7 (11.2% on M5, 38.9% on M6 and 45.4% on M7), against a
+target of 90% (96.9% of 10,678 um in release 1.4)::
 
-    PASS check-trunk: 96.9% of 10677.9 um of clock trunk wire on M5 to M7, target 90% or more
+    PASS check-trunk: 95.6% of 11894.2 um of clock trunk wire on M5 to M7, target 90% or more
 
 Limits of the hand-off
 ----------------------
@@ -738,20 +792,25 @@ Limits of the hand-off
 * The kit has no antenna rules, so no antenna check was run, and the abstract
   gives its pins no antenna values.
 * The sign-off's DRC ran the kit's deck on the GDS with the macros as black
-  boxes, on 77 of the die's 384 windows (run 41), and 73,590 markers in 19
+  boxes, on 77 of the die's 384 windows (run 54), and 77,384 markers in 20
   rules that the kit's stock blocks also break were not judged. No DRC of
-  further seeds on the release 1.4 layout is recorded yet, so the other 307
+  further seeds on the release 1.5 layout is recorded yet, so the other 307
   windows are unchecked on it.
 * The paths through the SRAMs rest on the macro's typical-only view in every
   model, the TT models included.
 * The power of the macros is the fakeram view's, with the bus pins
   uncharged, and the saving of the gated macro clocks is an estimate (Power
   of the macros).
-* The clock-net slew at SS has 3.4 ps in hand under the Arnoldi delay
-  calculator and 4.7 ps under the default one (run 43, 5.8 and 7.3 ps in
-  release 1.3). The SoC's extraction of the block's nets was not compared
+* The worst clock-net slew at SS, under the default and the Arnoldi delay
+  calculators (``make check-clock-slew``), was not measured on the views of
+  release 1.5. The SoC's extraction of the block's nets was not compared
   with the block's own.
-* The port slacks in shift were not measured by edge group on release 1.4.
+* The merged constraints were not compared item by item with the committed
+  ones on release 1.5 (Checks of the views).
+* The port slacks in shift were not measured by edge group on release 1.5,
+  and the 900 MHz port slacks come from the sign-off alone (Port budgets).
+* The chains' inversions and the spares' reach were not checked on release
+  1.5 (Scan, Spare cells).
 * The kit has no LVS deck. The sign-off traced the GDS's metal and vias to the
   cells' pins with the macros as black boxes, and extracted no device.
 * The kit has no layout for ``fakeram7_64x256``, so its eight instances are

@@ -840,7 +840,7 @@ from a halo edge to the farther of the first VDD and VSS straps away from the
 column, onto that strap. The bands are 33.08 to 40.58 um (east edge of the
 control region), 76.83 to 87.08 um and 97.88 to 103.83 um (the channel's two
 edges) and 140.08 to 146.48 um (the east strip). On the release layout 102
-cells moved. DROP_TEXT
+cells moved, and the worst drop is 0.99% on VDD and 0.55% on VSS (run 55).
 
 Timing budget
 -------------
@@ -1026,9 +1026,14 @@ The macro has only a typical timing view, which the constraints derate by
 1.14 late (10% for the view and 4% aging) at SS and TT, 1.10 at FF, and 0.90
 early. The derate reaches the macro's clock-to-output arc but not its 50 ps
 setup and hold checks, which are the view's own, so the macros' input hold at
-FF is an estimate without a view margin (design review, I5). SRAM_MARGIN_TEXT
-This is a margin against the view and not a statement about a real SRAM's
-slow corner.
+FF is an estimate without a view margin (design review, I5). On the release
+layout the sign-off's worst read from a macro through the 8:1 read
+multiplexer into the read-data register has 347.7 ps of setup slack at SS,
+the write-data register reaches the macros' data pins with 270.3 ps, and the
+macros' input hold at FF is +10.4 ps (run 55). The read path would still
+meet 1 GHz if a slow view of the macro took about 340 ps longer than the
+derated typical access. This is a margin against the view and not a
+statement about a real SRAM's slow corner.
 
 Register port
 ~~~~~~~~~~~~~
@@ -1047,7 +1052,7 @@ Hold
 
 Faster cells shorten short paths too. The SLVT cells come in during setup
 repair, and hold repair follows at both corners on every stage after them. On
-the release layout the sign-off reads +7.7 ps of hold at FF with 1,476 hold
+the release layout the sign-off reads +7.6 ps of hold at FF with 3,129 hold
 cells (record 037). The margins are derived under Hold repair.
 
 Planned size

@@ -4,10 +4,10 @@ Levers of the 1 GHz grade
 Release 1.4's layout misses the 1 GHz grade by 64.2 ps, and record 036 puts
 the miss on the RVT share of deep logic rather than on depth or wire. This
 record builds the layout again for the grade and takes the levers one at a
-time on one base, each built to the GDS on eight threads (runs 47 to 53). The
+time on one base, each built to the GDS on eight threads (runs 47 to 56). The
 RTL is release 1.4's throughout. The design review of the grade (design
 review, I1 to I10) then found that the first trials had been steered by a
-scan path, and the release layout is trial G6, built after it.
+scan path, and the release layout is trial G7, built after it.
 
 Base
 ----
@@ -43,8 +43,8 @@ Figure                    G0           L1
 ========================= ============ ============
 setup at SS               +2.3 ps      -62.3 ps
 negative slack in all     0            1.56 ns
-LVT / SLVT after the tree 16.6% / 14.2% 32.6% / 0%
-LVT / SLVT on the routes  21.5% / 9.4% not reached
+LVT / SLVT after the tree 16.6 / 14.2% 32.6 / 0%
+LVT / SLVT on the routes  21.5 / 9.4%  not reached
 ========================= ============ ============
 
 No routed layout of L1 exists, so its power, leakage and area were not
@@ -86,8 +86,8 @@ setup at SS, global route +2.3 ps      +14.4 ps
 setup at SS, final (flow) +15.8 ps     +38.9 ps
 hold at FF, final (flow)  +5.1 ps      +5.2 ps
 clock-net slew, default / 46.9 / 48.8  42.3 / 43.4
-Arnoldi (check-clock-slew) ps          ps
-LVT / SLVT, final         21.5% / 9.4% 19.9% / 13.0%
+Arnoldi                   ps           ps
+LVT / SLVT, final         21.5 / 9.4%  19.9 / 13.0%
 ========================= ============ ============
 
 Hold margins (G3)
@@ -157,19 +157,65 @@ list (run 53). Two drivers were sized, the return gate's branch to BUFx6f
 56.3 ps on the global-route estimate with the largest size already in place
 and were left. Routed, two of them read 37.8 ps at most, and the third, the
 root of a command queue entry's gated subtree behind a BUFx16f, reads 43.5 ps
-(45.4 ps under the Arnoldi calculator), the worst clock net of the layout. The
-global-route estimate of these nets is pessimistic by up to 18 ps, so the
-check there sizes only where a larger size exists. G6 is the release layout.
+(45.4 ps under the Arnoldi calculator). The global-route estimate of these
+nets is pessimistic by up to 18 ps, so the check there sizes only where a
+larger size exists. G6 signed off at 1 GHz with setup +23.3 ps, but its static
+drop rose to 1.54% on VDD and 0.67% on VSS, at a BUFx12f of the history
+register's gated subtree that the legalizer had put at the channel's west
+edge, the unfed end of the VDD rails there.
 
-G6_TABLE
+Trial G7 moves the strongest clock drivers out of every band of one-ended
+rails beside the macro columns, not only the east strip's (plan, Power grid):
+102 cells moved. Its sign-off failed the electrical check (run 54): a delay
+cell that the routed layout's hold round had put ahead of a BUFx24 of the
+write-data tree drove it at 89.6 ps. The flow's own final report showed the
+pin, but no stage stopped on it. The repair stage now stops on any pin over a
+limit on the extracted layout, and was seen to refuse G7, and gives such pins
+up to two rounds of slew repair on the extracted wires with the delay cells
+free to it. Two rounds cleared G7's four pins. This layout is the release
+layout: its sign-offs with ``--record`` passed at 1 GHz (run 55) and at
+900 MHz (run 56).
+
+========================= ============ ============ ============
+Figure (sign-off, 1 GHz)  G0 (run 47)  G3 (run 50)  release
+                                                    (run 55)
+========================= ============ ============ ============
+setup, func, SS           +27.0 ps     +39.3 ps     +15.6 ps
+hold, func, SS / FF       +16.3 / +5.8 +17.8 / +7.7 +21.6 / +7.6
+                          ps           ps           ps
+power of the workload, TT 48.14 mW     48.33 mW     48.44 mW
+standard cells            18.07 mW     18.26 mW     18.34 mW
+leakage, macros / LVT /   1.031 /      not          1.031 /
+RVT / SLVT (TT)           0.017 /      measured     0.020 /
+                          0.006 /                   0.007 / 0 mW
+                          0.054 mW
+cell area                 7,688.6 um2  7,849.1 um2  7,892.9 um2
+placed cells              54,754       55,811       56,426
+hold cells                1,491        1,476        3,129
+LVT / SLVT                21.7 / 9.4%  21.8 / 10.5% 25.0 / 0%
+static drop VDD / VSS     0.96 / 0.72% 0.96 / 0.57% 0.99 / 0.55%
+clock-net slew, default / 46.9 / 48.8  43.1 / 44.4  41.8 / 43.3
+Arnoldi                   ps           ps           ps
+data slew at SS           71.6 ps      73.7 ps      75.3 ps
+========================= ============ ============ ============
+
+The release layout keeps every figure within the grade's targets. Against
+G3 it gives up 23.7 ps of setup slack: the scan ports no longer pull the
+logic round them into SLVT, and the drivers moved out of the one-ended rails
+lengthen some clock wires. Setup stays above 0 but below the +20 ps aim. With
+no SLVT cell the standard cells leak 27 uW at TT against 77 uW in G0. The hold
+cells doubled from G3 to the release layout; G3's setup and slew repair had
+used 666 SLVT delay cells (design review, I3), which hold repair no longer
+finds in place, but the count has not been traced further.
 
 Not done
 --------
 
-The data slew rose from 68.9 ps in release 1.4 to 71.6 ps in G0 and 73.7 ps in
-G3, at a slew repair buffer's input, within the 80 ps limit. No trial with a
-tighter slew margin was built, so the trade is not measured. G2 has no
-sign-off. L1 has no routed layout. Each trial was built once, and the
-difference between G0 and G3 in area and cells includes the different path
-that repair took after the tree changed, which one build each does not
-separate from the levers themselves.
+The data slew rose from 68.9 ps in release 1.4 to 71.6 ps in G0 and 75.3 ps in
+the release layout, at a slew repair buffer's input, within the 80 ps limit.
+No trial with a tighter slew margin was built, so the trade is not measured.
+The +20 ps setup aim is missed by 4.4 ps; the one trial aimed at it (G5) made
+repair worse. G2 and G4 have no whole sign-off, and L1 has no routed layout.
+Each trial was built once, so the differences between trials include the
+different path that repair took after each change, which one build each does
+not separate from the levers themselves.

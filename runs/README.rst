@@ -62,10 +62,10 @@ Run Record                          Stage        WNS (ps) TNS (ps) Hold (ps) Ove
 44  ``034-drc-windows-1.4.rst``     DRC only     as 41    as 41    as 41     as 41    0     as 41      as 41
 45  ``035-release-1.4.rst``         sign-off     +46.8    0        +6.3      14       0     7,916      54,849
 46  ``035-release-1.4.rst``         hand-off     as 45    as 45    as 45     as 45    as 45 as 45      as 45
-47  ``037-speed-grade-levers.rst`` sign-off     +27.0    0        +5.8      10       0     7,689      54,754
-48  ``037-speed-grade-levers.rst`` global route -62.3    -1,560.5 n/a       12       n/a   n/a        n/a
-49  ``037-speed-grade-levers.rst`` final (flow) +38.9    0        +5.2      10       0     see rec.   see rec.
-50  ``037-speed-grade-levers.rst`` sign-off     +39.3    0        +7.7      7        0     7,849      55,811
+47  ``037-speed-grade-levers.rst``  sign-off     +27.0    0        +5.8      10       0     7,689      54,754
+48  ``037-speed-grade-levers.rst``  global route -62.3    -1,560.5 n/a       12       n/a   n/a        n/a
+49  ``037-speed-grade-levers.rst``  final (flow) +38.9    0        +5.2      10       0     see rec.   see rec.
+50  ``037-speed-grade-levers.rst``  sign-off     +39.3    0        +7.7      7        0     7,849      55,811
 === =============================== ============ ======== ======== ========= ======== ===== ========== ======
 
 Run 6 is the trial at ``NUM_QUEUES`` = 16; its record has the other sizes.
