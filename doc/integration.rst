@@ -32,11 +32,11 @@ spare cells are placed and stitched into the scan chains as in release 1.4
 (Spare cells, below). The timing models come from the new layout, so the SoC
 must be timed again with them, at either grade.
 
-Figures that name run 54 come from the sign-off of the release 1.5 layout at
+Figures that name run 55 come from the sign-off of the release 1.5 layout at
 1 GHz with ``--record``, which passed with 27 checks passed and the rest not
-applicable. Run 55 signed off the same layout at 900 MHz with ``--record`` and
-passed in the same way. Figures that name run 56 come from ``make handoff``'s
-views of run 54's build and from ``make port-slacks`` on those views. Figures
+applicable. Run 56 signed off the same layout at 900 MHz with ``--record`` and
+passed in the same way. Figures that name run 57 come from ``make handoff``'s
+views of run 55's build and from ``make port-slacks`` on those views. Figures
 of release 1.4, in brackets where they help, are those of its sign-off (run 41)
 and its views (run 43).
 
@@ -83,7 +83,7 @@ keeps its name whatever the grade. Each merged constraint file starts with
 ``set grade 1g``, and a 900 MHz socket sets ``grade`` to ``900m`` there. That
 changes only the period of ``clk``, the west and east budgets, the scan ports'
 budgets on ``clk`` and the bounds of the crossings and resets, which are the
-statements that the comparison with release 1.4 lists (run 56). No models
+statements that the comparison with release 1.4 lists (run 57). No models
 were written at 900 MHz. A model's arcs and its setup and hold checks are
 taken against the clock edges, so the SoC times a 900 MHz socket with the same
 six.
@@ -165,7 +165,7 @@ output and no input driver. Each compared port gets the arrival that it had in
 the model's own session, and the check fails where a model differs from the
 block by more than 5 ps. The ports are the worst ``ret_data`` input and
 ``axi_rdata`` output of the block's session, and in shift also the worst
-``scan_in`` and ``scan_out``. In run 56 the models gave the block's slacks and
+``scan_in`` and ``scan_out``. In run 57 the models gave the block's slacks and
 arrivals within 2.7 ps (2.5 ps in release 1.4).
 
 ====== ===== ================== ============= ========== ========== ==========
@@ -230,9 +230,9 @@ SPEF and constraints
 ASAP7 has one set of extraction rules, so ``rrob.spef`` holds the kit's only
 RC and serves every corner. The flow's repair stage extracted it from the
 final layout, and its names match ``rrob.v``. It holds 58,162 nets with
-105.8 pF of capacitance in all (run 56). The sign-off extracted its own
+105.8 pF of capacitance in all (run 57). The sign-off extracted its own
 parasitics from the same rules, with 99.4 pF of wire capacitance at every
-corner (run 54).
+corner (run 55).
 
 ``rrob_func.sdc`` and ``rrob_shift.sdc`` are the committed constraints that the
 sign-off reads, with the files that they source merged in place. They still
@@ -240,13 +240,13 @@ source the sign-off's clock-arrival procedures, which place each port budget
 at the mean clock arrival of the block's registers once the tree is built, and
 they take their derates from ``SIGNOFF_CORNER`` or ``SIGNOFF_ROLE`` (slow when
 neither is set). They set the driver and loads of the port budgets below. Both
-were read on the final layout in run 56 by the model sessions of their mode.
+were read on the final layout in run 57 by the model sessions of their mode.
 
 Checks of the views
 ~~~~~~~~~~~~~~~~~~~
 
 ================================= =============================================
-Check                             Result (run 56)
+Check                             Result (run 57)
 ================================= =============================================
 abstract size                     154.224 by 231.390 um, equal to the die
 signal pins                       744, each on the layer, edge and shape that
@@ -266,18 +266,18 @@ constraints                       netlist in the views' folder and stopped
 
 The constraint comparison reads each file into the timer at each corner on the
 hand-off netlist with propagated clocks, writes it back and queries every
-clock and port. In run 56 it stopped with no netlist at
+clock and port. In run 57 it stopped with no netlist at
 ``build/handoff/rrob.v``, so the merged constraints of release 1.5 have not
 been compared item by item with the committed ones. The
 comparison with release 1.4's views below reads the same files and found them
 equal once the grade is set back.
 
-The comparison with release 1.4's views passed in run 56::
+The comparison with release 1.4's views passed in run 57::
 
     PASS handoff-compare: outline, pins and pin order equal, constraints equal once the grade is set back to 900m; models, netlist and parasitics reported
 
 ================================= =============================================
-Release 1.5 against 1.4           Result (run 56)
+Release 1.5 against 1.4           Result (run 57)
 ================================= =============================================
 outline                           equal
 pins                              746 in both, each on the same layer, with
@@ -313,7 +313,7 @@ in layer, shape, place or order.
 Pins
 ----
 
-The figures here are those of release 1.5's abstract (run 56), whose pins
+The figures here are those of release 1.5's abstract (run 57), whose pins
 equal those of releases 1.2 to 1.4.
 
 ========= ======= ===== ==============================================
@@ -345,8 +345,8 @@ models written, at 1 GHz, and the same layout is signed off at 900 MHz. In
 shift both run at 100 MHz.
 
 =========== ================= ================================ ==========================
-Clock       Period            Mean arrival at the registers    Skew (run 54)
-                              (SS / TT / FF, run 54)
+Clock       Period            Mean arrival at the registers    Skew (run 55)
+                              (SS / TT / FF, run 55)
 =========== ================= ================================ ==========================
 ``clk``     1000 ps (1 GHz),  304 / 228 / 183 ps               41.2 ps, port
             1111 ps (900 MHz) (290 / 215 / 170 ps)             registers within 16.5 /
@@ -360,7 +360,7 @@ Clock       Period            Mean arrival at the registers    Skew (run 54)
 =========== ================= ================================ ==========================
 
 The figures in brackets are those of release 1.4 (run 41). The 900 MHz
-sign-off (run 55) gives the same arrivals and skews, since the tree does not
+sign-off (run 56) gives the same arrivals and skews, since the tree does not
 depend on the period.
 
 The arrivals were measured with a BUFx4 driving each clock pin. The limit on
@@ -369,7 +369,7 @@ functional mode, 50.0 ps at 1 GHz and 55.6 ps at 900 MHz. The farthest of them
 at SS is ``u_ret_write.return_valid`` at 287.3 ps, 16.5 ps ahead of the mean.
 With an ideal transition at the pin, the models' clock tree arcs give 255 to
 335 ps for ``clk`` at SS, 192 to 248 ps at TT and 156 to 200 ps at FF, and 40
-to 47, 30 to 34 and 25 to 27 ps for ``reg_clk`` (run 56). The SoC's clock tree
+to 47, 30 to 34 and 25 to 27 ps for ``reg_clk`` (run 57). The SoC's clock tree
 must clock the registers that talk to ``rrob`` at the mean arrival, or take
 the difference out of the budgets below.
 
@@ -379,10 +379,10 @@ block and need nothing from the SoC.
 
 The transition at ``clk`` and ``reg_clk`` must stay within the block's clock
 slew limit of 50 ps. The models do not state that limit, since their limits on
-those pins at SS are 79.3 and 79.2 ps (run 56). The worst clock slew at the
-registers' clock pins is 23.7 ps at TT (run 54, 24.1 ps in release 1.4). The
+those pins at SS are 79.3 and 79.2 ps (run 57). The worst clock slew at the
+registers' clock pins is 23.7 ps at TT (run 55, 24.1 ps in release 1.4). The
 nets from the pins, which the constraints' BUFx4 drives, reach 30.4 ps on
-``clk`` and 30.7 ps on ``reg_clk`` at SS (``make port-slacks``, run 56), so
+``clk`` and 30.7 ps on ``reg_clk`` at SS (``make port-slacks``, run 57), so
 the SoC's own drivers decide those two. The worst slew on the block's internal
 clock nets at SS was not measured on release 1.5 (Limits of the hand-off).
 
@@ -426,13 +426,13 @@ bounded as described under Resets. In the functional mode ``scan_en`` and
 ports have 5 ns.
 
 The worst slack at the pins of each group in the functional mode, in ps, is
-below. The 1 GHz figures are from ``make port-slacks`` on the views of run 56.
+below. The 1 GHz figures are from ``make port-slacks`` on the views of run 57.
 The 900 MHz figures come from the endpoint slacks of the 900 MHz sign-off
-(run 55). For an output group the figure is the worst slack at its pins, and
+(run 56). For an output group the figure is the worst slack at its pins, and
 for an input group the worst slack of an endpoint whose worst path starts at
-one of its pins. Read in the same way, run 54 comes within 5.9 ps of ``make
-port-slacks`` at 1 GHz (below). Hold does not depend on the period, and run 55
-gives the same hold slacks as run 54.
+one of its pins. Read in the same way, run 55 comes within 5.9 ps of ``make
+port-slacks`` at 1 GHz (below). Hold does not depend on the period, and run 56
+gives the same hold slacks as run 55.
 
 ============== ======== ======== ======== ======== ========= =========
 Ports          1 GHz    1 GHz    1 GHz    1 GHz    900 MHz   900 MHz
@@ -453,7 +453,7 @@ The BUFx4 drivers and 5 fF loads of the merged constraints are kept, as in the
 sign-off. It writes ``build/checks/port_slacks/SS.rpt`` and ``FF.rpt`` with
 the worst pin of each group and the worst paths in full, and fails on a budget
 that is not met, on constraints without a driving cell and on a missing input.
-Both corners passed at 1 GHz (run 56)::
+Both corners passed at 1 GHz (run 57)::
 
     PASS port-slacks: 6 port groups met at SS with a clk period of 1000 ps, inputs driven by BUFx4_ASAP7_75t_L
     PASS port-slacks: 6 port groups met at FF with a clk period of 1000 ps, inputs driven by BUFx4_ASAP7_75t_L
@@ -464,7 +464,7 @@ at FF, on its path to ``u_regs.request_seen``. The worst east input is
 ``cmd_ready`` for setup at both corners, on its path to the head clock gate of
 the command queue, and ``ret_slot[3]`` for hold. The worst west input is
 ``axi_rready`` for setup at both corners, at FF on its path to a clock gate of
-the R queue, and ``axi_araddr[11]`` for hold. The sign-off at 1 GHz (run 54)
+the R queue, and ``axi_araddr[11]`` for hold. The sign-off at 1 GHz (run 55)
 gives slacks within 5.9 ps of these at SS and within 2.2 ps at FF at each of
 the 24 pins that the reports name. It is lower at ``axi_rready`` for setup at
 SS, +19.6 ps against +24.2 ps, and higher at ``cmd_ready``, +56.1 ps against
@@ -494,13 +494,13 @@ Power
 The supply pins are the block's M9 straps, 14 for each net, 0.64 um wide, and
 the straps of each net stand 10.8 um apart. The VSS straps start at x = 5.76 um
 and the VDD straps at x = 11.16 um. The VSS straps run from y = 1.04 to
-230.32 um and the VDD straps from y = 1.07 to 230.35 um (run 56). They are the
+230.32 um and the VDD straps from y = 1.07 to 230.35 um (run 57). They are the
 same shapes as in releases 1.2 to 1.4. The SoC's grid must join every strap
 along its length, as the drop below assumes.
 
 ================================ ===================== ===================== =====================
 Figure                           Release 1.5, 1 GHz    Release 1.5, 900 MHz  Release 1.4, 900 MHz
-                                 (run 54)              (run 55)              (run 41)
+                                 (run 55)              (run 56)              (run 41)
 ================================ ===================== ===================== =====================
 power at TT, workload            48.44 mW              46.28 mW              45.88 mW
 macros                           30.09 mW (62.1%)      29.63 mW (64.0%)      29.61 mW (64.5%)
@@ -528,7 +528,7 @@ Power by unit and group
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The table below is printed by ``scripts/power_breakdown.py units`` from the
-power of each instance in run 54 and the final netlist of its build (run from
+power of each instance in run 55 and the final netlist of its build (run from
 the repository root with ``--signoff build/signoff/rec-1g --flow build/flow
 --limits signoff/rrob_1g.limits.toml``). It places each instance in one group.
 The clock group holds every cell all of whose outputs carry a clock, traced
@@ -564,14 +564,14 @@ sign-off figures                       30.09 4.99       10.08         3.28  48.4
 =============================== ====== ===== ========== ============= ===== ===== =========
 
 Outside the macros the block draws 18.35 mW at 1 GHz. The same generator on
-run 55 gives 16.65 mW at 900 MHz, against 16.28 mW in release 1.4. At 900 MHz
+run 56 gives 16.65 mW at 900 MHz, against 16.28 mW in release 1.4. At 900 MHz
 hold repair adds 3,129 cells and 0.299 mW (1,814 cells and 0.165 mW in release
 1.4), timing repair 5,615 cells and 0.780 mW (6,090 cells and 0.900 mW), and
 slew repair 8,568 cells and 6.07 mW (8,555 cells and 6.15 mW). The clock tree
 holds 1,009 cells and draws 2.87 mW (778 cells and 2.45 mW). The write-data
 register's trees to the macros' data pins hold 2,111 slew repair cells and
 draw 4.70 mW at 900 MHz and 5.17 mW at 1 GHz (``scripts/power_breakdown.py
-trees`` on runs 55 and 54), against 2,006 cells and 4.60 mW in release 1.4.
+trees`` on runs 56 and 55), against 2,006 cells and 4.60 mW in release 1.4.
 The generator's tables of added cells and of hold cells by endpoint need
 timing sessions on the clock tree and global route databases, which were not
 run on release 1.5, so they are left out.
@@ -579,20 +579,20 @@ run on release 1.5, so they are left out.
 Power of the macros
 ~~~~~~~~~~~~~~~~~~~
 
-The macros draw 30.09 mW at 1 GHz (run 54) and 29.63 mW at 900 MHz (run 55),
+The macros draw 30.09 mW at 1 GHz (run 55) and 29.63 mW at 900 MHz (run 56),
 against 29.61 mW in release 1.4 (run 41). Each macro's clock is gated by its
 bank's chip enable, as in release 1.4. The ``fakeram7_64x256`` view charges
 its clock pin 1.345 pJ on every rising and every falling edge, whether or not
 the macro is accessed, so the eight clock pins draw 4.71 mW at 1 GHz where an
 ungated clock would draw 21.5 mW by the same energy
-(``scripts/power_breakdown.py macros`` on run 54). What silicon saves depends
+(``scripts/power_breakdown.py macros`` on run 55). What silicon saves depends
 on the real macro's standby clock energy, the energy that its clock draws in
 cycles without an access, so that saving is an estimate.
 
 The sign-off's power also leaves the macros' data and address bus pins
 (``wd_in`` and ``addr_in``) uncharged. By the view's own energies they add
 12.06 mW at 1 GHz and 10.97 mW at 900 MHz (``scripts/power_breakdown.py
-macros`` on runs 54 and 55), the same 10.97 mW as release 1.4 at 900 MHz. The
+macros`` on runs 55 and 56), the same 10.97 mW as release 1.4 at 900 MHz. The
 macro figure is therefore low by about that amount on any release.
 
 Static drop
@@ -617,7 +617,7 @@ budget. At 1 GHz the block uses 49% of the 2% budget on VDD and 27% on VSS
 cell, 1.01% (7.1 mV) on VDD and 1.45% (10.2 mV) on VSS are left for the SoC's
 grid between the bumps and the block's M9 pins, provided every strap is joined
 along its length, and the integrator shares that out among the SoC's levels.
-At 900 MHz the block's drop is lower (run 55), so the 1 GHz shares hold for
+At 900 MHz the block's drop is lower (run 56), so the 1 GHz shares hold for
 both grades.
 
 Routing layers
@@ -636,7 +636,7 @@ M9       vertical supply straps, the supply pins    obstructed, with the supply
 V9, Pad  not used                                   free
 ======== ========================================== ============================
 
-The signal wire is 564,953 um with 589,755 vias, all of it on M2 to M7 (run 54,
+The signal wire is 564,953 um with 589,755 vias, all of it on M2 to M7 (run 55,
 545,252 um and 569,272 vias in release 1.4). The sign-off found no signal above
 M7 and no supply above M9. The abstract obstructs M1 to M9 over the whole die,
 so SoC signals must go round the block.
@@ -687,7 +687,7 @@ Chain Clock       Length
 
 The chains hold 8,305 flip-flops, 104 of them the spare flip-flops (plan of
 rrob, section Spare cells). The lengths are those of the flow's chain report
-(``build/flow/place/scan_chains.rpt``) of run 54's build, which also names the
+(``build/flow/place/scan_chains.rpt``) of run 55's build, which also names the
 first and last flip-flop of each chain. No spare starts or ends a chain. The
 scan shift check (``make check-scan``), which traces the chains of the final
 netlist, counts the inverters on each and flushes a pattern through all 16,
@@ -698,7 +698,7 @@ Spare cells
 -----------
 
 The block carries 988 spare cells for fixes made in metal alone, in 26 clusters
-of 38 placed as in release 1.4 (the flow's spare site report of run 54's
+of 38 placed as in release 1.4 (the flow's spare site report of run 55's
 build). ``make check-spares``, which measures how far every point of the cell
 rows lies from a cluster, was not run on release 1.5. Each cluster holds six inverters, two buffers, four
 NAND2, four NOR2, two each of AOI21, OAI21, AOI22 and OAI22, four AO22 (the
@@ -778,7 +778,7 @@ Clock trunk report
 ``clock_trunk.rpt`` is the output of ``scripts/clock_trunk.py`` (``make
 check-trunk``) on the final DEF. It gives the wire of the ``clk`` and
 ``reg_clk`` nets above the leaf level (the trunk) and at the leaf level, layer
-by layer. On the final DEF of run 54's build, 95.6% of the 11,894 um of trunk
+by layer. On the final DEF of run 55's build, 95.6% of the 11,894 um of trunk
 wire lay on M5 to M7 (11.2% on M5, 38.9% on M6 and 45.4% on M7), against a
 target of 90% (96.9% of 10,678 um in release 1.4)::
 
@@ -792,7 +792,7 @@ Limits of the hand-off
 * The kit has no antenna rules, so no antenna check was run, and the abstract
   gives its pins no antenna values.
 * The sign-off's DRC ran the kit's deck on the GDS with the macros as black
-  boxes, on 77 of the die's 384 windows (run 54), and 77,384 markers in 20
+  boxes, on 77 of the die's 384 windows (run 55), and 77,384 markers in 20
   rules that the kit's stock blocks also break were not judged. No DRC of
   further seeds on the release 1.5 layout is recorded yet, so the other 307
   windows are unchecked on it.

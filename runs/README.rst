@@ -66,6 +66,12 @@ Run Record                          Stage        WNS (ps) TNS (ps) Hold (ps) Ove
 48  ``037-speed-grade-levers.rst``  global route -62.3    -1,560.5 n/a       12       n/a   n/a        n/a
 49  ``037-speed-grade-levers.rst``  final (flow) +38.9    0        +5.2      10       0     see rec.   see rec.
 50  ``037-speed-grade-levers.rst``  sign-off     +39.3    0        +7.7      7        0     7,849      55,811
+51  ``037-speed-grade-levers.rst``  sign-off     +23.2    0        +6.9      see rec. 0     see rec.   see rec.
+52  ``037-speed-grade-levers.rst``  global route -46.5    see rec. n/a       see rec. n/a   n/a        n/a
+53  ``037-speed-grade-levers.rst``  sign-off     +23.3    0        +6.6      see rec. 0     7,906      56,336
+54  ``037-speed-grade-levers.rst``  sign-off     +15.6    0        +7.6      see rec. 0     7,893      56,426
+55  ``037-speed-grade-levers.rst``  sign-off     +15.6    0        +7.6      see rec. 0     7,893      56,426
+56  ``037-speed-grade-levers.rst``  sign-off     +70.6    0        +7.6      see rec. 0     7,893      56,426
 === =============================== ============ ======== ======== ========= ======== ===== ========== ======
 
 Run 6 is the trial at ``NUM_QUEUES`` = 16; its record has the other sizes.
@@ -112,8 +118,14 @@ budgets. Run 47 is trial G0, release 1.4's flow with the 1 GHz constraints,
 signed off in full. Run 48 is trial L1 with SLVT barred, which the flow
 stopped on the global routes. Run 49 is trial G2, the clock tree stage's
 changes, judged by the flow's final reports and the clock-net slew check,
-and run 50 trial G3, G2 with the new hold margins, signed off in full; it is
-the release layout.
+and run 50 trial G3, G2 with the new hold margins, signed off in full; it was
+the release layout up to the design review. Run 51 is trial G4 after the
+review, whose sign-off was stopped after its power check, run 52 trial G5,
+which the flow stopped on the global routes, run 53 trial G6 signed off in
+full, and run 54 trial G7, whose sign-off failed the electrical check. Run 55
+is the release layout, G7 with the repair stage's slew rounds, signed off at
+1 GHz with ``--record``, and run 56 the same layout signed off at 900 MHz
+with ``--record`` (its setup is at 1.111 ns).
 
 ``signoff.csv`` holds the main figures of run 42 as the sign-off wrote them
 (``--record``); later sign-off runs of ``signoff/rrob.toml`` are held to them
