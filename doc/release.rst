@@ -3,13 +3,94 @@ Release notes of rrob
 
 ``rrob`` is the read reorder buffer of one LPDDR5 controller, a hard macro of
 154.224 by 231.390 um on ASAP7 with eight ``fakeram7_64x256`` macros, closed
-as one flat level at 900 MHz under the automotive 15-year grade. A release is
+as one flat level under the automotive 15-year grade, at 900 MHz up to release
+1.4 and at 1 GHz, signed off at 900 MHz too, from release 1.5. A release is
 the block as the controller's integration team takes it: the routed GDS, the
 block abstract, the timing models (SS and FF up to 1.2; SS, TT and FF in both
 modes from 1.3), the final netlist and SPEF, the
 constraints of the functional and shift modes, the grade set-up script and the
 clock trunk report. ``doc/integration.rst`` describes each view and what the
 SoC must hold at the block's pins.
+
+Release 1.5
+-----------
+
+Release 1.5 is the 1 GHz grade of release 1.4: the same RTL, corner, derates,
+limits, outline and pins, with ``clk`` at 1.000 ns and the west and east port
+budgets at their share of the period (550 and 500 ps west, 400 ps east). It
+drops into 1.4's place in the SoC, and the same layout is signed off at
+900 MHz as well, so it serves either socket (``runs/039-release-1.5.rst``):
+
+* ``signoff/rrob_1g.toml`` with ``design_1g.json`` and the grade's
+  constraints, kept beside the 900 MHz files in ``constraints/rrob_grades.tcl``
+  (plan, Speed grade);
+* the path study of release 1.4 at 1 GHz (record 036) and the levers on one
+  base (record 037): the grade closes with no RTL change and no SLVT cell;
+* the flow's constraints give the scan ports the whole functional period, and
+  the macros' clock pins keep their setup uncertainty (design review, I1, I2);
+* the macro clock gates stand within 20 um of their macros, the strongest
+  clock drivers leave the one-ended rails beside the macro columns, and clock
+  nets are sized up on the global routes where they read over the tree's
+  limit (H5, record 037);
+* hold margins from the flow-to-sign-off correlation (H3);
+* release 1.4 builds from its commit (``make release-1.4``) and is the
+  reference of the comparisons; the RTL is proved byte-equal to it (``make
+  check-release-rtl``).
+
+============================================= ===============================
+Run                                           Result
+============================================= ===============================
+``make signoff SIGNOFF_FLAGS=--release`` on a RUN59_RESULT
+clean checkout of 5534bbe (run 59)
+The sign-offs with ``--record`` of the same   SIGNOFF PASS at 1 GHz and at
+layout (runs 55 and 56)                       900 MHz, 27 checks each, the
+                                              figures of ``runs/signoff.csv``
+``make handoff`` (run 60)                     RUN60_RESULT
+DRC on further seeds (run 58)                 RUN58_RESULT
+============================================= ===============================
+
+============================= ===================== =====================
+Figure                        1.4 (run 45, 900 MHz) 1.5 (run 55, 1 GHz)
+============================= ===================== =====================
+setup, func SS / FF           +46.8 / +254.3 ps     +15.6 / +203.6 ps
+hold, SS / FF                 +17.8 / +6.3 ps       +21.6 / +7.6 ps
+power at TT                   45.9 mW               48.4 mW (46.3 mW at
+                                                    900 MHz)
+macros / standard cells       29.6 / 16.3 mW        30.1 / 18.3 mW
+cell area                     7,916 um2             7,893 um2
+cells, placed                 54,849                56,426
+LVT / RVT / SLVT              18.2 / 81.8 / 0%      25.0 / 75.0 / 0%
+data slew at SS               68.9 ps               75.3 ps
+clock-net slew at SS, default 45.3 / 46.6 ps        41.8 / 43.3 ps
+/ Arnoldi
+static drop, VDD / VSS        1.01% / 0.70%         0.99% / 0.55%
+============================= ===================== =====================
+
+
+Open items of 1.5
+~~~~~~~~~~~~~~~~~
+
+* The +20 ps setup aim is missed (+15.6 ps), and the data slew is over
+  release 1.4's (75.3 against 68.9 ps), both within their limits (record
+  037).
+* The comparison of the synthesized netlist with release 1.4's final netlist
+  leaves the data input of ``u_alloc.arready`` undecided; the RTL is
+  byte-equal to 1.4's and each netlist is proved against it.
+* RUN58_OPEN
+
+Rebuilding release 1.5
+~~~~~~~~~~~~~~~~~~~~~~
+
+From a clean checkout with the project's history, with ``build`` pointing to
+an empty folder, on eight threads::
+
+    git checkout 5534bbe
+    make signoff SIGNOFF_FLAGS=--release
+    make handoff
+
+``make signoff`` signs the layout off under ``signoff/rrob_1g.toml`` and then
+``signoff/rrob.toml``, and builds release 1.4 from its commit for the
+comparisons, so it needs the project's history.
 
 Release 1.4
 -----------
@@ -113,6 +194,8 @@ Release Commit  Build
                 project's history
 1.4     6a4437b ``make release-1.4`` at the head, or ``make signoff`` and
                 ``make handoff`` at its own commit with the project's history
+1.5     5534bbe ``make signoff`` and ``make handoff`` at its commit with the
+                project's history
 ======= ======= ==============================================================
 
 Release 1.3
