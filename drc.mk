@@ -6,9 +6,9 @@ DRC_CHECK_DECK    ?= $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
 DRC_CHECK_OUT     := $(CHECKS)/drc-windows
 DRC_FAULT_OUT     := $(CHECKS)/drc-windows-fault
 
-# column,row of each window that no sign-off DRC run of release 1.4 checked, as
-# scripts/drc_windows.py report --windows-out wrote them (record 034)
-DRC_CHECK_WINDOWS_FILE ?= runs/034-drc-windows-1.4-left.txt
+# column,row of each window that no sign-off DRC run of release 1.5 checked, as
+# scripts/drc_windows.py report --windows-out wrote them (record 038)
+DRC_CHECK_WINDOWS_FILE ?= runs/038-drc-windows-1.5-left.txt
 DRC_CHECK_WINDOWS := $(shell grep -v '^\#' $(DRC_CHECK_WINDOWS_FILE) 2> /dev/null)
 
 # a window over a macro, where M3 is free
