@@ -40,13 +40,21 @@ drops into 1.4's place in the SoC, and the same layout is signed off at
 ============================================= ===============================
 Run                                           Result
 ============================================= ===============================
-``make signoff SIGNOFF_FLAGS=--release`` on a RUN59_RESULT
+``make signoff SIGNOFF_FLAGS=--release`` on a SIGNOFF PASS with the release
+                                              bars for both grades, 29
+                                              checks each; every project
+                                              check and the views'
+                                              comparison pass, the netlist
+                                              comparison times out
 clean checkout of 5534bbe (run 59)
 The sign-offs with ``--record`` of the same   SIGNOFF PASS at 1 GHz and at
 layout (runs 55 and 56)                       900 MHz, 27 checks each, the
                                               figures of ``runs/signoff.csv``
-``make handoff`` (run 60)                     RUN60_RESULT
-DRC on further seeds (run 58)                 RUN58_RESULT
+``make handoff`` (run 60)                     every view written and read
+                                              back; outline and pins equal
+                                              to 1.4's
+DRC on further seeds (run 58)                 all pass; 239 of 384 windows
+                                              with run 59's default seed
 ============================================= ===============================
 
 ============================= ===================== =====================
@@ -59,7 +67,7 @@ power at TT                   45.9 mW               48.4 mW (46.3 mW at
 macros / standard cells       29.6 / 16.3 mW        30.1 / 18.3 mW
 cell area                     7,916 um2             7,893 um2
 cells, placed                 54,849                56,426
-LVT / RVT / SLVT              18.2 / 81.8 / 0%      25.0 / 75.0 / 0%
+LVT / RVT / SLVT              18.2 / 81.8 / 0%      25.2 / 74.8 / 0%
 data slew at SS               68.9 ps               75.3 ps
 clock-net slew at SS, default 45.3 / 46.6 ps        41.8 / 43.3 ps
 / Arnoldi
@@ -76,7 +84,9 @@ Open items of 1.5
 * The comparison of the synthesized netlist with release 1.4's final netlist
   leaves the data input of ``u_alloc.arready`` undecided; the RTL is
   byte-equal to 1.4's and each netlist is proved against it.
-* RUN58_OPEN
+* The sign-off's DRC has checked 239 of the 384 windows (record 038); the
+  other 145 were checked by no DRC run. They are the project row
+  ``drc-windows`` of ``signoff/pending``.
 
 Rebuilding release 1.5
 ~~~~~~~~~~~~~~~~~~~~~~

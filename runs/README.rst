@@ -72,6 +72,10 @@ Run Record                          Stage        WNS (ps) TNS (ps) Hold (ps) Ove
 54  ``037-speed-grade-levers.rst``  sign-off     +15.6    0        +7.6      see rec. 0     7,893      56,426
 55  ``037-speed-grade-levers.rst``  sign-off     +15.6    0        +7.6      see rec. 0     7,893      56,426
 56  ``037-speed-grade-levers.rst``  sign-off     +70.6    0        +7.6      see rec. 0     7,893      56,426
+57  ``037-speed-grade-levers.rst``  hand-off     as 55    as 55    as 55     as 55    as 55 as 55      as 55
+58  ``038-drc-windows-1.5.rst``     DRC only     as 55    as 55    as 55     as 55    0     as 55      as 55
+59  ``039-release-1.5.rst``         sign-off     +15.6    0        +7.6      see rec. 0     7,893      56,426
+60  ``039-release-1.5.rst``         hand-off     as 59    as 59    as 59     as 59    as 59 as 59      as 59
 === =============================== ============ ======== ======== ========= ======== ===== ========== ======
 
 Run 6 is the trial at ``NUM_QUEUES`` = 16; its record has the other sizes.
@@ -126,10 +130,16 @@ full, and run 54 trial G7, whose sign-off failed the electrical check. Run 55
 is the release layout, G7 with the repair stage's slew rounds, signed off at
 1 GHz with ``--record``, and run 56 the same layout signed off at 900 MHz
 with ``--record`` (its setup is at 1.111 ns).
+Run 57 is the hand-off views and ``make port-slacks`` on run 55's build, for
+the integration notes, run 58 the DRC group on further seeds of the release
+layout, run 59 the clean ``make signoff SIGNOFF_FLAGS=--release`` of release
+1.5, which signs the layout off under both grades, and run 60 ``make
+handoff`` in the build of run 59.
 
-``signoff.csv`` holds the main figures of run 42 as the sign-off wrote them
-(``--record``); later sign-off runs of ``signoff/rrob.toml`` are held to them
-within 2%. In release 1.3 it held those of run 33. Up to release 1.2 it held those of run 21, and the rows named
+``signoff.csv`` holds the main figures of runs 55 (``rrob_1g``) and 56
+(``rrob``) as the sign-off wrote them (``--record``); later sign-off runs of
+each configuration are held to them within 2%. In release 1.4 it held those of
+run 42, and in release 1.3 those of run 33. Up to release 1.2 it held those of run 21, and the rows named
 ``rrob-eco``, which held those of run 27, left with release 1.2's
 configuration.
 
