@@ -260,17 +260,17 @@ pins of each model                744 in each of the six, the abstract's signal
 model against the block           within 2.7 ps at every compared port, SS, TT
                                   and FF, both modes
 clock-to-output by corner         shorter at each faster corner in both modes
-merged against committed          not compared, because the check found no
-constraints                       netlist in the views' folder and stopped
+merged against committed          equal item by item at SS, TT and FF in both
+constraints                       modes (run 60)
 ================================= =============================================
 
 The constraint comparison reads each file into the timer at each corner on the
 hand-off netlist with propagated clocks, writes it back and queries every
 clock and port. In run 57 it stopped with no netlist at
-``build/handoff/rrob.v``, so the merged constraints of release 1.5 have not
-been compared item by item with the committed ones. The
-comparison with release 1.4's views below reads the same files and found them
-equal once the grade is set back.
+``build/handoff/rrob.v``. In run 60, ``make handoff`` in the release build,
+it passed: clocks 48, derates 28, port budgets 15,660, exceptions 105 and
+71,424 port queries equal. The comparison with release 1.4's views below
+reads the same files and found them equal once the grade is set back.
 
 The comparison with release 1.4's views passed in run 57::
 
