@@ -1,27 +1,32 @@
 include tools/tools.mk
 
 DESIGN       := rrob
-FLOW         := build/flow
+# Outline of the layout: tall, the first SoC's, or wide, the second SoC's from release
+# 1.6 on. Each has a build folder of its own.
+OUTLINE      ?= tall
+OUTLINE_STEM := $(if $(filter tall,$(OUTLINE)),,_$(OUTLINE))
+FLOW         := build/flow$(OUTLINE_STEM)
 KIT          := build/kit
-SIGNOFF_OUT  := build/signoff
-# Speed grade of the layout: 1g, from release 1.5 on, or 900m. A layout of the 1 GHz
-# grade is signed off at 900 MHz too.
+SIGNOFF_OUT  := build/signoff$(OUTLINE_STEM)
+# Speed grade of the layout: 1g, from release 1.5 on, or 900m. A tall layout of the
+# 1 GHz grade is signed off at 900 MHz too; the wide outline has the 1 GHz grade alone.
 GRADE        ?= 1g
 GRADE_STEM   := $(if $(filter 900m,$(GRADE)),$(DESIGN),$(DESIGN)_$(GRADE))
-CONFIG       := signoff/$(GRADE_STEM).toml
-CONFIG_900M  := signoff/$(DESIGN).toml
+CONFIG       := signoff/$(if $(OUTLINE_STEM),$(DESIGN)$(OUTLINE_STEM),$(GRADE_STEM)).toml
+CONFIG_900M  := $(if $(OUTLINE_STEM),$(CONFIG),signoff/$(DESIGN).toml)
 SDC          ?= constraints/$(GRADE_STEM)_flow.sdc
 PARAMETERS   ?=
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 RTL          := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-HASH         := build/flow/.hash
+HASH         := $(FLOW)/.hash
 
 export DESIGN_NAME := $(DESIGN)
 export PLATFORM_DIR
 export LIB_DIR     := $(abspath $(KIT))
 export SDC_FILE    := $(abspath $(SDC))
 export NUM_CORES   := $(THREADS)
+export OUTLINE
 
 SYNTH_NETLIST := $(FLOW)/synth/$(DESIGN).v
 SYNCHRONIZERS := $(FLOW)/synth/synchronizers.txt
@@ -42,12 +47,12 @@ FINAL_DEF     := $(FLOW)/final/$(DESIGN).def
 FINAL_NET     := $(FLOW)/final/$(DESIGN).v
 GDS           := $(FLOW)/final/$(DESIGN).gds
 EQUIV         := $(FLOW)/equiv/passed
-PICTURE       := doc/images/$(DESIGN)_placed.png
-ROUTED_PICTURE := doc/images/$(DESIGN)_routed.png
-SMALL_PICTURE  := doc/images/$(DESIGN)_small.png
+PICTURE       := doc/images/$(DESIGN)$(OUTLINE_STEM)_placed.png
+ROUTED_PICTURE := doc/images/$(DESIGN)$(OUTLINE_STEM)_routed.png
+SMALL_PICTURE  := doc/images/$(DESIGN)$(OUTLINE_STEM)_small.png
 LIBRARIES     := build/flow/kit.sha256
 SDC_PARTS     := $(wildcard constraints/*.tcl)
-FLOW_COMMON   := flow/settings.tcl flow/load.tcl tools/tools.mk tools/pnr_stage.tcl $(SDC) $(SDC_PARTS) $(LIBRARIES)
+FLOW_COMMON   := flow/settings.tcl flow/outline_$(OUTLINE).tcl flow/load.tcl tools/tools.mk tools/pnr_stage.tcl $(SDC) $(SDC_PARTS) $(LIBRARIES)
 
 .PHONY: kit synth floorplan scan place cts global_route equiv early check-floorplan check-floorplan-bad picture picture-small path-spares model ci-flow ci ci-function FORCE
 .DELETE_ON_ERROR:
@@ -173,11 +178,11 @@ CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --def $(PLACED_DEF) --netli
 	  --synchronizers $(SYNCHRONIZERS) --chains $(FLOW)/place/scan_chains.rpt
 
 check-floorplan: $(PLACED_DEF)
-	$(CHECK_FLOORPLAN) --settings flow/settings.tcl
+	$(CHECK_FLOORPLAN) --settings flow/settings.tcl --outline $(OUTLINE)
 
 # the same check on a settings file with known faults, which it must refuse
 check-floorplan-bad: $(PLACED_DEF)
-	! $(CHECK_FLOORPLAN) --settings tests/cases/floorplan_faults.tcl
+	! $(CHECK_FLOORPLAN) --settings tests/cases/floorplan_faults.tcl --outline $(OUTLINE)
 
 picture: $(PLACED_DEF)
 	@mkdir -p $(dir $(PICTURE))

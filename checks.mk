@@ -4,7 +4,7 @@ include tools/checks.mk
 CHECKS_DEFAULT_GOAL := $(.DEFAULT_GOAL)
 
 FLOW_HOME          ?= /opt/orfs/flow
-CHECKS             := build/checks
+CHECKS             := build/checks$(OUTLINE_STEM)
 CELL_MODELS        := $(CHECKS)/cells
 KIT_VERILOG        ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 KIT_TECH_LEF       ?= $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
@@ -13,10 +13,10 @@ KIT_TECH_LEF       ?= $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 CHECK_XPROP_RUNS   ?= both-1 both-2 both-3 main-1 register-1
 CHECK_XPROP_FILES  ?= tests/xcheck/rrob_xcheck.f
 CHECK_XPROP_RTL    ?= rtl
-CHECK_SCAN_NETLIST ?= build/flow/place/rrob.v
-CHECK_SCAN_REPORT  ?= build/flow/place/scan_chains.rpt
-CHECK_VT_DESIGN    ?= build/flow/place/rrob.def
-CHECK_TRUNK_DEF    ?= build/flow/final/rrob.def
+CHECK_SCAN_NETLIST ?= $(FLOW)/place/rrob.v
+CHECK_SCAN_REPORT  ?= $(FLOW)/place/scan_chains.rpt
+CHECK_VT_DESIGN    ?= $(FLOW)/place/rrob.def
+CHECK_TRUNK_DEF    ?= $(FLOW)/final/rrob.def
 CHECK_SLVT_MAX     := 28
 CHECK_TRUNK_MIN    := 90
 CHECK_TRUNK_LAYERS := M5 M6 M7
@@ -160,7 +160,7 @@ check-trunk-fault: $(BAD_DEFS)/clock_trunk_m2.def
 
 # The flow's count of the router's markers, on the routed layout's report, and on a missing
 # and an unreadable report, which must each stop the stage rather than count as none
-CHECK_MARKERS_REPORT ?= build/flow/route/route_drc.rpt
+CHECK_MARKERS_REPORT ?= $(FLOW)/route/route_drc.rpt
 MARKER_CASES         := $(CHECKS)/markers-fault
 
 check-markers:
@@ -173,8 +173,8 @@ check-markers-fault:
 
 # Transition on every pin of the clock network at SS, from the final netlist and SPEF,
 # against the clock slew limit
-CHECK_SLEW_NETLIST ?= build/flow/final/rrob.v
-CHECK_SLEW_SPEF    ?= build/flow/final/rrob.spef
+CHECK_SLEW_NETLIST ?= $(FLOW)/final/rrob.v
+CHECK_SLEW_SPEF    ?= $(FLOW)/final/rrob.spef
 CHECK_SLEW_KIT     ?= build/kit
 CHECK_SLEW_LIMIT   := 50
 SLEW_CASES         := $(CHECKS)/clock-slew-fault
@@ -204,7 +204,7 @@ check-clock-slew-fault: $(LIBRARIES)
 # propagated, so that the port budgets get the reference pins that they have after the tree.
 CHECK_HANDOFF_NETLIST       ?= build/handoff/rrob.v
 CHECK_HANDOFF_SDC_DIR       ?= build/handoff
-CHECK_HANDOFF_FAULT_NETLIST ?= build/flow/place/rrob.v
+CHECK_HANDOFF_FAULT_NETLIST ?= $(FLOW)/place/rrob.v
 CHECK_HANDOFF_KIT           ?= build/kit
 HANDOFF_SDC_SESSIONS        := $(CHECKS)/handoff_sdc/sessions
 HANDOFF_SDC_CASES           := $(CHECKS)/handoff-sdc-fault
@@ -241,9 +241,9 @@ check-handoff-sdc-fault: $(LIBRARIES) $(CHECK_HANDOFF_FAULT_NETLIST)
 # Spare cells of the final layout: every cluster complete, inputs on their ties, outputs
 # open, flip-flops on the scan chains and every cell row within reach of a cluster. The
 # report lists each spare.
-CHECK_SPARES_DEF       ?= build/flow/final/rrob.def
-CHECK_SPARES_FAULT_DEF ?= build/flow/place/rrob.def
-CHECK_SPARES_SITES     ?= build/flow/place/spare_sites.rpt
+CHECK_SPARES_DEF       ?= $(FLOW)/final/rrob.def
+CHECK_SPARES_FAULT_DEF ?= $(FLOW)/place/rrob.def
+CHECK_SPARES_SITES     ?= $(FLOW)/place/spare_sites.rpt
 CHECK_SPARES_REACH     := 25
 SPARE_CASES            := $(CHECKS)/spares-fault
 

@@ -77,7 +77,6 @@ proc clock_leaves {port} {
 # buffers, on a branch of its own from the same net, and a buffer beside the macro's clock
 # pin drives the pin. The macro then sees as many stages as the registers around it, and
 # the gate adds no load to their branch.
-set channel_x [expr {$core_margin + $control_width + [ord::dbu_to_microns [[[ord::get_db] findMaster $macro_master] getWidth]] + $channel_width / 2}]
 set branches {}
 foreach leaf [clock_leaves $macro_clock_net] {
   foreach iterm [[lindex $leaf 0] getITerms] {
@@ -102,7 +101,9 @@ foreach macro_clock $macro_clocks {
   set x [ord::dbu_to_microns $x]
   set y [ord::dbu_to_microns $y]
   set step [expr {$macro_halo + 1.0}]
-  set place [list [expr {$channel_x > $x ? $x + $step : $x - $step}] $y]
+  set macro_box [[$pin getInst] getBBox]
+  set outward [expr {$x > [ord::dbu_to_microns [expr {([$macro_box xMin] + [$macro_box xMax]) / 2}]] ? $step : -$step}]
+  set place [list [expr {$x + $outward}] $y]
 
   set branch {}
   foreach candidate $branches {

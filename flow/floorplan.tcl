@@ -20,7 +20,7 @@ initialize_floorplan -site $site_name \
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# macro columns
+# macros at the outline's places
 set block [ord::get_db_block]
 set macros {}
 foreach inst [$block getInsts] {
@@ -29,37 +29,82 @@ foreach inst [$block getInsts] {
   }
 }
 set macros [lsort -dictionary $macros]
-if {[llength $macros] != 8} {
-  error "expected eight $macro_master instances, found [llength $macros]"
+if {[llength $macros] != [llength $macro_places]} {
+  error "expected [llength $macro_places] $macro_master instances, found [llength $macros]"
 }
-set master [[ord::get_db] findMaster $macro_master]
-set macro_width [ord::dbu_to_microns [$master getWidth]]
-set macro_height [ord::dbu_to_microns [$master getHeight]]
-set column_height [expr {4 * $macro_height + 3 * $macro_gap}]
-set column_bottom [expr {$core_margin + ($core_height - $column_height) / 2}]
-set column_top [expr {$column_bottom + $column_height}]
-set west_x [expr {$core_margin + $control_width}]
-set east_x [expr {$west_x + $macro_width + $channel_width}]
-set east_strip [expr {$core_margin + $core_width - $east_x - $macro_width}]
-puts "control [format %.2f $control_width] um, channel [format %.2f $channel_width] um, east strip [format %.2f $east_strip] um"
-
-# the first four banks stack in the west column, top down, mirrored so that their pins face the channel
-foreach name $macros index {0 1 2 3 4 5 6 7} {
-  set column [expr {$index / 4}]
-  set y [expr {$column_top - ($index % 4 + 1) * $macro_height - ($index % 4) * $macro_gap}]
-  if {$column == 0} {
-    place_macro -macro_name $name -location [list $west_x $y] -orientation MY
-  } else {
-    place_macro -macro_name $name -location [list $east_x $y] -orientation R0
-  }
+foreach name $macros place $macro_places {
+  lassign $place x y orientation
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
 }
 check_macros
 
-# Pins stand where release 1.2 has them, so that the SoC's floorplan does not change.
-# They were placed by the pin placer up to release 1.2 (west AXI, east scheduler, north
-# registers, scan, clocks and resets); its placement follows the netlist, so a rebuilt
-# netlist would move them.
-source [file join [file dirname [info script]] pin_places.tcl]
+# The tall outline's pins stand where release 1.2 has them, so that the first SoC's
+# floorplan does not change. They were placed by the pin placer up to release 1.2, whose
+# placement follows the netlist, so a rebuilt netlist would move them.
+if {$pin_places ne ""} {
+  source [file join [file dirname [info script]] $pin_places]
+}
+
+# the other outlines' pins in their groups, then each main chain's scan ports at the
+# height of its strip of the span that the groups leave
+proc ports_of {name} {
+  set block [ord::get_db_block]
+  if {[$block findBTerm $name] ne "NULL"} {
+    return [list $name]
+  }
+  set bits {}
+  foreach port [$block getBTerms] {
+    if {[regexp "^$name\\\[(\\d+)\\\]\$" [$port getName] -> bit]} {
+      lappend bits [list $bit [$port getName]]
+    }
+  }
+  if {[llength $bits] == 0} {
+    error "no port $name for the pin plan"
+  }
+  return [lmap bit [lsort -integer -index 0 $bits] {lindex $bit 1}]
+}
+
+proc place_edge_pin {name edge layer along} {
+  global die_width die_height
+  set depth 0.042
+  switch $edge {
+    south { place_pin -pin_name $name -layer $layer -location [list $along $depth] -pin_size {0.024 0.084} }
+    north { place_pin -pin_name $name -layer $layer -location [list $along [expr {$die_height - $depth}]] -pin_size {0.024 0.084} }
+    west  { place_pin -pin_name $name -layer $layer -location [list $depth $along] -pin_size {0.084 0.024} }
+    east  { place_pin -pin_name $name -layer $layer -location [list [expr {$die_width - $depth}] $along] -pin_size {0.084 0.024} }
+  }
+}
+
+foreach group $pin_groups {
+  lassign $group edge layer along pitch names
+  foreach name $names {
+    foreach port [ports_of $name] {
+      place_edge_pin $port $edge $layer $along
+      set along [expr {$along + $pitch}]
+    }
+  }
+}
+
+if {[info exists scan_pin_chains]} {
+  set span 0.0
+  foreach {low high} $scan_pin_span {
+    set span [expr {$span + $high - $low}]
+  }
+  set track 0.048
+  for {set chain 0} {$chain < $scan_pin_chains} {incr chain} {
+    set left [expr {($chain + 0.5) * $span / $scan_pin_chains}]
+    foreach {low high} $scan_pin_span {
+      if {$left <= $high - $low} {
+        set along [expr {0.012 + round(($low + $left - 0.012) / $track) * $track}]
+        break
+      }
+      set left [expr {$left - ($high - $low)}]
+    }
+    place_edge_pin "scan_in\[$chain\]" $scan_edge M4 $along
+    place_edge_pin "scan_out\[$chain\]" $scan_edge M4 [expr {$along + 10 * $track}]
+  }
+}
+
 foreach port [[ord::get_db_block] getBTerms] {
   if {[$port getSigType] in {POWER GROUND}} continue
   if {[llength [$port getBPins]] != 1} {

@@ -15,14 +15,29 @@ proc scan_cells {clock} {
   return $cells
 }
 
-# a chain runs down the west half of its cells and back up the east half, so that both
-# of its ends lie at the north edge, where the floorplan has placed its scan pins
+# A chain runs away from the edge of its scan pins along one half of its cells and back
+# along the other, so that both of its ends lie at that edge: down the west half and up
+# the east half from the north edge, east along the south half and back along the north
+# half from the west edge. The strips of the chains run away from that edge too.
+if {$scan_edge eq "north"} {
+  set strip_axis 1
+  set return_axis 2
+} elseif {$scan_edge eq "west"} {
+  set strip_axis 2
+  set return_axis 1
+} else {
+  error "no scan chain order for scan ports on the $scan_edge edge"
+}
+
 proc chain_order {cells} {
-  set cells [lsort -integer -index 1 $cells]
+  global strip_axis return_axis scan_edge
+  set cells [lsort -integer -index $strip_axis $cells]
   set half [expr {[llength $cells] / 2}]
-  set down [lsort -integer -decreasing -index 2 [lrange $cells 0 [expr {$half - 1}]]]
-  set up [lsort -integer -increasing -index 2 [lrange $cells $half end]]
-  return [ends_off_spares [concat $down $up]]
+  set outward [expr {$scan_edge eq "north" ? "-decreasing" : "-increasing"}]
+  set inward [expr {$scan_edge eq "north" ? "-increasing" : "-decreasing"}]
+  set out [lsort -integer $outward -index $return_axis [lrange $cells 0 [expr {$half - 1}]]]
+  set back [lsort -integer $inward -index $return_axis [lrange $cells $half end]]
+  return [ends_off_spares [concat $out $back]]
 }
 
 # The port buffers can't be put on a net of a dont_touch cell, so a spare flip-flop
@@ -90,8 +105,8 @@ proc stitch {index cells} {
   connect_output "scan_out\[$index\]" $previous
 }
 
-# chains 0 to 14 share the clk cells in strips of equal count from west to east
-set main [lsort -integer -index 1 [scan_cells $scan_clock_main]]
+# chains 0 to 14 share the clk cells in strips of equal count, along the edge
+set main [lsort -integer -index $strip_axis [scan_cells $scan_clock_main]]
 set register [scan_cells $scan_clock_reg]
 set total [llength $main]
 set chains {}

@@ -8,19 +8,15 @@ set flavours         {LVT RVT SLVT}
 set corner           SS
 
 # floorplan
-# The core is 2816 sites by 849 rows and the die keeps 1.08 um round it (four rows,
-# a whole number of M1 and M3 tracks), which makes it 154.224 by 231.390 um.
+# The die keeps 1.08 um round the core (four rows, a whole number of M1 and M3 tracks).
+# The outline, the macro places, the pins, the scan ends and the spare clusters are the
+# outline's own, tall by default.
 set core_margin      1.08
-set core_sites       2816
-set core_rows        849
-# The channel is 4 um wider than the plan's 26 um, taken from the control region,
-# because the read multiplexer and the write data crowd it.
-set control_width    41.0
-set channel_width    30.0
-set macro_gap        2.0
 set macro_halo       1.5
 set signal_layers    M2-M7
 set clock_layers     M5-M7
+set outline          [expr {[info exists ::env(OUTLINE)] ? $::env(OUTLINE) : "tall"}]
+source [file join [file dirname [info script]] outline_$outline.tcl]
 
 # power grid
 # M8 straps sit on rails: 0.27 um apart, even rails are VSS. Their pitch of 54 rows

@@ -40,9 +40,6 @@ foreach inst [$block getInsts] {
   }
   dict set columns $key $edges
 }
-if {[dict size $columns] != 2} {
-  error "the spares expect two macro columns, found [dict size $columns]"
-}
 set columns [lsort -real -index 0 [dict values $columns]]
 
 # cluster sites: a column of clusters down the channel and the east strip, then one
@@ -96,16 +93,47 @@ proc edge_sites {prefix x0 x1 y0 y1 reach inset edge} {
   error "region $prefix can't be reached with two columns of clusters"
 }
 
-lassign $columns west east
-set sites [concat \
-  [edge_sites w $core_x0 [lindex $west 0] $core_y0 $core_y1 $spare_reach $spare_edge_inset \
-    [expr {$spare_rows * $row_height / 2.0}]] \
-  [region_sites c [lindex $west 2] [lindex $east 0] $core_y0 $core_y1 $spare_reach] \
-  [region_sites e [lindex $east 2] $core_x1 $core_y0 $core_y1 $spare_reach]]
-foreach column $columns index {0 1} {
-  lassign $column x0 y0 x1 y1
-  set x [expr {($x0 + $x1) / 2}]
-  lappend sites [list n$index $x [expr {($y1 + $core_y1) / 2}]] [list s$index $x [expr {($core_y0 + $y0) / 2}]]
+proc transposed {sites} {
+  return [lmap site $sites {list [lindex $site 0] [lindex $site 2] [lindex $site 1]}]
+}
+
+if {$spare_layout eq "columns"} {
+  if {[llength $columns] != 2} {
+    error "the spares expect two macro columns, found [llength $columns]"
+  }
+  lassign $columns west east
+  set sites [concat \
+    [edge_sites w $core_x0 [lindex $west 0] $core_y0 $core_y1 $spare_reach $spare_edge_inset \
+      [expr {$spare_rows * $row_height / 2.0}]] \
+    [region_sites c [lindex $west 2] [lindex $east 0] $core_y0 $core_y1 $spare_reach] \
+    [region_sites e [lindex $east 2] $core_x1 $core_y0 $core_y1 $spare_reach]]
+  foreach column $columns index {0 1} {
+    lassign $column x0 y0 x1 y1
+    set x [expr {($x0 + $x1) / 2}]
+    lappend sites [list n$index $x [expr {($y1 + $core_y1) / 2}]] [list s$index $x [expr {($core_y0 + $y0) / 2}]]
+  }
+} elseif {$spare_layout eq "rows"} {
+  # The macros stand in one band across the core. The control band below it takes two
+  # staggered rows of clusters near its edges, the north strip one row, and each gap
+  # between the columns and at the band's ends one column. A cluster's cells run about
+  # 5 um along its rows, so the rows keep their clusters that far inside the core's ends.
+  set band_y0 [tcl::mathfunc::min {*}[lmap column $columns {lindex $column 1}]]
+  set band_y1 [tcl::mathfunc::max {*}[lmap column $columns {lindex $column 3}]]
+  set sites [concat \
+    [transposed [edge_sites w $core_y0 $band_y0 $core_x0 $core_x1 $spare_reach $spare_edge_inset 5.0]] \
+    [transposed [region_sites n $band_y1 $core_y1 $core_x0 $core_x1 $spare_reach]]]
+  set gap_x0 $core_x0
+  set index 0
+  foreach column [concat $columns [list [list $core_x1 0 $core_x1 0]]] {
+    set gap_x1 [lindex $column 0]
+    if {$gap_x1 - $gap_x0 > 2 * $spare_edge_inset} {
+      lappend sites {*}[region_sites g${index}_ $gap_x0 $gap_x1 $band_y0 $band_y1 $spare_reach]
+      incr index
+    }
+    set gap_x0 [expr {max($gap_x0, [lindex $column 2])}]
+  }
+} else {
+  error "no spare layout $spare_layout"
 }
 
 # cells of one cluster, widest first

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Hold the placed rrob and the flow's settings to the floorplan and scan targets.
 
-    python3 scripts/check_floorplan.py --def PLACED.def --settings flow/settings.tcl
+    python3 scripts/check_floorplan.py --def PLACED.def --settings flow/settings.tcl --outline tall
         --netlist SYNTH.v --synchronizers LIST --chains REPORT
 
 Exit status 1 lists every target that is missed; a file that can't be read is a miss too.
@@ -14,6 +14,7 @@ import sys
 from pathlib import Path
 
 ASPECT = 1.5
+PIN_PITCH_MIN = 0.48
 ASPECT_TOLERANCE = 0.01
 START_UTILIZATION = 0.52
 UTILIZATION_TOLERANCE = 0.02
@@ -25,11 +26,19 @@ CLOCK_TRUNK_LAYERS = ["M5", "M6", "M7"]
 SUPPLY_LAYERS = {"M1", "M2", "M8", "M9"}
 M8_WIDTH_MAX = 0.36
 EAST_STRIP_MIN = 14.0
-PIN_SIDES = [
-    ("west", ["axi_"]),
-    ("east", ["cmd_", "ret_"]),
-    ("north", ["reg_", "scan_", "clk", "rst_n"]),
-]
+NORTH_STRIP_MIN = 14.0
+PIN_SIDES = {
+    "tall": [
+        ("west", ["axi_"]),
+        ("east", ["cmd_", "ret_"]),
+        ("north", ["reg_", "scan_", "clk", "rst_n"]),
+    ],
+    "wide": [
+        ("south", ["axi_"]),
+        ("north", ["cmd_", "ret_"]),
+        ("west", ["reg_", "scan_", "clk", "rst_n"]),
+    ],
+}
 SCAN_TWIN = re.compile(r"^SDFH")
 PLAIN_FLOP = re.compile(r"^DFF")
 SPARE = re.compile(r"^spare_")
@@ -181,6 +190,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--synchronizers", required=True)
     parser.add_argument("--chains", required=True)
+    parser.add_argument("--outline", choices=sorted(PIN_SIDES), required=True)
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef"))
     arguments = parser.parse_args()
 
@@ -196,9 +206,10 @@ def main():
     core = (die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
 
-    # outline
-    aspect = height / width
-    print(f"die {width:.3f} x {height:.3f} um, height over width {aspect:.4f}")
+    # outline: the tall one 1.5 times as tall as wide, the wide one 1.5 times as wide as tall
+    tall = arguments.outline == "tall"
+    aspect = height / width if tall else width / height
+    print(f"die {width:.3f} x {height:.3f} um, {'height over width' if tall else 'width over height'} {aspect:.4f}")
     if abs(aspect - ASPECT) > ASPECT_TOLERANCE * ASPECT:
         miss(f"die aspect {aspect:.4f}, not {ASPECT}")
     for row in rows:
@@ -226,22 +237,41 @@ def main():
     # macros: orientation, pins toward the channel, keep-outs
     centre = (die[0] + die[2]) / 2
     east_edge = max((value[1] + masters[value[0]]["size"][0] for value in macros.values()), default=0)
-    if core[2] - east_edge < EAST_STRIP_MIN:
+    north_edge = max((value[2] + masters[value[0]]["size"][1] for value in macros.values()), default=0)
+    if tall and core[2] - east_edge < EAST_STRIP_MIN:
         miss(f"east strip {core[2] - east_edge:.2f} um, under {EAST_STRIP_MIN}")
+    if not tall and core[3] - north_edge < NORTH_STRIP_MIN:
+        miss(f"north strip {core[3] - north_edge:.2f} um, under {NORTH_STRIP_MIN}")
     halo = float(settings["macro_halo"])
+
+    def pins_face_west(master, orient):
+        size_x = masters[master]["size"][0]
+        pin_x = [box[0] for pin, box in masters[master]["pins"].items() if pin not in ("VDD", "VSS")]
+        return (max(pin_x) < size_x / 2) != (orient in ("FN", "S"))
+
     boxes = []
     for name, (master, x, y, orient) in sorted(macros.items()):
         size_x, size_y = masters[master]["size"]
-        west = x + size_x / 2 < centre
-        wanted = "FN" if west else "N"
-        if orient != wanted:
-            miss(f"macro {name} is {orient}, the {'west' if west else 'east'} column wants {wanted}")
-        pin_x = [box[0] for pin, box in masters[master]["pins"].items() if pin not in ("VDD", "VSS")]
-        pins_west = max(pin_x) < size_x / 2
-        if orient in ("FN", "S"):
-            pins_west = not pins_west
-        if pins_west == west:
-            miss(f"macro {name} has its pins away from the channel")
+        if tall:
+            west = x + size_x / 2 < centre
+            wanted = "FN" if west else "N"
+            if orient != wanted:
+                miss(f"macro {name} is {orient}, the {'west' if west else 'east'} column wants {wanted}")
+            if pins_face_west(master, orient) == west:
+                miss(f"macro {name} has its pins away from the channel")
+        else:
+            # the nearest macro on the pin side, level with this one, must face it across a channel
+            if orient not in ("N", "FN"):
+                miss(f"macro {name} is {orient}, not N or FN")
+            facing_west = pins_face_west(master, orient)
+            across = [(other, value) for other, value in macros.items() if other != name
+                      and abs(value[2] - y) < size_y / 2 and ((value[1] < x) if facing_west else (value[1] > x))]
+            if not across:
+                miss(f"macro {name} has its pins toward no channel")
+            else:
+                other, value = min(across, key=lambda item: abs(item[1][1] - x))
+                if pins_face_west(value[0], value[3]) == facing_west:
+                    miss(f"macro {name} faces macro {other}, whose pins face away from it")
         boxes.append((name, x - halo, y - halo, x + size_x + halo, y + size_y + halo))
         start, step = tracks.get(("M4", "Y"), (None, None))
         if start is None:
@@ -264,10 +294,12 @@ def main():
         miss(f"{len(macros)} macros, not 8")
     if intruders:
         miss(f"{intruders} cells inside the macro keep-outs")
-    print(f"macros {len(macros)}, east strip {core[2] - east_edge:.2f} um, cells in keep-outs {intruders}")
+    strip = f"east strip {core[2] - east_edge:.2f} um" if tall else f"north strip {core[3] - north_edge:.2f} um"
+    print(f"macros {len(macros)}, {strip}, cells in keep-outs {intruders}")
 
-    # pin sides
+    # pin sides, spacing along each edge, supply pins on M9
     wrong = []
+    along = {}
     for name, (layer, place) in pins.items():
         if name in ("VDD", "VSS"):
             continue
@@ -276,13 +308,26 @@ def main():
             continue
         distances = {"west": place[0] - die[0], "east": die[2] - place[0], "south": place[1] - die[1], "north": die[3] - place[1]}
         side = min(distances, key=distances.get)
-        wanted = next((edge for edge, starts in PIN_SIDES if any(name.startswith(start) for start in starts)), None)
+        wanted = next((edge for edge, starts in PIN_SIDES[arguments.outline] if any(name.startswith(start) for start in starts)), None)
         if side != wanted:
             wrong.append(f"{name} on the {side} edge")
         if layer not in SIGNAL_LAYERS:
             wrong.append(f"{name} on {layer}")
+        along.setdefault(side, []).append((place[1] if side in ("west", "east") else place[0], name))
     if wrong:
         miss(f"{len(wrong)} pins misplaced: {', '.join(wrong[:8])}")
+    for side, places in sorted(along.items()):
+        places.sort()
+        close = [(first, second) for first, second in zip(places, places[1:]) if second[0] - first[0] < PIN_PITCH_MIN - 1e-6]
+        print(f"{side} edge: {len(places)} pins, closest {min((b[0] - a[0] for a, b in zip(places, places[1:])), default=0):.3f} um apart")
+        if close:
+            miss(f"{len(close)} pairs of pins on the {side} edge under {PIN_PITCH_MIN} um apart, such as {close[0][0][1]} and {close[0][1][1]}")
+    supply_pins = [name for name in ("VDD", "VSS") if name in pins]
+    for name in supply_pins:
+        if pins[name][0] not in (None, "M9"):
+            miss(f"supply pin {name} on {pins[name][0]}, not M9")
+    if len(supply_pins) != 2:
+        miss(f"supply pins {supply_pins}, not VDD and VSS")
 
     # power grid layers, and M8 straps on rails of their own net
     rails = {}
