@@ -22,3 +22,6 @@ VIEW_CHECK_RUN = $(PIN) openroad -no_init -no_splash -exit
 
 # reports on a database of the flow
 REPORT_RUN   = $(PIN) laypnr -exit
+
+# the sign-off's extraction of the layout in a stage, where the outline asks for it
+export EXTRACT_RUN = $(PIN) openroad -no_init -no_splash -threads $(THREADS) -exit
