@@ -16,8 +16,7 @@ check_supplies
 # Extraction drops the router's patches from the design in memory, so the database is
 # written first and later stages time it from the SPEF.
 write_db $::env(OUTPUT_DB)
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(RESULTS_DIR)/$::env(DESIGN_NAME).spef
+extract_layout $::env(RESULTS_DIR)/$::env(DESIGN_NAME).spef
 read_tree_constraints [list read_spef $::env(RESULTS_DIR)/$::env(DESIGN_NAME).spef]
 
 report_timing_summary $::env(RESULTS_DIR)/routed

@@ -46,8 +46,7 @@ if {$setup < 0 || $hold < $hold_margin_eco || $limits > 0 || $markers > 0} {
 # in which only a larger delay cell can mend a single load, so the delay cells are free.
 set spef $::env(RESULTS_DIR)/$::env(DESIGN_NAME).spef
 for {set round 1} {1} {incr round} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $spef
+  extract_layout $spef
   read_tree_constraints [list read_spef $spef]
   set limits [count_limit_violations]
   if {$limits == 0 || $round > 2} break

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+set flow_dir [file dirname [file normalize [info script]]]
 
 set_thread_count $::env(NUM_CORES)
 
@@ -18,12 +19,49 @@ proc read_libraries {{corners {}}} {
     }
     return
   }
+  # With hold_fast_derates each corner is a scene with a mode of its own, whose constraints
+  # are read with that corner's derates (read_constraints).
+  if {$::hold_fast_derates && [llength $corners] > 1} {
+    set ::scene_corners $corners
+    foreach name $corners {
+      foreach lib [corner_libraries $name [expr {$name ne [lindex $corners 0]}]] {
+        read_liberty $lib
+        lappend ::scene_libraries($name) $lib
+      }
+    }
+    return
+  }
   define_corners {*}[string tolower $corners]
   foreach name $corners {
     foreach lib [corner_libraries $name [expr {$name ne [lindex $corners 0]}]] {
       read_liberty -corner [string tolower $name] $lib
     }
   }
+}
+
+# The flow's constraints in one mode for each scene, each read with its corner's derates,
+# so that hold at FF is timed without the aging that the sign-off leaves out there. The
+# scenes are made with the first modes.
+proc read_scene_constraints {{propagated 0}} {
+  foreach name $::scene_corners {
+    set mode [string tolower $name]
+    set_mode $mode
+    if {$propagated} {
+      set_propagated_clock [all_clocks]
+    }
+    set ::env(SIGNOFF_CORNER) $name
+    read_sdc -mode $mode $::env(SDC_FILE)
+    set_mode $mode
+    macro_hold_margin
+  }
+  unset ::env(SIGNOFF_CORNER)
+  if {![info exists ::scenes_made]} {
+    foreach name $::scene_corners {
+      define_scene [string tolower $name] -mode [string tolower $name] -liberty $::scene_libraries($name)
+    }
+    set ::scenes_made 1
+  }
+  set_mode [string tolower [lindex $::scene_corners 0]]
 }
 
 # A library name can be read once in a session, so later corners get a run-time
@@ -63,8 +101,12 @@ proc find_site {name} {
 
 proc read_constraints {} {
   global dont_use_cells
-  read_sdc $::env(SDC_FILE)
-  macro_hold_margin
+  if {[info exists ::scene_corners]} {
+    read_scene_constraints
+  } else {
+    read_sdc $::env(SDC_FILE)
+    macro_hold_margin
+  }
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_dont_use $dont_use_cells
 }
@@ -404,12 +446,44 @@ proc report_clock_corners {prefix} {
 proc read_tree_constraints {parasitics} {
   global clock_rc_layer
   set ::clock_tree_built 1
+  if {[info exists ::scene_corners]} {
+    read_scene_constraints 1
+    set_wire_rc -clock -layer $clock_rc_layer
+    uplevel #0 $parasitics
+    read_scene_constraints 1
+    uplevel #0 $parasitics
+    return
+  }
   set_propagated_clock [all_clocks]
   set_wire_rc -clock -layer $clock_rc_layer
   uplevel #0 $parasitics
   read_sdc $::env(SDC_FILE)
   macro_hold_margin
   uplevel #0 $parasitics
+}
+
+# Parasitics of the design in memory. The flow's own extraction reads about 6% more wire
+# capacitance than the sign-off's from the same rules (record 041), so with
+# signoff_extraction set a DEF of the design is extracted as the sign-off does it, in a
+# session of its own.
+proc extract_layout {spef} {
+  global signoff_extraction flow_dir
+  if {!$signoff_extraction} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $spef
+    return
+  }
+  set def [file rootname $spef]_extracted.def
+  file delete -force $spef
+  write_def $def
+  set ::env(DEF) $def
+  set ::env(SPEF_OUT) $spef
+  if {[catch {exec -ignorestderr {*}$::env(EXTRACT_RUN) [file join $flow_dir extract.tcl] > [file rootname $spef]_extract.log 2>@1} message]} {
+    error "the extraction of $def failed ($message), see [file rootname $spef]_extract.log"
+  }
+  if {![file isfile $spef] || [file size $spef] == 0} {
+    error "the extraction wrote no SPEF at $spef, see [file rootname $spef]_extract.log"
+  }
 }
 
 # markers in a report of the router's checks; the router writes the report at the end of

@@ -24,3 +24,9 @@ set scan_edge        north
 # spare clusters in the control region, the channel, the east strip and above and below
 # each column
 set spare_layout     columns
+
+# the layout stages extract with the router's own extractor
+set signoff_extraction 0
+
+# every corner is timed with the slow corner's derates
+set hold_fast_derates 0

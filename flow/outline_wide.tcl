@@ -36,3 +36,9 @@ set scan_edge        west
 # spare clusters in two staggered rows along the control band, in the north strip, and
 # down the channels and end strips
 set spare_layout     rows
+
+# the layout stages extract as the sign-off does (record 041)
+set signoff_extraction 1
+
+# each corner is timed with its own derates, FF without aging (record 040)
+set hold_fast_derates 1
