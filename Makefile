@@ -54,10 +54,14 @@ LIBRARIES     := build/flow/kit.sha256
 SDC_PARTS     := $(wildcard constraints/*.tcl)
 FLOW_COMMON   := flow/settings.tcl flow/outline_$(OUTLINE).tcl flow/load.tcl tools/tools.mk tools/pnr_stage.tcl $(SDC) $(SDC_PARTS) $(LIBRARIES)
 
-.PHONY: kit synth floorplan scan place cts global_route equiv early check-floorplan check-floorplan-bad picture picture-small path-spares model ci-flow ci ci-function FORCE
+.PHONY: kit synth floorplan scan place cts global_route equiv early check-floorplan check-floorplan-bad picture picture-small path-spares model ci-flow ci-flow-wide ci ci-function FORCE
 .DELETE_ON_ERROR:
 
-ci-flow: place equiv early check-floorplan check-floorplan-bad
+ci-flow: place equiv early check-floorplan check-floorplan-bad ci-flow-wide
+
+# the wide outline through placement, its floorplan check and the early sign-off
+ci-flow-wide: kit
+	$(MAKE) --no-print-directory OUTLINE=wide place early check-floorplan check-floorplan-bad
 
 # what every landing runs: the bench, its coverage and its mutants on the RTL, the flow
 # through placement and the project's own checks that need no routing
@@ -68,11 +72,18 @@ ci-function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 # A stage is redone when the content of an input changes. Each input has a hash
-# file that is rewritten only then, and the stage depends on the hash files.
+# file that is rewritten only then, and the stage depends on the hash files. The kit is
+# shared by the outlines, so its hashes stay in the tall build's folder, and a make of
+# either outline may write a hash file while the other reads it.
+KIT_HASH := build/flow/.hash
+
 $(HASH)/%.sha: % FORCE
 	@mkdir -p $(@D)
-	@sha256sum $< | cut -d' ' -f1 > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $< | cut -d' ' -f1 > $@.$$$$ && if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
+
+$(KIT_HASH)/%.sha: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< | cut -d' ' -f1 > $@.$$$$ && if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 hash = $(patsubst %,$(HASH)/%.sha,$(1))
 
@@ -84,7 +95,7 @@ define router_stage
 endef
 
 kit: $(LIBRARIES)
-$(LIBRARIES): $(call hash,scripts/grade_setup.py)
+$(LIBRARIES): $(KIT_HASH)/scripts/grade_setup.py.sha
 	@mkdir -p $(@D)
 	python3 scripts/grade_setup.py $(KIT)
 	cd $(KIT) && sha256sum *.lib* > $(abspath $@)
@@ -148,18 +159,38 @@ $(GDS): $(call hash,$(FINAL_DEF) scripts/gds.py)
 	  $(addprefix --lef ,$(LEF_FILES)) $(addprefix --cells ,$(CELL_GDS)) --black-box fakeram7_64x256 \
 	  --out $@ > $(FLOW)/final/gds.log 2>&1 || { tail -20 $(FLOW)/final/gds.log; rm -f $@; exit 1; }
 
-# Every result from the RTL to the GDS, then the sign-off, the project's own checks on the
-# final netlist and layout, and the comparison with release 1.4; all run, and any failing
-# fails the target.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-SIGNOFF_FLAGS ?=
-signoff: $(GDS) $(FINAL_DEF) $(FINAL_NET) $(SYNTH_NETLIST)
+# Both outlines from the RTL to the GDS, each on its own cores, then their sign-offs side
+# by side (the tall layout under both grades), the project's own checks on each final
+# netlist and layout, and the release checks against release 1.5. All of them run, and any
+# failing fails the target. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FLAGS    ?=
+SIGNOFF_OUTLINES ?= tall wide
+CPUS_tall        ?= $(CPUS)
+CPUS_wide        ?= $(CPUS)
+LAYOUTS          := $(addprefix layout-,$(SIGNOFF_OUTLINES))
+OUTLINE_SIGNOFFS := $(addprefix signoff-,$(SIGNOFF_OUTLINES))
+
+.PHONY: signoff signoff-layout $(LAYOUTS) $(OUTLINE_SIGNOFFS)
+signoff: kit
+	@status=0; \
+	$(MAKE) --no-print-directory -j2 $(LAYOUTS) || status=1; \
+	$(MAKE) --no-print-directory -j2 $(OUTLINE_SIGNOFFS) || status=1; \
+	$(MAKE) --no-print-directory release-checks || status=1; \
+	exit $$status
+
+$(LAYOUTS): layout-%:
+	$(MAKE) --no-print-directory OUTLINE=$* CPUS=$(CPUS_$*) gds
+
+$(OUTLINE_SIGNOFFS): signoff-%:
+	$(MAKE) --no-print-directory OUTLINE=$* CPUS=$(CPUS_$*) signoff-layout
+
+# one outline's sign-offs and checks
+signoff-layout: $(GDS) $(FINAL_DEF) $(FINAL_NET) $(SYNTH_NETLIST)
 	@status=0; \
 	$(PIN) signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(GRADE_STEM) || status=1; \
 	$(if $(filter-out $(CONFIG_900M),$(CONFIG)),$(PIN) signoff run $(CONFIG_900M) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN) || status=1;) \
-	$(MAKE) --no-print-directory checks CHECK_SCAN_NETLIST=$(FINAL_NET) CHECK_VT_DESIGN=$(FINAL_DEF) \
+	$(MAKE) --no-print-directory -j1 checks CHECK_SCAN_NETLIST=$(FINAL_NET) CHECK_VT_DESIGN=$(FINAL_DEF) \
 	  CHECK_TRUNK_DEF=$(FINAL_DEF) CHECK_SLEW_NETLIST=$(FINAL_NET) CHECK_SLEW_SPEF=$(FLOW)/final/$(DESIGN).spef || status=1; \
-	$(MAKE) --no-print-directory release-checks || status=1; \
 	exit $$status
 
 # the equivalence checker on the last netlist of the flow
@@ -180,9 +211,16 @@ CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --def $(PLACED_DEF) --netli
 check-floorplan: $(PLACED_DEF)
 	$(CHECK_FLOORPLAN) --settings flow/settings.tcl --outline $(OUTLINE)
 
-# the same check on a settings file with known faults, which it must refuse
+# the same check on a settings file with known faults, and on copies of the placed DEF
+# with two pins too close and a supply pin off M9, which it must refuse
+FLOORPLAN_FAULTS := $(FLOW)/place/faults
 check-floorplan-bad: $(PLACED_DEF)
 	! $(CHECK_FLOORPLAN) --settings tests/cases/floorplan_faults.tcl --outline $(OUTLINE)
+	python3 tests/cases/floorplan_pin_faults.py $(PLACED_DEF) $(FLOORPLAN_FAULTS)
+	$(CHECK_FLOORPLAN) --settings flow/settings.tcl --outline $(OUTLINE) --def $(FLOORPLAN_FAULTS)/pins_close.def \
+	  | grep 'MISS 1 pairs of pins on the .* edge under 0.48 um apart' > /dev/null
+	$(CHECK_FLOORPLAN) --settings flow/settings.tcl --outline $(OUTLINE) --def $(FLOORPLAN_FAULTS)/supply_layer.def \
+	  | grep 'MISS supply pin VDD on M8, not M9' > /dev/null
 
 picture: $(PLACED_DEF)
 	@mkdir -p $(dir $(PICTURE))
