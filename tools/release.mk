@@ -2,3 +2,9 @@
 # equal but those listed
 RELEASE_EQUIV_RUN    = timeout 1200 $(PIN) tools/release_equiv.sh
 RELEASE_EQUIV_WALL_S = 600
+
+# equivalence of one netlist, synthesized or final, against the RTL; each leg took 25 s
+# or less on two cores
+NETLIST_RTL_TIMEOUT_S = 480
+NETLIST_RTL_RUN       = timeout $(NETLIST_RTL_TIMEOUT_S) $(PIN) tools/netlist_rtl_equiv.sh
+NETLIST_RTL_WALL_S    = 300
