@@ -191,6 +191,7 @@ signoff-layout: $(GDS) $(FINAL_DEF) $(FINAL_NET) $(SYNTH_NETLIST)
 	$(if $(filter-out $(CONFIG_900M),$(CONFIG)),$(PIN) signoff run $(CONFIG_900M) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN) || status=1;) \
 	$(MAKE) --no-print-directory -j1 checks CHECK_SCAN_NETLIST=$(FINAL_NET) CHECK_VT_DESIGN=$(FINAL_DEF) \
 	  CHECK_TRUNK_DEF=$(FINAL_DEF) CHECK_SLEW_NETLIST=$(FINAL_NET) CHECK_SLEW_SPEF=$(FLOW)/final/$(DESIGN).spef || status=1; \
+	$(MAKE) --no-print-directory check-netlist-rtl || status=1; \
 	exit $$status
 
 # the equivalence checker on the last netlist of the flow
