@@ -21,8 +21,8 @@ proc merge_constraints {file} {
   return [string trimleft [join $merged \n] \n]
 }
 
-# The grade's files are written under the design's name, one for each mode, in the
-# order of MODEL_MODES.
+# The grade's files are written under the views' stem, one for each mode, in the order
+# of MODEL_MODES.
 if {[llength $::env(MODE_SDCS)] != [llength $::env(MODEL_MODES)]} {
   error "MODE_SDCS names [llength $::env(MODE_SDCS)] files for the modes $::env(MODEL_MODES)"
 }
@@ -34,7 +34,7 @@ foreach source $::env(MODE_SDCS) mode $::env(MODEL_MODES) {
   if {[regexp -line {^.*\$constraints.*$} $text line]} {
     error "[file tail $source] still names a part by its folder: $line"
   }
-  set stream [open $::env(HANDOFF_DIR)/$::env(DESIGN_NAME)_$mode.sdc w]
+  set stream [open $::env(HANDOFF_DIR)/$::env(VIEW_STEM)_$mode.sdc w]
   puts $stream $text
   close $stream
 }
@@ -43,7 +43,7 @@ foreach source $::env(MODE_SDCS) mode $::env(MODEL_MODES) {
 # read here, on the final layout at SS behind the tree, with every endpoint timed.
 read_libraries
 read_db $::env(INPUT_DB)
-set ::env(SDC_FILE) $::env(HANDOFF_DIR)/$::env(DESIGN_NAME)_shift.sdc
+set ::env(SDC_FILE) $::env(HANDOFF_DIR)/$::env(VIEW_STEM)_shift.sdc
 read_constraints
 read_tree_constraints [list read_spef $::env(INPUT_SPEF)]
 check_constraints $::env(RESULTS_DIR)/shift.unconstrained.rpt

@@ -1,5 +1,6 @@
 # the hand-off views read back in OpenROAD, against the layout they came from
 set design $::env(DESIGN_NAME)
+set stem $::env(VIEW_STEM)
 set views $::env(HANDOFF_DIR)
 set faults {}
 set mode $::env(MODEL_MODE)
@@ -35,10 +36,10 @@ close $stream
 
 # abstract
 read_lef $::env(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
-read_lef $views/$design.lef
+read_lef $views/$stem.lef
 set master [[ord::get_db] findMaster $design]
 if {$master eq "NULL"} {
-  error "$design.lef has no macro $design"
+  error "$stem.lef has no macro $design"
 }
 set lef_units [[ord::get_db_tech] getDbUnitsPerMicron]
 if {$lef_units != $units} {
@@ -156,7 +157,7 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
 set corners $::env(MODEL_CORNERS)
 define_corners {*}[string tolower $corners]
 foreach corner $corners {
-  set library ${design}_${corner}_$mode
+  set library ${stem}_${corner}_$mode
   read_liberty -corner [string tolower $corner] $views/$library.lib
   set cell [[sta::find_liberty $library] find_liberty_cell $design]
   if {$cell eq "NULL"} {
@@ -225,20 +226,20 @@ link_design ${design}_top
 # be set beside the block's. Each port gets the arrival that it had there. The periods
 # come from the grade's table, so the part of the file ahead of its first clock is run in
 # an interpreter of its own.
-set stream [open $views/${design}_$mode.sdc]
+set stream [open $views/${stem}_$mode.sdc]
 set text [read $stream]
 close $stream
 set first_clock [string first create_clock $text]
 if {$first_clock < 0} {
-  error "${design}_$mode.sdc creates no clock"
+  error "${stem}_$mode.sdc creates no clock"
 }
 set periods [interp create -safe]
 if {[catch {$periods eval [string range $text 0 $first_clock-1]} message]} {
-  error "${design}_$mode.sdc cannot be read up to its first clock: $message"
+  error "${stem}_$mode.sdc cannot be read up to its first clock: $message"
 }
 foreach name {clk_period reg_clk_period} {
   if {[catch {$periods eval [list set $name]} $name] || ![string is double -strict [set $name]]} {
-    error "${design}_$mode.sdc sets no $name"
+    error "${stem}_$mode.sdc sets no $name"
   }
 }
 interp delete $periods
@@ -275,7 +276,7 @@ foreach corner $corners {
     lassign $sample side direction port clock arrival slack
     set path [lindex [find_timing_paths -path_delay $side -$direction [get_ports $port] -corner [string tolower $corner]] 0]
     if {$path eq ""} {
-      fault "$corner $mode: ${design}_${corner}_$mode.lib times no path $direction $port"
+      fault "$corner $mode: ${stem}_${corner}_$mode.lib times no path $direction $port"
       continue
     }
     if {$direction eq "from"} {
@@ -296,7 +297,7 @@ foreach corner $corners {
 
   set path [lindex [find_timing_paths -path_delay max -to [get_ports $clock_output] -corner [string tolower $corner]] 0]
   if {$path eq ""} {
-    fault "$corner $mode: ${design}_${corner}_$mode.lib times no path to $clock_output"
+    fault "$corner $mode: ${stem}_${corner}_$mode.lib times no path to $clock_output"
     continue
   }
   dict set delays $corner [get_property [lindex [get_property $path points] end] arrival]

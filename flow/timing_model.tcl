@@ -55,4 +55,5 @@ foreach {side direction ports} [dict get $samples $model_mode] {
 }
 close $stream
 
-write_timing_model -corner [string tolower $model_corner] -library_name $::env(DESIGN_NAME)_${model_corner}_$model_mode $::env(VIEW)
+# the library carries the views' stem, and its cell the design's name
+write_timing_model -corner [string tolower $model_corner] -library_name $::env(VIEW_STEM)_${model_corner}_$model_mode $::env(VIEW)

@@ -4,16 +4,58 @@ proc fail {message} {
 }
 
 # inputs, from the environment
-foreach name {NETLIST SPEF MODE_SDC CORNER DESIGN_NAME LIB_DIR REPORT} {
+foreach name {NETLIST SPEF MODE_SDC ABSTRACT CORNER DESIGN_NAME LIB_DIR REPORT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     fail "$name is not set"
   }
 }
-foreach name {NETLIST SPEF MODE_SDC} {
+foreach name {NETLIST SPEF MODE_SDC ABSTRACT} {
   if {![file isfile $::env($name)] || [file size $::env($name)] == 0} {
     fail "no file at $::env($name)"
   }
 }
+
+# edges of each port's pins in the abstract, by the port's name without its index
+proc read_edges {file} {
+  set stream [open $file]
+  set lines [split [read $stream] \n]
+  close $stream
+  set width {}
+  set pin {}
+  set edges [dict create]
+  foreach line $lines {
+    if {[regexp {^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;} $line -> width height]} continue
+    if {[regexp {^\s*PIN\s+(\S+)\s*$} $line -> pin]} continue
+    if {[regexp {^\s*END\s+(\S+)\s*$} $line -> name] && $name eq $pin} {
+      set pin {}
+      continue
+    }
+    if {$pin eq "" || ![regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x0 y0 x1 y1]} continue
+    if {$width eq ""} {
+      fail "$file gives no size ahead of its pins"
+    }
+    if {abs($x0) < 1e-4} {
+      set edge west
+    } elseif {abs($x1 - $width) < 1e-4} {
+      set edge east
+    } elseif {abs($y1 - $height) < 1e-4} {
+      set edge north
+    } elseif {abs($y0) < 1e-4} {
+      set edge south
+    } else {
+      set edge inside
+    }
+    regsub {\[[0-9]+\]$} $pin {} base
+    if {![dict exists $edges $base] || $edge ni [dict get $edges $base]} {
+      dict lappend edges $base $edge
+    }
+  }
+  if {[dict size $edges] == 0} {
+    fail "$file has no pin with a shape"
+  }
+  return $edges
+}
+set edges [read_edges $::env(ABSTRACT)]
 
 # The budgets are defined with a driver on every input, so constraints without one
 # would give other input slacks than the sign-off's.
@@ -82,14 +124,38 @@ foreach clock [lsort [lmap object [all_clocks] {get_name $object}]] {
   lappend means "$clock [format %.1f $mean] ps"
 }
 
-# port groups by edge, as the constraints set their budgets
-set groups {
-  "west inputs"   input  {axi_*}
-  "west outputs"  output {axi_*}
-  "east inputs"   input  {cmd_* ret_*}
-  "east outputs"  output {cmd_* ret_*}
-  "north inputs"  input  {reg_req reg_write reg_addr[*] reg_wdata[*]}
-  "north outputs" output {reg_ack reg_rdata[*] reg_error}
+# Port groups as the constraints set their budgets: the AXI ports, the command and return
+# ports, and the register port. Each is named by the one edge that holds its pins.
+set port_groups {
+  input  {axi_*}
+  output {axi_*}
+  input  {cmd_* ret_*}
+  output {cmd_* ret_*}
+  input  {reg_req reg_write reg_addr[*] reg_wdata[*]}
+  output {reg_ack reg_rdata[*] reg_error}
+}
+set groups {}
+foreach {direction patterns} $port_groups {
+  set ports [get_ports -quiet -filter "direction == $direction" $patterns]
+  if {[llength $ports] == 0} {
+    fail "no $direction port matches $patterns"
+  }
+  set sides {}
+  foreach port $ports {
+    regsub {\[[0-9]+\]$} [get_full_name $port] {} base
+    if {![dict exists $edges $base]} {
+      fail "port [get_full_name $port] has no pin in $::env(ABSTRACT)"
+    }
+    foreach edge [dict get $edges $base] {
+      if {$edge ni $sides} {
+        lappend sides $edge
+      }
+    }
+  }
+  if {[llength $sides] != 1 || $sides eq "inside"} {
+    fail "the ${direction}s $patterns lie on no single edge of the abstract ([join [lsort $sides] {, }])"
+  }
+  lappend groups "$sides ${direction}s" $direction $patterns
 }
 
 set stream [open $::env(REPORT) w]
