@@ -681,6 +681,9 @@ Each was built to the GDS on the gated RTL and compared with the same base
 Floorplan
 ---------
 
+This section describes the tall outline of the first SoC, and the wide outline
+has its own section (Wide outline).
+
 The floorplan is a rectangle 1.5 times as tall as wide at a starting
 utilization of 52%, counted as the synthesized cells, their growth as scan
 flip-flops and the macros over the core. The macros are 33.25 by 46.8 um,
@@ -1054,6 +1057,170 @@ Faster cells shorten short paths too. The SLVT cells come in during setup
 repair, and hold repair follows at both corners on every stage after them. On
 the release layout the sign-off reads +7.6 ps of hold at FF with 3,129 hold
 cells (record 037). The margins are derived under Hold repair.
+
+Wide outline
+------------
+
+Release 1.6 lays out release 1.5's RTL again, unchanged, for a second SoC
+whose slot is 1.5 times as wide as tall (231.40 by 154.25 um and 35,700 um2 at
+most), under the 1 GHz grade (Speed grade) and the settings of
+``flow/outline_wide.tcl``. The tall layout stays the first SoC's. Figures are
+those of run 61 (commit 5ce18fe) or of its sign-off, which fails only its
+record check, as the wide configuration has no sign-off record yet. Tall
+figures are from run 55.
+
+Outline, regions and pins
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The die is 231.390 by 154.170 um (35,673.4 um2), and the core 1.08 um inside
+it holds 4245 sites by 563 rows (229.23 by 152.01 um). The synthesized cells
+and macros (17,558.5 um2) with 598 um2 of growth to scan flip-flops fill 52.1%
+of it at the start, as in the tall core, and 56,321 placed cells fill 59.1%.
+
+The macros keep their pins on M4 along one side and are not turned by 90
+degrees, so each pair of columns faces a vertical channel. Four columns of two
+stand in a band from y = 42.144 to 137.760 um, 46.8 um each with 2.016 um
+between, the first of each pair mirrored (MY). The contents give the share of
+a unit's registers that run 61 placed there.
+
+================ ======== =====================================================
+Region           Size     Contents
+================ ======== =====================================================
+control band     41.06 um request table (99%), command stage (88%), head scan
+                 high     queue state (54%), queue map (80%), R output queue
+                          (73%), read-data register (63%)
+north strip      15.33 um east input register (93%), write-data register
+                 high     (73%), valid and error bitmaps (84% and 86%)
+west end strip   18.36 um register port registers (all)
+columns 1 and 2  33.25 um banks 0 (north) and 1 MY with pins facing east,
+                 each     banks 2 and 3 R0 with pins facing west
+channel A        30.0 um  free-chunk map (all), rest of the allocator (55%),
+                          history registers (65%)
+gap              2.0 um   no rows, since the 1.5 um halos overlap
+columns 3 and 4  33.25 um banks 4 and 5 MY, banks 6 and 7 R0
+channel B        30.0 um  bank addresses and enables (all), head scan lookups
+                          and grant (68%), read-data register (36%)
+east end strip   15.87 um head scan queue state (32%)
+================ ======== =====================================================
+
+Pins stand 0.48 um apart, every tenth track of M5 at the south and north edges
+and of M4 at the west edge, at places in um from the south-west corner.
+
+====== ==== ===================================================================
+Edge   Pins Groups in order
+====== ==== ===================================================================
+south  316  AR (47 pins) 26.41 to 48.49, R control (13) 48.97 to 54.73,
+            ``axi_rdata`` 55.21 to 177.61
+north  314  command (47) 27.37 to 49.45, return control (11) 50.41 to 55.21,
+            ``ret_data`` 55.69 to 178.09
+west   114  scan chains 0 to 6 at 4.72 to 48.78, chain 15 and the register
+            port with ``scan_en``, ``clk`` and ``rst_n`` in its middle at 57.04
+            to 96.88, chains 7 to 14 at 98.03 to 149.34
+east   none
+====== ==== ===================================================================
+
+The south and north groups take two thirds of their edge's 482 places, and each
+256-bit bus is centred within 0.6 um of the macro band's middle. Port budgets
+go by the ports' names, so the AR and R channels take the ``axi_*`` budgets of
+the 1 GHz grade (550 ps in, 500 ps out), the command and return ports the
+``cmd_*`` and ``ret_*`` budgets (400 ps each way), and the west edge its own.
+
+Return and read data
+~~~~~~~~~~~~~~~~~~~~
+
+The cycles are those of the Pipeline section. The write-data register drives
+``wd_in`` of all eight macros, in four pin columns (x = 52.7, 82.7, 151.2 and
+181.2 um) at y = 61.7 to 73.9 and 110.5 to 122.7 um, so each bit's tree
+reaches both channels. ``rd_out`` lies at y = 42.2 to 54.4 and 91.0 to 103.3 um.
+
+======================= ==== ========= ========= ========= ========= ===========
+Stage                   Edge Run 61    Run 61    1.5       1.5       Slack, 61
+                             straight  routed    straight  routed    / 1.5 (ps)
+======================= ==== ========= ========= ========= ========= ===========
+pin to input register   0    29 (85)   29 (86)   4 (27)    4 (28)    +279 / +299
+to write-data register  1    8 (40)    8 (40)    3 (12)    3 (18)    +697 / +700
+to the eight ``wd_in``  2    171 (196) 372 (430) 174 (223) 342 (389) +358 / +267
+``rd_out`` to read data 4    140 (167) 650 (757) 126 (152) 492 (548) +235 / +307
+to R output register    5    30 (126)  36 (169)  82 (140)  87 (175)  +375 / +414
+to ``axi_rdata`` pin    6    19 (115)  19 (123)  28 (164)  27 (167)  +160 / +122
+======================= ==== ========= ========= ========= ========= ===========
+
+Lengths in um are the median (largest) of the 256 bits on the final DEFs,
+straight as Manhattan between cell centres, pins and the macro pins' LEF places
+(to the farthest macro), routed as the sum of every net on the bit's way.
+Slacks are each stage's worst at SS under the 1 GHz functional constraints, in
+OpenSTA on the flow's extraction, about 10 ps under the sign-off (record 036).
+
+Control logic
+~~~~~~~~~~~~~
+
+In release 1.5 the request table, the head scan and the queue map share the
+control region, and the bitmaps the channel. In run 61 the request table
+(x = 131 to 220 um) and the head scan's queue state (x = 171 to 225 um) share
+the control band's east end, and their path of record 036, a queue's head into
+a following slot, runs 186 um pin to pin for 73 um between its registers
+(+28.9 ps in the flow). The bitmaps lie far north-west of the head scan, so
+the grant into the read stage's error runs 316 um (+31.1 ps) and the return
+slot into a valid group's gate 329 um for 43 um (+41.0 ps). The chunk count
+runs 251 um from channel A to the command stage (+22.0 ps). Run 61 is 1.8%
+SLVT. The sign-off's worst setup is +20.1 ps at SS, on ``axi_rready`` (release
+1.5: +15.6 ps), and the session reads +79.0 ps on ``cmd_ready`` and +32.6 ps
+or more on the other ports (+50.2 and +35.3 ps).
+
+Power grid
+~~~~~~~~~~
+
+The grid generator and straps are the tall outline's (Power grid): M8 every 54
+rows, and M9 0.64 um wide at 10.8 um for each net, VSS from x = 6.08 um and
+VDD from 11.48 um. Rails in the control band and north strip run the whole
+width. In the macro band the halos cut each rail into four pieces, each fed
+only by the straps over it, and the gap between the pairs holds no rails.
+
+================ ================ ======================= ======================
+Piece            Rails (x, um)    VDD unfed, west / east  VSS unfed, west / east
+                                  end (um)                end (um)
+================ ================ ======================= ======================
+west end strip   1.08 to 17.94    10.40 / 6.46            5.00 / 1.06
+channel A        54.19 to 81.19   0.49 / 4.91             5.89 / 10.31
+channel B        152.69 to 179.69 9.99 / 6.21             4.59 / 0.81
+east end strip   215.94 to 230.31 0.74 / 2.83             6.14 / 8.23
+================ ================ ======================= ======================
+
+The VSS strap at 81.68 um and the VDD strap at 151.88 um fall in the halos,
+which leaves rails fed from one end over 10.31 and 9.99 um beside the macros,
+about the 10.2 um of the tall channel's west edge. The sign-off reads a static
+drop of 1.65% on VDD (11.6 mV) and 1.61% on VSS (11.3 mV), within 2%, against
+0.99% and 0.55% in release 1.5. The worst points lie on those two pieces, at
+(152.8, 113.7) and (81.0, 117.2) um, at slew repair buffers of the write-data
+trees by the upper macros' ``wd_in``. Elsewhere the drop is 0.80% at most.
+
+The clock tree stage moved 209 clock drivers out of its bands beside the
+macros (Power grid), against 102 in release 1.5. Its bands span the core's
+height, though only the macro band's rails are cut, and the two at the gap
+(108.68 to 116.44 and 117.44 to 124.88 um) lie over the next column, so 27 of
+the 59 drivers centred on a band's strap stand outside the macro band.
+
+Clock and scan
+~~~~~~~~~~~~~~
+
+``clk`` enters at the west edge on M4 at y = 80.08 um, in the register port
+group, where the tall outline takes it from the north. The sign-off reads a
+mean latency of 300.3 ps at SS and a skew (spread of arrivals) of 43.1 ps
+(release 1.5: 303.7 and 41.2 ps). The project's trunk script puts 95.0% of
+11,217 um of trunk on M5 to M7 (95.6% of 11,894 um). The farthest register, a
+request table tail at (220.7, 18.0) um, is 282.8 um from the pin (293.4 um),
+the longest path down the tree, hop by hop, 411 um (480 um), and the latest
+arrival at SS an R output queue register in channel B. The tree left -48.5 ps
+of hold at SS on the east input register, and after repair the sign-off reads
++20.0 and +7.5 ps at SS and FF with 1,712 hold cells (+21.6, +7.6 and 3,129).
+
+Scan is stitched by place into 15 chains of 550 or 551 flip-flops on ``clk``
+and one of 54 on ``reg_clk`` by the register port. Each ``clk`` chain takes a
+strip along the core's height, runs east along its south half and back along
+its north half, and ends where it starts, at the west edge. The ports stand by
+chain number in two spans (1.08 to 55.5 and 98.0 to 152.5 um), but chains 0 to
+8 lie within y = 1.5 to 46.0 um, so the ports of chains 7 to 10 stand 41 to
+59 um north of their strips, of chains 2 to 6 and 11 up to 18 um.
 
 Planned size
 ------------
