@@ -752,3 +752,168 @@ OpenSTA sessions on its layout. The findings follow.
      - The reason is restated: what the global routes leave under 6 ps, the
        routed round repairs.
      - Plan, Power, Hold repair.
+
+Release 1.6
+-----------
+
+Release 1.6 lays release 1.5's RTL out again in the wide outline of the second
+SoC (plan, Wide outline). That section was read with the plan's Floorplan,
+Power grid, Timing budget and Speed grade sections, records 036, 040 and 041,
+and the outline's settings, against the layout of run 61 and its sign-off. The
+cases worked were the pins of each edge, the return and read buses, the control
+logic's worst paths, the drop beside the macros, the far end of the clock tree,
+hold after the new tree and the scan ports. Figures come from the sign-off's
+reports, from the final DEF and from OpenSTA sessions on run 61's final
+netlist at SS and FF with the 1 GHz functional constraints, loaded as the port
+slack check loads them, once with the flow's SPEF and once with the
+sign-off's.
+
+Several cases were found sound. Every signal pin lies on its edge's layer on
+the track grid, at least 0.48 um from the next, and the south and north groups
+take 316 and 314 of 482 places. Every stage of both buses meets setup at SS by
+165 ps or more on the sign-off's SPEF (table below), and the macros' data pins
+meet hold at FF by 12.1 ps in the session. The clock's mean latency at SS is 300.3 ps and
+its skew 43.1 ps. The registers of the east end strip arrive within that
+spread, and 95.0% of the 11,217 um of trunk lies on M5 to M7. Hold at FF is
++7.5 ps at sign-off with 1,712 hold cells, 306 of them on the ``ret_data``
+inputs. Shift has 4.71 ns of setup slack at SS.
+
+====================================== ========== ========== ===================
+Stage, worst path                      Flow SPEF  Sign-off   Worst path's wire,
+                                       (ps)       SPEF (ps)  pin to pin (um)
+====================================== ========== ========== ===================
+``ret_data`` pin to east input         +279.5     +285.2     77
+register
+east input to write-data register      +696.8     +697.1     41
+write-data register to the eight       +357.6     +363.7     188, bank 3
+``wd_in``
+``rd_out`` to read-data register       +234.8     +239.5     254, bank 0 to
+                                                             channel B
+read-data register to R output         +375.4     +383.2     118
+register
+R output register to ``axi_rdata``     +159.5     +165.4     88
+worst setup endpoint (``axi_rready``)  +18.0      +20.1      114
+====================================== ========== ========== ===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 35 30
+
+   * - ID
+     - Item
+     - Resolution
+     - Covered by
+   * - J1
+     - Serious. Run 61 was built at commit 5ce18fe, before
+       ``signoff_extraction`` and ``hold_fast_derates`` were set for the wide
+       outline (commit 044f456). Its stages read the flow constraints once,
+       timed FF with the slow corner's aging derate and wrote the router's
+       own extraction, which carries 116.1 pF against the sign-off's 109.2 pF
+       on the same layout (coupling 45.7 against 65.5 pF), as record 041
+       found on the tall layout. The flow read hold at FF 1.4 ps and setup at
+       SS 1.2 ps under the sign-off (6.1 against 7.5 ps, 18.9 against
+       20.1 ps), so its 1,712 hold cells owe nothing to the fast derates of
+       record 040. The plan gives run 61's figures under the outline's
+       settings, and the hand-off views carry its SPEF. A build
+       from the committed settings repairs against other parasitics and
+       derates and gives another layout.
+     - Open.
+     - A wide build at the current commit with its sign-off, the hand-off
+       written from it, and the plan's wide figures restated from that run.
+   * - J2
+     - Serious. The drop of 1.65% on VDD and 1.61% on VSS holds for the
+       testbench's data only. All of the power on the worst rail pair, 83% of
+       the 2.35 mW on the channel B VDD piece beside the upper macros and 77%
+       of the 1.85 mW on the channel A VSS piece are in the write-data trees
+       (3,207 cells, 5.65 mW). The workload toggles each ``write_data``
+       output 0.445 times a cycle. Returns in consecutive cycles with
+       complementary data toggle it once a cycle, which about doubles the
+       piece's current and puts the drop near 3.4% by a linear estimate.
+       On release 1.5's worst rail pair the same trees draw 7% of the
+       power.
+     - Open.
+     - A static analysis of the final layout with every ``write_data``
+       output and its tree at one toggle a cycle, run outside the sign-off.
+   * - J3
+     - Minor. The bus table of the plan is timed on the flow's SPEF, which
+       the plan puts about 10 ps under the sign-off (record 036). On run 61
+       the sign-off's SPEF reads the stages 0.3 to 7.8 ps higher and the
+       worst endpoint 2.1 ps higher.
+     - The note gives the measured difference, or the table takes the
+       sign-off SPEF's figures.
+     - The OpenSTA sessions of this review.
+   * - J4
+     - Minor. The read's margin against a slow view of the macro, about
+       340 ps in the Speed grade section, is the tall layout's. The wide
+       layout's worst read, bank 0 ``rd_out[216]`` into ``data_beat[216]`` in
+       channel B, has 239.5 ps at SS, about 100 ps less.
+     - The wide section states its own margin and the macros' input hold at
+       FF (+12.1 ps in the session, bank 6 ``wd_in[208]``).
+     - The sign-off's timing groups.
+   * - J5
+     - Minor. The worst setup path, +20.1 ps at sign-off, runs from
+       ``axi_rready`` at x = 49.5 um, the west end of the R control group, to
+       the R output queue's entry gates at x = 124 um and ``in_flight`` at
+       x = 157 um, over 114 to 149 um of wire, and the two ``in_flight``
+       endpoints follow 1.1 and 4.6 ps above it in the flow's session. The
+       queue follows the middle of ``axi_rdata``, and 60 of its 266 output
+       register bits and 296 of its 1,068 entry registers stand in channel B,
+       up to y = 102 um, which holds the latest clock arrival at SS
+       (349.7 ps in the session).
+     - The plan says that the R control group's place sets the worst path.
+       A later pin plan of the wide outline puts that group in the middle of
+       ``axi_rdata``.
+     - Port slacks at SS in ``make handoff``.
+   * - J6
+     - Minor. Of the 400 worst setup endpoints at SS, 63 run from the
+       command stage's tag to the valid and error bitmaps in the north strip,
+       with a median of 456 um of wire for 93 um between the end pins (worst
+       +59.0 ps), and 191 from the request table into the head scan, with
+       168 um for 58 um (worst +29.4 ps). The bitmaps follow the return slot
+       from the north pins, not the command stage and head scan in the
+       control band.
+     - Kept in release 1.6, since every path meets setup at sign-off. A
+       region that holds the bitmaps in the control band beside the command
+       stage and the head scan is a
+       candidate for the next wide layout, once its cost on the return path
+       is measured.
+     - The sign-off's setup check.
+   * - J7
+     - Minor. The clock root buffer ``clkbuf_0_clk`` (BUFx16f) stands at
+       (1.7, 77.0) um, at the unfed west end of the west end strip's VDD
+       rails, 10.40 um from their first stack. It reads 5.6 mV (0.80%), the
+       worst drop outside the two channel pieces. The tree stage moves strong
+       drivers only out of the bands beside the macro columns.
+     - The west end of that strip (x = 1.08 to 11.48 um) joins the tree
+       stage's bands for the wide outline.
+     - The sign-off's static analysis.
+   * - J8
+     - Minor. The chains are strips stacked up the core, not strips along
+       its height, and chains 0 to 8 lie within y = 1.4 to 45.9 um while the
+       ports stand evenly over two spans. The ports of chains 7 to 10 stand
+       42 to 59 um north of their strips, with 57 to 67 um of wire and three
+       or four buffers to the chain ends, and chains 0 and 12 start 77 and
+       54 um inside the core (78 and 85 um from ``scan_in``). The comment on
+       the wide pin groups says that each chain's ports stand at its strip's
+       height. Shift timing is not at risk, since the sign-off's worst shift
+       setup at SS is +4.713 ns (``scan_out[8]``).
+     - The plan and the comment describe the chains as built. In the next
+       wide layout the ports take the heights of their strips, or the
+       stitching starts each chain at its port.
+     - The placement stage's chain report.
+   * - J9
+     - Minor. The Speed grade section signs off every 1 GHz layout under
+       both configurations, so that it also serves a 900 MHz socket. The wide
+       layout is signed off at 1 GHz only.
+     - The wide section says so.
+     - Plan, Wide outline.
+   * - J10
+     - Minor. No log of ``make OUTLINE=wide check-netlist-rtl`` on run 61
+       was found, and the sign-off's rtl check leaves ``u_alloc.arready`` to
+       20,000 random cycles. The proof rests on run 61's synthesized netlist
+       being byte-equal to release 1.5's (sha256 07f6ae9e), which
+       ``check-release-netlist`` proves against the RTL, and on the
+       sign-off's equivalence of the final netlist with it.
+     - ``make OUTLINE=wide check-netlist-rtl`` runs on the wide layout of
+       record.
+     - That target's log.
