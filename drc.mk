@@ -1,14 +1,17 @@
 # flow deck on the windows that no sign-off DRC run checked
-DRC_CHECK_GDS     ?= build/flow/final/rrob.gds
-DRC_CHECK_DEF     ?= build/flow/final/rrob.def
+DRC_CHECK_GDS     ?= $(FLOW)/final/rrob.gds
+DRC_CHECK_DEF     ?= $(FLOW)/final/rrob.def
 DRC_CHECK_LEF     ?= $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
 DRC_CHECK_DECK    ?= $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
 DRC_CHECK_OUT     := $(CHECKS)/drc-windows
 DRC_FAULT_OUT     := $(CHECKS)/drc-windows-fault
 
-# column,row of each window that no sign-off DRC run of release 1.5 checked, as
-# scripts/drc_windows.py report --windows-out wrote them (record 038)
-DRC_CHECK_WINDOWS_FILE ?= runs/038-drc-windows-1.5-left.txt
+# column,row of each window that no sign-off DRC run of release 1.6's layout of the
+# outline checked, as scripts/drc_windows.py report --windows-out wrote them: the tall
+# layout is release 1.5's (record 038), the wide one is new (record 043)
+DRC_WINDOWS_tall       := runs/038-drc-windows-1.5-left.txt
+DRC_WINDOWS_wide       := runs/043-drc-windows-wide-left.txt
+DRC_CHECK_WINDOWS_FILE ?= $(DRC_WINDOWS_$(OUTLINE))
 DRC_CHECK_WINDOWS := $(shell grep -v '^\#' $(DRC_CHECK_WINDOWS_FILE) 2> /dev/null)
 
 # a window over a macro, where M3 is free

@@ -188,16 +188,42 @@ foreach supply {VDD VSS} {
   }
 }
 set edges {}
+set keepouts {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $macro_master} continue
   set box [$inst getBBox]
+  lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}] x0 y0 x1 y1
+  lappend keepouts [list [expr {$x0 - $macro_halo}] [expr {$y0 - $macro_halo}] [expr {$x1 + $macro_halo}] [expr {$y1 + $macro_halo}]]
   lappend edges [list [expr {[ord::dbu_to_microns [$box xMin]] - $macro_halo}] -1] [list [expr {[ord::dbu_to_microns [$box xMax]] + $macro_halo}] 1]
+}
+
+# Where the macros stand in a band across the core (driver_bands of macro_rows), a band
+# runs only beside its macro's rows, and an edge that another macro's keep-out adjoins
+# has no rails beside it.
+if {$driver_bands eq "macro_rows"} {
+  set edges {}
+  foreach keepout $keepouts {
+    lassign $keepout x0 y0 x1 y1
+    foreach {edge_x side} [list $x0 -1 $x1 1] {
+      set beyond [expr {$edge_x + $side * 0.1}]
+      set covered 0
+      foreach other $keepouts {
+        lassign $other ox0 oy0 ox1 oy1
+        if {$other ne $keepout && $beyond > $ox0 && $beyond < $ox1 && ($y0 + $y1) / 2 > $oy0 && ($y0 + $y1) / 2 < $oy1} {
+          set covered 1
+        }
+      }
+      if {!$covered} {
+        lappend edges [list $edge_x $side $y0 $y1]
+      }
+    }
+  }
 }
 # each band runs from a halo edge, on the side away from the column, to the farther of
 # the two nets' first straps
 set bands {}
 foreach edge [lsort -unique $edges] {
-  lassign $edge edge_x side
+  lassign $edge edge_x side rows_y0 rows_y1
   set target {}
   foreach supply {VDD VSS} {
     set first {}
@@ -214,7 +240,7 @@ foreach edge [lsort -unique $edges] {
       set target $first
     }
   }
-  lappend bands [list $edge_x $target $side]
+  lappend bands [list $edge_x $target $side {*}[expr {$rows_y0 eq "" ? {} : [list $rows_y0 $rows_y1]}]]
 }
 set moved 0
 foreach inst [$block getInsts] {
@@ -229,8 +255,10 @@ foreach inst [$block getInsts] {
   if {!$clock_driver} continue
   set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
   set cell_x [expr {[ord::dbu_to_microns [lindex [$inst getLocation] 0]] + $width / 2}]
+  set cell_y [ord::dbu_to_microns [lindex [$inst getLocation] 1]]
   foreach band $bands {
-    lassign $band edge_x target side
+    lassign $band edge_x target side rows_y0 rows_y1
+    if {$rows_y0 ne "" && ($cell_y < $rows_y0 || $cell_y > $rows_y1)} continue
     if {($cell_x - $edge_x) * $side > 0 && ($target - $cell_x) * $side > 0} {
       $inst setLocation [ord::microns_to_dbu [expr {$target - $width / 2}]] [lindex [$inst getLocation] 1]
       incr moved

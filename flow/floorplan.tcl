@@ -45,16 +45,19 @@ if {$pin_places ne ""} {
   source [file join [file dirname [info script]] $pin_places]
 }
 
-# the other outlines' pins in their groups, then each main chain's scan ports at the
-# height of its strip of the span that the groups leave
+# the other outlines' pins in their groups; a group names whole buses, or bits low to
+# high as name[low:high]
 proc ports_of {name} {
   set block [ord::get_db_block]
   if {[$block findBTerm $name] ne "NULL"} {
     return [list $name]
   }
+  set low 0
+  set high inf
+  regexp {^(\w+)\[(\d+):(\d+)\]$} $name -> name low high
   set bits {}
   foreach port [$block getBTerms] {
-    if {[regexp "^$name\\\[(\\d+)\\\]\$" [$port getName] -> bit]} {
+    if {[regexp "^$name\\\[(\\d+)\\\]\$" [$port getName] -> bit] && $bit >= $low && $bit <= $high} {
       lappend bits [list $bit [$port getName]]
     }
   }
@@ -85,23 +88,15 @@ foreach group $pin_groups {
   }
 }
 
-if {[info exists scan_pin_chains]} {
-  set span 0.0
-  foreach {low high} $scan_pin_span {
-    set span [expr {$span + $high - $low}]
-  }
+# each main chain's scan ports at the height of its strip, on the M4 tracks
+if {[info exists scan_pin_heights]} {
   set track 0.048
-  for {set chain 0} {$chain < $scan_pin_chains} {incr chain} {
-    set left [expr {($chain + 0.5) * $span / $scan_pin_chains}]
-    foreach {low high} $scan_pin_span {
-      if {$left <= $high - $low} {
-        set along [expr {0.012 + round(($low + $left - 0.012) / $track) * $track}]
-        break
-      }
-      set left [expr {$left - ($high - $low)}]
-    }
+  set chain 0
+  foreach height $scan_pin_heights {
+    set along [expr {0.012 + round(($height - 0.012) / $track) * $track}]
     place_edge_pin "scan_in\[$chain\]" $scan_edge M4 $along
     place_edge_pin "scan_out\[$chain\]" $scan_edge M4 [expr {$along + 10 * $track}]
+    incr chain
   }
 }
 

@@ -447,7 +447,10 @@ proc read_tree_constraints {parasitics} {
   global clock_rc_layer
   set ::clock_tree_built 1
   if {[info exists ::scene_corners]} {
-    read_scene_constraints 1
+    foreach name $::scene_corners {
+      set_mode [string tolower $name]
+      set_propagated_clock [all_clocks]
+    }
     set_wire_rc -clock -layer $clock_rc_layer
     uplevel #0 $parasitics
     read_scene_constraints 1

@@ -30,3 +30,6 @@ set signoff_extraction 0
 
 # every corner is timed with the slow corner's derates
 set hold_fast_derates 0
+
+# clock drivers leave the one-ended rails beside the macro columns over the core's height
+set driver_bands columns
