@@ -159,27 +159,32 @@ $(GDS): $(call hash,$(FINAL_DEF) scripts/gds.py)
 	  $(addprefix --lef ,$(LEF_FILES)) $(addprefix --cells ,$(CELL_GDS)) --black-box fakeram7_64x256 \
 	  --out $@ > $(FLOW)/final/gds.log 2>&1 || { tail -20 $(FLOW)/final/gds.log; rm -f $@; exit 1; }
 
-# Both outlines from the RTL to the GDS, each on its own cores, then their sign-offs side
-# by side (the tall layout under both grades), the project's own checks on each final
-# netlist and layout, and the release checks against release 1.5. All of them run, and any
-# failing fails the target. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# Both outlines from the RTL to the GDS, each on its own cores, beside release 1.5's
+# build from its commit, then their sign-offs side by side (the tall layout under both
+# grades), the project's own checks on each final netlist and layout, and the release
+# checks against release 1.5. All of them run, and any failing fails the target.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS    ?=
 SIGNOFF_OUTLINES ?= tall wide
 CPUS_tall        ?= $(CPUS)
 CPUS_wide        ?= $(CPUS)
+CPUS_release     ?= $(CPUS)
 LAYOUTS          := $(addprefix layout-,$(SIGNOFF_OUTLINES))
 OUTLINE_SIGNOFFS := $(addprefix signoff-,$(SIGNOFF_OUTLINES))
 
-.PHONY: signoff signoff-layout $(LAYOUTS) $(OUTLINE_SIGNOFFS)
+.PHONY: signoff signoff-layout layout-reference $(LAYOUTS) $(OUTLINE_SIGNOFFS)
 signoff: kit
 	@status=0; \
-	$(MAKE) --no-print-directory -j2 $(LAYOUTS) || status=1; \
+	$(MAKE) --no-print-directory -j3 $(LAYOUTS) layout-reference || status=1; \
 	$(MAKE) --no-print-directory -j2 $(OUTLINE_SIGNOFFS) || status=1; \
 	$(MAKE) --no-print-directory release-checks || status=1; \
 	exit $$status
 
 $(LAYOUTS): layout-%:
 	$(MAKE) --no-print-directory OUTLINE=$* CPUS=$(CPUS_$*) gds
+
+layout-reference:
+	$(MAKE) --no-print-directory CPUS=$(CPUS_release) release-$(REFERENCE)
 
 $(OUTLINE_SIGNOFFS): signoff-%:
 	$(MAKE) --no-print-directory OUTLINE=$* CPUS=$(CPUS_$*) signoff-layout
