@@ -19,7 +19,7 @@ from pathlib import Path
 
 import numpy
 
-SPARE = re.compile(r"^spare_([a-z]+\d+)_([a-z0-9]+)_(\d+)$")
+SPARE = re.compile(r"^spare_([a-z]+\d+(?:_\d+)?)_([a-z][a-z0-9]*)_(\d+)$")
 CLOCK_PATH = re.compile(r"^(BUF|HB|INV|CKINV)")
 BUFFER = re.compile(r"^(BUF|HB|INV|CKINV)")
 SCAN_FLOP = re.compile(r"^SDFH")
