@@ -31,3 +31,19 @@ rrob_1g,setup_slack_ns,0.015602
 rrob_1g,synth_cells,36515
 rrob_1g,timed_endpoints,38220
 rrob_1g,wire_length_um,564953
+rrob_wide,bench_command_latency_cycles,4
+rrob_wide,bench_release_beats_per_cycle,0.999
+rrob_wide,bench_return_latency_cycles,6
+rrob_wide,cell_area_um2,8060.28
+rrob_wide,core_area_um2,34845.3
+rrob_wide,die_area_um2,35673.4
+rrob_wide,excepted_endpoints,252
+rrob_wide,exceptions,13
+rrob_wide,hold_slack_ns,0.006102
+rrob_wide,max_delays_ns,1
+rrob_wide,period_ns,1
+rrob_wide,power_mw,49.0231
+rrob_wide,setup_slack_ns,0.028732
+rrob_wide,synth_cells,36515
+rrob_wide,timed_endpoints,38236
+rrob_wide,wire_length_um,621336
