@@ -932,8 +932,9 @@ uncertainties, slew and layer limits and macro power of the 900 MHz grade, as
 well as release 1.4's RTL, outline, pins, macro places and power grid. The
 west and east port budgets keep their share of the period, and the north port
 and scan keep 5 ns. ``constraints/rrob_grades.tcl`` holds both grades. A
-layout of the 1 GHz grade is signed off under both configurations, so that it
-also serves a 900 MHz socket.
+tall layout of the 1 GHz grade is signed off under both configurations, so
+that it also serves a 900 MHz socket. The wide outline (below) is specified at
+1 GHz alone and signed off under ``signoff/rrob_wide.toml``.
 
 ========= ====== ====================== ======================
 Edge      Dir    900 MHz                1 GHz
@@ -1216,11 +1217,46 @@ of hold at SS on the east input register, and after repair the sign-off reads
 
 Scan is stitched by place into 15 chains of 550 or 551 flip-flops on ``clk``
 and one of 54 on ``reg_clk`` by the register port. Each ``clk`` chain takes a
-strip along the core's height, runs east along its south half and back along
-its north half, and ends where it starts, at the west edge. The ports stand by
+horizontal strip, the chains stacked from the south edge up, runs east along
+its strip's south half and back along its north half, and ends where it
+starts, at the west edge. The ports stand by
 chain number in two spans (1.08 to 55.5 and 98.0 to 152.5 um), but chains 0 to
 8 lie within y = 1.5 to 46.0 um, so the ports of chains 7 to 10 stand 41 to
 59 um north of their strips, of chains 2 to 6 and 11 up to 18 um.
+
+Release layout
+~~~~~~~~~~~~~~
+
+The release layout (run 66) keeps run 61's outline, band, pins and regions,
+and changes what design review J and the levers of record 042 found:
+
+============================= ================== ==============================
+Item                          Run 61             Release layout
+============================= ================== ==============================
+columns (x of west edges, um) 19.44, 82.69,      19.16, 83.53, 116.78, 181.15
+                              117.94, 181.19
+channels                      30.0 um            31.12 um
+between the pairs             2.0 um, no rows    none, the pairs abut
+end strips, west / east       18.36 / 15.87 um   18.08 / 15.91 um
+longest rail end beside a     10.31 um           5.75 um
+macro to a strap of its net
+clock-driver bands            the core's height, beside each macro's rows,
+                              every halo edge    edges with rows only
+scan ports                    by chain number    at the middle height of each
+                                                 chain's strip
+extraction in the flow        the router's       the sign-off's (record 041)
+FF in the flow                slow derates       its own, no aging (record 040)
+============================= ================== ==============================
+
+The columns stand where each halo edge beside rows has an M9 strap 0.35 to
+0.78 um outside it, so that the rails of one net run at most 5.75 um from a
+strap beside the channels and the end strips. The two halo edges between the
+pairs adjoin no rows. Each main chain takes the i-th fifteenth of the
+``clk`` scan cells from the south, so nine strips lie in the control band;
+their ports stand at the strips' middle heights of run 61's placement, at
+5.3 to 39.7 um, and those of chains 9 to 11, whose strips the register port
+covers, beside it at 53.5, 55.5 and 97.5 um. The sign-off figures of the
+release layout are those of record 042.
 
 Planned size
 ------------

@@ -12,6 +12,60 @@ constraints of the functional and shift modes, the grade set-up script and the
 clock trunk report. ``doc/integration.rst`` describes each view and what the
 SoC must hold at the block's pins.
 
+Release 1.6
+-----------
+
+Release 1.6 adds a second layout of release 1.5's RTL, byte for byte, for a
+second SoC whose slot is 1.5 times as wide as tall (231.390 by 154.170 um, AR
+and R on the south edge, command and return ports on the north edge, clocks,
+resets, register port and scan on the west edge), under the 1 GHz grade and
+``signoff/rrob_wide.toml`` (plan, Wide outline). Release 1.5's tall layout
+stays the first SoC's product, and the release run checks its DEF byte-equal
+to 1.5's (``runs/045-release-1.6.rst``):
+
+* one set of stage scripts serves both outlines, with each outline's die,
+  macro places, pins, scan edge and spare layout in its settings, and ``make
+  OUTLINE=wide`` builds the wide one;
+* the wide flow extracts as the sign-off does and times FF without aging
+  (records 040 and 041), and its macros stand on the strap grid, so that no
+  rail beside a macro runs more than 5.75 um from a strap of its net (record
+  042, design review J);
+* the netlist comparison with the reference decides every point, by proving
+  the synthesized netlist and release 1.5's final netlist each against the
+  byte-equal RTL, and each layout's final netlist is proved against the RTL;
+* the wide layout's hand-off views are named ``rrob_wide``, their ports and
+  constraints are compared with release 1.5's, and ``doc/integration_wide.rst``
+  holds the notes for the second SoC;
+* release 1.5 builds from its commit (``make release-1.5``) and is the
+  reference of the comparisons.
+
+Building releases 1.0 to 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every release is built from its own commit, in a clone with the project's
+history and ``build`` pointing to an empty folder, on eight threads:
+
+======= ======= ==============================================================
+Release Commit  Build
+======= ======= ==============================================================
+1.0     ee56b4d ``make signoff`` and ``make handoff`` at its commit
+1.1     4dfd8db ``make signoff`` and ``make handoff`` at its commit
+1.2     68b3517 ``make signoff`` and ``make handoff`` at its commit, which
+                also build release 1.1's layout from the frozen sources
+1.3     58469f5 ``make release-1.3`` at release 1.4's commit, or ``make
+                signoff`` and ``make handoff`` at its own commit
+1.4     6a4437b ``make release-1.4`` at the head, or ``make signoff`` and
+                ``make handoff`` at its own commit
+1.5     5534bbe ``make release-1.5`` at the head (its layout with ``make
+                gds`` and its hand-off views, in ``build/release-1.5``), or
+                ``make signoff`` and ``make handoff`` at its own commit
+======= ======= ==============================================================
+
+``make release-1.4`` and ``make release-1.5`` extract the commit with ``git
+archive`` into a tree of their own and run its own Makefile there, so each
+build is that release's flow with its own thread count. A shallow clone lacks
+the commits, and the targets then stop with a message.
+
 Release 1.5
 -----------
 

@@ -76,6 +76,17 @@ Run Record                          Stage        WNS (ps) TNS (ps) Hold (ps) Ove
 58  ``038-drc-windows-1.5.rst``     DRC only     as 55    as 55    as 55     as 55    0     as 55      as 55
 59  ``039-release-1.5.rst``         sign-off     +15.6    0        +7.6      see rec. 0     7,893      56,426
 60  ``039-release-1.5.rst``         hand-off     as 59    as 59    as 59     as 59    as 59 as 59      as 59
+61  ``042-wide-outline.rst``        sign-off     +20.1    0        +7.5      see rec. 0     8,076      56,321
+62  ``042-wide-outline.rst``        sign-off     +20.1    0        +7.5      see rec. 0     8,077      56,349
+63  ``042-wide-outline.rst``        final (flow) +14.1    0        +6.1      see rec. 0     8,077      56,049
+64  ``042-wide-outline.rst``        sign-off     +38.3    0        +7.4      see rec. 0     8,019      56,346
+65  ``042-wide-outline.rst``        final (flow) +14.5    0        +6.1      see rec. 0     7,962      57,301
+66  ``042-wide-outline.rst``        sign-off     +28.7    0        +6.1      see rec. 0     8,060      55,613
+67  ``038-drc-windows-1.5.rst``     DRC only     as 55    as 55    as 55     as 55    0     as 55      as 55
+68  ``043-drc-windows-wide.rst``    DRC only     as 66    as 66    as 66     as 66    0     as 66      as 66
+69  ``044-drop-data-activity.rst``  drop         as 66    as 66    as 66     as 66    as 66 as 66      as 66
+70  ``045-release-1.6.rst``         sign-off     see rec. see rec. see rec.  see rec. 0     see rec.   see rec.
+71  ``045-release-1.6.rst``         hand-off     as 70    as 70    as 70     as 70    as 70 as 70      as 70
 === =============================== ============ ======== ======== ========= ======== ===== ========== ======
 
 Run 6 is the trial at ``NUM_QUEUES`` = 16; its record has the other sizes.
@@ -135,9 +146,22 @@ the integration notes, run 58 the DRC group on further seeds of the release
 layout, run 59 the clean ``make signoff SIGNOFF_FLAGS=--release`` of release
 1.5, which signs the layout off under both grades, and run 60 ``make
 handoff`` in the build of run 59.
+From run 61 the rows are of the wide outline (record 042), at the 1 GHz grade;
+its rows give the wide layout's figures, and ``as 55`` the tall one's. Run 61
+is trial W0, the first wide layout, signed off in full; runs 62 and 64 are
+trials W1 and W3 with the sign-off's slack, electrical, power, drop, corner
+and parasitics checks; runs 63 and 65 are trials W2 and W4, judged by the
+flow's final reports (their hold is FF timed without aging in 63); and run 66
+is the wide release layout signed off with ``--record``. Run 67 is the DRC
+group on further seeds of the tall layout, run 68 on seeds of the wide
+layout, and run 69 the project's own static drop analysis of both layouts
+with the write-data activity raised (record 044). Run 70 is the clean ``make
+signoff SIGNOFF_FLAGS=--release`` of release 1.6, which builds and signs off
+both layouts and release 1.5, and run 71 ``make handoff`` for both outlines in
+its build.
 
-``signoff.csv`` holds the main figures of runs 55 (``rrob_1g``) and 56
-(``rrob``) as the sign-off wrote them (``--record``); later sign-off runs of
+``signoff.csv`` holds the main figures of runs 55 (``rrob_1g``), 56
+(``rrob``) and 66 (``rrob_wide``) as the sign-off wrote them (``--record``); later sign-off runs of
 each configuration are held to them within 2%. In release 1.4 it held those of
 run 42, and in release 1.3 those of run 33. Up to release 1.2 it held those of run 21, and the rows named
 ``rrob-eco``, which held those of run 27, left with release 1.2's
