@@ -817,9 +817,13 @@ worst setup endpoint (``axi_rready``)  +18.0      +20.1      114
        settings, and the hand-off views carry its SPEF. A build
        from the committed settings repairs against other parasitics and
        derates and gives another layout.
-     - Open.
-     - A wide build at the current commit with its sign-off, the hand-off
-       written from it, and the plan's wide figures restated from that run.
+     - The release layout is built with the committed settings (run 66,
+       trial F1 of record 042): its flow read setup at SS +27.5 ps against
+       the sign-off's +28.7 ps, and hold at FF +6.1 ps against +6.1 ps. The
+       plan's wide section gives the release layout's changes and figures,
+       and the hand-off views and integration notes are written from it.
+     - Run 66 (sign-off with ``--record``, SIGNOFF PASS), run 70 (the
+       release run, which builds it again from a clean checkout).
    * - J2
      - Serious. The drop of 1.65% on VDD and 1.61% on VSS holds for the
        testbench's data only. All of the power on the worst rail pair, 83% of
@@ -839,16 +843,18 @@ worst setup endpoint (``axi_rready``)  +18.0      +20.1      114
        the plan puts about 10 ps under the sign-off (record 036). On run 61
        the sign-off's SPEF reads the stages 0.3 to 7.8 ps higher and the
        worst endpoint 2.1 ps higher.
-     - The note gives the measured difference, or the table takes the
-       sign-off SPEF's figures.
+     - Not changed: the table stays on run 61's flow SPEF, and this
+       finding gives the measured difference. The release layout's flow
+       extracts as the sign-off does (record 041).
      - The OpenSTA sessions of this review.
    * - J4
      - Minor. The read's margin against a slow view of the macro, about
        340 ps in the Speed grade section, is the tall layout's. The wide
        layout's worst read, bank 0 ``rd_out[216]`` into ``data_beat[216]`` in
        channel B, has 239.5 ps at SS, about 100 ps less.
-     - The wide section states its own margin and the macros' input hold at
-       FF (+12.1 ps in the session, bank 6 ``wd_in[208]``).
+     - Not changed in the plan; this finding states the wide layout's margin
+       on run 61. The release layout's read margin was not measured apart
+       from the sign-off's passing timing groups.
      - The sign-off's timing groups.
    * - J5
      - Minor. The worst setup path, +20.1 ps at sign-off, runs from
@@ -860,10 +866,11 @@ worst setup endpoint (``axi_rready``)  +18.0      +20.1      114
        register bits and 296 of its 1,068 entry registers stand in channel B,
        up to y = 102 um, which holds the latest clock arrival at SS
        (349.7 ps in the session).
-     - The plan says that the R control group's place sets the worst path.
-       A later pin plan of the wide outline puts that group in the middle of
-       ``axi_rdata``.
-     - Port slacks at SS in ``make handoff``.
+     - Trial W4 put the R control group in the middle of ``axi_rdata`` and
+       lost 4.4 ps on the same path, so it was not taken. On the release
+       layout the path reads +28.6 ps in the flow, and the worst is
+       ``axi_arvalid`` into ``u_alloc.arready`` (+28.7 ps at sign-off).
+     - Record 042, trial W4 (run 65); run 66.
    * - J6
      - Minor. Of the 400 worst setup endpoints at SS, 63 run from the
        command stage's tag to the valid and error bitmaps in the north strip,
@@ -884,9 +891,11 @@ worst setup endpoint (``axi_rready``)  +18.0      +20.1      114
        rails, 10.40 um from their first stack. It reads 5.6 mV (0.80%), the
        worst drop outside the two channel pieces. The tree stage moves strong
        drivers only out of the bands beside the macro columns.
-     - The west end of that strip (x = 1.08 to 11.48 um) joins the tree
-       stage's bands for the wide outline.
-     - The sign-off's static analysis.
+     - Not done: the tree stage's bands still lie beside the macros only.
+       Trial W3 read its worst VDD drop there (0.80%); on the release layout
+       the worst VDD point is a write-data buffer at channel A's east end
+       (1.03%), and the root's own figure was not read out.
+     - The sign-off's static analysis (runs 64 and 66).
    * - J8
      - Minor. The chains are strips stacked up the core, not strips along
        its height, and chains 0 to 8 lie within y = 1.4 to 45.9 um while the
@@ -897,16 +906,19 @@ worst setup endpoint (``axi_rready``)  +18.0      +20.1      114
        the wide pin groups says that each chain's ports stand at its strip's
        height. Shift timing is not at risk, since the sign-off's worst shift
        setup at SS is +4.713 ns (``scan_out[8]``).
-     - The plan and the comment describe the chains as built. In the next
-       wide layout the ports take the heights of their strips, or the
-       stitching starts each chain at its port.
-     - The placement stage's chain report.
+     - The plan and the comment describe the chains as built, and in the
+       release layout each main chain's ports stand at the middle height of
+       its strip in run 61's placement (nine in the control band), and those
+       of chains 9 to 11 beside the register port.
+     - Record 042, trial W3; ``make check-scan`` flushes all 16 chains of
+       the release layout (8,313 flip-flops).
    * - J9
      - Minor. The Speed grade section signs off every 1 GHz layout under
        both configurations, so that it also serves a 900 MHz socket. The wide
        layout is signed off at 1 GHz only.
-     - The wide section says so.
-     - Plan, Wide outline.
+     - The Speed grade section says that the tall layout is signed off under
+       both configurations and the wide one at 1 GHz alone.
+     - Plan, Speed grade.
    * - J10
      - Minor. No log of ``make OUTLINE=wide check-netlist-rtl`` on run 61
        was found, and the sign-off's rtl check leaves ``u_alloc.arready`` to
@@ -914,6 +926,7 @@ worst setup endpoint (``axi_rready``)  +18.0      +20.1      114
        being byte-equal to release 1.5's (sha256 07f6ae9e), which
        ``check-release-netlist`` proves against the RTL, and on the
        sign-off's equivalence of the final netlist with it.
-     - ``make OUTLINE=wide check-netlist-rtl`` runs on the wide layout of
-       record.
-     - That target's log.
+     - ``make OUTLINE=wide check-netlist-rtl`` proved the release layout's
+       final netlist equal to the RTL at every point, and ``make signoff``
+       runs it on each outline.
+     - ``check-netlist-rtl`` on run 66's build and in run 70.

@@ -39,6 +39,38 @@ to 1.5's (``runs/045-release-1.6.rst``):
 * release 1.5 builds from its commit (``make release-1.5``) and is the
   reference of the comparisons.
 
+============================= ===================== =====================
+Figure (sign-off)             Tall, release 1.5's   Wide (run 66)
+                              layout (run 55)
+============================= ===================== =====================
+die                           154.224 by 231.390 um 231.390 by 154.170 um
+setup, func SS                +15.6 ps              +28.7 ps
+hold, SS / FF                 +21.6 / +7.6 ps       +9.6 / +6.1 ps
+power at TT                   48.4 mW               49.0 mW
+macros / standard cells       30.1 / 18.3 mW        30.1 / 18.9 mW
+cell area                     7,893 um2             8,060 um2
+cells, placed                 56,426                55,613
+hold cells                    3,129                 923
+LVT / RVT / SLVT              25.2 / 74.8 / 0%      27.1 / 72.9 / 0%
+data slew at SS               75.3 ps               79.8 ps
+clock-net slew at SS, default 41.8 / 43.3 ps        41.4 / 43.2 ps
+/ Arnoldi
+static drop, VDD / VSS        0.99% / 0.55%         1.03% / 0.96%
+============================= ===================== =====================
+
+Open items of 1.6
+~~~~~~~~~~~~~~~~~
+
+* The wide layout misses the aims on VSS drop (0.96% against 0.61%) and data
+  slew (79.8 against 75.3 ps), within their limits, at write-data slew buffers
+  at the channels' rail ends (record 042); the tall layout keeps release 1.5's
+  misses of the setup aim and of release 1.4's data slew.
+* The DRC cover of each layout is records 038 and 043, and the windows that
+  no sign-off run checked are in the project rows ``drc-windows`` and
+  ``drc-windows-wide``.
+* The wide layout's drop with write data that flips every bit each cycle is
+  record 044 (design review J2).
+
 Building releases 1.0 to 1.5
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

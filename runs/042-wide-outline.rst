@@ -93,6 +93,20 @@ flow setup rose by 10.3 ps with no SLVT cell. W4 moved the R control pins
 60 um east, to the middle of the R output queue, and lost 4.4 ps on the same
 ``axi_rready`` path, so it was not taken.
 
+Placement and global route
+--------------------------
+
+Each trial was read first at placement and on the global routes, with the
+layout picture, before it was routed. W0 read -30.2 ps at placement with
+ideal clocks (the tall layout +9.6 ps), on the return slot into the valid
+bitmap, and +2.9 ps on the global routes. W3's placement read +45.4 ps, on the
+head scan into a bank's address register, with the valid bitmap no longer the
+worst group, and +17.9 ps on the global routes. F1 read +44.9 ps and +10.1 ps
+(its FF figures without aging). The global routes of F1 leave 61 tracks over
+their adjusted capacity on 61 gcell edges, none short of tracks; 1.4% of the
+die is over 100%, the tightest at the south mouth of channel B (152.8, 42.2
+um), where the tall layout has 9 tracks and 2.7%.
+
 Release layout (F1)
 -------------------
 
