@@ -169,6 +169,8 @@ SIGNOFF_OUTLINES ?= tall wide
 CPUS_tall        ?= $(CPUS)
 CPUS_wide        ?= $(CPUS)
 CPUS_release     ?= $(CPUS)
+# the outlines' sign-offs at once; 1 runs them one after another, where memory is short
+SIGNOFF_JOBS     ?= 2
 LAYOUTS          := $(addprefix layout-,$(SIGNOFF_OUTLINES))
 OUTLINE_SIGNOFFS := $(addprefix signoff-,$(SIGNOFF_OUTLINES))
 
@@ -176,7 +178,7 @@ OUTLINE_SIGNOFFS := $(addprefix signoff-,$(SIGNOFF_OUTLINES))
 signoff: kit
 	@status=0; \
 	$(MAKE) --no-print-directory -j3 $(LAYOUTS) layout-reference || status=1; \
-	$(MAKE) --no-print-directory -j2 $(OUTLINE_SIGNOFFS) || status=1; \
+	$(MAKE) --no-print-directory -j$(SIGNOFF_JOBS) $(OUTLINE_SIGNOFFS) || status=1; \
 	$(MAKE) --no-print-directory release-checks || status=1; \
 	exit $$status
 
