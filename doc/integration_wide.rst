@@ -1,36 +1,41 @@
 Integration of rrob in the wide outline
 =======================================
 
-The wide outline is a second layout of release 1.5's RTL, for a second SoC. The
-block is a hard macro on ASAP7, 231.390 by 154.170 um (35,673.4 um2), 1.5
-times as wide as tall, in about the area of the tall outline's 154.224 by
-231.390 um. It is closed as one flat level at 1 GHz at SS (0.63 V, 100 C) with
-5% OCV and 4% aging, and it is signed off at the 1 GHz grade alone. Its
-behaviour at the ports is that of the Interface of rrob.
+The wide outline is a second layout of release 1.5's RTL, for a second SoC,
+and is the new layout of release 1.6. The block is a hard macro on ASAP7,
+231.390 by 154.170 um (35,673.4 um2), 1.5 times as wide as tall, in about the
+area of the tall outline's 154.224 by 231.390 um. It is closed as one flat
+level at 1 GHz at SS (0.63 V, 100 C) with 5% OCV and 4% aging, and it is
+signed off at the 1 GHz grade alone. Its behaviour at the ports is that of the
+Interface of rrob.
 
 Everything that this page does not describe is as in the Integration of rrob:
 the boot sequence, the register port, the resets, scan use, the use of a spare
 cell, the grade set-up script and the clock trunk report. The SoC takes those
 sections as they stand.
 
-Figures that name run 61 come from the first wide layout, the flow's build and
-sign-off on commit 5ce18fe. That sign-off passed every check that applies but
-one, the record check, since it was not run with ``--record``, so its verdict
-is FAIL and ``runs/signoff.csv`` holds no row for the wide outline. Figures of
+Figures that name run 66 come from the release layout, built by the flow of
+commit 9a10add. Its sign-off with ``--record`` passed, with 28 checks passed
+and the rest not applicable, and wrote the ``rrob_wide`` rows of
+``runs/signoff.csv``. The project's own checks (scan, spares, threshold
+voltage, clock-net slew and the rest) were run on the same build. Figures of
 the views come from ``make handoff OUTLINE=wide`` and ``make port-slacks
-OUTLINE=wide`` on run 61's final layout. Figures of the tall outline are those
-of release 1.5 (runs 55 and 57), as the Integration of rrob gives them.
+OUTLINE=wide`` on run 66's build. Figures of the tall outline are those of
+release 1.5 (runs 55 and 57), as the Integration of rrob gives them. Levers of
+the wide outline (record 042) compares the release layout with the first wide
+layout (run 61).
 
 The wide outline against the tall
 ---------------------------------
 
 ============================ =============================== ===============================
-Item                         Tall outline (release 1.5)      Wide outline (run 61)
+Item                         Tall outline (release 1.5)      Wide outline (run 66)
 ============================ =============================== ===============================
 die                          154.224 by 231.390 um           231.390 by 154.170 um
 macros                       two columns of four, 30 um      four columns of two in a band
-                             channel between them            above the south strip, a 30 um
-                                                             channel in each pair
+                             channel between them            above the south strip, a
+                                                             31.12 um channel in each pair,
+                                                             the two pairs abutting
 AXI AR and R channels        west edge, M4                   south edge, M5
 command and return ports     east edge, M4                   north edge, M5
 clocks, resets, register     north edge, M5                  west edge, M4
@@ -40,12 +45,11 @@ supply pins                  VDD and VSS, 14 M9 straps each  VDD and VSS, 21 M9 
 grades signed off            1 GHz and 900 MHz               1 GHz
 constraints                  ``rrob_1g_func.sdc``,           the same files
                              ``rrob_1g_shift.sdc``
-setup, func, SS              +15.6 ps                        +20.1 ps
-hold, func and shift, SS /   +21.6 / +7.6 ps                 +20.0 / +7.5 ps
+setup, func, SS              +15.6 ps                        +28.7 ps
+hold, func and shift, SS /   +21.6 / +7.6 ps                 +9.6 / +6.1 ps
 FF
-threshold voltage (flow)     LVT 25.2%, RVT 74.8%, SLVT 0    LVT 25.9%, RVT 72.3%, SLVT
-                                                             1.8% (1,003 cells)
-static IR drop, VDD / VSS    0.99% / 0.55%                   1.65% / 1.61%
+threshold voltage            LVT 25.2%, RVT 74.8%, SLVT 0    LVT 27.1%, RVT 72.9%, SLVT 0
+static IR drop, VDD / VSS    0.99% / 0.55%                   1.03% / 0.96%
 spare cells                  988 in 26 clusters              1,064 in 28 clusters, in rows
 scan chains                  16, 8,305 flip-flops            16, 8,313 flip-flops
 ============================ =============================== ===============================
@@ -55,16 +59,17 @@ budgets and the register map are those of release 1.5. The cell and module
 in every view are named ``rrob``, as in the tall outline, and only the file
 names differ (Views). The spare cells are the tall outline's kinds and
 counts in each cluster, placed in two staggered rows along the control band,
-in the north strip and down the channels and end strips. Every spare
-flip-flop is on a scan chain.
+in the north strip and down the channels and end strips. Every cell row lies
+within 24.7 um of a cluster, and every spare flip-flop is on a scan chain
+(``make check-spares``).
 
-The slacks and drops are those of the sign-offs (run 61 and run 55), and the
-threshold voltage shares those of the flows' final reports. Release 1.5's tall
-layout has no SLVT cell, and the wide layout has 1,003, so its SLVT share is
-1.8% against the limit of 28%. The wide layout's worst setup path at SS runs
-from ``axi_rready`` to the clock gate of a read queue entry. Its static drop is
-much higher than the tall layout's, which leaves less of the SoC's budget to
-the SoC's grid (Power).
+The slacks and drops are those of the sign-offs (run 66 and run 55). The wide
+layout's threshold voltage shares were counted by ``make check-vt``, and the
+tall layout's come from its flow's final report. Neither layout has an SLVT
+cell. The wide layout's worst setup path at SS runs from ``axi_arvalid`` to
+``u_alloc.arready``. Its static drop is close to the tall layout's on VDD and
+0.41% of the supply higher on VSS, which leaves less of the SoC's budget on VSS
+to the SoC's grid (Power).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -142,12 +147,14 @@ Checks of the views
 OpenROAD against the layout, one session for each mode, compares the merged
 constraint files with the committed ones in the timer (``check-handoff-sdc``)
 and compares the views with release 1.5's tall views (``check-handoff-wide``).
-The constraint check found clocks 48, derates 28, port budgets 15,660,
-exceptions 105 and 71,424 port queries equal, the same counts as on the tall
-outline's views.
+On run 66's views both read-backs passed, and the constraint check failed:
+its session that reads ``rrob_1g_func.sdc`` at SS timed out after 900 s.
+``make handoff`` stopped there, so the comparison with release 1.5's views was
+not run on them. The merged files are byte-equal to release 1.5's merged files
+(compared with ``cmp``).
 
 ================================= =============================================
-Check                             Result (views of run 61)
+Check                             Result (views of run 66)
 ================================= =============================================
 abstract size                     231.390 by 154.170 um, equal to the die
 signal pins                       744, each on the layer, edge and shape that
@@ -158,14 +165,12 @@ obstructions                      M1 to M9 and the threshold layers over the
                                   whole die
 pins of each model                744 in each of the six, the abstract's signal
                                   pins
-model against the block           within 2.5 ps at every compared port, SS, TT
+model against the block           within 2.7 ps at every compared port, SS, TT
                                   and FF, both modes
 clock-to-output by corner         shorter at each faster corner in both modes
-merged against committed          equal item by item at SS, TT and FF in both
-constraints                       modes
-against release 1.5's views       ports equal by name, direction and width in
-                                  the abstract, the netlist and all six models,
-                                  constraints equal item by item in both modes
+merged against committed          no result: the session at SS in func timed
+constraints                       out
+against release 1.5's views       not run
 ================================= =============================================
 
 The comparison with release 1.5's views (``scripts/handoff_compare.py
@@ -175,31 +180,8 @@ layouts are of the 1 GHz grade. It fails on a port that is renamed, missing or
 added, on a port of another direction or bus width in any view, on any
 constraint that is added, removed or changed, and on a view that is missing or
 can't be read. ``make check-handoff-wide-fault OUTLINE=wide`` feeds it copies
-of the views with one such fault each, and each is refused. It passed on the
-views of run 61::
-
-    PASS handoff-compare: ports equal by name, direction and width in the abstract, the netlist and 6 timing models, constraints equal; outline, pin places, models, netlist and parasitics reported
-
-================================= =============================================
-Wide against release 1.5          Reported (views of run 61)
-================================= =============================================
-outline                           231.390 by 154.170 um against 154.224 by
-                                  231.390 um
-pins by edge and layer            south M5 316, north M5 314, west M4 114,
-                                  against west M4 316, east M4 314, north M5
-                                  114
-SS models                         975 tables of another size, the values of
-                                  the others changed by 17.5 ps (func) and
-                                  17.4 ps (shift) on average
-TT models                         727 tables of another size, the others
-                                  changed by 14.6 and 14.4 ps on average
-FF models                         997 tables of another size, the others
-                                  changed by 9.0 and 8.9 ps on average
-netlist                           56,329 cells without fill and taps, against
-                                  56,434
-parasitics                        57,971 nets and 116.1 pF, against 58,162
-                                  nets and 105.8 pF
-================================= =============================================
+of the views with one such fault each. It refused each of them on the views
+of run 61, and the fault cases were not run on run 66's views.
 
 Pins
 ----
@@ -207,14 +189,15 @@ Pins
 Each signal pin is a shape 0.084 um deep and 0.024 um wide at the die edge.
 The 256-bit buses ``axi_rdata`` and ``ret_data`` run along the macro band on
 the south and north edges. The main scan chains' ports stand on the west edge
-at the heights of their chains' strips, and chain 15 (``reg_clk``) starts the
-group of the register port, whose middle holds ``clk`` and the resets.
+at the heights of their chains' strips, chains 0 to 10 below the group of the
+register port and chains 11 to 14 above it. Chain 15 (``reg_clk``) starts that
+group, whose middle holds ``clk`` and the resets.
 
 .. pin order, written by scripts/pin_order.py
 
 The tables below were written by ``scripts/pin_order.py`` from the final DEF of
-run 61 (commit 5ce18fe). A row is a single pin or a run of a bus's bits, and
-places are the pins' centres along the edge in um.
+run 66 (flow of commit 9a10add). A row is a single pin or a run of a bus's
+bits, and places are the pins' centres along the edge in um.
 
 South edge
 ~~~~~~~~~~
@@ -261,26 +244,34 @@ Pins                         Count Direction From (um) To (um)
 West edge
 ~~~~~~~~~
 
-114 pins on M4, from y = 4.716 to 149.340 um, 0.480 um apart or more, listed
+114 pins on M4, from y = 5.292 to 150.876 um, 0.480 um apart or more, listed
 from south to north.
 
 ============================ ===== ========= ========= =======
 Pins                         Count Direction From (um) To (um)
 ============================ ===== ========= ========= =======
-``scan_in[0]``               1     input     4.716     4.716
-``scan_out[0]``              1     output    5.196     5.196
-``scan_in[1]``               1     input     11.964    11.964
-``scan_out[1]``              1     output    12.444    12.444
-``scan_in[2]``               1     input     19.212    19.212
-``scan_out[2]``              1     output    19.692    19.692
-``scan_in[3]``               1     input     26.508    26.508
-``scan_out[3]``              1     output    26.988    26.988
-``scan_in[4]``               1     input     33.756    33.756
-``scan_out[4]``              1     output    34.236    34.236
-``scan_in[5]``               1     input     41.004    41.004
-``scan_out[5]``              1     output    41.484    41.484
-``scan_in[6]``               1     input     48.300    48.300
-``scan_out[6]``              1     output    48.780    48.780
+``scan_in[0]``               1     input     5.292     5.292
+``scan_out[0]``              1     output    5.772     5.772
+``scan_in[1]``               1     input     10.284    10.284
+``scan_out[1]``              1     output    10.764    10.764
+``scan_in[2]``               1     input     14.604    14.604
+``scan_out[2]``              1     output    15.084    15.084
+``scan_in[3]``               1     input     18.876    18.876
+``scan_out[3]``              1     output    19.356    19.356
+``scan_in[4]``               1     input     22.908    22.908
+``scan_out[4]``              1     output    23.388    23.388
+``scan_in[5]``               1     input     27.324    27.324
+``scan_out[5]``              1     output    27.804    27.804
+``scan_in[6]``               1     input     31.596    31.596
+``scan_out[6]``              1     output    32.076    32.076
+``scan_in[7]``               1     input     35.580    35.580
+``scan_out[7]``              1     output    36.060    36.060
+``scan_in[8]``               1     input     39.708    39.708
+``scan_out[8]``              1     output    40.188    40.188
+``scan_in[9]``               1     input     53.484    53.484
+``scan_out[9]``              1     output    53.964    53.964
+``scan_in[10]``              1     input     55.500    55.500
+``scan_out[10]``             1     output    55.980    55.980
 ``scan_in[15]``              1     input     57.036    57.036
 ``scan_out[15]``             1     output    57.516    57.516
 ``reg_clk``                  1     input     57.996    57.996
@@ -295,22 +286,14 @@ Pins                         Count Direction From (um) To (um)
 ``reg_ack``                  1     output    81.036    81.036
 ``reg_error``                1     output    81.516    81.516
 ``reg_rdata[0]`` to ``[31]`` 32    output    81.996    96.876
-``scan_in[7]``               1     input     98.028    98.028
-``scan_out[7]``              1     output    98.508    98.508
-``scan_in[8]``               1     input     105.324   105.324
-``scan_out[8]``              1     output    105.804   105.804
-``scan_in[9]``               1     input     112.572   112.572
-``scan_out[9]``              1     output    113.052   113.052
-``scan_in[10]``              1     input     119.820   119.820
-``scan_out[10]``             1     output    120.300   120.300
-``scan_in[11]``              1     input     127.068   127.068
-``scan_out[11]``             1     output    127.548   127.548
-``scan_in[12]``              1     input     134.364   134.364
-``scan_out[12]``             1     output    134.844   134.844
-``scan_in[13]``              1     input     141.612   141.612
-``scan_out[13]``             1     output    142.092   142.092
-``scan_in[14]``              1     input     148.860   148.860
-``scan_out[14]``             1     output    149.340   149.340
+``scan_in[11]``              1     input     97.500    97.500
+``scan_out[11]``             1     output    97.980    97.980
+``scan_in[12]``              1     input     132.684   132.684
+``scan_out[12]``             1     output    133.164   133.164
+``scan_in[13]``              1     input     144.684   144.684
+``scan_out[13]``             1     output    145.164   145.164
+``scan_in[14]``              1     input     150.396   150.396
+``scan_out[14]``             1     output    150.876   150.876
 ============================ ===== ========= ========= =======
 
 .. end of the pin order
@@ -321,14 +304,14 @@ Supply pins
 The supply pins are the block's M9 straps, 21 for each net, 0.64 um wide, and
 the straps of each net stand 10.8 um apart. The VSS straps start at
 x = 5.76 um and run from y = 1.04 to 153.10 um, and the VDD straps start at
-x = 11.16 um and run from y = 1.07 to 153.13 um (views of run 61). The SoC's
+x = 11.16 um and run from y = 1.07 to 153.13 um (views of run 66). The SoC's
 grid must join every strap along its length.
 
 Port slacks
 -----------
 
 The worst slack at the pins of each group in the functional mode at 1 GHz, in
-ps, from ``make port-slacks OUTLINE=wide`` on the views of run 61. Each group
+ps, from ``make port-slacks OUTLINE=wide`` on the views of run 66. Each group
 is named by the edge that the abstract gives its pins, and the check fails
 where a group's pins lie on more than one edge or off the edges (``make
 port-slacks-fault``). The release 1.5 figure of the same ports in the tall
@@ -337,12 +320,12 @@ outline (run 57) is given in brackets.
 ================ ============= ============ ============= ============
 Ports            Setup SS      Hold SS      Setup FF      Hold FF
 ================ ============= ============ ============= ============
-south inputs     +18.0 (+24.2) +28.8        +206.0        +16.6 (+14.2)
-south outputs    +159.5        +106.4       +321.2        +48.0
-north inputs     +79.0 (+50.2) +38.2        +312.5        +19.1 (+14.2)
-north outputs    +171.8        +192.6       +386.8        +90.2
-west inputs      +4,828.6      +25.4        +4,901.6      +8.3 (+10.6)
-west outputs     +4,620.7      +140.1       +4,803.3      +63.7
+south inputs     +27.9 (+24.2) +30.1        +206.7        +11.2 (+14.2)
+south outputs    +146.0        +100.5       +318.6        +44.1
+north inputs     +40.6 (+50.2) +23.9        +302.6        +9.3 (+14.2)
+north outputs    +195.3        +194.3       +384.8        +96.0
+west inputs      +4,827.4      +34.3        +4,900.7      +10.9 (+10.6)
+west outputs     +4,586.6      +139.5       +4,789.4      +63.9
 ================ ============= ============ ============= ============
 
 Both corners passed::
@@ -350,12 +333,12 @@ Both corners passed::
     PASS port-slacks: 6 port groups met at SS with a clk period of 1000 ps, inputs driven by BUFx4_ASAP7_75t_L
     PASS port-slacks: 6 port groups met at FF with a clk period of 1000 ps, inputs driven by BUFx4_ASAP7_75t_L
 
-The south inputs keep 6.2 ps less setup at SS than the tall outline's west
-inputs, at ``axi_rready``, so the SoC must time setup at SS with the models
-where its driver or wire is weaker than the constraints' BUFx4. The register
-port's inputs keep +8.3 ps of hold at FF at ``reg_req``. The reports
-``build/checks_wide/port_slacks/SS.rpt`` and ``FF.rpt`` give the worst path of
-each group in full.
+The north inputs keep 9.6 ps less setup at SS than the tall outline's east
+inputs, at ``cmd_ready``, so the SoC must time setup at SS with the models
+where its driver or wire is weaker than the constraints' BUFx4. At FF the
+north inputs keep the least hold, +9.3 ps at ``ret_slot[4]``, against +14.2 ps
+in the tall outline. The reports ``build/checks_wide/port_slacks/SS.rpt`` and
+``FF.rpt`` give the worst path of each group in full.
 
 Clocks
 ------
@@ -367,17 +350,17 @@ section Clocks).
 =========== =================== ===================== ============================
 Clock       Mean arrival at the Port registers from   Models' clock tree arcs
             registers (SS / TT  the mean (SS / TT /   (SS / TT / FF, views of
-            / FF, run 61)       FF, run 61)           run 61)
+            / FF, run 66)       FF, run 66)           run 66)
 =========== =================== ===================== ============================
-``clk``     300.3 / 223.9 /     within 19.0 / 16.2 /  249.3 to 316.1 /
-            177.5 ps (304 / 228 14.3 ps (16.5 / 13.4  185.5 to 234.6 /
-            / 183 ps)           / 12.1 ps)            149.3 to 189.3 ps
+``clk``     295.5 / 219.6 /     within 16.5 / 10.8 /  249.4 to 320.7 /
+            173.8 ps (304 / 228 8.0 ps (16.5 / 13.4 / 188.5 to 232.5 /
+            / 183 ps)           12.1 ps)              151.0 to 186.2 ps
                                                       (254.5 to 335.1 /
                                                       192.2 to 247.6 /
                                                       156.4 to 199.6 ps)
-``reg_clk`` 67.5 / 49.1 /       within 0.8 / 0.7 /    41.9 to 49.6 /
-            38.4 ps (63 / 45 /  0.7 ps (0.6 / 0.5 /   32.1 to 36.7 /
-            35 ps)              0.5 ps)               26.6 to 29.9 ps
+``reg_clk`` 69.1 / 50.3 /       within 0.8 / 0.8 /    42.3 to 50.5 /
+            39.4 ps (63 / 45 /  0.8 ps (0.6 / 0.5 /   32.6 to 37.6 /
+            35 ps)              0.5 ps)               27.1 to 30.9 ps
                                                       (40.2 to 47.0 /
                                                       30.2 to 33.9 /
                                                       24.5 to 26.9 ps)
@@ -387,28 +370,30 @@ The figures in brackets are those of the tall outline (run 55 and the views of
 run 57). The arrivals were measured by the sign-off with a BUFx4 driving each
 clock pin, and the port budgets count from them. The limit on the port
 registers' distance from the mean is 5% of the ``clk`` period, 50.0 ps. The
-farthest of them at SS is ``u_port_reset.stage[1]`` at 281.3 ps, 19.0 ps ahead
-of the mean. The sign-off's clock skew is 43.1 ps (41.2 ps in the tall
-outline), and the worst clock slew at the registers' clock pins is 27.9 ps at
+farthest of them at SS is ``u_ret_write.return_slot[3]`` at 311.9 ps, 16.5 ps
+behind the mean. The sign-off's clock skew is 33.3 ps (41.2 ps in the tall
+outline), and the worst clock slew at the registers' clock pins is 24.3 ps at
 TT (23.7 ps). The models' arcs are the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` tables at an ideal transition on the pin. ``make
-port-slacks`` reads a mean ``clk`` arrival of 298.4 ps at SS and 175.8 ps at FF
-from the hand-off SPEF, 1.9 ps under the sign-off's, which extracts its own
-parasitics. The flow's final reports (run 61) give the registers' ``clk``
-latency at SS as 255.1 ps with the early derate to 349.8 ps with the late one.
-The SoC's clock tree must clock the registers that talk to ``rrob`` at the mean
-arrival, or take the difference out of the budgets.
+port-slacks`` reads a mean ``clk`` arrival of 295.5 ps at SS and 173.8 ps at FF
+from the hand-off SPEF, the sign-off's figures, since the flow extracts as the
+sign-off does. The flow's final reports (run 66) give the ``clk`` latency at SS
+as 254.7 ps with the early derate to 348.4 ps with the late one. The SoC's
+clock tree must clock the registers that talk to ``rrob`` at the mean arrival,
+or take the difference out of the budgets.
 
-The models state a minimum ``clk`` period of 978.0 ps at SS, 705.2 ps at TT
-and 542.8 ps at FF in both modes (990.3, 709.2 and 538.1 ps in the tall
-outline), so at SS the 1 GHz grade meets it by 22.0 ps. For ``reg_clk`` it is
-769.4, 531.6 and 385.7 ps. The clock-to-output at ``axi_rvalid``
-read back through the clock tree arcs is 524.2 ps at SS, 371.9 ps at TT and
-280.6 ps at FF (565.9, 402.8 and 299.3 ps in the tall outline).
+The models state a minimum ``clk`` period of 969.6 ps at SS, 686.4 ps at TT
+and 528.1 ps at FF in both modes (990.3, 709.2 and 538.1 ps in the tall
+outline), so at SS the 1 GHz grade meets it by 30.4 ps. For ``reg_clk`` it is
+682.8, 472.6 and 343.7 ps. The clock-to-output at ``axi_rvalid`` read back
+through the clock tree arcs is 559.3 ps at SS, 401.5 ps at TT and 300.7 ps at
+FF (565.9, 402.8 and 299.3 ps in the tall outline).
 
-The clock trunk report of run 61's final DEF puts 95.0% of the 11,217 um of
-trunk wire on M5 to M7 (9.1% on M5, 58.8% on M6 and 27.1% on M7), against a
-target of 90%.
+The clock trunk report of run 66's final DEF puts 95.5% of the 11,025 um of
+trunk wire on M5 to M7 (8.4% on M5, 56.7% on M6 and 30.4% on M7), against a
+target of 90%. The worst clock-net slew at SS is 41.4 ps with the default
+delay calculator and 43.2 ps with Arnoldi, against the limit of 50 ps (``make
+check-clock-slew``, at ``clkbuf_3_1__f_clk/A``).
 
 Power
 -----
@@ -422,35 +407,36 @@ a run without cell delays, and drop is a share of 0.70 V at TT.
 
 =============================== ================= ================= ===========================
 Figure                          Wide outline      Tall outline,     Figure in the sign-off
-                                (run 61)          release 1.5       report
+                                (run 66)          release 1.5       report
                                                   (run 55)
 =============================== ================= ================= ===========================
-power at TT, workload           49.48 mW          48.44 mW          ``power_mw``
+power at TT, workload           49.02 mW          48.44 mW          ``power_mw``
 macros                          30.13 mW          30.09 mW          ``macro_power_mw``
-combinational cells             11.04 mW          10.08 mW          ``combinational_power_mw``
-sequential cells                5.16 mW           4.99 mW           ``sequential_power_mw``
-clock network                   3.15 mW           3.28 mW           ``clock_power_mw``
-internal power                  15.03 mW          14.62 mW          ``internal_power_mw``
-switching power                 9.38 mW           8.76 mW           ``switching_power_mw``
-leakage                         1.07 mW           1.06 mW           ``leakage_power_mw``
+combinational cells             10.45 mW          10.08 mW          ``combinational_power_mw``
+sequential cells                5.32 mW           4.99 mW           ``sequential_power_mw``
+clock network                   3.12 mW           3.28 mW           ``clock_power_mw``
+internal power                  14.73 mW          14.62 mW          ``internal_power_mw``
+switching power                 9.23 mW           8.76 mW           ``switching_power_mw``
+leakage                         1.06 mW           1.06 mW           ``leakage_power_mw``
 workload                        10,833 ns,        10,833 ns,        ``workload_ns``,
-                                536.1 nJ          524.7 nJ          ``workload_energy_nj``
-static IR drop, VDD             1.65% (11.6 mV)   0.99% (6.92 mV)   item ``drop/VDD`` of the
+                                531.1 nJ          524.7 nJ          ``workload_energy_nj``
+static IR drop, VDD             1.03% (7.22 mV)   0.99% (6.92 mV)   item ``drop/VDD`` of the
                                                                     check ``ir``
-static IR drop, VSS             1.61% (11.3 mV)   0.55% (3.83 mV)   item ``drop/VSS``
+static IR drop, VSS             0.96% (6.74 mV)   0.55% (3.83 mV)   item ``drop/VSS``
 =============================== ================= ================= ===========================
 
 The four groups add up to the total. The macro figure holds the
 specification's fixed 3 mW for each macro, and the macros' data and address
 pins are left uncharged, as in the tall outline (Integration of rrob, section
-Power of the macros). The worst VDD drop lies at ``load_slew138216``
-(152.8, 113.7 um) and the worst VSS drop at ``load_slew104575``
-(81.0, 117.2 um), both slew repair buffers in the upper half of the die. If
-the SoC holds 2% on each rail from bump to cell, 0.35% (2.4 mV) on VDD and
-0.39% (2.7 mV) on VSS are left for the SoC's grid between the bumps and the
-block's M9 pins, provided every strap is joined along its length. That is far
-less than the tall outline leaves, and the drop of the wide layout has not yet
-been traced to its cause.
+Power of the macros). The worst VDD drop lies at ``load_slew112516``
+(81.9, 117.5 um) and the worst VSS drop at ``load_slew111698``
+(151.7, 113.4 um). Both are slew repair buffers of the write-data trees at the
+one-ended rail ends beside the channels, 5.75 um from the far net's strap
+(Levers of the wide outline, record 042). If the SoC holds 2% on each rail from
+bump to cell, 0.97% (6.8 mV) on VDD and 1.04% (7.3 mV) on VSS are left for the
+SoC's grid between the bumps and the block's M9 pins, provided every strap is
+joined along its length. The VSS drop is within the specification's 2% but
+misses the project's aim of 0.61%.
 
 Rebuilding on a new wide layout
 -------------------------------
@@ -462,7 +448,7 @@ the port slacks and this page's pin tables are rebuilt with::
     make check-handoff-wide-fault OUTLINE=wide
     make port-slacks port-slacks-fault OUTLINE=wide
     python3 scripts/pin_order.py --def build/flow_wide/final/rrob.def \
-        --source "the final DEF of run N (commit C)" --doc doc/integration_wide.rst
+        --source "the final DEF of run N (flow of commit C)" --doc doc/integration_wide.rst
 
 ``make handoff OUTLINE=wide`` builds release 1.5's tall views with ``make
 release-1.5`` when ``build/release-1.5/build/handoff`` holds none, and
@@ -479,17 +465,17 @@ Not measured
 * The wide outline is not signed off at 900 MHz, and no port slacks at
   900 MHz were measured.
 * The port slacks in shift were not measured by edge group.
-* The scan shift check (``make check-scan``), which counts each chain's
-  inversions, the spare check (``make check-spares``) and the clock-net slew
-  check (``make check-clock-slew``) were not run on the wide layout, so the
-  chains' inversions, the spares' reach and the worst clock-net slew at SS
-  are not known for it.
-* The sign-off's DRC ran on 77 of the die's 384 windows (run 61), and 75,711
+* The sign-off's DRC ran on 77 of the die's 384 windows (run 66), and 77,353
   markers in 18 rules that the kit's stock blocks also break were not judged.
-  No further seeds were run, so the other 307 windows are unchecked.
-* The sign-off of run 61 was not run with ``--record``, so the wide outline has
-  no row in ``runs/signoff.csv``.
+  The other windows are left to record 043.
+* The static drop rests on the workload's power. The drop with the write data
+  toggling every cycle is left to record 044.
+* The constraint check and the comparison with release 1.5's views have no
+  result on run 66's views (Checks of the views). The fault cases of the
+  comparison and of the port slacks were last run on the views of run 61.
 * The port slacks come from the hand-off SPEF, and the sign-off's own port
   slacks by edge group were not read.
-* The kit has no antenna rules and no LVS deck, and the macros are empty cells
-  in ``rrob_wide.gds``, as in the tall outline.
+* The kit has no antenna rules and no device-level LVS deck. The sign-off's LVS
+  traced the GDS's metal and vias to the cells' pins with the macros as black
+  boxes, and the macros are empty cells in ``rrob_wide.gds``, as in the tall
+  outline.
