@@ -261,4 +261,4 @@ model:
 include checks.mk
 include drc.mk
 include handoff.mk
-include $(wildcard bench.mk release.mk study.mk tools/eco.mk)
+include $(wildcard bench.mk release.mk study.mk tools/eco.mk ir.mk)

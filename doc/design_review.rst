@@ -835,9 +835,14 @@ worst setup endpoint (``axi_rready``)  +18.0      +20.1      114
        piece's current and puts the drop near 3.4% by a linear estimate.
        On release 1.5's worst rail pair the same trees draw 7% of the
        power.
-     - Open.
-     - A static analysis of the final layout with every ``write_data``
-       output and its tree at one toggle a cycle, run outside the sign-off.
+     - Run: with every write-data bit flipping each cycle the project's own
+       static analysis reads 3.71% and 3.54% on run 61, 2.20% and 2.13% on
+       the wide release layout and 2.01% on VDD on release 1.5's tall layout,
+       over the 2% that the specification sets at the workload's power. The
+       layouts meet the limit at the workload (1.03% and 0.99%), and the
+       worst case is the project row ``drop-data-activity``; no layout change
+       for it was tried.
+     - Record 044 (run 69), ``make ir-activity`` and its fault case.
    * - J3
      - Minor. The bus table of the plan is timed on the flow's SPEF, which
        the plan puts about 10 ps under the sign-off (record 036). On run 61
