@@ -68,8 +68,10 @@ Open items of 1.6
 * The DRC cover of each layout is records 038 and 043, and the windows that
   no sign-off run checked are in the project rows ``drc-windows`` and
   ``drc-windows-wide``.
-* The wide layout's drop with write data that flips every bit each cycle is
-  record 044 (design review J2).
+* With write data that flips every bit each cycle the static drop reads
+  2.20% on VDD on the wide layout and 2.01% on the tall one, over the 2% that
+  the specification sets at the workload's power (design review J2, record
+  044, project row ``drop-data-activity``).
 
 Building releases 1.0 to 1.5
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
