@@ -147,11 +147,16 @@ Checks of the views
 OpenROAD against the layout, one session for each mode, compares the merged
 constraint files with the committed ones in the timer (``check-handoff-sdc``)
 and compares the views with release 1.5's tall views (``check-handoff-wide``).
-On run 66's views both read-backs passed, and the constraint check failed:
-its session that reads ``rrob_1g_func.sdc`` at SS timed out after 900 s.
-``make handoff`` stopped there, so the comparison with release 1.5's views was
-not run on them. The merged files are byte-equal to release 1.5's merged files
-(compared with ``cmp``).
+On run 66's views both read-backs passed. The first ``make handoff`` ran
+beside the release run's sign-offs, and the constraint check's session at SS
+timed out after 900 s; run again on the same views with the machine less
+loaded, the constraint check and the comparison passed::
+
+    PASS check-handoff-sdc: the merged SDCs of func, shift at SS, TT, FF match the committed ones item by item
+    PASS handoff-compare: ports equal by name, direction and width in the abstract, the netlist and 6 timing
+      models, constraints equal; outline, pin places, models, netlist and parasitics reported
+
+The merged files are byte-equal to release 1.5's merged files.
 
 ================================= =============================================
 Check                             Result (views of run 66)
@@ -168,9 +173,10 @@ pins of each model                744 in each of the six, the abstract's signal
 model against the block           within 2.7 ps at every compared port, SS, TT
                                   and FF, both modes
 clock-to-output by corner         shorter at each faster corner in both modes
-merged against committed          no result: the session at SS in func timed
-constraints                       out
-against release 1.5's views       not run
+merged against committed          equal item by item (``check-handoff-sdc``)
+constraints
+against release 1.5's views       ports and constraints equal
+                                  (``check-handoff-wide``)
 ================================= =============================================
 
 The comparison with release 1.5's views (``scripts/handoff_compare.py
@@ -181,7 +187,8 @@ added, on a port of another direction or bus width in any view, on any
 constraint that is added, removed or changed, and on a view that is missing or
 can't be read. ``make check-handoff-wide-fault OUTLINE=wide`` feeds it copies
 of the views with one such fault each. It refused each of them on the views
-of run 61, and the fault cases were not run on run 66's views.
+of run 66, and ``make port-slacks-fault OUTLINE=wide`` refused a port group
+off one edge and a missing abstract.
 
 Pins
 ----
@@ -468,11 +475,10 @@ Not measured
 * The sign-off's DRC ran on 77 of the die's 384 windows (run 66), and 77,353
   markers in 18 rules that the kit's stock blocks also break were not judged.
   The other windows are left to record 043.
-* The static drop rests on the workload's power. The drop with the write data
-  toggling every cycle is left to record 044.
-* The constraint check and the comparison with release 1.5's views have no
-  result on run 66's views (Checks of the views). The fault cases of the
-  comparison and of the port slacks were last run on the views of run 61.
+* The static drop rests on the workload's power. With every write-data bit
+  flipping each cycle the project's own analysis reads 2.20% on VDD and 2.13%
+  on VSS, over 2% (record 044), which the SoC's budget for the block must
+  take into account if its traffic can do that.
 * The port slacks come from the hand-off SPEF, and the sign-off's own port
   slacks by edge group were not read.
 * The kit has no antenna rules and no device-level LVS deck. The sign-off's LVS
