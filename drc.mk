@@ -18,9 +18,10 @@ DRC_CHECK_WINDOWS := $(shell grep -v '^\#' $(DRC_CHECK_WINDOWS_FILE) 2> /dev/nul
 DRC_FAULT_WINDOW  := 6,3
 DRC_FAULT_CLIP    := window_6_3
 
-# The rules that the sign-off reports as stock on the layouts of releases 1.1 and 1.3,
-# taken from the violations of their DRC runs. A marker of any other rule fails the check.
-DRC_STOCK_RULES   := GATE.S.1 LIG.LISD.S.7 LIG.S.4-5 LIG.SDT.S.8 M1.S.2 M4.S.3 M4.S.4 M4.S.5 M5.S.5 M5.W.2 M8.S.7 \
+# The rules that the sign-off reports as stock on the layouts of releases 1.1, 1.3 and
+# 1.5 (GATE.ACTIVE.S.4, in 14 runs of record 038), taken from the violations of their DRC
+# runs. A marker of any other rule fails the check.
+DRC_STOCK_RULES   := GATE.ACTIVE.S.4 GATE.S.1 LIG.LISD.S.7 LIG.S.4-5 LIG.SDT.S.8 M1.S.2 M4.S.3 M4.S.4 M4.S.5 M5.S.5 M5.W.2 M8.S.7 \
                      M8.S.8 M8.W.3 V0.S.1 V1.S.4 V2.M3.AUX.2 V4.M5.AUX.2 V5.M6.AUX.2 V6.M7.AUX.2 V7.M8.AUX.2
 
 drc_clips = $(PIN) $(KLAYOUT_PYTHON) scripts/drc_clip_check.py clip --gds $(DRC_CHECK_GDS) --def $(DRC_CHECK_DEF) \
