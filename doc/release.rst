@@ -39,6 +39,22 @@ to 1.5's (``runs/045-release-1.6.rst``):
 * release 1.5 builds from its commit (``make release-1.5``) and is the
   reference of the comparisons.
 
+============================================= ===============================
+Run                                           Result
+============================================= ===============================
+``make signoff SIGNOFF_FLAGS=--release`` on a SIGNOFF PASS with the release
+clean checkout of cf37233 (run 70)            bars for ``rrob_1g``, ``rrob``
+                                              and ``rrob_wide``, 29 checks
+                                              each; every project check and
+                                              release check passes; status 0
+The sign-off with ``--record`` of the wide    SIGNOFF PASS, 28 checks, the
+layout (run 66)                               ``rrob_wide`` rows of
+                                              ``runs/signoff.csv``
+``make handoff OUTLINE=wide`` on run 66's     every view written and read
+build                                         back; ports and constraints
+                                              equal to 1.5's
+============================================= ===============================
+
 ============================= ===================== =====================
 Figure (sign-off)             Tall, release 1.5's   Wide (run 66)
                               layout (run 55)
@@ -72,6 +88,22 @@ Open items of 1.6
   2.20% on VDD on the wide layout and 2.01% on the tall one, over the 2% that
   the specification sets at the workload's power (design review J2, record
   044, project row ``drop-data-activity``).
+
+Rebuilding release 1.6
+~~~~~~~~~~~~~~~~~~~~~~
+
+From a clean checkout with the project's history, with ``build`` pointing to
+an empty folder, on eight threads::
+
+    git checkout cf37233
+    make signoff SIGNOFF_FLAGS=--release
+    make handoff
+    make handoff OUTLINE=wide
+
+``make signoff`` builds and signs off both layouts and builds release 1.5 from
+its commit for the comparisons, so it needs the project's history. The cores
+of each layout are set with ``CPUS_tall`` and ``CPUS_wide``, and
+``SIGNOFF_JOBS=1`` runs the sign-offs one after another where memory is short.
 
 Building releases 1.0 to 1.5
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
