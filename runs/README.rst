@@ -86,7 +86,7 @@ Run Record                          Stage        WNS (ps) TNS (ps) Hold (ps) Ove
 68  ``043-drc-windows-wide.rst``    DRC only     as 66    as 66    as 66     as 66    0     as 66      as 66
 69  ``044-drop-data-activity.rst``  drop         as 66    as 66    as 66     as 66    as 66 as 66      as 66
 70  ``045-release-1.6.rst``         sign-off     see rec. see rec. see rec.  see rec. 0     see rec.   see rec.
-71  ``045-release-1.6.rst``         hand-off     as 70    as 70    as 70     as 70    as 70 as 70      as 70
+71  ``045-release-1.6.rst``         hand-off     as 66    as 66    as 66     as 66    as 66 as 66      as 66
 === =============================== ============ ======== ======== ========= ======== ===== ========== ======
 
 Run 6 is the trial at ``NUM_QUEUES`` = 16; its record has the other sizes.
@@ -157,8 +157,9 @@ group on further seeds of the tall layout, run 68 on seeds of the wide
 layout, and run 69 the project's own static drop analysis of both layouts
 with the write-data activity raised (record 044). Run 70 is the clean ``make
 signoff SIGNOFF_FLAGS=--release`` of release 1.6, which builds and signs off
-both layouts and release 1.5, and run 71 ``make handoff`` for both outlines in
-its build.
+both layouts and release 1.5 and compares the tall views with 1.5's, and run 71
+``make handoff OUTLINE=wide`` on run 66's build, whose layout run 70 rebuilt
+byte for byte.
 
 ``signoff.csv`` holds the main figures of runs 55 (``rrob_1g``), 56
 (``rrob``) and 66 (``rrob_wide``) as the sign-off wrote them (``--record``); later sign-off runs of
