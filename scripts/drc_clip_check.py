@@ -5,13 +5,14 @@ Usage:
   drc_clip_check.py clip --gds GDS --def DEF --lef LEF... --out FOLDER COLUMN,ROW...
   drc_clip_check.py check --deck LYDRC --stock 'RULE ...' --out FOLDER window_COLUMN_ROW*.gds...
 
-clip writes FOLDER/window_COLUMN_ROW.gds for each window of the 16 by 24 grid over
-the die, with the pins of the black-box macros of the LEF files drawn in. check runs
+clip writes FOLDER/window_COLUMN_ROW.gds for each window of the sign-off's grid over
+the die (16 by 24 on the tall die, 24 by 16 on the wide one), with the pins of the black-box macros of the LEF files drawn in. check runs
 the deck on each clip and fails on any marker in the window of a rule that is not in
 the stock list.
 """
 import argparse
 import html
+import math
 import os
 import re
 import subprocess
@@ -20,27 +21,35 @@ import sys
 import klayout.db as db
 import klayout.rdb as rdb
 
-DIE_WIDTH = 154.224
-DIE_HEIGHT = 231.390
-COLUMNS = 16
-ROWS = 24
+WINDOW = 10.0
 MARGIN = 0.6
+DIE_LAYER = (235, 0)
 CHECK = "check-drc-windows"
 # the platform's GDS layers of the LEF metals
 GDS_LAYERS = {"M1": 19, "M2": 20, "M3": 30, "M4": 40, "M5": 50, "M6": 60, "M7": 70, "M8": 80, "M9": 90}
 
 
-def window_box(column, row, margin):
-    width, height = DIE_WIDTH / COLUMNS, DIE_HEIGHT / ROWS
-    return db.DBox(column * width - margin, row * height - margin,
-                   (column + 1) * width + margin, (row + 1) * height + margin)
+# The sign-off cuts the die into windows of about 10 um, as many as cover it in each
+# direction. The die is the box on the die layer, which every clip keeps whole.
+class Grid:
+    def __init__(self, layout, path):
+        index = layout.find_layer(*DIE_LAYER)
+        box = layout.top_cell().dbbox_per_layer(index) if index is not None else db.DBox()
+        if box.empty() or box.left != 0 or box.bottom != 0:
+            raise ValueError(f"{path}: no die from the origin on layer {DIE_LAYER[0]}/{DIE_LAYER[1]}")
+        self.columns = math.ceil(box.width() / WINDOW - 1e-6)
+        self.rows = math.ceil(box.height() / WINDOW - 1e-6)
+        self.width, self.height = box.width() / self.columns, box.height() / self.rows
 
+    def window_box(self, column, row, margin):
+        return db.DBox(column * self.width - margin, row * self.height - margin,
+                       (column + 1) * self.width + margin, (row + 1) * self.height + margin)
 
-def parse_window(text):
-    found = re.fullmatch(r"(\d+),(\d+)", text)
-    if not found or int(found.group(1)) >= COLUMNS or int(found.group(2)) >= ROWS:
-        raise ValueError(f"window {text}: COLUMN,ROW within 16 by 24 expected")
-    return int(found.group(1)), int(found.group(2))
+    def parse_window(self, text):
+        found = re.fullmatch(r"(\d+),(\d+)", text)
+        if not found or int(found.group(1)) >= self.columns or int(found.group(2)) >= self.rows:
+            raise ValueError(f"window {text}: COLUMN,ROW within {self.columns} by {self.rows} expected")
+        return int(found.group(1)), int(found.group(2))
 
 
 # pin shapes of each macro; obstructions are left out, as in the sign-off's clips
@@ -116,8 +125,8 @@ def pin_boxes(def_path, lef_paths):
 
 # The tap cell placed nearest to the window's centre, the first one in the layout on a
 # tie. Without a tap in the clip, every device in it breaks ACTIVE.LUP.1.
-def nearest_tap(taps, column, row):
-    centre = window_box(column, row, 0).center()
+def nearest_tap(taps, grid, column, row):
+    centre = grid.window_box(column, row, 0).center()
     best = None
     for origin, instance in taps:
         distance = (origin.x - centre.x) ** 2 + (origin.y - centre.y) ** 2
@@ -132,6 +141,7 @@ def command_clip(arguments):
     layout = db.Layout()
     layout.read(arguments.gds)
     top = layout.top_cell()
+    grid = Grid(layout, arguments.gds)
     pins = pin_boxes(arguments.def_file, arguments.lef)
     taps = [(instance.dcplx_trans.disp, instance) for instance in top.each_inst()
             if instance.cell.name.startswith("TAPCELL")]
@@ -139,8 +149,8 @@ def command_clip(arguments):
         raise ValueError(f"{arguments.gds}: no tap cells")
     os.makedirs(arguments.out, exist_ok=True)
     for text in arguments.windows:
-        column, row = parse_window(text)
-        box = window_box(column, row, MARGIN)
+        column, row = grid.parse_window(text)
+        box = grid.window_box(column, row, MARGIN)
         clip = db.Layout()
         clip.dbu = layout.dbu
         clip_top = clip.create_cell(top.name)
@@ -154,7 +164,7 @@ def command_clip(arguments):
                 shapes.insert(iterator.shape(), iterator.trans())
                 iterator.next()
                 count += 1
-        tap = nearest_tap(taps, column, row)
+        tap = nearest_tap(taps, grid, column, row)
         for index in layout.layer_indexes():
             if layout.get_info(index).datatype == 0 and not tap.cell.bbox_per_layer(index).empty():
                 shapes = clip_top.shapes(clip.layer(layout.get_info(index)))
@@ -240,8 +250,11 @@ def clip_window(path):
     found = re.match(r"window_(\d+)_(\d+)", os.path.basename(path))
     if not found:
         raise ValueError(f"{path}: the name gives no window (window_COLUMN_ROW...gds)")
-    column, row = parse_window(f"{found.group(1)},{found.group(2)}")
-    return window_box(column, row, 0)
+    layout = db.Layout()
+    layout.read(path)
+    grid = Grid(layout, path)
+    column, row = grid.parse_window(f"{found.group(1)},{found.group(2)}")
+    return grid.window_box(column, row, 0)
 
 
 def command_check(arguments):

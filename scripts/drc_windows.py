@@ -3,7 +3,7 @@
 
 Usage:
   drc_windows.py place [--gds GDS] [--table FILE] [--check] RUN_FOLDER...
-  drc_windows.py report --table FILE... [--release 1.3] [--recorded SEED,...] [--gds GDS] [--out FILE]
+  drc_windows.py report --table FILE... --gds GDS [--release 1.3] [--recorded SEED,...] [--out FILE]
                         [--seeds-out FILE] [--windows-out FILE]
   drc_windows.py summary --table FILE RUN
 
@@ -19,6 +19,7 @@ import argparse
 import fcntl
 import glob
 import json
+import math
 import os
 import re
 import sys
@@ -26,12 +27,12 @@ from itertools import product
 
 import klayout.db as db
 
-DIE_WIDTH = 154.224
-DIE_HEIGHT = 231.390
-COLUMNS = 16
-ROWS = 24
-WIDTH = DIE_WIDTH / COLUMNS
-HEIGHT = DIE_HEIGHT / ROWS
+# The sign-off cuts the die into windows of about 10 um, as many as cover it in each
+# direction: 16 by 24 on the tall die, 24 by 16 on the wide one. The die is read from
+# the layout's die layer.
+DIE_WIDTH = DIE_HEIGHT = WIDTH = HEIGHT = None
+COLUMNS = ROWS = None
+WINDOW = 10.0
 
 # The sign-off clips each window with a margin of 0.6 um and keeps whole every shape
 # that touches it. It also adds the tap cell placed nearest to the window's centre,
@@ -39,6 +40,27 @@ HEIGHT = DIE_HEIGHT / ROWS
 MARGIN = 0.6
 TOLERANCE = 0.02
 DIE_LAYER = (235, 0)
+
+
+def set_die(width, height):
+    global DIE_WIDTH, DIE_HEIGHT, COLUMNS, ROWS, WIDTH, HEIGHT
+    DIE_WIDTH, DIE_HEIGHT = width, height
+    COLUMNS, ROWS = math.ceil(width / WINDOW - 1e-6), math.ceil(height / WINDOW - 1e-6)
+    WIDTH, HEIGHT = width / COLUMNS, height / ROWS
+
+
+def read_die(path):
+    options = db.LoadLayoutOptions()
+    options.layer_map = db.LayerMap()
+    options.layer_map.map(db.LayerInfo(*DIE_LAYER), 0)
+    options.create_other_layers = False
+    layout = db.Layout()
+    layout.read(path, options)
+    index = layout.find_layer(*DIE_LAYER)
+    box = layout.top_cell().dbbox_per_layer(index) if index is not None else db.DBox()
+    if box.empty() or box.left != 0 or box.bottom != 0:
+        raise ValueError(f"{path}: no die from the origin on layer {DIE_LAYER[0]}/{DIE_LAYER[1]}")
+    set_die(box.width(), box.height())
 
 
 def die_box(column, row, margin=0.0):
@@ -51,6 +73,7 @@ class Layout:
         self.layout = db.Layout()
         self.layout.read(path)
         self.top = self.layout.top_cell()
+        read_die(path)
         self.taps = db.Region()
         for instance in self.top.each_inst():
             if instance.cell.name.startswith("TAPCELL"):
@@ -225,7 +248,7 @@ def seed_of(name):
 
 
 def grid_map(counts, covered):
-    lines = ["draws per window (row 23 at the top; # checked, digit or + seeds that drew it, . none):"]
+    lines = [f"draws per window (row {ROWS - 1} at the top; # checked, digit or + seeds that drew it, . none):"]
     for row in reversed(range(ROWS)):
         cells = []
         for column in range(COLUMNS):
@@ -303,6 +326,7 @@ def command_summary(arguments):
 
 
 def command_report(arguments):
+    read_die(arguments.gds)
     runs = read_tables(arguments.table)
     recorded = arguments.recorded.split(",") if arguments.recorded else []
     full = [name for name in runs if not name.startswith("clips-")]
@@ -415,7 +439,7 @@ def main():
     reporting.add_argument("--out")
     reporting.add_argument("--seeds-out", help="writes the seeds to run, one a line, in greedy order")
     reporting.add_argument("--windows-out", help="writes the windows that no run checked, one a line")
-    reporting.add_argument("--gds", help="the layout, to class the windows by their logic cells")
+    reporting.add_argument("--gds", required=True, help="the layout, for its die and to class the windows by their logic cells")
     reporting.add_argument("--recorded", help="seeds of earlier runs, whose windows come from their clips")
     summarizing = commands.add_parser("summary")
     summarizing.add_argument("--table", required=True)
