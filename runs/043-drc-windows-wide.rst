@@ -106,7 +106,11 @@ clean clip. This is not the sign-off of record.
 What failed
 -----------
 
-``make check-drc-windows`` fails on the wide layout, as above, until the two
-scripts take the die's grid. The sign-off runs cover 292 windows against the
+With the scripts' grid change committed, ``make check-drc-windows
+OUTLINE=wide`` ran on the 92 windows left in 18.8 minutes and passed::
+
+    PASS check-drc-windows: 92 clips, 48456 markers in the windows, all in stock rules
+
+The sign-off runs cover 292 windows against the
 target of 338. The target needs some 40 runs at about 20 minutes on two cores,
 and the session allowed 15, on two cores at first and six in its last hour.
