@@ -83,7 +83,7 @@ the 52 left:
   release 1.1's layout), so missing one in 114 seeds is to be expected and
   shows no fault in the command; a ``tool:`` reason is not supported.
 * 19 were drawn by sampled seeds that were not run in full, because the
-  session's time allowed 35 full runs. Each of them needs a run of its own
+  time given allowed 35 full runs. Each of them needs a run of its own
   for one or two windows.
 
 ``runs/030-drc-windows-1.3.txt`` lists the runs, the draws per window and each
@@ -106,7 +106,7 @@ What failed
 
 The first samples and runs were taken on two earlier layouts of release 1.3,
 before its pins were set to release 1.2's and before the hold round, and were
-thrown away with them. A restart of the session's shell stopped five full runs
+thrown away with them. A restart of the shell that ran them stopped five full runs
 near their end; they were run again. Two queues once ran side by side and
 started three seeds twice, which the sign-off refused ("another run is using")
 and which were run once.

@@ -3,8 +3,8 @@ DRC windows of release 1.5
 
 Each sign-off run checks 77 of the die's 384 windows, drawn by its seed and
 weighted by what a window holds (record 025). Release 1.5's layout is new, so
-its cover started again by record 030's method (run 58), late in the session
-that built the layout.
+its cover started again by record 030's method (run 58), soon after the
+layout was built.
 
 The runs read a copy of run 55's GDS and DEF through a copy of
 ``signoff/rrob_1g.toml`` whose ``[files]`` name that copy. The release run's
@@ -36,7 +36,7 @@ seed out::
 With the default seed the ten runs check 239 of the 384 windows. Every run
 passed with markers only in stock rules. Of the 145 windows left, 107 were
 drawn by none of the 29 sampled seeds, 73 of them holding no logic cell. The
-session's time ended the round there, because the layout was settled late,
+time given ended the round there, because the layout was settled late,
 after the design review's findings (record 037), and the release run took
 eight of the fifteen cores while the seeds ran.
 
@@ -133,8 +133,8 @@ by hand on that window alone, with the same deck and stock list, fails on it::
 What failed
 -----------
 
-No run failed. The second round ended at the session's time budget 25
-windows short of release 1.4's 338.
+No run failed. The second round ended at its time budget 25 windows short of
+release 1.4's 338.
 
 ``scripts/drc_sample.py`` and ``scripts/drc_queue.sh`` start no run with less
 than 30 GB free on ``/var/cache`` (31.5 and 32 GB with the room that the run

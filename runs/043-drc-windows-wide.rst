@@ -25,7 +25,7 @@ check-drc-windows`` is refused as before. The counts below were made with
 copies of the two scripts that carried this change before it was committed,
 and placed every clip of every sampled seed in exactly one window. In the
 copies of the sampler and the queue the disk floor was lowered from 30 GB to
-6 GB, because the build disk had 11 GB free when the session began.
+6 GB, because the build disk had 11 GB free when the runs began.
 
 Sampling and runs
 -----------------
@@ -113,4 +113,4 @@ OUTLINE=wide`` ran on the 92 windows left in 18.8 minutes and passed::
 
 The sign-off runs cover 292 windows against the
 target of 338. The target needs some 40 runs at about 20 minutes on two cores,
-and the session allowed 15, on two cores at first and six in its last hour.
+and the time given allowed 15, on two cores at first and six in the last hour.
