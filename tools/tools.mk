@@ -8,11 +8,11 @@ SYNTH_RUN    = $(PIN) gatesyn tools/synth.tcl
 
 # placement and routing; --no-guess stops at a constraint that matches nothing,
 # and the hook names the end checks of each stage
-# With a scene for each corner (hold_fast_derates), every corner's libraries are read
-# without a corner and the scenes pick theirs, which the router reports as cells met
-# again in a later library; that message alone is let through for such an outline.
-PNR_ALLOW_wide = --allow STA-9719
-PNR_RUN      = $(PIN) laypnr --no-guess $(PNR_ALLOW_$(OUTLINE)) -exit tools/pnr_stage.tcl
+# With a scene for each corner (hold_fast_derates, both outlines from release 1.7),
+# every corner's libraries are read without a corner and the scenes pick theirs, which
+# the router reports as cells met again in a later library; that message alone is let
+# through.
+PNR_RUN      = $(PIN) laypnr --no-guess --allow STA-9719 -exit tools/pnr_stage.tcl
 
 # equivalence of the last netlist against the RTL
 EQUIV_RUN    = $(PIN) tools/equiv.sh
