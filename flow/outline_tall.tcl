@@ -25,11 +25,11 @@ set scan_edge        north
 # each column
 set spare_layout     columns
 
-# the layout stages extract with the router's own extractor
-set signoff_extraction 0
+# the layout stages extract as the sign-off does (record 041)
+set signoff_extraction 1
 
-# every corner is timed with the slow corner's derates
-set hold_fast_derates 0
+# each corner is timed with its own derates, FF without aging (record 040)
+set hold_fast_derates 1
 
 # clock drivers leave the one-ended rails beside the macro columns over the core's height
 set driver_bands columns
