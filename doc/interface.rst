@@ -241,6 +241,17 @@ is at most 5 cycles, and 4 in the design, with ``cmd_ready`` high, whatever the
 state of the table and the chunk map, because ``axi_arready`` accepts only
 requests that will find space.
 
+Data patterns
+~~~~~~~~~~~~~
+
+The block meets its power and static drop limits for any data on ``ret_data``
+and R, the patterns of LPDDR5 training and test included, such as
+checkerboards and streams in which each beat is the complement of the one
+before. From release 1.7 a stored beat reaches only the data inputs of the
+half of the buffer banks that holds its slot (banks 0 to 3 or 4 to 7, by bit
+2 of the slot), so that at most one half's data inputs switch in a cycle. The
+ports, their timing and the order of release are unchanged by this.
+
 Errors
 ~~~~~~
 

@@ -124,7 +124,8 @@ module rrob #(
   logic                           arrival_valid;
   logic [8:0]                     arrival_slot;
   logic [7:0]                     write_mask;
-  logic [255:0]                   write_data;
+  logic [255:0]                   write_data_west;
+  logic [255:0]                   write_data_east;
   logic                           write_new;
   logic                           grant_error;
   logic                           drop_valid;
@@ -239,7 +240,8 @@ module rrob #(
     .arrival_valid       (arrival_valid),
     .arrival_slot        (arrival_slot),
     .write_mask          (write_mask),
-    .write_data          (write_data),
+    .write_data_west     (write_data_west),
+    .write_data_east     (write_data_east),
     .write_new           (write_new),
     .drop_valid          (drop_valid),
     .drop_free           (drop_free),
@@ -294,7 +296,8 @@ module rrob #(
     .test_enable   (scan_en),
     .write_fire    (arrival_valid),
     .write_slot    (arrival_slot),
-    .write_data    (write_data),
+    .write_data_west (write_data_west),
+    .write_data_east (write_data_east),
     .write_new     (write_new),
     .release_grant (release_grant),
     .read_valid    (read_valid),

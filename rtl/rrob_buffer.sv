@@ -5,7 +5,8 @@ module rrob_buffer (
 
   input  logic         write_fire,
   input  logic [8:0]   write_slot,
-  input  logic [255:0] write_data,
+  input  logic [255:0] write_data_west,
+  input  logic [255:0] write_data_east,
   input  logic         write_new,
 
   input  logic         release_grant,
@@ -71,7 +72,7 @@ module rrob_buffer (
       .chip_enable  (port_enable),
       .write_enable (port_write),
       .address      (port_address),
-      .write_data   (write_data),
+      .write_data   (b < 4 ? write_data_west : write_data_east),
       .read_data    (bank_data[b])
     );
 
@@ -106,8 +107,17 @@ module rrob_buffer (
     .gated_clk   (history_two_clock)
   );
 
+  // column of the beat in the write-data registers
+  logic write_east;
+
+  always_ff @(posedge clk) begin
+    if (write_fire) begin
+      write_east <= write_slot[2];
+    end
+  end
+
   always_ff @(posedge history_one_clock) begin
-    history_one <= write_data;
+    history_one <= write_east ? write_data_east : write_data_west;
   end
 
   always_ff @(posedge history_two_clock) begin

@@ -24,7 +24,8 @@ module rrob_ret_write (
   output logic         arrival_valid,
   output logic [8:0]   arrival_slot,
   output logic [7:0]   write_mask,
-  output logic [255:0] write_data,
+  output logic [255:0] write_data_west,
+  output logic [255:0] write_data_east,
   output logic         write_new,
 
   output logic         drop_valid,
@@ -147,18 +148,33 @@ module rrob_ret_write (
 
   assign error_value = error_map[error_slot];
 
-  // shared write-data register for all eight banks
-  logic write_clock;
+  // A write-data register for each half of the banks, loaded only for a write to that
+  // half, so that the other half's data pins and their buffer trees keep still whatever
+  // the data. Banks 0 to 3 stand in the west macro column of the tall layout and in the
+  // west pair of columns of the wide one, each half beside a channel of its own there.
+  logic west_clock;
+  logic east_clock;
 
-  rrob_clock_gate u_write_gate (
+  rrob_clock_gate u_west_gate (
     .clk         (clk),
-    .enable      (accept),
+    .enable      (accept & ~return_slot[2]),
     .test_enable (test_enable),
-    .gated_clk   (write_clock)
+    .gated_clk   (west_clock)
   );
 
-  always_ff @(posedge write_clock) begin
-    write_data <= return_data;
+  rrob_clock_gate u_east_gate (
+    .clk         (clk),
+    .enable      (accept & return_slot[2]),
+    .test_enable (test_enable),
+    .gated_clk   (east_clock)
+  );
+
+  always_ff @(posedge west_clock) begin
+    write_data_west <= return_data;
+  end
+
+  always_ff @(posedge east_clock) begin
+    write_data_east <= return_data;
   end
 
   always_ff @(posedge clk) begin
