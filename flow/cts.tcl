@@ -173,100 +173,22 @@ foreach net [lsort -unique $gated_nets] {
   }
 }
 
-# Beside a macro column the rails stop at the halo, and a strap over the halo lands no
-# stack, so each rail there is fed from one end only, at the first strap of its net away
-# from the column. The legalizer puts the tree's strongest drivers against the halo, at
-# the unfed end. Those drivers move out to the first place where both nets are fed, so
-# that their current does not run the length of the rails.
-set straps [dict create VDD {} VSS {}]
-foreach supply {VDD VSS} {
-  foreach swire [[$block findNet $supply] getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
-      dict lappend straps $supply [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-    }
-  }
-}
-set edges {}
-set keepouts {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $macro_master} continue
-  set box [$inst getBBox]
-  lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}] x0 y0 x1 y1
-  lappend keepouts [list [expr {$x0 - $macro_halo}] [expr {$y0 - $macro_halo}] [expr {$x1 + $macro_halo}] [expr {$y1 + $macro_halo}]]
-  lappend edges [list [expr {[ord::dbu_to_microns [$box xMin]] - $macro_halo}] -1] [list [expr {[ord::dbu_to_microns [$box xMax]] + $macro_halo}] 1]
-}
-
-# Where the macros stand in a band across the core (driver_bands of macro_rows), a band
-# runs only beside its macro's rows, and an edge that another macro's keep-out adjoins
-# has no rails beside it.
-if {$driver_bands eq "macro_rows"} {
-  set edges {}
-  foreach keepout $keepouts {
-    lassign $keepout x0 y0 x1 y1
-    foreach {edge_x side} [list $x0 -1 $x1 1] {
-      set beyond [expr {$edge_x + $side * 0.1}]
-      set covered 0
-      foreach other $keepouts {
-        lassign $other ox0 oy0 ox1 oy1
-        if {$other ne $keepout && $beyond > $ox0 && $beyond < $ox1 && ($y0 + $y1) / 2 > $oy0 && ($y0 + $y1) / 2 < $oy1} {
-          set covered 1
-        }
-      }
-      if {!$covered} {
-        lappend edges [list $edge_x $side $y0 $y1]
-      }
-    }
-  }
-}
-# each band runs from a halo edge, on the side away from the column, to the farther of
-# the two nets' first straps
-set bands {}
-foreach edge [lsort -unique $edges] {
-  lassign $edge edge_x side rows_y0 rows_y1
-  set target {}
-  foreach supply {VDD VSS} {
-    set first {}
-    foreach strap_x [dict get $straps $supply] {
-      if {($strap_x - $edge_x) * $side <= 0} continue
-      if {$first eq "" || abs($strap_x - $edge_x) < abs($first - $edge_x)} {
-        set first $strap_x
-      }
-    }
-    if {$first eq ""} {
-      error "no $supply strap on M9 beside the macro halo edge at [format %.2f $edge_x] um"
-    }
-    if {$target eq "" || abs($first - $edge_x) > abs($target - $edge_x)} {
-      set target $first
-    }
-  }
-  lappend bands [list $edge_x $target $side {*}[expr {$rows_y0 eq "" ? {} : [list $rows_y0 $rows_y1]}]]
-}
-set moved 0
+# The legalizer puts the tree's strongest drivers against the macro halos, at the
+# unfed ends of the rails, and those drivers move out to where both nets are fed.
+set bands [one_ended_bands]
+set drivers {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![regexp $edge_driver_cells $master] || [$inst isDoNotTouch] || [string match spare_* [$inst getName]]} continue
-  set clock_driver 0
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-      set clock_driver 1
-    }
-  }
-  if {!$clock_driver} continue
-  set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
-  set cell_x [expr {[ord::dbu_to_microns [lindex [$inst getLocation] 0]] + $width / 2}]
-  set cell_y [ord::dbu_to_microns [lindex [$inst getLocation] 1]]
-  foreach band $bands {
-    lassign $band edge_x target side rows_y0 rows_y1
-    if {$rows_y0 ne "" && ($cell_y < $rows_y0 || $cell_y > $rows_y1)} continue
-    if {($cell_x - $edge_x) * $side > 0 && ($target - $cell_x) * $side > 0} {
-      $inst setLocation [ord::microns_to_dbu [expr {$target - $width / 2}]] [lindex [$inst getLocation] 1]
-      incr moved
+      lappend drivers $inst
       break
     }
   }
 }
-puts "$moved clock drivers moved out of the one-ended rails beside the macro columns, bands [join [lmap band $bands {format %.2f-%.2f {*}[lrange $band 0 1]}] {, }]"
+set moved [move_out_of_bands $drivers $bands]
+puts "$moved clock drivers moved out of the one-ended rails beside the macro columns and the core's edges, bands [join [lmap band $bands {format %.2f-%.2f {*}[lrange $band 0 1]}] {, }]"
 
 foreach inst [$block getInsts] {
   if {[string match ICGx1_* [[$inst getMaster] getName]]} {

@@ -49,8 +49,10 @@ for {set round 1} {1} {incr round} {
   extract_layout $spef
   read_tree_constraints [list read_spef $spef]
   set limits [count_limit_violations]
-  if {$limits == 0 || $round > 2} break
-  puts "extracted: $limits pins over a limit, slew round $round"
+  set_data_slew_limit $data_slew_aim
+  set over_aim [sta::max_slew_violation_count]
+  if {($limits == 0 && $over_aim == 0) || $round > 2} break
+  puts "extracted: $limits pins over a limit, $over_aim over the data slew aim, slew round $round"
   remove_fillers
   set standing {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -75,6 +77,13 @@ for {set round 1} {1} {incr round} {
   puts "router markers after the slew round: [count_markers $::env(RESULTS_DIR)/eco_drc.rpt]"
   filler_placement $fill_cells
 }
+
+if {$over_aim > 0} {
+  puts "data slew aim: $over_aim pins stay over it after the last slew round"
+}
+
+# the constraints again, with the data slew limit in place of the aim
+read_tree_constraints [list read_spef $spef]
 
 global_connect
 check_placement -verbose

@@ -33,6 +33,11 @@ if {[worst_slack -max] < 0} {
 }
 free_bus_trees $held
 repair_hold $hold_margin
+
+# The write-data trees' cells leave the one-ended rails as the clock drivers do, because
+# with the data flipping in every cycle their current sets the drop there (record 046).
+set tree_cells [bus_tree_cells]
+puts "[move_out_of_bands $tree_cells [one_ended_bands]] of the [llength $tree_cells] cells of the write-data trees moved out of the one-ended rails"
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(RESULTS_DIR)/congestion_repaired.rpt

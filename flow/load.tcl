@@ -228,6 +228,138 @@ proc free_bus_trees {held} {
   }
 }
 
+# buffers, inverters and delay cells of the slack buses' trees
+proc bus_tree_cells {} {
+  global slack_buses
+  set queue {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach pattern $slack_buses {
+      if {[string match $pattern [$inst getName]]} {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend queue [$iterm getNet]
+          }
+        }
+      }
+    }
+  }
+  set cells {}
+  set seen [dict create]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+      if {[dict exists $seen [$inst getName]]} continue
+      dict set seen [$inst getName] 1
+      lappend cells $inst
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return $cells
+}
+
+# Beside a macro column the rails stop at the halo, and a strap over the halo lands no
+# stack, so each rail there is fed from one end only, at the first strap of its net away
+# from the column. The rails also end at the core's west and east edges. Each band runs
+# from such an edge, away from the column or into the core, to the farther of the two
+# nets' first straps, as x0 x1 side and, where the macros stand in a band across the
+# core (driver_bands of macro_rows), the rows beside its macro.
+proc one_ended_bands {} {
+  global driver_bands macro_halo macro_master
+  set block [ord::get_db_block]
+  set straps [dict create VDD {} VSS {}]
+  foreach supply {VDD VSS} {
+    foreach swire [[$block findNet $supply] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
+        dict lappend straps $supply [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      }
+    }
+  }
+  set edges {}
+  set keepouts {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $macro_master} continue
+    set box [$inst getBBox]
+    lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}] x0 y0 x1 y1
+    lappend keepouts [list [expr {$x0 - $macro_halo}] [expr {$y0 - $macro_halo}] [expr {$x1 + $macro_halo}] [expr {$y1 + $macro_halo}]]
+    lappend edges [list [expr {[ord::dbu_to_microns [$box xMin]] - $macro_halo}] -1] [list [expr {[ord::dbu_to_microns [$box xMax]] + $macro_halo}] 1]
+  }
+
+  # an edge that another macro's keep-out adjoins has no rails beside it
+  if {$driver_bands eq "macro_rows"} {
+    set edges {}
+    foreach keepout $keepouts {
+      lassign $keepout x0 y0 x1 y1
+      foreach {edge_x side} [list $x0 -1 $x1 1] {
+        set beyond [expr {$edge_x + $side * 0.1}]
+        set covered 0
+        foreach other $keepouts {
+          lassign $other ox0 oy0 ox1 oy1
+          if {$other ne $keepout && $beyond > $ox0 && $beyond < $ox1 && ($y0 + $y1) / 2 > $oy0 && ($y0 + $y1) / 2 < $oy1} {
+            set covered 1
+          }
+        }
+        if {!$covered} {
+          lappend edges [list $edge_x $side $y0 $y1]
+        }
+      }
+    }
+  }
+  set core [$block getCoreArea]
+  lappend edges [list [ord::dbu_to_microns [$core xMin]] 1] [list [ord::dbu_to_microns [$core xMax]] -1]
+
+  set bands {}
+  foreach edge [lsort -unique $edges] {
+    lassign $edge edge_x side rows_y0 rows_y1
+    set target {}
+    foreach supply {VDD VSS} {
+      set first {}
+      foreach strap_x [dict get $straps $supply] {
+        if {($strap_x - $edge_x) * $side <= 0} continue
+        if {$first eq "" || abs($strap_x - $edge_x) < abs($first - $edge_x)} {
+          set first $strap_x
+        }
+      }
+      if {$first eq ""} {
+        error "no $supply strap on M9 beside the rail edge at [format %.2f $edge_x] um"
+      }
+      if {$target eq "" || abs($first - $edge_x) > abs($target - $edge_x)} {
+        set target $first
+      }
+    }
+    lappend bands [list $edge_x $target $side {*}[expr {$rows_y0 eq "" ? {} : [list $rows_y0 $rows_y1]}]]
+  }
+  return $bands
+}
+
+# Each cell whose centre lies in a band moves onto the band's far strap, and the
+# legalizer then places it. Returns the number moved.
+proc move_out_of_bands {insts bands} {
+  set moved 0
+  foreach inst $insts {
+    set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
+    set cell_x [expr {[ord::dbu_to_microns [lindex [$inst getLocation] 0]] + $width / 2}]
+    set cell_y [ord::dbu_to_microns [lindex [$inst getLocation] 1]]
+    foreach band $bands {
+      lassign $band edge_x target side rows_y0 rows_y1
+      if {$rows_y0 ne "" && ($cell_y < $rows_y0 || $cell_y > $rows_y1)} continue
+      if {($cell_x - $edge_x) * $side > 0 && ($target - $cell_x) * $side > 0} {
+        $inst setLocation [ord::microns_to_dbu [expr {$target - $width / 2}]] [lindex [$inst getLocation] 1]
+        incr moved
+        break
+      }
+    }
+  }
+  return $moved
+}
+
+
 # Hold repair alone may use the kit's delay cells, which the dont-use list bars from
 # every other step.
 proc repair_hold {margin} {
@@ -506,6 +638,21 @@ proc count_markers {file} {
     error "the router's check report $file holds text but no marker that this count reads"
   }
   return $count
+}
+
+# a limit on data slew in every mode, in place of the constraints' own
+proc set_data_slew_limit {limit} {
+  set modes [expr {[info exists ::scene_corners] ? [lmap name $::scene_corners {string tolower $name}] : {{}}}]
+  foreach mode $modes {
+    if {$mode ne ""} {
+      set_mode $mode
+    }
+    set_max_transition -data_path $limit [all_clocks]
+    set_max_transition $limit [current_design]
+  }
+  if {[info exists ::scene_corners]} {
+    set_mode [string tolower [lindex $::scene_corners 0]]
+  }
 }
 
 # pins over their slew, capacitance or fanout limit

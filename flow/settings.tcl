@@ -128,3 +128,7 @@ set antenna_margin   30
 # flow had less than 20 ps, so 6 ps keeps the sign-off at the 5 ps target.
 set fill_cells       {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 set hold_margin_eco  6
+# Data pins over the 75.3 ps aim on the extracted wires get a round of slew repair with
+# the aim as their limit, less 0.8 ps for the gap between the flow's timer and the
+# sign-off's.
+set data_slew_aim    74.5
