@@ -151,7 +151,7 @@ module rrob_ret_write (
   // A write-data register for each half of the banks, loaded only for a write to that
   // half, so that the other half's data pins and their buffer trees keep still whatever
   // the data. Banks 0 to 3 stand in the west macro column of the tall layout and in the
-  // west pair of columns of the wide one, each half beside a channel of its own there.
+  // west pair of columns of the wide one.
   logic west_clock;
   logic east_clock;
 
