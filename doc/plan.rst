@@ -39,8 +39,8 @@ Units
    * - Return write path
      - ``rrob_ret_write``
      - east input register, copy of the return's bank for the arbiter, check
-       for unexpected returns, 512-bit valid bitmap, 512-bit error bitmap, one
-       write-data register for all banks
+       for unexpected returns, 512-bit valid bitmap, 512-bit error bitmap, a
+       write-data register for each half of the banks
    * - Head scan and release arbiter
      - ``rrob_head_scan``
      - current and following slot of each queue with their valid bits, beats
@@ -113,9 +113,9 @@ Return path, for a beat that heads its queue and wins arbitration at once:
 Cycle Work
 ===== ======================================================================
 0     return sampled into the east input register
-1     return check, write-data register, the bank's address and enables and
-      the valid bit loaded at edge 1, the head scan compares the slot with
-      each queue's two pointers
+1     return check, the half's write-data register, the bank's address and
+      enables and the valid bit loaded at edge 1, the head scan compares the
+      slot with each queue's two pointers
 2     SRAM write at edge 2, arbitration, grant register loaded at edge 2
       with the bank's read port, or for a forwarded beat with the first
       history register
@@ -178,7 +178,7 @@ register. The head scan marks such a beat when the return's slot matches the
 slot that will head the queue in the next cycle, which is the current slot, or
 the following slot if the queue is granted in the cycle of the match. A
 forwarded grant makes no SRAM read and is not held back by a write to its bank.
-The beat passes from the write-data register through two history registers,
+The beat passes from its write-data register through two history registers,
 each of which loads whenever the stage before it holds a new beat. The read
 multiplexer takes it from the second register two cycles after the grant, the
 cycle in which the SRAM output of a read granted at the same time would arrive.
@@ -206,11 +206,17 @@ bits, 16 KB in all. Slot ``s`` is in bank ``s[2:0]`` at row ``s[8:3]``. The
 beats of a request have consecutive slots, so they fall into consecutive banks.
 Each bank does one read or one write in a cycle.
 
-One write-data register drives the data inputs of all eight banks. Only the
-address, write enable and chip enable are held for each bank. A register for
-each bank would put over 2,000 macro inputs behind their own hold buffers. With
-one register the hold buffers on the data inputs can sit before the fanout.
-A dropped return loads neither the write-data register nor the history.
+A write-data register for each half of the banks drives the data inputs of
+its four banks: one for banks 0 to 3, one for banks 4 to 7, by bit 2 of the
+slot. Each loads only for an accepted return to its half, so at most one of
+them switches in a cycle, whatever the data (Power integrity). The first
+history register loads from the half written in the cycle before, which a
+one-bit register holds. Only the address, write enable and chip enable are held
+for each bank. A register for each bank would put over 2,000 macro inputs
+behind their own hold buffers. With a register for each half the hold buffers
+on the data inputs can still sit before most of the fanout. Up to release 1.6
+one register drove all eight banks. A dropped return loads neither write-data
+register nor the history.
 
 The 8:1 read multiplexer sits in the data channel between the two macro
 columns, whose pins face it. Its select is registered from the grant register,
@@ -653,7 +659,8 @@ repair on the routed wires, which reroutes only what it changed.
 Write-data bus
 ~~~~~~~~~~~~~~
 
-Slew repair buffers the write-data register's 256 nets to the eight macros,
+Slew repair buffers the write-data register's 256 nets to the eight macros
+(from release 1.7 each half's 256 nets to its four macros and the history),
 and those trees reach the macros' data pins with about 680 ps to spare at
 placement. Setup repair nevertheless rebuilt them, 2,761 cells at placement
 and 3,612 at the end in release 1.4's first layout (run 38). Setup repair now
@@ -668,7 +675,8 @@ Each was built to the GDS on the gated RTL and compared with the same base
 * A write-data register for each macro column, loaded only for writes to its
   column, so that the other column's data pins and trees keep still. It cut
   the standard cells' power to 15.1 mW, but added 2,137 placed cells and
-  260 um2, which puts the cell count over its target.
+  260 um2, which put the cell count over release 1.4's target. Release 1.7
+  takes it for the static drop at the worst-case data (Power integrity).
 * Synthesis at high effort saved 62 um2, but the equivalence checker left
   one point of its netlist undecided against release 1.3's.
 * Power recovery on paths with slack, on placement and on global routes: the
@@ -1257,6 +1265,113 @@ their ports stand at the strips' middle heights of run 61's placement, at
 5.3 to 39.7 um, and those of chains 9 to 11, whose strips the register port
 covers, beside it at 53.5, 55.5 and 97.5 um. The sign-off figures of the
 release layout are those of record 042.
+
+Power integrity
+---------------
+
+The specification limits the static drop to 2% of 0.70 V on each rail at TT
+with the workload's power. Both SoCs train and test LPDDR5 with checkerboards
+and with return streams in which each beat is the complement of the one
+before, and the block has no say over the data it is given, so the limit must
+hold for any data. The sign-off judges the drop at the testbench's workload.
+The project's own analysis (``make check-drop-data``, record 046) judges it
+with every bit of the write data and the read data flipping in every cycle
+and the rest of the block at the workload, and it matches the sign-off at the
+workload within 0.1 points on the same layout. The release aims at 1.6% there.
+
+Cause
+~~~~~
+
+Up to release 1.6 one write-data register drove the data pins of all eight
+macros in every write, through about 2,600 buffers on the tall layout and
+3,200 on the wide one. These trees drew 5.2 to 5.9 mW at the workload's 0.445
+toggles a cycle and 11.7 to 13.2 mW at one toggle a cycle. Their slew buffers
+stand beside the macros' data pins, where the rails stop at the halos and are
+fed from one end (Power grid), and every worst point of record 044 is one of
+them. With the write data flipping in every cycle the drop reached 2.01% on
+VDD on the tall layout and 2.20% on VDD and 2.13% on VSS on the wide one. The
+wide layout's clock root stood at the core's west edge, where the rails run
+10.4 um from the edge to the first VDD strap (design review J7).
+
+Fix
+~~~
+
+============================= =================================================
+Lever                         Change
+============================= =================================================
+activity (RTL)                a write-data register for each half of the
+                              banks, loaded only for a write to its half
+                              (Memories)
+placement, clock              clock drivers, the root included, leave the
+                              one-ended rails at the core's west and east
+                              edges, as they leave those beside the macros
+placement, trees              at global route, after the last repair, every
+                              buffer, inverter and delay cell of the
+                              write-data trees that stands on a one-ended rail
+                              beside a macro or the core's edge moves onto the
+                              far strap of that rail, and is then legalized
+data slew                     data pins over the 75.3 ps aim on the extracted
+                              wires get a round of slew repair with 74.5 ps as
+                              their limit, in the ECO stage
+grid                          unchanged
+============================= =================================================
+
+At most one write-data register loads in a cycle in the functional mode: the
+two clock gates' enables exclude each other, and ``accept`` is low in reset
+and for a dropped return (design review K5). So whatever the data and the
+order of the banks, the two halves' trees together toggle at most once a
+cycle. The static drop is linear in the currents, so its worst case over all
+data is one half's trees at one toggle a cycle with the other's still, and
+the analysis runs both halves so. Returns can go to one half for as long as
+the scheduler likes, so the average rate is the measure. In shift both
+registers load, at the shift clock's 5 ns.
+
+The split alone did not bring the worst case under the limit (design review
+K1 and K2). Each column's data pins face its own edge of the channel, so on
+the tall layout the west half's trees still stood at the west edge of the
+channel, where the VDD rails run 10.2 um to their first stack. On the wide
+layout the two registers stand along the return bus, and some cells of each
+half's trees lie in the other pair's channel. The worst drop is set by the
+current at the unfed end of a rail, not by the block's total, so the trees'
+cells had to leave those ends. They move up to 10.2 um away from the pins
+they drive, which costs a little of the trees' slew, and the ECO stage mends
+the pins that then read over the slew aim.
+
+The grid stays as built. An extra strap of each net just outside every halo
+edge would feed those rails from both ends, but its stacks take M3, M5 and M7
+tracks and M4 landings at the edge where the macros' pins enter (Power grid),
+and the placement lever met the aim without it.
+
+Cost and result
+~~~~~~~~~~~~~~~
+
+The levers were judged one at a time, each on the layout before it, at the
+sign-off's slack, electrical, power, drop and clock checks, and the worst-case
+drop by the project's analysis with the write data alone (record 047).
+
+=========================== ============ ============ ============ ============
+Figure                      Tall, 1.6    Tall, 1.7    Wide, 1.6    Wide, 1.7
+=========================== ============ ============ ============ ============
+setup, func SS              +15.6 ps     +41.4 ps     +28.7 ps     +32.9 ps
+hold SS / FF                +21.6 /      +16.3 /      +9.6 /       +14.9 /
+                            +7.6 ps      +6.0 ps      +6.1 ps      +6.1 ps
+power / standard cells      48.4 /       47.3 /       49.0 /       47.6 /
+                            18.3 mW      17.2 mW      18.9 mW      17.4 mW
+cell area                   7,893 um2    8,154 um2    8,060 um2    8,293 um2
+placed cells / hold cells   56,426 /     56,795 /     55,613 /     57,967 /
+                            3,129        1,482        923          1,342
+drop at the workload, VDD / 0.99 /       0.67 /       1.03 /       0.52 /
+VSS                         0.55%        0.64%        0.96%        0.58%
+worst case, write data      2.01 /       0.65 /       2.20 /       1.25 /
+alone, VDD / VSS            1.06%        0.94%        2.13%        1.19%
+data slew, SS               75.3 ps      74.6 ps      79.8 ps      74.8 ps
+=========================== ============ ============ ============ ============
+
+The worst case of release 1.6 has both halves at one toggle a cycle, since it
+had one register; that of release 1.7 is the worse of its two halves. The
+tall layout's VSS drop at the workload rose over its 0.61% aim, because the
+trees' cells gather east of the VDD strap at 87.08 um, half-way between two
+VSS straps.
 
 Planned size
 ------------
