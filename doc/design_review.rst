@@ -935,3 +935,291 @@ worst setup endpoint (``axi_rready``)  +18.0      +20.1      114
        final netlist equal to the RTL at every point, and ``make signoff``
        runs it on each outline.
      - ``check-netlist-rtl`` on run 66's build and in run 70.
+
+Release 1.7
+-----------
+
+Release 1.7 gives each half of the banks a write-data register of its own and
+changes the layout flow for the static drop with the worst-case data (plan,
+Power integrity). That section, whose tables of results were still to come, was
+read with the plan's Memories, Power, Power grid and Wide outline sections,
+records 040, 041 and 044, the RTL change (commit 762dc2b) and the flow changes,
+against the candidate layouts of both outlines and their partial sign-off runs
+(slack, electrical, power, drop, placement and clocks). The cases worked were
+the worst rail piece of each layout at the worst-case data, the current of a
+split tree in its worst cycle, the timing of the write-data stage, hold after
+the new trees, the rails at the macros and at the core's edges, the tall
+layout's hold under its new FF derates and the forwarding of the history
+register. Timing figures come from OpenSTA sessions on each final netlist with
+the layout's SPEF and the 1 GHz functional constraints, loaded as the port
+slack check loads them. Drop figures come from a copy of the project's drop
+analysis as it stands in the work tree, run apart from the project with two of
+its faults worked round, and are corrected as K3 describes.
+
+Several cases were found sound. Both layouts meet the static drop at the
+workload within the release's aims: the sign-off reads 0.85% on VDD and 0.51%
+on VSS on the tall layout and 0.52% and 0.57% on the wide one. Every stage of
+the write-data path meets setup at SS by 81.9 ps or more (table below). The
+sign-off's worst setup at SS is +40.7 ps (tall) and +37.8 ps (wide), and its
+worst data slew 70.9 and 74.0 ps against the aim of 75.3 ps. At FF the new
+registers' D pins hold by 8.6 ps or more, the macros' ``wd_in`` pins by 9.2 ps
+or more and ``history_one`` by 17.5 ps or more, and the sign-off's hold at FF
+is +6.05 and +6.12 ps.
+
+The forwarding was checked by reading the RTL and by a simulation of the
+return write path and the buffer together, with the kit's clock gate modelled
+as a latch, random returns to both halves, dropped returns, resets in the
+middle of the stream and a reference model of the accepted beats. Five seeds
+of 400,000 cycles gave 657,000 accepted returns, 1.09 million drops, 118,000
+changes of half in consecutive cycles and 93,000 with a drop between. In every
+cycle each register and both history registers held the beat that the
+reference expected, the two gates were never open together and no RTL
+assertion failed. The same bench with the multiplexer's select reversed fails
+at the ninth cycle. A bounded formal check of the same properties from any
+start state, with the R output queue and the macros' contents left free,
+passed four clock cycles before it was stopped, and the reversed select fails
+it in the fourth.
+
+======================================== ======== ======== ======== ========
+Stage, worst path at SS (ps)             Tall 1.6 Tall 1.7 Wide 1.6 Wide 1.7
+======================================== ======== ======== ======== ========
+``ret_data`` pin to east input register  +298.8   +311.4   +288.6   +325.1
+east input register to west register     +699.6   +639.1   +699.2   +651.3
+east input register to east register     +699.6   +636.1   +699.2   +659.6
+enable of either half's clock gate       none     +106.4   none     +81.9
+register to ``wd_in``, banks 0 to 3      +266.9   +322.4   +264.4   +395.1
+register to ``wd_in``, banks 4 to 7      +281.7   +282.7   +319.4   +332.5
+register to ``history_one``              +432.0   +378.9   +284.1   +287.3
+``write_east`` to ``history_one``        none     +277.4   none     +162.8
+``rd_out`` to read-data register         +152.7   +181.9   +134.7   +90.3
+worst setup endpoint                     +10.0    +40.4    +27.9    +37.8
+======================================== ======== ======== ======== ========
+
+Release 1.6 is release 1.5's tall layout, timed on its own SPEF, which is the
+router's extraction (record 041), and the final wide layout. Its single
+write-data register fills both rows of the registers, and where a path starts
+at either of release 1.7's registers the worse is given.
+
+The drops with the worst-case data are these, at TT with the other nets at
+0.11 toggles a cycle. Set b is the west half's trees at one toggle a cycle, the
+east half's still and the read path at one toggle a cycle, and set c the
+reverse. The last two columns split the drop at that point by the grid's
+linearity.
+
+====== === ==== ============ ===================== ============ =========
+Layout Set Net  Drop (mV, %) Place (um), cell      Written      Read path
+                                                   half (mV)    (mV)
+====== === ==== ============ ===================== ============ =========
+tall   b   VDD  16.95, 2.42  (77.2, 121.8),        13.96        2.79
+                             ``load_slew121379``
+tall   b   VSS  8.55, 1.22   (77.1, 123.1),        7.97         0.55
+                             ``load_slew121605``
+tall   c   VDD  9.97, 1.42   (103.7, 159.0),       9.82         0.00
+                             a filler
+tall   c   VSS  4.42, 0.63   (140.6, 145.3),       4.36         0.00
+                             a filler
+wide   b   VDD  14.28, 2.04  (81.8, 119.6),        14.06        0.00
+                             ``load_slew120460``
+wide   b   VSS  10.72, 1.53  (152.1, 121.5),       10.72        0.00
+                             ``load_slew120570``
+wide   c   VDD  6.98, 1.00   (157.9, 122.3),       6.92         0.00
+                             ``load_slew119695``
+wide   c   VSS  10.96, 1.57  (151.7, 64.8),        10.57        0.38
+                             ``load_slew118913``
+====== === ==== ============ ===================== ============ =========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 35 30
+
+   * - ID
+     - Item
+     - Resolution
+     - Covered by
+   * - K1
+     - Serious. The tall layout exceeds the specification's 2% with the
+       worst-case data. With the west half's trees at one toggle a cycle the
+       drop reaches 16.95 mV (2.42%) on VDD at a slew buffer of those trees at
+       the channel's west edge beside bank 1, where the VDD rails run 10.24 um
+       from the west column's halo to their first stack. The west half's trees
+       give 13.96 mV of it and the read path 2.79 mV, so with the read path at
+       the workload's 0.11 the point would still read 14.5 mV (2.07%). Each
+       column's data pins face its own edge of the channel, so the buffers
+       beside banks 0 to 3 belong to the west half alone, and with the west
+       half written in every cycle they switch as often as the single
+       register's buffers there did with every bit flipping. Release 1.5's
+       layout read 14.08 mV (2.01%) in that case, at the channel's east edge
+       (record 044), and the west half's trees alone now give 13.96 mV at the
+       west edge. The split lowers the worst case only on a rail piece that
+       both halves' trees share, and the tall layout has none. With the east
+       half written the drop is 1.42% on VDD, and VSS stays within the 1.6% aim
+       in both sets.
+     - Resolved by the placement lever of record 047 (run 76): at global route
+       every cell of the write-data trees on a one-ended rail moves onto the
+       far strap of its rail. With the west half at one toggle a cycle and the
+       write data alone the tall layout reads 0.65% on VDD and 0.93% on VSS
+       (2.27% before), and record 046 gives the figures with the read path.
+     - Run 76 (record 047), and ``make check-drop-data`` in the release run.
+   * - K2
+     - Serious. The wide layout exceeds 2% on VDD with the west half written,
+       14.28 mV (2.04%) at a slew buffer of the west half's trees at channel
+       A's east edge. The plan says that each half's trees lie in the channel
+       of its own pair of columns, so that the other channel keeps still. On
+       the candidate layout the registers of both halves stand along the return
+       bus from x = 54 to 169 um, with a mean of x = 125 um for each, and 418
+       of the west half's 2,040 tree cells stand in channel B's span of x, 306
+       of the east half's 2,350 in channel A's. With the west half written the
+       worst VSS drop, 10.72 mV (1.53%), is a BUFx12f of the west half's trees
+       at channel B's west edge, and all of it comes from that half. Against
+       the single register of release 1.6 (2.20% and 2.13% with every bit
+       flipping, record 044) the worst case falls by 0.16 points on VDD and
+       0.60 points on VSS.
+     - Resolved by the same lever as K1 (run 76): the wide layout reads 1.25%
+       on VDD and 1.19% on VSS with either half at one toggle a cycle and the
+       write data alone. The plan and the comment on the two registers no
+       longer say that each half's trees keep to a channel (commit c11ebff). No
+       region was tried, and each half's tree cells were not counted by channel
+       on the release layout.
+     - Run 76 (record 047), and ``make check-drop-data`` in the release run.
+   * - K3
+     - Serious. The project's drop analysis, as extended in the work tree,
+       reads every drop twice. It gives the grid analysis the power of each
+       instance, and the grid analysis adds that to the power it takes from the
+       timer itself. On the tall layout set b reads 33.91 mV on VDD. The same
+       solve with every instance at no power but the east half's trees (0.04
+       mW) reads 16.95 mV, and each piece of the split reads 16.95 mV plus its
+       own part. In all 16 such pairs on both layouts the whole solve reads
+       twice the solve in which only a still piece is given power, to 0.01 mV.
+       At the trees' and the read path's share of the workload (0.2225 each and
+       0.11) the analysis reads 10.27 mV at ``load_slew121474``, the cell where
+       the sign-off reads 5.96 mV at the workload, and half of it is 5.14 mV.
+       As it stood, the analysis also stopped on the read path, because the
+       timer read no activity on the macros' ``rd_out`` pins, and its report of
+       the one-ended rails stopped on a name that the script already uses for a
+       scalar. The figures of this review are the halves, from a copy with
+       those two faults worked round. In that copy the loads of the ``rd_out``
+       nets still read no activity, so the read path's part is low by the first
+       level of the read multiplexer.
+     - Resolved: the analysis gives the grid only the difference between a
+       set's power and the timer's own, takes the read path from the
+       multiplexer's inputs, and its rail report runs (record 046). Without
+       sets it gives record 044's lines again, and at the workload it meets
+       the sign-off within 0.05 points on release 1.6's layouts. On release
+       1.7's it meets three rails within 0.1 points and reads the tall
+       layout's VDD 0.31 points high, because it runs the gated clock trees at
+       full rate (project row ``drop-analysis-match``).
+     - Record 046, and ``make check-drop-data`` in the release run. No fault
+       case solves one layout both ways.
+   * - K4
+     - Minor. At most one bank is read and one entry of the R output queue is
+       loaded in a cycle, so the eight banks' ``rd_out`` nets together, and the
+       queue's four entries together, toggle at most once a cycle, as the two
+       halves' trees do. The analysis puts every one of the read path's 7,875
+       nets at one toggle a cycle (8.78 mW on the tall layout, against 1.11 mW
+       at 0.11). At the tall layout's worst point the read path gives 2.79 mV
+       of 16.95 mV, and at the core's west edge the R output queue's output
+       registers carry 1.65 mW of set b (K8).
+     - Kept as a bound: the read path at one toggle a cycle on every net
+       overstates it, and the worst case still meets the 1.6% aim on both
+       layouts (1.53% and 1.36%, record 046).
+     - The split solves of this review and of record 046.
+   * - K5
+     - Minor. The enables of the two clock gates, ``accept & ~return_slot[2]``
+       and ``accept & return_slot[2]``, exclude each other. ``accept`` is low
+       through reset, since ``return_valid`` is reset, and for a dropped
+       return, and ``write_east`` loads with the registers alone. In functional
+       use at most one register therefore loads in a cycle, and the simulation
+       above found no cycle with both gates open. With ``scan_en`` high both
+       gates are open and both registers shift in every cycle, which the formal
+       harness shows at once. Shift runs at 5 ns, so each tree then toggles at
+       most once in 5 ns, a fifth of its functional worst case. A static limit
+       is judged on the average current. Returns may come in any order of
+       slots, so one half can be written in every cycle for as long as the
+       returns choose, and one half at one toggle a cycle is the right worst
+       case for it. Within a cycle the current comes in one burst after the
+       edge, and the split leaves that burst beside a column as it was, since
+       the buffers there belong to one half. The dynamic drop is not analysed
+       (record 044). The analysis keeps the still half's gated clock at the
+       full clock activity, which is conservative.
+     - The Power integrity section says that the bound holds in the functional
+       mode, that both registers load in shift at 5 ns, and that the burst
+       after each edge is not analysed.
+     - The review's simulation and formal harness, which are not part of the
+       project.
+   * - K6
+     - Minor. The tall layout holds 1,492 hold cells against release 1.6's
+       3,129, and the wide one 1,348 against 923. Of these, 523 and 481 stand
+       in the write-data trees and switch with their half's data. 378 and 336
+       lead mostly to the D pins of ``history_one`` through the new multiplexer
+       (90 and 112 in release 1.6), where hold at FF is +37.6 ps or more on the
+       tall layout (median 72.4 ps), and 121 and 113 lead to ``wd_in`` pins. On
+       the tall layout the cells before ``history_one`` stand at x = 70 to 110
+       um, in the channel of K1.
+     - Open: not traced in release 1.7. The release layouts hold 1,482 (tall)
+       and 1,342 (wide) hold cells (record 047).
+     - The final netlists and the review's FF sessions.
+   * - K7
+     - Minor. The tall layout's flow now times FF with its own derates, without
+       aging, on the sign-off's extraction. An OpenSTA session with the flow's
+       constraints, its margin on the macros' clock pins and the layout's SPEF
+       reads hold at FF equal to the sign-off's at every register endpoint
+       within 0.06 ps (19,124 endpoints compared), and exactly 3.00 ps under it
+       at every macro pin, which is the flow's own margin. The worst endpoint
+       is the same in both, a scan hop in the request table at +6.05 ps. The
+       Hold repair section still says that the flow times FF with the slow
+       corner's aging derate and reads 1.8 to 4.4 ps below the sign-off, and
+       keeps 1 ps of the routed margin and 3 ps on the macros' data pins for
+       the sign-off reading lower than the flow. Neither difference remains on
+       this layout, and the 3 ps still pads the ``wd_in`` pins, whose hold
+       cells lie in the trees (K6).
+     - Open: the Hold repair section and its margins are unchanged in release
+       1.7, so the 3 ps on the macros' data pins still pads the trees.
+     - The review's FF sessions against the sign-off's endpoint table.
+   * - K8
+     - Minor. The tree stage now also moves clock drivers off the one-ended
+       rails at the core's west and east edges, 145 on the tall layout and 68
+       on the wide one. The wide layout's clock root stands on the first VDD
+       strap, at x = 11.48 um, and reads 0.68 mV on VDD and 1.41 mV on VSS (J7:
+       5.6 mV). The tall root stands at (51.1, 230.0) um by the north pin, with
+       stacks 2.4 to 8.4 um away on both sides on both rails, and reads 1.26 mV
+       on VDD and 1.18 mV on VSS. What stands at the unfed ends now is data
+       logic. With the west half written, the west half's trees give 85% of the
+       current, weighted by its distance from the stack, on the wide layout's
+       VDD piece at channel A's east edge (5.75 um unfed) and 71% on the tall
+       channel's west VDD piece (10.24 um), and their strongest slew buffers,
+       BUFx24 and BUFx16f, stand at the halo edge. The bands take ICG, BUFx12f
+       and BUFx16f cells only, so BUFx6f leaf buffers stay at the core's edges.
+       At the trees' and read path's share of the workload the wide layout's
+       worst VDD point, 3.40 mV, is at the core's west edge beside one of them
+       at (6.1, 89.4) um. At the tall core's west edge the R output queue's
+       output registers carry 1.65 mW of set b (K4).
+     - Resolved for the trees: at global route every buffer, inverter and
+       delay cell of the write-data trees leaves the one-ended rails (run 76).
+       The clock bands still take ICG, BUFx12f and BUFx16f cells only.
+     - The review's report of the one-ended rails of both layouts at set b,
+       and run 76.
+   * - K9
+     - Minor. The ECO stage's slew loop leaves after its second round whether
+       or not pins stay over the 74.5 ps aim, and prints no line for the pins
+       left over. The final check then counts only the constraints' 80 ps
+       limit. The tall layout needed no round and the wide one a single round
+       (6 pins over the aim, 2 cells resized and 5 buffers added). The
+       sign-off's worst data slew is 70.9 ps on the tall layout and 74.0 ps on
+       the wide one, 1.3 ps under the aim of 75.3 ps.
+     - The ECO stage prints the pins left over the aim when it leaves the loop
+       (commit 6f5932d). The release layouts read 74.6 and 74.8 ps at the
+       sign-off.
+     - The ECO logs of both candidate layouts.
+   * - K10
+     - Minor. The Power integrity section says that the two halves' trees
+       together carry less wire than the single register's. They hold 3,656
+       buffers and inverters on the tall layout against 2,623 in release 1.5
+       (39% more) and 3,878 on the wide layout against 3,197 (21% more). At one
+       toggle a cycle each half draws 7.40 and 6.89 mW on the tall layout and
+       6.93 and 6.82 mW on the wide one, 56 to 60% of what the single
+       register's trees drew (12.36 and 11.65 mW, record 044). At the
+       workload's share the two halves draw 3.23 and 3.11 mW together, against
+       5.52 and 5.20 mW. The wire was not measured.
+     - The section gives these cells and powers in place of the statement on
+       wire.
+     - The power figures of the review's analysis.

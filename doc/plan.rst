@@ -1324,7 +1324,14 @@ cycle. The static drop is linear in the currents, so its worst case over all
 data is one half's trees at one toggle a cycle with the other's still, and
 the analysis runs both halves so. Returns can go to one half for as long as
 the scheduler likes, so the average rate is the measure. In shift both
-registers load, at the shift clock's 5 ns.
+registers load, at the shift clock's 5 ns. The burst of current just after
+each edge is not analysed, since the specification sets a static limit.
+
+The two halves' trees hold 3,656 buffers and inverters on the tall layout and
+3,878 on the wide one, against 2,623 and 3,197 for the single register. At one
+toggle a cycle each half draws 56 to 60% of what the single register's trees
+drew, and at the workload the two halves draw 3.2 and 3.1 mW together, against
+5.5 and 5.2 mW (design review K10, on the layouts before lever T).
 
 The split alone did not bring the worst case under the limit (design review
 K1 and K2). Each column's data pins face its own edge of the channel, so on
