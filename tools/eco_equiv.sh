@@ -24,9 +24,10 @@ python3 "$make_dir/tools/eco_points.py" prepare --check "$CHECK_NAME" --golden "
   --points "$points" --folder "$work/in" || {
   echo "FAIL $CHECK_NAME: the netlists could not be prepared for the checker"; exit 1; }
 
-# every point as it stands, then the listed points cut
+# every point as it stands, then the listed points cut; ECO_EQUIV_RUNS=sweep runs the
+# first alone
 cd "$work"
-for run in sweep cut; do
+for run in ${ECO_EQUIV_RUNS:-sweep cut}; do
   search=points golden=in/golden.v candidate=in/candidate.v
   if [ $run = cut ]; then
     search=all golden=in/golden_cut.v candidate=in/candidate_cut.v

@@ -5,7 +5,7 @@ set -euo pipefail
 
 make_dir=$PWD
 work=$(realpath -m "$RESULTS_DIR")
-rm -rf "$work" && mkdir -p "$work/as_is" "$work/cut"
+rm -rf "$work" && mkdir -p "$work/as_is" "$work/freed" "$work/cut"
 
 for side in "golden $GOLDEN" "candidate $CANDIDATE"; do
   set -- $side
@@ -22,32 +22,60 @@ fi
 # as in equiv.sh. scan_en is held at 0, and the scan inputs are tied low as well, so
 # that the chains and the spare flip-flops on them drop out of the comparison.
 #
-# A listed register data pin (name:data) is cut by eco_equiv.sh. Any other listed point
-# is a single-bit input pin of an instance, such as a macro's clock, and is cut here
-# by driving it from a new input of the same name on both sides.
+# A list line names one point, or many with ranges such as wd_in[{0..255}], each of
+# which expands to its own point. A listed point is a register's data pin (name:data),
+# an input pin of an instance, or one bit of a bus pin, such as a macro's clock or
+# wd_in[3]. Each is cut by driving it from a new input of the same name on both sides,
+# in copies that serve both the sweep and the proof.
 python3 - "$GOLDEN" "$CANDIDATE" "$POINTS" "$work" 2> "$work/prepare.err" <<'PY' || { echo "FAIL $CHECK_NAME: the netlists could not be prepared: $(tail -n 1 "$work/prepare.err")"; exit 1; }
-import re, sys
+import itertools, re, sys
 from pathlib import Path
 
 INSTANCE = re.compile(r"^[ \t]*(\w+)[ \t]+(\\\S+ |\w+)\s*\((.*?)\);", re.M | re.S)
 HEADER = re.compile(r"^module\s+\w+\s*\(", re.M)
 SCAN_IN = re.compile(r"\.SI\((\\\S+ |[^()\s]+)\s*\)")
+RANGE = re.compile(r"\{(\d+)\.\.(\d+)\}")
+POINT = re.compile(r"^(.+)\.(\w+)(?:\[(\d+)\])?$")
+ELEMENT = re.compile(r"\\\S+ |[^,\s{}()]+")
+DATA_PIN = re.compile(r"\.D\(\s*(\\\S+ |[^()\s]+)\s*\)")
 
 work = Path(sys.argv[4])
+
+
+def expanded(point, number):
+    ranges = [(int(low), int(high)) for low, high in RANGE.findall(point)]
+    if any(low > high for low, high in ranges):
+        sys.exit(f"line {number} of the list has a range that runs down")
+    if "{" in RANGE.sub("", point) or "}" in RANGE.sub("", point):
+        sys.exit(f"line {number} of the list has a brace that opens no range")
+    pieces = RANGE.split(point)
+    names = []
+    for values in itertools.product(*[range(low, high + 1) for low, high in ranges]):
+        name = pieces[0]
+        for index, value in enumerate(values):
+            name += str(value) + pieces[3 * index + 3]
+        names.append(name)
+    return names
+
+
 points = []
+lines = 0
 for number, line in enumerate(Path(sys.argv[3]).read_text().splitlines(), 1):
     point, _, reason = line.partition("#")
     if point.strip() and not reason.strip():
         sys.exit(f"line {number} of the list gives no reason for {point.strip()}")
-    if point.strip() in points:
-        sys.exit(f"line {number} of the list names {point.strip()} again")
-    if point.strip():
-        points.append(point.strip())
+    if not point.strip():
+        continue
+    lines += 1
+    for name in expanded(point.strip(), number):
+        if name in points:
+            sys.exit(f"line {number} of the list names {name} again")
+        points.append(name)
 registers = [point for point in points if point.endswith(":data")]
 pins = [point for point in points if point not in registers]
 (work / "points.txt").write_text("".join(f"{point}\n" for point in points))
 (work / "as_is/points.txt").write_text("# none\n")
-(work / "cut/points.txt").write_text("# register data pins of the list\n" + "".join(f"{point}\n" for point in registers))
+(work / "cut/points.txt").write_text("# none\n")
 
 
 def without_scan(text, side):
@@ -60,46 +88,138 @@ def without_scan(text, side):
     return SCAN_IN.sub(".SI(1'b0)", head + ");" + rest)
 
 
-def cut(text, side):
-    found = {match.group(2).strip().lstrip("\\"): match for match in INSTANCE.finditer(text) if match.group(1) != "module"}
-    bodies = {}
-    for index, point in enumerate(pins):
-        instance, _, pin = point.rpartition(".")
-        match = found.get(instance)
-        body = bodies.get(instance, match.group(3) if match else "")
-        connection = re.compile(rf"\.{re.escape(pin)}\(\s*(\\\S+ |[^(){{}}\s,]+)\s*\)")
-        if not pin.isidentifier() or len(connection.findall(body)) != 1:
-            sys.exit(f"the listed point {point} is no single-bit pin of an instance of the {side}")
-        bodies[instance] = connection.sub(f".{pin}(listed_pin_{index})", body)
-    for start, end, body in sorted(((found[name].start(3), found[name].end(3), body) for name, body in bodies.items()), reverse=True):
-        text = text[:start] + body + text[end:]
+def rewired(body, pin, bits, side):
+    """The instance's connections with the listed bits of one pin driven from new inputs.
+    bits maps a bit (None for a single-bit pin) to the input's name and the point."""
+    point = next(iter(bits.values()))[1]
+    connection = re.compile(rf"\.{re.escape(pin)}\(\s*(\{{[^{{}}]*\}}|\\\S+ |[^(){{}}\s,]+)\s*\)")
+    found = connection.findall(body)
+    if len(found) != 1:
+        sys.exit(f"the listed point {point} is no pin of an instance of the {side}")
+    value = found[0]
+    if None in bits:
+        if value.startswith("{"):
+            sys.exit(f"the listed point {point} names a bus pin of the {side} without its bit")
+        return connection.sub(lambda match: f".{pin}({bits[None][0]})", body)
+    if not value.startswith("{"):
+        sys.exit(f"the listed point {point} names a bit of a pin of the {side} that is no bus of single bits")
+    elements = ELEMENT.findall(value[1:-1])
+    if re.sub(r"[,\s]", "", ELEMENT.sub("", value[1:-1])):
+        sys.exit(f"the bus at {point} of the {side} could not be read")
+    for bit, (name, point) in bits.items():
+        if bit is None or bit >= len(elements):
+            sys.exit(f"the listed point {point} is past the {len(elements)} bits of the {side}'s pin")
+        elements[len(elements) - 1 - bit] = name
+    return connection.sub(lambda match: f".{pin}({{" + ", ".join(element.strip() if not element.startswith("\\") else element
+                                                                  for element in elements) + "})", body)
+
+
+def with_inputs(text, names):
     header = HEADER.search(text)
     close = text.index(");", header.end()) + 2
-    ports = "".join(f"listed_pin_{index}, " for index in range(len(pins)))
-    inputs = "".join(f"\n  input listed_pin_{index};" for index in range(len(pins)))
+    ports = "".join(f"{name}, " for name in names)
+    inputs = "".join(f"\n  input {name};" for name in names)
     return text[:header.end()] + ports + text[header.end():close] + inputs + text[close:]
+
+
+def cut(text, side):
+    found = {match.group(2).strip().lstrip("\\"): match for match in INSTANCE.finditer(text) if match.group(1) != "module"}
+    wanted = {}
+    for index, point in enumerate(registers):
+        register = point[:-len(":data")]
+        if register not in found or len(DATA_PIN.findall(found[register].group(3))) != 1:
+            sys.exit(f"the listed point {point} is no register data pin of the {side}")
+        wanted.setdefault(register, {})["D"] = {None: (f"listed_data_{index}", point)}
+    for index, point in enumerate(pins):
+        parts = POINT.match(point)
+        if not parts or parts.group(1) not in found:
+            sys.exit(f"the listed point {point} is no pin of an instance of the {side}")
+        instance, pin, bit = parts.group(1), parts.group(2), parts.group(3)
+        wanted.setdefault(instance, {}).setdefault(pin, {})[None if bit is None else int(bit)] = (f"listed_pin_{index}", point)
+    edits = []
+    for instance, by_pin in wanted.items():
+        body = found[instance].group(3)
+        for pin, bits in by_pin.items():
+            body = rewired(body, pin, bits, side)
+        edits.append((found[instance].start(3), found[instance].end(3), body))
+    for start, end, body in sorted(edits, reverse=True):
+        text = text[:start] + body + text[end:]
+    return with_inputs(text, [f"listed_data_{index}" for index in range(len(registers))]
+                       + [f"listed_pin_{index}" for index in range(len(pins))])
 
 
 for source, side in zip(sys.argv[1:3], ("golden", "candidate")):
     text = without_scan(Path(source).read_text(), side)
     (work / f"as_is/{side}.v").write_text(text)
     (work / f"cut/{side}.v").write_text(cut(text, side))
-print(f"{len(points)} listed points: {', '.join(points) or 'none'}")
+print(f"{len(points)} listed points from {lines} lines of the list: "
+      + (", ".join(points) if len(points) <= 8 else f"{', '.join(points[:4])} and {len(points) - 4} more"))
 PY
+cat "$work/prepare.err"
 
-# The netlists as they are, for the points that differ, then with every listed point
-# cut, which must prove every other point equal. The runs' own verdicts are dropped,
-# since each of them sees only part of the list.
-for run in as_is cut; do
-  GOLDEN="$work/$run/golden.v" CANDIDATE="$work/$run/candidate.v" POINTS="$work/$run/points.txt" \
-    CHECK_NAME=$run RESULTS_DIR="$work/$run/run" "$(dirname "$0")/eco_equiv.sh" 2>&1 \
-    | grep -v -E '^(PASS|FAIL) ' | sed "s/^/${run/_/ }: /" || true
-done
+# $(1) run, whose copies and list stand in its folder, $(2) the checker's runs of it
+compare() {
+  GOLDEN="$work/$1/golden.v" CANDIDATE="$work/$1/candidate.v" POINTS="$work/$1/points.txt" ECO_EQUIV_RUNS="$2" \
+    CHECK_NAME=$1 RESULTS_DIR="$work/$1/run" "$(dirname "$0")/eco_equiv.sh" 2>&1 \
+    | grep -v -E '^(PASS|FAIL) ' | sed "s/^/${1/_/ }: /" || true
+}
 
-# The sweep of the netlists as they are stops at a new clock gate, which has no partner,
-# so the points that differ there are read from its diagnosis, which the checker does
-# not check. The check rests on the runs with the list cut, whose sweep must be clean
-# and whose proof must pass.
+# The netlists as they are, whose sweep names the registers without a partner.
+compare as_is sweep
+
+# A register without a partner that something reads stops the sweep before it compares
+# the points that rest on it. Such registers and clock gates are taken out of freed
+# copies, and each side drives their outputs from inputs of its own, so that a point
+# which rests on them differs and the sweep names it. The verdict rests on the runs
+# with the listed points cut, whose sweep must be clean and whose proof must pass.
+python3 - "$work" 2> "$work/freed.err" <<'PY' || { echo "FAIL $CHECK_NAME: the freed copies could not be written: $(tail -n 1 "$work/freed.err")"; exit 1; }
+import json, re, sys
+from pathlib import Path
+
+INSTANCE = re.compile(r"^[ \t]*(\w+)[ \t]+(\\\S+ |\w+)\s*\((.*?)\);\n?", re.M | re.S)
+HEADER = re.compile(r"^module\s+\w+\s*\(", re.M)
+OUTPUT = re.compile(r"\.(Q|QN|GCLK)\(\s*(\\\S+ |[^()\s]+)\s*\)")
+
+work = Path(sys.argv[1])
+path = work / "as_is/run/sweep.json"
+if not path.exists():
+    sys.exit("the sweep of the netlists as they are wrote no report")
+unmatched = (json.loads(path.read_text()).get("diagnosis") or {}).get("unmatched") or []
+freed = {"golden": [], "candidate": []}
+for item in unmatched:
+    if item["cause"] != "dead":
+        freed[item["design"]].append(item["register"])
+names = [f"freed_{side}_{index}" for side in freed for index in range(len(freed[side]))]
+for side, registers in freed.items():
+    text = (work / f"as_is/{side}.v").read_text()
+    found = {match.group(2).strip().lstrip("\\"): match for match in INSTANCE.finditer(text) if match.group(1) != "module"}
+    edits = []
+    for index, register in enumerate(registers):
+        if register not in found:
+            sys.exit(f"no instance {register} in the {side}")
+        outputs = OUTPUT.findall(found[register].group(3))
+        if len(outputs) != 1:
+            sys.exit(f"{register} of the {side} has {len(outputs)} outputs among Q, QN and GCLK")
+        net = outputs[0][1]
+        edits.append((found[register].start(), found[register].end(),
+                      f"  BUFx2_ASAP7_75t_R freed_buffer_{side}_{index} (.A(freed_{side}_{index}), .Y({net}));\n"))
+    for start, end, replacement in sorted(edits, reverse=True):
+        text = text[:start] + replacement + text[end:]
+    header = HEADER.search(text)
+    close = text.index(");", header.end()) + 2
+    text = (text[:header.end()] + "".join(f"{name}, " for name in names) + text[header.end():close]
+            + "".join(f"\n  input {name};" for name in names) + text[close:])
+    (work / f"freed/{side}.v").write_text(text)
+(work / "freed/points.txt").write_text("# none\n")
+(work / "freed/registers.txt").write_text("".join(f"{side} {register}\n" for side in freed for register in freed[side]))
+print(f"registers and clock gates without a partner that something reads, freed: {len(freed['golden'])} in the golden, "
+      f"{len(freed['candidate'])} in the candidate")
+PY
+cat "$work/freed.err"
+[ -s "$work/freed/registers.txt" ] && compare freed sweep
+
+compare cut "sweep cut"
+
 python3 - "$work" "$CHECK_NAME" "$(dirname "$0")" <<'PY'
 import json, sys
 from pathlib import Path
@@ -134,9 +254,16 @@ def unread_partners(data):
     return [f"{item['design']} {item['register']}" for item in unmatched if item["cause"] != "dead"] or ["not named"]
 
 
+def shown(names):
+    return ", ".join(names) if len(names) <= 12 else f"{', '.join(names[:8])} and {len(names) - 8} more"
+
+
 try:
     points = (work / "points.txt").read_text().split()
     as_is, swept, proved = report("as_is", "sweep"), report("cut", "sweep"), report("cut", "cut")
+    freed = None
+    if (work / "freed/registers.txt").read_text().strip():
+        freed = report("freed", "sweep")
 except (OSError, ValueError, KeyError, json.JSONDecodeError) as error:
     print(f"FAIL {check}: {error}")
     sys.exit(1)
@@ -146,19 +273,30 @@ print(f"registers: {swept['counted']['stores'][0]} in the golden, {swept['counte
       f"compare points without a partner: {golden['compare_points']['one_sided']} in the golden, "
       f"{candidate['compare_points']['one_sided']} in the candidate")
 
-# Registers without a partner are left out when nothing reads them, as the spares of a
-# final netlist are. One that is read stops the proof, and the diagnosis names it.
-found = list(dict.fromkeys(differing(as_is) + differing(swept)))
+# The freed sweep must itself be clean, so that each point it names differs and none is
+# left open. Its list, or that of the netlists as they are where nothing was freed, is
+# matched against the list.
 problems = []
+seen = differing(as_is)
+if freed is not None:
+    seen = differing(freed)
+    try:
+        clean_sweep(freed)
+    except (ValueError, KeyError, IndexError) as error:
+        problems.append(f"with the registers without a partner freed, {error}")
+    truncated = (freed.get("comparison") or {}).get("differences_truncated")
+    if truncated:
+        problems.append("with the registers without a partner freed, the list of differences was cut short")
+found = list(dict.fromkeys(seen + differing(swept)))
 unlisted = [point for point in found if point not in points]
 unseen = [point for point in points if point not in found]
 if unlisted:
-    problems.append(f"differs but not listed: {', '.join(unlisted)}")
+    problems.append(f"differs but not listed: {shown(unlisted)}")
 if unseen:
-    problems.append(f"listed but not seen to differ: {', '.join(unseen)}")
+    problems.append(f"listed but not seen to differ: {shown(unseen)}")
 partners = list(dict.fromkeys(unread_partners(swept) + unread_partners(proved)))
 if partners:
-    problems.append(f"registers without a partner that a port or register reads: {', '.join(partners)}")
+    problems.append(f"registers without a partner that a port or register reads: {shown(partners)}")
 try:
     clean_sweep(swept)
 except (ValueError, KeyError, IndexError) as error:
@@ -169,6 +307,6 @@ if problems:
     print(f"FAIL {check}: {'; '.join(problems)}")
     sys.exit(1)
 print(f"PASS {check}: {len(found)} of {as_is['designs'][0]['compare_points']['collected']} compare points differ, exactly the list "
-      f"({', '.join(found) or 'none'}); the {proved['counted']['outputs_compared']} outputs and every other point proved equal "
+      f"({shown(found) or 'none'}); the {proved['counted']['outputs_compared']} outputs and every other point proved equal "
       f"with the listed points cut ({', '.join(proved.get('assumes', []))})")
 PY
