@@ -159,10 +159,11 @@ $(GDS): $(call hash,$(FINAL_DEF) scripts/gds.py)
 	  $(addprefix --lef ,$(LEF_FILES)) $(addprefix --cells ,$(CELL_GDS)) --black-box fakeram7_64x256 \
 	  --out $@ > $(FLOW)/final/gds.log 2>&1 || { tail -20 $(FLOW)/final/gds.log; rm -f $@; exit 1; }
 
-# Both outlines from the RTL to the GDS, each on its own cores, beside release 1.5's
-# build from its commit, then their sign-offs side by side (the tall layout under both
-# grades), the project's own checks on each final netlist and layout, and the release
-# checks against release 1.5. All of them run, and any failing fails the target.
+# Both outlines from the RTL to the GDS, each on its own cores, beside release 1.6's
+# build of both outlines from its commit, then their sign-offs side by side (the tall
+# layout under both grades), the project's own checks on each final netlist and layout,
+# and the release checks against release 1.6. All of them run, and any failing fails the
+# target.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS    ?=
 SIGNOFF_OUTLINES ?= tall wide
@@ -191,7 +192,7 @@ layout-reference:
 $(OUTLINE_SIGNOFFS): signoff-%:
 	$(MAKE) --no-print-directory OUTLINE=$* CPUS=$(CPUS_$*) signoff-layout
 
-# one outline's sign-offs and checks
+# one outline's sign-offs and checks, the drop at the worst-case data included
 signoff-layout: $(GDS) $(FINAL_DEF) $(FINAL_NET) $(SYNTH_NETLIST)
 	@status=0; \
 	$(PIN) signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(GRADE_STEM) || status=1; \
@@ -199,6 +200,8 @@ signoff-layout: $(GDS) $(FINAL_DEF) $(FINAL_NET) $(SYNTH_NETLIST)
 	$(MAKE) --no-print-directory -j1 checks CHECK_SCAN_NETLIST=$(FINAL_NET) CHECK_VT_DESIGN=$(FINAL_DEF) \
 	  CHECK_TRUNK_DEF=$(FINAL_DEF) CHECK_SLEW_NETLIST=$(FINAL_NET) CHECK_SLEW_SPEF=$(FLOW)/final/$(DESIGN).spef || status=1; \
 	$(MAKE) --no-print-directory check-netlist-rtl || status=1; \
+	$(MAKE) --no-print-directory check-drop-data || status=1; \
+	$(MAKE) --no-print-directory check-drop-data-fault || status=1; \
 	exit $$status
 
 # the equivalence checker on the last netlist of the flow

@@ -87,29 +87,34 @@ $(HANDOFF_LOGS)/checked: $(HANDOFF)/$(VIEW_STEM).lef $(MODEL_LIBS) $(HANDOFF_SDC
 	done
 	touch $@
 
-# The views are compared with release 1.5's, whose outline, pins and constraints the tall
-# layout keeps. The constraints are compared once the grade's period and budgets, taken
-# from constraints/rrob_grades.tcl, are set to release 1.5's grade. The models, netlist
-# and parasitics come from another run of the layout, so their differences are reported
-# and not judged. Release 1.5's views are built by release-1.5 (release.mk) only when
-# they are missing, so that a folder given on the command line is taken as it stands.
-RELEASE_15_HANDOFF    ?= build/release-1.5/build/handoff
-RELEASE_15_GRADE      := 1g
-RELEASE_15_BUILT      := $(if $(wildcard $(RELEASE_15_HANDOFF)/$(DESIGN).lef),,release-1.5)
-COMPARED_VIEWS        := $(addprefix $(HANDOFF)/$(DESIGN),.lef .v .spef) $(HANDOFF_SDCS) $(MODEL_LIBS)
-HANDOFF_RELEASE_CASES := $(HANDOFF_CHECKS)/handoff-releases-fault
+# Each outline's views are compared with release 1.6's views of the same outline
+# (make OUTLINE=wide check-handoff-releases compares build/handoff_wide), whose outline,
+# pins and constraints it keeps. The constraints are compared once the grade's period and
+# budgets, taken from constraints/rrob_grades.tcl, are set to release 1.6's grade. The
+# models, netlist and parasitics come from another run of the layout, so their
+# differences are reported and not judged. Release 1.6's views are built by release-1.6
+# (release.mk) only when they are missing, so that a folder given on the command line is
+# taken as it stands.
+RELEASE_16_HANDOFF      ?= build/release-1.6/build/handoff
+RELEASE_16_WIDE_HANDOFF ?= build/release-1.6/build/handoff_wide
+RELEASE_16_GRADE        := 1g
+REFERENCE_VIEWS         := $(if $(OUTLINE_STEM),$(RELEASE_16_WIDE_HANDOFF),$(RELEASE_16_HANDOFF))
+REFERENCE_VIEWS_BUILT   := $(if $(wildcard $(REFERENCE_VIEWS)/$(VIEW_STEM).lef),,release-1.6)
+COMPARED_VIEWS          := $(addprefix $(HANDOFF)/$(VIEW_STEM),.lef .v .spef) $(HANDOFF_SDCS) $(MODEL_LIBS)
+HANDOFF_RELEASE_CASES   := $(HANDOFF_CHECKS)/handoff-releases-fault
 
-# $(1) views compared with release 1.5's, $(2) report
-handoff_compare = $(PYTHON) scripts/handoff_compare.py --before $(RELEASE_15_HANDOFF) --after $(1) --design $(DESIGN) \
-	  --grades constraints/$(DESIGN)_grades.tcl --before-grade $(RELEASE_15_GRADE) --report $(2)
+# $(1) views compared with release 1.6's, $(2) report
+handoff_compare = $(PYTHON) scripts/handoff_compare.py --before $(REFERENCE_VIEWS) --after $(1) --design $(DESIGN) \
+	  --before-stem $(VIEW_STEM) --after-stem $(VIEW_STEM) \
+	  --grades constraints/$(DESIGN)_grades.tcl --before-grade $(RELEASE_16_GRADE) --report $(2)
 
 .PHONY: check-handoff-releases check-handoff-releases-fault
-check-handoff-releases: $(COMPARED_VIEWS) $(RELEASE_15_BUILT)
+check-handoff-releases: $(COMPARED_VIEWS) $(REFERENCE_VIEWS_BUILT)
 	$(call run_check,handoff-compare,$(HANDOFF_CHECKS)/handoff-releases/compare.log,$(call handoff_compare,$(HANDOFF),$(HANDOFF_CHECKS)/handoff-releases/handoff_releases.rpt),show)
 
-# copies of 1.5's views, each with one fault, which tests/cases/handoff_release_faults.py writes
-check-handoff-releases-fault: $(COMPARED_VIEWS) $(RELEASE_15_BUILT)
-	@rm -rf $(HANDOFF_RELEASE_CASES) && $(PYTHON) tests/cases/handoff_release_faults.py $(HANDOFF) $(HANDOFF_RELEASE_CASES) $(DESIGN)
+# copies of the views, each with one fault, which tests/cases/handoff_release_faults.py writes
+check-handoff-releases-fault: $(COMPARED_VIEWS) $(REFERENCE_VIEWS_BUILT)
+	@rm -rf $(HANDOFF_RELEASE_CASES) && $(PYTHON) tests/cases/handoff_release_faults.py $(HANDOFF) $(HANDOFF_RELEASE_CASES) $(VIEW_STEM)
 	$(call run_check,handoff-compare,$(HANDOFF_RELEASE_CASES)/clean.log,$(call handoff_compare,$(HANDOFF_RELEASE_CASES)/clean,$(HANDOFF_RELEASE_CASES)/clean.rpt))
 	$(call expect_failure,handoff-compare,$(HANDOFF_RELEASE_CASES)/pin_moved.log,$(call handoff_compare,$(HANDOFF_RELEASE_CASES)/pin_moved,$(HANDOFF_RELEASE_CASES)/pin_moved.rpt),pins of the abstract moved or changed shape)
 	$(call expect_failure,handoff-compare,$(HANDOFF_RELEASE_CASES)/pin_layer.log,$(call handoff_compare,$(HANDOFF_RELEASE_CASES)/pin_layer,$(HANDOFF_RELEASE_CASES)/pin_layer.rpt),pins of the abstract changed layer)
@@ -142,16 +147,19 @@ port-slacks-fault: $(LIBRARIES)
 	$(call expect_failure,port-slacks,$(PORT_SLACKS)-fault/inside.log,$(call port_slacks,SS,$(PORT_SLACKS)-fault/inside.rpt,$(PORT_SLACKS)-fault/inside.lef),the inputs axi_* lie on no single edge of the abstract)
 	$(call expect_failure,port-slacks,$(PORT_SLACKS)-fault/missing.log,$(call port_slacks,SS,$(PORT_SLACKS)-fault/missing.rpt,$(PORT_SLACKS)-fault/missing.lef),no file at $(PORT_SLACKS)-fault/missing.lef)
 
-# The wide outline's views against release 1.5's tall ones. Both layouts come from the same
-# RTL and read the same constraint files at the same grade, so the ports must be equal by
-# name, direction and width in the abstract, the netlist and every model, and the
-# constraints item by item. The outline and the pin places are the outline's own, so they
-# are reported and not judged.
+# The wide outline's views against release 1.6's tall ones, at the end of make handoff
+# OUTLINE=wide. Both layouts come from RTL of the same ports and read the same
+# constraint files at the same grade, so the ports must be equal by name, direction and
+# width in the abstract, the netlist and every model, and the constraints item by item.
+# The outline and the pin places are the outline's own, so they are reported and not
+# judged. The comparison with release 1.6's wide views is make OUTLINE=wide
+# check-handoff-releases.
 WIDE_COMPARED := $(addprefix $(HANDOFF)/$(VIEW_STEM),.lef .v .spef) $(HANDOFF_SDCS) $(MODEL_LIBS)
 WIDE_CASES    := $(HANDOFF_CHECKS)/handoff-wide-fault
+TALL_REFERENCE_BUILT := $(if $(wildcard $(RELEASE_16_HANDOFF)/$(DESIGN).lef),,release-1.6)
 
 # $(1) views of the wide outline, $(2) report
-wide_compare = $(PYTHON) scripts/handoff_compare.py --before $(RELEASE_15_HANDOFF) --after $(1) --design $(DESIGN) \
+wide_compare = $(PYTHON) scripts/handoff_compare.py --before $(RELEASE_16_HANDOFF) --after $(1) --design $(DESIGN) \
 	  --after-stem $(VIEW_STEM) --other-outline --report $(2)
 
 # With the tall outline the targets fail at once, before they build that outline's views.
@@ -160,12 +168,12 @@ define wide_outline_only
 endef
 
 .PHONY: check-handoff-wide check-handoff-wide-fault
-check-handoff-wide: $(if $(OUTLINE_STEM),$(WIDE_COMPARED) $(RELEASE_15_BUILT))
+check-handoff-wide: $(if $(OUTLINE_STEM),$(WIDE_COMPARED) $(TALL_REFERENCE_BUILT))
 	$(wide_outline_only)
 	$(call run_check,handoff-compare,$(HANDOFF_CHECKS)/handoff-wide/compare.log,$(call wide_compare,$(HANDOFF),$(HANDOFF_CHECKS)/handoff-wide/handoff_wide.rpt),show)
 
 # copies of the wide views, each with one fault, which tests/cases/handoff_wide_faults.py writes
-check-handoff-wide-fault: $(if $(OUTLINE_STEM),$(WIDE_COMPARED) $(RELEASE_15_BUILT))
+check-handoff-wide-fault: $(if $(OUTLINE_STEM),$(WIDE_COMPARED) $(TALL_REFERENCE_BUILT))
 	$(wide_outline_only)
 	@rm -rf $(WIDE_CASES) && $(PYTHON) tests/cases/handoff_wide_faults.py $(HANDOFF) $(VIEW_STEM) $(WIDE_CASES) $(DESIGN)
 	$(call run_check,handoff-compare,$(WIDE_CASES)/clean.log,$(call wide_compare,$(WIDE_CASES)/clean,$(WIDE_CASES)/clean.rpt))

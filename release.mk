@@ -1,8 +1,8 @@
 include tools/release.mk
 
-# Each release is built from its own commit in a tree of its own. Release 1.5's final
-# netlist and hand-off views are the reference of the release checks, and release 1.4
-# stays buildable for the release notes.
+# Each release is built from its own commit in a tree of its own. Release 1.6's final
+# netlist and hand-off views of both outlines are the reference of the release checks,
+# and releases 1.4 and 1.5 stay buildable for the release notes.
 RELEASE_14_COMMIT  := 6a4437b14a697ea2ea2ad51c1f81e2f026701ffb
 RELEASE_14         := build/release-1.4
 RELEASE_14_BUILD   := $(RELEASE_14)/build
@@ -15,14 +15,25 @@ RELEASE_15_BUILD   := $(RELEASE_15)/build
 RELEASE_15_NETLIST := $(RELEASE_15_BUILD)/flow/final/$(DESIGN).v
 RELEASE_15_HANDOFF := $(RELEASE_15_BUILD)/handoff
 
+RELEASE_16_COMMIT       := cf37233a10622d21cdd8c37e403d0185109715d3
+RELEASE_16              := build/release-1.6
+RELEASE_16_BUILD        := $(RELEASE_16)/build
+RELEASE_16_NETLIST      := $(RELEASE_16_BUILD)/flow/final/$(DESIGN).v
+RELEASE_16_HANDOFF      := $(RELEASE_16_BUILD)/handoff
+RELEASE_16_WIDE_HANDOFF := $(RELEASE_16_BUILD)/handoff_wide
+
 # The flow repeats exactly only at the thread count that built the release.
 RELEASE_14_THREADS := 8
 RELEASE_15_THREADS := 8
+RELEASE_16_THREADS := 8
+
+# outlines that a release builds, the tall one alone up to release 1.5
+RELEASE_16_OUTLINES := tall wide
 
 # reference of every release check
-REFERENCE          := 1.5
-REFERENCE_COMMIT   := $(RELEASE_15_COMMIT)
-REFERENCE_NETLIST  := $(RELEASE_15_NETLIST)
+REFERENCE          := 1.6
+REFERENCE_COMMIT   := $(RELEASE_16_COMMIT)
+REFERENCE_NETLIST  := $(RELEASE_16_NETLIST)
 
 # Variables of this make, those set on its command line included, are dropped from the
 # release's environment, so that its own Makefile sets every one of them.
@@ -33,29 +44,40 @@ RELEASE_UNSET = MAKEFLAGS MFLAGS MAKELEVEL DESIGN_NAME PLATFORM_DIR LIB_DIR SDC_
 # The recipe below serves every release, named by the stem of its target (1.4).
 release_var = $(RELEASE_$(subst .,,$*)$(if $(1),_$(1)))
 
-# $(1) goal, which also names the log, $(2) options
+# $(1) goal, $(2) outline, $(3) further options. The log is named by the goal, with the
+# outline after it for any outline but the tall one (gds_wide.log).
+release_log = build/$(1)$(if $(filter-out tall,$(2)),_$(2)).log
 release_make = (cd $(call release_var,) && env $(addprefix -u ,$(sort $(RELEASE_UNSET))) \
-	  $(MAKE) --no-print-directory THREADS=$(call release_var,THREADS) CPUS=$(CPUS) $(2) $(1) > build/$(1).log 2>&1) \
-	  || { tail -40 $(call release_var,BUILD)/$(1).log; \
-	  echo "FAIL release-$*: make $(1) of commit $(call release_var,COMMIT) failed, see $(call release_var,BUILD)/$(1).log"; exit 1; }
+	  $(MAKE) --no-print-directory THREADS=$(call release_var,THREADS) CPUS=$(CPUS) OUTLINE=$(2) $(3) $(1) \
+	  > $(call release_log,$(1),$(2)) 2>&1) \
+	  || { tail -40 $(call release_var,)/$(call release_log,$(1),$(2)); \
+	  echo "FAIL release-$*: make $(1) of the $(2) outline of commit $(call release_var,COMMIT) failed, see $(call release_var,)/$(call release_log,$(1),$(2))"; exit 1; }
 
 # A release's make handoff ends by comparing its views with the release before it, which
 # it would build from the project's history, and the extracted tree has none. The rest of
 # that target is handed to the release's make instead, in its own variables: the views,
-# their read-back and the constraint check.
+# their read-back and the constraint check. A release before 1.6 has no outline
+# variables, and its views take the design's name in build/handoff.
 RELEASE_VIEWS := handoff-views: ; $$(MAKE) --no-print-directory $$(HANDOFF_FILES) $$(HANDOFF_LOGS)/checked \
-	  && $$(MAKE) --no-print-directory check-handoff-sdc CHECK_HANDOFF_NETLIST=$$(HANDOFF)/$$(DESIGN).v \
-	  CHECK_HANDOFF_SDC_DIR=$$(HANDOFF) CHECKS=$$(HANDOFF_CHECKS)
+	  $$(if $$(OUTLINE_STEM),&& rm -rf $$(HANDOFF_SDC_DIR) && mkdir -p $$(HANDOFF_SDC_DIR) $$(foreach mode,$$(MODEL_MODES), \
+	    && ln -s $$(abspath $$(HANDOFF)/$$(VIEW_STEM)_$$(mode).sdc) $$(HANDOFF_SDC_DIR)/$$(DESIGN)_$$(mode).sdc)) \
+	  && $$(MAKE) --no-print-directory check-handoff-sdc CHECK_HANDOFF_NETLIST=$$(HANDOFF)/$$(or $$(VIEW_STEM),$$(DESIGN)).v \
+	  CHECK_HANDOFF_SDC_DIR=$$(or $$(HANDOFF_SDC_DIR),$$(HANDOFF)) CHECKS=$$(HANDOFF_CHECKS)
+
+# final netlist and abstract of each outline of the release, as its own make names them
+release_outputs = $(foreach outline,$(or $(call release_var,OUTLINES),tall), \
+	  $(call release_var,BUILD)/flow$(if $(filter-out tall,$(outline)),_$(outline))/final/$(DESIGN).v \
+	  $(call release_var,BUILD)/handoff$(if $(filter-out tall,$(outline)),_$(outline))/$(DESIGN)$(if $(filter-out tall,$(outline)),_$(outline)).lef)
 
 # The tree is extracted again only for another commit, and the release's own make
 # takes up whatever an earlier run left unfinished. Each release builds the layout of
-# its own default grade with make gds.
-.PHONY: release-1.4 release-1.5
-release-1.4 release-1.5: release-%:
+# its own default grade with make gds, in each of its outlines.
+.PHONY: release-1.4 release-1.5 release-1.6
+release-1.4 release-1.5 release-1.6: release-%:
 	@git rev-parse --verify --quiet '$(call release_var,COMMIT)^{commit}' > /dev/null || { \
 	  echo "FAIL release-$*: commit $(call release_var,COMMIT) is not in this clone, which may be shallow (git fetch --unshallow)"; exit 1; }
-	@if [ "$$(cat $(call release_var,BUILD)/built.commit 2>/dev/null)" = $(call release_var,COMMIT) ] \
-	  && [ -s $(call release_var,NETLIST) ] && [ -s $(call release_var,HANDOFF)/$(DESIGN).lef ]; then \
+	@built=yes; for file in $(release_outputs); do [ -s $$file ] || built=; done; \
+	if [ "$$(cat $(call release_var,BUILD)/built.commit 2>/dev/null)" = $(call release_var,COMMIT) ] && [ -n "$$built" ]; then \
 	  echo "release $* is built from $(call release_var,COMMIT) in $(call release_var,)"; exit 0; fi; \
 	if [ "$$(cat $(call release_var,BUILD)/extracted.commit 2>/dev/null)" != $(call release_var,COMMIT) ]; then \
 	  rm -rf $(call release_var,) && mkdir -p $(call release_var,BUILD) \
@@ -65,21 +87,22 @@ release-1.4 release-1.5: release-%:
 	fi; \
 	if [ -L $(call release_var,BUILD) ] || [ ! -d $(call release_var,BUILD) ]; then \
 	  echo "FAIL release-$*: $(call release_var,BUILD) must be a folder of its own, not a link"; exit 1; fi; \
-	echo "release $*: make gds and the hand-off views of $(call release_var,COMMIT) in $(call release_var,), $(call release_var,THREADS) threads on cores $(CPUS)"; \
-	$(call release_make,gds); \
-	$(call release_make,handoff-views,--eval='$(RELEASE_VIEWS)'); \
-	test -s $(call release_var,NETLIST) || { echo "FAIL release-$*: no final netlist at $(call release_var,NETLIST)"; exit 1; }; \
-	test -s $(call release_var,HANDOFF)/$(DESIGN).lef || { echo "FAIL release-$*: no abstract at $(call release_var,HANDOFF)/$(DESIGN).lef"; exit 1; }; \
+	$(foreach outline,$(or $(call release_var,OUTLINES),tall), \
+	  echo "release $*: make gds and the hand-off views of the $(outline) outline of $(call release_var,COMMIT) in $(call release_var,), $(call release_var,THREADS) threads on cores $(CPUS)"; \
+	  $(call release_make,gds,$(outline)); \
+	  $(call release_make,handoff-views,$(outline),--eval='$(RELEASE_VIEWS)');) \
+	for file in $(release_outputs); do \
+	  test -s $$file || { echo "FAIL release-$*: no $$file after its make"; exit 1; }; done; \
 	echo $(call release_var,COMMIT) > $(call release_var,BUILD)/built.commit; \
-	echo "release $* built: final netlist $(call release_var,NETLIST), sha256 $$(sha256sum < $(call release_var,NETLIST) | cut -d' ' -f1)"
+	for file in $(filter %.v,$(release_outputs)); do \
+	  echo "release $* built: final netlist $$file, sha256 $$(sha256sum < $$file | cut -d' ' -f1)"; done
 
-# The synthesized netlist against release 1.5, with scan_en held at 0 and the scan
-# inputs tied low. Where the RTL files equal release 1.5's, each netlist is proved
-# against that RTL in full: the synthesized netlist, and release 1.5's final netlist with
-# its chains, spares and fill. Where the RTL differs, the synthesized netlist is compared
-# with the final netlist directly, and only the points of release_points.txt may differ,
-# each of which must. Neither netlist is a prerequisite, so that the check never starts
-# a flow.
+# The synthesized netlist against release 1.6's final netlist, with scan_en held at 0
+# and the scan inputs tied low, in three legs. The synthesized netlist is proved against
+# the RTL, release 1.6's final netlist with its chains, spares and fill against release
+# 1.6's RTL from its commit, and the two netlists are compared directly, where only the
+# points of release_points.txt may differ and each of them must. Neither netlist is a
+# prerequisite, so that the check never starts a flow.
 RELEASE_CHECKS          := $(CHECKS)/release
 RELEASE_POINTS          := release_points.txt
 CHECK_RELEASE_NETLIST   ?= $(SYNTH_NETLIST)
@@ -115,35 +138,47 @@ check-netlist-rtl:
 	@test -s $(LIBRARIES) || { echo "FAIL check-netlist-rtl: no cell libraries, run make kit"; exit 1; }
 	$(call run_check,check-netlist-rtl,$(CHECK_NETLIST_RTL_DIR).log,$(call netlist_rtl,$(CHECK_NETLIST_RTL),$(CHECK_NETLIST_RTL_STAGES),$(CHECK_NETLIST_RTL_DIR),$(CHECK_NETLIST_RTL_ROOT)),show)
 
-# A leg that ends without its PASS line fails the check, whatever its status.
+# Release 1.6's RTL is taken from its commit into the results folder. A leg that ends
+# without its PASS line fails the check, whatever its status.
+# the legs that the check runs, all of them but in a fault case meant for one
+CHECK_RELEASE_LEGS ?= synthesized reference rtl
+
 check-release-netlist:
 	@test -s $(LIBRARIES) || { echo "FAIL check-release-netlist: no cell libraries, run make kit"; exit 1; }
-	@rm -rf $(CHECK_RELEASE_DIR) && mkdir -p $(CHECK_RELEASE_DIR)
-	@$(call release_rtl,$(CHECK_RELEASE_RTL_ROOT)) > $(CHECK_RELEASE_DIR)/rtl.log 2>&1; status=$$?; \
-	rtl=$$(sed -n 's/^\(PASS\|FAIL\) check-release-rtl: //p' $(CHECK_RELEASE_DIR)/rtl.log | tail -n 1); \
-	if [ $$status -eq 1 ]; then \
-	  echo "the RTL differs from release $(REFERENCE)'s ($$rtl), so the netlists are compared directly"; \
-	  $(MAKE) --no-print-directory check-release-netlist-direct; exit; \
-	elif [ $$status -ne 0 ]; then \
-	  echo "FAIL check-release-netlist: the RTL could not be compared with release $(REFERENCE)'s: $${rtl:-status $$status}"; exit 1; \
-	fi; \
-	echo "the RTL equals release $(REFERENCE)'s ($$rtl), so each netlist is proved against it"; \
-	failed=""; \
-	for leg in "synthesized $(CHECK_RELEASE_NETLIST) $(CHECK_RELEASE_STAGES)" \
-	  "reference $(CHECK_RELEASE_REFERENCE) $(CHECK_RELEASE_REFERENCE_STAGES)"; do \
+	@rm -rf $(CHECK_RELEASE_DIR) && mkdir -p $(CHECK_RELEASE_DIR)/reference-rtl
+	@git archive --format=tar $(REFERENCE_COMMIT) $(RTL) | tar -x -C $(CHECK_RELEASE_DIR)/reference-rtl \
+	  || { echo "FAIL check-release-netlist: the RTL of release $(REFERENCE) could not be taken from $(REFERENCE_COMMIT)"; exit 1; }
+	@failed=""; \
+	for leg in "synthesized $(CHECK_RELEASE_NETLIST) $(CHECK_RELEASE_STAGES) $(CHECK_RELEASE_RTL_ROOT)" \
+	  "reference $(CHECK_RELEASE_REFERENCE) $(CHECK_RELEASE_REFERENCE_STAGES) $(CHECK_RELEASE_DIR)/reference-rtl" rtl; do \
 	  set -- $$leg; \
-	  $(MAKE) --no-print-directory check-netlist-rtl CHECK_NETLIST_RTL=$$2 CHECK_NETLIST_RTL_STAGES=$$3 \
-	    CHECK_NETLIST_RTL_ROOT=$(CHECK_RELEASE_RTL_ROOT) CHECK_NETLIST_RTL_DIR=$(CHECK_RELEASE_DIR)/$$1 \
-	    > $(CHECK_RELEASE_DIR)/$$1.out 2>&1; leg_status=$$?; \
-	  cat $(CHECK_RELEASE_DIR)/$$1.out; \
-	  line=$$(grep -E '^(PASS|FAIL) check-netlist-rtl:' $(CHECK_RELEASE_DIR)/$$1.out | tail -n 1); \
+	  case " $(CHECK_RELEASE_LEGS) " in *" $$1 "*) ;; *) continue ;; esac; \
+	  if [ $$1 = rtl ]; then \
+	    $(call release_rtl_equiv,$(CHECK_RELEASE_DIR)/reference-rtl,$(CHECK_RELEASE_RTL_ROOT),$(CHECK_RELEASE_DIR)/rtl) \
+	      > $(CHECK_RELEASE_DIR)/rtl.out 2>&1; leg_status=$$?; check=check-release-netlist; \
+	    [ $$leg_status -ne 124 ] || echo "FAIL check-release-netlist: timed out, see $(CHECK_RELEASE_DIR)/rtl" >> $(CHECK_RELEASE_DIR)/rtl.out; \
+	  else \
+	    $(MAKE) --no-print-directory check-netlist-rtl CHECK_NETLIST_RTL=$$2 CHECK_NETLIST_RTL_STAGES=$$3 \
+	      CHECK_NETLIST_RTL_ROOT=$$4 CHECK_NETLIST_RTL_DIR=$(CHECK_RELEASE_DIR)/$$1 > $(CHECK_RELEASE_DIR)/$$1.out 2>&1; \
+	    leg_status=$$?; check=check-netlist-rtl; \
+	  fi; \
+	  sed "s/^\(PASS\|FAIL\) check-release-netlist:/\1 RTL comparison:/" $(CHECK_RELEASE_DIR)/$$1.out; \
+	  line=$$(grep -E "^(PASS|FAIL) $$check:" $(CHECK_RELEASE_DIR)/$$1.out | tail -n 1); \
 	  if [ $$leg_status -ne 0 ] || [ "$${line%% *}" != PASS ]; then \
-	    failed="$$failed$${failed:+; }$$1: $${line#FAIL check-netlist-rtl: }"; \
+	    failed="$$failed$${failed:+; }$$1: $${line#FAIL $$check: }"; \
 	    [ -n "$$line" ] || failed="$${failed}ended with status $$leg_status and no result"; \
 	  fi; \
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL check-release-netlist: $$failed"; exit 1; fi; \
-	echo "PASS check-release-netlist: the RTL equals release $(REFERENCE)'s, and both $(CHECK_RELEASE_NETLIST) and $(CHECK_RELEASE_REFERENCE) are proved equal to it"
+	echo "PASS check-release-netlist: $(CHECK_RELEASE_NETLIST) proved equal to the RTL, $(CHECK_RELEASE_REFERENCE) to release $(REFERENCE)'s RTL, and the two RTLs equal but at the listed points of $(RELEASE_POINTS)"
+
+# The RTL of the head against the reference's in Yosys, with the listed points cut on
+# both sides and every other point proved equal. It stands in for the direct comparison
+# of the two netlists, which leaves u_alloc.arready undecided against release 1.6's final
+# netlist (record 049), and with the two proofs against each RTL it decides every point.
+RELEASE_RTL_TIMEOUT_S ?= 1200
+release_rtl_equiv = timeout $(RELEASE_RTL_TIMEOUT_S) $(PIN) python3 scripts/release_rtl_equiv.py --reference $(1) --head $(2) \
+	  --design design.json --points $(or $(4),$(RELEASE_POINTS)) --out $(3)
 
 check-release-netlist-direct:
 	$(call run_check,check-release-netlist,$(CHECK_RELEASE_DIR)/direct.log,$(call release_equiv,$(CHECK_RELEASE_NETLIST),$(CHECK_RELEASE_DIR)/direct),show)
@@ -163,95 +198,92 @@ endef
 # $(1) results folder, $(2) variables of the case
 release_netlist_case = $(MAKE) --no-print-directory check-release-netlist CHECK_RELEASE_DIR=$(RELEASE_FAULT)/$(1) $(2)
 
-# Release 1.1's reset of CTRL, with its RTL, which the direct comparison must refuse at
-# intake_enable alone, and with the head's RTL, which the synthesized netlist's proof
-# must refuse. Copies of the synthesized netlist that tests/cases/eco_netlist_faults.py
-# writes: a live register renamed, refused because it has no partner, and a spare
-# flip-flop added with its inputs tied and its output open, which must pass. The bank
-# clock gates held open, as the macros were clocked up to release 1.3: refused at the
-# eight macro clocks, and passed with those eight listed. The list with a macro's chip
-# enable added, refused because that point is equal. Release 1.5's final netlist with
-# the gate before intake_enable swapped for its dual, which its proof must refuse. Then
-# a missing netlist on each side of both comparisons, RTL that cannot be compared, a
-# budget of a few seconds, which leaves both proofs undecided, and a time-out of both.
-RELEASE_CLOCK_POINTS := $(foreach bank,0 1 2 3 4 5 6 7,u_buffer.g_bank[$(bank)].u_sram.u_ram.clk)
-RELEASE_EQUAL_POINT  := u_buffer.g_bank[0].u_sram.u_ram.ce_in
+# A case meant for one leg runs that leg alone, and its FAIL line must name it.
+release_leg_case = $(call release_netlist_case,$(1),$(2) CHECK_RELEASE_LEGS=$(3))
+
+# Release 1.1's reset of CTRL on the head's RTL, which the RTL comparison must refuse at
+# intake_enable and the synthesized netlist's proof against the head's RTL must refuse
+# too. The bank clock gates held open, as the macros were clocked up to release 1.3,
+# which the RTL comparison must refuse at the gates. A range of the list over banks that
+# do not exist. Release 1.6's final netlist with the gate before intake_enable swapped for
+# its dual, which its proof must refuse. Then a missing netlist on each side, missing
+# RTL, a budget of a few seconds, which leaves both netlist proofs undecided, and a
+# time-out of each leg.
+RELEASE_ABSENT_RANGE := u_buffer.g_bank[{8..9}].u_sram.u_ram.wd_in[{0..255}]
 RELEASE_1_1_NETLIST  := $(RELEASE_FAULT)/release_1.1/synth/$(DESIGN).v
-RELEASE_OPEN_NETLIST := $(RELEASE_FAULT)/clocks_open/synth/$(DESIGN).v
+
+# $(1) case, $(2) points added to the list, $(3) their reason
+define release_points_case
+	@{ cat $(RELEASE_POINTS); $(foreach point,$(2),echo '$(point)  # $(3)';) } > $(RELEASE_FAULT)/$(1).txt
+endef
 
 check-release-netlist-fault:
 	@test -s $(LIBRARIES) || { echo "FAIL check-release-netlist: no cell libraries, run make kit"; exit 1; }
 	@rm -rf $(RELEASE_FAULT) && mkdir -p $(RELEASE_FAULT)
 	$(call release_fault_synth,release_1.1,tests/cases/rtl_1.1_ctrl_reset.patch)
-	$(call expect_failure,check-release-netlist,$(RELEASE_FAULT)/release_1.1.log,$(call release_netlist_case,release_1.1_direct,CHECK_RELEASE_RTL_ROOT=$(RELEASE_FAULT)/release_1.1 CHECK_RELEASE_NETLIST=$(RELEASE_1_1_NETLIST)),differs but not listed: u_regs.intake_enable$$_SDFFE_PP0P_:data;)
-	$(call expect_failure,check-release-netlist,$(RELEASE_FAULT)/synthesized_differs.log,$(call release_netlist_case,synthesized_differs,CHECK_RELEASE_NETLIST=$(RELEASE_1_1_NETLIST)),synthesized: $(RELEASE_1_1_NETLIST) differs from the RTL at axi_arready$(comma) exit 1)
+	$(call expect_failure,check-release-netlist,$(RELEASE_FAULT)/release_1.1.log,$(call release_leg_case,release_1.1_rtl,CHECK_RELEASE_RTL_ROOT=$(RELEASE_FAULT)/release_1.1,rtl),not proved equal and not listed: u_regs.intake_enable)
+	$(call expect_failure,check-release-netlist,$(RELEASE_FAULT)/synthesized_differs.log,$(call release_leg_case,synthesized_differs,CHECK_RELEASE_NETLIST=$(RELEASE_1_1_NETLIST),synthesized),synthesized: $(RELEASE_1_1_NETLIST) differs from the RTL at axi_arready$(comma) exit 1)
 
-	@$(PYTHON) tests/cases/eco_netlist_faults.py $(CHECK_RELEASE_NETLIST) $(RELEASE_FAULT)
-	$(call expect_failure,check-release-netlist,$(RELEASE_FAULT)/renamed.log,$(call release_equiv,$(RELEASE_FAULT)/renamed.v,$(RELEASE_FAULT)/renamed),registers without a partner that a port or register reads: golden u_regs.release_enable$$_SDFFE_PP1P_$(comma) candidate u_regs.release_enable_renamed)
-	$(call run_check,check-release-netlist,$(RELEASE_FAULT)/spare.log,$(call release_equiv,$(RELEASE_FAULT)/spare.v,$(RELEASE_FAULT)/spare))
-
-	$(call release_fault_synth,clocks_open,tests/cases/bank_gate_always_on.patch)
-	$(call expect_failure,check-release-netlist,$(RELEASE_FAULT)/clocks_open.log,$(call release_netlist_case,clocks_open_direct,CHECK_RELEASE_RTL_ROOT=$(RELEASE_FAULT)/clocks_open CHECK_RELEASE_NETLIST=$(RELEASE_OPEN_NETLIST)),differs but not listed: $(subst clk ,clk$(comma) ,$(RELEASE_CLOCK_POINTS));)
-	@{ cat $(RELEASE_POINTS); $(foreach point,$(RELEASE_CLOCK_POINTS),echo '$(point)  # held open, listed to be passed';) } \
-	  > $(RELEASE_FAULT)/clock_points.txt
-	$(call run_check,check-release-netlist,$(RELEASE_FAULT)/clocks_listed.log,$(call release_netlist_case,clocks_listed_direct,CHECK_RELEASE_RTL_ROOT=$(RELEASE_FAULT)/clocks_open CHECK_RELEASE_NETLIST=$(RELEASE_OPEN_NETLIST) RELEASE_POINTS=$(RELEASE_FAULT)/clock_points.txt))
-
-	@{ cat $(RELEASE_POINTS); echo "$(RELEASE_EQUAL_POINT)  # equal, listed to be refused"; } > $(RELEASE_FAULT)/equal_point.txt
-	$(call expect_failure,check-release-netlist,$(RELEASE_FAULT)/equal_point.log,$(call release_equiv,$(CHECK_RELEASE_NETLIST),$(RELEASE_FAULT)/equal_point,,$(RELEASE_FAULT)/equal_point.txt),listed but not seen to differ: $(RELEASE_EQUAL_POINT))
-	$(call expect_failure,check-release-netlist,$(RELEASE_FAULT)/missing.log,$(call release_equiv,$(RELEASE_FAULT)/missing.v,$(RELEASE_FAULT)/missing),no candidate netlist at $(RELEASE_FAULT)/missing.v)
-	$(call expect_failure,check-release-netlist,$(RELEASE_FAULT)/missing_reference.log,$(call release_equiv,$(CHECK_RELEASE_NETLIST),$(RELEASE_FAULT)/missing_reference,$(RELEASE_FAULT)/missing_reference.v),no golden netlist at $(RELEASE_FAULT)/missing_reference.v)
+	@rm -rf $(RELEASE_FAULT)/clocks_open && mkdir -p $(RELEASE_FAULT)/clocks_open && cp -r rtl $(RELEASE_FAULT)/clocks_open/rtl
+	@patch -s -p1 -d $(RELEASE_FAULT)/clocks_open < tests/cases/bank_gate_always_on.patch
+	$(call expect_failure,check-release-netlist,$(RELEASE_FAULT)/clocks_open.log,$(call release_leg_case,clocks_open,CHECK_RELEASE_RTL_ROOT=$(RELEASE_FAULT)/clocks_open,rtl),not proved equal and not listed: u_buffer.g_bank)
+	$(call release_points_case,absent_range,$(RELEASE_ABSENT_RANGE),no such bank$(comma) listed to be refused)
+	$(call expect_failure,check-release-netlist,$(RELEASE_FAULT)/absent_range.log,$(call release_leg_case,absent_range,RELEASE_POINTS=$(RELEASE_FAULT)/absent_range.txt,rtl),selection contains 0 elements instead of the asserted 1: w:u_buffer.g_bank[8].u_sram.u_ram.wd_in)
 
 	@$(PYTHON) tests/cases/netlist_rtl_faults.py $(CHECK_RELEASE_REFERENCE) $(RELEASE_FAULT)
-	$(call expect_failure,check-release-netlist,$(RELEASE_FAULT)/reference_differs.log,$(call release_netlist_case,reference_differs,CHECK_RELEASE_REFERENCE=$(RELEASE_FAULT)/gate.v CHECK_RELEASE_REFERENCE_STAGES=$(CHECK_RELEASE_REFERENCE_STAGES)),reference: $(RELEASE_FAULT)/gate.v differs from the RTL at axi_arready$(comma) exit 1)
-	$(call expect_failure,check-release-netlist,$(RELEASE_FAULT)/synthesized_missing.log,$(call release_netlist_case,synthesized_missing,CHECK_RELEASE_NETLIST=$(RELEASE_FAULT)/missing.v),synthesized: no netlist at $(RELEASE_FAULT)/missing.v)
-	$(call expect_failure,check-release-netlist,$(RELEASE_FAULT)/reference_missing.log,$(call release_netlist_case,reference_missing,CHECK_RELEASE_REFERENCE=$(RELEASE_FAULT)/missing_reference.v),reference: no netlist at $(RELEASE_FAULT)/missing_reference.v)
-	$(call expect_failure,check-release-netlist,$(RELEASE_FAULT)/rtl_missing.log,$(call release_netlist_case,rtl_missing,CHECK_RELEASE_RTL_ROOT=$(RELEASE_FAULT)/no_rtl),no $(firstword $(RTL)) under $(RELEASE_FAULT)/no_rtl)
-	$(call expect_failure,check-release-netlist,$(RELEASE_FAULT)/undecided.log,$(call release_netlist_case,undecided,NETLIST_RTL_WALL_S=3),synthesized: $(CHECK_RELEASE_NETLIST) is left undecided against the RTL$(comma) exit 2; reference: $(CHECK_RELEASE_REFERENCE) is left undecided against the RTL$(comma) exit 2)
-	$(call expect_failure,check-release-netlist,$(RELEASE_FAULT)/timed_out.log,$(call release_netlist_case,timed_out,NETLIST_RTL_TIMEOUT_S=2),synthesized: timed out$(comma) see $(RELEASE_FAULT)/timed_out/synthesized.log; reference: timed out)
+	$(call expect_failure,check-release-netlist,$(RELEASE_FAULT)/reference_differs.log,$(call release_leg_case,reference_differs,CHECK_RELEASE_REFERENCE=$(RELEASE_FAULT)/gate.v CHECK_RELEASE_REFERENCE_STAGES=$(CHECK_RELEASE_REFERENCE_STAGES),reference),reference: $(RELEASE_FAULT)/gate.v differs from the RTL at axi_arready$(comma) exit 1)
+	$(call expect_failure,check-release-netlist,$(RELEASE_FAULT)/synthesized_missing.log,$(call release_leg_case,synthesized_missing,CHECK_RELEASE_NETLIST=$(RELEASE_FAULT)/missing.v,synthesized),synthesized: no netlist at $(RELEASE_FAULT)/missing.v)
+	$(call expect_failure,check-release-netlist,$(RELEASE_FAULT)/reference_missing.log,$(call release_leg_case,reference_missing,CHECK_RELEASE_REFERENCE=$(RELEASE_FAULT)/missing_reference.v,reference),reference: no netlist at $(RELEASE_FAULT)/missing_reference.v)
+	$(call expect_failure,check-release-netlist,$(RELEASE_FAULT)/rtl_missing.log,$(call release_leg_case,rtl_missing,CHECK_RELEASE_RTL_ROOT=$(RELEASE_FAULT)/no_rtl,synthesized rtl),rtl: no $(firstword $(RTL)) under $(RELEASE_FAULT)/no_rtl)
+	$(call expect_failure,check-release-netlist,$(RELEASE_FAULT)/undecided.log,$(call release_leg_case,undecided,NETLIST_RTL_WALL_S=3,synthesized reference),synthesized: $(CHECK_RELEASE_NETLIST) is left undecided against the RTL$(comma) exit 2; reference: $(CHECK_RELEASE_REFERENCE) is left undecided against the RTL$(comma) exit 2)
+	$(call expect_failure,check-release-netlist,$(RELEASE_FAULT)/timed_out.log,$(call release_netlist_case,timed_out,NETLIST_RTL_TIMEOUT_S=2 RELEASE_RTL_TIMEOUT_S=2),synthesized: timed out$(comma) see $(RELEASE_FAULT)/timed_out/synthesized.log; reference: timed out$(comma) see $(RELEASE_FAULT)/timed_out/reference.log; rtl: timed out$(comma) see $(RELEASE_FAULT)/timed_out/rtl)
 
-# The RTL files of the head against release 1.5's, file by file, and a copy of the RTL
-# with the macro clock gates held open, which the check must refuse
+# The RTL files of the head against release 1.6's, which must differ by exactly the
+# hunks of release_change.patch. make release-change writes those hunks anew from the
+# work tree below the file's comment lines, which give the change's reason.
+RELEASE_CHANGE    := release_change.patch
 RELEASE_RTL_FAULT := $(RELEASE_CHECKS)/rtl-fault
-release_rtl = timeout 120 bash scripts/release_rtl.sh $(REFERENCE_COMMIT) design.json $(1)
+release_rtl = timeout 120 bash scripts/release_rtl.sh $(REFERENCE_COMMIT) design.json $(1) $(or $(2),$(RELEASE_CHANGE)) $(3)
 
-.PHONY: check-release-rtl check-release-rtl-fault
+.PHONY: check-release-rtl check-release-rtl-fault release-change
 check-release-rtl:
 	$(call run_check,check-release-rtl,$(RELEASE_CHECKS)/rtl.log,$(call release_rtl,.),show)
 
+release-change:
+	$(call release_rtl,.,,--write)
+
+# Release 1.6's RTL with the listed change applied, which must pass, then with the bank
+# clock gates held open as well, refused at that file. Release 1.6's RTL as it is,
+# refused because the listed change is missing from it, a copy without one of the RTL
+# files, and a listed change that is not there.
 check-release-rtl-fault:
-	@rm -rf $(RELEASE_RTL_FAULT) && mkdir -p $(RELEASE_RTL_FAULT) && cp -r rtl $(RELEASE_RTL_FAULT)/rtl
-	@patch -s -p1 -d $(RELEASE_RTL_FAULT) < tests/cases/bank_gate_always_on.patch
-	$(call expect_failure,check-release-rtl,$(RELEASE_RTL_FAULT)/check.log,$(call release_rtl,$(RELEASE_RTL_FAULT)),rtl/rrob_buffer.sv differs from its copy)
+	@rm -rf $(RELEASE_RTL_FAULT) && mkdir -p $(RELEASE_RTL_FAULT)/changed $(RELEASE_RTL_FAULT)/reference
+	@git archive --format=tar $(REFERENCE_COMMIT) $(RTL) | tar -x -C $(RELEASE_RTL_FAULT)/reference
+	@cp -r $(RELEASE_RTL_FAULT)/reference/rtl $(RELEASE_RTL_FAULT)/changed && patch -s -p1 -d $(RELEASE_RTL_FAULT)/changed < $(RELEASE_CHANGE)
+	$(call run_check,check-release-rtl,$(RELEASE_RTL_FAULT)/changed.log,$(call release_rtl,$(RELEASE_RTL_FAULT)/changed))
+	@cp -r $(RELEASE_RTL_FAULT)/changed $(RELEASE_RTL_FAULT)/gates_open && patch -s -p1 -d $(RELEASE_RTL_FAULT)/gates_open < tests/cases/bank_gate_always_on.patch
+	$(call expect_failure,check-release-rtl,$(RELEASE_RTL_FAULT)/gates_open.log,$(call release_rtl,$(RELEASE_RTL_FAULT)/gates_open),rtl/rrob_buffer.sv differs from its copy at $(REFERENCE_COMMIT) other than by the listed change)
+	$(call expect_failure,check-release-rtl,$(RELEASE_RTL_FAULT)/unchanged.log,$(call release_rtl,$(RELEASE_RTL_FAULT)/reference),rtl/rrob_ret_write.sv equals its copy at $(REFERENCE_COMMIT)$(comma) but the listed change has hunks for it)
+	@cp -r $(RELEASE_RTL_FAULT)/changed $(RELEASE_RTL_FAULT)/file_missing && rm $(RELEASE_RTL_FAULT)/file_missing/$(lastword $(RTL))
+	$(call expect_failure,check-release-rtl,$(RELEASE_RTL_FAULT)/file_missing.log,$(call release_rtl,$(RELEASE_RTL_FAULT)/file_missing),no $(lastword $(RTL)) under $(RELEASE_RTL_FAULT)/file_missing)
+	$(call expect_failure,check-release-rtl,$(RELEASE_RTL_FAULT)/change_missing.log,$(call release_rtl,.,$(RELEASE_RTL_FAULT)/missing.patch),no listed change at $(RELEASE_RTL_FAULT)/missing.patch)
 
-# The end of make signoff, where every check runs in this order. check-handoff-releases
-# compares build/handoff with release 1.5's views.
-# The tall layout of the head against release 1.5's, byte for byte: from release 1.6 a
-# flow change that serves another outline must leave the tall one as it is. Then a copy
-# of the DEF with one component moved, which the check must refuse.
-CHECK_RELEASE_DEF           ?= build/flow/final/$(DESIGN).def
-CHECK_RELEASE_DEF_REFERENCE ?= $(RELEASE_15_BUILD)/flow/final/$(DESIGN).def
-RELEASE_DEF_FAULT           := $(RELEASE_CHECKS)/def-fault
-
-# $(1) DEF
-release_def = (for file in $(1) $(CHECK_RELEASE_DEF_REFERENCE); do \
-	    test -s $$file || { echo "FAIL check-release-def: no DEF at $$file"; exit 1; }; done; \
-	  head=$$(sha256sum < $(1) | cut -d' ' -f1); reference=$$(sha256sum < $(CHECK_RELEASE_DEF_REFERENCE) | cut -d' ' -f1); \
-	  if [ "$$head" = "$$reference" ]; then echo "PASS check-release-def: $(1) is byte-equal to release $(REFERENCE)'s, sha256 $$head"; \
-	  else echo "FAIL check-release-def: $(1) (sha256 $$head) differs from release $(REFERENCE)'s $(CHECK_RELEASE_DEF_REFERENCE) (sha256 $$reference)"; exit 1; fi)
-
-.PHONY: check-release-def check-release-def-fault
-check-release-def:
-	$(call run_check,check-release-def,$(RELEASE_CHECKS)/def.log,$(call release_def,$(CHECK_RELEASE_DEF)),show)
-
-check-release-def-fault:
-	@rm -rf $(RELEASE_DEF_FAULT) && mkdir -p $(RELEASE_DEF_FAULT)
-	@sed '0,/+ PLACED ( \([0-9]*\) /s//+ PLACED ( 1\1 /' $(CHECK_RELEASE_DEF) > $(RELEASE_DEF_FAULT)/moved.def
-	$(call expect_failure,check-release-def,$(RELEASE_DEF_FAULT)/moved.log,$(call release_def,$(RELEASE_DEF_FAULT)/moved.def),differs from release $(REFERENCE))
-	$(call expect_failure,check-release-def,$(RELEASE_DEF_FAULT)/missing.log,$(call release_def,$(RELEASE_DEF_FAULT)/missing.def),no DEF at $(RELEASE_DEF_FAULT)/missing.def)
+# The end of make signoff, where every check runs in this order. The RTL differs from
+# release 1.6's by the listed change, so the synthesized netlist is compared with
+# release 1.6's final netlist point by point. Each outline's hand-off views are
+# compared with release 1.6's views of the same outline. The tall layout is built with
+# new flow settings from release 1.7 on and differs from release 1.6's by design, so
+# its DEF is no longer compared byte for byte; release 1.6's commit keeps that check.
+RELEASE_CHECK_GOALS := check-release-rtl check-release-rtl-fault check-release-netlist check-release-netlist-fault \
+	  check-handoff-releases check-handoff-releases-fault
+RELEASE_WIDE_GOALS  := check-handoff-releases check-handoff-releases-fault
 
 release-checks: release-$(REFERENCE)
 	@status=0; \
-	for check in check-release-rtl check-release-rtl-fault check-release-def check-release-def-fault check-release-netlist check-handoff-releases check-release-netlist-fault; do \
+	for check in $(RELEASE_CHECK_GOALS); do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	for check in $(RELEASE_WIDE_GOALS); do \
+	  $(MAKE) --no-print-directory OUTLINE=wide $$check || status=1; \
 	done; \
 	exit $$status

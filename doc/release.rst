@@ -12,6 +12,60 @@ constraints of the functional and shift modes, the grade set-up script and the
 clock trunk report. ``doc/integration.rst`` describes each view and what the
 SoC must hold at the block's pins.
 
+Reference and release checks
+----------------------------
+
+From release 1.7 on, release 1.6 (commit cf37233) is the reference of the
+release checks. ``make release-1.6`` extracts that commit with ``git archive``
+into ``build/release-1.6`` and runs its own Makefile there on eight threads:
+``make gds`` and the hand-off views of the tall outline, then ``make
+OUTLINE=wide gds`` and the views of the wide outline, named ``rrob_wide`` in
+that tree's ``build/handoff_wide``. The target takes up whatever an earlier
+run left unfinished, and it does nothing once the final netlist and abstract
+of both outlines are there. ``make signoff`` runs it beside the head's two
+layouts, on the cores of ``CPUS_release``, and ends with ``make
+release-checks``:
+
+========================== =====================================================
+Check                      What must hold
+========================== =====================================================
+``check-release-rtl``      The RTL files differ from release 1.6's by exactly
+                           the hunks of ``release_change.patch``, file by file.
+``check-release-netlist``  The synthesized netlist is proved equal to the RTL,
+                           release 1.6's final netlist to release 1.6's RTL,
+                           and the two RTLs are proved equal at every point
+                           but those of ``release_points.txt``, which are cut
+                           on both sides.
+``check-handoff-releases`` Each outline's views against release 1.6's views of
+                           the same outline (``OUTLINE=wide`` for the wide
+                           one). The ports, the pins with their places, shapes
+                           and layers, the pin order and the constraints must
+                           be equal. The models, netlist and parasitics are
+                           reported.
+========================== =====================================================
+
+Each check has a fault target that must refuse its bad inputs, and all of them
+run in ``make release-checks``. The comment lines of ``release_change.patch``
+give the reason of the listed change, and ``make release-change`` writes its
+hunks anew from the work tree. A line of ``release_points.txt`` may name many
+points with a range such as ``wd_in[{0..255}]``.
+
+The two RTLs are compared in Yosys (``scripts/release_rtl_equiv.py``), with the
+macros and clock-gate cells as cut points and every listed point cut: a listed
+macro input bus is no longer compared, and a listed register's data input is
+driven from a new input on both sides. Every other output, register and named
+wire must then be proved equal, and a clock gate that one side alone has may
+clock nothing that is still compared. This stands in for the equivalence
+checker's direct comparison of the two netlists (``make
+check-release-netlist-direct``), which saw the 2,304 listed points differ and
+proved every other point but ``u_alloc.arready``, which it left undecided
+within its budget both against release 1.6's final netlist and against its
+synthesized netlist (record 049). The comparison of the RTLs does not show
+that a listed point differs.
+
+The tall layout of release 1.7 is built with new flow settings, so its DEF
+differs from release 1.6's by design and is no longer compared byte for byte.
+
 Release 1.6
 -----------
 

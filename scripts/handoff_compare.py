@@ -5,7 +5,7 @@ release below it.
     python3 scripts/handoff_compare.py --before DIR --after DIR --design rrob
         --report handoff_compare.rpt [--modes func shift]
         [--grades constraints/rrob_grades.tcl --before-grade 900m]
-        [--after-stem rrob_wide --other-outline]
+        [--after-stem rrob_wide] [--before-stem rrob_wide] [--other-outline]
 
 The abstract's outline and pins must be equal: names, direction, use, layers, shapes,
 places and the order of the pins. Each mode's constraints are run in tclsh, which lists
@@ -20,6 +20,10 @@ figures and not judged. A model of the release below, such as rrob_SS.lib (funct
 mode) or rrob_SS_shift.lib, is set beside the model of the same corner and mode, and a
 corner or mode that it lacks is listed as new. Exit status 1 with a FAIL line on any
 judged difference, or when a view is missing or can't be read.
+
+--after-stem and --before-stem name the files of each side's views where they are not
+named after the design, as the wide outline's are (rrob_wide.lef), so that the views of
+one outline can be compared with the same outline's views of the release below.
 
 With --other-outline, the later views are those of another outline of the same RTL,
 named by --after-stem (rrob_wide.lef), and the release below is the reference. The
@@ -476,10 +480,12 @@ def main():
     parser.add_argument("--grades")
     parser.add_argument("--before-grade")
     parser.add_argument("--after-stem")
+    parser.add_argument("--before-stem")
     parser.add_argument("--other-outline", action="store_true")
     arguments = parser.parse_args()
     before, after, design = Path(arguments.before), Path(arguments.after), arguments.design
     stem = arguments.after_stem or design
+    before_stem = arguments.before_stem or design
     if bool(arguments.grades) != bool(arguments.before_grade):
         print("FAIL handoff-compare: --grades and --before-grade go together")
         return 1
@@ -492,7 +498,7 @@ def main():
     try:
         # abstract
         if arguments.other_outline:
-            old = abstract_figures(before / f"{design}.lef")
+            old = abstract_figures(before / f"{before_stem}.lef")
             new = abstract_figures(after / f"{stem}.lef")
             for figures, where in ((old, before), (new, after)):
                 if figures["name"] != design:
@@ -511,7 +517,7 @@ def main():
                          f"{'equal' if [name for name in old['order'] if name in new['order']] == shared else 'differs'}; "
                          f"obstructions {'equal' if old['obstructions'] == new['obstructions'] else 'differ'}")
         else:
-            old_header, old_order, old_pins, old_obstructions = lef_parts(before / f"{design}.lef")
+            old_header, old_order, old_pins, old_obstructions = lef_parts(before / f"{before_stem}.lef")
             new_header, new_order, new_pins, new_obstructions = lef_parts(after / f"{stem}.lef")
             if old_header != new_header:
                 misses.append("the abstract's outline or class differs")
@@ -544,17 +550,17 @@ def main():
         if grades is not None and not grades.is_file():
             raise ValueError(f"no grade table at {grades}")
         for mode in arguments.modes:
-            found, details, missed = compare_constraints(before / f"{design}_{mode}.sdc", after / f"{stem}_{mode}.sdc",
+            found, details, missed = compare_constraints(before / f"{before_stem}_{mode}.sdc", after / f"{stem}_{mode}.sdc",
                                                          mode, grades, arguments.before_grade)
             lines += found
             graded += details
             misses += missed
 
         # timing models, reported, and with another outline their ports judged
-        old_models = models(before, design)
+        old_models = models(before, before_stem)
         new_models = models(after, stem)
         if not old_models:
-            raise ValueError(f"{before} holds no timing model of {design}")
+            raise ValueError(f"{before} holds no timing model of {before_stem}")
         for corner, mode in sorted(old_models):
             if (corner, mode) not in new_models:
                 misses.append(f"no timing model at {corner} in mode {mode} in {after}")
@@ -587,17 +593,17 @@ def main():
 
         # netlist and parasitics, reported, and with another outline the module's ports judged
         if arguments.other_outline:
-            old_ports = netlist_ports(before / f"{design}.v", design)
+            old_ports = netlist_ports(before / f"{before_stem}.v", design)
             new_ports = netlist_ports(after / f"{stem}.v", design)
             missed = compare_ports("netlist", old_ports, new_ports)
             misses += missed
             lines.append(f"netlist: module {design} with {len(new_ports)} ports against {len(old_ports)}, "
                          f"{'differ' if missed else 'equal'} by name, direction and width")
-        old_instances, old_cells = netlist_cells(before / f"{design}.v")
+        old_instances, old_cells = netlist_cells(before / f"{before_stem}.v")
         new_instances, new_cells = netlist_cells(after / f"{stem}.v")
         lines.append(f"netlist: {new_instances} instances against {old_instances}, {new_cells} against {old_cells} "
                      f"without fill and taps")
-        old_nets, old_capacitance = spef_summary(before / f"{design}.spef")
+        old_nets, old_capacitance = spef_summary(before / f"{before_stem}.spef")
         new_nets, new_capacitance = spef_summary(after / f"{stem}.spef")
         lines.append(f"parasitics: {new_nets} nets against {old_nets}, total capacitance {new_capacitance:.1f} against "
                      f"{old_capacitance:.1f} in the SPEF's unit")
