@@ -1,35 +1,43 @@
 Integration of rrob in the wide outline
 =======================================
 
-The wide outline is a second layout of release 1.5's RTL, for a second SoC,
-and is the new layout of release 1.6. The block is a hard macro on ASAP7,
-231.390 by 154.170 um (35,673.4 um2), 1.5 times as wide as tall, in about the
-area of the tall outline's 154.224 by 231.390 um. It is closed as one flat
-level at 1 GHz at SS (0.63 V, 100 C) with 5% OCV and 4% aging, and it is
-signed off at the 1 GHz grade alone. Its behaviour at the ports is that of the
-Interface of rrob.
+The wide outline is a second layout of ``rrob``, for a second SoC. It came
+with release 1.6, and release 1.7 builds it again with that release's RTL and
+flow. The block is a hard macro on ASAP7, 231.390 by 154.170 um (35,673.4 um2),
+1.5 times as wide as tall, in about the area of the tall outline's 154.224 by
+231.390 um. It is closed as one flat level at 1 GHz at SS (0.63 V, 100 C) with
+5% OCV and 4% aging, and it is signed off at the 1 GHz grade alone. Its
+behaviour at the ports is that of the Interface of rrob.
 
 Everything that this page does not describe is as in the Integration of rrob:
 the boot sequence, the register port, the resets, scan use, the use of a spare
 cell, the grade set-up script and the clock trunk report. The SoC takes those
 sections as they stand.
 
-Figures that name run 66 come from the release layout, built by the flow of
-commit 9a10add. Its sign-off with ``--record`` passed, with 28 checks passed
-and the rest not applicable, and wrote the ``rrob_wide`` rows of
-``runs/signoff.csv``. The project's own checks (scan, spares, threshold
-voltage, clock-net slew and the rest) were run on the same build. Figures of
-the views come from ``make handoff OUTLINE=wide`` and ``make port-slacks
-OUTLINE=wide`` on run 66's build. Figures of the tall outline are those of
-release 1.5 (runs 55 and 57), as the Integration of rrob gives them. Levers of
-the wide outline (record 042) compares the release layout with the first wide
-layout (run 61).
+Release 1.7 gives each half of the banks a write-data register of its own,
+loaded only for a write to that half. Its flow keeps the clock drivers, the
+root included, and the write-data trees' cells off the rails fed from one end,
+and ends with a round of slew repair to the data slew aim (plan of rrob,
+section Power integrity, and Levers for the drop at the worst-case data,
+record 047). The pins, pin order, die, power grid and constraints are those of
+release 1.6.
+
+Figures that name run 78 come from the sign-off of the release 1.7 layout with
+``--record``, which passed with 28 checks passed and the rest not applicable.
+The layout was built by the flow of commit 6f5932d (run 76). Figures of the
+views come from ``make handoff OUTLINE=wide`` and ``make port-slacks
+OUTLINE=wide`` in a clean clone of the release commit (3ae3976), whose final
+DEF and netlist are byte-equal to those that run 78 signed off. The project's
+own checks (scan, spares, threshold voltage, clock-net slew and the rest) ran
+in the same clone. Figures of the tall outline are those of
+release 1.7 (run 77 and its views), as the Integration of rrob gives them, and
+figures of release 1.6's wide layout are those of run 66.
 
 The wide outline against the tall
 ---------------------------------
 
 ============================ =============================== ===============================
-Item                         Tall outline (release 1.5)      Wide outline (run 66)
+Item                         Tall outline (run 77)           Wide outline (run 78)
 ============================ =============================== ===============================
 die                          154.224 by 231.390 um           231.390 by 154.170 um
 macros                       two columns of four, 30 um      four columns of two in a band
@@ -45,31 +53,37 @@ supply pins                  VDD and VSS, 14 M9 straps each  VDD and VSS, 21 M9 
 grades signed off            1 GHz and 900 MHz               1 GHz
 constraints                  ``rrob_1g_func.sdc``,           the same files
                              ``rrob_1g_shift.sdc``
-setup, func, SS              +15.6 ps                        +28.7 ps
-hold, func and shift, SS /   +21.6 / +7.6 ps                 +9.6 / +6.1 ps
+setup, func, SS              +41.4 ps                        +32.9 ps
+hold, func and shift, SS /   +16.3 / +6.0 ps                 +14.9 / +6.1 ps
 FF
-threshold voltage            LVT 25.2%, RVT 74.8%, SLVT 0    LVT 27.1%, RVT 72.9%, SLVT 0
-static IR drop, VDD / VSS    0.99% / 0.55%                   1.03% / 0.96%
+hold cells                   1,482                           1,342
+threshold voltage            LVT 23.7%, RVT 74.5%,           LVT 30.6%, RVT 69.4%, SLVT 0
+                             SLVT 1.8%
+static IR drop, VDD / VSS    0.67% / 0.64%                   0.52% / 0.58%
 spare cells                  988 in 26 clusters              1,064 in 28 clusters, in rows
-scan chains                  16, 8,305 flip-flops            16, 8,313 flip-flops
+scan chains                  16, 8,562 flip-flops            16, 8,570 flip-flops
 ============================ =============================== ===============================
 
-The RTL, the corner, the derates, the uncertainties, the limits, the port
-budgets and the register map are those of release 1.5. The cell and module
-in every view are named ``rrob``, as in the tall outline, and only the file
-names differ (Views). The spare cells are the tall outline's kinds and
-counts in each cluster, placed in two staggered rows along the control band,
-in the north strip and down the channels and end strips. Every cell row lies
-within 24.7 um of a cluster, and every spare flip-flop is on a scan chain
-(``make check-spares``).
+The corner, the derates, the uncertainties, the limits, the port budgets and
+the register map are those of the tall outline. The cell and module in every
+view are named ``rrob``, as in the tall outline, and only the file names
+differ (Views). The spare cells are the tall outline's kinds and counts in
+each cluster, placed in two staggered rows along the control band, in the
+north strip and down the channels and end strips, at the sites of release
+1.6 (the flow's spare site report). Every cell row lies within 24.7 um of a
+cluster, and every spare flip-flop is on a scan chain (``make
+check-spares``). The main chains hold 567 or 568 flip-flops and chain 15
+holds 54. Chains 0, 3, 7 and 11 invert and the others do not, which differs
+from the tall layout (``make check-scan``, 824 shift cycles).
 
-The slacks and drops are those of the sign-offs (run 66 and run 55). The wide
-layout's threshold voltage shares were counted by ``make check-vt``, and the
-tall layout's come from its flow's final report. Neither layout has an SLVT
-cell. The wide layout's worst setup path at SS runs from ``axi_arvalid`` to
-``u_alloc.arready``. Its static drop is close to the tall layout's on VDD and
-0.41% of the supply higher on VSS, which leaves less of the SoC's budget on VSS
-to the SoC's grid (Power).
+The slacks and drops are those of the sign-offs (runs 78 and 77). The threshold
+voltage shares were counted by ``make check-vt`` in the clone of the release
+commit. The tall layout has 1,010 SLVT cells and the wide one none. The wide
+layout's worst setup path at SS runs from ``u_alloc.free_map[225]`` to
+``u_alloc.arready``. Its static drop is lower than the tall layout's on both
+rails (Power). Release 1.6's wide layout had +28.7 ps of setup, +9.6 / +6.1 ps
+of hold, 923 hold cells and 1.03% / 0.96% of drop (run 66). The hold cells are
+counted by ``scripts/power_breakdown.py units`` on runs 77 and 78.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -146,20 +160,20 @@ Checks of the views
 ``make handoff OUTLINE=wide`` reads the abstract and the six models back in
 OpenROAD against the layout, one session for each mode, compares the merged
 constraint files with the committed ones in the timer (``check-handoff-sdc``)
-and compares the views with release 1.5's tall views (``check-handoff-wide``).
-On run 66's views both read-backs passed. The first ``make handoff`` ran
-beside the release run's sign-offs, and the constraint check's session at SS
-timed out after 900 s; run again on the same views with the machine less
-loaded, the constraint check and the comparison passed::
+and compares the views with the tall views of the reference release
+(``check-handoff-wide``). At the release commit that reference is release
+1.5, whose tall views release 1.6 kept. On the views of release 1.7 both
+read-backs, the constraint check and the comparison passed::
 
-    PASS check-handoff-sdc: the merged SDCs of func, shift at SS, TT, FF match the committed ones item by item
-    PASS handoff-compare: ports equal by name, direction and width in the abstract, the netlist and 6 timing
-      models, constraints equal; outline, pin places, models, netlist and parasitics reported
+    PASS check-handoff-sdc: the merged SDCs of func, shift at SS, TT, FF match the committed ones item by item (clocks 48, derates 28, port budgets 15660, exceptions 105, design 6, clock queries 72, port queries 71424, timing 36, reading 6)
+    PASS handoff-compare: ports equal by name, direction and width in the abstract, the netlist and 6 timing models, constraints equal; outline, pin places, models, netlist and parasitics reported
 
-The merged files are byte-equal to release 1.5's merged files.
+The merged constraint files are byte-equal to those of release 1.6, tall and
+wide. The abstract's pins and obstructions are the same text as in release
+1.6's wide abstract.
 
 ================================= =============================================
-Check                             Result (views of run 66)
+Check                             Result (views of release 1.7)
 ================================= =============================================
 abstract size                     231.390 by 154.170 um, equal to the die
 signal pins                       744, each on the layer, edge and shape that
@@ -170,25 +184,26 @@ obstructions                      M1 to M9 and the threshold layers over the
                                   whole die
 pins of each model                744 in each of the six, the abstract's signal
                                   pins
-model against the block           within 2.7 ps at every compared port, SS, TT
+model against the block           within 2.8 ps at every compared port, SS, TT
                                   and FF, both modes
 clock-to-output by corner         shorter at each faster corner in both modes
 merged against committed          equal item by item (``check-handoff-sdc``)
 constraints
-against release 1.5's views       ports and constraints equal
-                                  (``check-handoff-wide``)
+against the reference's tall      ports and constraints equal
+views                             (``check-handoff-wide``)
 ================================= =============================================
 
-The comparison with release 1.5's views (``scripts/handoff_compare.py
+The comparison with the tall views (``scripts/handoff_compare.py
 --other-outline``) judges the ports and the constraints and reports the rest.
 The constraints are compared without setting any grade back, since both
 layouts are of the 1 GHz grade. It fails on a port that is renamed, missing or
 added, on a port of another direction or bus width in any view, on any
 constraint that is added, removed or changed, and on a view that is missing or
 can't be read. ``make check-handoff-wide-fault OUTLINE=wide`` feeds it copies
-of the views with one such fault each. It refused each of them on the views
-of run 66, and ``make port-slacks-fault OUTLINE=wide`` refused a port group
-off one edge and a missing abstract.
+of the views with one such fault each, and ``make port-slacks-fault
+OUTLINE=wide`` feeds the port slacks a port group off one edge and a missing
+abstract. Both refused every case on run 66's views and were not run on
+release 1.7's.
 
 Pins
 ----
@@ -198,12 +213,14 @@ The 256-bit buses ``axi_rdata`` and ``ret_data`` run along the macro band on
 the south and north edges. The main scan chains' ports stand on the west edge
 at the heights of their chains' strips, chains 0 to 10 below the group of the
 register port and chains 11 to 14 above it. Chain 15 (``reg_clk``) starts that
-group, whose middle holds ``clk`` and the resets.
+group, whose middle holds ``clk`` and the resets. Every pin is where release
+1.6 has it. ``scripts/pin_order.py`` writes the same tables from the final DEFs
+of both releases, and the pin sections of the two DEFs are byte-equal.
 
 .. pin order, written by scripts/pin_order.py
 
 The tables below were written by ``scripts/pin_order.py`` from the final DEF of
-run 66 (flow of commit 9a10add). A row is a single pin or a run of a bus's
+run 78 (flow of commit 6f5932d). A row is a single pin or a run of a bus's
 bits, and places are the pins' centres along the edge in um.
 
 South edge
@@ -311,28 +328,28 @@ Supply pins
 The supply pins are the block's M9 straps, 21 for each net, 0.64 um wide, and
 the straps of each net stand 10.8 um apart. The VSS straps start at
 x = 5.76 um and run from y = 1.04 to 153.10 um, and the VDD straps start at
-x = 11.16 um and run from y = 1.07 to 153.13 um (views of run 66). The SoC's
-grid must join every strap along its length.
+x = 11.16 um and run from y = 1.07 to 153.13 um, the shapes of release 1.6.
+The SoC's grid must join every strap along its length.
 
 Port slacks
 -----------
 
 The worst slack at the pins of each group in the functional mode at 1 GHz, in
-ps, from ``make port-slacks OUTLINE=wide`` on the views of run 66. Each group
-is named by the edge that the abstract gives its pins, and the check fails
-where a group's pins lie on more than one edge or off the edges (``make
-port-slacks-fault``). The release 1.5 figure of the same ports in the tall
-outline (run 57) is given in brackets.
+ps, from ``make port-slacks OUTLINE=wide`` on the views of release 1.7. Each
+group is named by the edge that the abstract gives its pins, and the check
+fails where a group's pins lie on more than one edge or off the edges (``make
+port-slacks-fault``). The figure of the same ports in the tall outline
+(release 1.7) is given in brackets.
 
 ================ ============= ============ ============= ============
 Ports            Setup SS      Hold SS      Setup FF      Hold FF
 ================ ============= ============ ============= ============
-south inputs     +27.9 (+24.2) +30.1        +206.7        +11.2 (+14.2)
-south outputs    +146.0        +100.5       +318.6        +44.1
-north inputs     +40.6 (+50.2) +23.9        +302.6        +9.3 (+14.2)
-north outputs    +195.3        +194.3       +384.8        +96.0
-west inputs      +4,827.4      +34.3        +4,900.7      +10.9 (+10.6)
-west outputs     +4,586.6      +139.5       +4,789.4      +63.9
+south inputs     +39.7 (+41.8) +15.7        +208.5        +8.0 (+12.3)
+south outputs    +144.7        +94.6        +309.0        +42.0
+north inputs     +76.0 (+73.9) +20.2        +313.1        +9.8 (+8.7)
+north outputs    +218.8        +183.8       +395.5        +87.0
+west inputs      +4,816.5      +32.5        +4,898.8      +9.2 (+12.4)
+west outputs     +4,578.0      +139.3       +4,789.0      +64.3
 ================ ============= ============ ============= ============
 
 Both corners passed::
@@ -340,12 +357,15 @@ Both corners passed::
     PASS port-slacks: 6 port groups met at SS with a clk period of 1000 ps, inputs driven by BUFx4_ASAP7_75t_L
     PASS port-slacks: 6 port groups met at FF with a clk period of 1000 ps, inputs driven by BUFx4_ASAP7_75t_L
 
-The north inputs keep 9.6 ps less setup at SS than the tall outline's east
-inputs, at ``cmd_ready``, so the SoC must time setup at SS with the models
-where its driver or wire is weaker than the constraints' BUFx4. At FF the
-north inputs keep the least hold, +9.3 ps at ``ret_slot[4]``, against +14.2 ps
-in the tall outline. The reports ``build/checks_wide/port_slacks/SS.rpt`` and
-``FF.rpt`` give the worst path of each group in full.
+The south inputs keep the least setup at SS, +39.7 ps at ``axi_rready`` on its
+path to a clock gate of the R queue, and the least hold at FF, +8.0 ps at
+``axi_araddr[15]``, against +27.9 and +11.2 ps in release 1.6 (run 66's
+views). The SoC must therefore time setup at SS and hold at FF with the models
+where its driver or wire is weaker than the constraints' BUFx4. The sign-off
+(run 78), read as in the Integration of rrob, section Port budgets, gives
+slacks within 1.2 ps of these in every group. The reports
+``build/checks_wide/port_slacks/SS.rpt`` and ``FF.rpt`` give the worst path of
+each group in full.
 
 Clocks
 ------
@@ -357,50 +377,54 @@ section Clocks).
 =========== =================== ===================== ============================
 Clock       Mean arrival at the Port registers from   Models' clock tree arcs
             registers (SS / TT  the mean (SS / TT /   (SS / TT / FF, views of
-            / FF, run 66)       FF, run 66)           run 66)
+            / FF, run 78)       FF, run 78)           release 1.7)
 =========== =================== ===================== ============================
-``clk``     295.5 / 219.6 /     within 16.5 / 10.8 /  249.4 to 320.7 /
-            173.8 ps (304 / 228 8.0 ps (16.5 / 13.4 / 188.5 to 232.5 /
-            / 183 ps)           12.1 ps)              151.0 to 186.2 ps
-                                                      (254.5 to 335.1 /
-                                                      192.2 to 247.6 /
-                                                      156.4 to 199.6 ps)
-``reg_clk`` 69.1 / 50.3 /       within 0.8 / 0.8 /    42.3 to 50.5 /
-            39.4 ps (63 / 45 /  0.8 ps (0.6 / 0.5 /   32.6 to 37.6 /
-            35 ps)              0.5 ps)               27.1 to 30.9 ps
-                                                      (40.2 to 47.0 /
-                                                      30.2 to 33.9 /
-                                                      24.5 to 26.9 ps)
+``clk``     290.2 / 215.8 /     within 18.9 / 13.2 /  242.1 to 311.3 /
+            170.9 ps (285.4 /   11.3 ps (13.5 / 10.6  182.1 to 231.8 /
+            212.4 / 168.4 ps)   / 9.4 ps)             147.0 to 190.9 ps
+                                                      (235.6 to 307.1 /
+                                                      177.6 to 226.7 /
+                                                      144.1 to 182.1 ps)
+``reg_clk`` 73.8 / 53.5 /       within 2.5 / 2.5 /    42.2 to 52.6 /
+            42.0 ps (65.1 /     2.6 ps (0.6 / 0.6 /   32.4 to 39.7 /
+            47.1 / 36.2 ps)     0.6 ps)               26.8 to 33.2 ps
+                                                      (41.4 to 48.5 /
+                                                      31.1 to 35.2 /
+                                                      25.3 to 28.1 ps)
 =========== =================== ===================== ============================
 
-The figures in brackets are those of the tall outline (run 55 and the views of
-run 57). The arrivals were measured by the sign-off with a BUFx4 driving each
-clock pin, and the port budgets count from them. The limit on the port
-registers' distance from the mean is 5% of the ``clk`` period, 50.0 ps. The
-farthest of them at SS is ``u_ret_write.return_slot[3]`` at 311.9 ps, 16.5 ps
-behind the mean. The sign-off's clock skew is 33.3 ps (41.2 ps in the tall
-outline), and the worst clock slew at the registers' clock pins is 24.3 ps at
-TT (23.7 ps). The models' arcs are the ``min_clock_tree_path`` and
+The figures in brackets are those of the tall outline (run 77 and its views).
+The arrivals were measured by the sign-off with a BUFx4 driving each clock pin,
+and the port budgets count from them. The limit on the port registers' distance
+from the mean is 5% of the ``clk`` period, 50.0 ps. The farthest of them at SS
+is ``u_ret_write.return_slot[1]`` at 309.1 ps, 18.9 ps behind the mean. The
+sign-off's clock skew (``clock_skew_ns``) is 40.0 ps (46.4 ps in the tall
+outline), its clock latency (``clock_latency_ns``) is the mean ``clk`` arrival
+at SS, 290.2 ps, and the worst clock slew at the registers' clock pins is
+26.4 ps at TT (25.0 ps). In release 1.6 (run 66) the arrival was 295.5 ps and
+the skew 33.3 ps. The models' arcs are the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` tables at an ideal transition on the pin. ``make
-port-slacks`` reads a mean ``clk`` arrival of 295.5 ps at SS and 173.8 ps at FF
-from the hand-off SPEF, the sign-off's figures, since the flow extracts as the
-sign-off does. The flow's final reports (run 66) give the ``clk`` latency at SS
-as 254.7 ps with the early derate to 348.4 ps with the late one. The SoC's
-clock tree must clock the registers that talk to ``rrob`` at the mean arrival,
-or take the difference out of the budgets.
+port-slacks`` reads a mean ``clk`` arrival of 290.2 ps at SS and 171.0 ps at FF
+from the hand-off SPEF, within 0.1 ps of the sign-off's, since the flow
+extracts as the sign-off does. The flow's final reports of run 78's build give
+the ``clk`` latency at SS as 250.6 ps with the early derate to 344.0 ps with
+the late one. The SoC's clock tree must clock the registers that talk to
+``rrob`` at the mean arrival, or take the difference out of the budgets.
 
-The models state a minimum ``clk`` period of 969.6 ps at SS, 686.4 ps at TT
-and 528.1 ps at FF in both modes (990.3, 709.2 and 538.1 ps in the tall
-outline), so at SS the 1 GHz grade meets it by 30.4 ps. For ``reg_clk`` it is
-682.8, 472.6 and 343.7 ps. The clock-to-output at ``axi_rvalid`` read back
-through the clock tree arcs is 559.3 ps at SS, 401.5 ps at TT and 300.7 ps at
-FF (565.9, 402.8 and 299.3 ps in the tall outline).
+The models state a minimum ``clk`` period of 967.7 ps at SS, 696.3 ps at TT
+and 583.1 ps at FF in both modes (952.8, 689.4 and 526.7 ps in the tall
+outline), so at SS the 1 GHz grade meets it by 32.3 ps. For ``reg_clk`` it is
+677.7, 459.0 and 331.4 ps. The clock-to-output at ``axi_rvalid`` read back
+through the clock tree arcs is 581.8 ps at SS, 422.0 ps at TT and 318.0 ps at
+FF (559.3, 396.3 and 293.7 ps in the tall outline, 559.3, 401.5 and 300.7 ps
+in run 66's views).
 
-The clock trunk report of run 66's final DEF puts 95.5% of the 11,025 um of
-trunk wire on M5 to M7 (8.4% on M5, 56.7% on M6 and 30.4% on M7), against a
-target of 90%. The worst clock-net slew at SS is 41.4 ps with the default
-delay calculator and 43.2 ps with Arnoldi, against the limit of 50 ps (``make
-check-clock-slew``, at ``clkbuf_3_1__f_clk/A``).
+The clock trunk report of the final DEF of release 1.7 puts 95.0% of the
+11,160 um of trunk wire on M5 to M7 (8.7% on M5, 51.8% on M6 and 34.5% on M7),
+against a target of 90%. The worst clock-net slew at SS is 45.0 ps with the
+default delay calculator and 45.8 ps with Arnoldi, against the limit of 50 ps
+(``make check-clock-slew``, at ``clkbuf_3_2__f_clk/A``). Release 1.6 read
+95.5% of 11,025 um and 41.4 and 43.2 ps.
 
 Power
 -----
@@ -413,37 +437,68 @@ testbench's workload in the functional mode at 1 GHz and TT, with activity from
 a run without cell delays, and drop is a share of 0.70 V at TT.
 
 =============================== ================= ================= ===========================
-Figure                          Wide outline      Tall outline,     Figure in the sign-off
-                                (run 66)          release 1.5       report
-                                                  (run 55)
+Figure                          Wide outline      Tall outline      Figure in the sign-off
+                                (run 78)          (run 77)          report
 =============================== ================= ================= ===========================
-power at TT, workload           49.02 mW          48.44 mW          ``power_mw``
-macros                          30.13 mW          30.09 mW          ``macro_power_mw``
-combinational cells             10.45 mW          10.08 mW          ``combinational_power_mw``
-sequential cells                5.32 mW           4.99 mW           ``sequential_power_mw``
-clock network                   3.12 mW           3.28 mW           ``clock_power_mw``
-internal power                  14.73 mW          14.62 mW          ``internal_power_mw``
-switching power                 9.23 mW           8.76 mW           ``switching_power_mw``
-leakage                         1.06 mW           1.06 mW           ``leakage_power_mw``
+power at TT, workload           47.55 mW          47.25 mW          ``power_mw``
+macros                          30.20 mW          30.09 mW          ``macro_power_mw``
+combinational cells             8.72 mW           8.84 mW           ``combinational_power_mw``
+sequential cells                5.47 mW           5.25 mW           ``sequential_power_mw``
+clock network                   3.16 mW           3.07 mW           ``clock_power_mw``
+internal power                  14.25 mW          14.11 mW          ``internal_power_mw``
+switching power                 8.24 mW           8.06 mW           ``switching_power_mw``
+leakage                         1.06 mW           1.07 mW           ``leakage_power_mw``
 workload                        10,833 ns,        10,833 ns,        ``workload_ns``,
-                                531.1 nJ          524.7 nJ          ``workload_energy_nj``
-static IR drop, VDD             1.03% (7.22 mV)   0.99% (6.92 mV)   item ``drop/VDD`` of the
+                                515.1 nJ          511.8 nJ          ``workload_energy_nj``
+static IR drop, VDD             0.52% (3.63 mV)   0.67% (4.70 mV)   item ``drop/VDD`` of the
                                                                     check ``ir``
-static IR drop, VSS             0.96% (6.74 mV)   0.55% (3.83 mV)   item ``drop/VSS``
+static IR drop, VSS             0.58% (4.05 mV)   0.64% (4.50 mV)   item ``drop/VSS``
 =============================== ================= ================= ===========================
 
 The four groups add up to the total. The macro figure holds the
 specification's fixed 3 mW for each macro, and the macros' data and address
 pins are left uncharged, as in the tall outline (Integration of rrob, section
-Power of the macros). The worst VDD drop lies at ``load_slew112516``
-(81.9, 117.5 um) and the worst VSS drop at ``load_slew111698``
-(151.7, 113.4 um). Both are slew repair buffers of the write-data trees at the
-one-ended rail ends beside the channels, 5.75 um from the far net's strap
-(Levers of the wide outline, record 042). If the SoC holds 2% on each rail from
-bump to cell, 0.97% (6.8 mV) on VDD and 1.04% (7.3 mV) on VSS are left for the
-SoC's grid between the bumps and the block's M9 pins, provided every strap is
-joined along its length. The VSS drop is within the specification's 2% but
-misses the project's aim of 0.61%.
+Power of the macros). Release 1.6's wide layout drew 49.02 mW, with 1.03% on
+VDD and 0.96% on VSS (run 66). The trees from the two write-data registers to
+the macros' data pins hold 1,361 slew repair cells for the west half and 1,548
+for the east half and draw 1.40 and 1.39 mW (``scripts/power_breakdown.py
+trees`` on run 78). The single register of release 1.6 had 2,777 such cells,
+which drew 4.94 mW (the same script on run 66's layout).
+
+The worst VDD drop at the workload lies at the clock buffer
+``clkbuf_leaf_0_clk`` (137.05, 40.23 um) and the worst VSS drop at the clock
+buffer ``clkbuf_2_2__f_clk`` (151.85, 57.24 um). In release 1.6 both lay at
+slew repair buffers of the write-data trees. The VSS drop now meets the
+project's aim of 0.61%.
+
+The block has no say over the data that it is given. At most one half's
+write-data register loads in a cycle, so the worst case is one half's trees at
+one toggle a cycle with the other half's still. With the read path at one
+toggle a cycle too, the project's analysis reads 1.36% on VDD with the east
+half written and 1.19% on VSS with the west half written (Static drop with the
+worst-case write and read data, record 046, on the layout of run 78). With the
+write data alone and every other net at 0.11 toggles a cycle it reads 1.25%
+and 1.19% (record 047, run 76, the same layout). Release 1.6 read 2.20% and
+2.13% with the write data alone (record 044).
+
+If the SoC holds 2% on each rail from bump to cell, the following is left for
+its grid between the bumps and the block's M9 pins, provided every strap is
+joined along its length.
+
+=============================== ============= ============= =================
+Data                            Block's drop, Share of the  Left to the SoC,
+                                VDD / VSS     2% budget     VDD / VSS
+=============================== ============= ============= =================
+workload (run 78)               0.52 / 0.58%  26 / 29%      1.48% (10.4 mV) /
+                                                            1.42% (9.9 mV)
+worst-case write and read data  1.36 / 1.19%  68 / 60%      0.64% (4.5 mV) /
+(record 046)                                                0.81% (5.7 mV)
+worst-case write data alone     1.25 / 1.19%  63 / 60%      0.75% (5.3 mV) /
+(record 047)                                                0.81% (5.7 mV)
+=============================== ============= ============= =================
+
+An SoC whose traffic can flip the write or read data in every cycle, as LPDDR5
+training with checkerboards does, should take the row of record 046.
 
 Rebuilding on a new wide layout
 -------------------------------
@@ -457,12 +512,14 @@ the port slacks and this page's pin tables are rebuilt with::
     python3 scripts/pin_order.py --def build/flow_wide/final/rrob.def \
         --source "the final DEF of run N (flow of commit C)" --doc doc/integration_wide.rst
 
-``make handoff OUTLINE=wide`` builds release 1.5's tall views with ``make
-release-1.5`` when ``build/release-1.5/build/handoff`` holds none, and
-``RELEASE_15_HANDOFF`` names another folder of them. A layout that must not be
-rebuilt is given with ``HANDOFF_FROM`` (and ``HANDOFF_LOGS`` for the logs of
-the view sessions). The figures of the tables above are then read again from
-the new reports, and each table names the run that made them.
+``make handoff OUTLINE=wide`` builds release 1.6's views with ``make
+release-1.6`` when ``build/release-1.6/build/handoff`` holds none, and
+``RELEASE_16_HANDOFF`` names another folder of them. ``make
+check-handoff-releases OUTLINE=wide`` compares the views with release 1.6's
+wide views (``RELEASE_16_WIDE_HANDOFF``). A layout that must not be rebuilt is
+given with ``HANDOFF_FROM`` (and ``HANDOFF_LOGS`` for the logs of the view
+sessions). The figures of the tables above are then read again from the new
+reports, and each table names the run that made them.
 
 Not measured
 ------------
@@ -472,15 +529,17 @@ Not measured
 * The wide outline is not signed off at 900 MHz, and no port slacks at
   900 MHz were measured.
 * The port slacks in shift were not measured by edge group.
-* The sign-off's DRC ran on 77 of the die's 384 windows (run 66), and 77,353
-  markers in 18 rules that the kit's stock blocks also break were not judged.
-  The other windows are left to record 043.
-* The static drop rests on the workload's power. With every write-data bit
-  flipping each cycle the project's own analysis reads 2.20% on VDD and 2.13%
-  on VSS, over 2% (record 044), which the SoC's budget for the block must
-  take into account if its traffic can do that.
-* The port slacks come from the hand-off SPEF, and the sign-off's own port
-  slacks by edge group were not read.
+* The sign-off's DRC ran on 77 of the die's 384 windows (run 78), and 82,337
+  markers in 19 rules that the kit's stock blocks also break were not judged.
+  No DRC of further seeds on the release 1.7 layout is recorded yet, so the
+  other 307 windows are unchecked on it.
+* The worst-case drop comes from the project's own analysis (records 046 and
+  047), which the sign-off does not repeat, and rests on the static grid
+  alone. The dynamic drop was not analysed (Power).
+* ``make check-handoff-releases OUTLINE=wide``, which compares the views with
+  release 1.6's wide views, was not run on release 1.7. The pins and
+  obstructions of the two abstracts and the pin sections of the two final DEFs
+  were compared as text and are equal (Checks of the views, Pins).
 * The kit has no antenna rules and no device-level LVS deck. The sign-off's LVS
   traced the GDS's metal and vias to the cells' pins with the macros as black
   boxes, and the macros are empty cells in ``rrob_wide.gds``, as in the tall
