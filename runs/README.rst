@@ -87,6 +87,18 @@ Run Record                          Stage        WNS (ps) TNS (ps) Hold (ps) Ove
 69  ``044-drop-data-activity.rst``  drop         as 66    as 66    as 66     as 66    as 66 as 66      as 66
 70  ``045-release-1.6.rst``         sign-off     see rec. see rec. see rec.  see rec. 0     see rec.   see rec.
 71  ``045-release-1.6.rst``         hand-off     as 66    as 66    as 66     as 66    as 66 as 66      as 66
+72  ``047-drop-levers.rst``         final (flow) +15.6    0        +6.1      see rec. 0     stopped    see rec.
+73  ``047-drop-levers.rst``         sign-off     see rec. 0        see rec.  see rec. 0     see rec.   see rec.
+74  ``047-drop-levers.rst``         sign-off     see rec. 0        see rec.  see rec. 0     see rec.   see rec.
+75  ``047-drop-levers.rst``         sign-off     +37.8    0        +6.1      see rec. 0     8,293      57,948
+76  ``047-drop-levers.rst``         sign-off     see rec. 0        see rec.  see rec. 0     see rec.   see rec.
+77  ``049-release-1.7.rst``         sign-off     +41.4    0        +6.0      see rec. 0     8,154      56,795
+78  ``049-release-1.7.rst``         sign-off     +32.9    0        +6.1      see rec. 0     8,293      57,967
+79  ``049-release-1.7.rst``         sign-off     +92.4    0        +6.0      as 77    as 77 as 77      as 77
+80  ``046-drop-worst-data.rst``     drop         as 76    as 76    as 76     as 76    as 76 as 76      as 76
+81  ``048-drc-windows-1.7.rst``     DRC only     as 76    as 76    as 76     as 76    0     as 76      as 76
+82  ``049-release-1.7.rst``         hand-off     as 76    as 76    as 76     as 76    as 76 as 76      as 76
+83  ``049-release-1.7.rst``         sign-off     see rec. see rec. see rec.  see rec. 0     see rec.   see rec.
 === =============================== ============ ======== ======== ========= ======== ===== ========== ======
 
 Run 6 is the trial at ``NUM_QUEUES`` = 16; its record has the other sizes.
@@ -267,3 +279,21 @@ compared with the block at four ports a corner and have not been timed in a
 SoC. The merged shift constraints were read on the layout at SS alone (setup
 +798.3 ps, hold +31.6 ps, against +801.9 and +31.8 at sign-off), and the SPEF
 was not compared with the sign-off's parasitics.
+
+Runs 72 to 76 are the levers of release 1.7 on both outlines, each built from
+synthesis at eight threads (record 047): run 72 the tall outline's new flow
+settings on release 1.6's RTL, which the flow's final check stopped at a clock
+pin 0.11 ps over its slew limit, and runs 73 to 76 the two write-data
+registers, the clock drivers off the core's edges, the ECO round to the data
+slew aim (wide only) and the write-data trees off the one-ended rails, each
+signed off in part (slack, electrical, power, drop, placement and clocks).
+Where a run built both outlines, the record gives each outline's figures.
+Runs 77 to 79 are the sign-offs with ``--record`` of run 76's layouts at
+1 GHz, on the wide outline and at 900 MHz, each SIGNOFF PASS. Run 80 is the
+project's drop analysis of record 046 on release 1.6's and 1.7's layouts, and
+run 81 the DRC group alone on further seeds of both release 1.7 layouts
+(record 048). Run 82 built both layouts again from a clean clone of commit
+3ae3976 (DEFs byte-equal to run 76's), wrote and checked the hand-off views
+of each outline, the port slacks, the pictures and the project's checks.
+Run 83 is the release run of commit 157a49a (record 049).
+
