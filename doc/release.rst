@@ -4,13 +4,100 @@ Release notes of rrob
 ``rrob`` is the read reorder buffer of one LPDDR5 controller, a hard macro of
 154.224 by 231.390 um on ASAP7 with eight ``fakeram7_64x256`` macros, closed
 as one flat level under the automotive 15-year grade, at 900 MHz up to release
-1.4 and at 1 GHz, signed off at 900 MHz too, from release 1.5. A release is
+1.4 and at 1 GHz, signed off at 900 MHz too, from release 1.5, and from
+release 1.6 also in a wide outline of 231.390 by 154.170 um for a second SoC. A release is
 the block as the controller's integration team takes it: the routed GDS, the
 block abstract, the timing models (SS and FF up to 1.2; SS, TT and FF in both
 modes from 1.3), the final netlist and SPEF, the
 constraints of the functional and shift modes, the grade set-up script and the
 clock trunk report. ``doc/integration.rst`` describes each view and what the
 SoC must hold at the block's pins.
+
+Release 1.7
+-----------
+
+Release 1.7 holds the static drop within the specification's 2% whatever the
+data, on both layouts, with the same limits as release 1.6 (plan, Power
+integrity):
+
+* the write-data register is split into one for banks 0 to 3 and one for
+  banks 4 to 7, each loaded only for a write to its half, so that at most one
+  half's trees switch in a cycle (``release_change.patch``, design review J2);
+* clock drivers, the root included, leave the one-ended rails at the core's
+  west and east edges, and the write-data trees' cells leave the one-ended
+  rails beside the macros at global route (record 047);
+* the ECO stage repairs data pins over the 75.3 ps slew aim;
+* the tall layout is built on the wide layout's flow settings: extraction as
+  the sign-off does it and FF timed without aging (records 040 and 041);
+* ``make check-drop-data`` judges the drop with every bit of the write data
+  and the read data flipping each cycle, and runs in every sign-off of ``make
+  signoff`` (record 046).
+
+Each outline keeps release 1.6's die, pins, pin order and macro places, and
+the views of each are compared with release 1.6's.
+
+============================================= ===============================
+Run                                           Result
+============================================= ===============================
+The sign-offs with ``--record`` of both       SIGNOFF PASS, 28 checks each,
+layouts (runs 77, 78 and 79)                  the rows of
+                                              ``runs/signoff.csv``
+``make check-drop-data`` on both layouts (run worst 1.53% (tall) and 1.36%
+80)                                           (wide), under the 1.6% aim
+The hand-off views of both layouts from a     every view written, read back
+clean clone of 3ae3976 (run 82)               and compared; the layouts
+                                              byte-equal to run 76's
+``make signoff SIGNOFF_FLAGS=--release`` on a record 049
+clean checkout of a0cd9b0 (run 83)
+============================================= ===============================
+
+============================= ===================== =====================
+Figure (sign-off)             Tall (run 77)         Wide (run 78)
+============================= ===================== =====================
+setup, func SS                +41.4 ps (+15.6)      +32.9 ps (+28.7)
+hold, SS / FF                 +16.3 / +6.0 ps       +14.9 / +6.1 ps
+power at TT                   47.25 mW (48.44)      47.55 mW (49.02)
+macros / standard cells       30.09 / 17.16 mW      30.20 / 17.35 mW
+cell area                     8,154 um2 (7,893)     8,293 um2 (8,060)
+cells, placed                 56,795 (56,426)       57,967 (55,613)
+hold cells                    1,482 (3,129)         1,342 (923)
+LVT / RVT / SLVT              23.7 / 74.5 / 1.8%    30.6 / 69.4 / 0%
+data slew at SS               74.6 ps (75.3)        74.8 ps (79.8)
+clock-net slew at SS, default 43.8 / 48.6 ps        45.0 / 45.8 ps
+/ Arnoldi
+static drop at the workload,  0.67% / 0.64%         0.52% / 0.58%
+VDD / VSS
+static drop, write and read   1.53% / 1.21%         1.36% / 1.19%
+data flipping, worst half
+============================= ===================== =====================
+
+Open items of 1.7
+~~~~~~~~~~~~~~~~~
+
+* The clock-net slew aim of 45 ps is missed by Arnoldi's calculator on both
+  layouts, the tall layout's VSS drop at the workload misses its 0.61% aim,
+  and the drop analysis reads the tall layout's VDD 0.31 points over the
+  sign-off at the workload (project rows ``floor-clock-slew``,
+  ``floor-drop-vss`` and ``drop-analysis-match``).
+* The DRC cover of each layout is record 048, and the windows that no
+  sign-off run checked are in the project rows ``drc-windows`` and
+  ``drc-windows-wide``.
+* The direct comparison of the netlists leaves ``u_alloc.arready`` undecided;
+  the release check decides every point through the comparison of the RTLs.
+
+Rebuilding release 1.7
+~~~~~~~~~~~~~~~~~~~~~~
+
+From a clean checkout with the project's history, with ``build`` pointing to
+an empty folder, on eight threads::
+
+    make signoff SIGNOFF_FLAGS=--release
+    make handoff
+    make handoff OUTLINE=wide
+
+``make signoff`` builds and signs off both layouts and builds release 1.6 from
+its commit for the comparisons, so it needs the project's history and about
+an hour and a half on fifteen cores.
 
 Reference and release checks
 ----------------------------
@@ -159,7 +246,7 @@ its commit for the comparisons, so it needs the project's history. The cores
 of each layout are set with ``CPUS_tall`` and ``CPUS_wide``, and
 ``SIGNOFF_JOBS=1`` runs the sign-offs one after another where memory is short.
 
-Building releases 1.0 to 1.5
+Building releases 1.0 to 1.6
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every release is built from its own commit, in a clone with the project's
@@ -179,9 +266,13 @@ Release Commit  Build
 1.5     5534bbe ``make release-1.5`` at the head (its layout with ``make
                 gds`` and its hand-off views, in ``build/release-1.5``), or
                 ``make signoff`` and ``make handoff`` at its own commit
+1.6     cf37233 ``make release-1.6`` at the head (both layouts with ``make
+                gds`` and ``make OUTLINE=wide gds`` and the views of each, in
+                ``build/release-1.6``), or ``make signoff`` and ``make
+                handoff`` (and ``OUTLINE=wide``) at its own commit
 ======= ======= ==============================================================
 
-``make release-1.4`` and ``make release-1.5`` extract the commit with ``git
+``make release-1.4``, ``make release-1.5`` and ``make release-1.6`` extract the commit with ``git
 archive`` into a tree of their own and run its own Makefile there, so each
 build is that release's flow with its own thread count. A shallow clone lacks
 the commits, and the targets then stop with a message.
