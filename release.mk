@@ -226,7 +226,7 @@ check-release-netlist-fault:
 
 	@rm -rf $(RELEASE_FAULT)/clocks_open && mkdir -p $(RELEASE_FAULT)/clocks_open && cp -r rtl $(RELEASE_FAULT)/clocks_open/rtl
 	@patch -s -p1 -d $(RELEASE_FAULT)/clocks_open < tests/cases/bank_gate_always_on.patch
-	$(call expect_failure,check-release-netlist,$(RELEASE_FAULT)/clocks_open.log,$(call release_leg_case,clocks_open,CHECK_RELEASE_RTL_ROOT=$(RELEASE_FAULT)/clocks_open,rtl),not proved equal and not listed: u_buffer.g_bank)
+	$(call expect_failure,check-release-netlist,$(RELEASE_FAULT)/clocks_open.log,$(call release_leg_case,clocks_open_rtl,CHECK_RELEASE_RTL_ROOT=$(RELEASE_FAULT)/clocks_open,rtl),not proved equal and not listed: u_buffer.g_bank)
 	$(call release_points_case,absent_range,$(RELEASE_ABSENT_RANGE),no such bank$(comma) listed to be refused)
 	$(call expect_failure,check-release-netlist,$(RELEASE_FAULT)/absent_range.log,$(call release_leg_case,absent_range,RELEASE_POINTS=$(RELEASE_FAULT)/absent_range.txt,rtl),selection contains 0 elements instead of the asserted 1: w:u_buffer.g_bank[8].u_sram.u_ram.wd_in)
 
