@@ -199,7 +199,7 @@ endef
 release_netlist_case = $(MAKE) --no-print-directory check-release-netlist CHECK_RELEASE_DIR=$(RELEASE_FAULT)/$(1) $(2)
 
 # A case meant for one leg runs that leg alone, and its FAIL line must name it.
-release_leg_case = $(call release_netlist_case,$(1),$(2) CHECK_RELEASE_LEGS=$(3))
+release_leg_case = $(call release_netlist_case,$(1),$(2) CHECK_RELEASE_LEGS='$(3)')
 
 # Release 1.1's reset of CTRL on the head's RTL, which the RTL comparison must refuse at
 # intake_enable and the synthesized netlist's proof against the head's RTL must refuse
