@@ -48,7 +48,7 @@ The hand-off views of both layouts from a     every view written, read back
 clean clone of 3ae3976 (run 82)               and compared; the layouts
                                               byte-equal to run 76's
 ``make signoff SIGNOFF_FLAGS=--release`` on a record 049
-clean checkout of 7f6cc69 (run 83)
+clean checkout of ef9febd (run 83)
 ============================================= ===============================
 
 ============================= ===================== =====================
