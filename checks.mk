@@ -86,14 +86,14 @@ XPROP_RUNS := $(addprefix check-xprop-,$(CHECK_XPROP_RUNS))
 
 check-xprop: $(XPROP_RUNS)
 $(XPROP_RUNS): check-xprop-%: $(CELL_MODELS)/asap7_L.v
-	$(call run_check,check-xprop,$(CHECKS)/xprop/$*.log,$(call xprop_sim,$(CHECK_XPROP_FILES),$(CHECK_XPROP_RTL),rrob_xcheck_tb,$(lastword $(subst -, ,$*)),+start=$(firstword $(subst -, ,$*))))
+	$(call run_check,check-xprop,$(CHECKS)/xprop/$*.log,$(call xprop_sim,$(CHECK_XPROP_FILES),$(CHECK_XPROP_RTL),rrob_xcheck_tb,$(lastword $(subst -, ,$*)),-v $(CELL_MODELS)/asap7_L.v +start=$(firstword $(subst -, ,$*))))
 
 # the RTL with the reset term taken out of the enable of the valid-bit clock gates
 check-xprop-fault: $(CELL_MODELS)/asap7_L.v
 	@rm -rf $(CHECKS)/xprop-fault && mkdir -p $(CHECKS)/xprop-fault
 	@cp -r rtl $(CHECKS)/xprop-fault/rtl
 	@patch -s -p1 -d $(CHECKS)/xprop-fault < tests/cases/xprop_gate_reset.patch
-	$(call expect_failure,check-xprop,$(CHECKS)/xprop-fault/sim.log,$(call xprop_sim,tests/xcheck/rrob_xcheck.f,$(CHECKS)/xprop-fault/rtl,rrob_xcheck_tb,1,+start=both),samples with unknown control outputs)
+	$(call expect_failure,check-xprop,$(CHECKS)/xprop-fault/sim.log,$(call xprop_sim,tests/xcheck/rrob_xcheck.f,$(CHECKS)/xprop-fault/rtl,rrob_xcheck_tb,1,-v $(CELL_MODELS)/asap7_L.v +start=both),samples with unknown control outputs)
 
 # scan shift through every chain of the stitched netlist
 SCAN_SOURCES = tests/scan/rrob_scan_tb.sv $(CELL_MODEL_FILES) sim/fakeram7_64x256.sv

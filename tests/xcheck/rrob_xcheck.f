@@ -1,4 +1,3 @@
--v build/checks/cells/asap7_L.v
 -v sim/fakeram7_64x256.sv
 +libext+.sv
 tests/xcheck/rrob_xcheck_tb.sv
