@@ -47,8 +47,16 @@ layouts (runs 77, 78 and 79)                  the rows of
 The hand-off views of both layouts from a     every view written, read back
 clean clone of 3ae3976 (run 82)               and compared; the layouts
                                               byte-equal to run 76's
-``make signoff SIGNOFF_FLAGS=--release`` on a record 049
-clean checkout of ef9febd (run 83)
+``make signoff SIGNOFF_FLAGS=--release`` on a SIGNOFF PASS with the release
+clean checkout of ef9febd (run 83)            bars for ``rrob_1g``, ``rrob``
+                                              and ``rrob_wide``, 29 checks
+                                              each; every release check
+                                              passes; **status 2**, at the
+                                              wide outline's four-state
+                                              check, whose test list named
+                                              the tall outline's cell models
+                                              (record 049, mended in
+                                              e449408, not run again)
 ============================================= ===============================
 
 ============================= ===================== =====================
@@ -74,6 +82,9 @@ data flipping, worst half
 Open items of 1.7
 ~~~~~~~~~~~~~~~~~
 
+* Run 83 ended with status 2 at the wide outline's four-state check, a fault
+  of the check's test list mended in commit e449408; ``make signoff
+  SIGNOFF_FLAGS=--release`` has not been run again on a clean checkout.
 * The clock-net slew aim of 45 ps is missed by Arnoldi's calculator on both
   layouts, the tall layout's VSS drop at the workload misses its 0.61% aim,
   and the drop analysis reads the tall layout's VDD 0.31 points over the
