@@ -295,5 +295,5 @@ run 81 the DRC group alone on further seeds of both release 1.7 layouts
 (record 048). Run 82 built both layouts again from a clean clone of commit
 3ae3976 (DEFs byte-equal to run 76's), wrote and checked the hand-off views
 of each outline, the port slacks, the pictures and the project's checks.
-Run 83 is the release run of commit ef9febd (record 049).
+Run 83 is the release run of commit ef9febd (record 049). It ended with status 2 at the wide outline's four-state check, and the wide outline's project checks were run again on its build after it ended, outside the run.
 
