@@ -1824,6 +1824,49 @@ task automatic replay_watched();
   replay_trace();
 endtask
 
+// one-beat reads of one ID, all returned while release is disabled, leave on R in
+// consecutive cycles once it is enabled
+task automatic one_beat_stream(input int len);
+  int id;
+  int seq;
+  int first;
+  longint previous;
+  drain(3000);
+  ret_gen = 0;
+  ar_gen = 0;
+  ctrl_write(2'b01);
+  id = rng_seq.below(256);
+  for (int i = 0; i < 8; i++) begin
+    issue(id, len, seq);
+    if (i == 0)
+      first = seq;
+    return_all(seq);
+  end
+  wait_scripts();
+  tick(12);
+  replay_base_seq = first;
+  replay_watch = 1;
+  fork
+    watch_replay();
+  join_none
+  ctrl_write(2'b11);
+  wait_released(first + 7, "one-beat stream");
+  tick(2);
+  replay_watch = 0;
+  previous = -1;
+  for (int i = 0; i < 8; i++)
+    for (int b = 0; b <= len; b++) begin
+      if (replay_shown[i][b] < 0)
+        fail($sformatf("one-beat stream: beat %0d of read %0d of ID %0d not seen on R", b, i, id));
+      if (previous >= 0 && replay_shown[i][b] - previous != 1)
+        fail($sformatf("one-beat stream: beat %0d of read %0d of ID %0d left %0d cycles after the beat before, expected 1",
+                       b, i, id, replay_shown[i][b] - previous));
+      previous = replay_shown[i][b];
+    end
+  $display("rrob_tb: one-beat stream: eight reads of ID %0d in consecutive cycles", id);
+  ret_gen = 1;
+endtask
+
 task automatic check_tags(input string what, input int expected [$]);
   foreach (expected[i])
     if (model.tag[trace_seq(i) % POOL] != expected[i])
@@ -1831,8 +1874,8 @@ task automatic check_tags(input string what, input int expected [$]);
                      model.tag[trace_seq(i) % POOL], expected[i]));
 endtask
 
-// pipeline-refresh: A retires with B and C behind it, so B's one beat must wait
-// while the copy behind B is refreshed, or C drops out of the list and D overtakes it
+// pipeline-refresh: A retires with B and C behind it, and B's one beat follows A at once
+// while the copy behind B is refreshed, without C dropping out of the list or D overtaking it
 task automatic refresh_trace();
   int id;
   drain(3000);
@@ -1853,11 +1896,11 @@ task automatic refresh_trace();
   tick(2);
   replay_watch = 0;
 
-  // the one-cycle hold shows that the replay meets the model's cycles at full size
-  if (replay_shown[1][0] - replay_shown[0][0] != 2)
-    fail($sformatf("bench fault: refresh trace: B left %0d cycles after A, expected 2",
+  // B is returned in the cycle after A, so its queue is granted in consecutive cycles
+  if (replay_shown[1][0] - replay_shown[0][0] != 1)
+    fail($sformatf("refresh trace: B left %0d cycles after A, expected 1",
                    replay_shown[1][0] - replay_shown[0][0]));
-  $display("rrob_tb: refresh trace: B held for the refresh, D behind C");
+  $display("rrob_tb: refresh trace: B in the cycle after A, D behind C");
   ret_gen = 1;
 endtask
 
@@ -2281,6 +2324,7 @@ task automatic test_directed();
   chunk_after_first_beat();
   one_beat_behind(0);
   one_beat_behind(1);
+  one_beat_stream(0);
   command_stalls();
   boot_tests();
   drain(3000);
