@@ -56,13 +56,11 @@ module rrob_head_scan #(
   logic [NUM_QUEUES-1:0]      grant;
   logic [NUM_QUEUES-1:0]      last_grant;
   logic                       grant_lookup_result;
-  logic                       refresh_lookup_result;
 
   // per-queue head state
   for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_queue
     logic       append;
     logic       load_head;
-    logic       tail_is_behind;
     logic       match_current;
     logic       match_next;
     logic       current_now;
@@ -76,17 +74,29 @@ module rrob_head_scan #(
     logic       forward;
     logic       following_valid;
     logic       pending;
-    logic       lookup;
     logic       behind;
     logic [5:0] behind_id;
     logic [7:0] behind_tag;
     logic [2:0] behind_len;
+    logic       beyond;
+    logic [5:0] beyond_id;
+    logic [7:0] beyond_tag;
+    logic [2:0] beyond_len;
+
+    logic       beyond_now;
+    logic [5:0] beyond_now_id;
+    logic [7:0] beyond_now_tag;
+    logic [2:0] beyond_now_len;
+    logic       tail_is_beyond;
 
     logic       hold_behind;
     logic [5:0] hold_behind_id;
     logic [7:0] hold_behind_tag;
     logic [2:0] hold_behind_len;
-    logic       hold_behind_moved;
+    logic       hold_beyond;
+    logic [5:0] hold_beyond_id;
+    logic [7:0] hold_beyond_tag;
+    logic [2:0] hold_beyond_len;
 
     logic [8:0] hold_pointer;
     logic [8:0] hold_following;
@@ -101,48 +111,53 @@ module rrob_head_scan #(
     logic       grant_current;
     logic       grant_forward_next;
     logic       grant_behind;
+    logic [5:0] grant_behind_id;
+    logic [7:0] grant_behind_tag;
+    logic [2:0] grant_behind_len;
+    logic       grant_beyond;
+    logic       grant_refresh;
     logic [8:0] grant_lookup;
     logic       grant_fresh;
 
     assign append = link_valid & (link_queue == QUEUE_BITS'(q));
     assign load_head = append & ~head_valid[q];
-    assign tail_is_behind = tail_entry[q] == behind_id;
     assign match_current = arrival_valid & (arrival_slot == pointer);
     assign match_next = arrival_valid & (arrival_slot == following);
     assign current_now = current | match_current;
 
-    // the slot after the current one was looked up in the shared ports if its pointer just moved
-    always_comb begin
-      if (last_grant[q]) begin
-        next_now = grant_lookup_result | match_next;
-      end else if (lookup) begin
-        next_now = refresh_lookup_result | match_next;
-      end else begin
-        next_now = following_valid | match_next;
-      end
-    end
+    // the slot after the current one was looked up in the shared port if its pointer just moved
+    assign next_now = (last_grant[q] ? grant_lookup_result : following_valid) | match_next;
 
-    // request behind the head, when this queue retires nothing
+    // the third request, which is read from the table in the cycle after a refresh was asked for
+    assign beyond_now = beyond | pending;
+    assign beyond_now_id = pending ? refresh_entry : beyond_id;
+    assign beyond_now_tag = pending ? refresh_tag : beyond_tag;
+    assign beyond_now_len = pending ? refresh_len : beyond_len;
+    assign tail_is_beyond = tail_entry[q] == beyond_now_id;
+
+    // copies of the two requests behind the head, when this queue retires nothing
     always_comb begin
       hold_behind = behind;
       hold_behind_id = behind_id;
       hold_behind_tag = behind_tag;
       hold_behind_len = behind_len;
-      hold_behind_moved = 1'b0;
-      if (pending) begin
-        hold_behind = 1'b1;
-        hold_behind_id = refresh_entry;
-        hold_behind_tag = refresh_tag;
-        hold_behind_len = refresh_len;
-        hold_behind_moved = 1'b1;
-      end else if (append & head_valid[q] & ~behind) begin
+      hold_beyond = beyond_now;
+      hold_beyond_id = beyond_now_id;
+      hold_beyond_tag = beyond_now_tag;
+      hold_beyond_len = beyond_now_len;
+      if (load_head) begin
+        hold_behind = 1'b0;
+        hold_beyond = 1'b0;
+      end else if (append & ~behind) begin
         hold_behind = 1'b1;
         hold_behind_id = link_entry;
         hold_behind_tag = link_tag;
         hold_behind_len = link_len;
-        hold_behind_moved = 1'b1;
-      end else if (load_head) begin
-        hold_behind = 1'b0;
+      end else if (append & ~beyond_now) begin
+        hold_beyond = 1'b1;
+        hold_beyond_id = link_entry;
+        hold_beyond_tag = link_tag;
+        hold_beyond_len = link_len;
       end
     end
 
@@ -160,8 +175,8 @@ module rrob_head_scan #(
         hold_remaining = remaining;
         hold_current = current_now;
         hold_forward = match_current;
-        if (hold_behind_moved & last_beat[q]) begin
-          hold_following = {hold_behind_tag, 1'b0};
+        if (append & ~behind & last_beat[q]) begin
+          hold_following = {link_tag, 1'b0};
           hold_following_valid = 1'b0;
         end else begin
           hold_following = following;
@@ -174,6 +189,11 @@ module rrob_head_scan #(
     // lookup in the next cycle
     always_comb begin
       grant_behind = hold_behind;
+      grant_behind_id = hold_behind_id;
+      grant_behind_tag = hold_behind_tag;
+      grant_behind_len = hold_behind_len;
+      grant_beyond = hold_beyond;
+      grant_refresh = 1'b0;
       if (last_beat[q] & ~behind) begin
         grant_pointer = {link_tag, 1'b0};
         grant_following = {link_tag, 1'b1};
@@ -181,16 +201,32 @@ module rrob_head_scan #(
         grant_current = 1'b0;
         grant_forward_next = 1'b0;
         grant_behind = 1'b0;
+        grant_beyond = 1'b0;
       end else if (last_beat[q]) begin
         grant_pointer = following;
         grant_remaining = behind_len;
         grant_current = next_now;
         grant_forward_next = match_next;
-        grant_behind = append & tail_is_behind;
         if (behind_len != 3'd0) begin
           grant_following = following + 9'd1;
+        end else if (beyond_now) begin
+          grant_following = {beyond_now_tag, 1'b0};
         end else begin
           grant_following = {link_tag, 1'b0};
+        end
+        if (beyond_now) begin
+          grant_behind = 1'b1;
+          grant_behind_id = beyond_now_id;
+          grant_behind_tag = beyond_now_tag;
+          grant_behind_len = beyond_now_len;
+          grant_beyond = append & tail_is_beyond;
+          grant_refresh = ~tail_is_beyond;
+        end else begin
+          grant_behind = append;
+          grant_behind_id = link_entry;
+          grant_behind_tag = link_tag;
+          grant_behind_len = link_len;
+          grant_beyond = 1'b0;
         end
       end else begin
         grant_pointer = following;
@@ -212,10 +248,13 @@ module rrob_head_scan #(
       grant_lookup = following + 9'd1;
       grant_fresh = 1'b0;
       if (last_beat[q]) begin
-        grant_fresh = ~behind | (behind_len == 3'd0);
+        if (behind_len == 3'd0) begin
+          grant_lookup = {beyond_now_tag, 1'b0};
+        end
+        grant_fresh = ~behind | ((behind_len == 3'd0) & ~beyond_now);
       end else if (remaining == 3'd1) begin
-        grant_lookup = {pending ? refresh_tag : behind_tag, 1'b0};
-        grant_fresh = ~pending & ~behind;
+        grant_lookup = {behind_tag, 1'b0};
+        grant_fresh = ~behind;
       end
     end
 
@@ -231,28 +270,36 @@ module rrob_head_scan #(
         pointer <= grant_pointer;
         following <= grant_following;
         remaining <= grant_remaining;
-        behind <= grant_behind;
       end else begin
         pointer <= hold_pointer;
         following <= hold_following;
         remaining <= hold_remaining;
-        behind <= hold_behind;
       end
       if (grant[q] & last_beat[q]) begin
-        behind_id <= link_entry;
-        behind_tag <= link_tag;
-        behind_len <= link_len;
+        behind <= grant_behind;
+        behind_id <= grant_behind_id;
+        behind_tag <= grant_behind_tag;
+        behind_len <= grant_behind_len;
+        beyond <= grant_beyond;
+        beyond_id <= link_entry;
+        beyond_tag <= link_tag;
+        beyond_len <= link_len;
       end else begin
+        behind <= hold_behind;
         behind_id <= hold_behind_id;
         behind_tag <= hold_behind_tag;
         behind_len <= hold_behind_len;
+        beyond <= hold_beyond;
+        beyond_id <= hold_beyond_id;
+        beyond_tag <= hold_beyond_tag;
+        beyond_len <= hold_beyond_len;
       end
     end
 
-    // a retirement with more than one request behind the head refreshes the copy next cycle
+    // a retirement with two or more requests behind the new head reads the one after the
+    // next copy from the table in the next cycle
     always_ff @(posedge clk) begin
-      pending <= grant[q] & last_beat[q] & behind & ~tail_is_behind;
-      lookup <= ~grant[q] & pending & last_beat[q];
+      pending <= grant[q] & last_beat[q] & grant_refresh;
       if (grant[q]) begin
         current <= grant_current;
         forward <= grant_forward_next;
@@ -276,8 +323,10 @@ module rrob_head_scan #(
 
     // a beat still in the write-data register is forwarded, so a write to its bank does not hold it
     assign eligible[q] = head_valid[q] & current
-                       & ~(write_mask[pointer[2:0]] & ~forward)
-                       & ~(pending & last_beat[q]);
+                       & ~(write_mask[pointer[2:0]] & ~forward);
+
+    refresh_behind_not_tail: assert property (@(posedge clk) disable iff (!rst_n)
+      pending |-> behind & (tail_entry[q] != behind_id));
   end
 
   // round-robin release arbiter
@@ -369,24 +418,19 @@ module rrob_head_scan #(
     end
   end
 
-  // shared valid lookups for pointers that moved at the last edge
+  // shared valid lookup for the pointers that moved at the last edge
   // the slots are registered at that edge to keep the one-hot select out of the lookup path
   logic [8:0] grant_lookup_slot;
   logic       grant_lookup_unwritten;
-  logic [8:0] refresh_lookup_slot;
 
   always_ff @(posedge clk) begin
     if (release_grant) begin
       grant_lookup_slot <= selected_lookup;
       grant_lookup_unwritten <= selected_unwritten;
     end
-    if (|refresh) begin
-      refresh_lookup_slot <= {refresh_tag, 1'b0};
-    end
   end
 
   assign grant_lookup_result = valid_map[grant_lookup_slot] & ~grant_lookup_unwritten;
-  assign refresh_lookup_result = valid_map[refresh_lookup_slot];
 
   // the chunk is freed after the read of its last beat
   assign chunk_release = grant_valid & (grant_slot[0] | grant_last);
@@ -395,6 +439,6 @@ module rrob_head_scan #(
   assign entry_release_index = grant_entry;
 
   single_grant: assert property (@(posedge clk) disable iff (!rst_n) (grant & (grant - 1'b1)) == '0);
-  no_retire_while_refresh: assert property (@(posedge clk) disable iff (!rst_n) (retire & refresh) == '0);
+  single_refresh: assert property (@(posedge clk) disable iff (!rst_n) (refresh & (refresh - 1'b1)) == '0);
 
 endmodule

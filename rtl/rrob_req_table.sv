@@ -174,20 +174,20 @@ module rrob_req_table #(
     assign tail_entry[q] = tail;
   end
 
-  // successor of a head that has just moved, for the head scan's copy
+  // successor of the request behind a head that has just moved, for the head scan's copies
   // a refresh is only asked for when that successor exists
-  logic [5:0] pending_head;
+  logic [5:0] refresh_key;
 
   always_comb begin
-    pending_head = 6'd0;
+    refresh_key = 6'd0;
     for (int q = 0; q < NUM_QUEUES; q++) begin
       if (refresh[q]) begin
-        pending_head = pending_head | head_entry[q];
+        refresh_key = refresh_key | behind_entry[q];
       end
     end
   end
 
-  assign refresh_entry = entry_next[pending_head];
+  assign refresh_entry = entry_next[refresh_key];
   assign refresh_tag = entry_tag[refresh_entry];
   assign refresh_len = entry_len[refresh_entry];
 
