@@ -233,7 +233,7 @@ check-handoff-sdc-fault: $(LIBRARIES) $(CHECK_HANDOFF_FAULT_NETLIST)
 	$(call expect_failure,check-handoff-sdc,$(HANDOFF_SDC_CASES)/derate_at_fast.log,$(call HANDOFF_SDC_CASE,derate_at_fast),first at shift FF$(comma) derates: only in the merged set: set_timing_derate -cell_delay -late 1.09;)
 	$(call expect_failure,check-handoff-sdc,$(HANDOFF_SDC_CASES)/typical_as_fast.log,$(call HANDOFF_SDC_CASE,typical_as_fast),first at func TT$(comma) derates: only in the committed set: set_timing_derate -cell_delay -late 1.09;)
 	$(call expect_failure,check-handoff-sdc,$(HANDOFF_SDC_CASES)/clock_period.log,$(call HANDOFF_SDC_CASE,clock_period),[get_ports {clk}]" but merged "create_clock -name clk -period 1100 [get_ports {clk}]")
-	$(call expect_failure,check-handoff-sdc,$(HANDOFF_SDC_CASES)/case_value.log,$(call HANDOFF_SDC_CASE,case_value),committed "set_case_analysis 1 [get_ports {scan_en}]" but merged "set_case_analysis 0 [get_ports {scan_en}]")
+	$(call expect_failure,check-handoff-sdc,$(HANDOFF_SDC_CASES)/case_value.log,$(call HANDOFF_SDC_CASE,case_value),committed "set_case_analysis 0 [get_ports {scan_en}]" but merged "set_case_analysis 1 [get_ports {scan_en}]")
 	$(call expect_failure,check-handoff-sdc,$(HANDOFF_SDC_CASES)/multicycle_added.log,$(call HANDOFF_SDC_CASE,multicycle_added),only in the merged set: set_multicycle_path -setup -from [get_clocks {reg_clk}] -to [get_clocks {clk}] 2;)
 	$(call expect_failure,check-handoff-sdc,$(HANDOFF_SDC_CASES)/cut_short.log,$(call HANDOFF_SDC_CASE,cut_short),cannot read $(HANDOFF_SDC_CASES)/cut_short/rrob_shift.sdc at)
 	$(call expect_failure,check-handoff-sdc,$(HANDOFF_SDC_CASES)/missing.log,$(call HANDOFF_SDC_CASE,missing),no merged SDC at $(HANDOFF_SDC_CASES)/missing/rrob_func.sdc)
@@ -273,22 +273,28 @@ check-spares-fault:
 	$(call expect_failure,check-spares,$(SPARE_CASES)/no_cluster.log,$(call spare_report,$(SPARE_CASES)/no_cluster.def,$(SPARE_CASES)/no_cluster.rpt),cluster w4 has no spares)
 
 # The protocol model's refresh, lookup and bank counterexamples, which the testbench's traces
-# test replays at full size, on the RTL and on copies with each fault put back. The testbench
-# ends with a verdict line whatever happened, so the helper turns it into the check's line.
+# test replays at full size, on the RTL and on copies with each fault put back. The traces'
+# queues never hold four requests when a head retires, so they reach no refresh, and the
+# refresh and lookup faults are run in the directed test, whose one-beat stream does. The
+# testbench ends with a verdict line whatever happened, so the helper turns it into the
+# check's line.
 REPLAY_SEEDS  := 13 14
 REPLAY_FAULTS := pipeline_refresh pipeline_lookup pipeline_bank bank_gate_write_only bank_gate_always_on
 REPLAY        := $(CHECKS)/replay
 REPLAY_RUNS   := $(addprefix check-replay-,$(REPLAY_SEEDS))
 REPLAY_FAULT_RUNS := $(addprefix check-replay-fault-,$(REPLAY_FAULTS))
 
-REPLAY_EXPECT_pipeline_refresh := released before it was returned
+REPLAY_TEST_pipeline_refresh := directed
+REPLAY_TEST_pipeline_lookup  := directed
+
+REPLAY_EXPECT_pipeline_refresh := ): data
 REPLAY_EXPECT_pipeline_lookup  := no beat released for 40 cycles
 REPLAY_EXPECT_pipeline_bank    := (slot 1): data
 REPLAY_EXPECT_bank_gate_write_only := bank_clock_on_access
 REPLAY_EXPECT_bank_gate_always_on  := bank_clock_idle
 
-# $(1) RTL folder, $(2) seed
-replay_bench = { $(call xprop_sim,tests/cases/replay_bench.f,$(1),rrob_tb,1,-v $(CELL_MODELS)/asap7_L.v +test=traces +seed=$(2)); \
+# $(1) RTL folder, $(2) seed, $(3) test
+replay_bench = { $(call xprop_sim,tests/cases/replay_bench.f,$(1),rrob_tb,1,-v $(CELL_MODELS)/asap7_L.v +test=$(or $(3),traces) +seed=$(2)); \
 	  echo "simulator status $$?"; } | $(PYTHON) tests/cases/bench_verdict.py check-replay "seed $(2)"
 
 .PHONY: check-replay check-replay-fault $(REPLAY_RUNS) $(REPLAY_FAULT_RUNS)
@@ -302,7 +308,7 @@ $(REPLAY_FAULT_RUNS): check-replay-fault-%: $(CELL_MODELS)/asap7_L.v
 	@rm -rf $(REPLAY)/$* && mkdir -p $(REPLAY)/$*
 	@cp -r rtl $(REPLAY)/$*/rtl
 	@patch -s -p1 -d $(REPLAY)/$* < tests/cases/$*.patch
-	$(call expect_failure,check-replay,$(REPLAY)/$*/sim.log,$(call replay_bench,$(REPLAY)/$*/rtl,13),$(REPLAY_EXPECT_$*))
+	$(call expect_failure,check-replay,$(REPLAY)/$*/sim.log,$(call replay_bench,$(REPLAY)/$*/rtl,13,$(REPLAY_TEST_$*)),$(REPLAY_EXPECT_$*))
 
 # Command timing after cmd_ready stalls, from the testbench's stall test, on the RTL and on
 # copies with a fault in the command queue. Each fault breaks one of the three timing rules.

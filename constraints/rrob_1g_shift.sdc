@@ -8,9 +8,8 @@ set clk_period 10000
 set reg_clk_period 10000
 source [file join $constraints rrob_clocks.tcl]
 
-# the scan enable is held high in shift, so only chain paths reach the scan inputs of the flip-flops
-set_case_analysis 1 [get_ports scan_en]
-
+# scan_en stays free, so that its paths to the scan enables of the flip-flops and the test
+# enables of the clock gates are timed with its budget
 source [file join $constraints rrob_derates.tcl]
 source [file join $constraints rrob_ports.tcl]
 source [file join $constraints rrob_crossings.tcl]

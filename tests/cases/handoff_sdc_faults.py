@@ -27,7 +27,7 @@ FAULTS = {
     "typical_as_fast": ("func", "TT typical TC typical", "TT fast TC typical"),
     "clock_period": ("func", "create_clock -name clk -period $clk_period [get_ports clk]",
                      "create_clock -name clk -period 1100 [get_ports clk]"),
-    "case_value": ("shift", "set_case_analysis 1 [get_ports scan_en]", "set_case_analysis 0 [get_ports scan_en]"),
+    "case_value": ("func", "set_case_analysis 0 [get_ports scan_en]", "set_case_analysis 1 [get_ports scan_en]"),
     "multicycle_added": ("func", "set_false_path -to [get_ports {scan_out[*]}]\n",
                          "set_false_path -to [get_ports {scan_out[*]}]\n"
                          "set_multicycle_path -setup 2 -from [get_clocks reg_clk] -to [get_clocks clk]\n"),
