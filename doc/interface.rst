@@ -237,9 +237,9 @@ granted ahead of it. It holds whatever returns to the same buffer bank follow
 it.
 
 Command latency is counted from the AR transfer to the command transfer. It
-is at most 5 cycles, and 4 in the design, with ``cmd_ready`` high, whatever the
-state of the table and the chunk map, because ``axi_arready`` accepts only
-requests that will find space.
+is at most 5 cycles, and 4 in the design when no earlier command is waiting,
+with ``cmd_ready`` high, whatever the state of the table and the chunk map,
+because ``axi_arready`` accepts only requests that will find space.
 
 Data patterns
 ~~~~~~~~~~~~~
@@ -297,7 +297,11 @@ the block empty                                after it use the new map
 flight                                         complete as usual;
                                                ``axi_arready`` is low from the
                                                third cycle after the write is
-                                               carried out
+                                               carried out, and so at every
+                                               ``clk`` edge from the first at
+                                               which the write's ``reg_ack``
+                                               is high, until ``INTAKE_EN`` is
+                                               set again
 ``CTRL.RELEASE_EN`` cleared with beats         beats already granted leave on
 waiting                                        R; no others until it is set
                                                again
@@ -318,7 +322,8 @@ The requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
 ``reg_req`` falls. The requester then lowers ``reg_req``, and the block lowers
 ``reg_ack``. A new request may be raised once ``reg_ack`` is low. All port
 inputs are sampled, and all port outputs driven, by ``reg_clk`` registers.
-An access takes about four ``reg_clk`` cycles from ``reg_req`` to ``reg_ack``.
+With ``clk`` at 900 MHz or 1 GHz, ``reg_ack`` rises at the fifth ``reg_clk``
+edge at which ``reg_req`` is high.
 
 The block takes ``reg_write``, ``reg_addr`` and ``reg_wdata`` once, at the
 ``reg_clk`` edge at which it starts the access. That is the second edge at
@@ -338,8 +343,13 @@ lower LPDDR5 data rate keeps the same register port. The request and the
 acknowledge each cross through a two-stage synchronizer, and the fields behind
 each of them stay in registers for as long as the other side may read them. No
 step counts cycles of the other clock, so a slower ``clk`` only makes an access
-longer, by about three ``clk`` cycles. The minimum reset lengths are counted in
-edges of both clocks for the same reason (see Resets). The lower bound of
+longer. The minimum reset lengths are counted in edges of both clocks for the
+same reason (see Resets). Apart from the first access after a reset, a slower
+``clk`` makes ``reg_ack`` rise at most five ``clk`` cycles and one ``reg_clk``
+cycle later than at 1 GHz, and a request raised while the main side finishes
+the previous access adds at most four ``clk`` cycles more. With ``clk`` at
+50 MHz, ``reg_ack`` therefore rises by the 24th ``reg_clk`` edge at which
+``reg_req`` is high. The lower bound of
 50 MHz is the slowest main clock at which the testbench has been run against
 the register port and the resets, and 1 GHz the fastest. Below it the testbench's check that
 ``axi_arready`` is low after a write of ``CTRL.INTAKE_EN`` = 0, which counts from
@@ -491,22 +501,28 @@ Main reset alone
   acknowledged then, either completes as usual, as an access carried out
   before the reset (its acknowledge may then rise up to three ``reg_clk``
   edges after ``rst_n`` fell), or ends with ``reg_error`` = 1 and no effect.
-* An access whose request rises while ``rst_n`` is low always ends with
+* An access whose request rises while ``rst_n`` is low ends with
   ``reg_error`` = 1 and no effect, and its acknowledge rises only after
-  ``rst_n`` has risen. One whose request rises in the first three ``reg_clk``
-  cycles after ``rst_n`` rises either completes as usual or ends in the same
-  way. No access is carried out twice.
+  ``rst_n`` has risen. If ``reg_rst_n`` was low as well and rose less than
+  three ``reg_clk`` cycles before ``rst_n``, or after it, such an access
+  either ends in that way or completes as usual after ``rst_n`` rises. One
+  whose request rises in the first three ``reg_clk`` cycles after ``rst_n``
+  rises either completes as usual or ends in the same way. No access is
+  carried out twice.
 
 Register reset alone
 ~~~~~~~~~~~~~~~~~~~~
 
 * ``reg_ack`` falls as soon as ``reg_rst_n`` falls, and ``reg_rdata`` and
   ``reg_error`` with it.
-* An access in flight is abandoned. It may or may not have taken effect.
+* An access in flight is abandoned. It may or may not have taken effect. A
+  ``reg_req`` that is still high when ``reg_rst_n`` rises starts a new access.
 * The main domain keeps running, with all requests, beats, registers and
   counters kept. It returns to idle on its own.
 * After ``reg_rst_n`` rises, the first request is served as usual, possibly a
-  few cycles later while the main side finishes the abandoned access.
+  few cycles later while the main side finishes the abandoned access. A
+  request that rises while ``rst_n`` is low, or in the first three ``reg_clk``
+  cycles after it rises, is handled as described under Main reset alone.
 
 Reset values of outputs
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -422,10 +422,15 @@ Both resets
 ~~~~~~~~~~~
 
 Each domain behaves as when reset alone, and either reset may rise first. If
-``reg_rst_n`` rises first, the register side still holds its copy of the main
-reset, and answers any request with ``reg_error`` = 1 after the main reset
-ends. If ``rst_n`` rises first, the main side waits idle, and the register side
-sends nothing until its own reset ends.
+``reg_rst_n`` rises three or more ``reg_clk`` cycles first, the register side
+still holds its copy of the main reset, and answers any request with
+``reg_error`` = 1 after the main reset ends. The register side starts its first
+access at the fifth ``reg_clk`` edge after ``reg_rst_n`` rises or later, after
+two edges in its release synchronizer and two in its acknowledge synchronizer,
+which resets to 1. With less than three cycles between the two resets, a
+request is either answered in that way or served as usual, because the copy may
+already have released by that edge. If ``rst_n`` rises first, the main side
+waits idle, and the register side sends nothing until its own reset ends.
 
 Errors
 ------
