@@ -16,14 +16,30 @@ BOOT_OWN_EXPECT_boot_latency := after rst_n rose, before the CTRL write
 RESET_MIN_SEED   := 17
 RESET_MIN_CASES  := $(BENCH_CHECKS)/reset-min-fault
 
-BENCH_CI_CHECKS  := check-boot check-boot-fault check-reset-min check-reset-min-fault
+# Sustained release rate under random-order returns, one run for each traffic pattern.
+# RATE_RTL and RATE_LOGS point a run at another copy of the RTL, and RATE_DEPTH sets the
+# testbench's reorder window (0 returns a beat whenever one is owed).
+RATE             := build/rate
+RATE_RTL         ?= rtl
+RATE_LOGS        ?= $(RATE)/runs
+RATE_DEPTH       ?= 0
+RATE_SEED        := 1
+RATE_PATTERNS    := one_id_one_beat two_ids_one_beat one_id_eight_beats one_id_mixed spread
+RATE_RUNS        := $(addprefix check-rate-,$(RATE_PATTERNS))
+RATE_FAULT       := $(RATE)/head_scan_hold
 
-.PHONY: check-boot check-boot-fault check-reset-min check-reset-min-fault \
-        $(BOOT_RUNS) $(BOOT_FAULT_RUNS) $(BOOT_OWN_RUNS)
+BENCH_CI_CHECKS  := check-boot check-boot-fault check-reset-min check-reset-min-fault check-rate check-rate-fault
+
+.PHONY: check-boot check-boot-fault check-reset-min check-reset-min-fault check-rate check-rate-fault \
+        $(BOOT_RUNS) $(BOOT_FAULT_RUNS) $(BOOT_OWN_RUNS) $(RATE_RUNS)
 
 # $(1) file list, $(2) RTL folder, $(3) plusargs, $(4) check, $(5) label
 bench_run = { $(PIN) $(call xprop_sim,$(1),$(2),rrob_tb,1,-v $(CELL_MODELS)/asap7_L.v $(3)); \
 	  echo "simulator status $$?"; } | $(PYTHON) tests/cases/bench_verdict.py $(4) "$(5)"
+
+# $(1) pattern, $(2) RTL folder, $(3) label
+rate_run = { $(PIN) $(call xprop_sim,tests/rate/rate_bench.f,$(2),rrob_rate_tb,1,-v $(CELL_MODELS)/asap7_L.v +pattern=$(1) +seed=$(RATE_SEED) +depth=$(RATE_DEPTH)); \
+	  echo "simulator status $$?"; } | $(PYTHON) tests/cases/bench_verdict.py check-rate "$(3)"
 
 # release 1.1's RTL
 $(RELEASE_1_1)/copied: $(RTL) tests/cases/rtl_1.1_ctrl_reset.patch
@@ -61,3 +77,20 @@ check-reset-min-fault: $(BENCH_CHECKS)/reset_short/bench.f $(BENCH_CHECKS)/reset
 	$(call expect_failure,check-reset-min,$(RESET_MIN_CASES)/short.log,$(call bench_run,$(BENCH_CHECKS)/reset_short/bench.f,rtl,+test=resets +seed=$(RESET_MIN_SEED),check-reset-min,rst_n one reg_clk edge short),below its minimum of 4 and 4)
 	$(call expect_failure,check-reset-min,$(RESET_MIN_CASES)/long_fast.log,$(call bench_run,$(BENCH_CHECKS)/reset_long/bench.f,rtl,+test=resets +seed=$(RESET_MIN_SEED) +min_resets,check-reset-min,rst_n one edge long at 900 MHz),an edge more than 4 and 4)
 	$(call expect_failure,check-reset-min,$(RESET_MIN_CASES)/long_slow.log,$(call bench_run,$(BENCH_CHECKS)/reset_long/bench.f,rtl,+test=resets +seed=$(RESET_MIN_SEED) +min_resets +main_period_ns=20,check-reset-min,rst_n one edge long at 50 MHz),an edge more than 4 and 4)
+
+# every pattern must reach 8 beats in 9 cycles
+check-rate: $(RATE_RUNS)
+	@printf '%-20s %s\n' pattern 'beats per cycle'
+	@for pattern in $(RATE_PATTERNS); do \
+	  grep -h "^RATE $$pattern " $(RATE_LOGS)/$$pattern.log | awk '{ printf "%-20s %s\n", $$2, $$3 }'; \
+	done
+
+$(RATE_RUNS): check-rate-%: $(CELL_MODELS)/asap7_L.v
+	$(call run_check,check-rate,$(RATE_LOGS)/$*.log,$(call rate_run,$*,$(RATE_RTL),$* seed $(RATE_SEED) depth $(RATE_DEPTH)))
+
+# the head scan with its hold after a retirement put back
+check-rate-fault: $(CELL_MODELS)/asap7_L.v
+	@rm -rf $(RATE_FAULT) && mkdir -p $(RATE_FAULT)
+	@cp -r rtl $(RATE_FAULT)/rtl
+	@patch -s -p1 -d $(RATE_FAULT) < tests/cases/head_scan_hold.patch
+	$(call expect_failure,check-rate,$(RATE_FAULT)/sim.log,$(call rate_run,one_id_one_beat,$(RATE_FAULT)/rtl,one_id_one_beat with the head scan hold),beats per cycle is below 8/9)
