@@ -10,6 +10,13 @@ gds = "build/flow/final/rrob.gds"
 name = "fakeram7_64x256"
 model = ["sim/fakeram7_64x256.sv"]
 
+# the sustained-rate bench, with IDs over every queue and returns in random order; its long
+# random traffic reaches cases of each queue's copies that the main bench's short runs do not
+[[extra_bench]]
+top = "rrob_rate_tb"
+files = ["tests/rate/rrob_rate_tb.sv"]
+plusargs = ["+pattern=spread +seed=1 +depth=0"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rrob_1g_func.sdc"]
