@@ -287,8 +287,8 @@ REPLAY_FAULT_RUNS := $(addprefix check-replay-fault-,$(REPLAY_FAULTS))
 REPLAY_TEST_pipeline_refresh := directed
 REPLAY_TEST_pipeline_lookup  := directed
 
-REPLAY_EXPECT_pipeline_refresh := ): data
-REPLAY_EXPECT_pipeline_lookup  := no beat released for 40 cycles
+REPLAY_EXPECT_pipeline_refresh := overtakes
+REPLAY_EXPECT_pipeline_lookup  := released before it was returned
 REPLAY_EXPECT_pipeline_bank    := (slot 1): data
 REPLAY_EXPECT_bank_gate_write_only := bank_clock_on_access
 REPLAY_EXPECT_bank_gate_always_on  := bank_clock_idle

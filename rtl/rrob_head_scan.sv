@@ -89,14 +89,14 @@ module rrob_head_scan #(
     logic [2:0] beyond_now_len;
     logic       tail_is_beyond;
 
+    logic       retiring;
     logic       hold_behind;
-    logic [5:0] hold_behind_id;
     logic [7:0] hold_behind_tag;
-    logic [2:0] hold_behind_len;
     logic       hold_beyond;
-    logic [5:0] hold_beyond_id;
-    logic [7:0] hold_beyond_tag;
-    logic [2:0] hold_beyond_len;
+    logic       behind_load;
+    logic       beyond_load;
+    logic       behind_clock;
+    logic       beyond_clock;
 
     logic [8:0] hold_pointer;
     logic [8:0] hold_following;
@@ -111,9 +111,6 @@ module rrob_head_scan #(
     logic       grant_current;
     logic       grant_forward_next;
     logic       grant_behind;
-    logic [5:0] grant_behind_id;
-    logic [7:0] grant_behind_tag;
-    logic [2:0] grant_behind_len;
     logic       grant_beyond;
     logic       grant_refresh;
     logic [8:0] grant_lookup;
@@ -138,26 +135,16 @@ module rrob_head_scan #(
     // copies of the two requests behind the head, when this queue retires nothing
     always_comb begin
       hold_behind = behind;
-      hold_behind_id = behind_id;
       hold_behind_tag = behind_tag;
-      hold_behind_len = behind_len;
       hold_beyond = beyond_now;
-      hold_beyond_id = beyond_now_id;
-      hold_beyond_tag = beyond_now_tag;
-      hold_beyond_len = beyond_now_len;
       if (load_head) begin
         hold_behind = 1'b0;
         hold_beyond = 1'b0;
       end else if (append & ~behind) begin
         hold_behind = 1'b1;
-        hold_behind_id = link_entry;
         hold_behind_tag = link_tag;
-        hold_behind_len = link_len;
       end else if (append & ~beyond_now) begin
         hold_beyond = 1'b1;
-        hold_beyond_id = link_entry;
-        hold_beyond_tag = link_tag;
-        hold_beyond_len = link_len;
       end
     end
 
@@ -189,9 +176,6 @@ module rrob_head_scan #(
     // lookup in the next cycle
     always_comb begin
       grant_behind = hold_behind;
-      grant_behind_id = hold_behind_id;
-      grant_behind_tag = hold_behind_tag;
-      grant_behind_len = hold_behind_len;
       grant_beyond = hold_beyond;
       grant_refresh = 1'b0;
       if (last_beat[q] & ~behind) begin
@@ -216,16 +200,10 @@ module rrob_head_scan #(
         end
         if (beyond_now) begin
           grant_behind = 1'b1;
-          grant_behind_id = beyond_now_id;
-          grant_behind_tag = beyond_now_tag;
-          grant_behind_len = beyond_now_len;
           grant_beyond = append & tail_is_beyond;
           grant_refresh = ~tail_is_beyond;
         end else begin
           grant_behind = append;
-          grant_behind_id = link_entry;
-          grant_behind_tag = link_tag;
-          grant_behind_len = link_len;
           grant_beyond = 1'b0;
         end
       end else begin
@@ -275,31 +253,64 @@ module rrob_head_scan #(
         following <= hold_following;
         remaining <= hold_remaining;
       end
-      if (grant[q] & last_beat[q]) begin
+      if (retiring) begin
         behind <= grant_behind;
-        behind_id <= grant_behind_id;
-        behind_tag <= grant_behind_tag;
-        behind_len <= grant_behind_len;
         beyond <= grant_beyond;
+      end else begin
+        behind <= hold_behind;
+        beyond <= hold_beyond;
+      end
+    end
+
+    // The copies' fields have clocks of their own and load only when a copy takes a new
+    // request. A load into a copy that is not valid, or that a refresh replaces in the next
+    // cycle, is of no account.
+    assign retiring = grant[q] & last_beat[q];
+    assign behind_load = retiring | (append & ~behind);
+    assign beyond_load = pending | (append & (~beyond | retiring));
+
+    rrob_clock_gate u_behind_gate (
+      .clk         (clk),
+      .enable      (behind_load),
+      .test_enable (test_enable),
+      .gated_clk   (behind_clock)
+    );
+
+    rrob_clock_gate u_beyond_gate (
+      .clk         (clk),
+      .enable      (beyond_load),
+      .test_enable (test_enable),
+      .gated_clk   (beyond_clock)
+    );
+
+    always_ff @(posedge behind_clock) begin
+      if (retiring & beyond_now) begin
+        behind_id <= beyond_now_id;
+        behind_tag <= beyond_now_tag;
+        behind_len <= beyond_now_len;
+      end else begin
+        behind_id <= link_entry;
+        behind_tag <= link_tag;
+        behind_len <= link_len;
+      end
+    end
+
+    always_ff @(posedge beyond_clock) begin
+      if (pending & ~retiring) begin
+        beyond_id <= refresh_entry;
+        beyond_tag <= refresh_tag;
+        beyond_len <= refresh_len;
+      end else begin
         beyond_id <= link_entry;
         beyond_tag <= link_tag;
         beyond_len <= link_len;
-      end else begin
-        behind <= hold_behind;
-        behind_id <= hold_behind_id;
-        behind_tag <= hold_behind_tag;
-        behind_len <= hold_behind_len;
-        beyond <= hold_beyond;
-        beyond_id <= hold_beyond_id;
-        beyond_tag <= hold_beyond_tag;
-        beyond_len <= hold_beyond_len;
       end
     end
 
     // a retirement with two or more requests behind the new head reads the one after the
     // next copy from the table in the next cycle
     always_ff @(posedge clk) begin
-      pending <= grant[q] & last_beat[q] & grant_refresh;
+      pending <= retiring & grant_refresh;
       if (grant[q]) begin
         current <= grant_current;
         forward <= grant_forward_next;
@@ -319,7 +330,7 @@ module rrob_head_scan #(
     assign refresh[q] = pending;
     assign behind_valid[q] = behind;
     assign behind_entry[q] = behind_id;
-    assign retire[q] = grant[q] & last_beat[q];
+    assign retire[q] = retiring;
 
     // a beat still in the write-data register is forwarded, so a write to its bank does not hold it
     assign eligible[q] = head_valid[q] & current
