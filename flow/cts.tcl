@@ -94,7 +94,11 @@ if {[llength $branches] == 0} {
   error "the tree of $macro_clock_net has no buffer that feeds a leaf buffer"
 }
 
+# A tree net takes at most two gates, so that its driver can meet the tree's slew limit
+# with them: four gates on one net read 45.1 ps with its largest driver, three 41.3 ps.
+set macro_gates_per_net 2
 set gated_nets {}
+set gates_on_net [dict create]
 foreach macro_clock $macro_clocks {
   lassign $macro_clock pin gate
   lassign [lrange [$pin getAvgXY] 1 2] x y
@@ -107,6 +111,8 @@ foreach macro_clock $macro_clocks {
 
   set branch {}
   foreach candidate $branches {
+    set candidate_net [[[$candidate findITerm A] getNet] getName]
+    if {[dict exists $gates_on_net $candidate_net] && [dict get $gates_on_net $candidate_net] >= $macro_gates_per_net} continue
     lassign [$candidate getLocation] branch_x branch_y
     set distance [expr {abs([ord::dbu_to_microns $branch_x] - [lindex $place 0]) + abs([ord::dbu_to_microns $branch_y] - $y)}]
     if {$branch eq "" || $distance < $reach} {
@@ -114,7 +120,11 @@ foreach macro_clock $macro_clocks {
       set reach $distance
     }
   }
+  if {$branch eq ""} {
+    error "no branch of $macro_clock_net has room for the clock gate of [[$pin getInst] getName]"
+  }
   set source [[$branch findITerm A] getNet]
+  dict incr gates_on_net [$source getName]
   [$gate findITerm CLK] connect $source
   $gate swapMaster [[ord::get_db] findMaster $macro_gate_cell]
 

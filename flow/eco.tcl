@@ -5,6 +5,76 @@ set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 lassign [split $signal_layers -] bottom_layer top_layer
 read_tree_constraints [list read_spef $::env(INPUT_SPEF)]
 
+# Clock nets that read over the clock-net slew aim on the extracted wires have their driver
+# sized up along its list. Where the largest size leaves pins over the aim, as on a branch
+# of 80 um, a clock buffer halfway along the wire drives them. Both are rerouted here, and
+# the repair below times them.
+set clock_slew_aim 45
+set clock_over {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] eq "CLOCK" && [clock_net_slew $net] > $clock_slew_aim} {
+    lappend clock_over $net
+  }
+}
+if {[llength $clock_over]} {
+  puts "clock nets over the aim of $clock_slew_aim ps on the routed wires: [join [lmap net $clock_over {$net getName}] {, }]"
+  remove_fillers
+  set standing {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend standing $inst
+    }
+  }
+  global_route -start_incremental
+  size_clock_drivers $clock_over $clock_slew_aim {}
+  set split 0
+  foreach net $clock_over {
+    set far {}
+    foreach load [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+      if {[get_property $load slew_max] > $clock_slew_aim} {
+        lappend far $load
+      }
+    }
+    if {[llength $far] == 0} continue
+    set driver_xy {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver_xy [lrange [$iterm getAvgXY] 1 2]
+      }
+    }
+    set far_x 0.0
+    set far_y 0.0
+    foreach load $far {
+      set iterm [[ord::get_db_block] findITerm [get_full_name $load]]
+      lassign [lrange [$iterm getAvgXY] 1 2] x y
+      set far_x [expr {$far_x + $x / double([llength $far])}]
+      set far_y [expr {$far_y + $y / double([llength $far])}]
+    }
+    set place [list [ord::dbu_to_microns [expr {round(([lindex $driver_xy 0] + $far_x) / 2)}]] \
+      [ord::dbu_to_microns [expr {round(([lindex $driver_xy 1] + $far_y) / 2)}]]]
+    insert_buffer -buffer_cell [lindex $clock_buffers end] -load_pins $far -location $place \
+      -buffer_name eco_clock_$split -net_name eco_clock_net_$split
+    puts [format "%s: %d pins over the aim driven by eco_clock_%d at (%.1f, %.1f)" [$net getName] [llength $far] $split {*}$place]
+    incr split
+  }
+  foreach inst $standing {
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement
+  foreach inst $standing {
+    $inst setPlacementStatus PLACED
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -output_drc $::env(RESULTS_DIR)/eco_drc.rpt -verbose 1
+  puts "router markers after the clock round: [count_markers $::env(RESULTS_DIR)/eco_drc.rpt]"
+  filler_placement $fill_cells
+  set spef $::env(RESULTS_DIR)/$::env(DESIGN_NAME).spef
+  extract_layout $spef
+  read_tree_constraints [list read_spef $spef]
+  set ::env(INPUT_DRC) $::env(RESULTS_DIR)/eco_drc.rpt
+}
+
 set markers [count_markers $::env(INPUT_DRC)]
 set limits [count_limit_violations]
 set setup [worst_slack -max]
