@@ -5,10 +5,10 @@ THREADS = 2
 TIME_LIMIT = 300
 BUILD = $(abspath $(CURDIR)/../build/model)
 
-CHECKS = messages messages-runs pipeline pipeline-burst
+CHECKS = messages messages-runs pipeline pipeline-burst pipeline-deep
 MUTANTS = messages-credit messages-free messages-order pipeline-r1 pipeline-history pipeline-r2 \
-          pipeline-r3 pipeline-f1 pipeline-f1-stored pipeline-refresh pipeline-lookup pipeline-bank \
-          pipeline-credit
+          pipeline-r3 pipeline-f1 pipeline-f1-stored pipeline-refresh pipeline-lookup pipeline-hold \
+          pipeline-bank pipeline-credit
 
 # each verifier runs its own threads
 .NOTPARALLEL:
@@ -26,6 +26,10 @@ pipeline pipeline-%: MODEL = rrob_pipeline.m
 # configurations
 messages-runs: SET = SLOTS_PER_CHUNK=1
 pipeline-burst: SET = CHUNKS=4
+# five requests on one queue reach a refresh asked for during a refresh, and one-beat requests
+# keep the run inside the time-out
+DEEP = QUEUES=1 ENTRIES=5 CHUNKS=5 MAX_BEATS=1
+pipeline-deep: SET = $(DEEP)
 
 # mutants and the check that must catch each one
 messages-credit: SET = MUTATION=1
@@ -48,13 +52,12 @@ pipeline-f1: SET = MUTATION=4 DROP_CHECK=false
 pipeline-f1: EXPECT = deadlock
 pipeline-f1-stored: SET = MUTATION=4
 pipeline-f1-stored: EXPECT = stray return sampled at the reservation edge is stored
-pipeline-refresh: SET = MUTATION=7
-pipeline-refresh: EXPECT = beat released out of order
-# without the stuck-state check the liveness property must find the hang, and one queue keeps
-# its proof short
-pipeline-lookup: SET = MUTATION=9 QUEUES=1
-pipeline-lookup: RUMUR_FLAGS = --deadlock-detection off
-pipeline-lookup: EXPECT = liveness property "every request completes" violated
+pipeline-refresh: SET = MUTATION=7 $(DEEP)
+pipeline-refresh: EXPECT = entry freed twice
+pipeline-lookup: SET = MUTATION=9 $(DEEP)
+pipeline-lookup: EXPECT = chunk freed while a return to it is owed
+pipeline-hold: SET = MUTATION=10 $(DEEP)
+pipeline-hold: EXPECT = returned beat waits a cycle after a grant of its queue
 pipeline-bank: SET = MUTATION=8
 pipeline-bank: EXPECT = sram read meets a write to its bank
 pipeline-credit: SET = MUTATION=6

@@ -58,6 +58,13 @@ type
     data: data_rec;
   end;
 
+  -- the head scan's copy of a request, with its length less one as in the RTL
+  copy_rec: record
+    entry: entry_t;
+    tag: chunk_t;
+    len: 0..MAX_BEATS-1;
+  end;
+
   scan_rec: record
     pointer: slot_t;
     following: slot_t;
@@ -66,12 +73,11 @@ type
     forward: boolean;
     following_valid: boolean;
     pending: boolean;
-    lookup: boolean;
     last_grant: boolean;
     behind: boolean;
-    behind_entry: entry_t;
-    behind_tag: chunk_t;
-    behind_len: 0..MAX_BEATS-1;
+    behind_copy: copy_rec;
+    beyond: boolean;
+    beyond_copy: copy_rec;
   end;
 
   grant_rec: record
@@ -116,6 +122,8 @@ type
     queue: array [queue_t] of queue_rec;
     link: link_rec;
     command: entry_t;
+    -- the command stage as last loaded, which only mutations 7 and 9 read
+    stale: copy_rec;
 
     -- return write path and buffer
     east: return_rec;
@@ -130,7 +138,6 @@ type
     scan: array [queue_t] of scan_rec;
     priority: queue_t;
     grant_lookup: slot_t;
-    refresh_lookup: slot_t;
     grant: grant_rec;
     read: read_rec;
 
@@ -217,9 +224,9 @@ begin
     s.scan[q].forward := false;
     s.scan[q].following_valid := false;
     s.scan[q].pending := false;
-    s.scan[q].lookup := false;
     s.scan[q].last_grant := false;
     s.scan[q].behind := false;
+    s.scan[q].beyond := false;
     s.order[q].count := 0;
   end;
   for x: slot_t do
@@ -251,6 +258,7 @@ var
   link_queue: queue_t;
   link_tag: chunk_t;
   link_len: 0..MAX_BEATS-1;
+  link_copy: copy_rec;
 
   arrival: boolean;
   arrival_slot: slot_t;
@@ -259,29 +267,29 @@ var
   set_slot: array [slot_t] of boolean;
   clear_chunk: array [chunk_t] of boolean;
 
-  refreshing: boolean;
-  refresh_queue: queue_t;
-  refresh_entry: entry_t;
-  refresh_tag: chunk_t;
-  refresh_len: 0..MAX_BEATS-1;
   grant_result: boolean;
-  refresh_result: boolean;
+  refreshing: boolean;
+  refresh_copy: copy_rec;
 
   append: array [queue_t] of boolean;
   last_beat: array [queue_t] of boolean;
-  tail_is_behind: array [queue_t] of boolean;
   match_current: array [queue_t] of boolean;
   match_next: array [queue_t] of boolean;
   next_now: array [queue_t] of boolean;
+  beyond_now: array [queue_t] of boolean;
+  beyond_now_copy: array [queue_t] of copy_rec;
+  tail_is_beyond: array [queue_t] of boolean;
   masked: array [queue_t] of boolean;
+  held: array [queue_t] of boolean;
   eligible: array [queue_t] of boolean;
   granted: boolean;
   grant_queue: queue_t;
   retire: array [queue_t] of boolean;
   single_retire: boolean;
-  moved: boolean;
   hold: scan_rec;
+  refresh: boolean;
   fresh: boolean;
+  boundary: boolean;
   lookup_slot: 0..SLOTS;
 
   q: queue_t;
@@ -350,6 +358,15 @@ begin
     link_queue := s.link.queue;
     link_tag := s.entry[link_entry].tag;
     link_len := s.entry[link_entry].len - 1;
+    link_copy.entry := link_entry;
+    link_copy.tag := link_tag;
+    link_copy.len := link_len;
+  end;
+
+  -- the stage keeps its last request, which a retirement during a refresh loads into the
+  -- beyond copy's fields even when nothing is linked
+  if linked & (MUTATION = 7 | MUTATION = 9) then
+    n.stale := link_copy;
   end;
 
   -- command output register, transfer at the end of the cycle
@@ -412,74 +429,75 @@ begin
     end;
   end;
 
-  -- grant and refresh lookups of the valid bitmap, for pointers that moved at the last edge
+  -- grant lookup of the valid bitmap, for the pointer that moved at the last edge
   grant_result := false;
   if !isundefined(s.grant_lookup) then
     grant_result := s.valid[s.grant_lookup];
   end;
-  refresh_result := false;
-  if !isundefined(s.refresh_lookup) then
-    refresh_result := s.valid[s.refresh_lookup];
-  end;
 
-  -- table lookup of the request behind a head that moved at the last edge
+  -- table lookup of the request after the copy behind a head that moved at the last edge
   refreshing := false;
   for k: queue_t do
     if s.scan[k].pending then
       assert !refreshing "two refreshes in one cycle";
+      assert s.scan[k].behind "refresh without a request behind the head";
+      assert s.queue[k].tail != s.scan[k].behind_copy.entry "refresh keyed by the tail";
       refreshing := true;
-      refresh_queue := k;
+      refresh_copy.entry := s.entry[s.scan[k].behind_copy.entry].next;
     end;
   end;
   if refreshing then
-    assert !isundefined(s.entry[s.queue[refresh_queue].head].next) "refresh of a head with nothing behind it";
-    refresh_entry := s.entry[s.queue[refresh_queue].head].next;
-    refresh_tag := s.entry[refresh_entry].tag;
-    refresh_len := s.entry[refresh_entry].len - 1;
+    refresh_copy.tag := s.entry[refresh_copy.entry].tag;
+    refresh_copy.len := s.entry[refresh_copy.entry].len - 1;
   end;
-  cover "grant and refresh lookups in one cycle" refreshing & !isundefined(s.grant_lookup);
 
   -- head scan of every queue
   for k: queue_t do
     append[k] := linked & link_queue = k;
     last_beat[k] := false;
-    tail_is_behind[k] := false;
     match_current[k] := false;
     match_next[k] := false;
     next_now[k] := false;
-    eligible[k] := false;
+    beyond_now[k] := false;
+    undefine beyond_now_copy[k];
+    tail_is_beyond[k] := false;
     masked[k] := false;
+    held[k] := false;
+    eligible[k] := false;
     if s.queue[k].occupied then
       last_beat[k] := s.scan[k].remaining = 0;
-      if s.scan[k].behind then
-        tail_is_behind[k] := s.queue[k].tail = s.scan[k].behind_entry;
-      end;
       match_current[k] := arrival & arrival_slot = s.scan[k].pointer;
       if !isundefined(s.scan[k].following) then
         match_next[k] := arrival & arrival_slot = s.scan[k].following;
       end;
       if s.scan[k].last_grant then
         next_now[k] := grant_result | match_next[k];
-      elsif s.scan[k].lookup then
-        -- mutation 9 loses the result of the refresh lookup
-        next_now[k] := (refresh_result & MUTATION != 9) | match_next[k];
       else
         next_now[k] := s.scan[k].following_valid | match_next[k];
+      end;
+
+      -- third request, from the table in the cycle after a refresh was asked for
+      beyond_now[k] := s.scan[k].beyond | s.scan[k].pending;
+      if s.scan[k].pending then
+        beyond_now_copy[k] := refresh_copy;
+      elsif s.scan[k].beyond then
+        beyond_now_copy[k] := s.scan[k].beyond_copy;
+      end;
+      if beyond_now[k] then
+        tail_is_beyond[k] := s.queue[k].tail = beyond_now_copy[k].entry;
       end;
 
       -- writes win the banks, except over a beat that the history will hold
       if !isundefined(s.east.slot) then
         masked[k] := bank(s.east.slot) = bank(s.scan[k].pointer);
       end;
-      -- mutation 7 grants the last beat while the copy behind the head is refreshed, and
-      -- mutation 8 lets a read meet a write
-      eligible[k] := s.scan[k].current &
-                     !(masked[k] & !(s.scan[k].forward & MUTATION != 3) & MUTATION != 8) &
-                     !(s.scan[k].pending & last_beat[k] & MUTATION != 7);
+      -- mutation 8 lets a read meet a write, and mutation 10 holds the last beat during a
+      -- refresh
+      held[k] := masked[k] & !(s.scan[k].forward & MUTATION != 3) & MUTATION != 8;
+      eligible[k] := s.scan[k].current & !held[k] &
+                     !(s.scan[k].pending & last_beat[k] & MUTATION = 10);
       cover "read forwarded past a write to its bank" s.scan[k].current & masked[k] & s.scan[k].forward;
       cover "read held back by a write to its bank" s.scan[k].current & masked[k] & !s.scan[k].forward;
-      cover "last beat held for the refresh of the request behind the head"
-        s.scan[k].current & s.scan[k].pending & last_beat[k];
     end;
   end;
 
@@ -501,6 +519,14 @@ begin
   end;
   undefine n.due;
 
+  -- with one queue, the beat after a grant is granted in the next cycle once it has returned,
+  -- unless the bank rule holds it
+  if QUEUES = 1 & s.scan[0].last_grant then
+    if s.valid[s.scan[0].pointer] & !held[0] then
+      assert granted "returned beat waits a cycle after a grant of its queue";
+    end;
+  end;
+
   undefine n.grant;
   undefine n.grant_lookup;
   if granted then
@@ -515,51 +541,62 @@ begin
     -- slot to look up in the next cycle, where a slot of a request linked in this cycle counts
     -- as unwritten
     fresh := false;
-    if last_beat[q] then
-      fresh := !s.scan[q].behind;
-      if !fresh then
-        fresh := s.scan[q].behind_len = 0;
+    boundary := false;
+    if last_beat[q] & s.scan[q].behind then
+      if s.scan[q].behind_copy.len != 0 then
         lookup_slot := s.scan[q].following + 1;
+      elsif beyond_now[q] then
+        lookup_slot := 2 * beyond_now_copy[q].tag;
+        if MUTATION = 9 then
+          -- mutation 9 reads the first slot of the beyond copy's fields, stale during a refresh
+          lookup_slot := 2 * s.scan[q].beyond_copy.tag;
+        end;
+        cover "following slot looked up in the request read from the table"
+          ENTRIES < 4 | s.scan[q].pending;
+      else
+        fresh := true;
       end;
+    elsif last_beat[q] then
+      fresh := true;
     elsif MUTATION = 2 then
       -- mutation 2 looks up the slot after the last beat
       lookup_slot := s.scan[q].following + 1;
-    else
-      fresh := !s.scan[q].pending & !s.scan[q].behind;
-      if s.scan[q].pending then
-        lookup_slot := 2 * refresh_tag;
-      elsif s.scan[q].behind then
-        lookup_slot := 2 * s.scan[q].behind_tag;
-      end;
+    elsif s.scan[q].behind then
+      lookup_slot := 2 * s.scan[q].behind_copy.tag;
       if s.scan[q].following + 1 < SLOTS then
-        cover "request boundary with the following slot valid for another request"
-          !fresh & s.valid[s.scan[q].following + 1] & lookup_slot != s.scan[q].following + 1;
+        boundary := s.valid[s.scan[q].following + 1] & lookup_slot != s.scan[q].following + 1;
       end;
+    else
+      fresh := true;
     end;
+    -- one-beat requests have no boundary after a first beat
+    cover "request boundary with the following slot valid for another request"
+      MAX_BEATS < 2 | boundary;
     if !fresh & lookup_slot < SLOTS then
       n.grant_lookup := lookup_slot;
     end;
     cover "queue granted in consecutive cycles across a request boundary"
       s.scan[q].last_grant & s.scan[q].remaining = s.entry[s.queue[q].head].len - 1;
+    cover "one-beat head granted in the cycle after the retirement before it"
+      s.scan[q].last_grant & s.entry[s.queue[q].head].len = 1;
   end;
 
   -- next state of each queue's head scan
-  undefine n.refresh_lookup;
   for k: queue_t do
     hold := s.scan[k];
-    moved := false;
+    refresh := false;
+
+    -- copies of the two requests behind the head, when the queue retires nothing
+    hold.beyond := beyond_now[k];
     if s.scan[k].pending then
+      hold.beyond_copy := refresh_copy;
+    end;
+    if append[k] & s.queue[k].occupied & !s.scan[k].behind then
       hold.behind := true;
-      hold.behind_entry := refresh_entry;
-      hold.behind_tag := refresh_tag;
-      hold.behind_len := refresh_len;
-      moved := true;
-    elsif append[k] & s.queue[k].occupied & !s.scan[k].behind then
-      hold.behind := true;
-      hold.behind_entry := link_entry;
-      hold.behind_tag := link_tag;
-      hold.behind_len := link_len;
-      moved := true;
+      hold.behind_copy := link_copy;
+    elsif append[k] & s.queue[k].occupied & !beyond_now[k] then
+      hold.beyond := true;
+      hold.beyond_copy := link_copy;
     end;
 
     if append[k] & !s.queue[k].occupied then
@@ -574,6 +611,7 @@ begin
       hold.forward := false;
       hold.following_valid := false;
       hold.behind := false;
+      hold.beyond := false;
     elsif granted & grant_queue = k & last_beat[k] & !s.scan[k].behind then
       -- the queue's only request retires, and a request appended in this cycle becomes head
       undefine hold;
@@ -589,29 +627,45 @@ begin
       hold.forward := false;
       hold.following_valid := false;
       hold.behind := false;
+      hold.beyond := false;
     elsif granted & grant_queue = k & last_beat[k] then
       -- retirement with a request behind the head
       hold.pointer := s.scan[k].following;
-      hold.remaining := s.scan[k].behind_len;
+      hold.remaining := s.scan[k].behind_copy.len;
       hold.current := next_now[k];
       hold.forward := match_next[k] & MUTATION != 3;
       hold.following_valid := false;
-      hold.behind := append[k] & tail_is_behind[k];
       undefine hold.following;
-      if s.scan[k].behind_len != 0 then
+      if s.scan[k].behind_copy.len != 0 then
         hold.following := s.scan[k].following + 1;
-      elsif hold.behind then
+      elsif beyond_now[k] then
+        hold.following := 2 * beyond_now_copy[k].tag;
+      elsif append[k] then
         hold.following := 2 * link_tag;
       end;
-      if hold.behind then
-        cover "head retires as a request is appended behind the new head" true;
-        hold.behind_entry := link_entry;
-        hold.behind_tag := link_tag;
-        hold.behind_len := link_len;
+      if beyond_now[k] then
+        -- the beyond copy moves forward, and the table gives the next unless it is the tail
+        hold.behind := true;
+        hold.behind_copy := beyond_now_copy[k];
+        if MUTATION = 7 then
+          -- mutation 7 moves the beyond copy's fields forward, stale during a refresh
+          hold.behind_copy := s.scan[k].beyond_copy;
+        end;
+        hold.beyond := append[k] & tail_is_beyond[k];
+        refresh := !tail_is_beyond[k];
+        cover "retirement during a refresh" ENTRIES < 4 | s.scan[k].pending;
+        cover "refresh asked for during a refresh" ENTRIES < 5 | s.scan[k].pending & refresh;
       else
-        undefine hold.behind_entry;
-        undefine hold.behind_tag;
-        undefine hold.behind_len;
+        hold.behind := append[k];
+        hold.beyond := false;
+        undefine hold.behind_copy;
+        if append[k] then
+          hold.behind_copy := link_copy;
+          cover "head retires as a request is appended behind the new head" true;
+        end;
+      end;
+      if hold.beyond then
+        hold.beyond_copy := link_copy;
       end;
     elsif granted & grant_queue = k then
       -- grant within a request
@@ -622,25 +676,36 @@ begin
       hold.following_valid := false;
       undefine hold.following;
       if hold.behind then
-        hold.following := 2 * hold.behind_tag;
+        hold.following := 2 * hold.behind_copy.tag;
       end;
     elsif s.queue[k].occupied then
       hold.current := s.scan[k].current | match_current[k];
       hold.forward := match_current[k] & MUTATION != 3;
-      if moved & last_beat[k] then
-        hold.following := 2 * hold.behind_tag;
+      if append[k] & !s.scan[k].behind & last_beat[k] then
+        hold.following := 2 * link_tag;
         hold.following_valid := false;
       else
         hold.following_valid := next_now[k];
       end;
     end;
 
-    -- a retirement with more than one request behind the head refreshes the copy next cycle
-    hold.pending := retire[k] & s.scan[k].behind & !tail_is_behind[k];
-    hold.lookup := !(granted & grant_queue = k) & s.scan[k].pending & last_beat[k];
+    -- a retirement that moves up a request other than the tail has the table read the one
+    -- after it in the next cycle
+    hold.pending := retire[k] & refresh;
     hold.last_grant := granted & grant_queue = k;
-    if hold.lookup then
-      n.refresh_lookup := 2 * refresh_tag;
+
+    -- the beyond copy's fields load on a clock gate of their own, only as the copy takes a
+    -- request or a refresh, so a copy that is not held keeps an older request, which only
+    -- mutations 7 and 9 read
+    if MUTATION = 7 | MUTATION = 9 then
+      hold.beyond_copy := s.scan[k].beyond_copy;
+      if s.scan[k].pending & !retire[k] then
+        hold.beyond_copy := refresh_copy;
+      elsif s.scan[k].pending | append[k] & (!s.scan[k].beyond | retire[k]) then
+        hold.beyond_copy := n.stale;
+      end;
+    elsif !hold.beyond then
+      undefine hold.beyond_copy;
     end;
     n.scan[k] := hold;
 
@@ -660,7 +725,7 @@ begin
       if append[k] & (!s.queue[k].occupied | single_retire) then
         n.queue[k].head := link_entry;
       elsif retire[k] & s.scan[k].behind then
-        n.queue[k].head := s.scan[k].behind_entry;
+        n.queue[k].head := s.scan[k].behind_copy.entry;
       end;
       if append[k] then
         n.queue[k].tail := link_entry;
@@ -675,9 +740,9 @@ begin
       n.scan[k].forward := false;
       n.scan[k].following_valid := false;
       n.scan[k].pending := false;
-      n.scan[k].lookup := false;
       n.scan[k].last_grant := false;
       n.scan[k].behind := false;
+      n.scan[k].beyond := false;
     end;
   end;
   if linked then
