@@ -28,9 +28,20 @@ RATE_PATTERNS    := one_id_one_beat two_ids_one_beat one_id_eight_beats one_id_m
 RATE_RUNS        := $(addprefix check-rate-,$(RATE_PATTERNS))
 RATE_FAULT       := $(RATE)/head_scan_hold
 
-BENCH_CI_CHECKS  := check-boot check-boot-fault check-reset-min check-reset-min-fault check-rate check-rate-fault
+# The refresh_tail pattern counts its case from the head scan's signals only with RATE_PROBE
+# defined, because the sign-off's mutant runs simulate a flattened netlist without those names.
+RATE_TAIL_FAULT  := $(RATE)/beyond_load_pending
+RATE_TAIL_EXPECT := (ID 60): data
+
+# With 8 beats owed, one_id_one_beat (0.800) and one_id_mixed (0.889) stay below 8/9 at
+# seed 1, so check-rate-deep is kept out of CI.
+RATE_DEEP        := 8
+
+BENCH_CI_CHECKS  := check-boot check-boot-fault check-reset-min check-reset-min-fault check-rate check-rate-fault \
+                    check-rate-fault-refresh_tail
 
 .PHONY: check-boot check-boot-fault check-reset-min check-reset-min-fault check-rate check-rate-fault \
+        check-rate-refresh_tail check-rate-fault-refresh_tail check-rate-deep \
         $(BOOT_RUNS) $(BOOT_FAULT_RUNS) $(BOOT_OWN_RUNS) $(RATE_RUNS)
 
 # $(1) file list, $(2) RTL folder, $(3) plusargs, $(4) check, $(5) label
@@ -38,8 +49,14 @@ bench_run = { $(PIN) $(call xprop_sim,$(1),$(2),rrob_tb,1,-v $(CELL_MODELS)/asap
 	  echo "simulator status $$?"; } | $(PYTHON) tests/cases/bench_verdict.py $(4) "$(5)"
 
 # $(1) pattern, $(2) RTL folder, $(3) label
-rate_run = { $(PIN) $(call xprop_sim,tests/rate/rate_bench.f,$(2),rrob_rate_tb,1,-v $(CELL_MODELS)/asap7_L.v +pattern=$(1) +seed=$(RATE_SEED) +depth=$(RATE_DEPTH)); \
+rate_run = { $(PIN) $(call xprop_sim,tests/rate/rate_bench.f,$(2),rrob_rate_tb,1,-v $(CELL_MODELS)/asap7_L.v +define+RATE_PROBE +pattern=$(1) +seed=$(RATE_SEED) +depth=$(RATE_DEPTH)); \
 	  echo "simulator status $$?"; } | $(PYTHON) tests/cases/bench_verdict.py check-rate "$(3)"
+
+# $(1) folder of the logs
+rate_table = printf '%-20s %s\n' pattern 'beats per cycle'; \
+	for pattern in $(RATE_PATTERNS); do \
+	  grep -h "^RATE $$pattern " $(1)/$$pattern.log | awk '{ printf "%-20s %s\n", $$2, $$3 }'; \
+	done
 
 # release 1.1's RTL
 $(RELEASE_1_1)/copied: $(RTL) tests/cases/rtl_1.1_ctrl_reset.patch
@@ -79,14 +96,19 @@ check-reset-min-fault: $(BENCH_CHECKS)/reset_short/bench.f $(BENCH_CHECKS)/reset
 	$(call expect_failure,check-reset-min,$(RESET_MIN_CASES)/long_slow.log,$(call bench_run,$(BENCH_CHECKS)/reset_long/bench.f,rtl,+test=resets +seed=$(RESET_MIN_SEED) +min_resets +main_period_ns=20,check-reset-min,rst_n one edge long at 50 MHz),an edge more than 4 and 4)
 
 # every pattern must reach 8 beats in 9 cycles
-check-rate: $(RATE_RUNS)
-	@printf '%-20s %s\n' pattern 'beats per cycle'
-	@for pattern in $(RATE_PATTERNS); do \
-	  grep -h "^RATE $$pattern " $(RATE_LOGS)/$$pattern.log | awk '{ printf "%-20s %s\n", $$2, $$3 }'; \
-	done
+check-rate: $(RATE_RUNS) check-rate-refresh_tail
+	@$(call rate_table,$(RATE_LOGS))
 
 $(RATE_RUNS): check-rate-%: $(CELL_MODELS)/asap7_L.v
 	$(call run_check,check-rate,$(RATE_LOGS)/$*.log,$(call rate_run,$*,$(RATE_RTL),$* seed $(RATE_SEED) depth $(RATE_DEPTH)))
+
+check-rate-refresh_tail: $(CELL_MODELS)/asap7_L.v
+	$(call run_check,check-rate,$(RATE_LOGS)/refresh_tail.log,$(call rate_run,refresh_tail,$(RATE_RTL),refresh_tail seed $(RATE_SEED)))
+
+# the patterns with at least RATE_DEEP beats owed; the table is printed whatever the result
+check-rate-deep: $(CELL_MODELS)/asap7_L.v
+	@$(MAKE) --no-print-directory -k RATE_DEPTH=$(RATE_DEEP) RATE_LOGS=$(RATE)/deep $(RATE_RUNS); status=$$?; \
+	$(call rate_table,$(RATE)/deep); exit $$status
 
 # the head scan with its hold after a retirement put back
 check-rate-fault: $(CELL_MODELS)/asap7_L.v
@@ -94,3 +116,10 @@ check-rate-fault: $(CELL_MODELS)/asap7_L.v
 	@cp -r rtl $(RATE_FAULT)/rtl
 	@patch -s -p1 -d $(RATE_FAULT) < tests/cases/head_scan_hold.patch
 	$(call expect_failure,check-rate,$(RATE_FAULT)/sim.log,$(call rate_run,one_id_one_beat,$(RATE_FAULT)/rtl,one_id_one_beat with the head scan hold),beats per cycle is below 8/9)
+
+# the copy of the third request loaded from the table lookup also when a retirement needs the append
+check-rate-fault-refresh_tail: $(CELL_MODELS)/asap7_L.v
+	@rm -rf $(RATE_TAIL_FAULT) && mkdir -p $(RATE_TAIL_FAULT)
+	@cp -r rtl $(RATE_TAIL_FAULT)/rtl
+	@patch -s -p1 -d $(RATE_TAIL_FAULT) < tests/cases/beyond_load_pending.patch
+	$(call expect_failure,check-rate,$(RATE_TAIL_FAULT)/sim.log,$(call rate_run,refresh_tail,$(RATE_TAIL_FAULT)/rtl,refresh_tail with the beyond load on every lookup),$(RATE_TAIL_EXPECT))

@@ -11,11 +11,13 @@ name = "fakeram7_64x256"
 model = ["sim/fakeram7_64x256.sv"]
 
 # the sustained-rate bench, with IDs over every queue and returns in random order; its long
-# random traffic reaches cases of each queue's copies that the main bench's short runs do not
+# random traffic reaches cases of each queue's copies that the main bench's short runs do not,
+# and its directed refresh_tail run links a request in the cycle of a retirement on the
+# lookup of the queue's tail
 [[extra_bench]]
 top = "rrob_rate_tb"
 files = ["tests/rate/rrob_rate_tb.sv"]
-plusargs = ["+pattern=spread +seed=1 +depth=0"]
+plusargs = ["+pattern=spread +seed=1 +depth=0", "+pattern=refresh_tail +seed=1"]
 
 [[mode]]
 name = "func"

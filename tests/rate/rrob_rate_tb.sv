@@ -31,6 +31,11 @@ module rrob_rate_tb;
   // cycles, since a full block takes no new request until it releases.
   int    depth = 0;
 
+  // Offsets of the appended AR in the refresh_tail sweep, in cycles after the CTRL write that
+  // enables release
+  int    tail_first = 0;
+  int    tail_last = 40;
+
   // ports
   logic         clk = 1'b0;
   logic         rst_n = 1'b1;
@@ -165,6 +170,7 @@ module rrob_rate_tb;
   beat_t    ret_now;
 
   bit       started = 0;
+  bit       directed = 0;
   bit       intake_stop = 0;
   bit       ar_taken = 0;
   bit       alternate = 0;
@@ -177,6 +183,9 @@ module rrob_rate_tb;
   longint   lost_cycles = 0;
   longint   owed_sum = 0;
   longint   last_command = 0;
+  longint   first_r = 0;
+  longint   tail_cycle = 0;
+  int       tail_hits = 0;
 
   // checks at the strobe, for the transfers of the coming edge
   task automatic monitor();
@@ -191,6 +200,18 @@ module rrob_rate_tb;
     if ($isunknown({axi_arready, axi_rvalid, cmd_valid}))
       fail($sformatf("handshake output unknown (arready %b rvalid %b cmd_valid %b)", axi_arready,
                      axi_rvalid, cmd_valid));
+
+`ifdef RATE_PROBE
+    // A retirement in the cycle of a table lookup whose result is the queue's tail, with an
+    // append to the same queue. The copy of the third request must then take the appended one.
+    if (dut.u_head_scan.g_queue[QUEUE_A].pending === 1'b1 &&
+        dut.u_head_scan.g_queue[QUEUE_A].retiring === 1'b1 &&
+        dut.u_head_scan.g_queue[QUEUE_A].tail_is_beyond === 1'b1 &&
+        dut.u_head_scan.link_valid === 1'b1 && dut.u_head_scan.link_queue == QUEUE_A) begin
+      tail_hits++;
+      tail_cycle = cycle;
+    end
+`endif
 
     // AR
     if (axi_arvalid === 1'b1 && axi_arready === 1'b1) begin
@@ -259,6 +280,8 @@ module rrob_rate_tb;
       if (axi_rresp !== 2'd0 || axi_rlast !== (beat == int'(request.len)))
         fail($sformatf("beat %0d of request %0d (ID %0d, len %0d): rresp %0d rlast %b", beat,
                        request.seq, request.id, request.len, axi_rresp, axi_rlast));
+      if (first_r == 0)
+        first_r = cycle;
       r_beats++;
       if (beat == int'(request.len)) begin
         for (int b = 0; b <= int'(request.len); b++)
@@ -312,7 +335,7 @@ module rrob_rate_tb;
   task automatic drive();
     int index;
 
-    if (started && (ar_taken || axi_arvalid !== 1'b1)) begin
+    if (started && !directed && (ar_taken || axi_arvalid !== 1'b1)) begin
       ar_taken = 0;
       axi_arvalid = !intake_stop;
       if (!intake_stop)
@@ -386,6 +409,83 @@ module rrob_rate_tb;
     qmap[id] = queue;
   endtask
 
+  // one AR of one beat for ID_A, offered until it is taken
+  task automatic offer_ar();
+    @(posedge clk);
+    #0.25;
+    axi_arvalid = 1'b1;
+    axi_arid = ID_A;
+    axi_arlen = 3'd0;
+    axi_araddr = 34'(random64());
+    do
+      @(posedge clk);
+    while (!ar_taken);
+    ar_taken = 0;
+    #0.25;
+    axi_arvalid = 1'b0;
+  endtask
+
+  task automatic wait_drained(input string step);
+    int waited = 0;
+    while (completed != accepted || owed.size() != 0 || commands.size() != 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 500)
+        fail($sformatf("%s: %0d of %0d requests released after 500 cycles", step, completed,
+                       accepted));
+    end
+  endtask
+
+  // Reads A to D of one ID are returned with release off, then release is enabled and E is
+  // offered some cycles after that CTRL write. A retires, and B retires in the cycle of the
+  // lookup that finds D, the tail. One offset links E in exactly that cycle.
+  task automatic refresh_tail();
+    logic [31:0] unused;
+    longint      write_cycle;
+    longint      ar_cycle;
+    int          hits;
+    int          reached = 0;
+
+    for (int offset = tail_first; offset <= tail_last; offset++) begin
+      reg_access(1'b1, 9'h000, 32'h1, unused);
+      repeat (4)
+        offer_ar();
+      while (owed.size() != 0 || commands.size() != 0 || returned_at.size() != 4)
+        @(posedge clk);
+      repeat (4)
+        @(posedge clk);
+
+      hits = tail_hits;
+      first_r = 0;
+      fork
+        reg_access(1'b1, 9'h000, 32'h3, unused);
+        begin
+          @(posedge reg_req);
+          write_cycle = cycle;
+          repeat (offset)
+            @(posedge clk);
+          ar_cycle = cycle;
+          offer_ar();
+        end
+      join
+      wait_drained($sformatf("offset %0d", offset));
+      if (tail_hits != hits) begin
+        reached++;
+        $display("rrob_rate_tb: E offered %0d cycles after the CTRL write is linked as B retires on the lookup of the tail, %0d cycles before A leaves on R",
+                 ar_cycle - write_cycle, first_r - tail_cycle);
+      end
+    end
+
+`ifdef RATE_PROBE
+    $display("rrob_rate_tb: the case was reached %0d times, at %0d of %0d offsets from %0d to %0d",
+             tail_hits, reached, tail_last - tail_first + 1, tail_first, tail_last);
+    if (tail_hits == 0)
+      fail("no offset linked E in the cycle in which B retired on the lookup of the tail");
+`else
+    $display("rrob_rate_tb: the head scan is not probed in this build, so the case is not counted");
+`endif
+  endtask
+
   // run
   initial begin
     logic [31:0] info;
@@ -399,12 +499,19 @@ module rrob_rate_tb;
     void'($value$plusargs("warmup=%d", warmup));
     void'($value$plusargs("window=%d", window));
     void'($value$plusargs("depth=%d", depth));
+    void'($value$plusargs("tail_first=%d", tail_first));
+    void'($value$plusargs("tail_last=%d", tail_last));
     if (!(pattern inside {"one_id_one_beat", "two_ids_one_beat", "one_id_eight_beats", "one_id_mixed",
-                          "spread"}))
+                          "spread", "refresh_tail"}))
       fail({"unknown pattern ", pattern});
+    directed = pattern == "refresh_tail";
     rng_state = 64'(seed) * 64'h9E37_79B9_7F4A_7C15 | 64'd1;
-    $display("rrob_rate_tb: pattern %s seed %0d depth %0d, %0d cycles of warm-up, %0d counted", pattern,
-             seed, depth, warmup, window);
+    if (directed)
+      $display("rrob_rate_tb: pattern %s seed %0d, E offered %0d to %0d cycles after the CTRL write",
+               pattern, seed, tail_first, tail_last);
+    else
+      $display("rrob_rate_tb: pattern %s seed %0d depth %0d, %0d cycles of warm-up, %0d counted",
+               pattern, seed, depth, warmup, window);
 
     fork
       begin
@@ -434,24 +541,28 @@ module rrob_rate_tb;
       map_id(ID_A, QUEUE_A);
     if (pattern == "two_ids_one_beat")
       map_id(ID_B, QUEUE_B);
-    reg_access(1'b1, 9'h000, 32'h3, info);
 
-    repeat (warmup)
-      @(posedge clk);
-    if (accepted == 0)
-      fail("no AR accepted in the warm-up");
-    start_beats = r_beats;
-    counting = 1;
-    repeat (window)
-      @(posedge clk);
-    counting = 0;
-    beats = r_beats - start_beats;
-    rate = real'(beats) / real'(window);
-    $display("RATE %s %0.3f", pattern, rate);
-    $display("rrob_rate_tb: %0d beats in %0d cycles; %0d ARs, %0d commands, %0d returns so far",
-             beats, window, accepted, commands_seen, returns);
-    $display("rrob_rate_tb: %0.1f beats owed on average, %0d cycles without a beat on R while a head beat waited 8 cycles or more",
-             real'(owed_sum) / real'(window), lost_cycles);
+    if (directed) begin
+      refresh_tail();
+    end else begin
+      reg_access(1'b1, 9'h000, 32'h3, info);
+      repeat (warmup)
+        @(posedge clk);
+      if (accepted == 0)
+        fail("no AR accepted in the warm-up");
+      start_beats = r_beats;
+      counting = 1;
+      repeat (window)
+        @(posedge clk);
+      counting = 0;
+      beats = r_beats - start_beats;
+      rate = real'(beats) / real'(window);
+      $display("RATE %s %0.3f", pattern, rate);
+      $display("rrob_rate_tb: %0d beats in %0d cycles; %0d ARs, %0d commands, %0d returns so far",
+               beats, window, accepted, commands_seen, returns);
+      $display("rrob_rate_tb: %0.1f beats owed on average, %0d cycles without a beat on R while a head beat waited 8 cycles or more",
+               real'(owed_sum) / real'(window), lost_cycles);
+    end
 
     // drain, then the counters must show an empty block
     intake_stop = 1;
@@ -473,7 +584,7 @@ module rrob_rate_tb;
     reg_expect(9'h006, 32'h0, "CHUNKS");
     reg_expect(9'h007, 32'h0, "BEATS");
 
-    if (beats * 9 < longint'(window) * 8)
+    if (!directed && beats * 9 < longint'(window) * 8)
       fail($sformatf("%0.4f beats per cycle is below 8/9", rate));
     $display("BENCH PASS");
     $finish;
