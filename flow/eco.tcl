@@ -82,8 +82,11 @@ set hold [worst_slack -min]
 puts [format "routed: setup %.1f ps, hold %.1f ps, %d pins over a limit, %d router markers" $setup $hold $limits $markers]
 
 # A round of repair on the routed wires, rerouting only what it changed. Cells that
-# stay are locked while the new ones are legalized.
-if {$setup < 0 || $hold < $hold_margin_eco || $limits > 0 || $markers > 0} {
+# stay are locked while the new ones are legalized. Setup is repaired to the grade's aim
+# of +20 ps and 2 ps more, since the sign-off has read the final layouts within 0.1 ps of
+# this timer.
+set setup_aim 22
+if {$setup < $setup_aim || $hold < $hold_margin_eco || $limits > 0 || $markers > 0} {
   remove_fillers
   set standing {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -94,7 +97,7 @@ if {$setup < 0 || $hold < $hold_margin_eco || $limits > 0 || $markers > 0} {
   global_route -start_incremental
   repair_design -slew_margin 0
   set held [hold_bus_trees]
-  repair_timing -setup -setup_margin 0
+  repair_timing -setup -setup_margin $setup_aim
   free_bus_trees $held
   repair_hold $hold_margin_eco
   foreach inst $standing {
