@@ -1,3 +1,5 @@
+include tools/handoff.mk
+
 # Hand-off views for the integration, from the final database: layout, abstract, netlist,
 # SPEF, a timing model for each corner and mode, and the sign-off constraints, each mode's in
 # one file. The constraints are the grade's, and every view keeps its name whatever the
@@ -30,7 +32,7 @@ define handoff_stage
 	@mkdir -p $(HANDOFF) $(HANDOFF_LOGS)
 	FLOW_STAGE=$(1) RESULTS_DIR=$(abspath $(HANDOFF_LOGS)) HANDOFF_DIR=$(abspath $(HANDOFF)) VIEW_STEM=$(VIEW_STEM) $(if $(3),VIEW=$(abspath $(3))) \
 	  INPUT_DB=$(abspath $(HANDOFF_DB)) INPUT_SPEF=$(abspath $(HANDOFF_FROM)/$(DESIGN).spef) $(4) \
-	  $(PNR_RUN) > $(HANDOFF_LOGS)/$(2).log 2>&1 || { tail -40 $(HANDOFF_LOGS)/$(2).log; exit 1; }
+	  $(HANDOFF_RUN) > $(HANDOFF_LOGS)/$(2).log 2>&1 || { tail -40 $(HANDOFF_LOGS)/$(2).log; exit 1; }
 endef
 
 .PHONY: handoff
