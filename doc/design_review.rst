@@ -46,8 +46,9 @@ model follows the pipeline as built. A cover marked planned has not run.
      - serious
      - The request table alone owns head, tail and occupied flag. An append
        that meets the last retirement makes the new entry head and tail. The
-       head scan's copy of the request behind the head is loaded from the
-       link, or refreshed from the table in the cycle after a retirement.
+       head scan's copies of the two requests behind the head are loaded from
+       the link, or moved forward at a retirement, and the copy of the third
+       is read from the table in the cycle after it.
      - ``+test=ordering`` with appends at 17 offsets around the retirement of
        a queue's only request passes. The pipeline model's deadlock check
        passes, and ``pipeline-r2`` and ``pipeline-refresh`` give their
@@ -347,11 +348,18 @@ landed design were each closed at their cause or listed with their figure.
        ``+test=traces``. The bank case parks a request on chunks 1 to 3, since
        the model has two banks where the RTL has eight. ``tests/cases`` holds a
        patch for each fault, which also takes out the RTL assertion that names
-       it.
+       it where there is one. The head scan now holds the two requests behind
+       the head, so the refresh and lookup traces, whose queue never holds
+       four requests at a retirement, reach no table lookup. Their patches
+       put the faults of the lookup stage as it is now into the RTL (a
+       retirement during a lookup that takes the stale copy, and a grant
+       lookup after it that reads the stale copy's slot), which the directed
+       test's one-beat stream of eight requests reaches.
      - ``+test=directed`` (seeds 13 and 14) passes. ``make check-replay-fault``
-       (in CI) fails ``+test=traces`` on each patched copy: a beat released
-       before its return, no beat released for 40 cycles, and wrong data from
-       slot 1. The random runs of the bench also fail on all three patches.
+       (in CI) fails ``+test=directed`` on the refresh and lookup patches (a
+       beat that overtakes another of its queue, and a beat released before
+       its return) and ``+test=traces`` on the bank patch (wrong data from
+       slot 1).
    * - C7
      - The sign-off measured a static drop of 1.36% on VDD and 1.19% on VSS
        against the plan's 0.4%, and the difference was untraced.
@@ -1223,3 +1231,70 @@ wide   c   VSS  10.96, 1.57  (151.7, 64.8),        10.57        0.38
      - The section gives these cells and powers in place of the statement on
        wire.
      - The power figures of the review's analysis.
+
+Head scan after release 1.7
+---------------------------
+
+The head scan keeps copies of the two requests behind each queue's head, so
+that a one-beat head is granted in the cycle after a retirement (plan, Head
+scan; record 050). A review kept apart from the change (commits 7747b24 and
+845d398) read it against the plan's Head scan section and the interface
+specification's Release and Throughput and latency sections, and worked
+appends in the retirement cycle, retirements during the table lookup,
+queues of one to four requests, emptied and refilled queues, a lookup result
+that is the queue's tail with and without an append, entries freed and
+reused, the grant lookup's unwritten rule, the forward bit, the new clock
+gates, reset and scan. A copy of the RTL with a checker that compares, in
+every cycle, both copies, the pointers and both valid bits of each queue with
+the request table and the valid bitmap ran the ten tests of the testbench on
+seven seeds each, the sign-off's twelve runs and four rate patterns without a
+failure. The ports behave cycle for cycle alike with and without the second
+commit on the five rate patterns. Timing figures are from an OpenSTA session
+on the tall layout of run 88 at SS and 1 GHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 35 30
+
+   * - ID
+     - Item
+     - Resolution
+     - Covered by
+   * - L1
+     - Serious, and not caused by the change. With the scheduler holding
+       eight beats owed and returning them in random order, one ID reading
+       one beat at a time releases 0.800 beats a cycle and one ID with
+       requests of mixed lengths 0.889, under the 8 in 9 of the statement of
+       work. A read is held back in every cycle in which a return is written
+       to its bank, and a one-beat request's slot is always in an even bank,
+       so one queue alone is held about one cycle in four. A trial copy with
+       bit 3 of the slot folded into bit 0 of the bank gave 0.891, 0.986 and
+       0.892, but the locked testbench's bank trace takes the bank from the
+       slot's three low bits.
+     - Open: project row ``release-rate-one-queue``. ``make check-rate-deep``
+       runs the patterns with eight beats owed and fails.
+     - Record 050, the rate bench.
+   * - L2
+     - Minor. The table lookup in the cycle after a retirement is now the
+       head scan's worst path: from ``pending`` through the 16-way choice of
+       the key, the ``entry_next`` and ``entry_tag`` reads and the grant's
+       choice into ``grant_lookup_slot``, +25.5 ps at SS on the tall layout,
+       second after ``axi_rready`` into the R output queue (+17.2 ps). A
+       register for the key, loaded at the retirement, would take the 16-way
+       choice out of that cycle.
+     - Open. The sign-off passes with it (record 050).
+     - The sign-off's slack check.
+   * - L3
+     - Minor. A retirement in the lookup's cycle whose result is the queue's
+       tail, with a request of the same queue linked in that cycle, came up
+       once in the sign-off's twelve bench runs, and a copy of the RTL that
+       loads the third copy from the lookup in that case too failed only
+       that run.
+     - The rate bench has a directed pattern that sweeps the new request's
+       arrival across that cycle.
+     - ``make check-rate`` and its fault case (``beyond_load_pending.patch``).
+   * - L4
+     - Note. The comment above the copies' clock gates is in full sentences
+       with capitals, where the file's comments are lower case.
+     - Left as it is: any edit of the RTL rebuilds the signed-off layouts.
+     - None.

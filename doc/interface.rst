@@ -208,7 +208,7 @@ different IDs that share a queue are ordered too.
 A beat is releasable when it has been returned and every earlier beat of its
 queue has been released. One beat is granted per cycle at most, by a round
 robin over the queues that have a releasable beat. A queue can be granted in
-consecutive cycles.
+every cycle.
 
 ``axi_rid`` is the request's ID. ``axi_rlast`` is high on its last beat.
 ``axi_rresp`` is 2 (SLVERR) for a beat whose return had ``ret_err`` set, else
@@ -225,9 +225,10 @@ Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The block takes one return beat per cycle. Under sustained returns in random
-order, from IDs spread over the queues, with ``axi_rready`` and ``cmd_ready``
-high and the intake kept busy, at least 8 beats leave on R in every 9 cycles on
-average (``release_beats_per_cycle`` of 0.889 or more).
+order, with ``axi_rready`` and ``cmd_ready`` high and the intake kept busy, at
+least 8 beats leave on R in every 9 cycles on average
+(``release_beats_per_cycle`` of 0.889 or more), whatever the IDs and lengths of
+the requests.
 
 Return latency is counted from the edge at which a return is sampled to the
 edge at which its beat is transferred on R. It is at most 8 cycles, and 6 in

@@ -34,8 +34,8 @@ Units
      - ``rrob_req_table``
      - command stage register, 64 entries of ID, first chunk, length and next
        pointer, head, tail and occupied flag of each queue, lookup of the
-       successor of a new head, three-entry command output queue at the east
-       edge
+       request after the one behind a new head, three-entry command output
+       queue at the east edge
    * - Return write path
      - ``rrob_ret_write``
      - east input register, copy of the return's bank for the arbiter, check
@@ -44,8 +44,8 @@ Units
    * - Head scan and release arbiter
      - ``rrob_head_scan``
      - current and following slot of each queue with their valid bits, beats
-       left, forwarding flag and a copy of the request behind the head, two
-       shared valid lookups, round-robin arbiter, grant register, chunk and
+       left, forwarding flag and copies of the two requests behind the head,
+       shared valid lookup, round-robin arbiter, grant register, chunk and
        entry free
    * - Buffer
      - ``rrob_buffer``
@@ -132,32 +132,33 @@ Head scan
 ~~~~~~~~~
 
 Each queue holds the slot of its head beat (the current slot) and of the beat
-after it (the following slot), the beats left in the head request, and a copy
-of the entry, first chunk and length of the request behind the head. It also
-holds the valid bits of both slots, which are not read from the bitmap in every
-cycle. Each accepted return's slot is compared with both pointers of every
-queue, and a match sets that bit at the edge at which the return's own valid
-bit is set. When a grant moves a queue's pointers, the valid bit of the new
-following slot is read in the next cycle through a shared 512-to-1 lookup of
-the valid bitmap. When the copy of the request behind the head is refreshed,
-its first slot is read through a second shared lookup. One queue is granted and
-at most one refreshes in a cycle, so one lookup of each kind is enough, and a
-return to the slot in the cycle of the lookup is caught by the comparison. No
-cycle is spent on a lookup between a return and its grant.
+after it (the following slot), the beats left in the head request, and copies
+of the entry, first chunk and length of the two requests behind the head. It
+also holds the valid bits of both slots, which are not read from the bitmap in
+every cycle. Each accepted return's slot is compared with both pointers of
+every queue, and a match sets that bit at the edge at which the return's own
+valid bit is set. When a grant moves a queue's pointers, the valid bit of the
+new following slot is read in the next cycle through a shared 512-to-1 lookup
+of the valid bitmap. One queue is granted in a cycle, so one lookup is enough,
+and a return to the slot in the cycle of the lookup is caught by the
+comparison. No cycle is spent on a lookup between a return and its grant.
 
 After a grant the arbiter uses the following slot's bit, so a queue can be
-granted in consecutive cycles. At the last beat of a request the following slot
-is the first slot of the request behind the head. A slot of a request that is
-being linked in that cycle is taken as unwritten without a lookup, which holds
-because a return to it is dropped (see Errors).
+granted in every cycle, whatever the lengths of its requests. At the last beat
+of a request the following slot is the first slot of the request behind the
+head. A retirement takes the new following slot from the copies: the second
+slot of the new head, or for a new head of one beat the first slot of the
+request behind it. A slot of a request that is being linked in that cycle is taken as unwritten
+without a lookup, which holds because a return to it is dropped (see Errors).
 
-The copy of the request behind the head is loaded from the queue link when the
-appended request becomes the one behind the head, behind a lone head or behind
-a request that becomes head in that cycle. When a retirement leaves more than
-one request behind the new head, the copy is refreshed in the next cycle from
-the new head's next pointer, through a shared lookup in the request table.
-During that cycle the queue's last beat is not granted, which holds back only a
-new head of one beat. Table entries hold no queue field.
+The copies are loaded from the queue link when the appended request becomes the
+second or the third of its queue, also behind a request that becomes head in
+that cycle. A retirement moves the copy of the third request to the second.
+When that request is not the queue's tail, the copy of the third is read in the
+next cycle from its next pointer, through a shared lookup in the request table,
+and a retirement in that cycle takes the lookup's result directly, so no grant
+waits for the table. One queue retires in a cycle, so one table lookup is
+enough. Table entries hold no queue field.
 
 Bank conflicts and forwarding
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -197,6 +198,13 @@ lowers the release rate.
 The data channel on R runs at 25.6 GB/s, which is 8/9 of one 256-bit beat per
 cycle at 900 MHz (28.8 GB/s). The required release rate of 8 beats in 9 cycles
 is that ratio.
+
+A grant held back for a write to its bank costs a cycle unless another queue
+has a releasable beat. One queue alone, with returns in random order over the
+eight banks, is held in about one cycle of eight, so it releases about 8 beats
+in 9 cycles. A request of one beat has its slot in an even bank, so one ID
+reading one beat at a time is held in about one cycle of four once several of
+its beats are owed, and releases about 4 beats in 5 cycles (record 050).
 
 Memories
 --------
@@ -271,11 +279,14 @@ entries, four chunks and requests of one or two beats, with returns in any
 order. The pipeline model steps the pipeline as built, cycle by cycle, at two
 queues, three entries, three chunks and two banks: the table write and link
 from the command stage, the head scan's tracking of valid bits from the
-returns with one grant lookup and one refresh lookup a cycle, the refresh
-cycle, the two history registers and the bank rule, with stray returns at the
-reservation edge. Both check ownership of slots, data, order and freedom from
-deadlock, and the pipeline model also the bank rule, the drop of stray returns
-and the latency of a head beat. Both pass, and each of their deliberately
+returns with one grant lookup a cycle, its two copies behind the head, the
+two history registers and the bank rule, with stray returns at the
+reservation edge. A run with one queue and five entries reaches the table
+lookup after a retirement and a retirement during it. Both models check
+ownership of slots, data, order and freedom from deadlock, and the pipeline
+model also the bank rule, the drop of stray returns, the latency of a head
+beat and, with one queue, a grant in the cycle after a grant whenever the
+queue's next beat has returned and its bank is free. Both pass, and each of their deliberately
 broken variants gives its counterexample (Protocol models, Results).
 The models run under ``make model`` outside CI.
 
@@ -461,13 +472,13 @@ and a refused write is answered with ``reg_error`` = 1.
 Clocks and modes
 ----------------
 
-======= ====================== ====================== =============
+======= ====================== ====================== ==================
 Mode    ``clk``                ``reg_clk``            ``scan_en``
-======= ====================== ====================== =============
-func    1.000 ns (1 GHz) or    10 ns, asynchronous    0
+======= ====================== ====================== ==================
+func    1.000 ns (1 GHz) or    10 ns, asynchronous    held at 0
         1.111 ns (900 MHz)
-shift   10 ns                  10 ns                  1
-======= ====================== ====================== =============
+shift   10 ns                  10 ns                  timed, 5 ns budget
+======= ====================== ====================== ==================
 
 Every input of the register port is captured, and every output driven, by
 ``reg_clk`` registers, so the north budgets are timed inside ``reg_clk``. The
