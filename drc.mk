@@ -6,10 +6,10 @@ DRC_CHECK_DECK    ?= $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
 DRC_CHECK_OUT     := $(CHECKS)/drc-windows
 DRC_FAULT_OUT     := $(CHECKS)/drc-windows-fault
 
-# column,row of each window of release 1.7's layout of the outline that no sign-off DRC
-# run checked, as scripts/drc_windows.py report --windows-out wrote them (record 048)
-DRC_WINDOWS_tall       := runs/048-drc-windows-1.7-tall-left.txt
-DRC_WINDOWS_wide       := runs/048-drc-windows-1.7-wide-left.txt
+# column,row of each window of the outline's layout of run 90 that no sign-off DRC run
+# checked, as scripts/drc_windows.py report --windows-out wrote them (record 050)
+DRC_WINDOWS_tall       := runs/050-drc-windows-tall-left.txt
+DRC_WINDOWS_wide       := runs/050-drc-windows-wide-left.txt
 DRC_CHECK_WINDOWS_FILE ?= $(DRC_WINDOWS_$(OUTLINE))
 DRC_CHECK_WINDOWS := $(shell grep -v '^\#' $(DRC_CHECK_WINDOWS_FILE) 2> /dev/null)
 
