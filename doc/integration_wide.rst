@@ -1,43 +1,45 @@
 Integration of rrob in the wide outline
 =======================================
 
-The wide outline is a second layout of ``rrob``, for a second SoC. It came
-with release 1.6, and release 1.7 builds it again with that release's RTL and
-flow. The block is a hard macro on ASAP7, 231.390 by 154.170 um (35,673.4 um2),
-1.5 times as wide as tall, in about the area of the tall outline's 154.224 by
-231.390 um. It is closed as one flat level at 1 GHz at SS (0.63 V, 100 C) with
-5% OCV and 4% aging, and it is signed off at the 1 GHz grade alone. Its
-behaviour at the ports is that of the Interface of rrob.
+The wide outline is a second layout of ``rrob``, for a second SoC. The block
+is a hard macro on ASAP7, 231.390 by 154.170 um (35,673.4 um2), 1.5 times as
+wide as tall, in about the area of the tall outline's 154.224 by 231.390 um.
+It is closed as one flat level at 1 GHz at SS (0.63 V, 100 C) with 5% OCV and
+4% aging, and it is signed off at the 1 GHz grade alone. Its behaviour at the
+ports is that of the Interface of rrob.
 
 Everything that this page does not describe is as in the Integration of rrob:
 the boot sequence, the register port, the resets, scan use, the use of a spare
 cell, the grade set-up script and the clock trunk report. The SoC takes those
 sections as they stand.
 
-Release 1.7 gives each half of the banks a write-data register of its own,
-loaded only for a write to that half. Its flow keeps the clock drivers, the
-root included, and the write-data trees' cells off the rails fed from one end,
-and ends with a round of slew repair to the data slew aim (plan of rrob,
-section Power integrity, and Levers for the drop at the worst-case data,
-record 047). The pins, pin order, die, power grid and constraints are those of
-release 1.6.
+This page describes the wide layout and views of commit f9a9001, made after
+release 1.7. They are not a release. Their RTL is that of release 1.7 with a
+head scan that keeps copies of the two requests behind each queue's head (plan
+of rrob, section Head scan). The flow puts at most two macro clock gates on a
+net of the clock tree, runs a clock round at the start of the ECO stage and
+repairs setup there to +22 ps. The shift constraints leave ``scan_en`` free
+and time it against both clocks (Integration of rrob, section Scan). The
+pins, pin order, die, macro places, power grid, supply pins and functional
+constraints are those of release 1.7.
 
-Figures that name run 78 come from the sign-off of the release 1.7 layout with
+Figures that name run 92 come from the sign-off of this layout with
 ``--record``, which passed with 28 checks passed and the rest not applicable.
-The layout was built by the flow of commit 6f5932d (run 76). Figures of the
-views come from ``make handoff OUTLINE=wide`` and ``make port-slacks
-OUTLINE=wide`` in a clean clone of the release commit (3ae3976), whose final
-DEF and netlist are byte-equal to those that run 78 signed off. The project's
-own checks (scan, spares, threshold voltage, clock-net slew and the rest) ran
-in the same clone. Figures of the tall outline are those of
-release 1.7 (run 77 and its views), as the Integration of rrob gives them, and
-figures of release 1.6's wide layout are those of run 66.
+Run 90 built the layout, and the project's own checks (scan, spares,
+threshold voltage, clock trunk, clock-net slew and the drop with the
+worst-case data) ran on it there. Figures of the views come from ``make
+handoff OUTLINE=wide`` and ``make port-slacks OUTLINE=wide`` on run 90's
+layout (run 94). The views' netlist and parasitics are byte-equal to run 90's
+final ones, and run 92 signed off run 90's final DEF. Figures of the tall
+outline are those of its layout of the same commit (runs 91 and 94), as the
+Integration of rrob gives them, and figures of release 1.7's wide layout are
+those of its sign-off (run 78) and views (run 82).
 
 The wide outline against the tall
 ---------------------------------
 
 ============================ =============================== ===============================
-Item                         Tall outline (run 77)           Wide outline (run 78)
+Item                         Tall outline (run 91)           Wide outline (run 92)
 ============================ =============================== ===============================
 die                          154.224 by 231.390 um           231.390 by 154.170 um
 macros                       two columns of four, 30 um      four columns of two in a band
@@ -53,15 +55,15 @@ supply pins                  VDD and VSS, 14 M9 straps each  VDD and VSS, 21 M9 
 grades signed off            1 GHz and 900 MHz               1 GHz
 constraints                  ``rrob_1g_func.sdc``,           the same files
                              ``rrob_1g_shift.sdc``
-setup, func, SS              +41.4 ps                        +32.9 ps
-hold, func and shift, SS /   +16.3 / +6.0 ps                 +14.9 / +6.1 ps
+setup, func, SS              +20.9 ps                        +36.9 ps
+hold, func and shift, SS /   +8.4 / +6.0 ps                  +6.2 / +6.0 ps
 FF
-hold cells                   1,482                           1,342
-threshold voltage            LVT 23.7%, RVT 74.5%,           LVT 30.6%, RVT 69.4%, SLVT 0
-                             SLVT 1.8%
-static IR drop, VDD / VSS    0.67% / 0.64%                   0.52% / 0.58%
+hold cells                   2,188                           1,974
+threshold voltage            LVT 24.9%, RVT 73.1%,           LVT 20.9%, RVT 76.8%,
+                             SLVT 2.0%                       SLVT 2.3%
+static IR drop, VDD / VSS    0.79% / 0.48%                   0.62% / 0.56%
 spare cells                  988 in 26 clusters              1,064 in 28 clusters, in rows
-scan chains                  16, 8,562 flip-flops            16, 8,570 flip-flops
+scan chains                  16, 8,825 flip-flops            16, 8,833 flip-flops
 ============================ =============================== ===============================
 
 The corner, the derates, the uncertainties, the limits, the port budgets and
@@ -69,21 +71,24 @@ the register map are those of the tall outline. The cell and module in every
 view are named ``rrob``, as in the tall outline, and only the file names
 differ (Views). The spare cells are the tall outline's kinds and counts in
 each cluster, placed in two staggered rows along the control band, in the
-north strip and down the channels and end strips, at the sites of release
-1.6 (the flow's spare site report). Every cell row lies within 24.7 um of a
-cluster, and every spare flip-flop is on a scan chain (``make
-check-spares``). The main chains hold 567 or 568 flip-flops and chain 15
-holds 54. Chains 0, 3, 7 and 11 invert and the others do not, which differs
-from the tall layout (``make check-scan``, 824 shift cycles).
+north strip and down the channels and end strips (the flow's spare site
+report). The flow's floorplan and spare steps are those of release 1.7, so
+the sites are too. Every cell row lies within 24.7 um of a cluster, and every
+spare flip-flop is on a scan chain (``make check-spares``). The main chains
+hold 585 or 586 flip-flops and chain 15 holds 54. Chains 3, 7, 11, 14 and 15
+do not invert and the others do, which differs from the tall layout (``make
+check-scan``, 842 shift cycles).
 
-The slacks and drops are those of the sign-offs (runs 78 and 77). The threshold
-voltage shares were counted by ``make check-vt`` in the clone of the release
-commit. The tall layout has 1,010 SLVT cells and the wide one none. The wide
-layout's worst setup path at SS runs from ``u_alloc.free_map[225]`` to
-``u_alloc.arready``. Its static drop is lower than the tall layout's on both
-rails (Power). Release 1.6's wide layout had +28.7 ps of setup, +9.6 / +6.1 ps
-of hold, 923 hold cells and 1.03% / 0.96% of drop (run 66). The hold cells are
-counted by ``scripts/power_breakdown.py units`` on runs 77 and 78.
+The slacks and drops are those of the sign-offs (runs 92 and 91), and the
+project's checks and counts are those of run 90. The threshold voltage shares
+were counted by ``make check-vt``, and the tall layout has 1,142 SLVT cells and
+the wide one 1,334. The hold cells are the cells of the hold repair (named
+``holdN``) in the final netlists. The wide layout's worst setup path at SS runs
+from ``axi_rready`` to a clock gate of the R queue
+(``u_buffer.u_r_queue.g_entry[1].u_gate.u_icg``). Its static drop is lower than
+the tall layout's on VDD and higher on VSS (Power). Release 1.7's wide layout
+had +32.9 ps of setup, +14.9 / +6.1 ps of hold, 1,342 hold cells and 0.52% /
+0.58% of drop (run 78).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -109,6 +114,9 @@ outputs
 Each budget counts from the mean clock arrival of the block's registers at that
 corner, with a BUFx4_ASAP7_75t_L driving every input and 5 fF on every output,
 and every minimum is 0, as in the Integration of rrob, section Port budgets.
+In shift the scan ports have 5 ns, and ``scan_en`` has its 5 ns against both
+``clk`` and ``reg_clk``, as in the tall outline (Integration of rrob, section
+Scan).
 
 Views
 -----
@@ -150,9 +158,12 @@ File                       Content                    Corner, mode   Written by
 Each model is written in a session of its own, which loads that corner's
 libraries alone, as for the tall outline (Integration of rrob, section Timing
 models). The merged constraints are the tall outline's merged files, byte for
-byte, because the outlines read the same committed files. ``grade_setup.py``
-is the same script, and the SoC uses its Liberty copies as described in the
-Integration of rrob, section Grade set-up script.
+byte, because the outlines read the same committed files. The shift models
+therefore carry the setup and hold checks of ``scan_en`` against both clocks,
+at the scan enables of the flip-flops and at the test enables of the clock
+gates, and the SoC must time ``scan_en`` into the block in shift.
+``grade_setup.py`` is the same script, and the SoC uses its Liberty copies as
+described in the Integration of rrob, section Grade set-up script.
 
 Checks of the views
 ~~~~~~~~~~~~~~~~~~~
@@ -161,19 +172,29 @@ Checks of the views
 OpenROAD against the layout, one session for each mode, compares the merged
 constraint files with the committed ones in the timer (``check-handoff-sdc``)
 and compares the views with the tall views of the reference release
-(``check-handoff-wide``). At the release commit that reference is release
-1.5, whose tall views release 1.6 kept. On the views of release 1.7 both
-read-backs, the constraint check and the comparison passed::
+(``check-handoff-wide``). That reference is release 1.5, whose tall views
+release 1.6 kept, and ``make release-1.6`` builds them into
+``build/release-1.6``. On these views both read-backs and the constraint check
+passed (run 94)::
 
-    PASS check-handoff-sdc: the merged SDCs of func, shift at SS, TT, FF match the committed ones item by item (clocks 48, derates 28, port budgets 15660, exceptions 105, design 6, clock queries 72, port queries 71424, timing 36, reading 6)
-    PASS handoff-compare: ports equal by name, direction and width in the abstract, the netlist and 6 timing models, constraints equal; outline, pin places, models, netlist and parasitics reported
+    PASS check-handoff-sdc: the merged SDCs of func, shift at SS, TT, FF match the committed ones item by item (clocks 48, derates 28, port budgets 15666, exceptions 108, design 6, clock queries 72, port queries 71424, timing 36, reading 6)
 
-The merged constraint files are byte-equal to those of release 1.6, tall and
-wide. The abstract's pins and obstructions are the same text as in release
-1.6's wide abstract.
+The comparison with the reference's tall views was not run. Release 1.6's
+build is not on the machine that made these views, and building it would
+build that release's layouts again, so the step stopped at reading the
+reference and ``make handoff OUTLINE=wide`` ended with an error once every
+view had been written, read back and checked::
+
+    FAIL handoff-compare: cannot read the views: [Errno 2] No such file or directory: 'build/release-1.6/build/handoff/rrob.lef'
+
+Had it run, it would also have found the shift constraints unequal, because
+those of release 1.6 hold ``scan_en`` at 1 in shift. The ports that it judges
+rest here on the read-back, which finds the abstract's 744 signal pins in each
+of the six models and in the layout, and on the tall views of the same
+commit, whose merged constraint files are byte-equal to these.
 
 ================================= =============================================
-Check                             Result (views of release 1.7)
+Check                             Result (views of commit f9a9001, run 94)
 ================================= =============================================
 abstract size                     231.390 by 154.170 um, equal to the die
 signal pins                       744, each on the layer, edge and shape that
@@ -184,14 +205,18 @@ obstructions                      M1 to M9 and the threshold layers over the
                                   whole die
 pins of each model                744 in each of the six, the abstract's signal
                                   pins
-model against the block           within 2.8 ps at every compared port, SS, TT
+model against the block           within 3.3 ps at every compared port, SS, TT
                                   and FF, both modes
 clock-to-output by corner         shorter at each faster corner in both modes
 merged against committed          equal item by item (``check-handoff-sdc``)
 constraints
-against the reference's tall      ports and constraints equal
-views                             (``check-handoff-wide``)
+against the reference's tall      not run, release 1.6's build is not on the
+views                             machine (``check-handoff-wide``)
 ================================= =============================================
+
+The read-back compares the models with the block at the same ports as for
+the tall outline. The largest difference is +3.3 ps, at the late arrival of
+``axi_rdata[141]`` at SS, within the check's 5 ps.
 
 The comparison with the tall views (``scripts/handoff_compare.py
 --other-outline``) judges the ports and the constraints and reports the rest.
@@ -202,8 +227,8 @@ constraint that is added, removed or changed, and on a view that is missing or
 can't be read. ``make check-handoff-wide-fault OUTLINE=wide`` feeds it copies
 of the views with one such fault each, and ``make port-slacks-fault
 OUTLINE=wide`` feeds the port slacks a port group off one edge and a missing
-abstract. Both refused every case on run 66's views and were not run on
-release 1.7's.
+abstract. Both refused every case on run 66's views, and neither was run on
+release 1.7's views or on these.
 
 Pins
 ----
@@ -214,14 +239,14 @@ the south and north edges. The main scan chains' ports stand on the west edge
 at the heights of their chains' strips, chains 0 to 10 below the group of the
 register port and chains 11 to 14 above it. Chain 15 (``reg_clk``) starts that
 group, whose middle holds ``clk`` and the resets. Every pin is where release
-1.6 has it. ``scripts/pin_order.py`` writes the same tables from the final DEFs
-of both releases, and the pin sections of the two DEFs are byte-equal.
+1.7 has it. ``scripts/pin_order.py`` writes from the final DEF of run 90 the
+same tables, row for row, as from that of release 1.7's wide layout (run 78).
 
 .. pin order, written by scripts/pin_order.py
 
 The tables below were written by ``scripts/pin_order.py`` from the final DEF of
-run 78 (flow of commit 6f5932d). A row is a single pin or a run of a bus's
-bits, and places are the pins' centres along the edge in um.
+run 90. A row is a single pin or a run of a bus's bits, and places are the
+pins' centres along the edge in um.
 
 South edge
 ~~~~~~~~~~
@@ -328,28 +353,28 @@ Supply pins
 The supply pins are the block's M9 straps, 21 for each net, 0.64 um wide, and
 the straps of each net stand 10.8 um apart. The VSS straps start at
 x = 5.76 um and run from y = 1.04 to 153.10 um, and the VDD straps start at
-x = 11.16 um and run from y = 1.07 to 153.13 um, the shapes of release 1.6.
+x = 11.16 um and run from y = 1.07 to 153.13 um, the shapes of release 1.7.
 The SoC's grid must join every strap along its length.
 
 Port slacks
 -----------
 
 The worst slack at the pins of each group in the functional mode at 1 GHz, in
-ps, from ``make port-slacks OUTLINE=wide`` on the views of release 1.7. Each
-group is named by the edge that the abstract gives its pins, and the check
-fails where a group's pins lie on more than one edge or off the edges (``make
-port-slacks-fault``). The figure of the same ports in the tall outline
-(release 1.7) is given in brackets.
+ps, from ``make port-slacks OUTLINE=wide`` on the views (run 94). Each group
+is named by the edge that the abstract gives its pins, and the check fails
+where a group's pins lie on more than one edge or off the edges (``make
+port-slacks-fault``). The figure of the same ports in the tall outline (run
+94) is given in brackets.
 
 ================ ============= ============ ============= ============
 Ports            Setup SS      Hold SS      Setup FF      Hold FF
 ================ ============= ============ ============= ============
-south inputs     +39.7 (+41.8) +15.7        +208.5        +8.0 (+12.3)
-south outputs    +144.7        +94.6        +309.0        +42.0
-north inputs     +76.0 (+73.9) +20.2        +313.1        +9.8 (+8.7)
-north outputs    +218.8        +183.8       +395.5        +87.0
-west inputs      +4,816.5      +32.5        +4,898.8      +9.2 (+12.4)
-west outputs     +4,578.0      +139.3       +4,789.0      +64.3
+south inputs     +36.5 (+22.7) +17.5        +210.9        +7.6 (+14.4)
+south outputs    +145.6        +97.4        +306.4        +42.0
+north inputs     +54.3 (+78.2) +42.1        +287.6        +6.6 (+11.8)
+north outputs    +214.3        +190.7       +386.0        +90.9
+west inputs      +4,826.1      +31.2        +4,901.6      +8.8 (+15.6)
+west outputs     +4,493.5      +140.4       +4,747.7      +64.4
 ================ ============= ============ ============= ============
 
 Both corners passed::
@@ -357,13 +382,15 @@ Both corners passed::
     PASS port-slacks: 6 port groups met at SS with a clk period of 1000 ps, inputs driven by BUFx4_ASAP7_75t_L
     PASS port-slacks: 6 port groups met at FF with a clk period of 1000 ps, inputs driven by BUFx4_ASAP7_75t_L
 
-The south inputs keep the least setup at SS, +39.7 ps at ``axi_rready`` on its
-path to a clock gate of the R queue, and the least hold at FF, +8.0 ps at
-``axi_araddr[15]``, against +27.9 and +11.2 ps in release 1.6 (run 66's
-views). The SoC must therefore time setup at SS and hold at FF with the models
-where its driver or wire is weaker than the constraints' BUFx4. The sign-off
-(run 78), read as in the Integration of rrob, section Port budgets, gives
-slacks within 1.2 ps of these in every group. The reports
+The south inputs keep the least setup at SS, +36.5 ps at ``axi_rready`` on its
+path to a clock gate of the R queue, and the north inputs the least hold at
+FF, +6.6 ps at ``ret_slot[6]`` on its path to ``u_ret_write.return_slot[6]``.
+In release 1.7 the least were +39.7 ps at ``axi_rready`` and +8.0 ps at
+``axi_araddr[15]``, both in the south inputs (run 82). The SoC must therefore
+time setup at SS and hold at FF with the models where its driver or wire is
+weaker than the constraints' BUFx4. The sign-off (run 92), read as in the
+Integration of rrob, section Port budgets, names the same 24 pins and gives
+slacks within 0.5 ps of these in every group. The reports
 ``build/checks_wide/port_slacks/SS.rpt`` and ``FF.rpt`` give the worst path of
 each group in full.
 
@@ -377,54 +404,55 @@ section Clocks).
 =========== =================== ===================== ============================
 Clock       Mean arrival at the Port registers from   Models' clock tree arcs
             registers (SS / TT  the mean (SS / TT /   (SS / TT / FF, views of
-            / FF, run 78)       FF, run 78)           release 1.7)
+            / FF, run 92)       FF, run 92)           run 94)
 =========== =================== ===================== ============================
-``clk``     290.2 / 215.8 /     within 18.9 / 13.2 /  242.1 to 311.3 /
-            170.9 ps (285.4 /   11.3 ps (13.5 / 10.6  182.1 to 231.8 /
-            212.4 / 168.4 ps)   / 9.4 ps)             147.0 to 190.9 ps
-                                                      (235.6 to 307.1 /
-                                                      177.6 to 226.7 /
-                                                      144.1 to 182.1 ps)
-``reg_clk`` 73.8 / 53.5 /       within 2.5 / 2.5 /    42.2 to 52.6 /
-            42.0 ps (65.1 /     2.6 ps (0.6 / 0.6 /   32.4 to 39.7 /
-            47.1 / 36.2 ps)     0.6 ps)               26.8 to 33.2 ps
-                                                      (41.4 to 48.5 /
-                                                      31.1 to 35.2 /
-                                                      25.3 to 28.1 ps)
+``clk``     306.4 / 228.8 /     within 15.0 / 14.0 /  256.6 to 327.8 /
+            182.0 ps (309.4 /   13.3 ps (17.1 / 13.5  193.0 to 248.9 /
+            231.8 / 184.8 ps)   / 11.9 ps)            156.5 to 203.8 ps
+                                                      (261.5 to 315.0 /
+                                                      198.0 to 236.7 /
+                                                      161.8 to 195.0 ps)
+``reg_clk`` 70.9 / 51.6 /       within 1.3 / 1.2 /    42.3 to 47.7 /
+            40.6 ps (63.5 /     1.2 ps (0.5 / 0.4 /   32.7 to 36.9 /
+            45.8 / 35.2 ps)     0.4 ps)               27.3 to 31.1 ps
+                                                      (39.6 to 43.3 /
+                                                      29.8 to 32.4 /
+                                                      24.3 to 26.3 ps)
 =========== =================== ===================== ============================
 
-The figures in brackets are those of the tall outline (run 77 and its views).
-The arrivals were measured by the sign-off with a BUFx4 driving each clock pin,
-and the port budgets count from them. The limit on the port registers' distance
-from the mean is 5% of the ``clk`` period, 50.0 ps. The farthest of them at SS
-is ``u_ret_write.return_slot[1]`` at 309.1 ps, 18.9 ps behind the mean. The
-sign-off's clock skew (``clock_skew_ns``) is 40.0 ps (46.4 ps in the tall
-outline), its clock latency (``clock_latency_ns``) is the mean ``clk`` arrival
-at SS, 290.2 ps, and the worst clock slew at the registers' clock pins is
-26.4 ps at TT (25.0 ps). In release 1.6 (run 66) the arrival was 295.5 ps and
-the skew 33.3 ps. The models' arcs are the ``min_clock_tree_path`` and
-``max_clock_tree_path`` tables at an ideal transition on the pin. ``make
-port-slacks`` reads a mean ``clk`` arrival of 290.2 ps at SS and 171.0 ps at FF
-from the hand-off SPEF, within 0.1 ps of the sign-off's, since the flow
-extracts as the sign-off does. The flow's final reports of run 78's build give
-the ``clk`` latency at SS as 250.6 ps with the early derate to 344.0 ps with
-the late one. The SoC's clock tree must clock the registers that talk to
-``rrob`` at the mean arrival, or take the difference out of the budgets.
+The figures in brackets are those of the tall outline (run 91 and its
+views). The arrivals were measured by the sign-off with a BUFx4 driving each
+clock pin, and the port budgets count from them. The limit on the port
+registers' distance from the mean is 5% of the ``clk`` period, 50.0 ps. The
+farthest of them at SS is ``u_ret_write.return_slot[1]`` at 321.4 ps, 15.0 ps
+behind the mean. The sign-off's clock skew (``clock_skew_ns``) is 59.9 ps
+(38.7 ps in the tall outline), its clock latency (``clock_latency_ns``) is
+the mean ``clk`` arrival at SS, 306.4 ps, and the worst clock slew at the
+registers' clock pins is 26.3 ps at TT (25.7 ps). In release 1.7 (run 78)
+the arrival was 290.2 ps and the skew 40.0 ps. The models' arcs are the rising
+tables of ``min_clock_tree_path`` and ``max_clock_tree_path`` at an ideal
+transition on the pin. ``make port-slacks`` reads a mean ``clk`` arrival of
+306.4 ps at SS and 182.0 ps at FF from the hand-off SPEF, the sign-off's
+figures to 0.1 ps, since the flow extracts as the sign-off does. The flow's
+final reports of run 90 give the ``clk`` latency at SS as 263.7 ps with the
+early derate to 379.2 ps with the late one. The SoC's clock tree must clock the
+registers that talk to ``rrob`` at the mean arrival, or take the difference
+out of the budgets.
 
-The models state a minimum ``clk`` period of 967.7 ps at SS, 696.3 ps at TT
-and 583.1 ps at FF in both modes (952.8, 689.4 and 526.7 ps in the tall
-outline), so at SS the 1 GHz grade meets it by 32.3 ps. For ``reg_clk`` it is
-677.7, 459.0 and 331.4 ps. The clock-to-output at ``axi_rvalid`` read back
-through the clock tree arcs is 581.8 ps at SS, 422.0 ps at TT and 318.0 ps at
-FF (559.3, 396.3 and 293.7 ps in the tall outline, 559.3, 401.5 and 300.7 ps
-in run 66's views).
+The models state a minimum ``clk`` period of 961.2 ps at SS, 702.3 ps at TT
+and 591.9 ps at FF in both modes (974.5, 721.1 and 563.0 ps in the tall
+outline), so at SS the 1 GHz grade meets it by 38.8 ps. For ``reg_clk`` it is
+606.7, 419.3 and 305.4 ps. The clock-to-output at ``axi_rvalid`` read back
+through the clock tree arcs is 498.0 ps at SS, 361.5 ps at TT and 275.7 ps at
+FF (590.4, 422.1 and 314.8 ps in the tall outline, 581.8, 422.0 and 318.0 ps
+in release 1.7's wide views).
 
-The clock trunk report of the final DEF of release 1.7 puts 95.0% of the
-11,160 um of trunk wire on M5 to M7 (8.7% on M5, 51.8% on M6 and 34.5% on M7),
-against a target of 90%. The worst clock-net slew at SS is 45.0 ps with the
-default delay calculator and 45.8 ps with Arnoldi, against the limit of 50 ps
-(``make check-clock-slew``, at ``clkbuf_3_2__f_clk/A``). Release 1.6 read
-95.5% of 11,025 um and 41.4 and 43.2 ps.
+The clock trunk report of run 90's final DEF puts 93.6% of the 12,353 um of
+trunk wire on M5 to M7 (7.9% on M5, 46.8% on M6 and 39.0% on M7), against a
+target of 90%. The worst clock-net slew at SS is 43.5 ps with the default
+delay calculator and 44.6 ps with Arnoldi, against the limit of 50 ps (``make
+check-clock-slew``, at ``clkbuf_5_0__f_u_buffer__02924_/A``). Release 1.7 read
+95.0% of 11,160 um and 45.0 and 45.8 ps.
 
 Power
 -----
@@ -438,48 +466,48 @@ a run without cell delays, and drop is a share of 0.70 V at TT.
 
 =============================== ================= ================= ===========================
 Figure                          Wide outline      Tall outline      Figure in the sign-off
-                                (run 78)          (run 77)          report
+                                (run 92)          (run 91)          report
 =============================== ================= ================= ===========================
-power at TT, workload           47.55 mW          47.25 mW          ``power_mw``
-macros                          30.20 mW          30.09 mW          ``macro_power_mw``
-combinational cells             8.72 mW           8.84 mW           ``combinational_power_mw``
-sequential cells                5.47 mW           5.25 mW           ``sequential_power_mw``
-clock network                   3.16 mW           3.07 mW           ``clock_power_mw``
-internal power                  14.25 mW          14.11 mW          ``internal_power_mw``
-switching power                 8.24 mW           8.06 mW           ``switching_power_mw``
-leakage                         1.06 mW           1.07 mW           ``leakage_power_mw``
+power at TT, workload           47.73 mW          47.32 mW          ``power_mw``
+macros                          30.19 mW          30.09 mW          ``macro_power_mw``
+combinational cells             8.60 mW           8.72 mW           ``combinational_power_mw``
+sequential cells                5.47 mW           5.33 mW           ``sequential_power_mw``
+clock network                   3.47 mW           3.19 mW           ``clock_power_mw``
+internal power                  14.45 mW          14.18 mW          ``internal_power_mw``
+switching power                 8.20 mW           8.07 mW           ``switching_power_mw``
+leakage                         1.08 mW           1.08 mW           ``leakage_power_mw``
 workload                        10,833 ns,        10,833 ns,        ``workload_ns``,
-                                515.1 nJ          511.8 nJ          ``workload_energy_nj``
-static IR drop, VDD             0.52% (3.63 mV)   0.67% (4.70 mV)   item ``drop/VDD`` of the
+                                517.1 nJ          512.7 nJ          ``workload_energy_nj``
+static IR drop, VDD             0.62% (4.37 mV)   0.79% (5.50 mV)   item ``drop/VDD`` of the
                                                                     check ``ir``
-static IR drop, VSS             0.58% (4.05 mV)   0.64% (4.50 mV)   item ``drop/VSS``
+static IR drop, VSS             0.56% (3.94 mV)   0.48% (3.38 mV)   item ``drop/VSS``
 =============================== ================= ================= ===========================
 
 The four groups add up to the total. The macro figure holds the
 specification's fixed 3 mW for each macro, and the macros' data and address
 pins are left uncharged, as in the tall outline (Integration of rrob, section
-Power of the macros). Release 1.6's wide layout drew 49.02 mW, with 1.03% on
-VDD and 0.96% on VSS (run 66). The trees from the two write-data registers to
-the macros' data pins hold 1,361 slew repair cells for the west half and 1,548
-for the east half and draw 1.40 and 1.39 mW (``scripts/power_breakdown.py
-trees`` on run 78). The single register of release 1.6 had 2,777 such cells,
-which drew 4.94 mW (the same script on run 66's layout).
+Power of the macros). Release 1.7's wide layout drew 47.55 mW, with 0.52% on
+VDD and 0.58% on VSS (run 78). The trees from the two write-data registers to
+the macros' data pins hold 1,250 slew repair cells for the west half and 1,458
+for the east half, and those cells draw 1.43 and 1.47 mW
+(``scripts/power_breakdown.py trees`` on run 92). In release 1.7 they were
+1,361 and 1,548 cells drawing 1.40 and 1.39 mW (run 78).
 
 The worst VDD drop at the workload lies at the clock buffer
-``clkbuf_leaf_0_clk`` (137.05, 40.23 um) and the worst VSS drop at the clock
-buffer ``clkbuf_2_2__f_clk`` (151.85, 57.24 um). In release 1.6 both lay at
-slew repair buffers of the write-data trees. The VSS drop now meets the
-project's aim of 0.61%.
+``clkbuf_2_2__f_u_buffer__02914_`` (158.60, 75.87 um) and the worst VSS drop at
+the clock buffer ``clkbuf_8_0_0_clk`` (216.14, 127.44 um). In release 1.7 they
+lay at the clock buffers ``clkbuf_leaf_0_clk`` and ``clkbuf_2_2__f_clk``. The
+VSS drop meets the project's aim of 0.61%.
 
 The block has no say over the data that it is given. At most one half's
 write-data register loads in a cycle, so the worst case is one half's trees at
 one toggle a cycle with the other half's still. With the read path at one
-toggle a cycle too, the project's analysis reads 1.36% on VDD with the east
-half written and 1.19% on VSS with the west half written (Static drop with the
-worst-case write and read data, record 046, on the layout of run 78). With the
-write data alone and every other net at 0.11 toggles a cycle it reads 1.25%
-and 1.19% (record 047, run 76, the same layout). Release 1.6 read 2.20% and
-2.13% with the write data alone (record 044).
+toggle a cycle too and every other net at 0.11, ``make check-drop-data`` (the
+analysis of Static drop with the worst-case write and read data, record 046)
+reads 1.23% on VDD and 1.14% on VSS, both with the east half written (run 90),
+against 1.36% and 1.19% on release 1.7's layout. The case with the write data
+alone (record 047), which read 1.25% and 1.19% on release 1.7's layout, was
+not run on this one.
 
 If the SoC holds 2% on each rail from bump to cell, the following is left for
 its grid between the bumps and the block's M9 pins, provided every strap is
@@ -489,16 +517,14 @@ joined along its length.
 Data                            Block's drop, Share of the  Left to the SoC,
                                 VDD / VSS     2% budget     VDD / VSS
 =============================== ============= ============= =================
-workload (run 78)               0.52 / 0.58%  26 / 29%      1.48% (10.4 mV) /
-                                                            1.42% (9.9 mV)
-worst-case write and read data  1.36 / 1.19%  68 / 60%      0.64% (4.5 mV) /
-(record 046)                                                0.81% (5.7 mV)
-worst-case write data alone     1.25 / 1.19%  63 / 60%      0.75% (5.3 mV) /
-(record 047)                                                0.81% (5.7 mV)
+workload (run 92)               0.62 / 0.56%  31 / 28%      1.38% (9.6 mV) /
+                                                            1.44% (10.1 mV)
+worst-case write and read data  1.23 / 1.14%  61 / 57%      0.77% (5.4 mV) /
+(run 90)                                                    0.86% (6.0 mV)
 =============================== ============= ============= =================
 
 An SoC whose traffic can flip the write or read data in every cycle, as LPDDR5
-training with checkerboards does, should take the row of record 046.
+training with checkerboards does, should take the row of the worst-case data.
 
 Rebuilding on a new wide layout
 -------------------------------
@@ -529,17 +555,17 @@ Not measured
 * The wide outline is not signed off at 900 MHz, and no port slacks at
   900 MHz were measured.
 * The port slacks in shift were not measured by edge group.
-* The sign-off's DRC ran on 77 of the die's 384 windows (run 78), and 82,337
+* The views were not compared with the reference's tall views nor with
+  release 1.7's or 1.6's wide views (Checks of the views). The pins rest on
+  the read-back and on the pin order tables (Pins).
+* The sign-off's DRC ran on 77 of the die's 384 windows (run 92), and 81,266
   markers in 19 rules that the kit's stock blocks also break were not judged.
-  No DRC of further seeds on the release 1.7 layout is recorded yet, so the
-  other 307 windows are unchecked on it.
-* The worst-case drop comes from the project's own analysis (records 046 and
-  047), which the sign-off does not repeat, and rests on the static grid
-  alone. The dynamic drop was not analysed (Power).
-* ``make check-handoff-releases OUTLINE=wide``, which compares the views with
-  release 1.6's wide views, was not run on release 1.7. The pins and
-  obstructions of the two abstracts and the pin sections of the two final DEFs
-  were compared as text and are equal (Checks of the views, Pins).
+  No DRC of further seeds on this layout is recorded, so the other 307 windows
+  are unchecked on it.
+* The worst-case drop comes from the project's own analysis (``make
+  check-drop-data``), which the sign-off does not repeat, and rests on the
+  static grid alone. The case with the write data alone was not run, and the
+  dynamic drop was not analysed (Power).
 * The kit has no antenna rules and no device-level LVS deck. The sign-off's LVS
   traced the GDS's metal and vias to the cells' pins with the macros as black
   boxes, and the macros are empty cells in ``rrob_wide.gds``, as in the tall
