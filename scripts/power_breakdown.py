@@ -259,7 +259,7 @@ KINDS = [
     ("hold", r"hold\d+", "hold repair"),
     ("remap", r"remap\d+", "logic remapped by timing repair"),
     ("port", r"(input|output)\d+", "port buffers"),
-    ("clock", r"clkbuf_.*|\w+_u_ram_(clock|branch)\d+", "clock tree"),
+    ("clock", r"clkbuf_.*|eco_clock_\d+|\w+_u_ram_(clock|branch)\d+", "clock tree"),
     ("spare", r"spare_.*", "spare cells"),
     ("tap", r"TAP_.*", "taps"),
     ("fill", r"FILLER_.*", "fill"),
