@@ -99,6 +99,17 @@ Run Record                          Stage        WNS (ps) TNS (ps) Hold (ps) Ove
 81  ``048-drc-windows-1.7.rst``     DRC only     as 76    as 76    as 76     as 76    0     as 76      as 76
 82  ``049-release-1.7.rst``         hand-off     as 76    as 76    as 76     as 76    as 76 as 76      as 76
 83  ``049-release-1.7.rst``         sign-off     see rec. see rec. see rec.  see rec. 0     see rec.   see rec.
+84  ``050-head-scan-rate.rst``      global route see rec. see rec. see rec.  see rec. n/a   see rec.   57,794
+85  ``050-head-scan-rate.rst``      final (flow) stopped  see rec. see rec.  see rec. 0     stopped    see rec.
+86  ``050-head-scan-rate.rst``      final (flow) stopped  see rec. see rec.  see rec. 0     stopped    see rec.
+87  ``050-head-scan-rate.rst``      final (flow) stopped  see rec. see rec.  see rec. 0     stopped    see rec.
+88  ``050-head-scan-rate.rst``      final (flow) see rec. 0        see rec.  see rec. 0     see rec.   see rec.
+89  ``050-head-scan-rate.rst``      sign-off     failed   n/a      see rec.  as 88    0     see rec.   see rec.
+90  ``050-head-scan-rate.rst``      sign-off     see rec. 0        see rec.  34 / 55  0     see rec.   see rec.
+91  ``050-head-scan-rate.rst``      sign-off     +20.9    0        +5.5      as 90    0     8,241      57,428
+92  ``050-head-scan-rate.rst``      sign-off     +36.9    0        +6.0      as 90    0     8,399      58,500
+93  ``050-head-scan-rate.rst``      sign-off     +71.9    0        +5.5      as 91    as 91 as 91      as 91
+94  ``050-head-scan-rate.rst``      hand-off     as 90    as 90    as 90     as 90    as 90 as 90      as 90
 === =============================== ============ ======== ======== ========= ======== ===== ========== ======
 
 Run 6 is the trial at ``NUM_QUEUES`` = 16; its record has the other sizes.
@@ -295,5 +306,13 @@ run 81 the DRC group alone on further seeds of both release 1.7 layouts
 (record 048). Run 82 built both layouts again from a clean clone of commit
 3ae3976 (DEFs byte-equal to run 76's), wrote and checked the hand-off views
 of each outline, the port slacks, the pictures and the project's checks.
-Run 83 is the release run of commit ef9febd (record 049). It ended with status 2 at the wide outline's four-state check, and the wide outline's project checks were run again on its build after it ended, outside the run.
+Run 83 is the release run of commit ef9febd (record 049).
+Runs 84 to 94 are the head scan's change and the shift constraints after
+release 1.7 (record 050): run 84 release 1.7's wide outline to global route on
+five threads, as a baseline of cells, runs 85 to 88 and 90 the flows of both
+outlines that record gives, each row for both, runs 89 and 90 also the first
+sign-offs of runs 88 and 90, which failed on the shift constraints of their
+time, runs 91 to 93 the sign-offs with ``--record`` of run 90's layouts (tall at
+1 GHz, wide, tall at 900 MHz) and run 94 the views of both outlines. Run 90's
+overflow gives the tall and the wide global route. It ended with status 2 at the wide outline's four-state check, and the wide outline's project checks were run again on its build after it ended, outside the run.
 
