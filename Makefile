@@ -66,7 +66,7 @@ ci-flow-wide: kit
 # what every landing runs: the bench, its coverage and its mutants on the RTL, the flow
 # through placement and the project's own checks that need no routing
 ci: ci-function ci-flow check-xprop check-xprop-fault check-scan check-vt check-vt-fault check-trunk-fault check-markers-fault check-clock-slew-fault check-replay check-replay-fault \
-    check-stall check-stall-fault check-handoff-sdc-fault check-spares-fault $(BENCH_CI_CHECKS)
+    check-stall check-stall-fault check-handoff-sdc-fault check-spares-fault ci-bench
 
 ci-function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function

@@ -40,6 +40,11 @@ RATE_DEEP        := 8
 BENCH_CI_CHECKS  := check-boot check-boot-fault check-reset-min check-reset-min-fault check-rate check-rate-fault \
                     check-rate-fault-refresh_tail
 
+# the bench's share of make ci; the Makefile includes this file after its ci rule, so the
+# rule names this target and not the list
+.PHONY: ci-bench
+ci-bench: $(BENCH_CI_CHECKS)
+
 .PHONY: check-boot check-boot-fault check-reset-min check-reset-min-fault check-rate check-rate-fault \
         check-rate-refresh_tail check-rate-fault-refresh_tail check-rate-deep \
         $(BOOT_RUNS) $(BOOT_FAULT_RUNS) $(BOOT_OWN_RUNS) $(RATE_RUNS)
