@@ -199,6 +199,19 @@ cells are 2,188 on the tall layout and 1,974 on the wide one (1,482 and 1,342
 in release 1.7), 1,962 and 1,572 of them from the tree stage; their cause was
 not traced.
 
+DRC: the default seed of the sign-offs checked 77 of the 384 windows of each
+layout (runs 92 and 93), all passing. The other 307 of each, listed in
+``runs/050-drc-windows-tall-left.txt`` and ``-wide-left.txt``, pass ``make
+check-drc-windows``, the project's own check with the flow's deck, which is not
+the sign-off of record::
+
+    PASS check-drc-windows: 307 clips, 214645 markers in the windows, all in stock rules
+    PASS check-drc-windows: 307 clips, 225477 markers in the windows, all in stock rules
+
+The tall list took 111 minutes and the wide one 114, side by side on five
+cores each, with the sign-off and CI runs sharing the machine. No further
+sign-off seed was run on these layouts.
+
 The views of both outlines (run 94, ``make handoff``) were written and read
 back, and their merged constraints match the committed ones item by item
 (``check-handoff-sdc``). The hand-off's constraint and timing-model stages read
