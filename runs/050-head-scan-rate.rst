@@ -208,8 +208,11 @@ the sign-off of record::
     PASS check-drc-windows: 307 clips, 214645 markers in the windows, all in stock rules
     PASS check-drc-windows: 307 clips, 225477 markers in the windows, all in stock rules
 
-The tall list took 111 minutes and the wide one 114, side by side on five
-cores each, with the sign-off and CI runs sharing the machine. No further
+The tall list took 111 minutes and the wide one 114, side by side; the check
+runs one clip at a time on one core, so the five cores given to each were
+mostly idle. The tall list is counted from the default seed of run 93 alone;
+that run 91 drew the same windows, as the two grades' runs did on release 1.7's
+layout (record 048), was not checked on this layout. No further
 sign-off seed was run on these layouts.
 
 The views of both outlines (run 94, ``make handoff``) were written and read

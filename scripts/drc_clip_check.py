@@ -182,8 +182,8 @@ def command_clip(arguments):
         print(f"{path}: {count} shapes, x {box.left:.3f} to {box.right:.3f} um, y {box.bottom:.3f} to {box.top:.3f} um")
 
 
-# The deck is taken from the flow as it stands. Only its thread count is pinned to one,
-# so that several clips can run side by side on the cores given.
+# The deck is taken from the flow as it stands. Only its thread count is pinned to one;
+# the check runs the clips one after another on a single core, about 20 s a clip.
 def write_deck(source, target):
     text = open(source).read()
     found = re.search(r"<text>(.*)</text>", text, re.S)
